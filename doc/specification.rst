@@ -1,0 +1,367 @@
+.. =============================================================================
+.. specification.rst
+.. Snowfall-TICAL block specification
+.. =============================================================================
+
+======================================
+Snowfall-TICAL calibration engine
+======================================
+
+1 Design
+========
+
+Snowfall-TICAL corrects the four lanes of a time-interleaved 12-bit ADC running at
+500 MS/s and measures their mismatch. Every clk_core cycle carries one sample per
+lane. The correction path removes each lane's offset, gain error and sampling skew.
+The capture unit records the injected reference tone, and the fit engine turns each
+lane's record into the 14 normal-equation sums of a four-parameter sine fit. The host
+reads the sums, solves the fit and writes back model estimates and lane coefficients
+through the register port.
+
+The block is hardened flat as one level, ``tical``, in IHP SG13G2 with ten SRAMs from
+the PDK. Ports, registers and the behaviour seen at them are given in the interface
+specification. This document gives the arithmetic, the clocking and the physical plan.
+
+1.1 Units
+---------
+
+The RTL hierarchy under ``tical`` is listed below. Instance names are fixed, because
+the floorplan and constraint scripts find cells by them.
+
+===========  ===============  ================================================
+Instance     Module           Function
+===========  ===============  ================================================
+u_clocks     tical_clocks     clock switches, rate register, reset sequencing
+u_correct    tical_correct    four-lane offset, gain and skew correction
+u_capture    tical_capture    raw sample records, eight record SRAMs
+u_fit        tical_fit        NCO, sine model, multipliers, four sum banks
+u_regs       tical_regs       register port, clock-domain handshake, registers
+===========  ===============  ================================================
+
+SRAMs, clock gates, clock switches and synchronizers stand behind the wrapper modules
+tical_sram_record, tical_sram_table, tical_clock_gate, tical_clock_switch and
+tical_sync.
+
+1.2 Number formats
+------------------
+
+All samples and coefficients are two's complement unless marked unsigned. A format
+written I.F has I integer bits including the sign and F fraction bits. The rounding
+used throughout is round half up,
+
+   rnd(v, k) = floor((v + 2^(k-1)) / 2^k)
+
+which the RTL implements as an addition of 2^(k-1) followed by an arithmetic right
+shift by k. sat(v, w) clamps v to the range of a w-bit signed number.
+
+2 Correction path
+=================
+
+2.1 Operation
+-------------
+
+Lane k of word n is the full-rate sample m = 4n + k. The path is one pipeline for all
+four lanes, because the differentiator works on the full-rate stream and reads
+neighbouring lanes. Each lane k has an offset o_k (16 bits, 12.4), a gain g_k
+(16 bits unsigned, 1.15, so 0x8000 is a gain of 1.0) and a fractional delay u_k
+(16 bits, 1.15, in units of one full-rate sample).
+
+The steps for sample m of lane k, with x the 12-bit input value, are:
+
+==========  =====================================================  ============
+Step        Operation                                              Result
+==========  =====================================================  ============
+offset      y = x * 16 - o_k                                       17 bits, 13.4
+gain        z = rnd(y * g_k, 15), g_k zero-extended to 17 bits     18 bits, 14.4
+derivative  d = 49 (z[m+1] - z[m-1]) - 10 (z[m+2] - z[m-2])        25 bits
+            + (z[m+3] - z[m-3])
+            e = rnd(d, 6)                                          19 bits, 15.4
+delay       f = rnd(e * u_k, 15)                                   19 bits, 15.4
+sum         w = sat(rnd(z + f, 2), 14)                             14 bits, 12.2
+==========  =====================================================  ============
+
+None of the intermediate results can overflow its width. The offset stage is 17 bits
+wide so that x = -2048 with a positive offset does not wrap, and the gain is
+zero-extended so that 0x8000 multiplies by +1.0.
+
+The derivative filter is a fixed antisymmetric 7-tap FIR with taps 49/64, -10/64 and
+1/64, built from shifts and adds. Its first moment is exactly 1/2 per side, so e is the
+slope of z in units of one full-rate sample. The delay branch then gives
+w = z + u_k e, the value of lane k's sample moved by u_k samples. A positive u_k
+corrects a lane that samples early.
+
+The overrange bit travels with its sample unchanged. Saturation of w does not set it.
+
+2.2 Pipeline and latency
+------------------------
+
+The pipeline runs every cycle, whatever the correction enable, and its stages are
+listed below.
+
+==================  ======  ====================================================
+Stage               Cycles  Contents
+==================  ======  ====================================================
+input register      1       adc_data and adc_ovr of all lanes, valid flag
+offset              1       y for four lanes
+gain                3       17 x 17 multiply, rounding
+derivative          2       one word of look-ahead, then the FIR and rounding
+delay               2       19 x 16 multiply, rounding
+sum                 1       add, round, saturate
+output register     1       cor_data, cor_ovr, cor_valid
+==================  ======  ====================================================
+
+A word presented on adc_data for rising edge j of clk_core appears on cor_data for
+edge j + 11, so the correction latency is 11 cycles in both modes, against the
+specification's limit of 14. The derivative of a word needs the next word, and this
+look-ahead is inside the two derivative cycles.
+
+A word is valid when the core copy of the correction enable is set in the cycle that
+the input register takes it. The valid flag travels with the word and leaves as
+cor_valid. cor_data and cor_ovr are zero while cor_valid is low. The first valid word
+after the enable rises is corrected with real neighbours, because the pipeline always
+carries the live input stream.
+
+2.3 Coefficient update
+----------------------
+
+Coefficient writes go to shadow registers and have no effect until the APPLY command.
+APPLY moves all twelve shadow values into the active registers as one set. The first
+word that the input register takes on or after the clock edge that executes APPLY is
+processed with the new set in every stage, and every earlier word with the old set.
+An apply marker travels down the pipeline with that word and loads each stage's
+active register as the word reaches it. While the marker is in the pipeline
+(APPLY_BUSY), writes to the coefficient registers wait.
+
+3 Capture unit
+==============
+
+A CAPTURE command records 2,048 consecutive raw words from the input register, one
+per cycle, starting with the first word after the command executes. Sample i of lane k
+(i = 0 to 2,047) is stored as a 16-bit field holding the 12-bit value in bits 11:0,
+the overrange bit in bit 12 and zero in bits 15:13. Record word w of lane k
+(w = 0 to 1,023) holds sample 2w in bits 15:0 and sample 2w + 1 in bits 31:16. Each
+lane owns two RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. Words 0 to 511 lie in half 0
+(instance u_record_k_0) and words 512 to 1,023 in half 1 (u_record_k_1), so each lane
+writes one word every two cycles.
+
+A free-running 32-bit clk_core counter, cleared by the core reset, is latched into
+TIMESTAMP in the cycle that sample 0 is taken. The capture ends 2,048 cycles after it
+starts and sets CAPTURE_DONE.
+
+Record reads take two cycles. The SRAM is clocked with the read address at edge j, and
+the read data register loads at edge j + 2. No other access reaches that SRAM at edge
+j + 1, so the SRAM output holds and the path from the SRAM clock pin to the data
+register is a true two-cycle path. An assertion in the RTL checks both conditions.
+
+4 Fit engine
+============
+
+4.1 Sweep order
+---------------
+
+A SWEEP command names a lane mask. The engine processes the selected records in
+ascending lane order, sample 0 to 2,047 of each, one sample every two cycles, with no
+gap between lanes. Samples whose overrange bit is set are skipped: they advance the
+NCO and the dither like any other sample but add nothing to any sum, the count
+included.
+
+4.2 Phase and table addressing
+------------------------------
+
+For lane k and record index n the full-rate time is t = 4n + k - 4096, a 13-bit
+signed number. The phase is
+
+   theta = (THETA0 + OMEGA * t) mod 2^32
+
+which the NCO forms without a multiplier, starting each lane at
+THETA0 - 4096 OMEGA + k OMEGA and adding 4 OMEGA per sample.
+
+Each sample reads both tables twice, at theta and at 2 theta. To avoid a phase error
+that depends on the lane, a pseudo-random dither covering the 22 discarded phase bits
+is added before truncation. The dither comes from a 32-bit xorshift generator s,
+loaded with 0x2545F491 when a sweep starts and advanced once per sample, skipped
+samples included, before the sample uses it:
+
+   s = s xor (s << 13);  s = s xor (s >> 17);  s = s xor (s << 5)
+
+with all shifts logical on 32 bits. The two table addresses are
+
+   p1 = ((theta + s[21:0]) mod 2^32) >> 22
+   p2 = ((2 theta + s[31:10]) mod 2^32) >> 22
+
+Each 10-bit address p splits into the quadrant q = p[9:8] and the index i = p[7:0].
+With S = SINE[i] and C = COSINE[i] read as 16-bit signed numbers, the folded values
+are given below. Negation is exact, so the results are 17-bit signed.
+
+=========  ===========  ===========
+Quadrant   cos value    sin value
+=========  ===========  ===========
+0          C            S
+1          -S           C
+2          -C           -S
+3          S            -C
+=========  ===========  ===========
+
+The read at p1 gives c and s, and the read at p2 gives c2 and s2. For an unbiased fit
+the host loads SINE[i] = rnd(32767 sin(2 pi (i + 0.5) / 1024)) and COSINE[i] the
+matching cosine, the values at the centre of each phase step.
+
+4.3 Model and sums
+------------------
+
+The model of lane k is A_k cos(theta) + B_k sin(theta) + C_k, with the estimates
+A_k, B_k and C_k in 12.4 format (16 bits) and x the 12-bit sample value. Per sample
+the engine forms:
+
+==========  =================================================  =========
+Term        Definition                                         Bound
+==========  =================================================  =========
+ac, bs      rnd(A_k c, 15), rnd(B_k s, 15)                     2^15
+bc, as      rnd(B_k c, 15), rnd(A_k s, 15)                     2^15
+q           bc - as                                            2^16
+r           sat(x * 16 - ac - bs - C_k, 18)                    2^17
+g           rnd(t q, 12)                                       2^16
+==========  =================================================  =========
+
+r is the residual and g the model's slope with respect to the frequency. The 14 sums
+of each lane are listed below in their register order. Each is a 40-bit two's
+complement accumulator.
+
+=====  ======  =====================================  ==========
+Index  Name    Term added per sample                  Bound
+=====  ======  =====================================  ==========
+0      N       1                                      1
+1      C       c                                      2^15
+2      S       s                                      2^15
+3      G       g                                      2^16
+4      CC      rnd(32768 + c2, 1)                     2^15
+5      CS      rnd(s2, 1)                             2^14
+6      SS      rnd(32768 - c2, 1)                     2^15
+7      CG      rnd(c g, 15)                           2^16
+8      SG      rnd(s g, 15)                           2^16
+9      GG      rnd(g g, 15)                           2^17
+10     R       r                                      2^17
+11     CR      rnd(c r, 15)                           2^17
+12     SR      rnd(s r, 15)                           2^17
+13     GR      rnd(g r, 15)                           2^18
+=====  ======  =====================================  ==========
+
+Sums 0 to 9 form the 10 entries of J'J and sums 10 to 13 the 4 entries of J'r, where
+the Jacobian columns are c, s, 1 and g. The products cc, cs and ss come from the
+2 theta reads, because cos^2 = (1 + cos 2theta) / 2 and so on, and need no multiplier.
+The eleven true products (ac, bs, bc, as, tq, cr, sr, cg, sg, gg, gr) are 18 x 18 bit
+signed multiplications or narrower. FIT_MULTIPLIERS of them run in parallel, two
+pipeline stages each, so six multipliers deliver the eleven products of a sample in
+twelve slots over two cycles.
+
+4.4 Sum banks and overflow
+--------------------------
+
+Every lane has its own bank of 14 sums, and the bank follows the lane of the sample
+through the pipeline, so a four-lane sweep keeps the lanes apart. CLEAR_SUMS clears all
+four banks. A bank only ever receives its own lane's samples, at most 2,048 per sweep.
+Every term is at most 2^18 in magnitude, so after 16 sweeps (32,768 samples) a sum is
+at most 2^33, and a sum can first wrap after 1,024 sweeps of its lane
+(2^39 / (2^18 x 2,048)). The specification's case of 16 captures of four records can
+therefore never overflow a 40-bit sum.
+
+4.5 Sweep time
+--------------
+
+Sweeping four records takes 4 x 2,048 x 2 = 16,384 cycles plus one pipeline fill. The
+target is 16,424 cycles from the command to SWEEP_DONE, against the specification's
+limit of 16,500.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are named after their ports in every constraint file.
+
+=========  =========  ================  ========================================
+Clock      Period     Uncertainty       Reaches
+                      (hold / setup)
+=========  =========  ================  ========================================
+clk_smp_a  8.0 ns     0.05 / 0.25 ns    core tree in func_a
+clk_smp_b  10.0 ns    0.05 / 0.30 ns    core tree in func_b
+clk_cfg    25.0 ns    0.05 / 0.25 ns    configuration tree in func_a and func_b
+clk_test   40.0 ns    0.05 / 0.25 ns    both trees in shift
+=========  =========  ================  ========================================
+
+The core tree is driven by one three-way glitch-free switch, u_clocks.u_core_switch,
+which selects clk_smp_a, clk_smp_b or clk_test. Its output is clk_core. The
+configuration tree has a two-way switch of the same design, u_clocks.u_conf_switch,
+for clk_cfg and clk_test, whose output is clk_conf.
+
+Each switch input i has a NAND2 gate (u_gate_i, clock on pin A, enable on pin B), and
+one NAND3 or NAND2 (u_combine) joins them. The two inverting stages cancel each
+other's rise and fall difference, so the clk_core phases stay close to the input's.
+The enable of input i comes from a pair of flops clocked on the falling edge of
+input i. Their input is the selection of input i, held clear while any other enable
+of the switch is set. An enable is therefore set only after every other one has been
+seen clear, and it is cleared only on its own falling edge, so no output phase is
+shortened by a normal switch.
+
+5.2 Modes
+---------
+
+The three modes share one netlist and differ in the static inputs below, which the
+constraints set by case analysis.
+
+======  =========  =======  ===========  ====================
+Mode    test_mode  scan_en  Core tree    Configuration tree
+======  =========  =======  ===========  ====================
+func_a  0          0        clk_smp_a    clk_cfg
+func_b  0          0        clk_smp_b    clk_cfg
+shift   1          1        clk_test     clk_test
+======  =========  =======  ===========  ====================
+
+test_mode clears the sample and configuration enables directly, and clears the test
+enables directly when it falls. Entering shift therefore needs only clk_test, and
+leaving it needs only the clock that the rate register selects.
+
+5.3 Rate register
+-----------------
+
+The rate register lives in u_clocks on clk_core and resets to rate A. It loads the
+synchronized RATE_SELECT only while the correction is inactive, no valid word is in
+the pipeline and no capture runs. The correction is active only while the
+synchronized CORRECT_ENABLE is set, the rate register equals the synchronized
+RATE_SELECT and the switch has finished. The switch has finished when the enable of
+the selected input is seen set, and every other enable is seen clear, through
+synchronizers in clk_core. After a core reset alone the rate register returns to A,
+the correction stays inactive because the rate differs from RATE_SELECT, the pipeline
+is empty, and the register loads the requested rate. The block then resumes at that
+rate.
+
+5.4 Resets
+----------
+
+The reset sequence for each domain is listed below.
+
+=========================  =========================================================
+Reset                      Sequence
+=========================  =========================================================
+core, functional modes     rst_core_n is synchronized in clk_smp_a and clk_smp_b
+                           (assert at once, release after two falling edges) and
+                           clears each core switch enable on its falling edge. Once
+                           every enable is clear and clk_core has stopped, the core
+                           flops are cleared asynchronously. Release is through a
+                           two-flop synchronizer in clk_core, once the clock runs
+                           again.
+configuration, functional  rst_cfg_n clears the configuration flops asynchronously
+                           and is released through a two-flop synchronizer in
+                           clk_conf. It clears the configuration switch enable on
+                           the falling edge of clk_cfg.
+register handshake         The request flag and the held address, data and write
+                           flag of the core-domain handshake are cleared only while
+                           both resets are asserted together, so that a transfer
+                           in flight is never cut by a configuration reset alone.
+shift                      The synchronizers are bypassed, and each reset acts
+                           directly from its port.
+=========================  =========================================================
+
+Clearing the core flops only after clk_core has stopped keeps every SRAM from being
+clocked while its address or enable changes asynchronously.

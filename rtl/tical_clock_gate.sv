@@ -1,0 +1,20 @@
+// =============================================================================
+// tical_clock_gate.sv
+// Latch-based clock gate with scan enable
+// =============================================================================
+
+module tical_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
