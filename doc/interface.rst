@@ -172,12 +172,15 @@ contents (tables and records) therefore survive a core reset.
 A core reset alone returns every clk_core register to its reset value: coefficients,
 estimates, THETA0, OMEGA, the sums, CORE_STATUS, IRQ_ENABLE, TIMESTAMP and the rate
 register (rate A). A capture or sweep in progress is abandoned without a done flag.
-cor_valid is low from the first cycle of the reset. The configuration domain is not
+clk_core stops within three cycles of the selected sample clock after rst_core_n is
+asserted. Words that leave before it stops are correct, and cor_valid is low from then
+until the correction is active again. The configuration domain is not
 touched, so CONTROL keeps its value. After the reset the rate register follows
 RATE_SELECT again by the normal rule of section 6, and the correction becomes active
 once the switch has finished. A block that ran at rate B with correction enabled
-therefore resumes at rate B. A core-domain register transfer that is in progress
-waits, and is carried out once the reset has ended.
+therefore resumes at rate B. A core-domain register transfer that has not been
+acknowledged when the reset asserts waits, and is carried out once the reset has
+ended, even if its access had already been made before the reset.
 
 4.3 Configuration reset alone
 -----------------------------
@@ -226,7 +229,8 @@ any access during a configuration reset    not acknowledged; the host retries af
 
 The rules for the host are short. It changes RATE_SELECT only while CORRECT_ENABLE is
 clear and no capture runs, and it waits for CAPTURE_DONE or SWEEP_DONE before it uses
-the result.
+the result. A transfer that a configuration reset cut off may or may not have been
+made, so after such a reset the host reads CORE_STATUS before it repeats a command.
 
 6 Rate switch
 =============

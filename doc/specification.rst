@@ -92,6 +92,23 @@ corrects a lane that samples early.
 
 The overrange bit travels with its sample unchanged. Saturation of w does not set it.
 
+The derivative filter is exact for slowly varying signals and falls short at high
+input frequencies. Its gain relative to an ideal slope is listed below, and the skew
+that remains after correction is one minus this gain times the uncorrected skew. The
+figures come from the reference model's frequency response.
+
+=========================  ======
+Input frequency            Gain
+=========================  ======
+0.20 fs (100 MHz)          0.998
+0.25 fs (125 MHz)          0.955
+0.30 fs (150 MHz)          0.86
+0.40 fs (200 MHz)          0.49
+=========================  ======
+
+The calibration tone should therefore lie below about 0.25 fs, where the measured skew
+is also the skew that the path corrects.
+
 2.2 Pipeline and latency
 ------------------------
 
@@ -145,8 +162,8 @@ lane owns two RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. Words 0 to 511 lie in half 
 writes one word every two cycles.
 
 A free-running 32-bit clk_core counter, cleared by the core reset, is latched into
-TIMESTAMP in the cycle that sample 0 is taken. The capture ends 2,048 cycles after it
-starts and sets CAPTURE_DONE.
+TIMESTAMP in the cycle that sample 0 is taken. CAPTURE_BUSY is set for 2,049 cycles
+from the command, and CAPTURE_DONE is set when it clears.
 
 Record reads take two cycles. The SRAM is clocked with the read address at edge j, and
 the read data register loads at edge j + 2. No other access reaches that SRAM at edge
@@ -179,7 +196,7 @@ THETA0 - 4096 OMEGA + k OMEGA and adding 4 OMEGA per sample.
 Each sample reads both tables twice, at theta and at 2 theta. To avoid a phase error
 that depends on the lane, a pseudo-random dither covering the 22 discarded phase bits
 is added before truncation. The dither comes from a 32-bit xorshift generator s,
-loaded with 0x2545F491 when a sweep starts and advanced once per sample, skipped
+loaded with 0x2545F491 at the start of each lane and advanced once per sample, skipped
 samples included, before the sample uses it:
 
    s = s xor (s << 13);  s = s xor (s >> 17);  s = s xor (s << 5)
@@ -202,9 +219,11 @@ Quadrant   cos value    sin value
 3          S            -C
 =========  ===========  ===========
 
-The read at p1 gives c and s, and the read at p2 gives c2 and s2. For an unbiased fit
-the host loads SINE[i] = rnd(32767 sin(2 pi (i + 0.5) / 1024)) and COSINE[i] the
-matching cosine, the values at the centre of each phase step.
+The read at p1 gives c and s, and the read at p2 gives c2 and s2. Because the dither is
+uniform over one table step, the truncated address is an unbiased estimate of the
+phase, and the host loads SINE[i] = rnd(32767 sin(2 pi i / 1024)) and COSINE[i] the
+matching cosine. Reloading the generator for every lane makes a lane's sums the same
+whichever lanes a sweep names.
 
 4.3 Model and sums
 ------------------
@@ -365,3 +384,129 @@ shift                      The synchronizers are bypassed, and each reset acts
 
 Clearing the core flops only after clk_core has stopped keeps every SRAM from being
 clocked while its address or enable changes asynchronously.
+
+6 Floorplan
+===========
+
+6.1 Size
+--------
+
+The die is a 1.5 to 1 rectangle with its long side west to east. The core is sized for
+52% utilization, taken as synthesized standard-cell area plus SRAM area over the core
+area, at the first synthesis. The SRAM areas are listed below.
+
+===============================  =====  ===================  ===========
+Macro                            Count  Size (um)            Area (um2)
+===============================  =====  ===================  ===========
+RM_IHPSG13_1P_512x32_c2_bm_bist  8      416.64 x 191.34      637,759
+RM_IHPSG13_1P_256x16_c2_bm_bist  2      236.80 x 118.78      56,254
+total                                                        694,013
+===============================  =====  ===================  ===========
+
+With the planned 0.60 mm2 of cells the core is (0.60 + 0.69) / 0.52 = 2.48 mm2, about
+1,930 x 1,290 um. The floorplan script computes the size from the synthesized area
+and records it in the run.
+
+6.2 Regions
+-----------
+
+The layout follows the data flow. Samples enter at the west, pass the correction band
+eastward and leave at the east. The SRAMs block Metal1 to Metal4, and Metal5 runs
+east to west, so no signal crosses an SRAM row north to south. The regions are listed
+below from north to south.
+
+=================  ==========================================================
+Region             Contents
+=================  ==========================================================
+record row N       lanes 2 and 3 at the north edge, orientation R0, pins south
+fit band           about 480 um; u_fit, the record read registers at the
+                   pins, the table SRAMs stacked at the east end
+record row M       lanes 0 and 1, orientation MX, pins north
+correction band    u_correct, lanes in pin order, west to east
+register block     u_regs at the south edge, centre
+clock corner       u_clocks and the clock ports, southwest
+=================  ==========================================================
+
+A row holds four record SRAMs. The two SRAMs of a lane stand 20 um apart, and each row
+has a west gap and a centre gap of at least 60 um, so a row is
+4 x 416.64 + 2 x 20 + 2 x 60 = 1,827 um wide. It fits a core 1,827 um wide or more,
+which 52% utilization gives from 0.46 mm2 of cells upward. The floorplan script places
+the rows from the core's actual width and stops with an error if they do not fit.
+Capture write data runs north through the west gap, and register traffic to the fit
+engine through the centre gap.
+
+6.3 Pins
+--------
+
+The pins are placed on the edges below.
+
+==========================================  ==========================================
+Ports                                       Edge
+==========================================  ==========================================
+adc_data, adc_ovr                           west, lane 0 southmost
+cor_data, cor_ovr, cor_valid                east, lane 0 southmost
+reg_req, reg_we, reg_addr, reg_wdata,       south, centre
+reg_ack, reg_rdata, reg_irq
+clk_cfg, rst_cfg_n, rst_core_n              south
+clk_test, test_mode, scan_en, scan_in,      south, west part
+scan_out
+clk_smp_a, clk_smp_b                        south edge at the southwest corner
+==========================================  ==========================================
+
+7 Timing budgets
+================
+
+7.1 Clock trees
+---------------
+
+The switches sit at the southwest corner. A placed buf_16 trunk on Metal4 and Metal5
+carries clk_core to the centre of its sinks, and a tree of at most five levels, clock
+gates included, fans out from there. The specification limits insertion delay to
+3.0 ns from any clock port to every flop and SRAM in every mode. The slow-corner budget
+below sums to 2.6 ns.
+
+======================================  ========
+Stage                                   Budget
+======================================  ========
+port to switch                          0.15 ns
+switch, two inverting stages            0.35 ns
+trunk, about 1.5 mm                     0.50 ns
+tree, five levels, fanout 8 at most     1.40 ns
+wire to the leaves                      0.20 ns
+======================================  ========
+
+Skew is at most 0.6 ns within each tree, and in shift mode also across both trees, so
+the configuration tree's root is delayed to match the core tree. SRAM clock pins may
+be early.
+
+7.2 Paths
+---------
+
+The budgets below are derived at the slow corner with 5% derate and the mode's setup
+uncertainty. Port budgets count from the clock at the port.
+
+=================================  ===================================================  ========
+Path                               Derivation                                           Margin
+=================================  ===================================================  ========
+record SRAM read, one cycle        8.0 - 6.38 x 1.05 - 0.25 - 0.10                      0.95 ns
+record SRAM read, two cycles       16.0 - 6.38 x 1.05 - 0.25 - 0.10                     8.95 ns
+table SRAM read                    8.0 - 4.99 x 1.05 - 0.25 - 0.10                      2.41 ns
+east output, func_a                8.0 - 3.6 - 0.25 - (2.6 + 0.45 + 0.4) x 1.05         0.53 ns
+west input, hold at fast corner    0 minimum input delay against about 1.4 ns           about
+                                   of insertion                                         1.5 ns
+                                                                                        padding
+=================================  ===================================================  ========
+
+The record read is constrained as a two-cycle path, because the SRAM output holds
+until the next read of that SRAM and the read data register loads only two cycles
+after the read (section 3).
+
+8 Power grid
+============
+
+Metal1 follow-pins, Metal5 stripes running east to west and TopMetal1 stripes running
+north to south carry VDD and VSS. The block's supply pins are its TopMetal1 stripes,
+and TopMetal2 belongs to the chip. The chip's TopMetal2 straps are assumed to cross
+the block every 150 um for each net, and the IR analysis feeds the grid at those
+crossings alone. A Metal5 macro grid crosses each SRAM's Metal4 supply pins. The
+specification limits static drop to 3% per rail.

@@ -1,0 +1,49 @@
+# ==============================================================================
+# Makefile
+# Build, check and hand-off targets of the block
+# ==============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 8
+SIGNOFF := signoff run signoff/tical.toml -j $(THREADS)
+
+.PHONY: all ci ci-early bench mutants early signoff
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+include model/model.mk
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Function checks
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: place
+	$(SIGNOFF) --early build/flow/place/tical.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The order runs the quick checks first, so a broken bench fails early.
+ci: model mutants ci-flow check-floorplan ci-early
+
+ci-early:
+	$(SIGNOFF) --early build/flow/ci/tical.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+signoff: place
+	$(SIGNOFF)
