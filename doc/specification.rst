@@ -146,8 +146,11 @@ APPLY moves all twelve shadow values into the active registers as one set. The f
 word that the input register takes on or after the clock edge that executes APPLY is
 processed with the new set in every stage, and every earlier word with the old set.
 An apply marker travels down the pipeline with that word and loads each stage's
-active register as the word reaches it. While the marker is in the pipeline
-(APPLY_BUSY), writes to the coefficient registers wait.
+active register as the word reaches it. The last coefficient that the marker loads is
+the delay, six cycles after the offset, so APPLY_BUSY is set for the seven cycles after
+APPLY, and writes to the coefficient registers wait while it is set. A word next to the
+switch-over word keeps its own set in the derivative, so the derivative of the words
+around the switch-over mixes old and new gain outputs.
 
 3 Capture unit
 ==============
@@ -238,11 +241,13 @@ Term        Definition                                         Bound
 ac, bs      rnd(A_k c, 15), rnd(B_k s, 15)                     2^15
 bc, as      rnd(B_k c, 15), rnd(A_k s, 15)                     2^15
 q           bc - as                                            2^16
-r           sat(x * 16 - ac - bs - C_k, 18)                    2^17
+r           x * 16 - ac - bs - C_k                             2^17
 g           rnd(t q, 12)                                       2^16
 ==========  =================================================  =========
 
-r is the residual and g the model's slope with respect to the frequency. The 14 sums
+r is the residual and g the model's slope with respect to the frequency. With the
+operand ranges above, r lies between -131,071 and 131,056, so it always fits 18 bits
+and needs no saturation. The 14 sums
 of each lane are listed below in their register order. Each is a 40-bit two's
 complement accumulator.
 

@@ -152,40 +152,42 @@ module tical_correct (
   // Gain
   // ---------------------------------------------------------------------------
 
-  logic signed [25:0] gain_low_full  [4];
-  logic signed [25:0] gain_high_full [4];
-  logic signed [24:0] gain_low       [4];
-  logic signed [24:0] gain_high      [4];
-  logic signed [32:0] gain_sum_full  [4];
-  logic signed [18:0] gain_sum       [4];
-  logic signed [18:0] gain_round     [4];
-  logic signed [17:0] gain_value     [4];
+  logic        [32:0] gain_product_sum   [4];
+  logic        [32:0] gain_product_carry [4];
+  logic        [32:0] gain_sum           [4];
+  logic        [32:0] gain_carry         [4];
+  logic signed [17:0] gain_rounded       [4];
+  logic signed [17:0] gain_value         [4];
 
-  // The unsigned gain is split into two bytes, each zero-extended to 9 bits
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      gain_low_full[lane] = 26'(offset_value[lane]) * 26'($signed({1'b0, gain_active[16 * lane +: 8]}));
-      gain_high_full[lane] = 26'(offset_value[lane]) * 26'($signed({1'b0, gain_active[16 * lane + 8 +: 8]}));
-      gain_sum_full[lane] = 33'(gain_low[lane]) + (33'(gain_high[lane]) <<< 8);
-      gain_round[lane] = gain_sum[lane] + 19'sd1;
-    end
+  // The rounding constant 2^14 is added in the multiplier's constant row
+  for (genvar lane = 0; lane < 4; lane++) begin : g_gain
+    tical_correct_multiply #(
+      .MULTIPLICAND_WIDTH (17),
+      .MULTIPLIER_WIDTH   (18),
+      .PRODUCT_WIDTH      (33),
+      .ADDEND             (64'd16384)
+    ) u_multiply (
+      .multiplicand  (offset_value[lane]),
+      .multiplier    ($signed({2'b00, gain_active[16 * lane +: 16]})),
+      .product_sum   (gain_product_sum[lane]),
+      .product_carry (gain_product_carry[lane])
+    );
   end
 
-  // Product bits below 14 cannot carry into the rounding, so only bits 32:14 are kept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_low[lane] <= '0;
-        gain_high[lane] <= '0;
         gain_sum[lane] <= '0;
+        gain_carry[lane] <= '0;
+        gain_rounded[lane] <= '0;
         gain_value[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_low[lane] <= gain_low_full[lane][24:0];
-        gain_high[lane] <= gain_high_full[lane][24:0];
-        gain_sum[lane] <= gain_sum_full[lane][32:14];
-        gain_value[lane] <= gain_round[lane][18:1];
+        gain_sum[lane] <= gain_product_sum[lane];
+        gain_carry[lane] <= gain_product_carry[lane];
+        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane]) >> 15);
+        gain_value[lane] <= gain_rounded[lane];
       end
     end
   end
@@ -194,38 +196,43 @@ module tical_correct (
   // Derivative
   // ---------------------------------------------------------------------------
 
-  logic signed [17:0] ahead_current  [4];
-  logic signed [17:0] ahead_previous [1:3];
-  logic signed [17:0] window         [1:10];
-  logic signed [24:0] tap_near       [4];
-  logic signed [24:0] tap_middle     [4];
-  logic signed [24:0] tap_far        [4];
-  logic signed [24:0] slope_sum      [4];
-  logic signed [18:0] slope          [4];
-  logic signed [17:0] gain_at_slope    [4];
+  // One side of the filter
+  function automatic logic signed [24:0] half_taps(
+    input logic signed [17:0] near,
+    input logic signed [17:0] middle,
+    input logic signed [17:0] far
+  );
+    logic signed [24:0] wide_near;
+    logic signed [24:0] wide_middle;
+    logic signed [24:0] wide_far;
+    wide_near = 25'(near);
+    wide_middle = 25'(middle);
+    wide_far = 25'(far);
+    return (wide_near <<< 5) + (wide_near <<< 4) + wide_near
+         - (wide_middle <<< 3) - (wide_middle <<< 1)
+         + wide_far;
+  endfunction
 
-  // Window positions 1 to 3 are the previous word, 4 to 7 this word and 8 to 10 the next
+  logic signed [17:0] ahead_current [4];
+  logic signed [17:0] neighbour     [1:6];
+  logic signed [24:0] trailing_sum  [4];
+  logic signed [24:0] leading_sum   [4];
+  logic signed [18:0] slope         [4];
+  logic signed [17:0] gain_at_slope [4];
+
+  // Positions 1 to 3 hold lanes 1 to 3 of the older word and 4 to 6 lanes 0
+  // to 2 of the newer one. The trailing taps of word n are summed while word
+  // n is the newer word, and its leading taps one cycle later, when word n + 1
+  // has arrived.
   always_comb begin
     for (int lane = 1; lane < 4; lane++) begin
-      window[lane] = ahead_previous[lane];
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      window[lane + 4] = ahead_current[lane];
+      neighbour[lane] = ahead_current[lane];
     end
     for (int lane = 0; lane < 3; lane++) begin
-      window[lane + 8] = gain_value[lane];
+      neighbour[lane + 4] = gain_value[lane];
     end
-  end
-
-  always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      tap_near[lane] = 25'(window[lane + 5]) - 25'(window[lane + 3]);
-      tap_middle[lane] = 25'(window[lane + 6]) - 25'(window[lane + 2]);
-      tap_far[lane] = 25'(window[lane + 7]) - 25'(window[lane + 1]);
-      slope_sum[lane] = (tap_near[lane] <<< 5) + (tap_near[lane] <<< 4) + tap_near[lane]
-                      - (tap_middle[lane] <<< 3) - (tap_middle[lane] <<< 1)
-                      + tap_far[lane]
-                      + 25'sd32;
+      leading_sum[lane] = half_taps(neighbour[lane + 1], neighbour[lane + 2], neighbour[lane + 3]) - trailing_sum[lane] + 25'sd32;
     end
   end
 
@@ -233,20 +240,16 @@ module tical_correct (
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= '0;
+        trailing_sum[lane] <= '0;
         slope[lane] <= '0;
         gain_at_slope[lane] <= '0;
-      end
-      for (int lane = 1; lane < 4; lane++) begin
-        ahead_previous[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= gain_value[lane];
-        slope[lane] <= slope_sum[lane][24:6];
+        trailing_sum[lane] <= half_taps(neighbour[lane + 3], neighbour[lane + 2], neighbour[lane + 1]);
+        slope[lane] <= leading_sum[lane][24:6];
         gain_at_slope[lane] <= ahead_current[lane];
-      end
-      for (int lane = 1; lane < 4; lane++) begin
-        ahead_previous[lane] <= ahead_current[lane];
       end
     end
   end
@@ -255,38 +258,42 @@ module tical_correct (
   // Delay
   // ---------------------------------------------------------------------------
 
-  logic signed [27:0] delay_low_full  [4];
-  logic signed [26:0] delay_high_full [4];
-  logic signed [26:0] delay_low       [4];
-  logic signed [26:0] delay_high      [4];
-  logic signed [33:0] delay_sum_full  [4];
-  logic signed [18:0] delay_value           [4];
-  logic signed [17:0] gain_at_product   [4];
-  logic signed [17:0] gain_at_delay     [4];
+  logic        [33:0] delay_product_sum   [4];
+  logic        [33:0] delay_product_carry [4];
+  logic        [33:0] delay_sum           [4];
+  logic        [33:0] delay_carry         [4];
+  logic signed [18:0] delay_value         [4];
+  logic signed [17:0] gain_at_product     [4];
+  logic signed [17:0] gain_at_delay       [4];
 
-  // The low byte of the delay is unsigned and the high byte carries the sign
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      delay_low_full[lane] = 28'(slope[lane]) * 28'($signed({1'b0, delay_active[16 * lane +: 8]}));
-      delay_high_full[lane] = 27'(slope[lane]) * 27'($signed(delay_active[16 * lane + 8 +: 8]));
-      delay_sum_full[lane] = 34'(delay_low[lane]) + (34'(delay_high[lane]) <<< 8) + 34'sd16384;
-    end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_delay
+    tical_correct_multiply #(
+      .MULTIPLICAND_WIDTH (19),
+      .MULTIPLIER_WIDTH   (16),
+      .PRODUCT_WIDTH      (34),
+      .ADDEND             (64'd16384)
+    ) u_multiply (
+      .multiplicand  (slope[lane]),
+      .multiplier    (delay_active[16 * lane +: 16]),
+      .product_sum   (delay_product_sum[lane]),
+      .product_carry (delay_product_carry[lane])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        delay_low[lane] <= '0;
-        delay_high[lane] <= '0;
+        delay_sum[lane] <= '0;
+        delay_carry[lane] <= '0;
         delay_value[lane] <= '0;
         gain_at_product[lane] <= '0;
         gain_at_delay[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        delay_low[lane] <= delay_low_full[lane][26:0];
-        delay_high[lane] <= delay_high_full[lane];
-        delay_value[lane] <= delay_sum_full[lane][33:15];
+        delay_sum[lane] <= delay_product_sum[lane];
+        delay_carry[lane] <= delay_product_carry[lane];
+        delay_value[lane] <= 19'((delay_sum[lane] + delay_carry[lane]) >> 15);
         gain_at_product[lane] <= gain_at_slope[lane];
         gain_at_delay[lane] <= gain_at_product[lane];
       end
@@ -355,7 +362,7 @@ module tical_correct (
     end
   end
 
-  // The delay bank is the last to load, and its stage reads it while the marker is in the slope register
+  // Busy until the delay stage has taken the marked word
   always_comb begin
     apply_busy = 1'b0;
     for (int stage = STAGE_INPUT; stage <= STAGE_SLOPE; stage++) begin

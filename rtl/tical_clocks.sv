@@ -1,0 +1,226 @@
+// =============================================================================
+// tical_clocks.sv
+// Clock switches, rate register and reset sequencing
+// =============================================================================
+
+module tical_clocks (
+  input  logic clk_smp_a,
+  input  logic clk_smp_b,
+  input  logic clk_cfg,
+  input  logic clk_test,
+  input  logic test_mode,
+  input  logic rst_core_n,
+  input  logic rst_cfg_n,
+  input  logic rate_select_cfg,
+  input  logic correct_enable_cfg,
+  input  logic rate_hold,
+  output logic clk_core,
+  output logic clk_conf,
+  output logic rst_core_sync_n,
+  output logic rst_conf_sync_n,
+  output logic rst_port_sync_n,
+  output logic rate_active,
+  output logic rate_pending,
+  output logic correct_enable,
+  output logic clock_ready
+);
+
+  // ---------------------------------------------------------------------------
+  // Switch resets
+  // ---------------------------------------------------------------------------
+
+  logic run_a;
+  logic run_b;
+  logic run_cfg;
+
+  tical_sync #(.FALLING_EDGE(1'b1)) u_run_a_sync (
+    .clk   (clk_smp_a),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (run_a)
+  );
+
+  tical_sync #(.FALLING_EDGE(1'b1)) u_run_b_sync (
+    .clk   (clk_smp_b),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (run_b)
+  );
+
+  tical_sync #(.FALLING_EDGE(1'b1)) u_run_cfg_sync (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (1'b1),
+    .q     (run_cfg)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Core switch
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] core_select;
+  logic [2:0] core_clear_n;
+  logic [2:0] core_enable;
+
+  // inputs: 0 clk_smp_a, 1 clk_smp_b, 2 clk_test
+  assign core_select[0] = ~test_mode & ~rate_active & run_a;
+  assign core_select[1] = ~test_mode & rate_active & run_b;
+  assign core_select[2] = test_mode;
+
+  assign core_clear_n[0] = ~test_mode;
+  assign core_clear_n[1] = ~test_mode;
+  assign core_clear_n[2] = test_mode;
+
+  tical_clock_switch #(.INPUTS(3)) u_core_switch (
+    .clk_in  ({clk_test, clk_smp_b, clk_smp_a}),
+    .select  (core_select),
+    .clear_n (core_clear_n),
+    .enable  (core_enable),
+    .clk_out (clk_core)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Configuration switch
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] conf_select;
+  logic [1:0] conf_clear_n;
+
+  assign conf_select[0] = ~test_mode & run_cfg;
+  assign conf_select[1] = test_mode;
+
+  assign conf_clear_n[0] = ~test_mode;
+  assign conf_clear_n[1] = test_mode;
+
+  tical_clock_switch #(.INPUTS(2)) u_conf_switch (
+    .clk_in  ({clk_test, clk_cfg}),
+    .select  (conf_select),
+    .clear_n (conf_clear_n),
+    .enable  (),
+    .clk_out (clk_conf)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Domain resets
+  // ---------------------------------------------------------------------------
+
+  logic core_stopped;
+  logic core_reset_n;
+  logic core_reset_sync_n;
+  logic conf_reset_sync_n;
+  logic port_reset_n;
+  logic port_reset_sync_n;
+
+  // The core flops clear only once clk_core has stopped at the switch. In
+  // shift the synchronizer is held clear while rst_core_n is asserted, so the
+  // output mux sees two low inputs whenever test_mode changes.
+  assign core_stopped = ~|core_enable;
+  assign core_reset_n = rst_core_n | (~core_stopped & ~test_mode);
+
+  tical_sync u_core_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_reset_n),
+    .d     (1'b1),
+    .q     (core_reset_sync_n)
+  );
+
+  tical_sync u_conf_reset_sync (
+    .clk   (clk_conf),
+    .rst_n (rst_cfg_n),
+    .d     (1'b1),
+    .q     (conf_reset_sync_n)
+  );
+
+  // handshake reset, both ports asserted
+  assign port_reset_n = rst_cfg_n | rst_core_n;
+
+  tical_sync u_port_reset_sync (
+    .clk   (clk_conf),
+    .rst_n (port_reset_n),
+    .d     (1'b1),
+    .q     (port_reset_sync_n)
+  );
+
+  // shift bypass
+  assign rst_core_sync_n = test_mode ? rst_core_n : core_reset_sync_n;
+  assign rst_conf_sync_n = test_mode ? rst_cfg_n : conf_reset_sync_n;
+  assign rst_port_sync_n = test_mode ? port_reset_n : port_reset_sync_n;
+
+  // ---------------------------------------------------------------------------
+  // Configuration inputs in clk_core
+  // ---------------------------------------------------------------------------
+
+  logic rate_request;
+  logic enable_request;
+
+  tical_sync u_rate_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (rate_select_cfg),
+    .q     (rate_request)
+  );
+
+  tical_sync u_enable_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (correct_enable_cfg),
+    .q     (enable_request)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Switch state in clk_core
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] enable_seen;
+
+  for (genvar i = 0; i < 3; i++) begin : seen
+    tical_sync u_enable_seen_sync (
+      .clk   (clk_core),
+      .rst_n (rst_core_sync_n),
+      .d     (core_enable[i]),
+      .q     (enable_seen[i])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rate register and correction enable
+  // ---------------------------------------------------------------------------
+
+  logic       rate_next;
+  logic [2:0] selected_next;
+
+  assign rate_next = (rate_hold | correct_enable) ? rate_active : rate_request;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      rate_active <= 1'b0;
+    end else begin
+      rate_active <= rate_next;
+    end
+  end
+
+  assign rate_pending = rate_active ^ rate_request;
+
+  // Readiness is judged against the rate about to be loaded, so it falls in
+  // the same cycle as a rate change and the enable cannot rise on the old clock.
+  assign selected_next[0] = ~test_mode & ~rate_next;
+  assign selected_next[1] = ~test_mode & rate_next;
+  assign selected_next[2] = test_mode;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      clock_ready <= 1'b0;
+    end else begin
+      clock_ready <= (enable_seen == selected_next);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      correct_enable <= 1'b0;
+    end else begin
+      correct_enable <= enable_request & ~rate_pending & clock_ready;
+    end
+  end
+
+endmodule

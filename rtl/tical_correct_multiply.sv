@@ -1,0 +1,84 @@
+// =============================================================================
+// tical_correct_multiply.sv
+// Radix-4 Booth multiplier with carry-save output
+// =============================================================================
+
+module tical_correct_multiply #(
+  parameter int          MULTIPLICAND_WIDTH = 17,
+  parameter int          MULTIPLIER_WIDTH   = 18,
+  parameter int          PRODUCT_WIDTH      = 33,
+  parameter logic [63:0] ADDEND             = 64'd0
+) (
+  input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
+  input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier,
+  output logic        [PRODUCT_WIDTH-1:0]      product_sum,
+  output logic        [PRODUCT_WIDTH-1:0]      product_carry
+);
+
+  localparam int DIGITS = MULTIPLIER_WIDTH / 2;
+  localparam int ROWS   = DIGITS + 2;
+
+  // Every row carries its sign bit inverted, which adds 2^(width + 2i). The
+  // constant row takes these back out together with the addend, so no row is
+  // sign-extended.
+  function automatic logic [PRODUCT_WIDTH-1:0] constant_row();
+    logic [PRODUCT_WIDTH-1:0] value;
+    value = PRODUCT_WIDTH'(ADDEND);
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      value = value - (PRODUCT_WIDTH'(1) << (MULTIPLICAND_WIDTH + 2 * digit));
+    end
+    return value;
+  endfunction
+
+  logic [PRODUCT_WIDTH-1:0] row [ROWS];
+  logic [PRODUCT_WIDTH-1:0] save_sum;
+  logic [PRODUCT_WIDTH-1:0] save_carry;
+  logic [PRODUCT_WIDTH-1:0] next_carry;
+
+  // Partial products
+  always_comb begin
+    row[DIGITS] = '0;
+    row[DIGITS + 1] = constant_row();
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic                        below;
+      logic                        single;
+      logic                        double;
+      logic                        negate;
+      logic [MULTIPLICAND_WIDTH:0] magnitude;
+      logic [MULTIPLICAND_WIDTH:0] selected;
+
+      below = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
+      single = multiplier[2 * digit] ^ below;
+      double = (multiplier[2 * digit + 1] & ~multiplier[2 * digit] & ~below)
+             | (~multiplier[2 * digit + 1] & multiplier[2 * digit] & below);
+      negate = multiplier[2 * digit + 1];
+
+      if (single) begin
+        magnitude = {multiplicand[MULTIPLICAND_WIDTH - 1], multiplicand};
+      end else if (double) begin
+        magnitude = {multiplicand, 1'b0};
+      end else begin
+        magnitude = '0;
+      end
+      selected = negate ? ~magnitude : magnitude;
+
+      row[digit] = PRODUCT_WIDTH'({~selected[MULTIPLICAND_WIDTH], selected[MULTIPLICAND_WIDTH - 1:0]}) << (2 * digit);
+      row[DIGITS][2 * digit] = negate;
+    end
+  end
+
+  // Carry-save reduction
+  always_comb begin
+    save_sum = row[0];
+    save_carry = row[1];
+    next_carry = '0;
+    for (int index = 2; index < ROWS; index++) begin
+      next_carry = ((save_sum & save_carry) | (save_sum & row[index]) | (save_carry & row[index])) << 1;
+      save_sum = save_sum ^ save_carry ^ row[index];
+      save_carry = next_carry;
+    end
+    product_sum = save_sum;
+    product_carry = save_carry;
+  end
+
+endmodule

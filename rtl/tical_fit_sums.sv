@@ -1,0 +1,150 @@
+// =============================================================================
+// tical_fit_sums.sv
+// Four banks of fourteen 40-bit fit sums
+// =============================================================================
+
+module tical_fit_sums #(
+  parameter int FIT_MULTIPLIERS = 6
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_enable,
+  input  logic              clear,
+  input  logic [3:0]        group_add,
+  input  logic [3:0][1:0]   group_lane,
+  input  logic [13:0][20:0] term,
+  input  logic [1:0]        read_lane,
+  input  logic [3:0]        read_index,
+  output logic [39:0]       read_data
+);
+
+  // Group of each sum, index 13 first
+  localparam logic [27:0] SUM_GROUP = {
+    2'd3, 2'd1, 2'd1, 2'd1, 2'd3, 2'd2, 2'd2,
+    2'd0, 2'd0, 2'd0, 2'd1, 2'd0, 2'd0, 2'd0
+  };
+
+  // Sums served by each adder, last adder first. The two sums of an adder
+  // must belong to groups that never add in the same cycle (15 for none).
+  // Six multipliers: groups 0 and 3 add in even cycles, 1 and 2 in odd ones.
+  localparam logic [31:0] SIX_FIRST  = {
+    4'd13, 4'd9, 4'd5, 4'd6, 4'd4, 4'd2, 4'd1, 4'd0
+  };
+  localparam logic [31:0] SIX_SECOND = {
+    4'd15, 4'd8, 4'd7, 4'd12, 4'd11, 4'd10, 4'd3, 4'd15
+  };
+
+  // Four multipliers: group 0 adds in one cycle of a sample, group 1 in the
+  // next and groups 2 and 3 together in the third.
+  localparam logic [27:0] FOUR_FIRST  = {
+    4'd12, 4'd6, 4'd5, 4'd4, 4'd2, 4'd1, 4'd0
+  };
+  localparam logic [27:0] FOUR_SECOND = {
+    4'd13, 4'd9, 4'd8, 4'd11, 4'd10, 4'd3, 4'd7
+  };
+
+  localparam int          ADDERS       = (FIT_MULTIPLIERS == 4) ? 7 : 8;
+  localparam logic [31:0] ADDER_FIRST  = (FIT_MULTIPLIERS == 4) ? 32'(FOUR_FIRST) : SIX_FIRST;
+  localparam logic [31:0] ADDER_SECOND = (FIT_MULTIPLIERS == 4) ? 32'(FOUR_SECOND) : SIX_SECOND;
+
+  logic [3:0][13:0][39:0] bank;
+  logic [3:0][3:0]        bank_clock;
+  logic [3:0][1:0]        select_lane;
+  logic [13:0][39:0]      current;
+  logic [13:0][39:0]      updated;
+
+  // ---------------------------------------------------------------------------
+  // Bank selection
+  // ---------------------------------------------------------------------------
+
+  // A group reads the bank of the sample that it holds, otherwise the host's
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    assign select_lane[g] = group_add[g] ? group_lane[g] : read_lane;
+  end
+
+  for (genvar i = 0; i < 14; i++) begin : g_current
+    logic [1:0] lane;
+
+    assign lane       = select_lane[SUM_GROUP[2*i +: 2]];
+    assign current[i] = lane[1] ? (lane[0] ? bank[3][i] : bank[2][i])
+                                : (lane[0] ? bank[1][i] : bank[0][i]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shared adders
+  // ---------------------------------------------------------------------------
+
+  for (genvar j = 0; j < ADDERS; j++) begin : g_adder
+    localparam int FIRST  = int'(ADDER_FIRST[4*j +: 4]);
+    localparam int SECOND = int'(ADDER_SECOND[4*j +: 4]);
+
+    logic [39:0] operand;
+    logic [20:0] addend;
+    logic [39:0] result;
+
+    if (SECOND != 15) begin : g_pair
+      logic second_turn;
+
+      assign second_turn = group_add[SUM_GROUP[2*SECOND +: 2]];
+      assign operand     = second_turn ? current[SECOND] : current[FIRST];
+      assign addend      = second_turn ? term[SECOND] : term[FIRST];
+      assign updated[SECOND] = result;
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(second_turn && group_add[SUM_GROUP[2*FIRST +: 2]]));
+    end else begin : g_single
+      assign operand = current[FIRST];
+      assign addend  = term[FIRST];
+    end
+
+    assign result         = clear ? '0 : operand + {{19{addend[20]}}, addend};
+    assign updated[FIRST] = result;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank registers
+  // ---------------------------------------------------------------------------
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic enable;
+
+      assign enable = clear | (group_add[g] & (group_lane[g] == 2'(k)));
+
+      tical_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (bank_clock[k][g])
+      );
+    end
+
+    for (genvar i = 0; i < 14; i++) begin : g_sum
+      logic [39:0] value;
+
+      always_ff @(posedge bank_clock[k][SUM_GROUP[2*i +: 2]] or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= updated[i];
+        end
+      end
+
+      assign bank[k][i] = value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Readout
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < 14; i++) begin
+      if (read_index == 4'(i)) begin
+        read_data = current[i];
+      end
+    end
+  end
+
+endmodule
