@@ -178,9 +178,13 @@ until the correction is active again. The configuration domain is not
 touched, so CONTROL keeps its value. After the reset the rate register follows
 RATE_SELECT again by the normal rule of section 6, and the correction becomes active
 once the switch has finished. A block that ran at rate B with correction enabled
-therefore resumes at rate B. A core-domain register transfer that has not been
-acknowledged when the reset asserts waits, and is carried out once the reset has
-ended, even if its access had already been made before the reset.
+therefore resumes at rate B. A core-domain register transfer that the core domain
+has not yet made when the reset asserts waits, and is carried out once the reset has
+ended. One that the core domain made before its flops cleared may be acknowledged
+while rst_core_n is still asserted, and the reset then clears its effect like any
+other register value. A transfer whose acknowledge arrives after rst_core_n has been
+released has therefore taken effect, and one acknowledged earlier has not survived
+the reset.
 
 4.3 Configuration reset alone
 -----------------------------

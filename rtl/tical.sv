@@ -177,7 +177,10 @@ module tical (
   logic [3:0]  sum_index;
   logic [39:0] sum_data;
 
-  tical_fit u_fit (
+  // Four multipliers came nearest the cell estimate at the first synthesis
+  tical_fit #(
+    .FIT_MULTIPLIERS (4)
+  ) u_fit (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
     .scan_enable   (scan_en),

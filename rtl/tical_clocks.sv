@@ -108,8 +108,15 @@ module tical_clocks (
   logic core_reset_n;
   logic core_reset_sync_n;
   logic conf_reset_sync_n;
+  logic core_in_reset;
+  logic conf_in_reset;
+  logic port_in_reset;
   logic port_reset_n;
   logic port_reset_sync_n;
+
+  // Each reset synchronizer holds the asserted state as a one, so that its
+  // output starts released and the power-up reset is an edge for every flop
+  // even in a simulator that starts all flops at zero.
 
   // The core flops clear only once clk_core has stopped at the switch. In
   // shift the synchronizer is held clear while rst_core_n is asserted, so the
@@ -117,29 +124,35 @@ module tical_clocks (
   assign core_stopped = ~|core_enable;
   assign core_reset_n = rst_core_n | (~core_stopped & ~test_mode);
 
-  tical_sync u_core_reset_sync (
+  tical_sync #(.RESET_VALUE(1'b1)) u_core_reset_sync (
     .clk   (clk_core),
     .rst_n (core_reset_n),
-    .d     (1'b1),
-    .q     (core_reset_sync_n)
+    .d     (1'b0),
+    .q     (core_in_reset)
   );
 
-  tical_sync u_conf_reset_sync (
+  assign core_reset_sync_n = ~core_in_reset;
+
+  tical_sync #(.RESET_VALUE(1'b1)) u_conf_reset_sync (
     .clk   (clk_conf),
     .rst_n (rst_cfg_n),
-    .d     (1'b1),
-    .q     (conf_reset_sync_n)
+    .d     (1'b0),
+    .q     (conf_in_reset)
   );
+
+  assign conf_reset_sync_n = ~conf_in_reset;
 
   // handshake reset, both ports asserted
   assign port_reset_n = rst_cfg_n | rst_core_n;
 
-  tical_sync u_port_reset_sync (
+  tical_sync #(.RESET_VALUE(1'b1)) u_port_reset_sync (
     .clk   (clk_conf),
     .rst_n (port_reset_n),
-    .d     (1'b1),
-    .q     (port_reset_sync_n)
+    .d     (1'b0),
+    .q     (port_in_reset)
   );
+
+  assign port_reset_sync_n = ~port_in_reset;
 
   // shift bypass
   assign rst_core_sync_n = test_mode ? rst_core_n : core_reset_sync_n;
