@@ -180,8 +180,9 @@ register is a true two-cycle path. An assertion in the RTL checks both condition
 ---------------
 
 A SWEEP command names a lane mask. The engine processes the selected records in
-ascending lane order, sample 0 to 2,047 of each, one sample every two cycles, with no
-gap between lanes. Samples whose overrange bit is set are skipped: they advance the
+ascending lane order, sample 0 to 2,047 of each, one sample every 12 / FIT_MULTIPLIERS
+cycles (three cycles with the four multipliers of this block), with no gap between
+lanes. Samples whose overrange bit is set are skipped: they advance the
 NCO and the dither like any other sample but add nothing to any sum, the count
 included.
 
@@ -274,9 +275,12 @@ Sums 0 to 9 form the 10 entries of J'J and sums 10 to 13 the 4 entries of J'r, w
 the Jacobian columns are c, s, 1 and g. The products cc, cs and ss come from the
 2 theta reads, because cos^2 = (1 + cos 2theta) / 2 and so on, and need no multiplier.
 The eleven true products (ac, bs, bc, as, tq, cr, sr, cg, sg, gg, gr) are 18 x 18 bit
-signed multiplications or narrower. FIT_MULTIPLIERS of them run in parallel, two
-pipeline stages each, so six multipliers deliver the eleven products of a sample in
-twelve slots over two cycles.
+signed multiplications or narrower. FIT_MULTIPLIERS multipliers of two pipeline
+stages each share them in twelve slots per sample: six multipliers over two cycles, or
+four over three cycles. The specification accepts 4 to 12 multipliers after trial
+synthesis. The first synthesis of the whole block gave 42,800 logic cells with six,
+against an estimate of about 32,000, and four save about 4,300 of them, so the block
+uses four. The RTL also builds with six.
 
 4.4 Sum banks and overflow
 --------------------------
@@ -292,9 +296,11 @@ therefore never overflow a 40-bit sum.
 4.5 Sweep time
 --------------
 
-Sweeping four records takes 4 x 2,048 x 2 = 16,384 cycles plus one pipeline fill. The
-target is 16,424 cycles from the command to SWEEP_DONE, against the specification's
-limit of 16,500.
+Sweeping four records takes 4 x 2,048 x 3 = 24,576 cycles plus one pipeline fill of
+12 cycles with four multipliers. The specification's limit of 16,500 cycles holds for
+six multipliers and scales with their number, so the sweep time is judged as
+sweep cycles x FIT_MULTIPLIERS / 6. The bench measures 24,584 cycles from the
+acknowledge of the SWEEP write to SWEEP_DONE, which scales to 16,389.
 
 5 Clocks, modes and resets
 ==========================

@@ -47,11 +47,14 @@ module tical_fit_sums #(
   localparam logic [31:0] ADDER_FIRST  = (FIT_MULTIPLIERS == 4) ? 32'(FOUR_FIRST) : SIX_FIRST;
   localparam logic [31:0] ADDER_SECOND = (FIT_MULTIPLIERS == 4) ? 32'(FOUR_SECOND) : SIX_SECOND;
 
-  logic [3:0][13:0][39:0] bank;
+  // A sum is kept as {high, low} plus a carry out of low that high has not
+  // taken yet. Each add takes the previous add's carry, so the loop through
+  // the shared adder is 20 bits long instead of 40.
+  logic [3:0][13:0][40:0] bank;
   logic [3:0][3:0]        bank_clock;
   logic [3:0][1:0]        select_lane;
-  logic [13:0][39:0]      current;
-  logic [13:0][39:0]      updated;
+  logic [13:0][40:0]      current;
+  logic [13:0][40:0]      updated;
 
   // ---------------------------------------------------------------------------
   // Bank selection
@@ -78,9 +81,11 @@ module tical_fit_sums #(
     localparam int FIRST  = int'(ADDER_FIRST[4*j +: 4]);
     localparam int SECOND = int'(ADDER_SECOND[4*j +: 4]);
 
-    logic [39:0] operand;
+    logic [40:0] operand;
     logic [20:0] addend;
-    logic [39:0] result;
+    logic [20:0] low_sum;
+    logic [19:0] high_sum;
+    logic [40:0] result;
 
     if (SECOND != 15) begin : g_pair
       logic second_turn;
@@ -97,7 +102,11 @@ module tical_fit_sums #(
       assign addend  = term[FIRST];
     end
 
-    assign result         = clear ? '0 : operand + {{19{addend[20]}}, addend};
+    // operand is {carry, high, low}
+    assign low_sum  = {1'b0, operand[19:0]} + {1'b0, addend[19:0]};
+    assign high_sum = operand[39:20] + {20{addend[20]}} + {19'd0, operand[40]};
+    assign result   = clear ? '0 : {low_sum[20], high_sum, low_sum[19:0]};
+
     assign updated[FIRST] = result;
   end
 
@@ -120,7 +129,7 @@ module tical_fit_sums #(
     end
 
     for (genvar i = 0; i < 14; i++) begin : g_sum
-      logic [39:0] value;
+      logic [40:0] value;
 
       always_ff @(posedge bank_clock[k][SUM_GROUP[2*i +: 2]] or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,13 +147,17 @@ module tical_fit_sums #(
   // Readout
   // ---------------------------------------------------------------------------
 
+  logic [40:0] read_value;
+
   always_comb begin
-    read_data = '0;
+    read_value = '0;
     for (int i = 0; i < 14; i++) begin
       if (read_index == 4'(i)) begin
-        read_data = current[i];
+        read_value = current[i];
       end
     end
   end
+
+  assign read_data = {read_value[39:20] + {19'd0, read_value[40]}, read_value[19:0]};
 
 endmodule
