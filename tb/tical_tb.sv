@@ -596,7 +596,8 @@ module tical_tb;
   bit cfg_reset_at_edge;
   bit ack_before = 1'b0;
 
-  always @(posedge clk_cfg) begin
+  // The port runs on clk_test in test mode.
+  task automatic check_port();
     req_at_edge       = reg_req;
     cfg_reset_at_edge = !rst_cfg_n;
     #0.5;
@@ -608,7 +609,10 @@ module tical_tb;
       if (reg_irq && !rst_cfg_n) fail("reg_irq high during a configuration reset");
     end
     ack_before = reg_ack;
-  end
+  endtask
+
+  always @(posedge clk_cfg) if (!test_mode) check_port();
+  always @(posedge clk_test) if (test_mode) check_port();
 
   // ---------------------------------------------------------------------------
   // Reset bookkeeping

@@ -86,6 +86,48 @@
     reg_expect(addr_record(lane, word), record_word(lane, word), $sformatf("RECORD %0d,%0d %0s", lane, word, what));
   endtask
 
+  logic [12:0] record_before [4][2048];
+
+  // A capture cut by a core reset leaves a prefix of its raw words, the same
+  // in every lane, and the previous record after it. The window around the
+  // estimated stop must hold the edge between the two.
+  task automatic check_cut_record(int stop_word);
+    logic [31:0] data;
+    logic [31:0] fresh;
+    logic [31:0] stale;
+    int          edge_word [4];
+
+    for (int k = 0; k < 4; k++) begin
+      edge_word[k] = -1;
+      for (int w = stop_word - 6; w <= stop_word + 6; w++) begin
+        reg_read(addr_record(k, w), data);
+        fresh = record_word(k, w);
+        stale = {3'b0, record_before[k][2 * w + 1], 3'b0, record_before[k][2 * w]};
+        if (data != fresh && data != stale)
+          fail($sformatf("RECORD %0d,%0d is %08h after a cut capture, neither new %08h nor old %08h", k, w, data, fresh,
+                         stale));
+        else if (data == fresh && data != stale && edge_word[k] >= 0)
+          fail($sformatf("RECORD %0d,%0d holds a new word after old word %0d", k, w, edge_word[k]));
+        else if (data == stale && data != fresh && edge_word[k] < 0)
+          edge_word[k] = w;
+      end
+    end
+
+    note($sformatf("cut capture ends before word %0d %0d %0d %0d (lanes 0 to 3), estimate %0d", edge_word[0],
+                   edge_word[1], edge_word[2], edge_word[3], stop_word));
+    for (int k = 0; k < 4; k++) begin
+      if (edge_word[k] < 0) fail($sformatf("record lane %0d shows no end of the cut capture near word %0d", k, stop_word));
+      else if (edge_word[k] != edge_word[0])
+        fail($sformatf("cut capture ends before word %0d in lane %0d but before word %0d in lane 0", edge_word[k], k,
+                       edge_word[0]));
+    end
+
+    // the record model follows the memories
+    if (edge_word[0] >= 0)
+      for (int k = 0; k < 4; k++)
+        for (int i = 2 * edge_word[0]; i < 2048; i++) record_model[k][i] = record_before[k][i];
+  endtask
+
   task automatic load_golden();
     int fd;
     fd = $fopen(vectors_path, "r");
@@ -557,6 +599,7 @@
     int          index [16];
     logic [31:0] theta;
     real         released;
+    int          stop_index;
 
     run_limit_ns = 500000.0;
     power_up();
@@ -634,6 +677,23 @@
     host_time = $realtime;
     reg_expect(addr_coef(2, 1), 32'h8000, "GAIN 2 read in the first cycle after a core reset");
     resume_correction();
+
+    // core reset in the first half of a capture, on both write phases
+    for (int phase = 0; phase < 2; phase++) begin
+      record_before = record_model;
+      host_grid();
+      reg_write(AddrCommand, CmdCapture);
+      wait_stream(600 + phase);
+      #2;
+      stop_index = stream_index;
+      core_reset_pulse(150.0);
+      reg_expect(AddrCoreStatus, 32'h0, "CORE_STATUS after a core reset in a capture");
+      reg_expect(AddrTimestamp, 32'h0, "TIMESTAMP after a core reset in a capture");
+      locate_record(start);
+      if (start < 0) return;
+      check_cut_record((stop_index - start) / 2);
+      resume_correction();
+    end
 
     // core reset alone at rate B with the correction enabled
     disable_correction();
@@ -1004,6 +1064,10 @@
     logic [31:0] status;
     bit          flag [6];
     int          falls;
+    logic [31:0] value;
+    bit          acked;
+    real         reset_at;
+    real         ack_time;
 
     run_limit_ns = 1.2e6;
     power_up();
@@ -1041,6 +1105,22 @@
     sweep_with(1, 5);
     sweep_with(2, 6);
     check_sums(4'hF, "after the sweeps with waiting requests");
+
+    // configuration reset with a THETA0 write waiting on a sweep
+    // The write has reached clk_core, so it is made once the sweep ends,
+    // without reg_ack, and the next request waits until then.
+    disable_correction();
+    release_valid();
+    value = $urandom;
+    reg_write(AddrCommand, sweep_command(4'h4));
+    cut_write(AddrTheta0, value, 20, 1, 150.0, acked, reset_at, ack_time);
+    if (acked) fail("THETA0 write waiting on a sweep acknowledged across a configuration reset");
+    reg_expect(AddrTheta0, value, "THETA0 after a configuration reset cut its write waiting on a sweep");
+    model_sweep(4'h4);
+    theta0_model = value;
+    reg_expect(AddrCoreStatus, SweepDone, "CORE_STATUS after the sweep with a cut THETA0 write");
+    reg_write(AddrCoreStatus, SweepDone);
+    enable_correction(1'b0);
 
     // APPLY and coefficient writes while APPLY_BUSY
     write_coefficients(random_coefficients());
@@ -1084,9 +1164,11 @@
   // ===========================================================================
 
   task automatic run_shift();
-    int start;
+    int          start;
+    logic [31:0] data;
+    bit          acked;
 
-    run_limit_ns = 200000.0;
+    run_limit_ns = 300000.0;
     power_up();
     stream_mode = ModeRandom;
     ovr_percent = 5;
@@ -1168,4 +1250,62 @@
     wait_checked(100);
     run_capture(start);
     if (start >= 0) check_record(1, 321, "after shift");
+
+    // joint reset in each 4 ns step of a CAPTURE write, released in shift
+    // The resets are released before clk_test starts, so no clock edge
+    // reaches the core flops while they are held. Whether or not the write
+    // was made, the core reset leaves no capture behind.
+    disable_correction();
+    release_valid();
+
+    // The read_hold assertion in tical_capture compares with the value taken
+    // before the reset, which no clock edge renews in these trials. Zero words
+    // are read into every record read register first, so that the reset
+    // leaves them unchanged.
+    lane_fixed = 4'hF;
+    for (int k = 0; k < 4; k++) lane_value[k] = '0;
+    reg_write(AddrCommand, CmdCapture);
+    wait_core_flag(CaptureDone, "CAPTURE_DONE of zero words");
+    reg_write(AddrCoreStatus, CaptureDone);
+    lane_fixed = '0;
+    for (int k = 0; k < 4; k++) reg_expect(addr_record(k, 700), 32'h0, $sformatf("RECORD %0d,700 of zero words", k));
+
+    for (int step = 0; step < 32; step++) begin
+      host_grid();
+      fork
+        reg_access(1'b1, AddrCommand, CmdCapture, data, acked);
+        begin
+          #(4.0 * step + 0.3);
+          rst_core_n = 1'b0;
+          #50;
+          rst_cfg_n = 1'b0;
+        end
+      join
+      #100;
+      test_mode = 1'b1;
+      #50;
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      #50;
+      run_test     = 1'b1;
+      host_on_test = 1'b1;
+      host_time    = -1.0;
+      reg_expect(AddrCoreStatus, 32'h0, $sformatf("CORE_STATUS in shift after a joint reset %0d ns into a CAPTURE write",
+                                                 4 * step));
+      reg_expect(AddrTimestamp, 32'h0, "TIMESTAMP in shift after a joint reset in a CAPTURE write");
+      host_on_test = 1'b0;
+
+      rst_core_n = 1'b0;
+      rst_cfg_n  = 1'b0;
+      #100;
+      run_test = 1'b0;
+      #100;
+      test_mode = 1'b0;
+      #150;
+      rst_cfg_n = 1'b1;
+      #7;
+      rst_core_n = 1'b1;
+      host_time  = -1.0;
+      wait_status(CoreReady, CoreReady, "CORE_READY after a reset released in shift");
+    end
   endtask
