@@ -1,0 +1,176 @@
+# =============================================================================
+# flow.mk
+# Synthesis, floorplan, scan, grid and placement targets
+# =============================================================================
+
+FLOW_OUT      := build/flow
+FLOW_THREADS  := 8
+FLOW_STAMPS   := $(FLOW_OUT)/stamps
+FLOW_LOGS     := $(FLOW_OUT)/logs
+ORFS_RESULTS  := $(FLOW_OUT)/orfs/results/ihp-sg13g2/tical/base
+
+FLOW_ENV = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(FLOW_OUT) TMPDIR=/tmp
+FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -exit
+
+FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
+FLOW_RTL    = $(sort $(wildcard rtl/*.sv))
+
+.PHONY: synth floorplan scan pdn global-place place timing-report flow-image \
+        check-floorplan check-floorplan-fault floorplan-narrow ci-flow ci-flow-fault \
+        flow-clean FORCE
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and the stamp of the stage
+# before. It is rewritten only when that content changes. Each database
+# depends on its own stamp and only in order on the database before it, so a
+# stage reruns on changed content and never on a touched date.
+STAMP_synth     = $(FLOW_RTL) flow/config.mk
+STAMP_floorplan = $(FLOW_STAMPS)/synth.sha flow/floorplan.tcl $(FLOW_COMMON) sdc/tical_flow.sdc
+STAMP_scan      = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl
+STAMP_pdn       = $(FLOW_STAMPS)/scan.sha flow/pdn.tcl
+STAMP_global    = $(FLOW_STAMPS)/pdn.sha flow/place_global.tcl $(TICAL_SCAN_STITCH_TCL)
+STAMP_place     = $(FLOW_STAMPS)/global.sha flow/place.tcl
+
+$(FLOW_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha
+$(FLOW_STAMPS)/scan.sha: $(FLOW_STAMPS)/floorplan.sha
+$(FLOW_STAMPS)/pdn.sha: $(FLOW_STAMPS)/scan.sha
+$(FLOW_STAMPS)/global.sha: $(FLOW_STAMPS)/pdn.sha
+$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/global.sha
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# ORFS decides by dates, so its work area is cleared and it runs whole
+$(FLOW_OUT)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	rm -rf $(FLOW_OUT)/orfs
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(FLOW_OUT)/orfs NUM_CORES=$(FLOW_THREADS) synth \
+	  > $(FLOW_LOGS)/1_synth.log 2>&1
+	mkdir -p $(FLOW_OUT)/synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_OUT)/synth/tical.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+synth: $(FLOW_OUT)/1_synth.odb
+
+# -----------------------------------------------------------------------------
+# Floorplan, scan replacement and power grid
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha | $(FLOW_OUT)/1_synth.odb
+	mkdir -p $(FLOW_LOGS) $(FLOW_OUT)/reports
+	$(FLOW_ENV) TICAL_SYNTH_ODB=$(FLOW_OUT)/1_synth.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/floorplan.tcl > $(FLOW_LOGS)/2_1_floorplan.log 2>&1
+
+$(FLOW_OUT)/2_2_scan.odb: $(FLOW_STAMPS)/scan.sha | $(FLOW_OUT)/2_1_floorplan.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/2_1_floorplan.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/scan.tcl > $(FLOW_LOGS)/2_2_scan.log 2>&1
+
+$(FLOW_OUT)/2_3_pdn.odb: $(FLOW_STAMPS)/pdn.sha | $(FLOW_OUT)/2_2_scan.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/2_2_scan.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_LOGS)/2_3_pdn.log 2>&1
+
+floorplan: $(FLOW_OUT)/2_1_floorplan.odb
+scan: $(FLOW_OUT)/2_2_scan.odb
+pdn: $(FLOW_OUT)/2_3_pdn.odb
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/3_1_global.odb: $(FLOW_STAMPS)/global.sha | $(FLOW_OUT)/2_3_pdn.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/2_3_pdn.odb TICAL_OUT_ODB=$@ \
+	  TICAL_SCAN_STITCH_TCL=$(TICAL_SCAN_STITCH_TCL) \
+	  $(FLOW_OPENROAD) flow/place_global.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
+	mkdir -p $(FLOW_OUT)/ci
+	cp $@ $(FLOW_OUT)/ci/tical.odb
+
+$(FLOW_OUT)/3_2_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_OUT)/3_1_global.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/3_1_global.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1
+	mkdir -p $(FLOW_OUT)/place
+	cp $@ $(FLOW_OUT)/place/tical.odb
+
+global-place: $(FLOW_OUT)/3_1_global.odb
+place: $(FLOW_OUT)/3_2_place.odb
+
+# Placed timing in every sign-off mode, one corner a session
+timing-report: $(FLOW_OUT)/3_2_place.odb
+	mkdir -p $(FLOW_OUT)/reports
+	for mode in func_a func_b shift; do for corner in slow fast; do \
+	  $(FLOW_ENV) TICAL_IN_ODB=$< TICAL_MODE=$$mode TICAL_CORNER=$$corner \
+	    $(FLOW_OPENROAD) flow/report_timing.tcl > $(FLOW_OUT)/reports/place_$${mode}_$$corner.txt 2>&1 || exit 1; \
+	  grep "^summary:" $(FLOW_OUT)/reports/place_$${mode}_$$corner.txt; \
+	done; done
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_OUT)/3_2_place.odb
+	$(FLOW_ENV) TICAL_FLOORPLAN_ODB=$(FLOW_OUT)/2_1_floorplan.odb TICAL_PLACED_ODB=$< \
+	  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design with one record SRAM
+# flipped to the other row's orientation.
+check-floorplan-fault: $(FLOW_OUT)/3_2_place.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_OUT_ODB=$(FLOW_OUT)/fault/flipped.odb \
+	  $(FLOW_OPENROAD) tests/cases/plant_flipped_sram.tcl > $(FLOW_LOGS)/fault_plant.log 2>&1
+	if $(FLOW_ENV) TICAL_FLOORPLAN_ODB=$(FLOW_OUT)/2_1_floorplan.odb TICAL_PLACED_ODB=$(FLOW_OUT)/fault/flipped.odb \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/fault_check.log 2>&1; then \
+	  echo "check_floorplan passed a flipped SRAM"; exit 1; fi
+	grep "^FAIL" $(FLOW_LOGS)/fault_check.log
+	test "$$(grep -c ^FAIL $(FLOW_LOGS)/fault_check.log)" = 1
+	grep -q "^FAIL orientation/u_capture.u_record_0_0.u_sram" $(FLOW_LOGS)/fault_check.log
+	@echo "check_floorplan failed on the flipped SRAM, as it must"
+
+# A core sized for 62% is too narrow for a record row, and the floorplan
+# must stop on it rather than place illegal macros.
+floorplan-narrow: $(FLOW_OUT)/1_synth.odb
+	mkdir -p $(FLOW_OUT)/fault
+	if $(FLOW_ENV) TICAL_FLOW_DIR=$(CURDIR)/$(FLOW_OUT)/fault TICAL_UTILIZATION=0.62 \
+	    TICAL_SYNTH_ODB=$< TICAL_OUT_ODB=$(FLOW_OUT)/fault/narrow.odb \
+	    $(FLOW_OPENROAD) flow/floorplan.tcl > $(FLOW_LOGS)/fault_narrow.log 2>&1; then \
+	  echo "floorplan accepted a core too narrow for the record rows"; exit 1; fi
+	grep "record row needs" $(FLOW_LOGS)/fault_narrow.log
+
+# Synthesis through global placement, held to every sign-off mode's constraints
+ci-flow: $(FLOW_OUT)/3_1_global.odb
+	for mode in func_a func_b shift; do \
+	  $(FLOW_ENV) TICAL_IN_ODB=$< TICAL_MODE=$$mode \
+	    $(FLOW_OPENROAD) flow/ci_check.tcl > $(FLOW_LOGS)/ci_$$mode.log 2>&1; \
+	  status=$$?; \
+	  if grep -q "^\[WARNING STA-" $(FLOW_LOGS)/ci_$$mode.log; then \
+	    grep "^\[WARNING STA-" $(FLOW_LOGS)/ci_$$mode.log; status=1; fi; \
+	  grep "^ci:" $(FLOW_LOGS)/ci_$$mode.log; \
+	  if [ $$status -ne 0 ]; then echo "ci-flow failed in $$mode"; exit 1; fi; \
+	done
+
+# ci-flow's checks must fail on a func_a constraint whose pin name is wrong
+ci-flow-fault: $(FLOW_OUT)/3_1_global.odb
+	mkdir -p $(FLOW_OUT)/fault
+	sed 's|u_core_switch.u_gate_1/B|u_core_switch.u_gate_9/B|' sdc/tical_func_a.sdc > $(FLOW_OUT)/fault/tical_misnamed.sdc
+	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_MODE=func_a TICAL_SDC_FILE=$(FLOW_OUT)/fault/tical_misnamed.sdc \
+	  $(FLOW_OPENROAD) flow/ci_check.tcl > $(FLOW_LOGS)/fault_ci.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q "^\[WARNING STA-" $(FLOW_LOGS)/fault_ci.log; then \
+	  echo "ci_check passed a misnamed constraint"; exit 1; fi
+	grep "^\[WARNING STA-\|^ci:" $(FLOW_LOGS)/fault_ci.log
+
+flow-clean:
+	rm -rf $(FLOW_OUT)/orfs $(FLOW_STAMPS) $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth $(FLOW_OUT)/ci $(FLOW_OUT)/place
+
+# Picture of the placed layout for the run records
+flow-image: $(FLOW_OUT)/3_2_place.odb
+	mkdir -p $(FLOW_OUT)/reports
+	TICAL_IN_ODB=$< TICAL_IMAGE=$(FLOW_OUT)/reports/tical_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_OPENROAD) flow/layout_image.tcl > $(FLOW_LOGS)/image.log 2>&1

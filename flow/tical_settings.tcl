@@ -1,0 +1,82 @@
+# =============================================================================
+# tical_settings.tcl
+# Physical flow settings by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+
+set threads                 8
+set signoff_sdc_modes       {func_a func_b shift}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set target_utilization      0.52
+set utilization_tolerance   0.005
+set die_aspect              1.5
+set core_margin_x           9.60
+set core_margin_y           11.34
+
+set record_master           RM_IHPSG13_1P_512x32_c2_bm_bist
+set table_master            RM_IHPSG13_1P_256x16_c2_bm_bist
+set record_lane_gap         20.0
+set record_min_gap          60.0
+set fit_band_height         480.0
+set table_gap               40.0
+set macro_halo              20.0
+
+# Row N holds lanes 2 and 3, pins south; row M holds lanes 0 and 1, pins north
+set record_rows {
+  N R0 {2 3}
+  M MX {0 1}
+}
+
+set pin_layer_horizontal    Metal3
+set pin_layer_vertical      Metal2
+set pin_size                {0.40 0.40}
+
+# -----------------------------------------------------------------------------
+# Tracks and routing
+# -----------------------------------------------------------------------------
+
+set track_layers            {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x           0.48
+set track_pitch_y           0.42
+set signal_layer_min        Metal2
+set signal_layer_max        Metal5
+set clock_layer_min         Metal4
+set clock_layer_max         Metal5
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width              0.44
+set stripe_tm1_width        2.20
+set stripe_tm1_pitch        50.40
+set stripe_tm1_offset       12.60
+set macro_m5_width          2.00
+set macro_m5_pitch          20.00
+set macro_m5_offset         5.00
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density           0.62
+set setup_slack_margin      0.05
+set hold_slack_margin       0.05
+set max_utilization         80
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}

@@ -1,0 +1,143 @@
+# =============================================================================
+# tical_flow.sdc
+# Synthesis and repair constraints, all modes at once
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk_smp_a -period  8.0 [get_ports clk_smp_a]
+create_clock -name clk_smp_b -period 10.0 [get_ports clk_smp_b]
+create_clock -name clk_cfg   -period 25.0 [get_ports clk_cfg]
+create_clock -name clk_test  -period 40.0 [get_ports clk_test]
+
+set_clock_uncertainty -setup 0.25 [get_clocks {clk_smp_a clk_cfg clk_test}]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_smp_b]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Clock switches
+# -----------------------------------------------------------------------------
+
+# The flow times the core tree at its fastest clock. test_mode and scan_en
+# stay free, so that scan shift paths are timed at 8 ns and get hold repair.
+set_case_analysis 1 [get_pins u_clocks.u_core_switch.u_gate_0/B]
+# Only clk_smp_a reaches the core tree
+set_case_analysis 0 [get_pins u_clocks.u_core_switch.u_gate_1/B]
+# Only clk_smp_a reaches the core tree
+set_case_analysis 0 [get_pins u_clocks.u_core_switch.third.u_gate_2/B]
+
+# Only clk_cfg reaches the configuration tree
+set_case_analysis 1 [get_pins u_clocks.u_conf_switch.u_gate_0/B]
+# Only clk_cfg reaches the configuration tree
+set_case_analysis 0 [get_pins u_clocks.u_conf_switch.u_gate_1/B]
+
+# The timer's clock network ignores case analysis, so every core register
+# would see all three clocks (check_setup -multiple_clock). The unselected
+# inputs are therefore also cut at their gates.
+# clk_smp_b input of the core switch, unused in this mode
+set_disable_timing -from A -to Y [get_cells u_clocks.u_core_switch.u_gate_1]
+# clk_test input of the core switch, unused in this mode
+set_disable_timing -from A -to Y [get_cells u_clocks.u_core_switch.third.u_gate_2]
+# clk_test input of the configuration switch, unused in this mode
+set_disable_timing -from A -to Y [get_cells u_clocks.u_conf_switch.u_gate_1]
+
+# -----------------------------------------------------------------------------
+# Environment
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set_max_fanout 8 [current_design]
+
+# -----------------------------------------------------------------------------
+# Sample interface
+# -----------------------------------------------------------------------------
+
+set adc_ports [get_ports {adc_data[*] adc_ovr[*]}]
+set_input_delay -clock clk_smp_a -max 3.6 $adc_ports
+set_input_delay -clock clk_smp_a -min 0.0 $adc_ports
+
+set cor_ports [get_ports {cor_data[*] cor_ovr[*] cor_valid}]
+set_output_delay -clock clk_smp_a -max 3.6 $cor_ports
+set_output_delay -clock clk_smp_a -min 0.0 $cor_ports
+
+# -----------------------------------------------------------------------------
+# Register port
+# -----------------------------------------------------------------------------
+
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_cfg -max 10.0 $reg_inputs
+set_input_delay -clock clk_cfg -min  0.0 $reg_inputs
+
+set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_output_delay -clock clk_cfg -max 10.0 $reg_outputs
+set_output_delay -clock clk_cfg -min  0.0 $reg_outputs
+
+# -----------------------------------------------------------------------------
+# Scan ports
+# -----------------------------------------------------------------------------
+
+# Shift runs at clk_smp_a here, so half its period is left outside
+set_input_delay  -clock clk_smp_a -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_smp_a -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_smp_a -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_smp_a -min 0.0 [get_ports {scan_out[*]}]
+
+# scan_en gets a delay only so that repair builds a tree for its fanout
+# rather than a chain of buffers
+set_input_delay  -clock clk_smp_a -max 2.0 [get_ports scan_en]
+set_input_delay  -clock clk_smp_a -min 0.0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# Both resets are asynchronous. They reach reset synchronizers, and every
+# flop through the shift bypass, so they are bounded but not held.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
+# Asynchronous assertion has no hold relation to any clock
+set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n}]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+# The four clocks are asynchronous. Every crossing ends on a two-flop
+# synchronizer or on data held until a synchronized qualifier arrives, so it
+# is bounded to one core period and its hold check is removed.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
+# Unrelated edges, no hold relation
+set_false_path -hold -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
+# Crossings into clk_smp_b, as above
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
+# Unrelated edges, no hold relation
+set_false_path -hold -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
+# Crossings into clk_cfg, as above
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
+# Unrelated edges, no hold relation
+set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
+# Crossings into clk_test, as above
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_cfg}] -to [get_clocks clk_test]
+# Unrelated edges, no hold relation
+set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_cfg}] -to [get_clocks clk_test]
+
+# -----------------------------------------------------------------------------
+# Record SRAM read
+# -----------------------------------------------------------------------------
+
+# A record word is read two cycles before its lane's read register loads,
+# and no other access reaches that SRAM in between (read_gap and read_load
+# assertions in tical_capture).
+set_multicycle_path -setup 2 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -to [get_cells {u_capture.read_bank[*].data[*]*}]
+# Hold stays on the launch edge
+set_multicycle_path -hold 1 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -to [get_cells {u_capture.read_bank[*].data[*]*}]
