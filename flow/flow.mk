@@ -174,3 +174,10 @@ flow-image: $(FLOW_OUT)/3_2_place.odb
 	mkdir -p $(FLOW_OUT)/reports
 	TICAL_IN_ODB=$< TICAL_IMAGE=$(FLOW_OUT)/reports/tical_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) flow/layout_image.tcl > $(FLOW_LOGS)/image.log 2>&1
+
+# Trial global route of the placed design: overflow and congestion map
+congestion: $(FLOW_OUT)/3_2_place.odb
+	mkdir -p $(FLOW_OUT)/reports
+	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_REPORT_DIR=$(CURDIR)/$(FLOW_OUT)/reports \
+	  $(FLOW_OPENROAD) flow/congestion.tcl > $(FLOW_LOGS)/congestion.log 2>&1
+	grep -A12 "Final congestion report" $(FLOW_LOGS)/congestion.log

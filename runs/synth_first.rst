@@ -47,5 +47,5 @@ u_correct 18,270) and 616,375 um2, which is still 25% over the requirement's
 =============
 
 The attribution of unnamed gates to units follows the netlist, not the RTL,
-so gates shared between units are counted once in whichever unit reads them
+so a gate that feeds two units is counted once, in whichever unit reads it
 first.

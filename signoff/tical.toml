@@ -7,7 +7,7 @@ include = "signoff/tical.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/tical_synth.v"
+synth = "build/flow/synth/tical.v"
 odb   = "build/flow/final/tical.odb"
 gds   = "build/flow/final/tical.gds"
 

@@ -1,0 +1,43 @@
+.. =============================================================================
+.. README.rst
+.. Table of implementation runs
+.. =============================================================================
+
+==========
+Run table
+==========
+
+1 Runs
+======
+
+Each run that decided something is listed below, with a record of its own where it
+needed one. Setup and hold are the worst slack at the slow and fast corner in func_a,
+from the mode's own constraints, with ideal clocks before the clock tree. Area is the
+standard-cell area without the SRAMs. Every run used 8 threads.
+
+=====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
+Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
+=====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
+synth_first            synthesis         n/a       n/a        n/a      n/a       n/a    646,257      synth_first.rst
+floorplan_narrow_core  floorplan (stop)  n/a       n/a        n/a      n/a       n/a    616,375      floorplan_narrow_core.rst
+pdn_metal5_channels    power grid        n/a       n/a        n/a      n/a       n/a    616,375      pdn_metal5_channels.rst
+place_four_mult        placement         -0.404    -80.0      +0.050   n/a       n/a    616,375      place.rst
+place_split_sums       placement         -0.072    -2.3       +0.050   see 2     n/a    see 2        place.rst
+=====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
+
+2 Latest placement
+==================
+
+The latest placed run (place_split_sums) gives the figures below for every mode and
+corner, from ``make timing-report``.
+
+======  ======  ==============  ==============  =============
+Mode    Corner  Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)
+======  ======  ==============  ==============  =============
+func_a  slow    -0.072          -2.303          +0.129
+func_a  fast    +3.228          0.000           +0.050
+func_b  slow    +1.878          0.000           +0.129
+func_b  fast    +4.245          0.000           +0.050
+shift   slow    +3.429          0.000           +0.198
+shift   fast    +5.958          0.000           +0.050
+======  ======  ==============  ==============  =============
