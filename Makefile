@@ -26,7 +26,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/mutants
 
 early: place
 	$(SIGNOFF) --early build/flow/place/tical.odb --out build/signoff/early

@@ -157,7 +157,7 @@ set gap [expr {$record_min_gap + ($core_width - $row_width) / 2.0}]
 set row_bottom(N) [expr {$core_top - $record_height}]
 set row_bottom(M) [expr {$row_bottom(N) - $fit_band_height - $record_height}]
 
-# Macros go exactly where the plan puts them, on the manufacturing grid, and
+# Macros go exactly to the computed places, on the manufacturing grid, and
 # must lie inside the core. Their pins miss the tracks at any offset.
 proc place_sram {name x y orientation} {
   global core_left core_bottom core_right core_top

@@ -8,14 +8,12 @@
 # -----------------------------------------------------------------------------
 
 set threads                 8
-set signoff_sdc_modes       {func_a func_b shift}
 
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 
 set target_utilization      0.52
-set utilization_tolerance   0.005
 set die_aspect              1.5
 set core_margin_x           9.60
 set core_margin_y           11.34

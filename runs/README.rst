@@ -12,8 +12,10 @@ Run table
 
 Each run that decided something is listed below, with a record of its own where it
 needed one. Setup and hold are the worst slack at the slow and fast corner in func_a,
-from the mode's own constraints, with ideal clocks before the clock tree. Area is the
-standard-cell area without the SRAMs. Every run used 8 threads.
+from the mode's own constraints (the flow constraints for place_rebuffer_chains), with
+ideal clocks before the clock tree. Area is the synthesized standard-cell area without
+the SRAMs, or the area after scan replacement and repair where the stage placed cells.
+Every run used 8 threads.
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -21,8 +23,10 @@ Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow 
 synth_first            synthesis         n/a       n/a        n/a      n/a       n/a    646,257      synth_first.rst
 floorplan_narrow_core  floorplan (stop)  n/a       n/a        n/a      n/a       n/a    616,375      floorplan_narrow_core.rst
 pdn_metal5_channels    power grid        n/a       n/a        n/a      n/a       n/a    616,375      pdn_metal5_channels.rst
-place_four_mult        placement         -0.404    -80.0      +0.050   n/a       n/a    616,375      place.rst
-place_split_sums       placement         -0.072    -2.3       +0.050   see 2     n/a    see 2        place.rst
+place_rebuffer_chains  placement         -2.31     -103.8     +0.050   n/a       n/a    n/a          place_rebuffer_chains.rst
+place_four_mult        placement         -0.404    -80.0      +0.050   n/a       n/a    616,375      place_four_mult.rst
+place_split_sums       placement         -0.072    -2.3       +0.050   n/a       n/a    608,120      place_split_sums.rst
+congestion_first       global route      n/a       n/a        n/a      591       n/a    757,461      congestion_first.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest placement

@@ -22,7 +22,7 @@ The stage stopped before placing any SRAM:
 
 A row is four SRAMs of 416.64 um, two lane gaps of 20 um and the west and
 centre gaps of 60 um, which makes 1,826.56 um. At 52% the same netlist gives
-a core of 1,891.7 um, and the 65 um left over goes to the west and centre
+a core of 1,955.0 um, and the 128.5 um left over goes to the west and centre
 gaps.
 
 3 Not checked

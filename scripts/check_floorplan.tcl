@@ -3,8 +3,8 @@
 # Placed design and flow settings against floorplan targets
 # =============================================================================
 
-# The targets below come from the block plan and the specification. The flow
-# settings are read only to be compared with them.
+# Floorplan and scan targets. The flow settings are read only to be compared
+# with them, never used in their place.
 set target_utilization  0.52
 set utilization_limit   0.005
 set target_aspect       1.5

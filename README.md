@@ -16,14 +16,15 @@ run named beside them, on commit a0f938a or later as noted in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | bench (`signoff --only bench`) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | bench, test=workload |
-| cells | about 32,000 | 39,970 logic cells (four fit multipliers), missed | synth_first |
-| utilization at start | 52% | 51.84% | floorplan, synth_first |
-| outline | 1.5:1, long side west to east | core 1,976.6 x 1,307.9 um | floorplan |
-| setup, func_a slow corner | 0 ns | -0.072 ns placed, ideal clocks | place, runs/README.rst |
-| setup, func_b and shift slow corner | 0 ns | +1.878 and +3.429 ns placed | place |
-| hold, fast corner | 0 ns | +0.050 ns placed | place |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | bench and goals checks (`make mutants`) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | bench, test=workload; goals check |
+| cells | about 32,000 | 39,664 logic cells with four fit multipliers (42,772 with six) | synth_first, place_split_sums |
+| utilization at start | 52% | 51.82% | place_split_sums |
+| outline | 1.5:1, long side west to east | die 1,968.5 x 1,312.3 um, core 1,949.3 x 1,289.0 um | place_split_sums |
+| setup, func_a slow corner | 0 ns | -0.072 ns placed, ideal clocks | place_split_sums |
+| setup, func_b and shift slow corner | 0 ns | +1.878 and +3.429 ns placed | place_split_sums |
+| hold, fast corner | 0 ns | +0.050 ns placed | place_split_sums |
+| global-route overflow | 0 before detailed routing | 591, all around the table SRAMs | congestion_first |
 | insertion delay | at most 3.0 ns | not built yet | |
 | skew per tree | at most 0.6 ns | not built yet | |
 | static IR drop | at most 3% per rail | not run | |
@@ -34,7 +35,7 @@ run named beside them, on commit a0f938a or later as noted in runs/.
 
 Open items: the clock trees, scan stitching, routing, GDS, the full sign-off run and
 the project's own netlist scripts (scan shift, four-state reset, clock-switch report,
-insertion delay and skew) have not run. The cell count is 25% over the requirement's
+insertion delay and skew) have not run. The cell count is 24% over the requirement's
 estimate, mainly in the correction path's eight multipliers and FIR.
 
 ## Use
