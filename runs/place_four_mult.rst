@@ -55,8 +55,9 @@ place_four_mult   -0.40             -0.404           -80.0
 place_split_sums  -0.07             -0.072           -2.3
 ================  ================  ===============  ===============
 
-Setup repair changed between the two runs as well (run place_rebuffer_chains), so the
-gain is not the split's alone. The remaining misses are again sum bank bits and the
+Both runs removed the setup repair's buffer chains (run place_rebuffer_chains), whose
+record shows the same step with the flow constraints (-0.40 ns before the split, -0.07
+ns after it). The remaining misses are again sum bank bits and the
 register port's read data, 72 ps short. They are left for the clock
 tree stage, where the tree's latency and the final repair decide them. The select
 fan-out from the register port's sum address is still on these paths, although it

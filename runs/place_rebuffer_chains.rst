@@ -7,7 +7,8 @@ Run place_rebuffer_chains: setup repair chains
 
 Placement (``flow/place.tcl``) runs repair_design, legalization, setup repair
 and hold repair with the slow and fast corners loaded together and the flow
-constraints. The first placed run on 2026-12-23 ended far below the setup
+constraints. The first placed run on 2026-12-23, on the RTL before commit
+bdfa339, ended far below the setup
 slack that repair_timing itself had reported.
 
 2 Diagnosis
@@ -42,13 +43,16 @@ The table gives the figures at the end of the stage.
 variant            setup WNS (ns)  TNS (ns)     hold (ns)
 ================= =============== ============ ==========
 chains kept           -2.31        -103.82       0.05
-chains removed        -0.40         -80.07       0.05
+chains removed        -0.07          -2.31       0.05
 ================= =============== ============ ==========
 
-The second run removed 242 chained cells.
+The second run removed 473 chained cells. Both variants stood at -0.064 ns
+after the first setup repair. With the chains kept the slack fell to
+-2.31 ns over hold repair and legalization, and with them removed it ended
+at -0.07 ns.
 
 4 Open
 ======
 
-Both variants reach about -0.06 ns at the end of setup repair and lose slack
-in hold repair and the final legalization, which has not been explained.
+Why hold repair and legalization cost the kept chains 2.2 ns has not been
+traced further.

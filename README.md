@@ -33,7 +33,10 @@ run named beside them, on commit a0f938a or later as noted in runs/.
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants (CI) |
 | coverage | 90% of lines and branches | 99.6% and 99.6% | coverage (CI) |
 
-Open items: the clock trees, scan stitching, routing, GDS, the full sign-off run and
+Open items: the power grid has no Metal5 stripes over the standard cells yet, because
+pdngen stalled or stopped (PDN-0179) with them, so the core rails join the TopMetal1
+pins directly and Metal5 runs only over the SRAMs (run pdn_metal5_channels); this
+differs from the specification's grid, and IR drop has not been analysed. The clock trees, scan stitching, routing, GDS, the full sign-off run and
 the project's own netlist scripts (scan shift, four-state reset, clock-switch report,
 insertion delay and skew) have not run. The cell count is 24% over the requirement's
 estimate, mainly in the correction path's eight multipliers and FIR.
