@@ -27,6 +27,7 @@ place_rebuffer_chains  placement         -2.31     -103.8     +0.050   n/a      
 place_four_mult        placement         -0.404    -80.0      +0.050   n/a       n/a    616,375      place_four_mult.rst
 place_split_sums       placement         -0.072    -2.3       +0.050   n/a       n/a    608,120      place_split_sums.rst
 congestion_first       global route      n/a       n/a        n/a      591       n/a    757,461      congestion_first.rst
+congestion_tables_r0   global route      -0.04     -0.65      +0.050   0         n/a    n/a          congestion_tables_r0.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest placement

@@ -24,7 +24,7 @@ run named beside them, on commit a0f938a or later as noted in runs/.
 | setup, func_a slow corner | 0 ns | -0.072 ns placed, ideal clocks | place_split_sums |
 | setup, func_b and shift slow corner | 0 ns | +1.878 and +3.429 ns placed | place_split_sums |
 | hold, fast corner | 0 ns | +0.050 ns placed | place_split_sums |
-| global-route overflow | 0 before detailed routing | 591, all around the table SRAMs | congestion_first |
+| global-route overflow | 0 before detailed routing | 591, all around the table SRAMs; 0 with both tables facing south (scratch run, not yet in the flow) | congestion_first, congestion_tables_r0 |
 | insertion delay | at most 3.0 ns | not built yet | |
 | skew per tree | at most 0.6 ns | not built yet | |
 | static IR drop | at most 3% per rail | not run | |
