@@ -191,14 +191,15 @@ set centre_gap_x [expr {$core_left + $gap + 2.0 * $record_width + $record_lane_g
 # Phase tables
 # -----------------------------------------------------------------------------
 
-# Stacked at the east end of the fit band with their pins facing each other
+# Stacked at the east end of the fit band, both with pins south, so that only the
+# sine table's pins face the gap (run congestion_tables_r0)
 set table [[ord::get_db] findMaster $table_master]
 set table_width  [expr {[$table getWidth]  / double($dbu)}]
 set table_height [expr {[$table getHeight] / double($dbu)}]
 set band_bottom  [expr {$row_bottom(M) + $record_height}]
 set table_x      [expr {$core_right - $table_width}]
 set table_bottom [expr {$band_bottom + ($fit_band_height - 2.0 * $table_height - $table_gap) / 2.0}]
-place_sram u_fit.u_table_cos.u_sram $table_x $table_bottom MX
+place_sram u_fit.u_table_cos.u_sram $table_x $table_bottom R0
 place_sram u_fit.u_table_sin.u_sram $table_x [expr {$table_bottom + $table_height + $table_gap}] R0
 
 # -----------------------------------------------------------------------------

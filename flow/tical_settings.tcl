@@ -23,7 +23,7 @@ set table_master            RM_IHPSG13_1P_256x16_c2_bm_bist
 set record_lane_gap         20.0
 set record_min_gap          60.0
 set fit_band_height         480.0
-set table_gap               40.0
+set table_gap               60.0
 set macro_halo              20.0
 
 # Row N holds lanes 2 and 3, pins south; row M holds lanes 0 and 1, pins north

@@ -290,6 +290,70 @@ check [expr {[llength $plain_flops] == 0}] scan/replaced \
 check [expr {$loose_enables == 0}] scan/enable "$loose_enables scan flops not on scan_en"
 puts "      $scan_flops scan flops"
 
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Each chain is followed from its scan_in port through SCD and Q, across
+# buffers, to its scan_out port. Every scan flop must lie on exactly one chain.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc next_in_chain {net} {
+  set nets [list $net]
+  for {set level 0} {$level < 20 && [llength $nets]} {incr level} {
+    set buffered {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+      }
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+          lappend buffered [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $buffered
+  }
+  return [list none ""]
+}
+
+set chain_count 8
+set on_chain 0
+set chain_lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set last ""
+  set end none
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    lassign [next_in_chain $net] kind item
+    if {$kind ne "flop"} { set end $kind; set end_port $item; break }
+    incr length
+    set last $item
+    set net [[$item findITerm Q] getNet]
+  }
+  check [expr {$end eq "port" && $end_port eq "scan_out\[$chain\]"}] chain/$chain/ends \
+    "scan_in\[$chain\] does not reach scan_out\[$chain\] ($length flops, ends: $end)"
+  if {$last ne ""} {
+    check [expr {![string match *sync_stage1* [$last getName]]}] chain/$chain/last \
+      "ends on the synchronizer first stage [$last getName]"
+  }
+  incr on_chain $length
+  lappend chain_lengths $length
+}
+check [expr {$on_chain == $scan_flops}] chain/all "$on_chain of $scan_flops scan flops on the chains"
+puts "      chain lengths: [join $chain_lengths { }]"
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
