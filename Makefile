@@ -7,9 +7,9 @@ SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF := signoff run signoff/tical.toml -j $(THREADS)
 
-.PHONY: all ci ci-early bench mutants early signoff
+.PHONY: all ci ci-early bench mutants early signoff handoff
 
-all: place
+all: finish
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -17,6 +17,9 @@ all: place
 
 include model/model.mk
 include flow/flow.mk
+-include scripts/clock_checks.mk
+-include scripts/switch_sim.mk
+-include scripts/netlist_sim.mk
 
 # ------------------------------------------------------------------------------
 # Function checks
@@ -45,5 +48,20 @@ ci-early:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-signoff: place
-	$(SIGNOFF)
+signoff: finish
+	$(SIGNOFF) --out build/signoff/tical
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+handoff: views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp $(FINAL_DIR)/tical.gds $(FINAL_DIR)/tical.lef $(FINAL_DIR)/tical.v $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/tical_slow.spef $(FINAL_DIR)/tical_fast.spef $(HANDOFF_DIR)
+	cp $(VIEW_LIBS) $(HANDOFF_DIR)
+	cp sdc/tical_func_a.sdc sdc/tical_func_b.sdc sdc/tical_shift.sdc $(HANDOFF_DIR)/sdc
+	ls -l $(HANDOFF_DIR)

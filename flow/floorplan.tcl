@@ -256,10 +256,10 @@ place_pin_list $cor_names $pin_layer_horizontal east $adc_start \
   [expr {($band_top - $adc_start) / [llength $cor_names]}]
 
 # Test, scan, configuration clock and resets on the west part of the south edge
-set south_west_names {clk_test test_mode scan_en}
+set south_west_names {clk_test clk_cfg test_mode scan_en}
 for {set chain 0} {$chain < 8} {incr chain} { lappend south_west_names "scan_in\[$chain\]" }
 for {set chain 0} {$chain < 8} {incr chain} { lappend south_west_names "scan_out\[$chain\]" }
-lappend south_west_names rst_core_n clk_cfg rst_cfg_n
+lappend south_west_names rst_core_n rst_cfg_n
 place_pin_list $south_west_names $pin_layer_vertical south [expr {$core_left + 30.0}] 9.6
 
 # Register port under the centre gap of row M, where u_regs sits
@@ -269,6 +269,46 @@ for {set bit 0} {$bit < 32} {incr bit} { lappend reg_names "reg_wdata\[$bit\]" "
 set reg_step 3.84
 place_pin_list $reg_names $pin_layer_vertical south \
   [expr {$centre_gap_x - $reg_step * ([llength $reg_names] - 1) / 2.0}] $reg_step
+
+# -----------------------------------------------------------------------------
+# Clock switches
+# -----------------------------------------------------------------------------
+
+# The gates of both switches are fixed in the southwest corner beside the
+# clock pins. Left to the placer, they are drawn to the centre of their
+# thousands of sinks, and the wires from the pins and between the gates
+# then cost a nanosecond of insertion delay.
+proc place_clock_cells {names x y} {
+  set block [ord::get_db_block]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} { set row $candidate }
+  }
+  if {$row eq ""} { error "no row at y $y for the clock switch" }
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no clock switch cell $name" }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+  }
+}
+
+set switch_x [expr {int(($core_left + 12.0) * $dbu)}]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+place_clock_cells {
+  u_clocks.u_core_switch.u_gate_0 u_clocks.u_core_switch.u_gate_1
+  u_clocks.u_core_switch.third.u_gate_2 u_clocks.u_core_switch.root.u_combine
+} $switch_x [expr {int($core_bottom * $dbu) + 2 * $row_pitch}]
+place_clock_cells {
+  u_clocks.u_conf_switch.u_gate_0 u_clocks.u_conf_switch.u_gate_1
+  u_clocks.u_conf_switch.root.u_combine
+} $switch_x [expr {int($core_bottom * $dbu) + 4 * $row_pitch}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -14,9 +14,10 @@ FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -exit
 
 FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
 FLOW_RTL    = $(sort $(wildcard rtl/*.sv))
+TICAL_SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
-.PHONY: synth floorplan scan pdn global-place place timing-report flow-image \
-        check-floorplan check-floorplan-fault floorplan-narrow ci-flow ci-flow-fault \
+.PHONY: synth floorplan scan pdn global-place place cts global-route route finish views timing-report flow-image \
+        check-floorplan check-floorplan-fault check-floorplan-chain-fault floorplan-narrow ci-flow ci-flow-fault \
         flow-clean FORCE
 
 # -----------------------------------------------------------------------------
@@ -32,7 +33,12 @@ STAMP_floorplan = $(FLOW_STAMPS)/synth.sha flow/floorplan.tcl $(FLOW_COMMON) sdc
 STAMP_scan      = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl
 STAMP_pdn       = $(FLOW_STAMPS)/scan.sha flow/pdn.tcl
 STAMP_global    = $(FLOW_STAMPS)/pdn.sha flow/place_global.tcl $(TICAL_SCAN_STITCH_TCL)
-STAMP_place     = $(FLOW_STAMPS)/global.sha flow/place.tcl
+STAMP_place     = $(FLOW_STAMPS)/global.sha flow/place.tcl flow/tical_repair.tcl
+STAMP_cts       = $(FLOW_STAMPS)/place.sha flow/cts.tcl
+STAMP_repair    = $(FLOW_STAMPS)/cts.sha flow/cts_repair.tcl flow/tical_repair.tcl
+STAMP_grt       = $(FLOW_STAMPS)/repair.sha flow/route_global.tcl flow/tical_repair.tcl
+STAMP_route     = $(FLOW_STAMPS)/grt.sha flow/route_detail.tcl
+STAMP_finish    = $(FLOW_STAMPS)/route.sha flow/finish.tcl
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -44,6 +50,11 @@ $(FLOW_STAMPS)/scan.sha: $(FLOW_STAMPS)/floorplan.sha
 $(FLOW_STAMPS)/pdn.sha: $(FLOW_STAMPS)/scan.sha
 $(FLOW_STAMPS)/global.sha: $(FLOW_STAMPS)/pdn.sha
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/global.sha
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha
+$(FLOW_STAMPS)/repair.sha: $(FLOW_STAMPS)/cts.sha
+$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/repair.sha
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -99,9 +110,86 @@ $(FLOW_OUT)/3_2_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_OUT)/3_1_global.odb
 	  $(FLOW_OPENROAD) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1
 	mkdir -p $(FLOW_OUT)/place
 	cp $@ $(FLOW_OUT)/place/tical.odb
+	TICAL_IN_ODB=$@ TICAL_OUT_V=$(FLOW_OUT)/place/tical.v \
+	  $(FLOW_OPENROAD) flow/write_netlist.tcl > $(FLOW_LOGS)/3_3_netlist.log 2>&1
 
 global-place: $(FLOW_OUT)/3_1_global.odb
 place: $(FLOW_OUT)/3_2_place.odb
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_OUT)/3_2_place.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/3_2_place.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1
+
+$(FLOW_OUT)/4_2_repair.odb: $(FLOW_STAMPS)/repair.sha | $(FLOW_OUT)/4_1_cts.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/4_1_cts.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/cts_repair.tcl > $(FLOW_LOGS)/4_2_repair.log 2>&1
+	cp $@ $(FLOW_OUT)/4_cts.odb
+
+cts: $(FLOW_OUT)/4_2_repair.odb
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_OUT)/4_2_repair.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/4_2_repair.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/route_global.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_OUT)/5_1_grt.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/5_1_grt.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/route_detail.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
+
+global-route: $(FLOW_OUT)/5_1_grt.odb
+route: $(FLOW_OUT)/5_2_route.odb
+
+# -----------------------------------------------------------------------------
+# Final database and hand-off views
+# -----------------------------------------------------------------------------
+
+FINAL_DIR   := $(FLOW_OUT)/final
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_VIEWS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+$(FINAL_DIR)/tical.odb: $(FLOW_STAMPS)/finish.sha | $(FLOW_OUT)/5_2_route.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/5_2_route.odb TICAL_FINAL_DIR=$(FINAL_DIR) \
+	  $(FLOW_OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_1_finish.log 2>&1
+
+# The layer table's LEF paths count from the DEF's folder
+$(FINAL_DIR)/tical.gds: $(FINAL_DIR)/tical.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM)/sg13g2.lyt --output $(FINAL_DIR)/klayout.lyt \
+	  --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach view,$(SRAM_VIEWS),$(SRAM_DIR)/lef/$(view).lef) \
+	  --reference-dir $(FINAL_DIR) --map-files $(PLATFORM)/sg13g2.map
+	klayout -zz -rd design_name=tical -rd in_def=$(FINAL_DIR)/tical.def \
+	  -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach view,$(SRAM_VIEWS),$(SRAM_DIR)/gds/$(view).gds)" \
+	  -rd seal_file="" -rd out_file=$@.tmp.gds -rd tech_file=$(FINAL_DIR)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_2_gds.log 2>&1
+	if grep -q "ERROR\|Error" $(FLOW_LOGS)/6_2_gds.log; then grep "ERROR\|Error" $(FLOW_LOGS)/6_2_gds.log; exit 1; fi
+	mv $@.tmp.gds $@
+
+# Liberty for each mode and corner, and SDF for each corner, one session each
+VIEW_MODES   := func_a func_b shift
+VIEW_CORNERS := slow fast
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/tical_$(mode)_$(corner).lib))
+
+$(FINAL_DIR)/tical_%.lib: $(FINAL_DIR)/tical.odb
+	$(FLOW_ENV) TICAL_FINAL_DIR=$(FINAL_DIR) \
+	  TICAL_MODE=$(patsubst %_slow,%,$(patsubst %_fast,%,$*)) TICAL_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_LOGS)/6_3_views_$*.log 2>&1
+
+$(FINAL_DIR)/tical.lef: $(FINAL_DIR)/tical.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_OUT_LEF=$@ \
+	  $(FLOW_OPENROAD) flow/abstract.tcl > $(FLOW_LOGS)/6_4_abstract.log 2>&1
+
+finish: $(FINAL_DIR)/tical.odb $(FINAL_DIR)/tical.gds
+views: finish $(VIEW_LIBS) $(FINAL_DIR)/tical.lef
 
 # Placed timing in every sign-off mode, one corner a session
 timing-report: $(FLOW_OUT)/3_2_place.odb
@@ -132,6 +220,17 @@ check-floorplan-fault: $(FLOW_OUT)/3_2_place.odb
 	test "$$(grep -c ^FAIL $(FLOW_LOGS)/fault_check.log)" = 1
 	grep -q "^FAIL orientation/u_capture.u_record_0_0.u_sram" $(FLOW_LOGS)/fault_check.log
 	@echo "check_floorplan failed on the flipped SRAM, as it must"
+
+# The check must also fail on a chain that skips a register
+check-floorplan-chain-fault: $(FLOW_OUT)/3_2_place.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_OUT_ODB=$(FLOW_OUT)/fault/short_chain.odb \
+	  $(FLOW_OPENROAD) tests/cases/plant_short_chain.tcl > $(FLOW_LOGS)/fault_chain_plant.log 2>&1
+	if $(FLOW_ENV) TICAL_FLOORPLAN_ODB=$(FLOW_OUT)/2_1_floorplan.odb TICAL_PLACED_ODB=$(FLOW_OUT)/fault/short_chain.odb \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/fault_chain_check.log 2>&1; then \
+	  echo "check_floorplan passed a chain that skips a register"; exit 1; fi
+	grep "^FAIL" $(FLOW_LOGS)/fault_chain_check.log
+	grep -q "^FAIL chain/all" $(FLOW_LOGS)/fault_chain_check.log
+	@echo "check_floorplan failed on the short chain, as it must"
 
 # A core sized for 62% is too narrow for a record row, and the floorplan
 # must stop on it rather than place illegal macros.

@@ -1,0 +1,301 @@
+# =============================================================================
+# cts.tcl
+# Clock trunks and trees behind the two switches
+# =============================================================================
+
+source $::env(TICAL_ROOT)/flow/tical_common.tcl
+
+tical_load $::env(TICAL_IN_ODB)
+tical_routing_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Tree roots and sinks
+# -----------------------------------------------------------------------------
+
+proc root_net {switch} {
+  set inst [[ord::get_db_block] findInst $switch.root.u_combine]
+  if {$inst eq "NULL"} { error "cts: no switch output cell $switch.root.u_combine" }
+  return [[$inst findITerm Y] getNet]
+}
+
+# Centre of a tree's sinks. A clock gate counts once for each register that
+# it drives, so that the tap lands among the registers and not the gates.
+proc sink_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set weight 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set count 1
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+      set count [expr {max(1, [llength [[$gated getNet] getITerms]] - 1)}]
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + $count * ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + $count * ([$box yMin] + [$box yMax]) / 2.0}]
+    incr weight $count
+  }
+  if {$weight == 0} { error "cts: net [$net getName] has no sinks" }
+  return [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}] $weight]
+}
+
+# A point inside a macro or its halo is moved to the nearer of the free
+# rows above or below it, so that legalization moves the buffer only a little.
+proc clear_of_macros {x y} {
+  global macro_halo dbu
+  set halo [expr {int($macro_halo * $dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set y [expr {($y - $y0) < ($y1 - $y) ? $y0 - $dbu : $y1 + $dbu}]
+  }
+  return [list $x $y]
+}
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# The tree builder balances only the nets that it is given, so every clock
+# gate output is listed with the two switch outputs.
+set core_root [root_net u_clocks.u_core_switch]
+set conf_root [root_net u_clocks.u_conf_switch]
+lassign [sink_centre $core_root] x y core_sinks
+lassign [sink_centre $conf_root] x y conf_sinks
+puts "cts: $core_sinks core sinks, $conf_sinks configuration sinks"
+set clock_nets [list [$core_root getName] [$conf_root getName]]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
+}
+puts "cts: [llength $clock_nets] clock nets, [expr {[llength $clock_nets] - 2}] behind clock gates"
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most
+# eight sinks. The tree builder splits the net list at spaces, and names with
+# escaped brackets must reach it unquoted.
+clock_tree_synthesis -clk_nets [join $clock_nets " "] \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60
+
+# -----------------------------------------------------------------------------
+# Trunks
+# -----------------------------------------------------------------------------
+
+# The tree builder skips a net that a buffer already drives, so the trunk
+# goes in after the tree: a buf_16 chain on the wire from the switch to the
+# tree's root, near the centre of the sinks. The chain runs north first
+# and then east, so that it climbs beside the clock corner and enters the
+# band of its sinks from the west.
+proc build_trunk {switch name} {
+  global dbu trunk_buffer trunk_step
+  set block [ord::get_db_block]
+  set net [root_net $switch]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {![llength $loads]} { error "cts: $switch drives nothing after the tree" }
+  set source [[$block findInst $switch.root.u_combine] getBBox]
+  set x0 [expr {([$source xMin] + [$source xMax]) / 2.0}]
+  set y0 [expr {([$source yMin] + [$source yMax]) / 2.0}]
+  set xc 0.0
+  set yc 0.0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set xc [expr {$xc + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+    set yc [expr {$yc + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+  }
+  puts "cts: $switch drives [join [lmap iterm $loads {[$iterm getInst] getName}] {, }]"
+  set north [expr {abs($yc - $y0)}]
+  set east  [expr {abs($xc - $x0)}]
+  set length [expr {($north + $east) / $dbu}]
+  set count [expr {max(2, int(ceil($length / $trunk_step)))}]
+  puts [format "cts: %s trunk %.0f um to the tree root at (%.0f, %.0f), %d buffers" \
+    $name $length [expr {$xc / $dbu}] [expr {$yc / $dbu}] $count]
+
+  # insert_buffer puts the buffer between the driver and the loads, which
+  # keep the net and its name, and appends a number to the names given.
+  # Buffers are therefore inserted from the switch outwards. The first one
+  # stands beside the switch, whose NAND gate cannot drive the wire.
+  set buffers {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {($north + $east) * ($index - 1) / $count}]
+    if {$along <= $north} {
+      set x $x0
+      set y [expr {$y0 + ($yc > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($xc > $x0 ? 1 : -1) * ($along - $north)}]
+      set y $yc
+    }
+    lassign [clear_of_macros $x $y] x y
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name ${name}_trunk -net_name ${name}_trunk_net]
+    lappend buffers [$block findInst [get_full_name $buffer]]
+  }
+  return [list $net $buffers]
+}
+
+set trunk_buffer    sg13g2_buf_16
+set trunk_step      400.0
+set conf_delay_cell sg13g2_dlygate4sd3_1
+set conf_step_cell  sg13g2_buf_2
+
+lassign [build_trunk u_clocks.u_core_switch clk_core] core_tap core_trunk
+lassign [build_trunk u_clocks.u_conf_switch clk_conf] conf_tap conf_trunk
+
+# Long wires left inside the trees are buffered once the trunks stand
+repair_clock_nets
+
+# Without a location a new buffer lands far from its loads
+proc pins_centre {pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin $pins {
+    set name [get_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $name]] }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+# -----------------------------------------------------------------------------
+# Configuration tree delay
+# -----------------------------------------------------------------------------
+
+# In shift both trees run from clk_test, so the configuration tree, which
+# has far fewer sinks, is delayed at its root until its mean arrival is
+# within a tenth of a nanosecond of the core tree's. A delay cell adds about
+# 1.1 ns at the slow corner, so the last part is made up in buffers.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} { error "cts: no registers on $clock" }
+  return [expr {$sum / $count}]
+}
+
+set ::clock_tree_built 1
+read_sdc $tical_root/sdc/tical_flow.sdc
+estimate_parasitics -placement
+for {set step 0} {$step < 24} {incr step} {
+  set core_mean [mean_arrival clk_smp_a]
+  set conf_mean [mean_arrival clk_cfg]
+  puts [format "cts: mean arrival core %.3f ns, configuration %.3f ns" $core_mean $conf_mean]
+  set gap [expr {$core_mean - $conf_mean}]
+  if {$gap <= 0.1} break
+  set cell [expr {$gap > 1.2 ? $conf_delay_cell : $conf_step_cell}]
+  set delay [insert_buffer -buffer_cell $cell -net [$conf_tap getName] \
+    -location [pins_centre [get_pins -of_objects [get_nets [$conf_tap getName]] -filter "direction == input"]] \
+    -buffer_name clk_conf_delay -net_name clk_conf_delay_net]
+  lappend conf_trunk [$block findInst [get_full_name $delay]]
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Leaf balance
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the register tree and the trees behind the clock
+# gates only coarsely, and leaves them 0.75 ns apart. A leaf net whose
+# registers are clocked more than skew_window before the latest register
+# gets a buffer in front of its loads, one a round, until every register of
+# both trees lies inside the window.
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    if {[get_name [lindex $clocks 0]] ni {clk_smp_a clk_cfg}} continue
+    set inst [get_name [get_cells -of_objects $pin]]
+    if {[string match u_clocks.u_co*_switch.* $inst] || [string match u_clocks.u_run_*_sync.* $inst]} continue
+    if {[string match sg13g2_*lgcp* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} continue
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $leaves
+}
+
+set skew_window   0.45
+set balance_cell  sg13g2_buf_2
+for {set round 0} {$round < 8} {incr round} {
+  set leaves [leaf_arrivals]
+  set latest 0.0
+  set earliest 1e9
+  dict for {net sinks} $leaves {
+    foreach sink $sinks {
+      set latest   [expr {max($latest, [lindex $sink 1])}]
+      set earliest [expr {min($earliest, [lindex $sink 1])}]
+    }
+  }
+  set floor [expr {$latest - $skew_window}]
+  set early [dict create]
+  dict for {net sinks} $leaves {
+    foreach sink $sinks {
+      if {[lindex $sink 1] < $floor} { dict lappend early $net [lindex $sink 0] }
+    }
+  }
+  puts [format "cts: balance round %d, registers from %.3f to %.3f ns, %d leaf nets before %.3f ns" \
+    $round $earliest $latest [dict size $early] $floor]
+  if {![dict size $early]} break
+
+  # Only the early registers move behind the buffer, so that a net that
+  # also feeds the tree below it is not delayed as a whole
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell $balance_cell -net $net -load_pins $pins \
+      -location [pins_centre $pins] -buffer_name clk_balance -net_name clk_balance_net
+  }
+  estimate_parasitics -placement
+}
+
+foreach inst [concat $core_trunk $conf_trunk] {
+  $inst setDoNotTouch 1
+}
+
+estimate_parasitics -placement
+detailed_placement
+foreach inst [concat $core_trunk $conf_trunk] {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+tical_save $::env(TICAL_OUT_ODB)

@@ -1,0 +1,122 @@
+# =============================================================================
+# clock_checks.mk
+# Clock insertion delay and skew report targets
+# =============================================================================
+
+CLOCK_ODB      ?= build/flow/final/tical.odb
+CLOCK_SPEF_DIR ?= build/flow/final
+CLOCK_OUT      := build/clock_report
+CLOCK_FAULT    := $(CLOCK_OUT)/fault
+CLOCK_MODES    := func_a func_b shift
+CLOCK_CORNERS  := slow fast
+CLOCK_THREADS  := 4
+CLOCK_TIMEOUT  := 1800
+
+CLOCK_ENV      = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(CLOCK_OUT) TMPDIR=/tmp
+CLOCK_OPENROAD = timeout $(CLOCK_TIMEOUT) openroad -threads $(CLOCK_THREADS) -no_init -exit
+
+.PHONY: clock-report clock-report-fault
+
+# -----------------------------------------------------------------------------
+# Report runs
+# -----------------------------------------------------------------------------
+
+# $(call clock_run,odb,spef,mode,corner,report) runs one mode at one corner
+# and leaves PASS, or FAIL and its reason, in the shell variable verdict. A
+# run passes only with exit status 0, a final "clock: PASS" and no timer
+# warning, so a crash, a time-out or a misnamed constraint fails it.
+define clock_run
+$(CLOCK_ENV) CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) \
+  $(CLOCK_OPENROAD) scripts/clock_report.tcl > $(5) 2>&1; \
+status=$$?; \
+final=$$(grep "^clock: \(PASS\|FAIL\)" $(5) | tail -1); \
+if [ $$status -eq 124 ]; then verdict="FAIL timed out after $(CLOCK_TIMEOUT) s"; \
+elif grep -q "^\[WARNING STA-\|^\[ERROR" $(5); then verdict="FAIL timer warnings or errors in $(5)"; \
+elif [ $$status -eq 0 ] && [ "$$final" = "clock: PASS" ]; then verdict=PASS; \
+elif [ -n "$$final" ]; then verdict="FAIL $${final#clock: FAIL }"; \
+else verdict="FAIL no verdict, exit status $$status"; fi
+endef
+
+# Every mode at every corner, one corner per session as sign-off reads them.
+# An empty CLOCK_SPEF_DIR selects placement estimates, which the reports
+# state, while a named but missing SPEF fails the run.
+clock-report:
+	mkdir -p $(CLOCK_OUT)
+	@test -r "$(CLOCK_ODB)" || { echo "clock-report: database $(CLOCK_ODB) is missing"; exit 1; }
+	@failed=0; \
+	{ echo "database: $(CLOCK_ODB)"; \
+	  echo "spef_dir: $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR),none (estimate_parasitics -placement))"; } \
+	  > $(CLOCK_OUT)/summary.txt; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  report=$(CLOCK_OUT)/$${mode}_$$corner.txt; \
+	  spef=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/tical_$$corner.spef); \
+	  $(call clock_run,$(CLOCK_ODB),$$spef,$$mode,$$corner,$$report); \
+	  grep "^parasitics: \|^clock: [a-z_]* [a-z]* \(core\|conf\|across\) \|^budget: .* stage=" $$report \
+	    >> $(CLOCK_OUT)/summary.txt; \
+	  echo "run: $$mode $$corner $$verdict" | tee -a $(CLOCK_OUT)/summary.txt; \
+	  [ "$$verdict" = PASS ] || failed=1; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "clock-report: PASS" | tee -a $(CLOCK_OUT)/summary.txt; \
+	else echo "clock-report: FAIL" | tee -a $(CLOCK_OUT)/summary.txt; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+
+# The check must fail on three copies of the design in func_a at the slow
+# corner, each planted at the latest core sink of a clean run:
+#   clock_delay_chain.odb    eight sg13g2_dlygate4sd3_1 ahead of that leaf
+#   clock_leaf_off_tree.odb  that leaf moved to an undriven net
+#   clock_missing_net.spef   the slow SPEF without the configuration root net
+# The two databases are timed on placement estimates, because the routed SPEF
+# does not describe their new nets. The SPEF case runs only when
+# CLOCK_SPEF_DIR is set, since the report reads no SPEF otherwise.
+clock-report-fault:
+	mkdir -p $(CLOCK_FAULT)
+	@test -r "$(CLOCK_ODB)" || { echo "clock-report-fault: database $(CLOCK_ODB) is missing"; exit 1; }
+	@$(call clock_run,$(CLOCK_ODB),,func_a,slow,$(CLOCK_FAULT)/clean.txt); \
+	echo "clean: $$verdict"; \
+	line=$$(grep "^clock: func_a slow core " $(CLOCK_FAULT)/clean.txt); \
+	leaf=$$(echo "$$line" | sed -n 's/.* latest=\([^ ]*\).*/\1/p'); \
+	clean_max=$$(echo "$$line" | sed -n 's/.* insertion_max_ns=\([^ ]*\).*/\1/p'); \
+	root_net=$$(grep "^budget: func_a slow conf .*root_net=" $(CLOCK_FAULT)/clean.txt | sed -n 's/.* root_net=\([^ ]*\).*/\1/p'); \
+	if [ -z "$$leaf" ] || [ -z "$$clean_max" ] || [ -z "$$root_net" ]; then \
+	  echo "clock-report-fault: the clean run named no core leaf or root net"; exit 1; fi; \
+	echo "planted leaf: $$leaf (clean insertion $$clean_max ns)"; \
+	\
+	$(CLOCK_ENV) TICAL_IN_ODB=$(CLOCK_ODB) TICAL_OUT_ODB=$(CLOCK_FAULT)/clock_delay_chain.odb CLOCK_FAULT_PIN="$$leaf" \
+	  $(CLOCK_OPENROAD) tests/cases/clock_delay_chain.tcl > $(CLOCK_FAULT)/plant_delay_chain.log 2>&1 \
+	  || { echo "clock-report-fault: delay chain not planted"; exit 1; }; \
+	$(call clock_run,$(CLOCK_FAULT)/clock_delay_chain.odb,,func_a,slow,$(CLOCK_FAULT)/delay_chain.txt); \
+	echo "delay chain: $$verdict"; \
+	line=$$(grep "^clock: func_a slow core " $(CLOCK_FAULT)/delay_chain.txt); \
+	fault_max=$$(echo "$$line" | sed -n 's/.* insertion_max_ns=\([^ ]*\).*/\1/p'); \
+	case "$$verdict" in "FAIL "*"core insertion "*" at $$leaf"*) ;; \
+	  *) echo "clock-report-fault: the check did not fail on the delay chain"; exit 1;; esac; \
+	awk -v clean="$$clean_max" -v fault="$$fault_max" 'BEGIN { exit !(fault != "" && fault - clean >= 1.0) }' \
+	  || { echo "clock-report-fault: insertion rose from $$clean_max to $$fault_max ns only"; exit 1; }; \
+	echo "delay chain: insertion $$clean_max -> $$fault_max ns at $$leaf"; \
+	\
+	$(CLOCK_ENV) TICAL_IN_ODB=$(CLOCK_ODB) TICAL_OUT_ODB=$(CLOCK_FAULT)/clock_leaf_off_tree.odb CLOCK_FAULT_PIN="$$leaf" \
+	  $(CLOCK_OPENROAD) tests/cases/clock_leaf_off_tree.tcl > $(CLOCK_FAULT)/plant_leaf_off_tree.log 2>&1 \
+	  || { echo "clock-report-fault: leaf not moved"; exit 1; }; \
+	$(call clock_run,$(CLOCK_FAULT)/clock_leaf_off_tree.odb,,func_a,slow,$(CLOCK_FAULT)/leaf_off_tree.txt); \
+	echo "leaf off tree: $$verdict"; \
+	case "$$verdict" in "FAIL "*"register clock pins without a clock arrival"*) ;; \
+	  *) echo "clock-report-fault: the check did not fail on the leaf off the tree"; exit 1;; esac; \
+	grep -qxF "clock: unclocked $$leaf" $(CLOCK_FAULT)/leaf_off_tree.txt \
+	  || { echo "clock-report-fault: the moved leaf is not named"; exit 1; }; \
+	\
+	if [ -z "$(CLOCK_SPEF_DIR)" ]; then \
+	  echo "missing net: not run, CLOCK_SPEF_DIR is empty and the report reads no SPEF"; \
+	else \
+	  awk -v net="$$root_net" '/^\*NAME_MAP/ { map = 1 } map && $$2 == net { key = $$1 } \
+	    /^\*D_NET/ { skip = ($$2 == net || $$2 == key) } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(CLOCK_SPEF_DIR)/tical_slow.spef > $(CLOCK_FAULT)/clock_missing_net.spef \
+	    || { echo "clock-report-fault: SPEF not planted"; exit 1; }; \
+	  $(call clock_run,$(CLOCK_ODB),$(CLOCK_FAULT)/clock_missing_net.spef,func_a,slow,$(CLOCK_FAULT)/missing_net.txt); \
+	  echo "missing net: $$verdict"; \
+	  case "$$verdict" in "FAIL "*"clock nets without parasitics"*) ;; \
+	    *) echo "clock-report-fault: the check did not fail on the missing $$root_net"; exit 1;; esac; \
+	fi; \
+	echo "clock-report-fault: the check failed on every planted fault, as it must"
