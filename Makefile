@@ -17,9 +17,9 @@ all: finish
 
 include model/model.mk
 include flow/flow.mk
--include scripts/clock_checks.mk
--include scripts/switch_sim.mk
--include scripts/netlist_sim.mk
+include scripts/clock_checks.mk
+include scripts/switch_sim.mk
+include scripts/netlist_sim.mk
 
 # ------------------------------------------------------------------------------
 # Function checks

@@ -490,6 +490,20 @@ Skew is at most 0.6 ns within each tree, and in shift mode also across both tree
 the configuration tree's root is delayed to match the core tree. SRAM clock pins may
 be early.
 
+The trees are built in the order below, because the tree builder skips a net that a
+buffer already drives and balances the trees behind the clock gates only coarsely.
+
+1. The gates of both switches are fixed beside the clock pins before placement.
+2. The tree builder runs on the two switch outputs and on every clock gate output,
+   with clusters of eight sinks at most.
+3. The trunk is inserted on the wire from each switch to its tree root, one buf_16
+   beside the switch and one every 400 um after it, north first and then east.
+4. The configuration tree is delayed at its tap until its mean register arrival is
+   within 0.1 ns of the core tree's.
+5. Every leaf net whose registers arrive more than 0.45 ns before the latest register
+   of either tree gets a buffer in front of those registers, one a round, until every
+   register lies inside that window.
+
 7.2 Paths
 ---------
 

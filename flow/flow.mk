@@ -16,7 +16,7 @@ FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
 FLOW_RTL    = $(sort $(wildcard rtl/*.sv))
 TICAL_SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
-.PHONY: synth floorplan scan pdn global-place place cts global-route route finish views timing-report flow-image \
+.PHONY: synth floorplan scan pdn global-place place cts global-route route finish sdf views timing-report flow-image \
         check-floorplan check-floorplan-fault check-floorplan-chain-fault floorplan-narrow ci-flow ci-flow-fault \
         flow-clean FORCE
 
@@ -184,12 +184,19 @@ $(FINAL_DIR)/tical_%.lib: $(FINAL_DIR)/tical.odb
 	  TICAL_MODE=$(patsubst %_slow,%,$(patsubst %_fast,%,$*)) TICAL_CORNER=$(lastword $(subst _, ,$*)) \
 	  $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_LOGS)/6_3_views_$*.log 2>&1
 
+$(FINAL_DIR)/tical_%.sdf: $(FINAL_DIR)/tical.odb
+	$(FLOW_ENV) TICAL_FINAL_DIR=$(FINAL_DIR) TICAL_CORNER=$* \
+	  $(FLOW_OPENROAD) flow/sdf.tcl > $(FLOW_LOGS)/6_3_sdf_$*.log 2>&1
+
 $(FINAL_DIR)/tical.lef: $(FINAL_DIR)/tical.odb
 	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_OUT_LEF=$@ \
 	  $(FLOW_OPENROAD) flow/abstract.tcl > $(FLOW_LOGS)/6_4_abstract.log 2>&1
 
 finish: $(FINAL_DIR)/tical.odb $(FINAL_DIR)/tical.gds
-views: finish $(VIEW_LIBS) $(FINAL_DIR)/tical.lef
+VIEW_SDFS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/tical_$(corner).sdf)
+
+sdf: $(VIEW_SDFS)
+views: finish $(VIEW_LIBS) $(VIEW_SDFS) $(FINAL_DIR)/tical.lef
 
 # Placed timing in every sign-off mode, one corner a session
 timing-report: $(FLOW_OUT)/3_2_place.odb

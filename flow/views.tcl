@@ -17,7 +17,3 @@ read_spef $final_dir/tical_$corner.spef
 write_timing_model -library_name tical_${mode}_$corner -cell_name tical \
   $final_dir/tical_${mode}_$corner.lib
 
-# Cell and wire delays do not depend on the mode
-if {$mode eq "func_a"} {
-  write_sdf -divider . -digits 4 $final_dir/tical_$corner.sdf
-}

@@ -87,10 +87,12 @@ set_output_delay -clock clk_cfg -min  0.0 $reg_outputs
 # Scan ports
 # -----------------------------------------------------------------------------
 
-# Shift runs at clk_smp_a here, so half its period is left outside
-set_input_delay  -clock clk_smp_a -max 4.0 [get_ports {scan_in[*]}]
+# Shift runs at clk_smp_a here. Its port budgets leave 1.0 ns outside,
+# because the clock insertion of about 2.6 ns already takes a third of the
+# 8 ns period, and shift itself runs at 40 ns with 10 ns outside.
+set_input_delay  -clock clk_smp_a -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay  -clock clk_smp_a -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_smp_a -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_smp_a -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_smp_a -min 0.0 [get_ports {scan_out[*]}]
 
 # scan_en gets a delay only so that repair builds a tree for its fanout

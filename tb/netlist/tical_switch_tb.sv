@@ -1,0 +1,652 @@
+// =============================================================================
+// tical_switch_tb.sv
+// Rate switches and core resets on the netlist
+// =============================================================================
+
+`timescale 1ns/1ps
+
+// -----------------------------------------------------------------------------
+// Phase monitor
+// -----------------------------------------------------------------------------
+
+module tical_switch_phase #(
+  parameter string NAME = "root"
+) (
+  input logic clk
+);
+
+  localparam longint LimitPs = 4000;
+  localparam longint NoPhase = 64'h7FFF_FFFF_FFFF;
+
+  longint last_ps     = -1;
+  logic   last_level  = 1'b0;
+  longint phases      = 0;
+  longint misses      = 0;
+  longint min_ps      [2][2];
+  string  min_where   [2][2];
+  longint delay_min   = NoPhase;
+  longint delay_max   = 0;
+
+  initial begin
+    for (int level = 0; level < 2; level++)
+      for (int window = 0; window < 2; window++) begin
+        min_ps[level][window]    = NoPhase;
+        min_where[level][window] = "none";
+      end
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic string level_name(int level);
+    return level ? "high" : "low";
+  endfunction
+
+  // A phase is filed under the window (switch or steady) in which it ends.
+  task automatic record(int level, longint width);
+    int    window = tical_switch_tb.in_switch;
+    string where  = $sformatf("%0s, phase ending at %0.3f ns", tical_switch_tb.activity, $realtime);
+    phases++;
+    if (width < min_ps[level][window]) begin
+      min_ps[level][window]    = width;
+      min_where[level][window] = where;
+    end
+    if (width < LimitPs) begin
+      misses++;
+      tical_switch_tb.phase_misses++;
+      if (tical_switch_tb.phase_misses <= tical_switch_tb.ErrorsShown)
+        $display("SWITCH MISS %0s %0s phase %0.3f ns, under 4.0 ns: %0s", NAME, level_name(level),
+                 width / 1000.0, where);
+    end
+  endtask
+
+  always @(clk) begin
+    longint now;
+    now = now_ps();
+    if (!tical_switch_tb.armed) begin
+      last_ps = -1;
+    end else if (clk !== 1'b0 && clk !== 1'b1) begin
+      misses++;
+      tical_switch_tb.phase_misses++;
+      if (tical_switch_tb.phase_misses <= tical_switch_tb.ErrorsShown)
+        $display("SWITCH MISS %0s clock unknown (%b): %0s at %0.3f ns", NAME, clk, tical_switch_tb.activity,
+                 $realtime);
+      last_ps = -1;
+    end else if (last_ps < 0) begin
+      last_ps    = now;
+      last_level = clk;
+    end else if (clk === last_level) begin
+      // The net went and came back before this process ran: a pulse of zero width.
+      record(!last_level, 0);
+    end else begin
+      record(last_level, now - last_ps);
+      last_ps    = now;
+      last_level = clk;
+    end
+  end
+
+  // Insertion after the root edge. It is read 1 ps late, because in a
+  // zero-delay run the root edge is recorded in the same time step.
+  always @(posedge clk) begin
+    longint rise;
+    longint delay;
+    rise = now_ps();
+    #0.001;
+    if (NAME != "root" && tical_switch_tb.armed && tical_switch_tb.root_rise_ps >= 0) begin
+      delay = rise - tical_switch_tb.root_rise_ps;
+      if (delay < delay_min) delay_min = delay;
+      if (delay > delay_max) delay_max = delay;
+    end
+  end
+
+  function automatic string figure(longint width);
+    if (width == NoPhase) return "none";
+    return $sformatf("%0.3f", width / 1000.0);
+  endfunction
+
+  always @(tical_switch_tb.report_now) begin
+    longint overall;
+    for (int level = 1; level >= 0; level--) begin
+      overall = min_ps[level][0] < min_ps[level][1] ? min_ps[level][0] : min_ps[level][1];
+      $fdisplay(tical_switch_tb.result_fd, "phase %0s %0s min_ns %0s switch_min_ns %0s steady_min_ns %0s", NAME,
+                level_name(level), figure(overall), figure(min_ps[level][1]), figure(min_ps[level][0]));
+      $fdisplay(tical_switch_tb.result_fd, "phase_where %0s %0s switch %0s", NAME, level_name(level),
+                min_where[level][1]);
+      $fdisplay(tical_switch_tb.result_fd, "phase_where %0s %0s steady %0s", NAME, level_name(level),
+                min_where[level][0]);
+    end
+    $fdisplay(tical_switch_tb.result_fd, "phase_count %0s phases %0d misses %0d", NAME, phases, misses);
+    if (NAME != "root")
+      $fdisplay(tical_switch_tb.result_fd, "insertion %0s min_ns %0s max_ns %0s", NAME, figure(delay_min),
+                figure(delay_max));
+  end
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Testbench
+// -----------------------------------------------------------------------------
+
+module tical_switch_tb;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  logic        clk_smp_a  = 1'b0;
+  logic        clk_smp_b  = 1'b0;
+  logic        clk_cfg    = 1'b0;
+  logic        clk_test   = 1'b0;
+  logic [47:0] adc_data   = '0;
+  logic [3:0]  adc_ovr    = '0;
+  logic [55:0] cor_data;
+  logic [3:0]  cor_ovr;
+  logic        cor_valid;
+  logic        rst_cfg_n  = 1'b1;
+  logic        rst_core_n = 1'b1;
+  logic        reg_req    = 1'b0;
+  logic        reg_we     = 1'b0;
+  logic [15:0] reg_addr   = '0;
+  logic [31:0] reg_wdata  = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  logic [7:0]  scan_out;
+
+  tical dut (.*);
+
+  // Probe paths come from the netlist, with the instance names of its copy.
+`include "switch_probes.svh"
+
+  wire root_clk = `SWITCH_ROOT;
+  wire enable_a = `SWITCH_ENABLE_A;
+  wire enable_b = `SWITCH_ENABLE_B;
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  localparam logic [15:0] AddrId      = 16'h0000;
+  localparam logic [15:0] AddrControl = 16'h0001;
+  localparam logic [15:0] AddrStatus  = 16'h0002;
+  localparam logic [31:0] IdValue     = 32'h5449_4341;
+  localparam int          CycleLimit  = 64;
+  localparam int          Latency     = 11;
+  localparam int          SteadyWords = 16;
+  localparam int          ErrorsShown = 50;
+
+  int    switches     = 100;
+  int    reset_every  = 5;
+  int    seed         = 1;
+  string run_name     = "zero";
+  string result_path  = "switch_result.txt";
+  string netlist_name = "";
+  string sdf_path     = "";
+
+  int    rng          = 1;
+  bit    armed        = 1'b0;
+  bit    in_switch    = 1'b0;
+  string activity     = "power-up";
+  int    errors       = 0;
+  int    phase_misses = 0;
+  int    result_fd    = 0;
+  bit    stopped_early = 1'b0;
+  event  report_now;
+
+  // One generator for the whole run, so that a seed repeats it exactly
+  function automatic int unsigned draw(int unsigned high);
+    int unsigned value = $random(rng);
+    return high == 32'hFFFF_FFFF ? value : value % (high + 1);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ErrorsShown) $display("SWITCH FAIL at %0.3f ns: %0s (%0s)", $realtime, message, activity);
+    if (errors == ErrorsShown) $display("SWITCH FAIL: further failures are counted only");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // clk_smp_a keeps its exact 4.0 ns phases. clk_smp_b and clk_cfg run 400
+  // and 80 ppm slow, so their edges sweep across clk_smp_a during the run.
+  localparam real HalfA   = 4.0;
+  localparam real HalfB   = 5.002;
+  localparam real HalfCfg = 12.501;
+
+  longint a_rise_ps    = -1;
+  longint b_rise_ps    = -1;
+  longint root_rise_ps = -1;
+
+  task automatic run_clocks();
+    real offset_b   = draw(9999) / 1000.0;
+    real offset_cfg = draw(24999) / 1000.0;
+    fork
+      begin #0.9;        forever begin clk_smp_a = !clk_smp_a; #(HalfA);   end end
+      begin #(offset_b); forever begin clk_smp_b = !clk_smp_b; #(HalfB);   end end
+      begin #(offset_cfg); forever begin clk_cfg = !clk_cfg;   #(HalfCfg); end end
+    join_none
+  endtask
+
+  always @(posedge clk_smp_a) a_rise_ps = longint'($realtime * 1000.0);
+  always @(posedge clk_smp_b) b_rise_ps = longint'($realtime * 1000.0);
+
+  // ---------------------------------------------------------------------------
+  // Probes
+  // ---------------------------------------------------------------------------
+
+  tical_switch_phase #(.NAME("root"))               u_root   (.clk(root_clk));
+  tical_switch_phase #(.NAME(`SWITCH_LEAF_NAME_0)) u_leaf_0 (.clk(`SWITCH_LEAF_0));
+  tical_switch_phase #(.NAME(`SWITCH_LEAF_NAME_1)) u_leaf_1 (.clk(`SWITCH_LEAF_1));
+  tical_switch_phase #(.NAME(`SWITCH_LEAF_NAME_2)) u_leaf_2 (.clk(`SWITCH_LEAF_2));
+
+  // ---------------------------------------------------------------------------
+  // Sample stream
+  // ---------------------------------------------------------------------------
+
+  localparam int HistSize = 256;
+
+  logic [51:0] hist [HistSize];
+  longint      edge_count = 0;
+
+  // A word is driven at the falling edge of the switch output and taken by
+  // the input register at the next rising edge, so it stays clear of the
+  // tree's insertion delay in either direction.
+  always @(negedge root_clk) begin
+    logic [51:0] word;
+    word = {4'(draw(15)), 48'({draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)})};
+    hist[(edge_count + 1) % HistSize] = word;
+    adc_data = word[47:0];
+    adc_ovr  = word[51:48];
+  end
+
+  // With the reset coefficients (offset 0, gain 0x8000, delay 0) each lane
+  // leaves as 4x, the 12-bit sample in 12.2 format.
+  function automatic logic [59:0] corrected(logic [51:0] word);
+    logic [59:0] result;
+    for (int lane = 0; lane < 4; lane++) begin
+      result[14 * lane +: 14] = {word[12 * lane +: 12], 2'b00};
+      result[56 + lane]       = word[48 + lane];
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output scoreboard
+  // ---------------------------------------------------------------------------
+
+  longint words_checked  = 0;
+  int     valid_run      = 0;
+  bit     valid_required = 1'b0;
+  bit     waiting_first  = 1'b0;
+  bit     end_seen       = 1'b0;
+  logic   end_on_b       = 1'b0;
+  bit     end_on_restart = 1'b0;
+  longint end_edge       = 0;
+  longint request_edge   = 0;
+  int     first_cycles   = -1;
+  int     request_cycles = -1;
+
+  longint delay_a_min = 64'h7FFF_FFFF_FFFF;
+  longint delay_a_max = 0;
+  longint delay_b_min = 64'h7FFF_FFFF_FFFF;
+  longint delay_b_max = 0;
+
+  // Outputs are sampled at the rising edge of the switch output, before the
+  // leaf registers see it, so they still hold what the previous edge loaded.
+  task automatic score(longint point);
+    logic [59:0] seen;
+    logic [59:0] expected;
+    seen = {cor_ovr, cor_data};
+
+    if (cor_valid !== 1'b1) begin
+      if (cor_valid !== 1'b0 || seen !== '0)
+        fail($sformatf("cor_valid %b with cor_ovr %h cor_data %014h, nonzero or unknown", cor_valid, cor_ovr,
+                       cor_data));
+      if (valid_required) fail("cor_valid low in steady operation");
+      valid_run = 0;
+      return;
+    end
+
+    expected = corrected(hist[(point - Latency) % HistSize]);
+    if (point <= Latency || seen !== expected) begin
+      fail($sformatf("cor_data %014h cor_ovr %h at edge %0d, expected %014h %h", cor_data, cor_ovr, point,
+                     expected[55:0], expected[59:56]));
+      valid_run = 0;
+      return;
+    end
+    words_checked++;
+
+    if (waiting_first && end_seen) begin
+      first_cycles   = int'(point - end_edge);
+      request_cycles = int'(point - request_edge);
+      waiting_first  = 1'b0;
+      valid_required = 1'b1;
+    end
+    if (!waiting_first) valid_run++;
+  endtask
+
+  // The switch ends at the first rising edge of clk_core from the new clock:
+  // the new enable set and the old one clear.
+  always @(posedge root_clk) begin
+    edge_count++;
+    if (armed) begin
+      score(edge_count);
+      if (waiting_first && !end_seen) begin
+        if (end_on_restart || (end_on_b ? (enable_b === 1'b1 && enable_a === 1'b0)
+                                        : (enable_a === 1'b1 && enable_b === 1'b0))) begin
+          end_seen = 1'b1;
+          end_edge = edge_count;
+        end
+      end
+    end
+  end
+
+  // Delay through the switch, read 1 ps late as for the leaves. The root
+  // edge itself is recorded at once, before any leaf reads it.
+  always @(posedge root_clk) begin
+    longint rise;
+    rise = longint'($realtime * 1000.0);
+    root_rise_ps = rise;
+    #0.001;
+    if (armed && enable_a === 1'b1 && enable_b === 1'b0 && a_rise_ps >= 0) begin
+      if (rise - a_rise_ps < delay_a_min) delay_a_min = rise - a_rise_ps;
+      if (rise - a_rise_ps > delay_a_max) delay_a_max = rise - a_rise_ps;
+    end
+    if (armed && enable_b === 1'b1 && enable_a === 1'b0 && b_rise_ps >= 0) begin
+      if (rise - b_rise_ps < delay_b_min) delay_b_min = rise - b_rise_ps;
+      if (rise - b_rise_ps > delay_b_max) delay_b_max = rise - b_rise_ps;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port host
+  // ---------------------------------------------------------------------------
+
+  // The host drives on the falling edge of clk_cfg and samples there, half a
+  // cycle clear of the configuration tree's insertion delay.
+  localparam int HostTimeout = 400;
+
+  task automatic reg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int cycles = 0;
+    @(negedge clk_cfg);
+    reg_req   = 1'b1;
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    do begin
+      @(negedge clk_cfg);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < HostTimeout);
+    if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for address 0x%04h in %0d clk_cfg cycles", addr, cycles));
+    rdata     = reg_rdata;
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic host_idle(int cycles);
+    repeat (cycles) @(negedge clk_cfg);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+  // ---------------------------------------------------------------------------
+
+  int     count_a_to_b     = 0;
+  int     count_b_to_a     = 0;
+  int     count_resets     = 0;
+  int     worst_cycles     = -1;
+  string  worst_where      = "none";
+  int     worst_request    = -1;
+  string  request_where    = "none";
+  int     worst_recovery   = -1;
+  string  recovery_where   = "none";
+  logic   rate_b           = 1'b0;
+
+  // Waits for the first correct word after the switch or restart and then a
+  // run of correct words. It returns the cycles to the first one, or -1.
+  task automatic wait_output(string what, real limit_ns);
+    bit done = 1'b0;
+    fork
+      begin
+        wait (!waiting_first && valid_run >= SteadyWords);
+        done = 1'b1;
+      end
+      #(limit_ns);
+    join_any
+    disable fork;
+    if (!done) begin
+      if (waiting_first) fail($sformatf("no correct output %0.0f ns after %0s", limit_ns, what));
+      else fail($sformatf("output not steady %0.0f ns after %0s (%0d correct words in a row)", limit_ns, what,
+                          valid_run));
+      first_cycles = -1;
+    end
+  endtask
+
+  task automatic expect_end(logic on_b, bit on_restart);
+    end_on_b       = on_b;
+    end_on_restart = on_restart;
+    end_seen       = 1'b0;
+    first_cycles   = -1;
+    request_cycles = -1;
+    valid_run      = 0;
+    waiting_first  = 1'b1;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] data;
+    #1;
+    rst_cfg_n  = 1'b0;
+    rst_core_n = 1'b0;
+    #200;
+    rst_cfg_n  = 1'b1;
+    #7;
+    armed      = 1'b1;
+    rst_core_n = 1'b1;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(AddrStatus, data);
+      if (data[0] === 1'b1) break;
+    end
+    if (data[0] !== 1'b1) fail($sformatf("CORE_READY not set after power-up (STATUS 0x%0h)", data));
+    reg_read(AddrId, data);
+    if (data !== IdValue) fail($sformatf("ID reads 0x%08h", data));
+  endtask
+
+  // Correction off, rate change, correction on, as the host rules require.
+  task automatic rate_switch(int number);
+    logic new_rate = !rate_b;
+    string direction = new_rate ? "A to B" : "B to A";
+    activity = $sformatf("switch %0d %0s", number, direction);
+    host_idle(draw(3));
+    in_switch      = 1'b1;
+    valid_required = 1'b0;
+    reg_write(AddrControl, {30'b0, rate_b, 1'b0});
+    expect_end(new_rate, 1'b0);
+    request_edge = edge_count;
+    reg_write(AddrControl, {30'b0, new_rate, 1'b0});
+    reg_write(AddrControl, {30'b0, new_rate, 1'b1});
+    rate_b = new_rate;
+    wait_output(activity, 20000.0);
+    in_switch = 1'b0;
+    if (first_cycles >= 0) begin
+      if (first_cycles > CycleLimit)
+        fail($sformatf("first correct word %0d clk_core cycles after the end of the switch, limit %0d", first_cycles,
+                       CycleLimit));
+      if (request_cycles > CycleLimit)
+        fail($sformatf("first correct word %0d clk_core cycles after the RATE_SELECT write, limit %0d",
+                       request_cycles, CycleLimit));
+      if (first_cycles > worst_cycles) begin
+        worst_cycles = first_cycles;
+        worst_where  = activity;
+      end
+      if (request_cycles > worst_request) begin
+        worst_request = request_cycles;
+        request_where = activity;
+      end
+    end
+    if (new_rate) count_a_to_b++;
+    else count_b_to_a++;
+    activity = $sformatf("steady at rate %0s after switch %0d", rate_b ? "B" : "A", number);
+  endtask
+
+  // rst_core_n falls and rises at random points of the clock phase and stays
+  // low between 100 and 300 ns, above the interface minimum.
+  task automatic core_reset(int number);
+    int half_ps = rate_b ? 5002 : 4000;
+    activity = $sformatf("core reset %0d at rate %0s", number, rate_b ? "B" : "A");
+    in_switch      = 1'b1;
+    valid_required = 1'b0;
+    if (draw(1)) @(posedge root_clk);
+    else @(negedge root_clk);
+    #(draw(half_ps - 1) / 1000.0);
+    rst_core_n = 1'b0;
+    #(100.0 + draw(200000) / 1000.0);
+    if (draw(1)) @(posedge clk_smp_a);
+    else @(posedge clk_smp_b);
+    #(draw(half_ps - 1) / 1000.0);
+    expect_end(rate_b, 1'b1);
+    rst_core_n = 1'b1;
+    wait_output(activity, 20000.0);
+    in_switch = 1'b0;
+    if (first_cycles > worst_recovery) begin
+      worst_recovery = first_cycles;
+      recovery_where = activity;
+    end
+    count_resets++;
+    activity = $sformatf("steady at rate %0s after core reset %0d", rate_b ? "B" : "A", number);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Result
+  // ---------------------------------------------------------------------------
+
+  function automatic string span(longint low, longint high);
+    if (low > high) return "none none";
+    return $sformatf("%0.3f %0.3f", low / 1000.0, high / 1000.0);
+  endfunction
+
+  task automatic write_result();
+    bit pass;
+    result_fd = $fopen(result_path, "w");
+    if (result_fd == 0) begin
+      $display("SWITCH FAIL: cannot open %0s", result_path);
+      $finish;
+    end
+    pass = errors == 0 && phase_misses == 0 && count_a_to_b >= switches && count_b_to_a >= switches;
+    $fdisplay(result_fd, "run %0s", run_name);
+    $fdisplay(result_fd, "netlist %0s", netlist_name);
+    if (sdf_path == "") $fdisplay(result_fd, "sdf none");
+    else $fdisplay(result_fd, "sdf %0s", sdf_path);
+    $fdisplay(result_fd, "seed %0d", seed);
+    $fdisplay(result_fd, "switches_a_to_b %0d", count_a_to_b);
+    $fdisplay(result_fd, "switches_b_to_a %0d", count_b_to_a);
+    $fdisplay(result_fd, "switches_required %0d", switches);
+    $fdisplay(result_fd, "core_resets %0d", count_resets);
+    $fdisplay(result_fd, "worst_cycles_to_correct %0d limit %0d at %0s", worst_cycles, CycleLimit, worst_where);
+    $fdisplay(result_fd, "worst_cycles_from_request %0d limit %0d at %0s", worst_request, CycleLimit,
+              request_where);
+    $fdisplay(result_fd, "worst_cycles_after_reset %0d at %0s", worst_recovery, recovery_where);
+    $fdisplay(result_fd, "words_checked %0d", words_checked);
+    $fdisplay(result_fd, "root_delay_from_clk_smp_a %0s", span(delay_a_min, delay_a_max));
+    $fdisplay(result_fd, "root_delay_from_clk_smp_b %0s", span(delay_b_min, delay_b_max));
+    -> report_now;
+    #0.001;
+    $fdisplay(result_fd, "errors %0d", errors);
+    $fdisplay(result_fd, "phase_misses %0d", phase_misses);
+    $fdisplay(result_fd, "simulated_ns %0.0f", $realtime);
+    $fdisplay(result_fd, "stopped_early %0d", stopped_early);
+    $fdisplay(result_fd, "result %0s", pass ? "PASS" : "FAIL");
+    $fclose(result_fd);
+    $display("SWITCH %0s run %0s: %0d + %0d switches, %0d core resets, %0d errors, %0d phase misses",
+             pass ? "PASS" : "FAIL", run_name, count_a_to_b, count_b_to_a, count_resets, errors, phase_misses);
+    $finish;
+  endtask
+
+  // A broken netlist is stopped early, so that a fault run stays short.
+  localparam int StopAfter = 1000;
+
+  always @(errors or phase_misses)
+    if (errors + phase_misses >= StopAfter && !stopped_early) begin
+      stopped_early = 1'b1;
+      fail($sformatf("stopped after %0d failures and phase misses", StopAfter));
+      write_result();
+    end
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    real limit_ns;
+    void'($value$plusargs("switches=%d", switches));
+    void'($value$plusargs("reset_every=%d", reset_every));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("run=%s", run_name));
+    void'($value$plusargs("result=%s", result_path));
+    void'($value$plusargs("netlist=%s", netlist_name));
+    rng = seed;
+    for (int i = 0; i < HistSize; i++) hist[i] = '0;
+
+`ifdef SWITCH_SDF
+    if (!$value$plusargs("sdf=%s", sdf_path)) begin
+      $display("SWITCH FAIL: SDF run without +sdf=");
+      $finish;
+    end
+    $sdf_annotate(sdf_path, dut);
+    $display("SDF annotation of %0s finished", sdf_path);
+    $fflush();
+`endif
+
+    if ($test$plusargs("heartbeat"))
+      fork
+        forever begin
+          #1000;
+          $display("heartbeat %0.0f ns, %0s", $realtime, activity);
+          $fflush();
+        end
+      join_none
+
+    // watchdog, about four times the expected run
+    limit_ns = 5000.0 + 8000.0 * switches;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog, run longer than %0.0f ns", limit_ns));
+        write_result();
+      end
+    join_none
+
+    run_clocks();
+    power_up();
+    activity = "first enable at rate A";
+    in_switch = 1'b1;
+    expect_end(1'b0, 1'b1);
+    reg_write(AddrControl, 32'h1);
+    wait_output(activity, 20000.0);
+    in_switch = 1'b0;
+
+    for (int number = 1; number <= 2 * switches; number++) begin
+      rate_switch(number);
+      if (reset_every > 0 && number % reset_every == 0) core_reset(number / reset_every);
+    end
+    write_result();
+  end
+
+endmodule
