@@ -64,4 +64,6 @@ handoff: views
 	cp $(FINAL_DIR)/tical_slow.spef $(FINAL_DIR)/tical_fast.spef $(HANDOFF_DIR)
 	cp $(VIEW_LIBS) $(HANDOFF_DIR)
 	cp sdc/tical_func_a.sdc sdc/tical_func_b.sdc sdc/tical_shift.sdc $(HANDOFF_DIR)/sdc
+	@test -r build/switch_sim/summary.txt || { echo "handoff: run make switch-sim first"; exit 1; }
+	cp build/switch_sim/summary.txt $(HANDOFF_DIR)/switch_report.txt
 	ls -l $(HANDOFF_DIR)

@@ -85,7 +85,7 @@ The findings of the first review are listed below.
      - medium
      - Row M moved south, the fit band is about 480 um, and both bands start near 40%.
      - congestion map and global-route overflow of the first placed run
-     - open, run congestion_first: 591 overflow, all around the table SRAMs, the bands themselves route; run congestion_tables_r0: 0 with both tables facing south, not yet in the flow
+     - closed, run congestion_first: 591 overflow, all around the table SRAMs, the bands themselves route; both tables now face south with a 60 um gap, and the flow's global route has no overflow (run route_first)
    * - R10
      - The offset wraps at x = -2,048 with a positive offset, and a gain of 1.0 (0x8000) is read as -1.0.
      - medium

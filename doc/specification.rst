@@ -500,9 +500,12 @@ buffer already drives and balances the trees behind the clock gates only coarsel
    beside the switch and one every 400 um after it, north first and then east.
 4. The configuration tree is delayed at its tap until its mean register arrival is
    within 0.1 ns of the core tree's.
-5. Every leaf net whose registers arrive more than 0.45 ns before the latest register
+5. Every leaf net whose registers arrive more than 0.30 ns before the latest register
    of either tree gets a buffer in front of those registers, one a round, until every
-   register lies inside that window.
+   register lies inside that window. The window is left below the 0.6 ns limit
+   because routing moved the arrivals by up to 0.25 ns from the placement estimate.
+6. A tree buffer with more than eight sinks has its sinks split into groups of eight
+   behind buffers of their own.
 
 7.2 Paths
 ---------

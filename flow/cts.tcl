@@ -246,8 +246,8 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
-set skew_window   0.45
-set balance_cell  sg13g2_buf_2
+set skew_window   0.30
+set balance_cell  sg13g2_buf_4
 for {set round 0} {$round < 8} {incr round} {
   set leaves [leaf_arrivals]
   set latest 0.0
@@ -278,17 +278,37 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
-foreach inst [concat $core_trunk $conf_trunk] {
-  $inst setDoNotTouch 1
+# -----------------------------------------------------------------------------
+# Fanout
+# -----------------------------------------------------------------------------
+
+# Without a buffer distance the tree builder leaves up to 16 sinks on the
+# root buffer of a gated tree, over Liberty's limit of 8. The loads of such a
+# net are split into groups of eight behind buffers of their own.
+set clock_fanout 8
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $pins] <= $clock_fanout} continue
+  puts "cts: [$net getName] drives [llength $pins] sinks, split"
+  for {set first 0} {$first < [llength $pins]} {incr first $clock_fanout} {
+    set group [lrange $pins $first [expr {$first + $clock_fanout - 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $group \
+      -location [pins_centre $group] -buffer_name clk_split -net_name clk_split_net
+  }
 }
 
+# Supplies are joined before the trunk is held, since global_connect skips
+# dont_touch cells
 estimate_parasitics -placement
 detailed_placement
+global_connect
 foreach inst [concat $core_trunk $conf_trunk] {
+  $inst setDoNotTouch 1
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
-global_connect
 
 # -----------------------------------------------------------------------------
 # Report

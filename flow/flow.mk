@@ -16,7 +16,7 @@ FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
 FLOW_RTL    = $(sort $(wildcard rtl/*.sv))
 TICAL_SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
-.PHONY: synth floorplan scan pdn global-place place cts global-route route finish sdf views timing-report flow-image \
+.PHONY: synth floorplan scan pdn global-place place cts global-route route eco finish sdf views power-sources timing-report flow-image flow-image-routed \
         check-floorplan check-floorplan-fault check-floorplan-chain-fault floorplan-narrow ci-flow ci-flow-fault \
         flow-clean FORCE
 
@@ -38,7 +38,8 @@ STAMP_cts       = $(FLOW_STAMPS)/place.sha flow/cts.tcl
 STAMP_repair    = $(FLOW_STAMPS)/cts.sha flow/cts_repair.tcl flow/tical_repair.tcl
 STAMP_grt       = $(FLOW_STAMPS)/repair.sha flow/route_global.tcl flow/tical_repair.tcl
 STAMP_route     = $(FLOW_STAMPS)/grt.sha flow/route_detail.tcl
-STAMP_finish    = $(FLOW_STAMPS)/route.sha flow/finish.tcl
+STAMP_eco       = $(FLOW_STAMPS)/route.sha flow/eco.tcl
+STAMP_finish    = $(FLOW_STAMPS)/eco.sha flow/finish.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -54,7 +55,8 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha
 $(FLOW_STAMPS)/repair.sha: $(FLOW_STAMPS)/cts.sha
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/repair.sha
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha
-$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco.sha
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -143,8 +145,15 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_OUT)/5_1_grt.odb
 	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/5_1_grt.odb TICAL_OUT_ODB=$@ \
 	  $(FLOW_OPENROAD) flow/route_detail.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
+# The last setup and hold misses are repaired on the routed database with
+# extracted parasitics, and only the touched nets are routed again
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_OUT)/5_2_route.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/5_2_route.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
+
 global-route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 
 # -----------------------------------------------------------------------------
 # Final database and hand-off views
@@ -155,9 +164,19 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_VIEWS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
-$(FINAL_DIR)/tical.odb: $(FLOW_STAMPS)/finish.sha | $(FLOW_OUT)/5_2_route.odb
-	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/5_2_route.odb TICAL_FINAL_DIR=$(FINAL_DIR) \
+# The routed repair (ECO=1) crashes in the router's callbacks on this
+# database (grt::GlobalRouter::addDirtyNet, run route_first), so the flow
+# finishes the routed database without it until it runs
+ECO ?= 0
+FINISH_INPUT := $(if $(filter 0,$(ECO)),$(FLOW_OUT)/5_2_route.odb,$(FLOW_OUT)/5_3_eco.odb)
+
+$(FINAL_DIR)/tical.odb: $(FLOW_STAMPS)/finish.sha | $(FINISH_INPUT)
+	$(FLOW_ENV) TICAL_IN_ODB=$(FINISH_INPUT) TICAL_FINAL_DIR=$(FINAL_DIR) \
 	  $(FLOW_OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_1_finish.log 2>&1
+
+# The SRAM LEFs name bit-cell kit cells that their GDS leaves out, as the
+# platform allows
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # The layer table's LEF paths count from the DEF's folder
 $(FINAL_DIR)/tical.gds: $(FINAL_DIR)/tical.odb
@@ -166,7 +185,7 @@ $(FINAL_DIR)/tical.gds: $(FINAL_DIR)/tical.odb
 	  --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach view,$(SRAM_VIEWS),$(SRAM_DIR)/lef/$(view).lef) \
 	  --reference-dir $(FINAL_DIR) --map-files $(PLATFORM)/sg13g2.map
-	klayout -zz -rd design_name=tical -rd in_def=$(FINAL_DIR)/tical.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=tical -rd in_def=$(FINAL_DIR)/tical.def \
 	  -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach view,$(SRAM_VIEWS),$(SRAM_DIR)/gds/$(view).gds)" \
 	  -rd seal_file="" -rd out_file=$@.tmp.gds -rd tech_file=$(FINAL_DIR)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM)/sg13g2.map \
@@ -191,6 +210,13 @@ $(FINAL_DIR)/tical_%.sdf: $(FINAL_DIR)/tical.odb
 $(FINAL_DIR)/tical.lef: $(FINAL_DIR)/tical.odb
 	$(FLOW_ENV) TICAL_IN_ODB=$< TICAL_OUT_LEF=$@ \
 	  $(FLOW_OPENROAD) flow/abstract.tcl > $(FLOW_LOGS)/6_4_abstract.log 2>&1
+
+# Supply feed points for the sign-off drop analysis, where the chip's straps
+# cross the block's stripes. The fragment is committed with its generator.
+power-sources: $(FINAL_DIR)/tical.odb
+	TICAL_IN_ODB=$< TICAL_OUT_TOML=signoff/tical.sources.toml \
+	  $(FLOW_OPENROAD) scripts/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1
+	grep "^power_sources" $(FLOW_LOGS)/power_sources.log
 
 finish: $(FINAL_DIR)/tical.odb $(FINAL_DIR)/tical.gds
 VIEW_SDFS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/tical_$(corner).sdf)
@@ -280,6 +306,12 @@ flow-image: $(FLOW_OUT)/3_2_place.odb
 	mkdir -p $(FLOW_OUT)/reports
 	TICAL_IN_ODB=$< TICAL_IMAGE=$(FLOW_OUT)/reports/tical_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) flow/layout_image.tcl > $(FLOW_LOGS)/image.log 2>&1
+
+# Picture of the routed layout
+flow-image-routed: $(FINAL_DIR)/tical.odb
+	mkdir -p $(FLOW_OUT)/reports
+	TICAL_IN_ODB=$< TICAL_IMAGE=$(FLOW_OUT)/reports/tical_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_OPENROAD) flow/layout_image.tcl > $(FLOW_LOGS)/image_routed.log 2>&1
 
 # Trial global route of the placed design: overflow and congestion map
 congestion: $(FLOW_OUT)/3_2_place.odb

@@ -1,6 +1,6 @@
 # =============================================================================
 # layout_image.tcl
-# Small picture of the placed layout
+# Small picture of the layout
 # =============================================================================
 
 read_db $::env(TICAL_IN_ODB)

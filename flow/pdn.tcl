@@ -40,9 +40,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # -----------------------------------------------------------------------------
 
 # The SRAM supplies are upright Metal4 pins, which the core grid never
-# reaches. Metal5 stripes cross them and join the TopMetal1 stripes above.
+# reaches. The halo stops the Metal1 rails short of the SRAMs, whose own
+# Metal1 reaches their edge; rails up to the edge broke Metal1 spacing there
+# and shorted into the macros. Metal5 stripes cross them and join the TopMetal1 stripes above.
 define_pdn_grid -name sram -macro -cells [list $record_master $table_master] \
-  -voltage_domains CORE -halo {0 0 0 0}
+  -voltage_domains CORE -halo [lrepeat 4 $rail_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_m5_width \
   -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

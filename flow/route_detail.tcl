@@ -17,7 +17,6 @@ if {![grt::have_routes]} { error "route: the database holds no global route" }
 # -----------------------------------------------------------------------------
 
 detailed_route -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
   -or_seed 1 -drc_report_iter_step 5 -verbose 1
 
 # Each repair of antennas reroutes the touched nets
@@ -25,7 +24,6 @@ for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
   if {![repair_antennas -ratio_margin 30]} break
   detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
     -or_seed 1 -verbose 1
 }
 check_antennas -report_file $report_dir/antenna.rpt

@@ -36,9 +36,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 
+# Setup is repaired by sizing alone here. Removing a rebuffer chain once the
+# router holds the design crashes in grt::GlobalRouter::removeNet, so new
+# buffers wait for the routed repair, which also reads extracted parasitics.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization
-tical_remove_rebuffer_chains -global_routing
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization -skip_buffering
 repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement

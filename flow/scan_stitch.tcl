@@ -14,7 +14,7 @@
 namespace eval scan_stitch {
   variable chains      8
   variable band_height 40.0
-  variable port_buffer sg13g2_buf_2
+  variable port_gate   sg13g2_and2_1
 }
 
 # -----------------------------------------------------------------------------
@@ -125,9 +125,11 @@ proc scan_stitch::port_net {name} {
 }
 
 # The scan output port is driven by a tie cell until stitching: the tie cell
-# is removed and a buffer placed at the last register drives the port.
+# is removed and an AND gate placed at the last register drives the port.
+# The gate holds scan_out low while scan_en is low, as the RTL ties it, so
+# the functional outputs of the netlist match the RTL's.
 proc scan_stitch::drive_output {index last} {
-  variable port_buffer
+  variable port_gate
   set block [ord::get_db_block]
   set net [port_net "scan_out\[$index\]"]
   foreach iterm [$net getITerms] {
@@ -144,13 +146,14 @@ proc scan_stitch::drive_output {index last} {
       if {!$used} { odb::dbInst_destroy $driver }
     }
   }
-  set master [[ord::get_db] findMaster $port_buffer]
-  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set master [[ord::get_db] findMaster $port_gate]
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
   lassign [$last getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [output_net $last]
-  [$buffer findITerm X] connect $net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect [output_net $last]
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm X] connect $net
 }
 
 # -----------------------------------------------------------------------------

@@ -65,6 +65,7 @@ set stripe_tm1_offset       12.60
 set macro_m5_width          2.00
 set macro_m5_pitch          20.00
 set macro_m5_offset         5.00
+set rail_halo              5.00
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -72,7 +73,7 @@ set macro_m5_offset         5.00
 
 set place_density           0.62
 set setup_slack_margin      0.05
-set hold_slack_margin       0.05
+set hold_slack_margin       0.10
 set max_utilization         80
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

@@ -25,7 +25,7 @@ foreach {name offset} {VDD 0.0 VSS 0.5} {
   set points {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
       if {[$box getDX] > [$box getDY]} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set bottom [expr {[$box yMin] / double($dbu)}]

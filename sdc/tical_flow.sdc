@@ -92,6 +92,10 @@ set_output_delay -clock clk_cfg -min  0.0 $reg_outputs
 # 8 ns period, and shift itself runs at 40 ns with 10 ns outside.
 set_input_delay  -clock clk_smp_a -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay  -clock clk_smp_a -min 0.0 [get_ports {scan_in[*]}]
+# The configuration chain starts on the configuration tree, so the scan
+# inputs are also timed against clk_cfg for its hold repair
+set_input_delay  -clock clk_cfg -max 1.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_cfg -min 0.0 -add_delay [get_ports {scan_in[*]}]
 set_output_delay -clock clk_smp_a -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_smp_a -min 0.0 [get_ports {scan_out[*]}]
 
