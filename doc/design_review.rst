@@ -37,7 +37,7 @@ The findings of the first review are listed below.
      - high
      - test_mode clears the sample and configuration enables directly and the test enables when it falls. The enables are reset by their domain's reset.
      - test=shift (entry with the sample clocks stopped, exit with clk_test stopped); the four-state reset simulation with clk_test idle
-     - bench run passes; the four-state simulation has not run
+     - closed, bench run passes; reset-sim passes on the routed netlist of run route_first (zero delay, every output known from 13.6 ns after the resets asserted, clk_core and the configuration clock running after release)
    * - R2
      - A configuration reset alone in func_b switches the clock while valid words are still in the 11-stage pipeline.
      - medium
@@ -49,13 +49,13 @@ The findings of the first review are listed below.
      - medium
      - One three-way switch of two matched inverting stages. The shortest phase is reported from zero-delay and SDF netlist simulations.
      - clock-switch netlist simulation, 100 switches each way, zero delay and SDF at the slow and fast corners
-     - open, netlist simulation not run
+     - open, run route_first: zero delay passes (100 switches each way, shortest phase 4.000 ns, correct output 15 cycles after each switch end). With SDF the low phase of clk_core is 3.902 ns at the switch output and 3.815 ns at the registers at the slow corner, 3.955 and 3.908 ns at the fast corner, in steady rate A as well as across switches. The NAND2 and NAND3 of the switch do not cancel: the path of the falling input edge (NAND2 rise, NAND3 fall) is 0.09 ns slower at the slow corner, and the tree adds its own duty distortion. Both SDF runs stop after 3 switches each way on the 1,000-failure limit, and Icarus takes hours for 100 with wire delays.
    * - R4
      - The asynchronous core reset clears the switch enable mid-phase and leaves a high phase under 1 ns.
      - medium
      - The reset reaches each switch enable through a synchronizer and acts on the falling edge.
      - clock-switch simulation with rst_core_n asserted at random points of the phase
-     - open, netlist simulation not run
+     - zero delay closed, run route_first: 40 core resets at random phase points, no phase under 4.000 ns; the SDF runs reached 1 core reset before stopping (see R3)
    * - R5
      - A capture arriving during a sweep shares the single SRAM port, so the sweep reads new data with the old phase.
      - medium
@@ -73,7 +73,7 @@ The findings of the first review are listed below.
      - high
      - One switch of two inverting stages, a placed buf_16 trunk and a 2.6 ns budget by stage.
      - insertion-delay script after the clock tree in every mode and corner; east output paths in sign-off timing
-     - open, clock tree not built
+     - insertion closed, run route_first: clock-report gives 2.601 ns at most (slow corner, extracted) in every mode against 3.0 ns. Against the stage budget the trunk takes 0.605 ns (0.50) and the tree 1.656 ns (1.40) on the core tree, the total 2.601 ns (2.60). Core skew 0.697 ns is over the 0.6 ns limit, and the balance window was narrowed for the next run
    * - R8
      - The correction path's budget ignored its eight multipliers, putting the block near 35,000 cells.
      - medium

@@ -253,4 +253,4 @@ test_mode selects clk_test for both clock trees and bypasses the reset synchroni
 so both resets act directly from their ports. It may change only while both resets are
 asserted. Entering test mode needs only clk_test to run, and leaving it needs only the
 clock that the rate register selects. scan_en shifts the eight scan chains from
-scan_in to scan_out on clk_test.
+scan_in to scan_out on clk_test. scan_out is low whenever scan_en is low.
