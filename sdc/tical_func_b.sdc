@@ -91,15 +91,10 @@ set_output_delay -clock clk_cfg -min  0.0 $reg_outputs
 
 set_input_delay  -clock clk_test -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay  -clock clk_test -min  0.0 [get_ports {scan_in[*]}]
-# scan_en is held low in this mode, so no scan data pin is selected and the
-# scan inputs reach no register that takes them. Their hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# scan_out is gated low by scan_en, which this mode holds low, so these
+# budgets time no path here
 set_output_delay -clock clk_test -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_test -min  0.0 [get_ports {scan_out[*]}]
-
-# scan_out shows the last register of each chain, which the tester reads
-# in shift only. In this mode nothing samples it.
-set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # -----------------------------------------------------------------------------
 # Resets

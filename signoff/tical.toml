@@ -94,9 +94,3 @@ scheme = "other"
 from   = ["u_clocks.u_port_reset_sync.q"]
 to     = ["u_regs.u_core_rdata.q"]
 reason = "the joint reset of the held read data is released in clk_conf while its load enable is low, so the register holds its reset value across the release"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_capture.*", "u_correct.*", "u_fit.*", "u_regs.*"]
-to     = ["scan_out"]
-reason = "scan_out carries chain data only in shift, where the chains run on clk_test; in functional modes it is not used"
