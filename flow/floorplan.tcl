@@ -216,6 +216,13 @@ foreach inst [$block getInsts] {
   create_blockage -region [list $left $bottom $right $top]
 }
 
+# Rows under the SRAMs are cut, so that the follow-pin rails stop short of
+# them. Rails through an SRAM touched its own Metal1 (run route_second). A
+# row piece narrower than 1.1 stripe pitches, as in the 20 um gap of
+# a lane, would reach no TopMetal1 stripe of one net (PDN-0179) and goes too.
+cut_rows -halo_width_x $rail_halo -halo_width_y $rail_halo \
+  -row_min_width [expr {1.1 * $stripe_tm1_pitch}]
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

@@ -14,6 +14,8 @@ set_dont_use $dont_use_cells
 # Electrical repair
 # -----------------------------------------------------------------------------
 
+# Every switching port gets its own buffer, so that no port meets logic
+buffer_ports -inputs -outputs -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization
 

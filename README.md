@@ -8,38 +8,45 @@ fit for each lane, which the host solves. It is one flat block, `tical`, in IHP
 SG13G2 with ten SRAMs from the PDK, built from SystemVerilog through ORFS synthesis and
 the project's own OpenROAD stages.
 
-![placed layout](runs/tical_placed.png)
+![routed layout](runs/tical_routed.png)
 
-The design is placed but not yet routed, and it is not signed off. The targets of the
-specification and the figures measured so far are listed below. Figures come from the
-run named beside them, on commit a0f938a or later as noted in runs/.
+The block is routed and has been through the whole sign-off run. It is not signed
+off: the run ends in SIGNOFF FAIL, and every miss stands in signoff/pending with its
+figure. The targets of the specification and the measured figures are
+listed below, each with the run that gave it (runs/README.rst has the run table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | bench and goals checks (`make mutants`) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | bench, test=workload; goals check |
-| cells | about 32,000 | 39,664 logic cells with four fit multipliers (42,772 with six) | synth_first, place_split_sums |
-| utilization at start | 52% | 51.82% | place_split_sums |
-| outline | 1.5:1, long side west to east | die 1,968.5 x 1,312.3 um, core 1,949.3 x 1,289.0 um | place_split_sums |
-| setup, func_a slow corner | 0 ns | -0.072 ns placed, ideal clocks | place_split_sums |
-| setup, func_b and shift slow corner | 0 ns | +1.878 and +3.429 ns placed | place_split_sums |
-| hold, fast corner | 0 ns | +0.050 ns placed | place_split_sums |
-| global-route overflow | 0 before detailed routing | 591, all around the table SRAMs; 0 with both tables facing south (scratch run, not yet in the flow) | congestion_first, congestion_tables_r0 |
-| insertion delay | at most 3.0 ns | not built yet | |
-| skew per tree | at most 0.6 ns | not built yet | |
-| static IR drop | at most 3% per rail | not run | |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | not run on the netlist yet | |
-| DRC, LVS, antennas | clean | not run | |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants (CI) |
-| coverage | 90% of lines and branches | 99.6% and 99.6% | coverage (CI) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_second (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | route_second (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at synthesis, four fit multipliers | synth_first, place_split_sums |
+| utilization at start | 52% | 51.82% | route_second (check-floorplan) |
+| outline | 1.5:1, long side west to east | die 1,968.5 x 1,312.3 um, core 1,949.3 x 1,289.0 um | route_second |
+| setup, func_a slow corner | 0 ns | -1.635 ns, 671 endpoints; scan_in to the first scan register -6.70 ns | route_second |
+| setup, func_b and shift, every corner | 0 ns | func_b: scan_in to the first scan register only, -6.70 ns; shift met | route_second |
+| hold, every mode and corner | 0 ns | +0.011 ns | route_second |
+| insertion delay | at most 3.0 ns | 2.601 ns (slow), 1.084 ns (fast) | route_second (clock-report) |
+| skew per tree, and across both in shift | at most 0.6 ns | 0.682 ns core tree (slow), 0.195 ns configuration tree | route_second (clock-report) |
+| static IR drop | at most 3% per rail | 0.08%, fed at the chip's straps every 150 um | route_second (ir) |
+| power, workload at 125 MHz | none | 56.2 mW | route_second (power) |
+| global-route overflow | 0 before detailed routing | 0 | route_second |
+| DRC, LVS | clean | 153,457 Metal1 spacing, 225,257 SRAM edge faults from rails through the SRAMs | route_second |
+| routing, antennas | clean | clean | route_second |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.902 ns slow, 3.955 ns fast at the switch output | route_first (switch-sim) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_first (switch-sim, zero delay) |
+| scan shift, every chain | all chains shift | 8 chains, 797 to 798 core and 103 configuration registers | route_second (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_second (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_second |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | route_second (mutants) |
+| coverage | 90% of lines and branches | 99.6% and 99.6% | route_second (coverage) |
 
-Open items: the power grid has no Metal5 stripes over the standard cells yet, because
-pdngen stalled or stopped (PDN-0179) with them, so the core rails join the TopMetal1
-pins directly and Metal5 runs only over the SRAMs (run pdn_metal5_channels); this
-differs from the specification's grid, and IR drop has not been analysed. The clock trees, scan stitching, routing, GDS, the full sign-off run and
-the project's own netlist scripts (scan shift, four-state reset, clock-switch report,
-insertion delay and skew) have not run. The cell count is 24% over the requirement's
-estimate, mainly in the correction path's eight multipliers and FIR.
+## RTL freeze
+
+The RTL is frozen at commit bdfa339, the last commit that changed rtl/. Its first
+synthesis with four fit multipliers gave 39,664 logic cells (608,120 um2 without the
+SRAMs), and the 52% start utilization gave a die of 1,968.48 x 1,312.32 um and a core
+of 1,949.28 x 1,288.98 um (run place_split_sums). A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 ## Use
 
@@ -49,9 +56,25 @@ The test command, which CI runs, is
 
 It runs the reference model's checks, the testbench with coverage and mutants through
 `signoff`, the flow through global placement held to every mode's constraints, the
-placement and the floorplan target check, and `signoff run --early` on the placed
-database. `make place` builds the placed database, `make timing-report` reports every
-mode and corner, and `make signoff` the whole sign-off run.
+placement and the floorplan and scan target check, and `signoff run --early` on the
+placed database. CI does not route. The other targets are listed below.
+
+| Target | What it does |
+|---|---|
+| `make place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saving a database in build/flow |
+| `make finish ECO=1` | adds the routed repair stage, which crashes in the router today (run route_first) |
+| `make views` | Liberty per mode and corner, SDF per corner and the abstract LEF of the routed block |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the switch report in build/handoff |
+| `make signoff` | the whole sign-off run on the routed block |
+| `make clock-report` | insertion delay, skew and stage budget in every mode and corner |
+| `make switch-sim` | 100 rate switches each way on the routed netlist, zero delay and SDF |
+| `make reset-sim` | four-state reset simulation with clk_test idle |
+| `make scan-sim` | shift through every scan chain on the routed netlist |
+| `make timing-report` | placed timing in every mode and corner |
+| `make power-sources` | the supply feed points for the drop analysis (signoff/tical.sources.toml) |
+
+Each of the project's own checks has a target ending in `-fault` that plants a bad
+input and passes only when the check fails on it.
 
 ## Tools
 
@@ -59,6 +82,32 @@ The project needs the tools of the machine image: `signoff` (the sign-off comman
 whose SIGNOFF PASS alone signs the block off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, KLayout,
 Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+
+## Open items
+
+The sign-off run of run route_second ended in SIGNOFF FAIL, and signoff/pending lists
+each miss with its figure. The main ones are these.
+
+- DRC and LVS fail where the follow-pin rails run through the SRAMs. The floorplan
+  now cuts the rows under the SRAMs, and placement buffers every port, but a layout
+  with both changes has not been through sign-off.
+- Setup misses by 1.635 ns at func_a slow on the fit-sum accumulate and u_regs
+  readback paths. The routed repair stage (flow/eco.tcl) crashes in the router's
+  callbacks, so the flow finishes without it (ECO=0, run route_first).
+- scan_in misses the 8 ns crossing bound in the functional modes, because shift needs
+  about 4 ns of hold delay on scan_in while those modes time it at 10 ns outside.
+- Core-tree skew is 0.682 ns at the slow corner against 0.6 ns.
+- With SDF the shortest clk_core phase is 3.902 ns at the switch output (slow
+  corner), because the NAND2 and NAND3 of the switch do not cancel. The SDF runs stop
+  after 3 switches each way on their failure limit, and Icarus takes hours for 100
+  with wire delays. The specification's 4.0 ns cannot hold for a 50% input with any
+  duty distortion, which the plan did not allow for.
+- The testbench's shift run fails on the routed netlist, because reg_rdata shows the
+  scan chain while scan_en shifts and the bench expects zero.
+- The power grid has no Metal5 stripes over the standard cells (PDN-0179, run
+  pdn_metal5_channels), unlike the specification's grid. The drop is 0.08%.
+- The cell count is 24% over the requirement's estimate, mainly in the correction
+  path's eight multipliers and FIR.
 
 ## Documents
 
