@@ -97,7 +97,8 @@ Two notes of that review are not faults. The sweep of four records was at exactl
 16,500 cycles with a fill per lane, and one fill now serves the whole sweep. With the
 four fit multipliers that the block uses, the sweep takes 24,584 cycles, or 16,389
 scaled to six multipliers (test=workload). The west input hold padding at the fast
-corner is about 1.5 ns, which the clock-tree run will show.
+corner is about 1.5 ns, and the hold repair after the tree met it (run route_second,
+hold +0.011 ns at the worst corner).
 
 1.2 Second review
 -----------------
