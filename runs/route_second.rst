@@ -84,5 +84,10 @@ clock-report           FAIL: insertion 2.601 ns at most (limit 3.0), core skew 0
                        0.239 ns, configuration tree 0.195 ns
 reset-sim              PASS, zero delay on the routed netlist
 scan-sim               PASS, eight chains at their stitched lengths
-switch-sim             see runs/README.rst
+switch-sim             zero delay PASS: 100 switches each way, 40 core resets at
+                       random phase points, shortest phase 4.000 ns, output correct
+                       15 cycles after each switch end. SDF FAIL: low phase 3.897
+                       ns at the switch output and 3.808 ns at the registers
+                       (slow), 3.952 and 3.909 ns (fast); each SDF run stops after
+                       3 switches each way on its failure limit
 =====================  ==============================================================

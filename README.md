@@ -32,8 +32,8 @@ listed below, each with the run that gave it (runs/README.rst has the run table)
 | global-route overflow | 0 before detailed routing | 0 | route_second |
 | DRC, LVS | clean | 153,457 Metal1 spacing, 225,257 SRAM edge faults from rails through the SRAMs | route_second |
 | routing, antennas | clean | clean | route_second |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.902 ns slow, 3.955 ns fast at the switch output | route_first (switch-sim) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_first (switch-sim, zero delay) |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.897 ns slow, 3.952 ns fast at the switch output, 3.808 ns at the registers | route_second (switch-sim) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_second (switch-sim, zero delay) |
 | scan shift, every chain | all chains shift | 8 chains, 797 to 798 core and 103 configuration registers | route_second (scan-sim) |
 | four-state reset, clk_test idle | no unknown output | none | route_second (reset-sim) |
 | equivalence, RTL match, structure, crossings | pass | pass | route_second |
@@ -97,7 +97,7 @@ each miss with its figure. The main ones are these.
 - scan_in misses the 8 ns crossing bound in the functional modes, because shift needs
   about 4 ns of hold delay on scan_in while those modes time it at 10 ns outside.
 - Core-tree skew is 0.682 ns at the slow corner against 0.6 ns.
-- With SDF the shortest clk_core phase is 3.902 ns at the switch output (slow
+- With SDF the shortest clk_core phase is 3.897 ns at the switch output (slow
   corner), because the NAND2 and NAND3 of the switch do not cancel. The SDF runs stop
   after 3 switches each way on their failure limit, and Icarus takes hours for 100
   with wire delays. The specification's 4.0 ns cannot hold for a 50% input with any
