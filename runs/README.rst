@@ -34,12 +34,13 @@ congestion_tables_r0   global route      -0.04     -0.65      +0.050   0        
 cts_balanced           clock tree        -1.04     -211.3     +0.050   n/a       n/a    n/a          cts_structure.rst
 route_first            sign-off          -6.54     -435.8     -1.968   0         153k   859,210      route_first.rst
 route_second           sign-off          -1.635    -317.1     +0.011   0         153k   877,048      route_second.rst
+route_third            sign-off          -1.417    -265.1     +0.040   0         0      886,350      route_third.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
 ======================
 
-The latest routed run (route_second) gives the figures below for every mode and
+The routed run route_second gives the figures below for every mode and
 corner, from the sign-off timing group run again with the committed constraints. In
 func_a and func_b every corner misses on scan_in to the first register of each chain
 (8 endpoints), and func_a at the slow corner also on 671 internal endpoints.

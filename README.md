@@ -10,35 +10,36 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and has been through the whole sign-off run. It is not signed
-off: the run ends in SIGNOFF FAIL, and every miss stands in signoff/pending with its
-figure. The targets of the specification and the measured figures are
+The block is routed and has been through the whole sign-off run (run route_third).
+It is not signed off. That run failed DRC and LVS only on their pending rows, because
+the layout came out clean and the rows were then removed, and every remaining miss
+stands open in signoff/pending with its figure. The targets of the specification and the measured figures are
 listed below, each with the run that gave it (runs/README.rst has the run table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_second (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | route_second (bench, goals) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_third (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | route_third (bench, goals) |
 | cells | about 32,000 | 39,664 logic cells at synthesis, four fit multipliers | synth_first, place_split_sums |
-| utilization at start | 52% | 51.82% | route_second (check-floorplan) |
-| outline | 1.5:1, long side west to east | die 1,968.5 x 1,312.3 um, core 1,949.3 x 1,289.0 um | route_second |
-| setup, func_a slow corner | 0 ns | -1.635 ns, 671 endpoints; scan_in to the first scan register -6.70 ns | route_second |
-| setup, func_b and shift, every corner | 0 ns | func_b: scan_in to the first scan register only, -6.70 ns; shift met | route_second |
-| hold, every mode and corner | 0 ns | +0.011 ns | route_second |
-| insertion delay | at most 3.0 ns | 2.601 ns (slow), 1.084 ns (fast) | route_second (clock-report) |
-| skew per tree, and across both in shift | at most 0.6 ns | 0.682 ns core tree (slow), 0.195 ns configuration tree | route_second (clock-report) |
-| static IR drop | at most 3% per rail | 0.08%, fed at the chip's straps every 150 um | route_second (ir) |
-| power, workload at 125 MHz | none | 56.2 mW | route_second (power) |
-| global-route overflow | 0 before detailed routing | 0 | route_second |
-| DRC, LVS | clean | 153,457 Metal1 spacing, 225,257 SRAM edge faults from rails through the SRAMs | route_second |
-| routing, antennas | clean | clean | route_second |
+| utilization at start | 52% | 51.82% | route_third (check-floorplan) |
+| outline | 1.5:1, long side west to east | die 1,968.5 x 1,312.3 um, core 1,949.3 x 1,289.0 um | route_third |
+| setup, func_a slow corner | 0 ns | -1.417 ns on 546 internal endpoints; scan_in to the first scan register -6.60 ns | route_third |
+| setup, func_b and shift, every corner | 0 ns | func_b: scan_in to the first scan register only, -6.60 ns; shift met | route_third |
+| hold, every mode and corner | 0 ns | +0.040 ns | route_third |
+| insertion delay | at most 3.0 ns | 2.771 ns (slow) | route_third (clock-report) |
+| skew per tree, and across both in shift | at most 0.6 ns | 0.619 ns core tree (slow), 0.168 ns configuration tree | route_third (clock-report) |
+| static IR drop | at most 3% per rail | 0.135%, fed at the chip's straps every 150 um | route_third (ir) |
+| power, workload at 125 MHz | none | 57.7 mW | route_third (power) |
+| global-route overflow | 0 before detailed routing | 0 | route_third |
+| DRC, LVS | clean | clean | route_third |
+| routing, antennas | clean | clean | route_third |
 | shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.897 ns slow, 3.952 ns fast at the switch output, 3.808 ns at the registers | route_second (switch-sim) |
 | output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_second (switch-sim, zero delay) |
-| scan shift, every chain | all chains shift | 8 chains, 797 to 798 core and 103 configuration registers | route_second (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_second (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_second |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | route_second (mutants) |
-| coverage | 90% of lines and branches | 99.6% and 99.6% | route_second (coverage) |
+| scan shift, every chain | all chains shift | 8 chains, 797 to 798 core and 103 configuration registers | route_third (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_third (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_third |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | route_third (mutants) |
+| coverage | 90% of lines and branches | 99.6% and 99.6% | route_third (coverage) |
 
 ## RTL freeze
 
@@ -85,27 +86,25 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The sign-off run of run route_second ended in SIGNOFF FAIL, and signoff/pending lists
-each miss with its figure. The main ones are these.
+The sign-off run of run route_third leaves only the misses that signoff/pending lists
+with their figures. DRC and LVS are clean. The open misses are these.
 
-- DRC and LVS fail where the follow-pin rails run through the SRAMs. The floorplan
-  now cuts the rows under the SRAMs, and placement buffers every port, but a layout
-  with both changes has not been through sign-off.
-- Setup misses by 1.635 ns at func_a slow on the fit-sum accumulate and u_regs
-  readback paths. The routed repair stage (flow/eco.tcl) crashes in the router's
-  callbacks, so the flow finishes without it (ECO=0, run route_first).
+- Setup misses by 1.417 ns at func_a slow on 546 internal endpoints. The routed
+  repair stage (flow/eco.tcl) crashes in the router's callbacks, so the flow
+  finishes without it (ECO=0, run route_first).
 - scan_in misses the 8 ns crossing bound in the functional modes, because shift needs
   about 4 ns of hold delay on scan_in while those modes time it at 10 ns outside.
-- Core-tree skew is 0.682 ns at the slow corner against 0.6 ns.
+- Core-tree skew is 0.619 ns at the slow corner against 0.6 ns.
+- Three SRAM input slews and five SRAM output loads are over the macros' limits.
 - With SDF the shortest clk_core phase is 3.897 ns at the switch output (slow
-  corner), because the NAND2 and NAND3 of the switch do not cancel. The SDF runs stop
-  after 3 switches each way on their failure limit, and Icarus takes hours for 100
-  with wire delays. The specification's 4.0 ns cannot hold for a 50% input with any
-  duty distortion, which the plan did not allow for.
+  corner, run route_second), because the NAND2 and NAND3 of the switch do not cancel.
+  The SDF runs stop after 3 switches each way on their failure limit, and Icarus takes
+  hours for 100 with wire delays. The specification's 4.0 ns cannot hold for a 50%
+  input with any duty distortion, which the plan did not allow for.
 - The testbench's shift run fails on the routed netlist, because reg_rdata shows the
   scan chain while scan_en shifts and the bench expects zero.
 - The power grid has no Metal5 stripes over the standard cells (PDN-0179, run
-  pdn_metal5_channels), unlike the specification's grid. The drop is 0.08%.
+  pdn_metal5_channels), unlike the specification's grid. The drop is 0.135%.
 - The cell count is 24% over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
 
