@@ -127,3 +127,9 @@ max    = 0
 figure = "sweep_cycles_at_six_multipliers"
 value  = "bench_sweep_cycles * bench_fit_multipliers / 6"
 max    = 16500
+
+# outline at RTL freeze: 52% start utilization in a 1.5:1 rectangle gave a
+# die of 1,968.48 x 1,312.32 um (2,583,276 um2); the block keeps that slot
+[[goal]]
+figure = "die_area_um2"
+max    = 2583300
