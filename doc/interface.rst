@@ -75,7 +75,8 @@ start the next transfer, which then takes the values present in that cycle.
 Registers in the configuration domain (addresses 0x0000 to 0x00FF) answer in the
 cycle after reg_req is first seen high. Every other address lies in the core domain.
 Such a transfer crosses to clk_core with a request and acknowledge handshake and held
-data, so it takes about four clk_cfg cycles when the core domain is free. It waits
+data, and the core domain spends one clk_core cycle decoding the address before the
+access, so it takes about four clk_cfg cycles when the core domain is free. It waits
 while the core domain is in reset, while clk_core is stopped for a rate switch, and
 while the resource it addresses is in use (section 5).
 
@@ -253,4 +254,6 @@ test_mode selects clk_test for both clock trees and bypasses the reset synchroni
 so both resets act directly from their ports. It may change only while both resets are
 asserted. Entering test mode needs only clk_test to run, and leaving it needs only the
 clock that the rate register selects. scan_en shifts the eight scan chains from
-scan_in to scan_out on clk_test. scan_out is low whenever scan_en is low.
+scan_in to scan_out on clk_test. scan_out is low whenever scan_en is low, and reg_ack,
+reg_rdata and reg_irq are low whenever scan_en is high, because the chains pass
+through their registers.

@@ -441,6 +441,8 @@ module tical_fit #(
 
   logic [3:0]        group_add;
   logic [3:0][1:0]   group_lane;
+  logic [3:0]        group_add_next;
+  logic [3:0][1:0]   group_lane_next;
   logic [13:0][20:0] term;
 
   if (FIT_MULTIPLIERS == 6) begin : g_six
@@ -688,6 +690,17 @@ module tical_fit #(
     assign group_lane[2] = lane_10;
     assign group_lane[3] = lane_12;
 
+    // The same decode a cycle ahead. A stage register still holds its sample
+    // then, because samples issue at least two cycles apart.
+    assign group_add_next[0]  = stage_valid[5] & ~overrange_5;
+    assign group_add_next[1]  = stage_valid[8] & ~overrange_8;
+    assign group_add_next[2]  = stage_valid[10] & ~overrange_10;
+    assign group_add_next[3]  = stage_valid[11] & ~overrange_10;
+    assign group_lane_next[0] = lane_4;
+    assign group_lane_next[1] = lane_8;
+    assign group_lane_next[2] = lane_10;
+    assign group_lane_next[3] = lane_10;
+
     assign term[0]  = 21'sd1;
     assign term[1]  = 21'(cos_6);
     assign term[2]  = 21'(sin_6);
@@ -896,6 +909,17 @@ module tical_fit #(
     assign group_lane[2] = lane_13;
     assign group_lane[3] = lane_13;
 
+    // The same decode a cycle ahead. A stage register still holds its sample
+    // then, because samples issue at least three cycles apart.
+    assign group_add_next[0]  = stage_valid[5] & ~overrange_5;
+    assign group_add_next[1]  = stage_valid[10] & ~overrange_10;
+    assign group_add_next[2]  = stage_valid[12] & ~overrange_10;
+    assign group_add_next[3]  = stage_valid[12] & ~overrange_10;
+    assign group_lane_next[0] = lane_4;
+    assign group_lane_next[1] = lane_10;
+    assign group_lane_next[2] = lane_10;
+    assign group_lane_next[3] = lane_10;
+
     assign term[0]  = 21'sd1;
     assign term[1]  = 21'(cos_4);
     assign term[2]  = 21'(sin_4);
@@ -930,16 +954,18 @@ module tical_fit #(
   tical_fit_sums #(
     .FIT_MULTIPLIERS (FIT_MULTIPLIERS)
   ) u_sums (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_enable (scan_enable),
-    .clear       (sums_clear),
-    .group_add   (group_add),
-    .group_lane  (group_lane),
-    .term        (term),
-    .read_lane   (sum_lane),
-    .read_index  (sum_index),
-    .read_data   (sum_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_enable     (scan_enable),
+    .clear           (sums_clear),
+    .group_add       (group_add),
+    .group_lane      (group_lane),
+    .group_add_next  (group_add_next),
+    .group_lane_next (group_lane_next),
+    .term            (term),
+    .read_lane       (sum_lane),
+    .read_index      (sum_index),
+    .read_data       (sum_data)
   );
 
   // ===========================================================================

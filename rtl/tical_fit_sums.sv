@@ -12,6 +12,8 @@ module tical_fit_sums #(
   input  logic              clear,
   input  logic [3:0]        group_add,
   input  logic [3:0][1:0]   group_lane,
+  input  logic [3:0]        group_add_next,
+  input  logic [3:0][1:0]   group_lane_next,
   input  logic [13:0][20:0] term,
   input  logic [1:0]        read_lane,
   input  logic [3:0]        read_index,
@@ -52,23 +54,54 @@ module tical_fit_sums #(
   // the shared adder is 20 bits long instead of 40.
   logic [3:0][13:0][40:0] bank;
   logic [3:0][3:0]        bank_clock;
-  logic [3:0][1:0]        select_lane;
   logic [13:0][40:0]      current;
   logic [13:0][40:0]      updated;
+
+  // ---------------------------------------------------------------------------
+  // Registered add decode
+  // ---------------------------------------------------------------------------
+
+  // The add and lane of each group, and the enable of each bank gate, are
+  // decoded a cycle ahead and registered, so that the one-cycle add enable
+  // no longer passes through logic before it fans out across the banks
+  logic [3:0]       add_now;
+  logic [3:0][1:0]  lane_now;
+  logic [3:0][3:0]  bank_add;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_now  <= '0;
+      lane_now <= '0;
+      bank_add <= '0;
+    end else begin
+      add_now  <= group_add_next;
+      lane_now <= group_lane_next;
+      for (int k = 0; k < 4; k++) begin
+        for (int g = 0; g < 4; g++) begin
+          bank_add[k][g] <= group_add_next[g] & (group_lane_next[g] == 2'(k));
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    add_now == group_add);
+
+  for (genvar g = 0; g < 4; g++) begin : g_decode_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !add_now[g] || lane_now[g] == group_lane[g]);
+  end
 
   // ---------------------------------------------------------------------------
   // Bank selection
   // ---------------------------------------------------------------------------
 
-  // A group reads the bank of the sample that it holds, otherwise the host's
-  for (genvar g = 0; g < 4; g++) begin : g_select
-    assign select_lane[g] = group_add[g] ? group_lane[g] : read_lane;
-  end
-
+  // A group adds into the bank of the sample that it holds. The host reads
+  // through a mux of its own, so that its lane never reaches an adder.
   for (genvar i = 0; i < 14; i++) begin : g_current
     logic [1:0] lane;
 
-    assign lane       = select_lane[SUM_GROUP[2*i +: 2]];
+    assign lane       = lane_now[SUM_GROUP[2*i +: 2]];
     assign current[i] = lane[1] ? (lane[0] ? bank[3][i] : bank[2][i])
                                 : (lane[0] ? bank[1][i] : bank[0][i]);
   end
@@ -90,13 +123,13 @@ module tical_fit_sums #(
     if (SECOND != 15) begin : g_pair
       logic second_turn;
 
-      assign second_turn = group_add[SUM_GROUP[2*SECOND +: 2]];
+      assign second_turn = add_now[SUM_GROUP[2*SECOND +: 2]];
       assign operand     = second_turn ? current[SECOND] : current[FIRST];
       assign addend      = second_turn ? term[SECOND] : term[FIRST];
       assign updated[SECOND] = result;
 
       assert property (@(posedge clk) disable iff (!rst_n)
-        !(second_turn && group_add[SUM_GROUP[2*FIRST +: 2]]));
+        !(second_turn && add_now[SUM_GROUP[2*FIRST +: 2]]));
     end else begin : g_single
       assign operand = current[FIRST];
       assign addend  = term[FIRST];
@@ -118,7 +151,7 @@ module tical_fit_sums #(
     for (genvar g = 0; g < 4; g++) begin : g_group
       logic enable;
 
-      assign enable = clear | (group_add[g] & (group_lane[g] == 2'(k)));
+      assign enable = clear | bank_add[k][g];
 
       tical_clock_gate u_gate (
         .clk         (clk),
@@ -153,7 +186,7 @@ module tical_fit_sums #(
     read_value = '0;
     for (int i = 0; i < 14; i++) begin
       if (read_index == 4'(i)) begin
-        read_value = current[i];
+        read_value = bank[read_lane][i];
       end
     end
   end

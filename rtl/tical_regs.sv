@@ -77,6 +77,9 @@ module tical_regs (
 
   logic        core_ack;
   logic [31:0] core_rdata;
+  logic        ack;
+  logic [31:0] rdata;
+  logic        irq;
   logic        irq_core;
 
   logic        request;
@@ -127,7 +130,7 @@ module tical_regs (
     .clk   (clk_conf),
     .rst_n (rst_conf_n),
     .d     (irq_core),
-    .q     (reg_irq)
+    .q     (irq)
   );
 
   // ---------------------------------------------------------------------------
@@ -137,7 +140,7 @@ module tical_regs (
   assign conf_space     = reg_addr[15:8] == 8'h00;
   assign handshake_idle = ~request & ~ack_seen;
   assign core_reply     = request & ack_seen & ~abandon;
-  assign conf_serve     = reg_req & conf_space & ~reg_ack & ~core_reply;
+  assign conf_serve     = reg_req & conf_space & ~ack & ~core_reply;
 
   // reply_cycle blocks the cycle of reg_ack, in which the host still holds the
   // finished transfer and a core reset may already have cleared ack_seen.
@@ -226,19 +229,25 @@ module tical_regs (
 
   always_ff @(posedge clk_conf or negedge rst_conf_n) begin
     if (!rst_conf_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      ack   <= 1'b0;
+      rdata <= '0;
     end else if (core_reply) begin
-      reg_ack   <= 1'b1;
-      reg_rdata <= held_write ? '0 : core_rdata;
+      ack   <= 1'b1;
+      rdata <= held_write ? '0 : core_rdata;
     end else if (conf_serve) begin
-      reg_ack   <= 1'b1;
-      reg_rdata <= reg_we ? '0 : conf_rdata;
+      ack   <= 1'b1;
+      rdata <= reg_we ? '0 : conf_rdata;
     end else begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      ack   <= 1'b0;
+      rdata <= '0;
     end
   end
+
+  // The chains pass through these registers, so the port is held low while
+  // scan_en is high, as scan_out is while it is low
+  assign reg_ack   = ack & ~scan_enable;
+  assign reg_rdata = rdata & {32{~scan_enable}};
+  assign reg_irq   = irq & ~scan_enable;
 
   // ===========================================================================
   // Core domain
@@ -246,6 +255,7 @@ module tical_regs (
 
   typedef enum logic [2:0] {
     PORT_IDLE,
+    PORT_DECODE,
     PORT_ACCESS,
     PORT_TABLE,
     PORT_RECORD,
@@ -371,8 +381,11 @@ module tical_regs (
       case (port_state)
         PORT_IDLE: begin
           if (request_seen) begin
-            port_state <= PORT_ACCESS;
+            port_state <= PORT_DECODE;
           end
+        end
+        PORT_DECODE: begin
+          port_state <= PORT_ACCESS;
         end
         PORT_ACCESS: begin
           if (!access_wait) begin
@@ -610,6 +623,11 @@ module tical_regs (
       default:     rdata_next = read_value;
     endcase
   end
+
+  // The command is loaded two cycles before the first access, so the path
+  // from u_cmd to the read data is constrained as a two-cycle path
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    rdata_load |-> !$past((port_state == PORT_IDLE) & request_seen));
 
   // The read data is cleared only by the joint reset. A reply that the
   // configuration side has already seen then keeps its data through a core

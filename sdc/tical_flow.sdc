@@ -147,3 +147,13 @@ set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_cfg}] -to [get_c
 set_multicycle_path -setup 2 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -to [get_cells {u_capture.read_bank[*].data[*]*}]
 # Hold stays on the launch edge
 set_multicycle_path -hold 1 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -to [get_cells {u_capture.read_bank[*].data[*]*}]
+
+# -----------------------------------------------------------------------------
+# Register read data
+# -----------------------------------------------------------------------------
+
+# The command register loads two cycles before the read data can load, as
+# the decode state lies between them (assertion in tical_regs).
+set_multicycle_path -setup 2 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.u_core_rdata.q*}]
+# Hold stays on the launch edge
+set_multicycle_path -hold 1 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.u_core_rdata.q*}]

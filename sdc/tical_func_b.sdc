@@ -86,11 +86,14 @@ set_output_delay -clock clk_cfg -max 10.0 $reg_outputs
 set_output_delay -clock clk_cfg -min  0.0 $reg_outputs
 
 # -----------------------------------------------------------------------------
-# Scan ports, pin timing at clk_test
+# Scan ports
 # -----------------------------------------------------------------------------
 
-set_input_delay  -clock clk_test -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay  -clock clk_test -min  0.0 [get_ports {scan_in[*]}]
+# scan_en is held low here, so scan_in is a static input like the resets.
+# It is bounded but not held, and its shift timing is in the shift mode.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Static in this mode, no hold relation
+set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out is gated low by scan_en, which this mode holds low, so these
 # budgets time no path here
 set_output_delay -clock clk_test -max 10.0 [get_ports {scan_out[*]}]
@@ -136,3 +139,13 @@ set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_
 set_multicycle_path -setup 2 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -to [get_cells {u_capture.read_bank[*].data[*]*}]
 # Hold stays on the launch edge
 set_multicycle_path -hold 1 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -to [get_cells {u_capture.read_bank[*].data[*]*}]
+
+# -----------------------------------------------------------------------------
+# Register read data
+# -----------------------------------------------------------------------------
+
+# The command register loads two cycles before the read data can load, as
+# the decode state lies between them (assertion in tical_regs).
+set_multicycle_path -setup 2 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.u_core_rdata.q*}]
+# Hold stays on the launch edge
+set_multicycle_path -hold 1 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.u_core_rdata.q*}]
