@@ -20,6 +20,7 @@ include flow/flow.mk
 include scripts/clock_checks.mk
 include scripts/switch_sim.mk
 include scripts/netlist_sim.mk
+include scripts/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Function checks
@@ -55,15 +56,5 @@ signoff: finish
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR := build/handoff
-
-handoff: views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sdc
-	cp $(FINAL_DIR)/tical.gds $(FINAL_DIR)/tical.lef $(FINAL_DIR)/tical.v $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/tical_slow.spef $(FINAL_DIR)/tical_fast.spef $(HANDOFF_DIR)
-	cp $(VIEW_LIBS) $(HANDOFF_DIR)
-	cp sdc/tical_func_a.sdc sdc/tical_func_b.sdc sdc/tical_shift.sdc $(HANDOFF_DIR)/sdc
-	@test -r build/switch_sim/summary.txt || { echo "handoff: run make switch-sim first"; exit 1; }
-	cp build/switch_sim/summary.txt $(HANDOFF_DIR)/switch_report.txt
-	ls -l $(HANDOFF_DIR)
+# The views, their manifest and the view check are in scripts/handoff.mk
+handoff: finish handoff-views view-check

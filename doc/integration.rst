@@ -1,6 +1,6 @@
 .. =============================================================================
 .. integration.rst
-.. Notes for the chip integrator
+.. Integration notes for the chip team
 .. =============================================================================
 
 ==================================
@@ -10,72 +10,364 @@ Snowfall-TICAL integration notes
 1 Block
 =======
 
-Snowfall-TICAL is delivered as one hard macro, ``tical``, with ten SRAMs inside. Its
-supply pins are the TopMetal1 stripes of VDD and VSS, which run north to south.
-TopMetal2 is free for the chip, whose TopMetal2 straps are expected to cross the block
-at least every 150 um for each net, because the block's static IR-drop budget
-assumes feeds at that pitch. Signals use Metal1 to Metal5 only.
+Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It holds ten
+SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
+The figures in these notes come from the layout of run route_third unless a row names
+another run. They are kept in tables so that a later run can replace them row by row.
 
-2 Hand-off views
-================
+The outline of the block is given below.
 
-The Makefile builds the views below from a clean checkout.
+==========================  ======================  =============
+Quantity                    Value                   Run
+==========================  ======================  =============
+Die size                    1968.48 x 1312.32 um    route_third
+Die area                    2.583 mm2               route_third
+Signal layers               Metal1 to Metal5        route_third
+Supply pin layer            TopMetal1               route_third
+Layers free for the chip    TopMetal2               route_third
+==========================  ======================  =============
 
-===============================  ==========================================
-View                             Contents
-===============================  ==========================================
-GDS                              full layout with fill
-LEF                              abstract with pins and obstructions
-Liberty                          one timing model per mode and corner
-Verilog netlist                  the routed netlist with scan
-SPEF                             parasitics at the slow and fast corners
-SDC                              the three mode constraint files
-switch report                    shortest clk_core phase across switches
-===============================  ==========================================
+2 Pins
+======
 
-3 Clocks and resets
-===================
+Every signal pin is a 0.40 x 0.40 um square on the die edge. Pins on the west and
+east edges are on Metal3, and pins on the south edge are on Metal2. The north edge
+has no pins. Positions are pin centres, measured along the edge from the die origin
+(south-west corner), and the exact shapes are in the abstract LEF.
 
-clk_smp_a and clk_smp_b enter at the southwest corner, where the converter's clock
-generator ends. Both must run while a rate switch is made and during a core reset.
-clk_cfg must run during a configuration reset. Insertion delay from any clock pin to
-every flop and SRAM is at most 3.0 ns in every mode, to match the converter's launch.
+2.1 West edge
+-------------
 
-Both resets assert asynchronously and must be held for at least 100 ns. At power-up
-they are asserted together. test_mode changes only while both resets are asserted.
+The sample clocks and the converter's data enter on the west edge, close to the
+south-west corner, where the converter's clock generator ends.
 
-4 Port timing
+==============  =====  ======  =================  ========================================
+Port            Pins   Layer   y (um)             Note
+==============  =====  ======  =================  ========================================
+clk_smp_a       1      Metal3  17.22
+clk_smp_b       1      Metal3  23.52
+adc_data        48     Metal3  41.16 to 403.20    bit 0 lowest, adc_ovr interleaved
+adc_ovr         4      Metal3  128.10 to 410.34   each after the 12 bits of its lane
+==============  =====  ======  =================  ========================================
+
+2.2 South edge
+--------------
+
+Test, reset and register port pins are on the south edge.
+
+==============  =====  ======  =================  ========================================
+Port            Pins   Layer   x (um)             Note
+==============  =====  ======  =================  ========================================
+clk_test        1      Metal2  39.84
+clk_cfg         1      Metal2  49.44
+test_mode       1      Metal2  59.04
+scan_en         1      Metal2  68.64
+scan_in         8      Metal2  78.24 to 144.96    bit 0 lowest
+scan_out        8      Metal2  154.56 to 221.76   bit 0 lowest
+rst_core_n      1      Metal2  231.36
+rst_cfg_n       1      Metal2  240.96
+reg_req         1      Metal2  885.60
+reg_we          1      Metal2  889.44
+reg_ack         1      Metal2  893.28
+reg_irq         1      Metal2  897.12
+reg_addr        16     Metal2  900.96 to 958.56   bit 0 lowest
+reg_wdata       32     Metal2  962.40 to 1200.48  interleaved with reg_rdata, bit 0 lowest
+reg_rdata       32     Metal2  966.24 to 1204.32  interleaved with reg_wdata, bit 0 lowest
+==============  =====  ======  =================  ========================================
+
+2.3 East edge
+-------------
+
+The corrected samples leave on the east edge.
+
+==============  =====  ======  =================  ========================================
+Port            Pins   Layer   y (um)             Note
+==============  =====  ======  =================  ========================================
+cor_data        56     Metal3  41.16 to 399.00    bit 0 lowest, cor_ovr interleaved
+cor_ovr         4      Metal3  127.68 to 405.30   each after the 14 bits of its lane
+cor_valid       1      Metal3  411.60
+==============  =====  ======  =================  ========================================
+
+3 Supply and keep-outs
+======================
+
+The supply pins are the block's TopMetal1 stripes, which run north to south. The chip
+connects to them with its own TopMetal2 straps, which run east to west across the
+block. The stripes are listed below.
+
+=====  =======  ===========  =========  =================  ============  =============
+Net    Stripes  Width (um)   Pitch      x of first, last   y span (um)   Run
+=====  =======  ===========  =========  =================  ============  =============
+VDD    38       2.20         50.40 um   47.40, 1912.20     11.1 to 1301  route_third
+VSS    39       2.20         50.40 um   22.20, 1937.40     10.7 to 1301  route_third
+=====  =======  ===========  =========  =================  ============  =============
+
+The static drop analysis feeds the block only where a chip strap crosses a stripe of
+its net, and it takes each feed point as an ideal source. It assumes one TopMetal2
+strap of each net every 150 um, centred on the rows below and connected to every
+stripe of its net that it crosses. The points are written by scripts/power_sources.tcl
+into signoff/tical.sources.toml.
+
+=====  ==========================================  ==============  =============
+Net    Strap centre y (um)                         Feed points     Run
+=====  ==========================================  ==============  =============
+VDD    48.84 + 150 k, k = 0 to 8                   342             route_third
+VSS    123.84 + 150 k, k = 0 to 7                  312             route_third
+=====  ==========================================  ==============  =============
+
+The drop figure of section 8 holds only for straps at these rows or closer, and it
+leaves out the drop in the chip's own grid. Metal1 to Metal5 are obstructed over the whole die in the
+abstract LEF, so the chip must not route on them across the block. TopMetal1 carries
+the block's stripes, and the chip must use it over the block only to reach them. The
+abstract LEF leaves TopMetal1 between the stripes open, so this rule is not enforced
+by the router and must be kept by the floorplan. TopMetal2 is free for the chip.
+
+4 Clocks
+========
+
+4.1 Insertion delay
+-------------------
+
+The insertion delay is the delay from a clock pin to the clock pins of the registers
+and SRAMs it drives. The converter's launch of adc_data is matched against the delay
+to the input registers, and the capture of cor_data against the delay to the output
+registers. Each sample clock drives the core tree (clk_core) through the clock switch,
+clk_cfg drives the configuration tree, and clk_test drives both trees in shift. The
+insertion delays of run route_third, from its routed database and extracted
+parasitics (make clock-report), are given below in ns.
+
+======  ======  ==========  ==========  ==========  ===========
+Mode    Corner  Pin         Tree        Min to max  Skew
+======  ======  ==========  ==========  ==========  ===========
+func_a  slow    clk_smp_a   core        1.44, 2.77  0.619
+func_a  slow    clk_cfg     conf        2.32, 2.76  0.168
+func_a  fast    clk_smp_a   core        0.60, 1.16  0.212
+func_a  fast    clk_cfg     conf        0.96, 1.15  0.080
+func_b  slow    clk_smp_b   core        1.49, 2.82  0.619
+func_b  slow    clk_cfg     conf        2.32, 2.76  0.168
+func_b  fast    clk_smp_b   core        0.62, 1.17  0.212
+func_b  fast    clk_cfg     conf        0.96, 1.15  0.080
+shift   slow    clk_test    both        1.40, 2.73  0.619
+shift   fast    clk_test    both        0.60, 1.15  0.212
+======  ======  ==========  ==========  ==========  ===========
+
+The lowest insertion delays belong to the SRAM clock pins. The skew is the spread
+of the delay over the registers of a tree, where an SRAM clock pin can only raise its
+late end. The typical corner is not part of the clock report.
+
+4.2 Port registers
+------------------
+
+The delay to the registers that take or drive a port matters most at the chip level.
+The sign-off timing of run route_third gives its mean and the largest departure from
+the mean over those registers, in ns.
+
+======  =======  ==========  =========  =====  =========
+Mode    Corner   Pin         Registers  Mean   Departure
+======  =======  ==========  =========  =====  =========
+func_a  slow     clk_smp_a   113        2.340  0.318
+func_a  typical  clk_smp_a   113        1.510  0.173
+func_a  fast     clk_smp_a   113        1.040  0.089
+func_b  slow     clk_smp_b   113        2.391  0.318
+func_b  typical  clk_smp_b   113        1.540  0.173
+func_b  fast     clk_smp_b   113        1.055  0.089
+func_a  slow     clk_cfg     86         2.470  0.145
+func_a  typical  clk_cfg     86         1.556  0.092
+func_a  fast     clk_cfg     86         1.051  0.059
+shift   slow     clk_test    214        2.298  0.322
+shift   typical  clk_test    214        1.490  0.175
+shift   fast     clk_test    214        1.030  0.090
+======  =======  ==========  =========  =====  =========
+
+Every clock pin must see the edge of an sg13g2_buf_4 or a stronger driver, because
+the figures above and the timing views assume that slew (about 0.09 ns at the slow
+corner for clk_smp_a).
+
+5 Port timing
 =============
 
-The port budgets below count from the clock at the block pin.
+The port budgets below count from the clock edge at the block pin. They are the
+budgets of the mode constraint files (sdc/tical_func_a.sdc and the others).
 
-==============================  =============  =============
-Ports                           func_a         func_b
-==============================  =============  =============
-adc_data, adc_ovr input delay   3.6 ns         4.5 ns
-cor_* output delay              3.6 ns         4.5 ns
-reg_* input and output delay    10.0 ns        10.0 ns
-==============================  =============  =============
+==============================  =============  =============  =============
+Ports                           func_a         func_b         shift
+==============================  =============  =============  =============
+adc_data, adc_ovr input delay   3.6 ns         4.5 ns         10.0 ns
+cor_* output delay              3.6 ns         4.5 ns         10.0 ns
+reg_* input and output delay    10.0 ns        10.0 ns        10.0 ns
+scan_in input delay             10.0 ns        10.0 ns        10.0 ns
+scan_out output delay           10.0 ns        10.0 ns        10.0 ns
+==============================  =============  =============  =============
 
-In shift mode every port has 10.0 ns of input or output delay against clk_test.
-Every input is driven by the equivalent of sg13g2_buf_4, and every output sees 20 fF.
+The sample ports are timed to the selected sample clock, the register port to clk_cfg
+and every port to clk_test in shift. Every input is driven by the equivalent of
+sg13g2_buf_4 and every output sees 20 fF. The resets are bounded to 8.0 ns from their
+pins and have no hold relation.
 
-5 Host procedure
+The sign-off timing of run route_third meets every sample and register port budget
+at every corner. The scan_in ports miss the 8 ns crossing bound of the functional
+modes (section 10). The timing views of section 9 depart from the flat timing of the
+block, so they must not replace these budgets yet.
+
+6 Resets and rate switch
+========================
+
+Both resets assert asynchronously and must be held for at least the lengths below.
+
+============  =========  ==========================================================
+Reset         Minimum    Clocks that must run while it is asserted
+============  =========  ==========================================================
+rst_core_n    100 ns     clk_smp_a and clk_smp_b
+rst_cfg_n     100 ns     clk_cfg
+============  =========  ==========================================================
+
+At power-up both resets are asserted together, for at least 100 ns, while clk_smp_a,
+clk_smp_b and clk_cfg run. test_mode may change only while both resets are asserted.
+A core reset stops clk_core at the switch before it clears the core registers, so the
+SRAM contents survive it.
+
+A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it only
+while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
+run during the switch. The switch simulation of run route_second, on its routed
+netlist with an ideal 50 % duty cycle at the sample clock pins, gives the figures
+below.
+
+=========================================  ===========  ===========  ===========
+Quantity                                   Requirement  Zero delay   SDF slow
+=========================================  ===========  ===========  ===========
+clk_core cycles, RATE_SELECT write to      64 at most   31           31
+correct output
+clk_core cycles, switch end to correct     64 at most   15           15
+output
+clk_core cycles, core reset release to     none         21           21
+correct output
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.897 ns
+output
+Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.808 ns
+=========================================  ===========  ===========  ===========
+
+The short phases are low phases of clk_smp_a, and they are as short in steady rate A
+as across a switch. The clock tree stretches the high phase, so a sample clock whose
+duty cycle is below 50 % at the pin shortens the low phase further. The full report
+is the hand-off file switch_report.txt.
+
+7 Scan
+======
+
+The block has eight scan chains. Shift runs with test_mode and scan_en high, and every
+scan register takes scan_in data on the rising edge of clk_test (25 MHz). scan_out is
+the last register of its chain gated by scan_en, so it is low whenever scan_en is
+low. The chains of run route_third are given below.
+
+=====  ==========  ===========  ==========  =========
+Chain  Input       Output       Tree        Registers
+=====  ==========  ===========  ==========  =========
+0      scan_in[0]  scan_out[0]  core        797
+1      scan_in[1]  scan_out[1]  core        798
+2      scan_in[2]  scan_out[2]  core        798
+3      scan_in[3]  scan_out[3]  core        798
+4      scan_in[4]  scan_out[4]  core        798
+5      scan_in[5]  scan_out[5]  core        798
+6      scan_in[6]  scan_out[6]  core        798
+7      scan_in[7]  scan_out[7]  conf        103
+=====  ==========  ===========  ==========  =========
+
+A full load takes 798 shift cycles, which is 31.9 us at 25 MHz. The 14 clock control
+registers of the clock switches are left out of the chains. The order of every chain
+is in the hand-off file tical_scan.txt.
+
+8 Power and supply drop
+=======================
+
+The power and static drop of run route_third are given below. Power is taken at the
+typical corner with the switching activity of the workload simulation.
+
+============  ==========  ===============  ===================================
+Mode          Power       Static drop      Note
+============  ==========  ===============  ===================================
+func_a        57.7 mW     VDD 1.11 mV      clock network 19.2 mW, SRAMs 2.9 mW
+                          VSS 1.62 mV
+func_b        not run                      sign-off analyses func_a only
+shift         not run                      sign-off analyses func_a only
+============  ==========  ===============  ===================================
+
+The drop is taken with the feed points of section 3 and is 0.135 % of the supply at
+most.
+
+9 Hand-off views
 ================
 
-A calibration runs as follows.
+``make handoff`` writes the views into build/handoff together with a manifest
+(MANIFEST) of every file with its size, its sha256 checksum, the commit of the
+checkout and the checksums of the routed database, chain file and switch report they
+were made from. The views are listed below.
 
-1. Load SINE and COSINE with the quarter-wave tables of the specification,
-   section 4.2. The tables keep their contents through a core reset.
-2. Enable the reference tone and write THETA0, OMEGA and first estimates.
-3. Write CLEAR_SUMS, then for each capture: CAPTURE, wait for CAPTURE_DONE, SWEEP with
-   the lanes wanted, wait for SWEEP_DONE. Up to 16 captures may be accumulated.
-4. Read the 14 sums of each lane, solve the Gauss-Newton step for A, B, C and the
-   frequency of each lane, write new estimates and repeat from step 3 until the step
-   is small.
-5. From the fitted amplitude, offset and phase of each lane, compute the offset, gain
-   and delay coefficients relative to the lane mean, write them and issue APPLY.
+==================================  ===============================================
+File                                Contents
+==================================  ===============================================
+tical.gds                           layout with fill, SRAMs included
+tical.lef                           abstract with pins, supply pins and obstructions
+tical.v                             netlist without fill, decap and antenna cells
+tical_physical.v                    netlist with every cell and its supply pins
+tical_slow.spef, tical_fast.spef    parasitics of the slow and fast corners
+tical_slow.sdf, tical_fast.sdf      cell and wire delays of each corner
+sdc/tical_<mode>.sdc                constraints of func_a, func_b and shift
+lib/tical_<mode>_<corner>.lib       timing model of each mode at slow and fast
+tical_scan.txt                      chains, lengths, order and scan ports
+switch_report.txt                   shortest clk_core phases across rate switches
+==================================  ===============================================
 
-The Python reference model (model/host_fit.py) carries out steps 4 and 5. The tone
-should lie below about a quarter of the full sample rate, where the derivative filter
-of the correction path is accurate (specification, section 2.1).
+The parasitics of the slow and fast corners are one extraction of the kit's rule set
+with resistance and capacitance scaled by 1.11 and 0.89. No typical view is written.
+
+Each timing model is written from the routed block in a session that holds only its
+own corner, because a model written with both corners loaded takes the slow
+clock-to-output delays for the fast view. The driving cell of the clock ports is
+left out while the model is written, because the model would count its delay into
+every arc and the chip's clock driver adds it again. The clock ports are given the
+slew of that driving cell instead.
+
+``make view-check`` times the ports of every model inside an empty wrapper and
+compares the slack of each port with the flat timing of the routed block, at the
+model's own mode and corner, one corner a session. The mode's constraints apply on
+both sides. A model passes when no port slack departs from the flat slack by more
+than 30 ps, which is below the 50 ps hold uncertainty of the constraints and above
+the interpolation error of the load tables. The check also times both sides without
+derates, which separates faults of the model from the derates. Its report is
+build/handoff/view_check.txt, and ``make view-check-fault`` shows that it fails on a
+copy of the func_a slow model with the cor_valid arc moved by 0.3 ns.
+
+10 Open items
+=============
+
+The items below are open for run route_third. Each names the figure that misses.
+
+=============================  ======================================================
+Item                           State
+=============================  ======================================================
+Setup in func_a and func_b     -6.60 ns at the slow corner, 554 endpoints in func_a.
+                               scan_in to the first register of each chain misses
+                               the 8 ns crossing bound at every corner, and paths
+                               from u_fit.overrange_5 and the fit-sum accumulates
+                               miss by up to 1.42 ns in func_a (signoff/pending)
+Timing views                   every view fails the view check. The models carry
+                               no derates, so input constraints are optimistic by
+                               up to 0.61 ns at slow and 0.25 ns at fast. Ports
+                               under a set_max_delay with -ignore_clock_latency
+                               (scan_in, rst_cfg_n, rst_core_n) are optimistic by
+                               up to 2.6 ns
+Clock skew                     core tree 0.619 ns at slow in every mode, against
+                               0.6 ns
+Switch phase                   3.897 ns at the switch output and 3.808 ns at the
+                               registers (slow, run route_second), against 4.0 ns.
+                               The hand-off switch report comes from run
+                               route_second
+SRAM pin slew and load         sine table A_DIN up to 1.011 ns against 0.595 ns,
+                               SRAM A_DOUT loads up to 70.5 fF against 64 fF
+Gate-level shift test          reg_rdata shows the configuration chain while
+                               scan_en shifts
+Power of func_b and shift      not analysed
+Typical corner views           no typical SPEF, SDF or timing model is written
+DRC and LVS                    clean, with the SRAMs checked as black boxes and
+                               density not checked
+=============================  ======================================================

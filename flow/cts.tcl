@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(TICAL_ROOT)/flow/tical_common.tcl
+source $::env(TICAL_ROOT)/flow/tical_repair.tcl
 
 tical_load $::env(TICAL_IN_ODB)
 tical_routing_layers
@@ -166,25 +167,6 @@ lassign [build_trunk u_clocks.u_conf_switch clk_conf] conf_tap conf_trunk
 # Long wires left inside the trees are buffered once the trunks stand
 repair_clock_nets
 
-# Without a location a new buffer lands far from its loads
-proc pins_centre {pins} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach pin $pins {
-    set name [get_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $name]] }
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-}
-
 # -----------------------------------------------------------------------------
 # Configuration tree delay
 # -----------------------------------------------------------------------------
@@ -224,80 +206,53 @@ for {set step 0} {$step < 24} {incr step} {
 }
 
 # -----------------------------------------------------------------------------
-# Leaf balance
-# -----------------------------------------------------------------------------
-
-# The tree builder balances the register tree and the trees behind the clock
-# gates only coarsely, and leaves them 0.75 ns apart. A leaf net whose
-# registers are clocked more than skew_window before the latest register
-# gets a buffer in front of its loads, one a round, until every register of
-# both trees lies inside the window.
-proc leaf_arrivals {} {
-  set leaves [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} continue
-    if {[get_name [lindex $clocks 0]] ni {clk_smp_a clk_cfg}} continue
-    set inst [get_name [get_cells -of_objects $pin]]
-    if {[string match u_clocks.u_co*_switch.* $inst] || [string match u_clocks.u_run_*_sync.* $inst]} continue
-    if {[string match sg13g2_*lgcp* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} continue
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [get_property $pin arrival_max_rise]]
-  }
-  return $leaves
-}
-
-set skew_window   0.30
-set balance_cell  sg13g2_buf_4
-for {set round 0} {$round < 8} {incr round} {
-  set leaves [leaf_arrivals]
-  set latest 0.0
-  set earliest 1e9
-  dict for {net sinks} $leaves {
-    foreach sink $sinks {
-      set latest   [expr {max($latest, [lindex $sink 1])}]
-      set earliest [expr {min($earliest, [lindex $sink 1])}]
-    }
-  }
-  set floor [expr {$latest - $skew_window}]
-  set early [dict create]
-  dict for {net sinks} $leaves {
-    foreach sink $sinks {
-      if {[lindex $sink 1] < $floor} { dict lappend early $net [lindex $sink 0] }
-    }
-  }
-  puts [format "cts: balance round %d, registers from %.3f to %.3f ns, %d leaf nets before %.3f ns" \
-    $round $earliest $latest [dict size $early] $floor]
-  if {![dict size $early]} break
-
-  # Only the early registers move behind the buffer, so that a net that
-  # also feeds the tree below it is not delayed as a whole
-  dict for {net pins} $early {
-    insert_buffer -buffer_cell $balance_cell -net $net -load_pins $pins \
-      -location [pins_centre $pins] -buffer_name clk_balance -net_name clk_balance_net
-  }
-  estimate_parasitics -placement
-}
-
-# -----------------------------------------------------------------------------
 # Fanout
 # -----------------------------------------------------------------------------
 
 # Without a buffer distance the tree builder leaves up to 16 sinks on the
-# root buffer of a gated tree, over Liberty's limit of 8. The loads of such a
-# net are split into groups of eight behind buffers of their own.
+# root buffer of a gated tree, over Liberty's limit of 8. The buffer is
+# copied beside each further group of eight sinks, on the same input net, so
+# that the branch gains no level and stays in balance with the others.
 set clock_fanout 8
+set clone_index 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
   set net [[$inst findITerm X] getNet]
   set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
   if {[llength $pins] <= $clock_fanout} continue
   puts "cts: [$net getName] drives [llength $pins] sinks, split"
-  for {set first 0} {$first < [llength $pins]} {incr first $clock_fanout} {
+  for {set first $clock_fanout} {$first < [llength $pins]} {incr first $clock_fanout} {
     set group [lrange $pins $first [expr {$first + $clock_fanout - 1}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $group \
-      -location [pins_centre $group] -buffer_name clk_split -net_name clk_split_net
+    set clone [odb::dbInst_create $block [$inst getMaster] clk_clone_$clone_index]
+    set clone_net [odb::dbNet_create $block clk_clone_net_$clone_index]
+    incr clone_index
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $clone_net
+    foreach pin $group {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [pins_centre $group] x y
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
   }
 }
+
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Leaf balance
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the register tree and the trees behind the clock
+# gates only coarsely, and leaves them 0.75 ns apart. The window is set
+# tighter than the skew target, because routed wires spread the arrivals
+# again, and the global-route stage balances once more on its parasitics.
+tical_balance_leaves $cts_skew_window -placement
 
 # Supplies are joined before the trunk is held, since global_connect skips
 # dont_touch cells

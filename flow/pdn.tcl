@@ -7,6 +7,24 @@ source $::env(TICAL_ROOT)/flow/tical_common.tcl
 
 tical_load $::env(TICAL_IN_ODB)
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Core Metal5 stripes
+# -----------------------------------------------------------------------------
+
+# Pitch and offset are counted in rows. The VSS stripe starts two rows up and
+# the VDD stripe follows half a pitch (seven rows) later, so each stripe lies
+# on a follow-pin rail of its own net. Any other count leaves a rail without
+# a connection, and pdngen stops with PDN-0179.
+set stripe_m5_width         1.20
+set stripe_m5_pitch_rows    14
+set stripe_m5_offset_rows   2
+set stripe_m5_cut_pitch     10.08
+
+set row_height       [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set stripe_m5_pitch  [expr {$stripe_m5_pitch_rows * $row_height}]
+set stripe_m5_offset [expr {$stripe_m5_offset_rows * $row_height}]
 
 # -----------------------------------------------------------------------------
 # Supply connections
@@ -26,14 +44,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # TopMetal1 stripes are the block's supply pins. TopMetal2 belongs to the chip.
-# The rails reach TopMetal1 through via stacks. Core Metal5 stripes between
-# them stop pdngen (PDN-0179, every row between two stripes is an unrepaired
-# channel), so Metal5 carries supply only over the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $stripe_m5_width \
+  -pitch $stripe_m5_pitch -offset $stripe_m5_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_tm1_width \
   -pitch $stripe_tm1_pitch -offset $stripe_tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# pdngen leaves out the Metal1 to TopMetal1 stack wherever a Metal5 stripe
+# lies over the rail (failed via report: Obstructed, Metal1 -> TopMetal1), so
+# the rail under each stripe is joined to it directly. Without the split the
+# join is one via array along the whole rail, and its Metal2 to Metal4 bars
+# would close the core to vertical routing. The stripes stay narrower than
+# 1.4 um, from which Metal5 asks for two cuts per via.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts [list \
+  Metal2 $stripe_m5_cut_pitch Metal3 $stripe_m5_cut_pitch \
+  Metal4 $stripe_m5_cut_pitch Metal5 $stripe_m5_cut_pitch]
 
 # -----------------------------------------------------------------------------
 # SRAM grid

@@ -29,22 +29,32 @@ report_worst_slack -min
 # Repair on global route parasitics
 # -----------------------------------------------------------------------------
 
-# Repair runs on the global route's parasitics. Only the nets of cells that
-# legalization then moves are routed again.
-repair_design -max_utilization $max_utilization
+# Every repair runs inside the router's incremental mode, so that the nets
+# of new buffers are routed before their parasitics are read. Outside it they
+# read as bare pins, and setup repair strung dozens of buf_1 onto critical
+# paths. The placer is run once on the legal design first, because a buffer
+# inserted before it has built its grid crashes in dpl::Opendp::pointOffMacro.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 
-# Setup is repaired by sizing alone here. Removing a rebuffer chain once the
-# router holds the design crashes in grt::GlobalRouter::removeNet, so new
-# buffers wait for the routed repair, which also reads extracted parasitics.
+# Leaves are balanced again on the routed clock wires, which spread the
+# arrivals that the tree stage balanced on placement estimates
+tical_balance_leaves $route_skew_window -global_routing
+
+# The margins cover the step to extracted wires, which placement estimates
+# fell short of at the SRAM pins
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization -skip_buffering
+repair_design -max_utilization $max_utilization \
+  -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# Removing a buffer while the router holds the design crashes in
+# grt::GlobalRouter::removeNet, so setup repair may add and size but not
+# remove buffers here
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_utilization
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
 # -----------------------------------------------------------------------------
 # Antennas

@@ -7,7 +7,7 @@
 # Run
 # -----------------------------------------------------------------------------
 
-set threads                 8
+set threads                 [expr {[info exists ::env(TICAL_THREADS)] ? $::env(TICAL_THREADS) : 8}]
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -75,6 +75,28 @@ set place_density           0.62
 set setup_slack_margin      0.05
 set hold_slack_margin       0.10
 set max_utilization         80
+set sram_pin_buffer         sg13g2_buf_4
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# Leaf balance windows on placement and on global-route parasitics, below
+# the specification's 0.6 ns skew so that routing and repair keep within it
+set cts_skew_window         0.30
+set route_skew_window       0.30
+
+# -----------------------------------------------------------------------------
+# Global route repair
+# -----------------------------------------------------------------------------
+
+set route_slew_margin       20
+set route_cap_margin        20
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*

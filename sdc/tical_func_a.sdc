@@ -50,6 +50,10 @@ set_disable_timing -from A -to Y [get_cells u_clocks.u_core_switch.u_gate_1]
 set_disable_timing -from A -to Y [get_cells u_clocks.u_core_switch.third.u_gate_2]
 # clk_test input of the configuration switch, unused in this mode
 set_disable_timing -from A -to Y [get_cells u_clocks.u_conf_switch.u_gate_1]
+# The enables of the selected inputs are held by case analysis, yet the
+# timer still gives each gate's output the slew of its enable in the max
+# analysis. Their arcs are cut, so that the clock slew is the clock input's.
+set_disable_timing -from B -to Y [get_cells {u_clocks.u_core_switch.u_gate_0 u_clocks.u_conf_switch.u_gate_0}]
 
 # -----------------------------------------------------------------------------
 # Environment

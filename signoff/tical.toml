@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ==============================================================================
 
-include = "signoff/tical.limits.toml"
+include = ["signoff/tical.limits.toml", "signoff/tical.sources.toml"]
 design  = "design.json"
 
 [files]
