@@ -92,27 +92,39 @@ close $report
 
 # Utilization counts standard cells and SRAMs over the core. The die height
 # steps by 0.96 um, so the die width (1.5 times) stays on the 0.48 um site
-# grid, and the core holds whole rows.
-set utilization $target_utilization
-if {[info exists ::env(TICAL_UTILIZATION)]} { set utilization $::env(TICAL_UTILIZATION) }
+# grid, and the core holds whole rows. The outline is held at the one that
+# the start utilization gave at RTL freeze. A utilization given in the
+# environment sizes the die again, as the narrow-core check does.
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite CoreSite]
   if {$site ne "NULL"} break
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set needed [expr {($std_area + $macro_area) / $utilization}]
-set linear [expr {3.0 * $core_margin_y + 2.0 * $core_margin_x}]
-set die_height [expr {($linear + sqrt($linear * $linear - 6.0 * (4.0 * $core_margin_x * $core_margin_y - $needed))) / 3.0}]
-set die_height [expr {ceil($die_height / 0.96) * 0.96}]
 
-while 1 {
+proc core_size {die_height} {
+  global die_aspect core_margin_x core_margin_y row_height std_area macro_area
   set die_width   [expr {$die_aspect * $die_height}]
   set core_width  [expr {$die_width - 2.0 * $core_margin_x}]
   set rows        [expr {int(($die_height - 2.0 * $core_margin_y) / $row_height)}]
   set core_height [expr {$rows * $row_height}]
   set core_util   [expr {($std_area + $macro_area) / ($core_width * $core_height)}]
-  if {$core_util <= $utilization} break
-  set die_height [expr {$die_height + 0.96}]
+  return [list $die_width $core_width $core_height $core_util]
+}
+
+if {[info exists ::env(TICAL_UTILIZATION)]} {
+  set utilization $::env(TICAL_UTILIZATION)
+  set needed [expr {($std_area + $macro_area) / $utilization}]
+  set linear [expr {3.0 * $core_margin_y + 2.0 * $core_margin_x}]
+  set die_height [expr {($linear + sqrt($linear * $linear - 6.0 * (4.0 * $core_margin_x * $core_margin_y - $needed))) / 3.0}]
+  set die_height [expr {ceil($die_height / 0.96) * 0.96}]
+  while 1 {
+    lassign [core_size $die_height] die_width core_width core_height core_util
+    if {$core_util <= $utilization} break
+    set die_height [expr {$die_height + 0.96}]
+  }
+} else {
+  set die_height $frozen_die_height
+  lassign [core_size $die_height] die_width core_width core_height core_util
 }
 
 set core_left   $core_margin_x

@@ -14,6 +14,9 @@ set threads                 [expr {[info exists ::env(TICAL_THREADS)] ? $::env(T
 # -----------------------------------------------------------------------------
 
 set target_utilization      0.52
+
+# Outline at RTL freeze, from the start utilization above
+set frozen_die_height       1312.32
 set die_aspect              1.5
 set core_margin_x           9.60
 set core_margin_y           11.34

@@ -205,12 +205,48 @@ module tical_correct (
     logic signed [24:0] wide_near;
     logic signed [24:0] wide_middle;
     logic signed [24:0] wide_far;
+    logic        [24:0] sum_near;
+    logic        [24:0] carry_near;
+    logic        [24:0] sum_rest;
+    logic        [24:0] carry_rest;
+    logic        [24:0] sum_mixed;
+    logic        [24:0] carry_mixed;
+    logic        [24:0] sum_final;
+    logic        [24:0] carry_final;
+    logic        [12:0] total_lower;
+    logic        [12:0] total_upper_0;
+    logic        [12:0] total_upper_1;
     wide_near = 25'(near);
     wide_middle = 25'(middle);
     wide_far = 25'(far);
-    return (wide_near <<< 5) + (wide_near <<< 4) + wide_near
-         - (wide_middle <<< 3) - (wide_middle <<< 1)
-         + wide_far;
+
+    // 49 near - 10 middle + far in carry-save form. Each subtracted term is
+    // inverted, and its +1 enters the free low bit of a carry word.
+    sum_near    = (wide_near <<< 5) ^ (wide_near <<< 4) ^ wide_near;
+    carry_near  = {majority(wide_near <<< 5, wide_near <<< 4, wide_near), 1'b1};
+    sum_rest    = ~(wide_middle <<< 3) ^ ~(wide_middle <<< 1) ^ wide_far;
+    carry_rest  = {majority(~(wide_middle <<< 3), ~(wide_middle <<< 1), wide_far), 1'b1};
+    sum_mixed   = sum_near ^ carry_near ^ sum_rest;
+    carry_mixed = {majority(sum_near, carry_near, sum_rest), 1'b0};
+    sum_final   = sum_mixed ^ carry_mixed ^ carry_rest;
+    carry_final = {majority(sum_mixed, carry_mixed, carry_rest), 1'b0};
+
+    // The final adder forms its upper part for both carries and selects one
+    total_lower   = {1'b0, sum_final[11:0]} + {1'b0, carry_final[11:0]};
+    total_upper_0 = sum_final[24:12] + carry_final[24:12];
+    total_upper_1 = sum_final[24:12] + carry_final[24:12] + 13'd1;
+    return {total_lower[12] ? total_upper_1 : total_upper_0, total_lower[11:0]};
+  endfunction
+
+  // Carry word of a 3:2 compressor, before its shift
+  function automatic logic [23:0] majority(
+    input logic [24:0] first,
+    input logic [24:0] second,
+    input logic [24:0] third
+  );
+    logic [24:0] carry;
+    carry = (first & second) | (first & third) | (second & third);
+    return carry[23:0];
   endfunction
 
   logic signed [17:0] ahead_current [4];

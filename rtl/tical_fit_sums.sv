@@ -135,10 +135,27 @@ module tical_fit_sums #(
       assign addend  = term[FIRST];
     end
 
-    // operand is {carry, high, low}
-    assign low_sum  = {1'b0, operand[19:0]} + {1'b0, addend[19:0]};
-    assign high_sum = operand[39:20] + {20{addend[20]}} + {19'd0, operand[40]};
-    assign result   = clear ? '0 : {low_sum[20], high_sum, low_sum[19:0]};
+    // operand is {carry, high, low}. Each 20-bit half is two 10-bit adders,
+    // the upper one formed for both carries and then selected, which halves
+    // the carry chain that the mapped adders ripple through.
+    logic [10:0] low_lower;
+    logic [10:0] low_upper_0;
+    logic [10:0] low_upper_1;
+    logic [10:0] high_lower;
+    logic [9:0]  high_upper_0;
+    logic [9:0]  high_upper_1;
+
+    assign low_lower    = {1'b0, operand[9:0]} + {1'b0, addend[9:0]};
+    assign low_upper_0  = {1'b0, operand[19:10]} + {1'b0, addend[19:10]};
+    assign low_upper_1  = {1'b0, operand[19:10]} + {1'b0, addend[19:10]} + 11'd1;
+    assign low_sum      = {low_lower[10] ? low_upper_1 : low_upper_0, low_lower[9:0]};
+
+    assign high_lower   = {1'b0, operand[29:20]} + {1'b0, {10{addend[20]}}} + {10'd0, operand[40]};
+    assign high_upper_0 = operand[39:30] + {10{addend[20]}};
+    assign high_upper_1 = operand[39:30] + {10{addend[20]}} + 10'd1;
+    assign high_sum     = {high_lower[10] ? high_upper_1 : high_upper_0, high_lower[9:0]};
+
+    assign result = clear ? '0 : {low_sum[20], high_sum, low_sum[19:0]};
 
     assign updated[FIRST] = result;
   end

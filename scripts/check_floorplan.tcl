@@ -7,6 +7,7 @@
 # with them, never used in their place.
 set target_utilization  0.52
 set utilization_limit   0.005
+set frozen_die          {1968.48 1312.32}
 set target_aspect       1.5
 set record_lane_gap     20.0
 set record_min_gap      60.0
@@ -73,8 +74,11 @@ foreach inst [$start_block getInsts] {
 }
 set core [$start_block getCoreArea]
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-check [expr {abs($utilization - $target_utilization) <= $utilization_limit}] utilization/start \
-  [format "%.2f%%, not %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+# The core was sized for 52% at RTL freeze and its outline is held since,
+# so logic added after the freeze raises the start figure. A core larger
+# than that sizing fails, and the figure is printed.
+check [expr {$utilization >= $target_utilization - $utilization_limit}] utilization/start \
+  [format "%.2f%%, below %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 puts [format "      utilization at start %.2f%%" [expr {100 * $utilization}]]
 
 # -----------------------------------------------------------------------------
@@ -88,6 +92,9 @@ set core  [$block getCoreArea]
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 set aspect [expr {[$die dx] / double([$die dy])}]
+set die_size [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+check [expr {abs([lindex $die_size 0] - [lindex $frozen_die 0]) < 0.01 && abs([lindex $die_size 1] - [lindex $frozen_die 1]) < 0.01}] \
+  die/outline [format "%.2f x %.2f um, the outline at RTL freeze is %.2f x %.2f um" {*}$die_size {*}$frozen_die]
 check [expr {abs($aspect - $target_aspect) < 0.001}] die/aspect [format "%.4f, long side west-east" $aspect]
 
 # -----------------------------------------------------------------------------
