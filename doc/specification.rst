@@ -538,3 +538,21 @@ and TopMetal2 belongs to the chip. The chip's TopMetal2 straps are assumed to cr
 the block every 150 um for each net, and the IR analysis feeds the grid at those
 crossings alone. A Metal5 macro grid crosses each SRAM's Metal4 supply pins. The
 specification limits static drop to 3% per rail.
+
+The core's Metal5 stripes are given below. Each lies over a follow-pin rail of its
+own net, because Metal1 and Metal5 run the same way and meet only there.
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+Metal1 follow-pins          0.44 um
+Metal5 stripes              1.20 um, one pair every 14 rows (52.92 um)
+Metal5 VSS stripe           on the rail two rows above the core's south edge
+Metal5 VDD stripe           seven rows above each VSS stripe
+rail to Metal5 stripe       single-cut stacks every 10.08 um
+TopMetal1 stripes           2.20 um every 50.40 um, offset 12.60 um
+SRAM macro grid, Metal5     2.00 um every 20.00 um
+==========================  ===================================================
+
+Stripes narrower than 1.4 um need one cut per via on Metal5. A join with one via
+array along the whole rail would have closed Metal2 to Metal4 to vertical routing.

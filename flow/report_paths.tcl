@@ -12,6 +12,12 @@ read_db $::env(TICAL_IN_ODB)
 if {[info exists ::env(TICAL_SPEF)] && $::env(TICAL_SPEF) ne ""} {
   read_spef $::env(TICAL_SPEF)
   set parasitics "SPEF $::env(TICAL_SPEF)"
+} elseif {[info exists ::env(TICAL_GLOBAL_ROUTE)]} {
+  source $platform_dir/setRC.tcl
+  tical_routing_layers
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set parasitics "global route"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement

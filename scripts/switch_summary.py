@@ -20,7 +20,7 @@ def read_lines(path):
         return None
 
 
-def judge(run_dir, required):
+def judge(run_dir):
     name = os.path.basename(run_dir)
     reasons = []
     notes = []
@@ -74,9 +74,8 @@ def judge(run_dir, required):
         reasons.append(f"{errors} output or port failures")
     if misses not in (None, "0"):
         reasons.append(f"{misses} clk_core phases under {LIMIT_NS} ns or unknown")
-    for count, direction in ((a_to_b, "A to B"), (b_to_a, "B to A")):
-        if count is not None and int(count) < required:
-            reasons.append(f"{count} switches {direction}, {required} required")
+    if single("unknown_clock_levels") not in (None, "0"):
+        reasons.append("unknown levels on clk_core")
 
     phases = {}
     for rest in values.get("phase", []):
@@ -90,6 +89,17 @@ def judge(run_dir, required):
             reasons.append(f"{probe} {level} phase {figures['min_ns']} ns")
     if not phases:
         reasons.append("no phase figures in the result file")
+
+    spreads = {}
+    for rest in values.get("spread", []):
+        fields = rest.split()
+        figures = dict(zip(fields[3::2], fields[4::2]))
+        spreads[tuple(fields[:3])] = figures
+        if figures.get("count", "0") != "0" and float(figures["min_ns"]) < LIMIT_NS:
+            reasons.append(f"{fields[0]} {fields[2]} phase {figures['min_ns']} ns ({fields[1]})")
+    if not any(key[0] == "registers" for key in spreads):
+        reasons.append("no register clock pin figures in the result file")
+    values["_spreads"] = spreads
 
     lines.append(f"netlist {netlist}")
     sdf_stats = read_lines(os.path.join(run_dir, "sdf_stats.txt"))
@@ -129,12 +139,38 @@ def judge(run_dir, required):
     return name, reasons, notes, lines, values
 
 
+GROUPS = ("root", "registers", "memories")
+WINDOWS = ("steady_a", "steady_b", "switch")
+
+
+def merge_spreads(shards):
+    merged = {}
+    for values in shards:
+        for key, figures in values["_spreads"].items():
+            count = int(figures.get("count", "0"))
+            if count == 0:
+                continue
+            low, high, mean = float(figures["min_ns"]), float(figures["max_ns"]), float(figures["mean_ns"])
+            total = merged.setdefault(key, [0, low, high, 0.0])
+            total[0] += count
+            total[1] = min(total[1], low)
+            total[2] = max(total[2], high)
+            total[3] += mean * count
+    return merged
+
+
+def run_group(name):
+    # Shards of one run are named RUN_sN and share a verdict.
+    match = re.match(r"(.*)_s\d+$", name)
+    return match.group(1) if match else name
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True, help="summary file")
 parser.add_argument("--required", type=int, default=100, help="switches required in each direction")
 parser.add_argument("--fault", action="store_true",
                     help="pass only if every run completed and failed on a phase miss")
-parser.add_argument("runs", nargs="+", help="run folders")
+parser.add_argument("runs", nargs="+", help="run folders, shards named RUN_sN")
 arguments = parser.parse_args()
 
 report = [
@@ -143,32 +179,89 @@ report = [
     "the edge that loads the first valid word into the output register, which must equal the input",
     "word times four in every lane (reset coefficients) and be followed by 16 correct words. The same",
     "count from the clk_core edge at which the RATE_SELECT write starts is also held to 64 cycles.",
-    f"A phase is the time between two edges of clk_core at the switch output (root) or at a leaf",
-    f"register clock pin. Every phase from the end of power-up on counts, and one under {LIMIT_NS} ns fails.",
+    "A phase is the time between two edges of clk_core at the switch output (root), at every register",
+    "clock pin behind it (registers) or at the SRAM clock pins (memories). Every phase from the end of",
+    f"power-up on is counted, and one under {LIMIT_NS} ns fails. Windows: steady_a and steady_b between",
+    "switches, switch during a switch, a core reset or the first enable.",
     "",
 ]
+
+groups = {}
+for run_dir in arguments.runs:
+    groups.setdefault(run_group(os.path.basename(os.path.normpath(run_dir))), []).append(run_dir)
+
 failed = 0
 fault_caught = 0
-for run_dir in arguments.runs:
-    name, reasons, notes, lines, values = judge(run_dir, arguments.required)
-    verdict = "FAIL" if reasons else "PASS"
+for group, run_dirs in groups.items():
+    group_reasons = []
+    shard_lines = []
+    shard_values = []
+    complete = True
+    for run_dir in run_dirs:
+        name, reasons, notes, lines, values = judge(run_dir)
+        group_reasons.extend(f"{name}: {reason}" for reason in reasons)
+        shard_lines.append(f"shard {name}: {'FAIL' if reasons else 'PASS'}")
+        shard_lines.extend(f"  cause: {reason}" for reason in reasons)
+        shard_lines.extend(f"  note: {note}" for note in notes)
+        shard_lines.extend(f"  {line}" for line in lines)
+        if values is None or not values.get("result"):
+            complete = False
+            continue
+        shard_values.append(values)
+
+    def total(key):
+        return sum(int(values.get(key, ["0"])[0]) for values in shard_values)
+
+    a_to_b, b_to_a, resets = total("switches_a_to_b"), total("switches_b_to_a"), total("core_resets")
+    for count, direction in ((a_to_b, "A to B"), (b_to_a, "B to A")):
+        if count < arguments.required:
+            group_reasons.append(f"{count} switches {direction} completed, {arguments.required} required")
+    seeds = [values.get("seed", ["?"])[0] for values in shard_values]
+    misses = total("phase_misses")
+    verdict = "FAIL" if group_reasons else "PASS"
     failed += verdict == "FAIL"
-    complete = values is not None and values.get("result") and values.get("stopped_early", ["0"])[0] in ("0", "1")
-    if (arguments.fault and complete and values.get("phase_misses", ["0"])[0] not in ("0", "")
-            and values.get("result", [""])[0] == "FAIL"):
+    if (arguments.fault and complete and shard_values and misses > 0
+            and all(values.get("result", [""])[0] == "FAIL" for values in shard_values)):
         fault_caught += 1
-    report.append(f"run {name}: {verdict}")
-    report.extend(f"  cause: {reason}" for reason in reasons)
-    report.extend(f"  note: {note}" for note in notes)
-    report.extend(f"  {line}" for line in lines)
+
+    report.append(f"run {group}: {verdict}")
+    report.extend(f"  cause: {reason}" for reason in group_reasons)
+    report.append(f"  {len(run_dirs)} shard(s) run side by side, seeds {' '.join(seeds) or 'none'}")
+    report.append(f"  switches completed A to B {a_to_b}, B to A {b_to_a}, core resets {resets}, "
+                  f"phases under {LIMIT_NS} ns {misses}")
+    for values in shard_values:
+        shard = values.get("run", ["?"])[0]
+        if "pins_measured" in values:
+            report.append(f"  clock pins with phases in {shard}: {values['pins_measured'][0]} "
+                          f"(the rest sit behind clock gates that stayed closed)")
+        else:
+            report.append(f"  clock pins with phases in {shard}: not counted by the testbench of this run")
+    merged = merge_spreads(shard_values)
+    if merged:
+        report.append(f"  {'probe':10} {'window':9} {'level':5} {'phases':>9} {'min ns':>8} {'max ns':>8} {'mean ns':>9}")
+        for probe in GROUPS:
+            for window in WINDOWS:
+                for level in ("high", "low"):
+                    figures = merged.get((probe, window, level))
+                    if figures is None:
+                        continue
+                    count, low, high, weighted = figures
+                    report.append(f"  {probe:10} {window:9} {level:5} {count:9d} {low:8.3f} {high:8.3f} "
+                                  f"{weighted / count:9.4f}")
+        for probe in GROUPS:
+            shortest = [(figures[1], key) for key, figures in merged.items() if key[0] == probe]
+            if shortest:
+                low, key = min(shortest)
+                report.append(f"  shortest {probe} phase {low:.3f} ns ({key[2]}, {key[1]})")
+    report.extend(f"  {line}" for line in shard_lines)
     report.append("")
 
 if arguments.fault:
-    passed = fault_caught == len(arguments.runs)
+    passed = fault_caught == len(groups)
     report.append(f"fault case: {'PASS, the check failed on every planted fault' if passed else 'FAIL, the check did not fail on the planted fault'}")
 else:
     passed = failed == 0
-    report.append(f"switch-sim: {'PASS' if passed else 'FAIL'} ({len(arguments.runs) - failed} of {len(arguments.runs)} runs pass)")
+    report.append(f"switch-sim: {'PASS' if passed else 'FAIL'} ({len(groups) - failed} of {len(groups)} runs pass)")
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
 with open(arguments.out, "w") as handle:

@@ -48,16 +48,10 @@ module tical_switch_phase #(
     int    window = tical_switch_tb.in_switch;
     string where  = $sformatf("%0s, phase ending at %0.3f ns", tical_switch_tb.activity, $realtime);
     phases++;
+    if (width < LimitPs) misses++;
     if (width < min_ps[level][window]) begin
       min_ps[level][window]    = width;
       min_where[level][window] = where;
-    end
-    if (width < LimitPs) begin
-      misses++;
-      tical_switch_tb.phase_misses++;
-      if (tical_switch_tb.phase_misses <= tical_switch_tb.ErrorsShown)
-        $display("SWITCH MISS %0s %0s phase %0.3f ns, under 4.0 ns: %0s", NAME, level_name(level),
-                 width / 1000.0, where);
     end
   endtask
 
@@ -68,10 +62,6 @@ module tical_switch_phase #(
       last_ps = -1;
     end else if (clk !== 1'b0 && clk !== 1'b1) begin
       misses++;
-      tical_switch_tb.phase_misses++;
-      if (tical_switch_tb.phase_misses <= tical_switch_tb.ErrorsShown)
-        $display("SWITCH MISS %0s clock unknown (%b): %0s at %0.3f ns", NAME, clk, tical_switch_tb.activity,
-                 $realtime);
       last_ps = -1;
     end else if (last_ps < 0) begin
       last_ps    = now;
@@ -121,6 +111,50 @@ module tical_switch_phase #(
       $fdisplay(tical_switch_tb.result_fd, "insertion %0s min_ns %0s max_ns %0s", NAME, figure(delay_min),
                 figure(delay_max));
   end
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Clock pin monitor
+// -----------------------------------------------------------------------------
+
+module tical_switch_pin #(
+  parameter int    GROUP = 0,
+  parameter string NAME  = "root"
+) (
+  input logic clk
+);
+
+  longint last_ps    = -1;
+  logic   last_level = 1'b0;
+  bit     measured   = 1'b0;
+
+  always @(clk) begin
+    longint now;
+    now = longint'($realtime * 1000.0);
+    if (!tical_switch_tb.armed) begin
+      last_ps = -1;
+    end else if (clk !== 1'b0 && clk !== 1'b1) begin
+      tical_switch_tb.clock_unknown(GROUP, NAME, clk);
+      last_ps = -1;
+    end else if (last_ps < 0) begin
+      last_ps    = now;
+      last_level = clk;
+    end else if (clk === last_level) begin
+      // The net went and came back before this process ran: a pulse of zero width.
+      tical_switch_tb.pin_phase(GROUP, !last_level, 0, NAME);
+      measured = 1'b1;
+    end else begin
+      tical_switch_tb.pin_phase(GROUP, last_level, now - last_ps, NAME);
+      last_ps    = now;
+      last_level = clk;
+      measured   = 1'b1;
+    end
+  end
+
+  // Pins behind a clock gate that stays closed see no phase at all
+  always @(tical_switch_tb.report_now)
+    if (measured) tical_switch_tb.pins_measured[GROUP]++;
 
 endmodule
 
@@ -195,6 +229,7 @@ module tical_switch_tb;
   int    phase_misses = 0;
   int    result_fd    = 0;
   bit    stopped_early = 1'b0;
+  logic  rate_b        = 1'b0;
   event  report_now;
 
   // One generator for the whole run, so that a seed repeats it exactly
@@ -244,6 +279,76 @@ module tical_switch_tb;
   tical_switch_phase #(.NAME(`SWITCH_LEAF_NAME_0)) u_leaf_0 (.clk(`SWITCH_LEAF_0));
   tical_switch_phase #(.NAME(`SWITCH_LEAF_NAME_1)) u_leaf_1 (.clk(`SWITCH_LEAF_1));
   tical_switch_phase #(.NAME(`SWITCH_LEAF_NAME_2)) u_leaf_2 (.clk(`SWITCH_LEAF_2));
+
+  // ---------------------------------------------------------------------------
+  // Phase statistics
+  // ---------------------------------------------------------------------------
+
+  // Every phase at the switch output (group 0), at every register clock pin
+  // of the clk_core tree (group 1) and at the SRAM clock pins (group 2) is
+  // counted by window: steady at rate A, steady at rate B, and during a
+  // switch, a core reset or the first enable.
+  localparam int     Groups   = 3;
+  localparam int     Windows  = 3;
+  localparam int     MaxBin   = 12000;
+  localparam longint LimitPs  = 4000;
+  localparam longint NoPhase  = 64'h7FFF_FFFF_FFFF;
+
+  longint phase_count [Groups][Windows][2];
+  longint phase_sum   [Groups][Windows][2];
+  longint phase_min   [Groups][Windows][2];
+  longint phase_max   [Groups][Windows][2];
+  string  phase_where [Groups][Windows][2];
+  longint phase_bins  [Groups][2][MaxBin + 1];
+  longint group_misses [Groups];
+  int     pins_measured [Groups];
+  longint unknown_count = 0;
+
+  initial
+    for (int group = 0; group < Groups; group++) begin
+      group_misses[group] = 0;
+      pins_measured[group] = 0;
+      for (int level = 0; level < 2; level++) begin
+        for (int window = 0; window < Windows; window++) begin
+          phase_count[group][window][level] = 0;
+          phase_sum[group][window][level]   = 0;
+          phase_min[group][window][level]   = NoPhase;
+          phase_max[group][window][level]   = 0;
+          phase_where[group][window][level] = "none";
+        end
+        for (int bin = 0; bin <= MaxBin; bin++) phase_bins[group][level][bin] = 0;
+      end
+    end
+
+  task automatic pin_phase(int group, int level, longint width, string name);
+    int window = in_switch ? 2 : int'(rate_b);
+    phase_count[group][window][level]++;
+    phase_sum[group][window][level] += width;
+    if (width > phase_max[group][window][level]) phase_max[group][window][level] = width;
+    if (width < phase_min[group][window][level]) begin
+      phase_min[group][window][level]   = width;
+      phase_where[group][window][level] = $sformatf("%0s, %0s, phase ending at %0.3f ns", name, activity, $realtime);
+    end
+    phase_bins[group][level][width > MaxBin ? MaxBin : width]++;
+    if (width < LimitPs) begin
+      group_misses[group]++;
+      phase_misses++;
+      if (phase_misses <= ErrorsShown)
+        $display("SWITCH MISS %0s %0s phase %0.3f ns, under 4.0 ns: %0s at %0.3f ns", name, level ? "high" : "low",
+                 width / 1000.0, activity, $realtime);
+    end
+  endtask
+
+  task automatic clock_unknown(int group, string name, logic level);
+    unknown_count++;
+    group_misses[group]++;
+    phase_misses++;
+    if (phase_misses <= ErrorsShown)
+      $display("SWITCH MISS %0s clock unknown (%b): %0s at %0.3f ns", name, level, activity, $realtime);
+  endtask
+
+  tical_switch_pin #(.GROUP(0), .NAME("root")) u_root_pin (.clk(root_clk));
+`include "switch_registers.svh"
 
   // ---------------------------------------------------------------------------
   // Sample stream
@@ -418,7 +523,6 @@ module tical_switch_tb;
   string  request_where    = "none";
   int     worst_recovery   = -1;
   string  recovery_where   = "none";
-  logic   rate_b           = 1'b0;
 
   // Waits for the first correct word after the switch or restart and then a
   // run of correct words. It returns the cycles to the first one, or -1.
@@ -542,6 +646,37 @@ module tical_switch_tb;
     return $sformatf("%0.3f %0.3f", low / 1000.0, high / 1000.0);
   endfunction
 
+  task automatic write_statistics();
+    string group_name [Groups] = '{"root", "registers", "memories"};
+    string window_name [Windows] = '{"steady_a", "steady_b", "switch"};
+    $fdisplay(result_fd, "probes registers %0d memories %0d", RegisterPins, MemoryPins);
+    $fdisplay(result_fd, "pins_measured registers %0d of %0d memories %0d of %0d", pins_measured[1], RegisterPins,
+              pins_measured[2], MemoryPins);
+    for (int group = 0; group < Groups; group++) begin
+      for (int window = 0; window < Windows; window++)
+        for (int level = 1; level >= 0; level--) begin
+          if (phase_count[group][window][level] == 0) begin
+            $fdisplay(result_fd, "spread %0s %0s %0s count 0 min_ns none max_ns none mean_ns none", group_name[group],
+                      window_name[window], level ? "high" : "low");
+            continue;
+          end
+          $fdisplay(result_fd, "spread %0s %0s %0s count %0d min_ns %0.3f max_ns %0.3f mean_ns %0.4f",
+                    group_name[group], window_name[window], level ? "high" : "low", phase_count[group][window][level],
+                    phase_min[group][window][level] / 1000.0, phase_max[group][window][level] / 1000.0,
+                    real'(phase_sum[group][window][level]) / phase_count[group][window][level] / 1000.0);
+          $fdisplay(result_fd, "spread_where %0s %0s %0s %0s", group_name[group], window_name[window],
+                    level ? "high" : "low", phase_where[group][window][level]);
+        end
+      $fdisplay(result_fd, "group_misses %0s %0d", group_name[group], group_misses[group]);
+      for (int level = 1; level >= 0; level--)
+        for (int bin = 0; bin <= MaxBin; bin++)
+          if (phase_bins[group][level][bin] != 0)
+            $fdisplay(result_fd, "histogram %0s %0s %0d %0d", group_name[group], level ? "high" : "low", bin,
+                      phase_bins[group][level][bin]);
+    end
+    $fdisplay(result_fd, "unknown_clock_levels %0d", unknown_count);
+  endtask
+
   task automatic write_result();
     bit pass;
     result_fd = $fopen(result_path, "w");
@@ -568,6 +703,7 @@ module tical_switch_tb;
     $fdisplay(result_fd, "root_delay_from_clk_smp_b %0s", span(delay_b_min, delay_b_max));
     -> report_now;
     #0.001;
+    write_statistics();
     $fdisplay(result_fd, "errors %0d", errors);
     $fdisplay(result_fd, "phase_misses %0d", phase_misses);
     $fdisplay(result_fd, "simulated_ns %0.0f", $realtime);
@@ -579,13 +715,15 @@ module tical_switch_tb;
     $finish;
   endtask
 
-  // A broken netlist is stopped early, so that a fault run stays short.
+  // A broken netlist is stopped early on output failures, so that a fault
+  // run stays short. Short phases never stop a run, because every switch
+  // must be measured.
   localparam int StopAfter = 1000;
 
-  always @(errors or phase_misses)
-    if (errors + phase_misses >= StopAfter && !stopped_early) begin
+  always @(errors)
+    if (errors >= StopAfter && !stopped_early) begin
       stopped_early = 1'b1;
-      fail($sformatf("stopped after %0d failures and phase misses", StopAfter));
+      fail($sformatf("stopped after %0d failures", StopAfter));
       write_result();
     end
 

@@ -43,11 +43,17 @@ listed below, each with the run that gave it (runs/README.rst has the run table)
 
 ## RTL freeze
 
-The RTL is frozen at commit bdfa339, the last commit that changed rtl/. Its first
-synthesis with four fit multipliers gave 39,664 logic cells (608,120 um2 without the
-SRAMs), and the 52% start utilization gave a die of 1,968.48 x 1,312.32 um and a core
-of 1,949.28 x 1,288.98 um (run place_split_sums). A later RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL was frozen at commit bdfa339. Its first synthesis with four fit multipliers
+gave 39,664 logic cells (608,120 um2 without the SRAMs), and the 52% start utilization
+gave a die of 1,968.48 x 1,312.32 um and a core of 1,949.28 x 1,288.98 um (run
+place_split_sums). The outline is held at that size since. The RTL changed after the
+freeze only for the reasons below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| 43ed015 | fit-sum add decode registered a cycle ahead, host read through its own mux, register read data loaded two cycles after the command | worst func_a slow paths of run route_third (-1.417 ns) started at u_fit.overrange_5 and u_regs.u_cmd |
+| 43ed015 | reg_ack, reg_rdata and reg_irq held low while scan_en is high | the netlist bench's shift run failed on reg_rdata showing the chain |
+| acf723b | carry-select sum adders, carry-save derivative taps | the fit-sum adders and the derivative taps were the worst paths at global route after the change above |
 
 ## Use
 
