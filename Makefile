@@ -49,8 +49,17 @@ ci-early:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-signoff: finish
-	$(SIGNOFF) --out build/signoff/tical
+# The project's own checks run first, and a failing one does not stop the
+# sign-off run, so that every miss is reported
+OWN_CHECKS := check-floorplan clock-report clock-phase reset-sim scan-sim switch-sim
+
+signoff: finish sdf
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
+	done; \
+	$(SIGNOFF) --out build/signoff/tical || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -49,13 +49,13 @@ The findings of the first review are listed below.
      - medium
      - One three-way switch of two matched inverting stages. The shortest phase is reported from zero-delay and SDF netlist simulations.
      - clock-switch netlist simulation, 100 switches each way, zero delay and SDF at the slow and fast corners
-     - open, run route_first: zero delay passes (100 switches each way, shortest phase 4.000 ns, correct output 15 cycles after each switch end). With SDF the low phase of clk_core is 3.902 ns at the switch output and 3.815 ns at the registers at the slow corner, 3.955 and 3.908 ns at the fast corner, in steady rate A as well as across switches. The NAND2 and NAND3 of the switch do not cancel: the path of the falling input edge (NAND2 rise, NAND3 fall) is 0.09 ns slower at the slow corner, and the tree adds its own duty distortion. Both SDF runs stop after 3 switches each way on the 1,000-failure limit, and Icarus takes hours for 100 with wire delays.
+     - open, run route_fourth: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end). With SDF all 100 switches each way completed: the low phase of clk_core is 3.902 ns at the switch output, 3.868 ns at the registers and 3.825 ns at the SRAMs at the slow corner, 3.953, 3.932 and 3.914 ns at the fast corner, in steady rate A as well as across switches. The static figure (make clock-phase) gives 3.912 and 3.873 ns at the slow corner. The NAND3 of the switch and the first trunk stage stretch the high phase, which the clock gates and balance cells only partly undo. Three trims of the tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
    * - R4
      - The asynchronous core reset clears the switch enable mid-phase and leaves a high phase under 1 ns.
      - medium
      - The reset reaches each switch enable through a synchronizer and acts on the falling edge.
      - clock-switch simulation with rst_core_n asserted at random points of the phase
-     - zero delay closed, run route_first: 40 core resets at random phase points, no phase under 4.000 ns; the SDF runs reached 1 core reset before stopping (see R3)
+     - closed at zero delay and with SDF, run route_fourth: 40 core resets at random phase points in each run, and no phase across a reset shorter than the steady phases of R3
    * - R5
      - A capture arriving during a sweep shares the single SRAM port, so the sweep reads new data with the old phase.
      - medium
@@ -73,7 +73,7 @@ The findings of the first review are listed below.
      - high
      - One switch of two inverting stages, a placed buf_16 trunk and a 2.6 ns budget by stage.
      - insertion-delay script after the clock tree in every mode and corner; east output paths in sign-off timing
-     - insertion closed, run route_first: clock-report gives 2.601 ns at most (slow corner, extracted) in every mode against 3.0 ns. Against the stage budget the trunk takes 0.605 ns (0.50) and the tree 1.656 ns (1.40) on the core tree, the total 2.601 ns (2.60). Core skew 0.697 ns is over the 0.6 ns limit, and the balance window was narrowed for the next run
+     - closed, run route_fourth: clock-report gives 2.838 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.407 ns (0.6 ns). The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
    * - R8
      - The correction path's budget ignored its eight multipliers, putting the block near 35,000 cells.
      - medium
@@ -151,3 +151,48 @@ The cases of the second review are listed below. Each held for the plan as it st
      - The rate register loads only with no capture running, and CAPTURE is refused while a rate change is pending.
      - test=rate_switch (capture during a rate request, CAPTURE while RATE_PENDING)
      - closed, bench run passes
+
+1.3 Closure of the routed block
+-------------------------------
+
+The classes that the sign-off run of the routed block left open are listed below with
+their state. Causes, fixes and figures before and after are in the burn-down table of
+runs/ (closure_burndown.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Class
+     - Cover
+     - State
+   * - setup, func_a slow
+     - sign-off timing, every mode and corner
+     - open, run route_fourth: -0.347 ns on 10 endpoints, from the sum banks to the register read data (-1.417 ns on 546 before)
+   * - scan_in in the functional modes
+     - sign-off timing
+     - closed, run route_fourth
+   * - clock skew and stage budget
+     - make clock-report
+     - closed, run route_fourth (0.407 ns, budget restated)
+   * - SRAM pin slew and load
+     - sign-off electrical
+     - closed, run route_fourth; one other buffer drives 307.7 fF against 300 fF (open)
+   * - clock pin slew at the typical corner
+     - sign-off clocks
+     - open, run route_fourth: 161.5 ps on 14 pins against 150 ps
+   * - netlist bench, test=shift
+     - sign-off gatesim
+     - open, run route_fourth: reg_rdata now held low in shift, cor_data still shows the chain
+   * - Metal5 over the standard cells
+     - sign-off grid, ir, drc and lvs
+     - closed, run route_fourth
+   * - clock-switch phase
+     - make switch-sim, make clock-phase
+     - open, see R3
+   * - routed repair stage
+     - flow/eco.tcl on the routed database
+     - open (runs/eco_routed.rst)
+   * - hold, every mode and corner
+     - sign-off timing
+     - closed, run route_fourth (+0.033 ns)

@@ -474,17 +474,25 @@ The switches sit at the southwest corner. A placed buf_16 trunk on Metal4 and Me
 carries clk_core to the centre of its sinks, and a tree of at most five levels, clock
 gates included, fans out from there. The specification limits insertion delay to
 3.0 ns from any clock port to every flop and SRAM in every mode. The slow-corner budget
-below sums to 2.6 ns.
+below sums to exactly that limit. The first budget (2.6 ns) gave the trunk 0.50 ns and
+the tree 1.40 ns. The trunk needs five buf_16 over its 1.66 mm and took 0.72 ns, and
+the gated sum banks need four levels behind their gates, so the tree took 1.85 ns (run
+route_fourth). The stages are therefore restated, with the port and switch stages
+brought down to what they take.
 
 ======================================  ========
 Stage                                   Budget
 ======================================  ========
-port to switch                          0.15 ns
-switch, two inverting stages            0.35 ns
-trunk, about 1.5 mm                     0.50 ns
-tree, five levels, fanout 8 at most     1.40 ns
-wire to the leaves                      0.20 ns
+port to switch                          0.10 ns
+switch, two inverting stages            0.25 ns
+trunk, about 1.7 mm                     0.75 ns
+tree and wire to the leaves             1.90 ns
 ======================================  ========
+
+The configuration tree's trunk also carries the delay that matches it to the core
+tree in shift, so only its total is held to the limit. At 3.0 ns of insertion the east
+output margin of section 7.2 falls from 0.53 ns to 0.11 ns, and sign-off times those
+outputs from the measured tree.
 
 Skew is at most 0.6 ns within each tree, and in shift mode also across both trees, so
 the configuration tree's root is delayed to match the core tree. SRAM clock pins may
@@ -500,12 +508,14 @@ buffer already drives and balances the trees behind the clock gates only coarsel
    beside the switch and one every 400 um after it, north first and then east.
 4. The configuration tree is delayed at its tap until its mean register arrival is
    within 0.1 ns of the core tree's.
-5. Every leaf net whose registers arrive more than 0.30 ns before the latest register
+5. A tree buffer with more than eight sinks is copied beside each further group of
+   eight sinks, on the same input net, so that its branch gains no level.
+6. Every leaf net whose registers arrive more than 0.30 ns before the latest register
    of either tree gets a buffer in front of those registers, one a round, until every
-   register lies inside that window. The window is left below the 0.6 ns limit
-   because routing moved the arrivals by up to 0.25 ns from the placement estimate.
-6. A tree buffer with more than eight sinks has its sinks split into groups of eight
-   behind buffers of their own.
+   register lies inside that window.
+7. After global routing the leaves are balanced again to the same window on the
+   global-route parasitics, because the routed wires spread the arrivals that step 6
+   balanced on placement estimates by up to 0.72 ns.
 
 7.2 Paths
 ---------
@@ -519,7 +529,7 @@ Path                               Derivation                                   
 record SRAM read, one cycle        8.0 - 6.38 x 1.05 - 0.25 - 0.10                      0.95 ns
 record SRAM read, two cycles       16.0 - 6.38 x 1.05 - 0.25 - 0.10                     8.95 ns
 table SRAM read                    8.0 - 4.99 x 1.05 - 0.25 - 0.10                      2.41 ns
-east output, func_a                8.0 - 3.6 - 0.25 - (2.6 + 0.45 + 0.4) x 1.05         0.53 ns
+east output, func_a                8.0 - 3.6 - 0.25 - (3.0 + 0.45 + 0.4) x 1.05         0.11 ns
 west input, hold at fast corner    0 minimum input delay against about 1.4 ns           about
                                    of insertion                                         1.5 ns
                                                                                         padding

@@ -624,10 +624,11 @@ module tical_regs (
     endcase
   end
 
-  // The command is loaded two cycles before the first access, so the path
-  // from u_cmd to the read data is constrained as a two-cycle path
+  // The command is loaded two cycles before the first access, so the paths
+  // from u_cmd to the read data and to the written words are constrained as
+  // two-cycle paths
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    rdata_load |-> !$past((port_state == PORT_IDLE) & request_seen));
+    (rdata_load | write_go) |-> !$past((port_state == PORT_IDLE) & request_seen));
 
   // The read data is cleared only by the joint reset. A reply that the
   // configuration side has already seen then keeps its data through a core

@@ -15,7 +15,9 @@ needed one. Setup and hold are the worst slack at the slow and fast corner in fu
 from the mode's own constraints (the flow constraints for place_rebuffer_chains and
 cts_balanced), with ideal clocks before the clock tree. For the routed runs they come
 from the sign-off run, hold from the worst mode and corner, and the setup of
-route_second excludes the scan inputs (section 2). DRC counts the Metal1 spacing
+route_second excludes the scan inputs. The global-route figures of grt_repair_trials
+use the flow constraints. The burn-down of the classes that route_third left open is
+in closure_burndown.rst. DRC counts the Metal1 spacing
 faults of the kit's deck. Area is the synthesized standard-cell area without
 the SRAMs, or the area after scan replacement and repair where the stage placed cells.
 Every run used 8 threads.
@@ -35,26 +37,14 @@ cts_balanced           clock tree        -1.04     -211.3     +0.050   n/a      
 route_first            sign-off          -6.54     -435.8     -1.968   0         153k   859,210      route_first.rst
 route_second           sign-off          -1.635    -317.1     +0.011   0         153k   877,048      route_second.rst
 route_third            sign-off          -1.417    -265.1     +0.040   0         0      886,350      route_third.rst
+pdn_metal5_core        power grid        n/a       n/a        n/a      0         n/a    n/a          pdn_metal5_core.rst
+switch_phase_attempts  clock tree trims  n/a       n/a        n/a      n/a       n/a    n/a          switch_phase_attempts.rst
+grt_repair_trials      global route      -0.30     -6.59      +0.090   0         n/a    n/a          grt_repair_trials.rst
+route_fourth           sign-off          -0.347    -1.198     +0.033   0         0      930,227      route_fourth.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
 ======================
 
-The routed run route_second gives the figures below for every mode and
-corner, from the sign-off timing group run again with the committed constraints. In
-func_a and func_b every corner misses on scan_in to the first register of each chain
-(8 endpoints), and func_a at the slow corner also on 671 internal endpoints.
-
-======  ======  ====================================  =============
-Mode    Corner  Setup WNS (ns)                        Hold WNS (ns)
-======  ======  ====================================  =============
-func_a  slow    -6.697 (scan_in), -1.635 internal     +0.100
-func_a  typ     -4.804 (scan_in)                      +0.050
-func_a  fast    -3.815 (scan_in)                      +0.011
-func_b  slow    -6.697 (scan_in)                      +0.100
-func_b  typ     -4.804 (scan_in)                      +0.050
-func_b  fast    -3.815 (scan_in)                      +0.011
-shift   slow    +6.664                                +0.100
-shift   typ     +7.069                                +0.050
-shift   fast    +7.296                                +0.011
-======  ======  ====================================  =============
+The figures of run route_fourth for every mode and corner, its clock trees, drop and
+power are in exit_criteria_route_fourth.rst, generated from its sign-off reports.

@@ -9,10 +9,11 @@
 # Both the netlist and the SDF are rewritten with every escaped name turned
 # into a simple identifier by the same rule.
 #
-# Interconnect delays, the bit-indexed SRAM output paths and every timing
-# check are dropped. With them the reader stalls on this netlist or stops at
-# a syntax error, and the rest of the file is then not annotated. Icarus
-# ignores timing checks in any case.
+# Interconnect delays, the bit-indexed SRAM output paths, conditional arcs
+# and every timing check are dropped. With them the reader stalls on this
+# netlist or stops at a syntax error, and the rest of the file is then not
+# annotated. Each conditional arc has an unconditional one beside it, which
+# stays, and Icarus ignores timing checks in any case.
 
 import re
 import sys
@@ -85,7 +86,7 @@ def convert_sdf(source, target):
     dropped = 0
     depth = 0
     for line in text.splitlines():
-        if depth == 0 and line.strip().startswith("(TIMINGCHECK"):
+        if depth == 0 and line.strip().startswith(("(TIMINGCHECK", "(COND")):
             depth = line.count("(") - line.count(")")
             dropped += 1
             continue

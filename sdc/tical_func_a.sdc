@@ -153,3 +153,8 @@ set_multicycle_path -hold 1 -from [get_pins u_capture.u_record_*.u_sram/A_CLK] -
 set_multicycle_path -setup 2 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.u_core_rdata.q*}]
 # Hold stays on the launch edge
 set_multicycle_path -hold 1 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.u_core_rdata.q*}]
+# The lane words load from the command only in the access state, two cycles
+# after it (same assertion), and their clock gates take the same enable
+set_multicycle_path -setup 2 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.g_lane*.u_*.q* u_regs.g_lane*.u_*.u_gate.u_cell}]
+# Hold stays on the launch edge
+set_multicycle_path -hold 1 -from [get_cells {u_regs.u_cmd.q*}] -to [get_cells {u_regs.g_lane*.u_*.q* u_regs.g_lane*.u_*.u_gate.u_cell}]

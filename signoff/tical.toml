@@ -86,7 +86,7 @@ reason = "held register address and data, loaded in clk_core only after the requ
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_core_rdata.q"]
-to     = ["u_regs.reg_rdata"]
+to     = ["u_regs.rdata"]
 reason = "held core read data, taken in clk_conf only after the acknowledge synchronizer"
 
 [[crossing]]

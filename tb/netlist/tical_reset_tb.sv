@@ -14,14 +14,16 @@
 `define CORE_ROOT dut.\u_clocks.u_core_switch.root.u_combine .Y
 `define CONF_ROOT dut.\u_clocks.u_conf_switch.root.u_combine .Y
 `endif
-`ifndef RST_CORE_SYNC
-`define RST_CORE_SYNC dut.rst_core_sync_n
-`endif
-`ifndef RST_CONF_SYNC
-`define RST_CONF_SYNC dut.rst_conf_sync_n
-`endif
-`ifndef RST_PORT_SYNC
-`define RST_PORT_SYNC dut.rst_port_sync_n
+// The synchronizer outputs are taken at the flops, whose names come from the
+// RTL, because synthesis does not keep the names of the nets after them
+`ifdef SIMPLE_NAMES
+`define RST_CORE_SYNC dut.u_clocks__u_core_reset_sync__q_D__DFF_PN1_.Q
+`define RST_CONF_SYNC dut.u_clocks__u_conf_reset_sync__q_D__DFF_PN1_.Q
+`define RST_PORT_SYNC dut.u_clocks__u_port_reset_sync__q_D__DFF_PN1_.Q
+`else
+`define RST_CORE_SYNC dut.\u_clocks.u_core_reset_sync.q$_DFF_PN1_ .Q
+`define RST_CONF_SYNC dut.\u_clocks.u_conf_reset_sync.q$_DFF_PN1_ .Q
+`define RST_PORT_SYNC dut.\u_clocks.u_port_reset_sync.q$_DFF_PN1_ .Q
 `endif
 
 module tical_reset_tb;

@@ -10,36 +10,38 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and has been through the whole sign-off run (run route_third).
-It is not signed off. That run failed DRC and LVS only on their pending rows, because
-the layout came out clean and the rows were then removed, and every remaining miss
-stands open in signoff/pending with its figure. The targets of the specification and the measured figures are
-listed below, each with the run that gave it (runs/README.rst has the run table).
+The block is routed and has been through the whole sign-off run (run route_fourth).
+It is not signed off. The sign-off verdict is SIGNOFF OPEN: every miss stands in
+signoff/pending with its figure. The targets of the specification and the measured
+figures are listed below, each with the run that gave it (runs/README.rst has the run
+table and runs/closure_burndown.rst the classes closed since run route_third).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_third (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,584 x 4 / 6 = 16,389 | route_third (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at synthesis, four fit multipliers | synth_first, place_split_sums |
-| utilization at start | 52% | 51.82% | route_third (check-floorplan) |
-| outline | 1.5:1, long side west to east | die 1,968.5 x 1,312.3 um, core 1,949.3 x 1,289.0 um | route_third |
-| setup, func_a slow corner | 0 ns | -1.417 ns on 546 internal endpoints; scan_in to the first scan register -6.60 ns | route_third |
-| setup, func_b and shift, every corner | 0 ns | func_b: scan_in to the first scan register only, -6.60 ns; shift met | route_third |
-| hold, every mode and corner | 0 ns | +0.040 ns | route_third |
-| insertion delay | at most 3.0 ns | 2.771 ns (slow) | route_third (clock-report) |
-| skew per tree, and across both in shift | at most 0.6 ns | 0.619 ns core tree (slow), 0.168 ns configuration tree | route_third (clock-report) |
-| static IR drop | at most 3% per rail | 0.135%, fed at the chip's straps every 150 um | route_third (ir) |
-| power, workload at 125 MHz | none | 57.7 mW | route_third (power) |
-| global-route overflow | 0 before detailed routing | 0 | route_third |
-| DRC, LVS | clean | clean | route_third |
-| routing, antennas | clean | clean | route_third |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.897 ns slow, 3.952 ns fast at the switch output, 3.808 ns at the registers | route_second (switch-sim) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_second (switch-sim, zero delay) |
-| scan shift, every chain | all chains shift | 8 chains, 797 to 798 core and 103 configuration registers | route_third (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_third (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_third |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | route_third (mutants) |
-| coverage | 90% of lines and branches | 99.6% and 99.6% | route_third (coverage) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_fourth (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391 | route_fourth (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze, 86,267 cells with ABC buffers in the last synthesis | place_split_sums, route_fourth |
+| utilization at start | 52% at the freeze | 52.93% in the held outline | route_fourth (check-floorplan) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_fourth |
+| setup, func_a slow corner | 0 ns | -0.347 ns on 10 endpoints, sum banks to the register read data | route_fourth |
+| setup, func_b and shift, every corner | 0 ns | met | route_fourth |
+| hold, every mode and corner | 0 ns | +0.033 ns | route_fourth |
+| insertion delay | at most 3.0 ns | 2.838 ns (slow) | route_fourth (clock-report) |
+| skew per tree, and across both in shift | at most 0.6 ns | 0.407 ns core tree (slow), 0.185 ns configuration tree | route_fourth (clock-report) |
+| clock pin slew | at most 150 ps (typical) | 161.5 ps on 14 pins | route_fourth (clocks) |
+| slew and load at the SRAM pins | the macros' limits | met; one other buffer at 307.7 fF against 300 fF | route_fourth (electrical) |
+| static IR drop | at most 3% per rail | 0.092% VDD, 0.097% VSS (1.16 mV), fed only where the chip's straps cross every 150 um | route_fourth (ir) |
+| power, workload at 125 MHz | none | 58.6 mW | route_fourth (power) |
+| global-route overflow | 0 before detailed routing | 0 | route_fourth |
+| DRC, LVS | clean | clean | route_fourth |
+| routing, antennas | clean | clean | route_fourth |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.902 ns slow, 3.953 ns fast at the switch output, 3.868 and 3.932 ns at the registers, 100 switches each way | route_fourth (switch-sim) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fourth (switch-sim, every run) |
+| scan shift, every chain | all chains shift | 8 chains, 800 core and 103 configuration registers each, order checked | route_fourth (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_fourth (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_fourth |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, none surviving (1 proved equivalent in each, 2 set aside) | route_fourth (mutants) |
+| coverage | 90% of lines and branches | 99.6% of lines and branches | route_fourth (coverage) |
 
 ## RTL freeze
 
@@ -69,10 +71,12 @@ placed database. CI does not route. The other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saving a database in build/flow |
-| `make finish ECO=1` | adds the routed repair stage, which crashes in the router today (run route_first) |
+| `make finish ECO=1` | adds the routed repair stage, which does not finish today (runs/eco_routed.rst) |
 | `make views` | Liberty per mode and corner, SDF per corner and the abstract LEF of the routed block |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the switch report in build/handoff |
-| `make signoff` | the whole sign-off run on the routed block |
+| `make handoff` | every hand-off view with its manifest in build/handoff, and the check of the Liberty views against flat timing |
+| `make signoff` | the project's own checks and then the whole sign-off run on the routed block |
+| `make clock-phase` | each clk_core phase from the rise and fall arrivals, every functional mode and corner |
+| `make exit-table` | the exit criterion table from the sign-off reports |
 | `make clock-report` | insertion delay, skew and stage budget in every mode and corner |
 | `make switch-sim` | 100 rate switches each way on the routed netlist, zero delay and SDF |
 | `make reset-sim` | four-state reset simulation with clk_test idle |
@@ -92,26 +96,27 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The sign-off run of run route_third leaves only the misses that signoff/pending lists
+The sign-off run of run route_fourth leaves only the misses that signoff/pending lists
 with their figures. DRC and LVS are clean. The open misses are these.
 
-- Setup misses by 1.417 ns at func_a slow on 546 internal endpoints. The routed
-  repair stage (flow/eco.tcl) crashes in the router's callbacks, so the flow
-  finishes without it (ECO=0, run route_first).
-- scan_in misses the 8 ns crossing bound in the functional modes, because shift needs
-  about 4 ns of hold delay on scan_in while those modes time it at 10 ns outside.
-- Core-tree skew is 0.619 ns at the slow corner against 0.6 ns.
-- Three SRAM input slews and five SRAM output loads are over the macros' limits.
-- With SDF the shortest clk_core phase is 3.897 ns at the switch output (slow
-  corner, run route_second), because the NAND2 and NAND3 of the switch do not cancel.
-  The SDF runs stop after 3 switches each way on their failure limit, and Icarus takes
-  hours for 100 with wire delays. The specification's 4.0 ns cannot hold for a 50%
-  input with any duty distortion, which the plan did not allow for.
-- The testbench's shift run fails on the routed netlist, because reg_rdata shows the
-  scan chain while scan_en shifts and the bench expects zero.
-- The power grid has no Metal5 stripes over the standard cells (PDN-0179, run
-  pdn_metal5_channels), unlike the specification's grid. The drop is 0.135%.
-- The cell count is 24% over the requirement's estimate, mainly in the correction
+- Setup misses by 0.347 ns at func_a slow on 10 endpoints, from the sum banks through
+  the host read mux to the register read data. The path is one cycle long, because a
+  host read may load in the cycle after the last add of a sweep.
+- The routed repair stage (flow/eco.tcl, ECO=1) does not finish, and the flow runs
+  without it (ECO=0, runs/eco_routed.rst).
+- Fourteen clock pins see 161.5 ps of slew at the typical corner against 150 ps,
+  behind two leaf-balance buf_4 with eight loads each and one long leaf net.
+- One repair buffer drives 307.7 fF against 300 fF.
+- The testbench's shift run fails on the routed netlist, because cor_data shows the
+  scan chain while scan_en shifts and the bench expects zero while cor_valid is low.
+- With SDF the shortest clk_core phase is 3.902 ns at the switch output and 3.868 ns
+  at the registers (slow corner), from the duty distortion of the switch and the
+  tree. Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns
+  cannot hold for a 50% input with any duty distortion, which the plan did not allow
+  for.
+- Global-route setup was -0.16 ns when detailed routing started, short of the +0.1 ns
+  that closure asks for (runs/route_fourth.rst).
+- The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
 
 ## Documents
