@@ -29,8 +29,9 @@ include scripts/handoff.mk
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+# The goals wait for the full run, since the die area needs the layout
 mutants:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 early: place
 	$(SIGNOFF) --early build/flow/place/tical.odb --out build/signoff/early

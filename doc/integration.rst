@@ -14,6 +14,10 @@ Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It hold
 SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
 The figures in these notes come from the layout of run route_third unless a row names
 another run. They are kept in tables so that a later run can replace them row by row.
+The later layout of run route_fourth has the same outline, pins and supply stripes, plus
+Metal5 stripes over the core. Its clock, timing, drop and power figures differ from
+the tables below and are given in runs/exit_criteria_route_fourth.rst and the README,
+and its open items in signoff/pending. These notes were not refreshed from it.
 
 The outline of the block is given below.
 
