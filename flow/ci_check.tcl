@@ -42,12 +42,34 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set endpoint_report [split [string trim [sta::redirect_string_end]] \n]
 set unstitched 0
+set bounded_heads 0
 set unconstrained {}
+
+# The first register of each chain takes scan_in, which the functional modes
+# bound only by set_max_delay, as they hold scan_en low. Such a head has no
+# clocked path and is counted apart, but only when scan_in reaches it.
+proc scan_input_head {pin} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return 0 }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[string match scan_in* [get_full_name $port]]} { return 1 }
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return 0 }
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]
+    if {![regexp {sg13g2_(buf|dlygate)} $cell]} { return 0 }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  }
+  return 0
+}
 foreach line [lrange $endpoint_report 1 end] {
   set name [string trim $line]
   set pin [get_pins -quiet $name]
   if {$pin ne "" && [get_property $pin lib_pin_name] eq "SCD" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
     incr unstitched
+  } elseif {$pin ne "" && [get_property $pin lib_pin_name] eq "SCD" && [scan_input_head $pin]} {
+    incr bounded_heads
   } else {
     lappend unconstrained $name
   }
@@ -57,6 +79,7 @@ if {[llength $unconstrained]} {
   fail "[llength $unconstrained] unconstrained endpoints"
 }
 if {$unstitched} { puts "ci: $mode: note $unstitched scan data pins wait for chain stitching" }
+if {$bounded_heads} { puts "ci: $mode: note $bounded_heads chain heads bounded from scan_in alone" }
 
 # -----------------------------------------------------------------------------
 # Macros

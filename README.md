@@ -114,6 +114,9 @@ with their figures. DRC and LVS are clean. The open misses are these.
   tree. Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns
   cannot hold for a 50% input with any duty distortion, which the plan did not allow
   for.
+- The view check of the hand-off (make view-check) fails on scan_in[4] and scan_in[5]
+  in the functional Liberty views, which are optimistic by up to 1.752 ns against flat
+  timing from the clock edge. The shift views and every other port pass within 30 ps.
 - Global-route setup was -0.16 ns when detailed routing started, short of the +0.1 ns
   that closure asks for (runs/route_fourth.rst).
 - The cell count is well over the requirement's estimate, mainly in the correction
