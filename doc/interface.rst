@@ -219,7 +219,8 @@ coefficient write while APPLY_BUSY is set  waits until APPLY_BUSY clears
 table access while a sweep runs            waits until the sweep ends
 record access while a capture or sweep     waits until both have ended
 runs
-SUM read while a sweep runs                waits until the sweep ends
+SUM read while a sweep runs                waits until the cycle after SWEEP_DONE,
+                                           when the held sum has the last add
 THETA0, OMEGA or estimate write during a   waits until the sweep ends
 sweep
 RATE_SELECT change while correction is     accepted in CONTROL; the rate register
@@ -255,5 +256,5 @@ so both resets act directly from their ports. It may change only while both rese
 asserted. Entering test mode needs only clk_test to run, and leaving it needs only the
 clock that the rate register selects. scan_en shifts the eight scan chains from
 scan_in to scan_out on clk_test. scan_out is low whenever scan_en is low, and reg_ack,
-reg_rdata and reg_irq are low whenever scan_en is high, because the chains pass
-through their registers.
+reg_rdata, reg_irq, cor_data, cor_ovr and cor_valid are low whenever scan_en is high,
+because the chains pass through their registers.

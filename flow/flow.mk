@@ -164,10 +164,11 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_VIEWS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
-# The routed repair (ECO=1) crashes in the router's callbacks on this
-# database (grt::GlobalRouter::addDirtyNet, run route_first), so the flow
-# finishes the routed database without it until it runs
-ECO ?= 0
+# The routed repair runs by default. It routes the whole design again from
+# the kept guides after its changes, since an incremental route of the
+# touched nets crashed in grt::GlobalRouter::addDirtyNet (run route_first).
+# ECO=0 finishes the routed database without it.
+ECO ?= 1
 FINISH_INPUT := $(if $(filter 0,$(ECO)),$(FLOW_OUT)/5_2_route.odb,$(FLOW_OUT)/5_3_eco.odb)
 
 $(FINAL_DIR)/tical.odb: $(FLOW_STAMPS)/finish.sha | $(FINISH_INPUT)

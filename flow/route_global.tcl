@@ -40,6 +40,7 @@ detailed_placement
 # Leaves are balanced again on the routed clock wires, which spread the
 # arrivals that the tree stage balanced on placement estimates
 tical_balance_leaves $route_skew_window -global_routing
+tical_clock_slew_upsize -global_routing
 
 # The margins cover the step to extracted wires, which placement estimates
 # fell short of at the SRAM pins

@@ -99,9 +99,83 @@ proc tical_balance_leaves {window parasitics} {
     if {![dict size $early]} break
 
     dict for {net pins} $early {
-      set net_option [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
-      insert_buffer -buffer_cell $balance_cell {*}$net_option -load_pins $pins \
-        -location [pins_centre $pins] -buffer_name clk_balance -net_name clk_balance_net
+      foreach cluster [pins_clusters $pins] {
+        set net_option [expr {[llength $cluster] > 1 ? [list -net $net] : {}}]
+        insert_buffer -buffer_cell $balance_cell {*}$net_option -load_pins $cluster \
+          -location [pins_centre $cluster] -buffer_name clk_balance -net_name clk_balance_net
+      }
+    }
+    estimate_parasitics $parasitics
+  }
+}
+
+# Early pins of one leaf net can lie far apart (a tree's last level groups
+# the few registers of the configuration side across the die). One buffer
+# at their centre then drove a wire of 700 um, and its loads broke the clock
+# pin slew limit on extracted wires. The pins are grouped so that no pin
+# lies more than balance_cluster_um from its group's first pin, each group
+# with its own buffer.
+proc pins_clusters {pins} {
+  global balance_cluster_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set located {}
+  foreach pin $pins {
+    set name [get_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $name]] }
+    lassign [$inst getLocation] x y
+    lappend located [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set clusters {}
+  foreach entry [lsort -real -index 1 $located] {
+    lassign $entry pin x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] x0 y0 members
+      if {abs($x - $x0) + abs($y - $y0) <= $balance_cluster_um && [llength $members] < 8} {
+        lset clusters $i [list $x0 $y0 [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend clusters [list $x $y [list $pin]] }
+  }
+  return [lmap cluster $clusters { lindex $cluster 2 }]
+}
+
+# -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+
+# A tree or balance buffer whose loads see a slew over the limit, on the
+# parasitics of the stage, takes the next larger buffer. The limit is set at
+# the slow corner, where the slew is about 1.6 times that of the typical
+# corner at which the specification states its limit.
+proc tical_clock_slew_upsize {parasitics} {
+  global clock_slew_limit_slow
+  set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $clock_slew_limit_slow} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set cell [get_cells -of_objects $driver]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      if {[dict exists $larger $master]} { dict set drivers [get_full_name $cell] [dict get $larger $master] }
+    }
+    puts [format "clock slew: round %d, worst clock pin slew %.3f ns, %d drivers to upsize" \
+      $round $worst [dict size $drivers]]
+    if {![dict size $drivers]} break
+    dict for {name master} $drivers {
+      replace_cell [get_cells $name] $master
     }
     estimate_parasitics $parasitics
   }

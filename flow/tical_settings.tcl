@@ -88,6 +88,8 @@ set sram_pin_buffer         sg13g2_buf_4
 # the specification's 0.6 ns skew so that routing and repair keep within it
 set cts_skew_window         0.30
 set route_skew_window       0.30
+set balance_cluster_um      80.0
+set clock_slew_limit_slow   0.200
 
 # -----------------------------------------------------------------------------
 # Global route repair

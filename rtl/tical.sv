@@ -89,6 +89,9 @@ module tical (
   logic        apply_busy;
   logic [47:0] raw_data;
   logic [3:0]  raw_ovr;
+  logic [55:0] cor_data_reg;
+  logic [3:0]  cor_ovr_reg;
+  logic        cor_valid_reg;
 
   tical_correct u_correct (
     .clk            (clk_core),
@@ -105,10 +108,16 @@ module tical (
     .correct_busy   (correct_busy),
     .raw_data       (raw_data),
     .raw_ovr        (raw_ovr),
-    .cor_data       (cor_data),
-    .cor_ovr        (cor_ovr),
-    .cor_valid      (cor_valid)
+    .cor_data       (cor_data_reg),
+    .cor_ovr        (cor_ovr_reg),
+    .cor_valid      (cor_valid_reg)
   );
+
+  // The output register shifts as part of a scan chain, so the corrected
+  // word is held low while scan_en is high, as scan_out is while it is low.
+  assign cor_data  = cor_data_reg & {56{~scan_en}};
+  assign cor_ovr   = cor_ovr_reg & {4{~scan_en}};
+  assign cor_valid = cor_valid_reg & ~scan_en;
 
   // ---------------------------------------------------------------------------
   // Capture unit and record memories

@@ -197,7 +197,14 @@ module tical_fit_sums #(
   // Readout
   // ---------------------------------------------------------------------------
 
+  // The selected sum is registered beside the banks, so that no one-cycle
+  // path runs from a bank across the die to the register read data. The
+  // index is loaded two cycles before the read data, and a read returns the
+  // bank as it stood one cycle before it is loaded. A sum read waits until
+  // the cycle after SWEEP_DONE (tical_regs), when this register holds the
+  // sweep's last add.
   logic [40:0] read_value;
+  logic [40:0] read_held;
 
   always_comb begin
     read_value = '0;
@@ -208,6 +215,14 @@ module tical_fit_sums #(
     end
   end
 
-  assign read_data = {read_value[39:20] + {19'd0, read_value[40]}, read_value[19:0]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_held <= '0;
+    end else begin
+      read_held <= read_value;
+    end
+  end
+
+  assign read_data = {read_held[39:20] + {19'd0, read_held[40]}, read_held[19:0]};
 
 endmodule

@@ -362,7 +362,7 @@ module tical_regs (
 
   assign access_wait = (cmd_write & (hit_coef | apply_command) & apply_busy)
                      | (cmd_write & (hit_theta0 | hit_omega | hit_estimate) & sweep_busy)
-                     | (~cmd_write & hit_sum & sweep_busy)
+                     | (~cmd_write & hit_sum & (sweep_busy | sweep_done))
                      | (hit_table & sweep_busy)
                      | (hit_record & (capture_busy | sweep_busy));
 
@@ -629,6 +629,12 @@ module tical_regs (
   // two-cycle paths
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     (rdata_load | write_go) |-> !$past((port_state == PORT_IDLE) & request_seen));
+
+  // The fit registers the selected sum a cycle before the read data takes
+  // it, so a sum read waits out the cycle of SWEEP_DONE as well, in which
+  // that register still holds the sum from before the sweep's last add.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    (rdata_load & (port_state == PORT_ACCESS) & hit_sum) |-> !sweep_busy && !$past(sweep_busy));
 
   // The read data is cleared only by the joint reset. A reply that the
   // configuration side has already seen then keeps its data through a core
