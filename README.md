@@ -56,6 +56,8 @@ freeze only for the reasons below.
 | 43ed015 | fit-sum add decode registered a cycle ahead, host read through its own mux, register read data loaded two cycles after the command | worst func_a slow paths of run route_third (-1.417 ns) started at u_fit.overrange_5 and u_regs.u_cmd |
 | 43ed015 | reg_ack, reg_rdata and reg_irq held low while scan_en is high | the netlist bench's shift run failed on reg_rdata showing the chain |
 | acf723b | carry-select sum adders, carry-save derivative taps | the fit-sum adders and the derivative taps were the worst paths at global route after the change above |
+| 8d994fa | selected sum registered beside the banks, a sum read waits out the SWEEP_DONE cycle | the sum banks to the register read data missed func_a slow setup by 0.347 ns (run route_fourth) |
+| 8d994fa | cor_data, cor_ovr and cor_valid held low while scan_en is high | the netlist bench's shift run failed on cor_data showing the chain (run route_fourth) |
 
 ## Use
 
@@ -71,7 +73,7 @@ placed database. CI does not route. The other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saving a database in build/flow |
-| `make finish ECO=1` | adds the routed repair stage, which does not finish today (runs/eco_routed.rst) |
+| `make finish ECO=0` | leaves out the routed repair stage (flow/eco.tcl), which the flow runs by default (runs/eco_routed.rst) |
 | `make views` | Liberty per mode and corner, SDF per corner and the abstract LEF of the routed block |
 | `make handoff` | every hand-off view with its manifest in build/handoff, and the check of the Liberty views against flat timing |
 | `make signoff` | the project's own checks and then the whole sign-off run on the routed block |
