@@ -13,7 +13,7 @@ Run eco_routed: routed repair stage
 flow/eco.tcl repairs the routed database (5_2_route.odb) on extracted parasitics and
 routes the changed design again. It was run twelve times on the routed database of run
 route_third and twice on that of run route_fourth, with 4 threads, always on copies and
-outside the flow (ECO=0 stays the default).
+outside the flow (ECO=0 was the default then).
 
 2 Findings
 ==========
@@ -54,11 +54,28 @@ The first run on route_fourth (flow constraints, extracted parasitics) is given 
 
 The full reroute left seven antenna violations, which the stage did not repair then
 and did not count as a failure. It now repairs antennas as the route stage does and
-fails on any that remain. The second run, with that repair, was started on the same
-database and had not been read when this record was written. The flow constraints
-time the command register to the lane words in one cycle, so the setup figures above
-are not the sign-off mode's. The repaired database was not put through sign-off and
-is not the layout of run route_fourth.
+fails on any that remain. The second run, with that repair, on the same database:
+
+.. code-block:: text
+
+   Corner Check            Before        After
+   slow   setup_wns        -0.820       -0.053
+   slow   setup_tns        -6.140       -0.057
+   slow   hold_wns          0.107        0.103
+   slow   cap                   1            0
+   fast   hold_wns          0.054        0.054
+   Cells resized                13
+   Nets routed again            39
+   repair_design          stopped after 4 attempts on RSZ-0074
+   DRC violations                0
+   Antenna violations            0
+   detailed_route           1562 s
+
+The stage ended with exit status 0, a routed database without DRC or antenna
+violations, and the repaired cap miss. The flow constraints time the command register
+to the lane words in one cycle, so the setup figures above are not the sign-off mode's.
+The repaired database was not put through sign-off and is not the layout of run
+route_fourth. On this result the stage became part of the default flow (ECO ?= 1).
 
 4 Open
 ======
