@@ -204,7 +204,7 @@ module tical_fit_sums #(
   // the cycle after SWEEP_DONE (tical_regs), when this register holds the
   // sweep's last add.
   logic [40:0] read_value;
-  logic [40:0] read_held;
+  logic [39:0] read_held;
 
   always_comb begin
     read_value = '0;
@@ -219,10 +219,12 @@ module tical_fit_sums #(
     if (!rst_n) begin
       read_held <= '0;
     end else begin
-      read_held <= read_value;
+      read_held <= {read_value[39:20] + {19'd0, read_value[40]}, read_value[19:0]};
     end
   end
 
-  assign read_data = {read_held[39:20] + {19'd0, read_held[40]}, read_held[19:0]};
+  // The high half takes its pending carry before the register, so that the
+  // path from the register to the read data has no carry chain
+  assign read_data = read_held;
 
 endmodule
