@@ -4,12 +4,13 @@
 # =============================================================================
 
 FLOW_OUT      := build/flow
-FLOW_THREADS  := 8
+# One thread count for every stage, so that a run repeats exactly
+FLOW_THREADS  := $(or $(THREADS),8)
 FLOW_STAMPS   := $(FLOW_OUT)/stamps
 FLOW_LOGS     := $(FLOW_OUT)/logs
 ORFS_RESULTS  := $(FLOW_OUT)/orfs/results/ihp-sg13g2/tical/base
 
-FLOW_ENV = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(FLOW_OUT) TMPDIR=/tmp
+FLOW_ENV = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(FLOW_OUT) TICAL_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -exit
 
 FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
