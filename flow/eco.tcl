@@ -9,8 +9,11 @@ source $::env(TICAL_ROOT)/flow/tical_common.tcl
 # Settings
 # -----------------------------------------------------------------------------
 
+# The whole block is routed again after the changes, which moved the fast
+# hold slack by 0.049 ns (+0.042 to -0.007 ns, run of 7c93879), so hold is
+# repaired to a margin that covers that step
 set eco_setup_margin        0.00
-set eco_hold_margin         0.02
+set eco_hold_margin         0.08
 set eco_max_passes          200
 set eco_max_repairs_per_pass 5
 set eco_repair_tns          20
