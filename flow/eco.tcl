@@ -148,6 +148,17 @@ proc measure {} {
 estimate_parasitics -placement
 extract_corners $::env(TICAL_IN_ODB) before
 set before_timing [measure]
+
+# The pins over their slew or load limits on extracted wires. A repaired
+# net reads placement estimates later, under which a long routed net can
+# look within its limit, so the mend below takes these pins as well.
+set extracted_slow_pins {}
+set extracted_heavy_pins {}
+foreach {corner factor} $eco_rc_factors {
+  lappend extracted_slow_pins {*}[violators -max_slew $corner]
+  lappend extracted_heavy_pins {*}[violators -max_capacitance $corner]
+}
+puts "eco: [llength $extracted_slow_pins] slew and [llength $extracted_heavy_pins] load violations on extracted wires"
 step_done extraction
 
 # -----------------------------------------------------------------------------
@@ -283,6 +294,8 @@ foreach {corner factor} $eco_rc_factors {
   foreach pin_name [violators -max_slew $corner] { dict set slow_pins $pin_name 1 }
   foreach pin_name [violators -max_capacitance $corner] { dict set heavy_pins $pin_name 1 }
 }
+foreach pin_name $extracted_slow_pins { dict set slow_pins $pin_name 1 }
+foreach pin_name $extracted_heavy_pins { dict set heavy_pins $pin_name 1 }
 set mended_drivers [dict create]
 foreach pin_name [concat [dict keys $heavy_pins] [dict keys $slow_pins]] {
   set iterm [$block findITerm $pin_name]
