@@ -299,6 +299,10 @@ foreach pin_name $extracted_heavy_pins { dict set heavy_pins $pin_name 1 }
 set mended_drivers [dict create]
 foreach pin_name [concat [dict keys $heavy_pins] [dict keys $slow_pins]] {
   set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    # The database keeps the brackets of a bus register's name escaped
+    set iterm [$block findITerm [string map {\[ \\[ \] \\]} $pin_name]]
+  }
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     puts "eco: $pin_name left, not a connected cell pin"
     continue
