@@ -19,14 +19,14 @@ set insertion_limit  3.0
 set skew_limit       0.6
 # The stages are reported against the budget at the slow corner. Only the
 # insertion and skew limits decide the verdict.
+# The budget is that of the specification, section 7.1.
 set budget_corner    slow
-set budget_total     2.6
+set budget_total     3.0
 set budget {
-  port_to_switch     0.15
-  switch             0.35
-  trunk              0.50
-  tree               1.40
-  leaf_wire          0.20
+  port_to_switch     0.10
+  switch             0.25
+  trunk              0.75
+  tree_and_leaf      1.90
 }
 
 set trees {
@@ -358,7 +358,7 @@ if {$sram_count == 0 || $tree_srams != $sram_count} {
 # -----------------------------------------------------------------------------
 
 # Stage ends on the path: the switch input pin, the switch output, the end of
-# the trunk, the output of the last cell before the leaf, and the leaf. The
+# the trunk, and the leaf. The
 # trunk runs from the switch through any cells whose output net has a single
 # load, and ends at the first cell after it, the top of the tree.
 proc stage_pins {names switch} {
@@ -379,7 +379,7 @@ proc stage_pins {names switch} {
     incr driver 2
   }
   set trunk [expr {$driver + 1 < $last ? $driver + 1 : $driver}]
-  return [list 0 $input $output $trunk [expr {$last - 1}] $last]
+  return [list 0 $input $output $trunk $last]
 }
 
 dict for {tree figures} $tree_figures {
@@ -415,7 +415,7 @@ dict for {tree figures} $tree_figures {
     lappend arrivals [lindex $best 1]
   }
 
-  set levels [expr {([lindex $points 4] - [lindex $points 3] + 1) / 2}]
+  set levels [expr {([lindex $points 4] - [lindex $points 3]) / 2}]
   set root_net [get_full_name [get_nets -of_objects [get_pins $switch.root.u_combine/Y]]]
   puts [format "budget: %s %s %s leaf=%s port=%s root_net=%s tree_levels=%d path_cells=%d" \
     $mode $corner $tree $leaf $port $root_net $levels [expr {([llength $names] - 1) / 2}]]
