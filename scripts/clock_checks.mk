@@ -15,7 +15,7 @@ CLOCK_TIMEOUT  := 1800
 CLOCK_ENV      = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(CLOCK_OUT) TMPDIR=/tmp
 CLOCK_OPENROAD = timeout $(CLOCK_TIMEOUT) openroad -threads $(CLOCK_THREADS) -no_init -exit
 
-.PHONY: clock-report clock-report-fault
+.PHONY: clock-report clock-report-fault port-registers port-registers-fault
 
 # -----------------------------------------------------------------------------
 # Report runs
@@ -58,6 +58,48 @@ clock-report:
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "clock-report: PASS" | tee -a $(CLOCK_OUT)/summary.txt; \
 	else echo "clock-report: FAIL" | tee -a $(CLOCK_OUT)/summary.txt; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# $(call port_run,odb,spef,mode,corner,report) fails on a crash, a time-out,
+# a timer warning or a report without its closing PASS
+define port_run
+$(CLOCK_ENV) TICAL_THREADS=$(CLOCK_THREADS) PORT_ODB=$(1) PORT_SPEF=$(2) PORT_MODE=$(3) PORT_CORNER=$(4) \
+  $(CLOCK_OPENROAD) scripts/port_registers.tcl > $(5) 2>&1; \
+status=$$?; \
+if [ $$status -ne 0 ] || grep -q "^\[WARNING STA-\|^\[ERROR" $(5) || ! grep -qx "port_registers: PASS" $(5); then \
+  verdict="FAIL $$(grep '^port_registers: FAIL' $(5) | head -1) (exit status $$status, $(5))"; else verdict=PASS; fi
+endef
+
+# Mean clock arrival at the registers of the data ports and the largest
+# departure from it, for each clock pin, mode and corner
+port-registers:
+	mkdir -p $(CLOCK_OUT)
+	@test -r "$(CLOCK_ODB)" || { echo "port-registers: database $(CLOCK_ODB) is missing"; exit 1; }
+	@failed=0; rm -f $(CLOCK_OUT)/port_registers.txt; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  report=$(CLOCK_OUT)/port_registers_$${mode}_$$corner.txt; \
+	  $(call port_run,$(CLOCK_ODB),$(CLOCK_SPEF_DIR)/tical_$$corner.spef,$$mode,$$corner,$$report); \
+	  grep "^port_registers: [a-z_]* [a-z]* " $$report | tee -a $(CLOCK_OUT)/port_registers.txt; \
+	  echo "run: $$mode $$corner $$verdict"; [ "$$verdict" = PASS ] || failed=1; \
+	done; done; \
+	[ $$failed -eq 0 ] && echo "port-registers: PASS" || { echo "port-registers: FAIL"; exit 1; }
+
+# The report must fail, and name the pin, on a copy of the design whose
+# cor_valid register is clocked from an undriven net
+PORT_FAULT_PIN := u_correct.cor_valid$$_DFF_PN0_/CLK
+port-registers-fault:
+	mkdir -p $(CLOCK_FAULT)
+	@test -r "$(CLOCK_ODB)" || { echo "port-registers-fault: database $(CLOCK_ODB) is missing"; exit 1; }
+	$(CLOCK_ENV) TICAL_IN_ODB=$(CLOCK_ODB) TICAL_OUT_ODB=$(CLOCK_FAULT)/port_off_tree.odb CLOCK_FAULT_PIN='$(PORT_FAULT_PIN)' \
+	  $(CLOCK_OPENROAD) tests/cases/clock_leaf_off_tree.tcl > $(CLOCK_FAULT)/plant_port_off_tree.log 2>&1
+	@$(call port_run,$(CLOCK_FAULT)/port_off_tree.odb,,func_a,slow,$(CLOCK_FAULT)/port_off_tree.txt); \
+	echo "port off tree: $$verdict"; \
+	case "$$verdict" in "FAIL port_registers: FAIL "'$(PORT_FAULT_PIN)'" has 0 clocks"*) \
+	  echo "port-registers-fault: the report failed on the unclocked port register, as it must";; \
+	  *) echo "port-registers-fault: the report did not fail on "'$(PORT_FAULT_PIN)'; exit 1;; esac
 
 # -----------------------------------------------------------------------------
 # Planted faults

@@ -81,6 +81,7 @@ placed database. CI does not route. The other targets are listed below.
 | `make clock-phase` | each clk_core phase from the rise and fall arrivals, every functional mode and corner |
 | `make exit-table` | the exit criterion table from the sign-off reports |
 | `make clock-report` | insertion delay, skew and stage budget in every mode and corner |
+| `make port-registers` | mean clock arrival at the data port registers of each clock pin, and the largest departure from it |
 | `make switch-sim` | 100 rate switches each way on the routed netlist, zero delay and SDF |
 | `make reset-sim` | four-state reset simulation with clk_test idle |
 | `make scan-sim` | shift through every scan chain on the routed netlist |
