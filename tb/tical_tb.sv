@@ -569,7 +569,9 @@ module tical_tb;
                      clock_name));
     if (reset_edges > 3 && cor_valid)
       fail($sformatf("cor_valid high %0d %0s edges into a core reset", reset_edges, clock_name));
-    if (scan_out != '0) fail($sformatf("scan_out is %02h", scan_out));
+    // scan_out carries the chains while scan_en shifts, and is low otherwise
+    // (interface, section 7)
+    if (!scan_en && scan_out != '0) fail($sformatf("scan_out is %02h while scan_en is low", scan_out));
   endtask
 
   int reset_edges_a = 0;

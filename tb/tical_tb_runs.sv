@@ -1168,7 +1168,11 @@
     logic [31:0] data;
     bit          acked;
 
-    run_limit_ns = 300000.0;
+    // On a netlist the shift loads random words into every register, and
+    // capture on clk_test then runs from them. A sweep that they start holds
+    // the THETA0 write below until it ends (interface, section 5), which
+    // took 246 us on the routed netlist, so the limit allows a whole sweep.
+    run_limit_ns = 1000000.0;
     power_up();
     stream_mode = ModeRandom;
     ovr_percent = 5;
