@@ -73,7 +73,7 @@ The findings of the first review are listed below.
      - high
      - One switch of two inverting stages, a placed buf_16 trunk and a 2.6 ns budget by stage.
      - insertion-delay script after the clock tree in every mode and corner; east output paths in sign-off timing
-     - closed, run route_fourth: clock-report gives 2.838 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.407 ns (0.6 ns). The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
+     - closed, run route_fifth: clock-report gives 2.662 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.328 ns (0.6 ns); the core stages are within the restated budget (trunk 0.603 ns, tree and leaf 1.822 ns). In run route_fourth: 2.838 ns and 0.407 ns. The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
    * - R8
      - The correction path's budget ignored its eight multipliers, putting the block near 35,000 cells.
      - medium
@@ -168,31 +168,31 @@ runs/ (closure_burndown.rst).
      - State
    * - setup, func_a slow
      - sign-off timing, every mode and corner
-     - open, run route_fourth: -0.347 ns on 10 endpoints, from the sum banks to the register read data (-1.417 ns on 546 before)
+     - open, run route_fifth: -0.039 ns on 5 endpoints, the lane select of a shared adder into the sum banks (-0.347 ns on 10 in run route_fourth, -1.417 ns on 546 before)
    * - scan_in in the functional modes
      - sign-off timing
-     - closed, run route_fourth
+     - closed, runs route_fourth and route_fifth
    * - clock skew and stage budget
      - make clock-report
-     - closed, run route_fourth (0.407 ns, budget restated)
+     - closed, run route_fifth (0.328 ns; core stages within the restated budget)
    * - SRAM pin slew and load
      - sign-off electrical
-     - closed, run route_fourth; one other buffer drives 307.7 fF against 300 fF (open)
+     - closed, run route_fifth, with every other slew and load (route_fourth left one buffer at 307.7 fF)
    * - clock pin slew at the typical corner
      - sign-off clocks
-     - open, run route_fourth: 161.5 ps on 14 pins against 150 ps
+     - closed, run route_fifth (161.5 ps on 14 pins in run route_fourth)
    * - netlist bench, test=shift
      - sign-off gatesim
      - open, run route_fourth: reg_rdata now held low in shift, cor_data still shows the chain
    * - Metal5 over the standard cells
      - sign-off grid, ir, drc and lvs
-     - closed, run route_fourth
+     - closed, runs route_fourth and route_fifth (0.122% drop at most)
    * - clock-switch phase
      - make switch-sim, make clock-phase
      - open, see R3
    * - routed repair stage
      - flow/eco.tcl on the routed database
-     - open (runs/eco_routed.rst)
+     - closed, run route_fifth: part of the flow, setup -0.446 to -0.039 ns, loads 2 to 0, DRC and antennas clean (runs/eco_routed.rst, runs/route_fifth.rst)
    * - hold, every mode and corner
      - sign-off timing
-     - closed, run route_fourth (+0.033 ns)
+     - closed, run route_fifth (+0.050 ns)

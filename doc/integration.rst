@@ -12,23 +12,23 @@ Snowfall-TICAL integration notes
 
 Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It holds ten
 SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
-The figures in these notes come from the layout of run route_third unless a row names
+The figures in these notes come from the layout of run route_fifth unless a row names
 another run. They are kept in tables so that a later run can replace them row by row.
-The later layout of run route_fourth has the same outline, pins and supply stripes, plus
-Metal5 stripes over the core. Its clock, timing, drop and power figures differ from
-the tables below and are given in runs/exit_criteria_route_fourth.rst and the README,
-and its open items in signoff/pending. These notes were not refreshed from it.
+The outline, pins and TopMetal1 stripes have not changed since run route_third; the
+stripes of section 3 were counted again in the DEF of run route_fifth. Every figure of
+run route_fifth for each mode and corner is in runs/exit_criteria_route_fifth.rst,
+and its open items are in signoff/pending.
 
 The outline of the block is given below.
 
 ==========================  ======================  =============
 Quantity                    Value                   Run
 ==========================  ======================  =============
-Die size                    1968.48 x 1312.32 um    route_third
-Die area                    2.583 mm2               route_third
-Signal layers               Metal1 to Metal5        route_third
-Supply pin layer            TopMetal1               route_third
-Layers free for the chip    TopMetal2               route_third
+Die size                    1968.48 x 1312.32 um    route_fifth
+Die area                    2.583 mm2               route_fifth
+Signal layers               Metal1 to Metal5        route_fifth
+Supply pin layer            TopMetal1               route_fifth
+Layers free for the chip    TopMetal2               route_fifth
 ==========================  ======================  =============
 
 2 Pins
@@ -102,8 +102,8 @@ block. The stripes are listed below.
 =====  =======  ===========  =========  =================  ============  =============
 Net    Stripes  Width (um)   Pitch      x of first, last   y span (um)   Run
 =====  =======  ===========  =========  =================  ============  =============
-VDD    38       2.20         50.40 um   47.40, 1912.20     11.1 to 1301  route_third
-VSS    39       2.20         50.40 um   22.20, 1937.40     10.7 to 1301  route_third
+VDD    38       2.20         50.40 um   47.40, 1912.20     11.1 to 1301  route_fifth
+VSS    39       2.20         50.40 um   22.20, 1937.40     10.7 to 1301  route_fifth
 =====  =======  ===========  =========  =================  ============  =============
 
 The static drop analysis feeds the block only where a chip strap crosses a stripe of
@@ -137,22 +137,22 @@ and SRAMs it drives. The converter's launch of adc_data is matched against the d
 to the input registers, and the capture of cor_data against the delay to the output
 registers. Each sample clock drives the core tree (clk_core) through the clock switch,
 clk_cfg drives the configuration tree, and clk_test drives both trees in shift. The
-insertion delays of run route_third, from its routed database and extracted
+insertion delays of run route_fifth, from its routed database and extracted
 parasitics (make clock-report), are given below in ns.
 
 ======  ======  ==========  ==========  ==========  ===========
 Mode    Corner  Pin         Tree        Min to max  Skew
 ======  ======  ==========  ==========  ==========  ===========
-func_a  slow    clk_smp_a   core        1.44, 2.77  0.619
-func_a  slow    clk_cfg     conf        2.32, 2.76  0.168
-func_a  fast    clk_smp_a   core        0.60, 1.16  0.212
-func_a  fast    clk_cfg     conf        0.96, 1.15  0.080
-func_b  slow    clk_smp_b   core        1.49, 2.82  0.619
-func_b  slow    clk_cfg     conf        2.32, 2.76  0.168
-func_b  fast    clk_smp_b   core        0.62, 1.17  0.212
-func_b  fast    clk_cfg     conf        0.96, 1.15  0.080
-shift   slow    clk_test    both        1.40, 2.73  0.619
-shift   fast    clk_test    both        0.60, 1.15  0.212
+func_a  slow    clk_smp_a   core        1.27, 2.66  0.328
+func_a  slow    clk_cfg     conf        2.16, 2.61  0.222
+func_a  fast    clk_smp_a   core        0.54, 1.20  0.209
+func_a  fast    clk_cfg     conf        0.91, 1.10  0.092
+func_b  slow    clk_smp_b   core        1.28, 2.66  0.328
+func_b  slow    clk_cfg     conf        2.16, 2.61  0.222
+func_b  fast    clk_smp_b   core        0.54, 1.20  0.209
+func_b  fast    clk_cfg     conf        0.91, 1.10  0.092
+shift   slow    clk_test    both        1.27, 2.66  0.328
+shift   fast    clk_test    both        0.54, 1.20  0.209
 ======  ======  ==========  ==========  ==========  ===========
 
 The lowest insertion delays belong to the SRAM clock pins. The skew is the spread
@@ -163,24 +163,23 @@ late end. The typical corner is not part of the clock report.
 ------------------
 
 The delay to the registers that take or drive a port matters most at the chip level.
-The sign-off timing of run route_third gives its mean and the largest departure from
-the mean over those registers, in ns.
+make port-registers gives its mean and the largest departure from the mean over those
+registers for run route_fifth, in ns, from the routed database and extracted
+parasitics. The registers are those in the fanout of the data inputs and the fanin of
+the data outputs; clock gates are left out. No typical figure is given, as no typical
+SPEF is written.
 
 ======  =======  ==========  =========  =====  =========
 Mode    Corner   Pin         Registers  Mean   Departure
 ======  =======  ==========  =========  =====  =========
-func_a  slow     clk_smp_a   113        2.340  0.318
-func_a  typical  clk_smp_a   113        1.510  0.173
-func_a  fast     clk_smp_a   113        1.040  0.089
-func_b  slow     clk_smp_b   113        2.391  0.318
-func_b  typical  clk_smp_b   113        1.540  0.173
-func_b  fast     clk_smp_b   113        1.055  0.089
-func_a  slow     clk_cfg     86         2.470  0.145
-func_a  typical  clk_cfg     86         1.556  0.092
-func_a  fast     clk_cfg     86         1.051  0.059
-shift   slow     clk_test    214        2.298  0.322
-shift   typical  clk_test    214        1.490  0.175
-shift   fast     clk_test    214        1.030  0.090
+func_a  slow     clk_smp_a   113        2.405  0.075
+func_a  fast     clk_smp_a   113        1.053  0.043
+func_b  slow     clk_smp_b   113        2.412  0.075
+func_b  fast     clk_smp_b   113        1.055  0.043
+func_a  slow     clk_cfg     86         2.562  0.085
+func_a  fast     clk_cfg     86         1.077  0.036
+shift   slow     clk_test    119        2.500  0.147
+shift   fast     clk_test    119        1.062  0.050
 ======  =======  ==========  =========  =====  =========
 
 Every clock pin must see the edge of an sg13g2_buf_4 or a stronger driver, because
@@ -199,19 +198,20 @@ Ports                           func_a         func_b         shift
 adc_data, adc_ovr input delay   3.6 ns         4.5 ns         10.0 ns
 cor_* output delay              3.6 ns         4.5 ns         10.0 ns
 reg_* input and output delay    10.0 ns        10.0 ns        10.0 ns
-scan_in input delay             10.0 ns        10.0 ns        10.0 ns
+scan_in input delay             static         static         10.0 ns
 scan_out output delay           10.0 ns        10.0 ns        10.0 ns
 ==============================  =============  =============  =============
 
 The sample ports are timed to the selected sample clock, the register port to clk_cfg
 and every port to clk_test in shift. Every input is driven by the equivalent of
-sg13g2_buf_4 and every output sees 20 fF. The resets are bounded to 8.0 ns from their
-pins and have no hold relation.
+sg13g2_buf_4 and every output sees 20 fF. The resets, and scan_in in the functional
+modes, where scan_en is held low, are bounded to 8.0 ns from their pins and have no
+hold relation.
 
-The sign-off timing of run route_third meets every sample and register port budget
-at every corner. The scan_in ports miss the 8 ns crossing bound of the functional
-modes (section 10). The timing views of section 9 depart from the flat timing of the
-block, so they must not replace these budgets yet.
+The sign-off timing of run route_fifth meets every port budget at every corner, with
+at least 0.776 ns of output setup slack in func_a at the slow corner
+(runs/exit_criteria_route_fifth.rst). While scan_en is high, cor_data, cor_ovr,
+cor_valid, reg_ack, reg_rdata and reg_irq are held low.
 
 6 Resets and rate switch
 ========================
@@ -232,12 +232,14 @@ SRAM contents survive it.
 
 A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it only
 while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
-run during the switch. The switch simulation of run route_second, on its routed
-netlist with an ideal 50 % duty cycle at the sample clock pins, gives the figures
-below.
+run during the switch. The switch simulation (make switch-sim) on the routed netlist,
+with an ideal 50 % duty cycle at the sample clock pins, gives the figures below: the
+zero-delay run of run route_fifth, and the SDF runs of run route_fourth, whose clock
+switch and trunk are built by the same script.
 
 =========================================  ===========  ===========  ===========
 Quantity                                   Requirement  Zero delay   SDF slow
+                                                        route_fifth  route_fourth
 =========================================  ===========  ===========  ===========
 clk_core cycles, RATE_SELECT write to      64 at most   31           31
 correct output
@@ -245,15 +247,17 @@ clk_core cycles, switch end to correct     64 at most   15           15
 output
 clk_core cycles, core reset release to     none         21           21
 correct output
-Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.897 ns
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.902 ns
 output
-Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.808 ns
+Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.868 ns
 =========================================  ===========  ===========  ===========
 
 The short phases are low phases of clk_smp_a, and they are as short in steady rate A
 as across a switch. The clock tree stretches the high phase, so a sample clock whose
 duty cycle is below 50 % at the pin shortens the low phase further. The full report
-is the hand-off file switch_report.txt.
+is the hand-off file switch_report.txt. The static figure of run route_fifth (make
+clock-phase, func_a slow) is 3.910 ns at the switch output and 3.878 ns at the
+registers.
 
 7 Scan
 ======
@@ -261,41 +265,41 @@ is the hand-off file switch_report.txt.
 The block has eight scan chains. Shift runs with test_mode and scan_en high, and every
 scan register takes scan_in data on the rising edge of clk_test (25 MHz). scan_out is
 the last register of its chain gated by scan_en, so it is low whenever scan_en is
-low. The chains of run route_third are given below.
+low. The chains of run route_fifth are given below.
 
 =====  ==========  ===========  ==========  =========
 Chain  Input       Output       Tree        Registers
 =====  ==========  ===========  ==========  =========
-0      scan_in[0]  scan_out[0]  core        797
-1      scan_in[1]  scan_out[1]  core        798
-2      scan_in[2]  scan_out[2]  core        798
-3      scan_in[3]  scan_out[3]  core        798
-4      scan_in[4]  scan_out[4]  core        798
-5      scan_in[5]  scan_out[5]  core        798
-6      scan_in[6]  scan_out[6]  core        798
+0      scan_in[0]  scan_out[0]  core        805
+1      scan_in[1]  scan_out[1]  core        806
+2      scan_in[2]  scan_out[2]  core        806
+3      scan_in[3]  scan_out[3]  core        805
+4      scan_in[4]  scan_out[4]  core        806
+5      scan_in[5]  scan_out[5]  core        806
+6      scan_in[6]  scan_out[6]  core        806
 7      scan_in[7]  scan_out[7]  conf        103
 =====  ==========  ===========  ==========  =========
 
-A full load takes 798 shift cycles, which is 31.9 us at 25 MHz. The 14 clock control
+A full load takes 806 shift cycles, which is 32.2 us at 25 MHz. The 14 clock control
 registers of the clock switches are left out of the chains. The order of every chain
 is in the hand-off file tical_scan.txt.
 
 8 Power and supply drop
 =======================
 
-The power and static drop of run route_third are given below. Power is taken at the
+The power and static drop of run route_fifth are given below. Power is taken at the
 typical corner with the switching activity of the workload simulation.
 
 ============  ==========  ===============  ===================================
 Mode          Power       Static drop      Note
 ============  ==========  ===============  ===================================
-func_a        57.7 mW     VDD 1.11 mV      clock network 19.2 mW, SRAMs 2.9 mW
-                          VSS 1.62 mV
+func_a        59.7 mW     VDD 1.40 mV      clock network 22.9 mW, SRAMs 2.9 mW
+                          VSS 1.47 mV
 func_b        not run                      sign-off analyses func_a only
 shift         not run                      sign-off analyses func_a only
 ============  ==========  ===============  ===================================
 
-The drop is taken with the feed points of section 3 and is 0.135 % of the supply at
+The drop is taken with the feed points of section 3 and is 0.122 % of the supply at
 most.
 
 9 Hand-off views
@@ -344,32 +348,23 @@ copy of the func_a slow model with the cor_valid arc moved by 0.3 ns.
 10 Open items
 =============
 
-The items below are open for run route_third. Each names the figure that misses.
+The items below are open for run route_fifth. Each names the figure that misses.
 
 =============================  ======================================================
 Item                           State
 =============================  ======================================================
-Setup in func_a and func_b     -6.60 ns at the slow corner, 554 endpoints in func_a.
-                               scan_in to the first register of each chain misses
-                               the 8 ns crossing bound at every corner, and paths
-                               from u_fit.overrange_5 and the fit-sum accumulates
-                               miss by up to 1.42 ns in func_a (signoff/pending)
-Timing views                   every view fails the view check. The models carry
-                               no derates, so input constraints are optimistic by
-                               up to 0.61 ns at slow and 0.25 ns at fast. Ports
-                               under a set_max_delay with -ignore_clock_latency
-                               (scan_in, rst_cfg_n, rst_core_n) are optimistic by
-                               up to 2.6 ns
-Clock skew                     core tree 0.619 ns at slow in every mode, against
-                               0.6 ns
-Switch phase                   3.897 ns at the switch output and 3.808 ns at the
-                               registers (slow, run route_second), against 4.0 ns.
-                               The hand-off switch report comes from run
-                               route_second
-SRAM pin slew and load         sine table A_DIN up to 1.011 ns against 0.595 ns,
-                               SRAM A_DOUT loads up to 70.5 fF against 64 fF
-Gate-level shift test          reg_rdata shows the configuration chain while
-                               scan_en shifts
+Setup in func_a                -0.039 ns at the slow corner on 5 sum bank registers,
+                               0.134 ns in all (signoff/pending); func_b and shift
+                               meet setup at every corner
+Timing views                   the view check of run route_fourth failed on
+                               scan_in[4] and scan_in[5] in the functional views,
+                               optimistic by up to 1.752 ns from the clock edge;
+                               scan_in is static in those modes
+Switch phase                   3.902 ns at the switch output and 3.868 ns at the
+                               registers (slow, SDF, run route_fourth), 3.910 and
+                               3.878 ns static (run route_fifth), against 4.0 ns
+Gate-level shift test          passes on this layout with the corrected bench; the
+                               whole sign-off run ran before the correction
 Power of func_b and shift      not analysed
 Typical corner views           no typical SPEF, SDF or timing model is written
 DRC and LVS                    clean, with the SRAMs checked as black boxes and

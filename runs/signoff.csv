@@ -2,19 +2,19 @@ name,figure,value
 tical,bench_fit_multipliers,4
 tical,bench_latency_cycles,11
 tical,bench_sweep_cycles,24587
-tical,cell_area_um2,930227
+tical,cell_area_um2,955639
 tical,core_area_um2,2.51258e+06
 tical,die_area_um2,2.58328e+06
-tical,excepted_endpoints,14220
+tical,excepted_endpoints,14274
 tical,exceptions,67
-tical,hold_slack_ns,0.033416
+tical,hold_slack_ns,0.049671
 tical,latency_spread_cycles,0
 tical,max_delays_ns,8
 tical,multicycles,3
 tical,period_ns,8
-tical,power_mw,58.5558
-tical,setup_slack_ns,-0.347166
+tical,power_mw,59.7032
+tical,setup_slack_ns,-0.039117
 tical,sweep_cycles_at_six_multipliers,16391.3
-tical,synth_cells,86267
-tical,timed_endpoints,52581
-tical,wire_length_um,2.77767e+06
+tical,synth_cells,87147
+tical,timed_endpoints,52875
+tical,wire_length_um,2.82397e+06

@@ -10,38 +10,39 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and has been through the whole sign-off run (run route_fourth).
-It is not signed off. The sign-off verdict is SIGNOFF OPEN: every miss stands in
-signoff/pending with its figure. The targets of the specification and the measured
+The block is routed and has been through the whole sign-off run (run route_fifth,
+runs/route_fifth.rst). It is not signed off: with the rows of the misses that it
+closed taken out of signoff/pending, its misses are func_a slow setup (-0.039 ns) and
+the gate-level shift test, and every one stands in signoff/pending with its figure. The targets of the specification and the measured
 figures are listed below, each with the run that gave it (runs/README.rst has the run
 table and runs/closure_burndown.rst the classes closed since run route_third).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_fourth (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391 | route_fourth (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at the freeze, 86,267 cells with ABC buffers in the last synthesis | place_split_sums, route_fourth |
-| utilization at start | 52% at the freeze | 52.93% in the held outline | route_fourth (check-floorplan) |
-| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_fourth |
-| setup, func_a slow corner | 0 ns | -0.347 ns on 10 endpoints, sum banks to the register read data | route_fourth |
-| setup, func_b and shift, every corner | 0 ns | met | route_fourth |
-| hold, every mode and corner | 0 ns | +0.033 ns | route_fourth |
-| insertion delay | at most 3.0 ns | 2.838 ns (slow) | route_fourth (clock-report) |
-| skew per tree, and across both in shift | at most 0.6 ns | 0.407 ns core tree (slow), 0.185 ns configuration tree | route_fourth (clock-report) |
-| clock pin slew | at most 150 ps (typical) | 161.5 ps on 14 pins | route_fourth (clocks) |
-| slew and load at the SRAM pins | the macros' limits | met; one other buffer at 307.7 fF against 300 fF | route_fourth (electrical) |
-| static IR drop | at most 3% per rail | 0.092% VDD, 0.097% VSS (1.16 mV), fed only where the chip's straps cross every 150 um | route_fourth (ir) |
-| power, workload at 125 MHz | none | 58.6 mW | route_fourth (power) |
-| global-route overflow | 0 before detailed routing | 0 | route_fourth |
-| DRC, LVS | clean | clean | route_fourth |
-| routing, antennas | clean | clean | route_fourth |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_fifth (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391 | route_fifth (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze; 42,594 logic cells and 87,147 with ABC buffers in the last synthesis | place_split_sums, route_fifth |
+| utilization at start | 52% at the freeze | 53.00% in the held outline | route_fifth (check-floorplan) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_fifth |
+| setup, func_a slow corner | 0 ns | -0.039 ns on 5 endpoints, lane select of a shared adder into the sum banks | route_fifth |
+| setup, func_b and shift, every corner | 0 ns | met, +0.645 ns at worst | route_fifth |
+| hold, every mode and corner | 0 ns | +0.050 ns | route_fifth |
+| insertion delay | at most 3.0 ns | 2.662 ns (slow) | route_fifth (clock-report) |
+| skew per tree, and across both in shift | at most 0.6 ns | 0.328 ns core tree and across (slow), 0.222 ns configuration tree | route_fifth (clock-report) |
+| clock pin slew | at most 150 ps (typical) | met | route_fifth (clocks) |
+| slew and load, SRAM pins included | the cells' and macros' limits | met | route_fifth (electrical) |
+| static IR drop | at most 3% per rail | 0.117% VDD, 0.122% VSS (1.47 mV), fed only where the chip's straps cross every 150 um | route_fifth (ir) |
+| power, workload at 125 MHz | none | 59.7 mW (func_a; sign-off analyses one mode) | route_fifth (power) |
+| global-route overflow | 0 before detailed routing | 0 | route_fifth |
+| DRC, LVS | clean | clean | route_fifth |
+| routing, antennas | clean | clean | route_fifth |
 | shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.902 ns slow, 3.953 ns fast at the switch output, 3.868 and 3.932 ns at the registers, 100 switches each way | route_fourth (switch-sim) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fourth (switch-sim, every run) |
-| scan shift, every chain | all chains shift | 8 chains, 800 core and 103 configuration registers each, order checked | route_fourth (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_fourth (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_fourth |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, none surviving (1 proved equivalent in each, 2 set aside) | route_fourth (mutants) |
-| coverage | 90% of lines and branches | 99.6% of lines and branches | route_fourth (coverage) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fifth (switch-sim, zero delay) |
+| scan shift, every chain | all chains shift | 8 chains of 805 or 806 core registers and one of 103 configuration registers, order checked | route_fifth (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_fifth (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_fifth |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20; three survivors in each set, listed below | route_fifth (mutants) |
+| coverage | 90% of lines and branches | 99.6% of lines and branches | route_fifth (coverage) |
 
 ## RTL freeze
 
@@ -100,29 +101,33 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The sign-off run of run route_fourth leaves only the misses that signoff/pending lists
-with their figures. DRC and LVS are clean. The open misses are these.
+The sign-off run of run route_fifth leaves only the misses that signoff/pending lists
+with their figures. DRC and LVS are clean. The open items are these.
 
-- Setup misses by 0.347 ns at func_a slow on 10 endpoints, from the sum banks through
-  the host read mux to the register read data. The path is one cycle long, because a
-  host read may load in the cycle after the last add of a sweep.
-- The routed repair stage (flow/eco.tcl, ECO=1) does not finish, and the flow runs
-  without it (ECO=0, runs/eco_routed.rst).
-- Fourteen clock pins see 161.5 ps of slew at the typical corner against 150 ps,
-  behind two leaf-balance buf_4 with eight loads each and one long leaf net.
-- One repair buffer drives 307.7 fF against 300 fF.
-- The testbench's shift run fails on the routed netlist, because cor_data shows the
-  scan chain while scan_en shifts and the bench expects zero while cor_valid is low.
+- Setup misses by 0.039 ns at func_a slow on 5 endpoints (0.134 ns in all), from the
+  registered lane select of a shared fit-sum adder through the bank mux and the add
+  into the sum banks. The routed repair stage sizes only, and stopped there.
+- Global-route setup was -0.33 ns (flow constraints) when detailed routing started,
+  short of the +0.1 ns that closure asks for; the routed repair stage took it to
+  -0.039 ns (runs/route_fifth.rst).
+- The gate-level shift test of the sign-off run of route_fifth failed on the bench's
+  own scan_out check and then on its watchdog. Both contradicted the interface
+  document and were corrected in the bench (runs/route_fifth.rst, section 5), after
+  the whole sign-off run; the bench and gate-level groups were run again on the same
+  layout, and the whole run was not.
 - With SDF the shortest clk_core phase is 3.902 ns at the switch output and 3.868 ns
-  at the registers (slow corner), from the duty distortion of the switch and the
-  tree. Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns
-  cannot hold for a 50% input with any duty distortion, which the plan did not allow
-  for.
-- The view check of the hand-off (make view-check) fails on scan_in[4] and scan_in[5]
-  in the functional Liberty views, which are optimistic by up to 1.752 ns against flat
-  timing from the clock edge. The shift views and every other port pass within 30 ps.
-- Global-route setup was -0.16 ns when detailed routing started, short of the +0.1 ns
-  that closure asks for (runs/route_fourth.rst).
+  at the registers (slow corner, run route_fourth); the static figure of route_fifth
+  is 3.910 and 3.878 ns. The cause is the duty distortion of the switch and the tree.
+  Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns cannot
+  hold for a 50% input with any duty distortion, which the plan did not allow for.
+- The view check of the hand-off (make view-check) failed on scan_in[4] and scan_in[5]
+  in the functional Liberty views of run route_fourth, which were optimistic by up to
+  1.752 ns against flat timing from the clock edge; the cause was not found.
+- Sign-off analyses power in func_a only, so the exit table has no func_b or shift
+  power.
+- Three mutants of each set survive (sign-off notes: a reset left out of four
+  registers, and both stuck values of one term of u_regs.access_wait); no test was
+  added for them.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
 
