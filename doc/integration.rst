@@ -234,12 +234,12 @@ A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it o
 while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
 run during the switch. The switch simulation (make switch-sim) on the routed netlist,
 with an ideal 50 % duty cycle at the sample clock pins, gives the figures below: the
-zero-delay run of run route_fifth, and the SDF runs of run route_fourth, whose clock
-switch and trunk are built by the same script.
+and slow SDF runs of run route_fifth, 100 switches each way. At the fast corner, over
+80 switches each way (its fifth shard had not finished), the shortest phases were
+3.954 ns at the switch output and 3.935 ns at the registers.
 
 =========================================  ===========  ===========  ===========
 Quantity                                   Requirement  Zero delay   SDF slow
-                                                        route_fifth  route_fourth
 =========================================  ===========  ===========  ===========
 clk_core cycles, RATE_SELECT write to      64 at most   31           31
 correct output
@@ -247,9 +247,9 @@ clk_core cycles, switch end to correct     64 at most   15           15
 output
 clk_core cycles, core reset release to     none         21           21
 correct output
-Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.902 ns
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.904 ns
 output
-Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.868 ns
+Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.877 ns
 =========================================  ===========  ===========  ===========
 
 The short phases are low phases of clk_smp_a, and they are as short in steady rate A
@@ -356,15 +356,14 @@ Item                           State
 Setup in func_a                -0.039 ns at the slow corner on 5 sum bank registers,
                                0.134 ns in all (signoff/pending); func_b and shift
                                meet setup at every corner
-Timing views                   the view check of run route_fourth failed on
-                               scan_in[4] and scan_in[5] in the functional views,
-                               optimistic by up to 1.752 ns from the clock edge;
-                               scan_in is static in those modes
-Switch phase                   3.902 ns at the switch output and 3.868 ns at the
-                               registers (slow, SDF, run route_fourth), 3.910 and
-                               3.878 ns static (run route_fifth), against 4.0 ns
-Gate-level shift test          passes on this layout with the corrected bench; the
-                               whole sign-off run ran before the correction
+Timing views                   the func_a and func_b slow views are optimistic on
+                               six reg_rdata hold checks by up to 0.035 ns against
+                               the 0.030 ns tolerance of the view check; the views
+                               of the last hand-off are those of run route_fourth
+Switch phase                   3.904 ns at the switch output and 3.877 ns at the
+                               registers (slow, SDF, run route_fifth), against
+                               4.0 ns
+Gate-level shift test          passes on this layout (release run)
 Power of func_b and shift      not analysed
 Typical corner views           no typical SPEF, SDF or timing model is written
 DRC and LVS                    clean, with the SRAMs checked as black boxes and

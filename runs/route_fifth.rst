@@ -167,5 +167,55 @@ again on the layout of build c (signoff run --only bench,gatesim):
            fail pending/final/test=shift: nothing fails under the pending row
            tical:gatesim:final/test=shift: remove the row
 
-The row was removed. The whole sign-off run of section 2 ran before this correction
-and was not repeated.
+The row was removed.
+
+6 Release run
+=============
+
+``signoff run signoff/tical.toml --release`` then ran on the same layout with the
+corrected bench, every check included (6 threads, 19 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        59 of 60 items passed, 187 s
+           fail setup/func_a/slow_1p08V_125C: -0.039117 ns (at least 0), ... 5 of 11914
+           endpoints miss
+   PASS  gatesim      24 of 24 items passed, 1017 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL tical (not signed off): 28 passed; failed: slack; not applicable: lock,
+   frozen, rebuilt, levels, faults
+
+The setup miss is the only failure; without --release it stands under its pending
+row.
+
+7 Switch simulation with SDF
+============================
+
+make switch-sim ran again with five shards per run and nine at once (seeds 1 to 5, 20
+switches each way and 8 core resets a shard). Zero delay and the slow corner completed
+all five shards; four of the five fast shards had completed when this record was
+written, and the fifth was still running, so the fast figures cover 80 switches each
+way. The summaries were made by scripts/switch_summary.py from the finished shards.
+
+==========================================  ==========  ==========  ===========
+Quantity                                    Zero delay  SDF slow    SDF fast
+==========================================  ==========  ==========  ===========
+switches completed, each way                100         100         80
+shortest clk_core phase, switch output      4.000 ns    3.904 ns    3.954 ns
+shortest clk_core phase, registers          4.000 ns    3.877 ns    3.935 ns
+shortest clk_core phase, SRAM clock pins    4.000 ns    3.837 ns    3.914 ns
+cycles, switch end to correct output        15          15          15
+cycles, RATE_SELECT write to correct output 31          31          31
+==========================================  ==========  ==========  ===========
+
+The shortest phases are low phases of clk_smp_a in steady rate A, as in run
+route_fourth.
+
+8 View check
+============
+
+make view-check on this layout: the shift and fast views pass, and the func_a and
+func_b slow views fail on six reg_rdata hold checks, where the model is optimistic by
+0.0324 to 0.0350 ns against the 0.030 ns tolerance, at hold slacks of about 3.3 ns. scan_in[4] and scan_in[5], which failed on route_fourth,
+pass. make handoff-views was not run on this layout, since it waits for the switch
+report of the unfinished fast shard.

@@ -36,7 +36,7 @@ table and runs/closure_burndown.rst the classes closed since run route_third).
 | global-route overflow | 0 before detailed routing | 0 | route_fifth |
 | DRC, LVS | clean | clean | route_fifth |
 | routing, antennas | clean | clean | route_fifth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.902 ns slow, 3.953 ns fast at the switch output, 3.868 and 3.932 ns at the registers, 100 switches each way | route_fourth (switch-sim) |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.904 ns slow (100 switches each way), 3.954 ns fast (80) at the switch output, 3.877 and 3.935 ns at the registers | route_fifth (switch-sim) |
 | output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fifth (switch-sim, zero delay) |
 | scan shift, every chain | all chains shift | 8 chains of 805 or 806 core registers and one of 103 configuration registers, order checked | route_fifth (scan-sim) |
 | four-state reset, clk_test idle | no unknown output | none | route_fifth (reset-sim) |
@@ -110,19 +110,21 @@ with their figures. DRC and LVS are clean. The open items are these.
 - Global-route setup was -0.33 ns (flow constraints) when detailed routing started,
   short of the +0.1 ns that closure asks for; the routed repair stage took it to
   -0.039 ns (runs/route_fifth.rst).
-- The gate-level shift test of the sign-off run of route_fifth failed on the bench's
-  own scan_out check and then on its watchdog. Both contradicted the interface
-  document and were corrected in the bench (runs/route_fifth.rst, section 5), after
-  the whole sign-off run; the bench and gate-level groups were run again on the same
-  layout, and the whole run was not.
-- With SDF the shortest clk_core phase is 3.902 ns at the switch output and 3.868 ns
-  at the registers (slow corner, run route_fourth); the static figure of route_fifth
-  is 3.910 and 3.878 ns. The cause is the duty distortion of the switch and the tree.
+- The gate-level shift test failed on the bench's own scan_out check and then on its
+  watchdog, both against the interface document; the bench was corrected and the
+  release run passes it (runs/route_fifth.rst, sections 5 and 6).
+- With SDF the shortest clk_core phase is 3.904 ns at the switch output, 3.877 ns at
+  the registers and 3.837 ns at the SRAMs (slow, 100 switches each way), 3.954 and
+  3.935 ns (fast, 80 switches each way: the fifth fast shard had not finished); the
+  static figure is 3.910 and 3.878 ns. The cause is the duty distortion of the switch
+  and the tree.
   Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns cannot
   hold for a 50% input with any duty distortion, which the plan did not allow for.
-- The view check of the hand-off (make view-check) failed on scan_in[4] and scan_in[5]
-  in the functional Liberty views of run route_fourth, which were optimistic by up to
-  1.752 ns against flat timing from the clock edge; the cause was not found.
+- The view check (make view-check) fails in the func_a and func_b slow views on six
+  reg_rdata hold checks, optimistic by up to 0.035 ns against the 0.030 ns tolerance
+  at about 3.3 ns of hold slack; the other views pass. make handoff-views was not
+  run on route_fifth, as it waits for the whole switch report; the views in the
+  last hand-off are those of route_fourth.
 - Sign-off analyses power in func_a only, so the exit table has no func_b or shift
   power.
 - Three mutants of each set survive (sign-off notes: a reset left out of four
@@ -130,6 +132,21 @@ with their figures. DRC and LVS are clean. The open items are these.
   added for them.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
+
+## Release
+
+Release 1.0 is not tagged. `signoff run signoff/tical.toml --release` on the layout of
+run route_fifth gave SIGNOFF FAIL, 28 checks passed, failed: slack (the func_a slow
+setup miss), not applicable: lock (the build clone had no locked limits beside it),
+frozen, rebuilt, levels, faults (runs/route_fifth.rst, section 6).
+
+The layout of run route_fifth was rebuilt from fresh clones with empty build folders,
+6 threads: synthesis to detailed routing from commit 959fb3f (68 minutes), then the
+routed repair stage and the rest of make signoff from commit ecc9355, which changed
+flow/eco.tcl only, on the databases of the first clone (runs/route_fifth.rst,
+section 1). The own checks up to scan-sim ran inside make signoff; the sign-off run
+was started by hand on the same files. No single make signoff ran from one fresh
+clone of the last commit to the end.
 
 ## Documents
 
