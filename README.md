@@ -11,9 +11,10 @@ the project's own OpenROAD stages.
 ![routed layout](runs/tical_routed.png)
 
 The block is routed and has been through the whole sign-off run (run route_fifth,
-runs/route_fifth.rst). It is not signed off: with the rows of the misses that it
-closed taken out of signoff/pending, its misses are func_a slow setup (-0.039 ns) and
-the gate-level shift test, and every one stands in signoff/pending with its figure. The targets of the specification and the measured
+runs/route_fifth.rst). It is not signed off: the release run of that layout fails on
+func_a slow setup alone (-0.039 ns on 5 endpoints), and every other check that
+applies passes. The miss and the project's own open items stand in signoff/pending
+with their figures. The targets of the specification and the measured
 figures are listed below, each with the run that gave it (runs/README.rst has the run
 table and runs/closure_burndown.rst the classes closed since run route_third).
 
