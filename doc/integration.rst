@@ -235,8 +235,8 @@ while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clock
 run during the switch. The switch simulation (make switch-sim) on the routed netlist,
 with an ideal 50 % duty cycle at the sample clock pins, gives the figures below: the
 zero-delay and slow SDF runs of run route_fifth, 100 switches each way. At the fast corner, over
-80 switches each way (its fifth shard had not finished), the shortest phases were
-3.954 ns at the switch output and 3.935 ns at the registers.
+100 switches each way, the shortest phases were 3.954 ns at the switch output and
+3.935 ns at the registers.
 
 =========================================  ===========  ===========  ===========
 Quantity                                   Requirement  Zero delay   SDF slow

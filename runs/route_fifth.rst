@@ -193,14 +193,14 @@ row.
 
 make switch-sim ran again with five shards per run and nine at once (seeds 1 to 5, 20
 switches each way and 8 core resets a shard). Zero delay and the slow corner completed
-all five shards; four of the five fast shards had completed when this record was
-written, and the fifth was still running, so the fast figures cover 80 switches each
-way. The summaries were made by scripts/switch_summary.py from the finished shards.
+all five shards first. The fifth fast shard finished last; the figures below are from
+the summary of all fifteen shards (make switch-sim, which fails on the phases under
+4.0 ns).
 
 ==========================================  ==========  ==========  ===========
 Quantity                                    Zero delay  SDF slow    SDF fast
 ==========================================  ==========  ==========  ===========
-switches completed, each way                100         100         80
+switches completed, each way                100         100         100
 shortest clk_core phase, switch output      4.000 ns    3.904 ns    3.954 ns
 shortest clk_core phase, registers          4.000 ns    3.877 ns    3.935 ns
 shortest clk_core phase, SRAM clock pins    4.000 ns    3.837 ns    3.914 ns

@@ -37,7 +37,7 @@ table and runs/closure_burndown.rst the classes closed since run route_third).
 | global-route overflow | 0 before detailed routing | 0 | route_fifth |
 | DRC, LVS | clean | clean | route_fifth |
 | routing, antennas | clean | clean | route_fifth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.904 ns slow (100 switches each way), 3.954 ns fast (80) at the switch output, 3.877 and 3.935 ns at the registers | route_fifth (switch-sim) |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.904 ns slow, 3.954 ns fast at the switch output, 100 switches each way, 3.877 and 3.935 ns at the registers | route_fifth (switch-sim) |
 | output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fifth (switch-sim, zero delay) |
 | scan shift, every chain | all chains shift | 8 chains of 805 or 806 core registers and one of 103 configuration registers, order checked | route_fifth (scan-sim) |
 | four-state reset, clk_test idle | no unknown output | none | route_fifth (reset-sim) |
@@ -115,17 +115,15 @@ with their figures. DRC and LVS are clean. The open items are these.
   watchdog, both against the interface document; the bench was corrected and the
   release run passes it (runs/route_fifth.rst, sections 5 and 6).
 - With SDF the shortest clk_core phase is 3.904 ns at the switch output, 3.877 ns at
-  the registers and 3.837 ns at the SRAMs (slow, 100 switches each way), 3.954 and
-  3.935 ns (fast, 80 switches each way: the fifth fast shard had not finished); the
-  static figure is 3.910 and 3.878 ns. The cause is the duty distortion of the switch
+  the registers and 3.837 ns at the SRAMs (slow), 3.954 and 3.935 ns (fast), 100
+  switches each way at each corner; the static figure is 3.910 and 3.878 ns. The cause is the duty distortion of the switch
   and the tree.
   Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns cannot
   hold for a 50% input with any duty distortion, which the plan did not allow for.
 - The view check (make view-check) fails in the func_a and func_b slow views on six
   reg_rdata hold checks, optimistic by up to 0.035 ns against the 0.030 ns tolerance
-  at about 3.3 ns of hold slack; the other views pass. make handoff-views was not
-  run on route_fifth, as it waits for the whole switch report; the views in the
-  last hand-off are those of route_fourth.
+  at about 3.3 ns of hold slack; the other views pass. make handoff-views, with its
+  manifest, was not run on route_fifth.
 - Sign-off analyses power in func_a only, so the exit table has no func_b or shift
   power.
 - Three mutants of each set survive (sign-off notes: a reset left out of four
