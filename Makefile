@@ -50,16 +50,22 @@ ci-early:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# The project's own checks run first, and a failing one does not stop the
-# sign-off run, so that every miss is reported
+# The project's own checks run beside the sign-off run, each in its own
+# folder, and a failing one stops neither, so that every miss is reported.
+# Their output is kept in build/own_checks.log, one check at a time.
 OWN_CHECKS := check-floorplan clock-report clock-phase reset-sim scan-sim switch-sim
 
 signoff: finish sdf
 	status=0; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; status=1; }; \
-	done; \
+	{ for check in $(OWN_CHECKS); do echo $$check; done \
+	  | xargs -P $(words $(OWN_CHECKS)) -I@ sh -c \
+	    '$(MAKE) --no-print-directory @ > build/own_@.log 2>&1 && echo "signoff: make @ passed" || echo "signoff: make @ failed"' \
+	  > build/own_checks.status; } & own=$$!; \
 	$(SIGNOFF) --out build/signoff/tical || status=1; \
+	wait $$own; \
+	for check in $(OWN_CHECKS); do cat build/own_$$check.log; done > build/own_checks.log; \
+	cat build/own_checks.status; \
+	test "$$(grep -c '^signoff: make .* passed$$' build/own_checks.status)" = $(words $(OWN_CHECKS)) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -76,7 +76,8 @@ Registers in the configuration domain (addresses 0x0000 to 0x00FF) answer in the
 cycle after reg_req is first seen high. Every other address lies in the core domain.
 Such a transfer crosses to clk_core with a request and acknowledge handshake and held
 data, and the core domain spends one clk_core cycle decoding the address before the
-access, so it takes about four clk_cfg cycles when the core domain is free. It waits
+access (two for a SUM read, whose lane and index are registered before the sum is
+selected), so it takes about four clk_cfg cycles when the core domain is free. It waits
 while the core domain is in reset, while clk_core is stopped for a rate switch, and
 while the resource it addresses is in use (section 5).
 

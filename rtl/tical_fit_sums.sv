@@ -61,21 +61,16 @@ module tical_fit_sums #(
   // Registered add decode
   // ---------------------------------------------------------------------------
 
-  // The add and lane of each group, and the enable of each bank gate, are
-  // decoded a cycle ahead and registered, so that the one-cycle add enable
-  // no longer passes through logic before it fans out across the banks
-  logic [3:0]       add_now;
-  logic [3:0][1:0]  lane_now;
+  // The enable of each bank gate is decoded a cycle ahead and registered, so
+  // that the one-cycle add enable no longer passes through logic before it
+  // fans out across the banks. The lane and turn selects of the adders are
+  // registered a cycle ahead in the same way, below.
   logic [3:0][3:0]  bank_add;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_now  <= '0;
-      lane_now <= '0;
       bank_add <= '0;
     end else begin
-      add_now  <= group_add_next;
-      lane_now <= group_lane_next;
       for (int k = 0; k < 4; k++) begin
         for (int g = 0; g < 4; g++) begin
           bank_add[k][g] <= group_add_next[g] & (group_lane_next[g] == 2'(k));
@@ -84,12 +79,11 @@ module tical_fit_sums #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    add_now == group_add);
-
-  for (genvar g = 0; g < 4; g++) begin : g_decode_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !add_now[g] || lane_now[g] == group_lane[g]);
+  for (genvar k = 0; k < 4; k++) begin : g_bank_check
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assert property (@(posedge clk) disable iff (!rst_n)
+        bank_add[k][g] == (group_add[g] && group_lane[g] == 2'(k)));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -98,12 +92,37 @@ module tical_fit_sums #(
 
   // A group adds into the bank of the sample that it holds. The host reads
   // through a mux of its own, so that its lane never reaches an adder.
-  for (genvar i = 0; i < 14; i++) begin : g_current
-    logic [1:0] lane;
+  //
+  // Each sum has its own registered copies of its group's lane, one for each
+  // slice of SLICE bits, so that no lane register drives more than a slice of
+  // bank muxes. A single register per group drove 82 mux selects through a
+  // six-level buffer tree of 2.2 ns (run route_fifth). The copies are kept
+  // apart in synthesis, which would otherwise merge equal registers.
+  localparam int SLICE  = 8;
+  localparam int SLICES = (41 + SLICE - 1) / SLICE;
 
-    assign lane       = lane_now[SUM_GROUP[2*i +: 2]];
-    assign current[i] = lane[1] ? (lane[0] ? bank[3][i] : bank[2][i])
-                                : (lane[0] ? bank[1][i] : bank[0][i]);
+  for (genvar i = 0; i < 14; i++) begin : g_current
+    logic [SLICES-1:0][1:0] lane;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW  = s * SLICE;
+      localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lane[s] <= '0;
+        end else begin
+          lane[s] <= group_lane_next[SUM_GROUP[2*i +: 2]];
+        end
+      end
+
+      assign current[i][HIGH:LOW] = lane[s][1] ? (lane[s][0] ? bank[3][i][HIGH:LOW] : bank[2][i][HIGH:LOW])
+                                               : (lane[s][0] ? bank[1][i][HIGH:LOW] : bank[0][i][HIGH:LOW]);
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !group_add[SUM_GROUP[2*i +: 2]] || lane[s] == group_lane[SUM_GROUP[2*i +: 2]]);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -121,15 +140,44 @@ module tical_fit_sums #(
     logic [40:0] result;
 
     if (SECOND != 15) begin : g_pair
-      logic second_turn;
+      // The turn select has registered copies as the lane has: one for each
+      // slice of the operand and of the addend
+      localparam int TURNS = SLICES + (21 + SLICE - 1) / SLICE;
 
-      assign second_turn = add_now[SUM_GROUP[2*SECOND +: 2]];
-      assign operand     = second_turn ? current[SECOND] : current[FIRST];
-      assign addend      = second_turn ? term[SECOND] : term[FIRST];
+      logic [TURNS-1:0] second_turn;
+
+      for (genvar t = 0; t < TURNS; t++) begin : g_turn
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            second_turn[t] <= 1'b0;
+          end else begin
+            second_turn[t] <= group_add_next[SUM_GROUP[2*SECOND +: 2]];
+          end
+        end
+
+        assert property (@(posedge clk) disable iff (!rst_n)
+          second_turn[t] == group_add[SUM_GROUP[2*SECOND +: 2]]);
+      end
+
+      for (genvar s = 0; s < SLICES; s++) begin : g_operand
+        localparam int LOW  = s * SLICE;
+        localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
+
+        assign operand[HIGH:LOW] = second_turn[s] ? current[SECOND][HIGH:LOW] : current[FIRST][HIGH:LOW];
+      end
+
+      for (genvar s = 0; s < TURNS - SLICES; s++) begin : g_addend
+        localparam int LOW  = s * SLICE;
+        localparam int HIGH = (LOW + SLICE > 21) ? 20 : LOW + SLICE - 1;
+
+        assign addend[HIGH:LOW] = second_turn[SLICES + s] ? term[SECOND][HIGH:LOW] : term[FIRST][HIGH:LOW];
+      end
+
       assign updated[SECOND] = result;
 
       assert property (@(posedge clk) disable iff (!rst_n)
-        !(second_turn && add_now[SUM_GROUP[2*FIRST +: 2]]));
+        !(group_add[SUM_GROUP[2*SECOND +: 2]] && group_add[SUM_GROUP[2*FIRST +: 2]]));
     end else begin : g_single
       assign operand = current[FIRST];
       assign addend  = term[FIRST];
@@ -198,19 +246,41 @@ module tical_fit_sums #(
   // ---------------------------------------------------------------------------
 
   // The selected sum is registered beside the banks, so that no one-cycle
-  // path runs from a bank across the die to the register read data. The
-  // index is loaded two cycles before the read data, and a read returns the
-  // bank as it stood one cycle before it is loaded. A sum read waits until
-  // the cycle after SWEEP_DONE (tical_regs), when this register holds the
-  // sweep's last add.
-  logic [40:0] read_value;
-  logic [39:0] read_held;
+  // path runs from a bank across the die to the register read data. The lane
+  // and index are registered first, in copies for each slice of SLICE bits,
+  // since the lane from the command register drove 574 mux selects through a
+  // ten-level buffer tree of 4.8 ns (run route_fifth). The command is loaded
+  // three cycles before the read data: the copies take it in the first, the
+  // held sum in the second (tical_regs waits the extra cycle), and a read
+  // returns the bank as it stood one cycle before the held sum is loaded. A
+  // sum read waits until the cycle after SWEEP_DONE (tical_regs), when this
+  // register holds the sweep's last add.
+  logic [SLICES-1:0][1:0] read_lane_copy;
+  logic [SLICES-1:0][3:0] read_index_copy;
+  logic [40:0]            read_value;
+  logic [39:0]            read_held;
 
-  always_comb begin
-    read_value = '0;
-    for (int i = 0; i < 14; i++) begin
-      if (read_index == 4'(i)) begin
-        read_value = bank[read_lane][i];
+  for (genvar s = 0; s < SLICES; s++) begin : g_read
+    localparam int LOW  = s * SLICE;
+    localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_lane_copy[s]  <= '0;
+        read_index_copy[s] <= '0;
+      end else begin
+        read_lane_copy[s]  <= read_lane;
+        read_index_copy[s] <= read_index;
+      end
+    end
+
+    always_comb begin
+      read_value[HIGH:LOW] = '0;
+      for (int i = 0; i < 14; i++) begin
+        if (read_index_copy[s] == 4'(i)) begin
+          read_value[HIGH:LOW] = bank[read_lane_copy[s]][i][HIGH:LOW];
+        end
       end
     end
   end

@@ -284,6 +284,7 @@ module tical_regs (
 
   logic        apply_command;
   logic        access_wait;
+  logic        first_access;
   logic        access_go;
   logic        write_go;
 
@@ -360,9 +361,20 @@ module tical_regs (
 
   assign apply_command = hit_command & cmd_write & (cmd_wdata[3:0] == 4'b0100);
 
+  // A sum read spends its first access cycle waiting as well: the fit
+  // registers the sum's lane and index in the decode cycle's successor and
+  // the selected sum one cycle later (tical_fit_sums)
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      first_access <= 1'b0;
+    end else begin
+      first_access <= port_state == PORT_DECODE;
+    end
+  end
+
   assign access_wait = (cmd_write & (hit_coef | apply_command) & apply_busy)
                      | (cmd_write & (hit_theta0 | hit_omega | hit_estimate) & sweep_busy)
-                     | (~cmd_write & hit_sum & (sweep_busy | sweep_done))
+                     | (~cmd_write & hit_sum & (sweep_busy | sweep_done | first_access))
                      | (hit_table & sweep_busy)
                      | (hit_record & (capture_busy | sweep_busy));
 
@@ -635,6 +647,12 @@ module tical_regs (
   // that register still holds the sum from before the sweep's last add.
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     (rdata_load & (port_state == PORT_ACCESS) & hit_sum) |-> !sweep_busy && !$past(sweep_busy));
+
+  // The held sum of the fit is loaded two cycles after the command, so a sum
+  // read loads the read data no earlier than three cycles after it, never in
+  // the first access cycle
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    (rdata_load & (port_state == PORT_ACCESS) & hit_sum) |-> $past(port_state) != PORT_DECODE);
 
   // The read data is cleared only by the joint reset. A reply that the
   // configuration side has already seen then keeps its data through a core

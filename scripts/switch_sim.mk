@@ -9,8 +9,8 @@ SWITCH_SDF_FAST    ?= build/flow/final/tical_fast.sdf
 SWITCH_SEED        ?= 1
 SWITCH_COUNT       ?= 100
 SWITCH_RESET_EVERY ?= 5
-SWITCH_SHARDS      ?= 1
-SWITCH_JOBS        ?= 4
+SWITCH_SHARDS      ?= 5
+SWITCH_JOBS        ?= 5
 SWITCH_TIMEOUT     ?= 7200
 SWITCH_SDF_TIMEOUT ?= 36000
 
