@@ -65,6 +65,23 @@ global_route -start_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_antenna.rpt
+
+# -----------------------------------------------------------------------------
+# Setup repair on the routes after the antenna repair
+# -----------------------------------------------------------------------------
+
+# The repair above ended at +0.051 ns on its own estimates, and the same
+# design read -0.33 ns once the antenna repair had rerouted it (run
+# route_fifth): the first round's new nets and the diodes' rerouted nets are
+# judged here on their final global routes. Antennas that this round makes
+# are mended by the detailed route's antenna loop.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt
 check_placement -verbose
 global_connect
 
