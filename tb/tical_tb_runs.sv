@@ -1163,6 +1163,36 @@
   // shift
   // ===========================================================================
 
+  // joint reset released in shift
+  task automatic release_in_shift();
+    #100;
+    test_mode = 1'b1;
+    #50;
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    #50;
+    run_test     = 1'b1;
+    host_on_test = 1'b1;
+    host_time    = -1.0;
+  endtask
+
+  // back to a functional mode
+  task automatic leave_shift();
+    host_on_test = 1'b0;
+    rst_core_n   = 1'b0;
+    rst_cfg_n    = 1'b0;
+    #100;
+    run_test = 1'b0;
+    #100;
+    test_mode = 1'b0;
+    #150;
+    rst_cfg_n = 1'b1;
+    #7;
+    rst_core_n = 1'b1;
+    host_time  = -1.0;
+    wait_status(CoreReady, CoreReady, "CORE_READY after a reset released in shift");
+  endtask
+
   task automatic run_shift();
     int          start;
     logic [31:0] data;
@@ -1274,6 +1304,26 @@
     lane_fixed = '0;
     for (int k = 0; k < 4; k++) reg_expect(addr_record(k, 700), 32'h0, $sformatf("RECORD %0d,700 of zero words", k));
 
+    // joint reset in a sweep, released in shift
+    // Three reset points one cycle apart cut each add cycle of a sample, and
+    // the sums of lane 0 must read zero after every one. The points avoid a
+    // record read two cycles before clk_core stops, since read_load in
+    // tical_capture still compares with that read when no clock edge passes
+    // in the reset. The zero words keep read_hold true in the same way.
+    for (int step = 0; step < 3; step++) begin
+      host_grid();
+      reg_write(AddrCommand, sweep_command(4'hF));
+      #(424.0 + 8.0 * step);
+      rst_core_n = 1'b0;
+      #50;
+      rst_cfg_n = 1'b0;
+      release_in_shift();
+      reg_expect(AddrCoreStatus, 32'h0, $sformatf("CORE_STATUS in shift after a joint reset in a sweep, point %0d",
+                                                 step));
+      check_sums(4'h1, $sformatf("in shift after a joint reset in a sweep, point %0d", step));
+      leave_shift();
+    end
+
     for (int step = 0; step < 32; step++) begin
       host_grid();
       fork
@@ -1285,31 +1335,10 @@
           rst_cfg_n = 1'b0;
         end
       join
-      #100;
-      test_mode = 1'b1;
-      #50;
-      rst_core_n = 1'b1;
-      rst_cfg_n  = 1'b1;
-      #50;
-      run_test     = 1'b1;
-      host_on_test = 1'b1;
-      host_time    = -1.0;
+      release_in_shift();
       reg_expect(AddrCoreStatus, 32'h0, $sformatf("CORE_STATUS in shift after a joint reset %0d ns into a CAPTURE write",
                                                  4 * step));
       reg_expect(AddrTimestamp, 32'h0, "TIMESTAMP in shift after a joint reset in a CAPTURE write");
-      host_on_test = 1'b0;
-
-      rst_core_n = 1'b0;
-      rst_cfg_n  = 1'b0;
-      #100;
-      run_test = 1'b0;
-      #100;
-      test_mode = 1'b0;
-      #150;
-      rst_cfg_n = 1'b1;
-      #7;
-      rst_core_n = 1'b1;
-      host_time  = -1.0;
-      wait_status(CoreReady, CoreReady, "CORE_READY after a reset released in shift");
+      leave_shift();
     end
   endtask
