@@ -35,12 +35,13 @@ puts "paths: $mode $corner, parasitics from $parasitics"
 # the register read data
 set groups {
   overrange_to_sums   {u_fit.overrange_* u_fit.g_four.overrange_*} {u_fit.u_sums.g_lane*value*}
-  decode_to_sums      {u_fit.u_sums.add_now* u_fit.u_sums.lane_now*} {u_fit.u_sums.g_lane*value*}
+  selects_to_sums     {u_fit.u_sums.g_current*lane* u_fit.u_sums.g_adder*second_turn*} {u_fit.u_sums.g_lane*value*}
   command_to_sums     {u_regs.u_cmd.q*}                            {u_fit.u_sums.g_lane*value*}
   banks_to_sums       {u_fit.u_sums.g_lane*value*}                 {u_fit.u_sums.g_lane*value*}
   terms_to_sums       {u_fit.g_multiplier*product* u_fit.cos_4* u_fit.sin_4* u_fit.square_* u_fit.cos_sin_5* u_fit.g_four.residual_10*} {u_fit.u_sums.g_lane*value*}
   overrange_to_read   {u_fit.overrange_* u_fit.g_four.overrange_*} {u_regs.u_core_rdata.q*}
   command_to_read     {u_regs.u_cmd.q*}                            {u_regs.u_core_rdata.q*}
+  selects_to_read     {u_fit.u_sums.read_*_copy*}                  {u_fit.u_sums.read_data*}
   banks_to_read       {u_fit.u_sums.g_lane*value*}                 {u_regs.u_core_rdata.q*}
 }
 
