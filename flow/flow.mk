@@ -40,7 +40,8 @@ STAMP_repair    = $(FLOW_STAMPS)/cts.sha flow/cts_repair.tcl flow/tical_repair.t
 STAMP_grt       = $(FLOW_STAMPS)/repair.sha flow/route_global.tcl flow/tical_repair.tcl
 STAMP_route     = $(FLOW_STAMPS)/grt.sha flow/route_detail.tcl
 STAMP_eco       = $(FLOW_STAMPS)/route.sha flow/eco.tcl
-STAMP_finish    = $(FLOW_STAMPS)/eco.sha flow/finish.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
+STAMP_eco_second = $(FLOW_STAMPS)/eco.sha flow/eco.tcl
+STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -57,7 +58,8 @@ $(FLOW_STAMPS)/repair.sha: $(FLOW_STAMPS)/cts.sha
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/repair.sha
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha
-$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco.sha
+$(FLOW_STAMPS)/eco_second.sha: $(FLOW_STAMPS)/eco.sha
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco_second.sha
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -152,9 +154,31 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_OUT)/5_2_route.odb
 	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/5_2_route.odb TICAL_OUT_ODB=$@ \
 	  $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
 
+# A load miss that the repair makes itself, on a net whose new hold buffers
+# it judged on placement estimates, shows only once the result is extracted
+# (u_capture.write_pending, 309.8 fF against 300 fF, run route_sixth). A
+# second round of the same stage takes the misses of its own extracted
+# wires. It copies the database when the first round left no slew or load
+# miss.
+ECO_SECOND_DIR := $(FLOW_OUT)/eco_second
+
+$(FLOW_OUT)/5_4_eco_second.odb: $(FLOW_STAMPS)/eco_second.sha | $(FLOW_OUT)/5_3_eco.odb
+	@test -r $(FLOW_OUT)/reports/eco.rpt || { echo "eco_second: no $(FLOW_OUT)/reports/eco.rpt"; exit 1; }
+	@if awk '($$2 == "slew" || $$2 == "cap") && NF == 4 { seen++; if ($$4 != 0) left = 1 } \
+	      END { if (seen != 4) { print "eco_second: eco.rpt has " seen " slew and load rows, not 4"; exit 2 } exit !left }' \
+	      $(FLOW_OUT)/reports/eco.rpt; then \
+	  echo "eco_second: slew or load misses left by the first round, second round in $(ECO_SECOND_DIR)"; \
+	  mkdir -p $(ECO_SECOND_DIR); \
+	  $(FLOW_ENV) TICAL_FLOW_DIR=$(CURDIR)/$(ECO_SECOND_DIR) TICAL_IN_ODB=$(FLOW_OUT)/5_3_eco.odb TICAL_OUT_ODB=$@ \
+	    $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco_second.log 2>&1; \
+	elif [ $$? -eq 1 ]; then \
+	  echo "eco_second: no slew or load miss left, database copied" | tee $(FLOW_LOGS)/5_4_eco_second.log; \
+	  cp $(FLOW_OUT)/5_3_eco.odb $@; \
+	else exit 1; fi
+
 global-route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
-eco: $(FLOW_OUT)/5_3_eco.odb
+eco: $(FLOW_OUT)/5_4_eco_second.odb
 
 # -----------------------------------------------------------------------------
 # Final database and hand-off views
@@ -170,7 +194,7 @@ SRAM_VIEWS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 # touched nets crashed in grt::GlobalRouter::addDirtyNet (run route_first).
 # ECO=0 finishes the routed database without it.
 ECO ?= 1
-FINISH_INPUT := $(if $(filter 0,$(ECO)),$(FLOW_OUT)/5_2_route.odb,$(FLOW_OUT)/5_3_eco.odb)
+FINISH_INPUT := $(if $(filter 0,$(ECO)),$(FLOW_OUT)/5_2_route.odb,$(FLOW_OUT)/5_4_eco_second.odb)
 
 $(FINAL_DIR)/tical.odb: $(FLOW_STAMPS)/finish.sha | $(FINISH_INPUT)
 	$(FLOW_ENV) TICAL_IN_ODB=$(FINISH_INPUT) TICAL_FINAL_DIR=$(FINAL_DIR) \
