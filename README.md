@@ -61,6 +61,7 @@ freeze only for the reasons below.
 | 8d994fa | selected sum registered beside the banks, a sum read waits out the SWEEP_DONE cycle | the sum banks to the register read data missed func_a slow setup by 0.347 ns (run route_fourth) |
 | 4c331c0 | the held sum takes its pending carry before the register | the held sum through the carry increment to the read data missed by 0.205 ns at global route (flow constraints, run of 7c93879) |
 | 8d994fa | cor_data, cor_ovr and cor_valid held low while scan_en is high | the netlist bench's shift run failed on cor_data showing the chain (run route_fourth) |
+| 5073f4b | lane and turn selects of the sum adders registered in copies per 8-bit slice, the sum read's lane and index registered first (a sum read waits one more access cycle) | the five func_a slow misses of run route_fifth (-0.039 ns) came through a six-level buffer tree from one lane register, and the sum read through a ten-level tree from the command register |
 
 ## Use
 
