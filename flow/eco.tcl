@@ -11,8 +11,10 @@ source $::env(TICAL_ROOT)/flow/tical_common.tcl
 
 # The whole block is routed again after the changes, which moved the fast
 # hold slack by 0.049 ns (+0.042 to -0.007 ns, run of 7c93879), so hold is
-# repaired to a margin that covers that step
-set eco_setup_margin        0.00
+# repaired to a margin that covers that step. Setup takes a margin for the
+# same reason: a second round that changed four cells moved setup from
+# +0.037 to -0.023 ns (run route_sixth).
+set eco_setup_margin        0.08
 set eco_hold_margin         0.08
 set eco_max_passes          200
 set eco_max_repairs_per_pass 5

@@ -159,7 +159,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_OUT)/5_2_route.odb
 # (u_capture.write_pending, 309.8 fF against 300 fF, run route_sixth). A
 # second round of the same stage takes the misses of its own extracted
 # wires. It copies the database when the first round left no slew or load
-# miss.
+# miss, and keeps the first round's when the second made timing worse.
 ECO_SECOND_DIR := $(FLOW_OUT)/eco_second
 
 $(FLOW_OUT)/5_4_eco_second.odb: $(FLOW_STAMPS)/eco_second.sha | $(FLOW_OUT)/5_3_eco.odb
@@ -170,7 +170,12 @@ $(FLOW_OUT)/5_4_eco_second.odb: $(FLOW_STAMPS)/eco_second.sha | $(FLOW_OUT)/5_3_
 	  echo "eco_second: slew or load misses left by the first round, second round in $(ECO_SECOND_DIR)"; \
 	  mkdir -p $(ECO_SECOND_DIR); \
 	  $(FLOW_ENV) TICAL_FLOW_DIR=$(CURDIR)/$(ECO_SECOND_DIR) TICAL_IN_ODB=$(FLOW_OUT)/5_3_eco.odb TICAL_OUT_ODB=$@ \
-	    $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco_second.log 2>&1; \
+	    $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco_second.log 2>&1 \
+	  || { grep -q "^eco: timing worse after the ECO\|Error: .*eco: timing worse after the ECO" $(FLOW_LOGS)/5_4_eco_second.log \
+	         || { tail -5 $(FLOW_LOGS)/5_4_eco_second.log; exit 1; }; \
+	       grep "timing worse" $(FLOW_LOGS)/5_4_eco_second.log; \
+	       echo "eco_second: the second round made timing worse and is discarded, first round's database copied"; \
+	       cp $(FLOW_OUT)/5_3_eco.odb $@; }; \
 	elif [ $$? -eq 1 ]; then \
 	  echo "eco_second: no slew or load miss left, database copied" | tee $(FLOW_LOGS)/5_4_eco_second.log; \
 	  cp $(FLOW_OUT)/5_3_eco.odb $@; \
