@@ -15,10 +15,13 @@ MODES = ("func_a", "func_b", "shift")
 CORNERS = (("slow", "slow_1p08V_125C"), ("typical", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C"))
 CLOCK_CORNERS = ("slow", "fast")
 RAILS = ("VDD", "VSS")
+POWER_MODES = ("func_a", "func_b")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", default="build/signoff/tical", help="sign-off output folder")
 parser.add_argument("--clock-report", default="build/clock_report/summary.txt")
+parser.add_argument("--power", action="append", default=[],
+                    help="sign-off output folder of a power run in another mode, repeatable")
 parser.add_argument("--run", required=True, help="name of the run the figures come from")
 args = parser.parse_args()
 
@@ -160,17 +163,29 @@ for rail in RAILS:
     if rail not in drops:
         missing.append(f"static IR drop of {rail}")
 
+power_reports = [("sign-off", checks)]
+for folder in args.power:
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        stop(f"no power report {path}")
+    with open(path) as handle:
+        power_checks = json.load(handle).get("checks", {})
+    if power_checks.get("power", {}).get("status") != "pass":
+        stop(f"the power check of {path} did not pass")
+    power_reports.append((path, power_checks))
+
 power = {}
-for item in checks.get("power", {}).get("items", []):
-    if item.get("name") != "total":
-        continue
-    match = re.match(r"([\d.]+) mW on the run (\S+), mode (\w+), corner (\w+)", item.get("text", ""))
-    if not match:
-        stop(f"cannot parse power item {item}")
-    if match.group(3) in power:
-        stop(f"two power totals for {match.group(3)}")
-    power[match.group(3)] = (float(match.group(1)), match.group(4), match.group(2))
-for mode in MODES:
+for source, report_checks in power_reports:
+    for item in report_checks.get("power", {}).get("items", []):
+        if item.get("name") != "total":
+            continue
+        match = re.match(r"([\d.]+) mW on the run (\S+), mode (\w+), corner (\w+)", item.get("text", ""))
+        if not match:
+            stop(f"cannot parse power item {item} of {source}")
+        if match.group(3) in power:
+            stop(f"two power totals for {match.group(3)}")
+        power[match.group(3)] = (float(match.group(1)), match.group(4), match.group(2))
+for mode in POWER_MODES:
     if mode not in power or power[mode][0] is None or not math.isfinite(power[mode][0]):
         missing.append(f"power in {mode}")
 
@@ -233,7 +248,7 @@ print(f"\nStatic IR drop of run {args.run}.\n")
 print(table(["Rail", "Drop (mV)", "Drop (%)", "Limit (%)", "Status"], rows))
 
 rows = []
-for mode in MODES:
+for mode in POWER_MODES:
     entry = power.get(mode)
     rows.append([mode] + ([shown(entry[0], 2), entry[1], entry[2]] if entry else ["missing"] * 3))
 print(f"\nPower of run {args.run}.\n")

@@ -37,7 +37,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/tical.gds $(HANDOFF_DIR)/tical.lef $(HANDOFF_DIR
 # A missing input stops the target with its name, before any tool starts
 handoff_input = @test -r "$(1)" || { echo "handoff: input $(1) is missing"; exit 1; }
 
-.PHONY: handoff-views view-check view-check-fault scan-description-fault exit-table exit-table-fault
+.PHONY: handoff-views view-check view-check-fault scan-description-fault exit-table exit-table-fault power-func-b
 
 # -----------------------------------------------------------------------------
 # Views
@@ -221,7 +221,12 @@ view-check-fault: $(HANDOFF_DIR)/lib/tical_func_a_slow.lib
 
 EXIT_SIGNOFF ?= build/signoff/tical
 EXIT_CLOCKS  ?= build/clock_report/summary.txt
+EXIT_POWER   ?= build/signoff/power_func_b
 EXIT_WORK    := $(HANDOFF_WORK)/exit_table
+
+# Power in func_b by the sign-off command, on the rate B stream run
+power-func-b:
+	signoff run signoff/tical_power_func_b.toml -j $(THREADS) --only power --out $(EXIT_POWER)
 
 # The run that made the sign-off and clock reports must be named, as in
 # make exit-table EXIT_RUN=route_third
@@ -229,7 +234,7 @@ exit-table:
 	@test -n "$(EXIT_RUN)" || { echo "exit-table: name the run with EXIT_RUN"; exit 1; }
 	mkdir -p $(EXIT_WORK)
 	$(PYTHON_EXE) scripts/exit_table.py --signoff $(EXIT_SIGNOFF) --clock-report $(EXIT_CLOCKS) \
-	  --run $(EXIT_RUN) > $(EXIT_WORK)/exit_table.rst
+	  --power $(EXIT_POWER) --run $(EXIT_RUN) > $(EXIT_WORK)/exit_table.rst
 	cat $(EXIT_WORK)/exit_table.rst
 
 # The table must fail, and name the rail, on a report without the VDD drop
@@ -239,7 +244,7 @@ exit-table-fault:
 	  $(EXIT_WORK)/fault/report.json --rail VDD
 	ln -sfn $(abspath $(EXIT_SIGNOFF))/timing/* $(EXIT_WORK)/fault/timing/
 	@if $(PYTHON_EXE) scripts/exit_table.py --signoff $(EXIT_WORK)/fault --clock-report $(EXIT_CLOCKS) \
-	    --run fault > $(EXIT_WORK)/fault/table.rst 2> $(EXIT_WORK)/fault/check.log; then \
+	    --power $(EXIT_POWER) --run fault > $(EXIT_WORK)/fault/table.rst 2> $(EXIT_WORK)/fault/check.log; then \
 	  echo "exit_table passed a report without the VDD drop"; exit 1; fi
 	@grep -q "^missing: static IR drop of VDD$$" $(EXIT_WORK)/fault/check.log \
 	  || { cat $(EXIT_WORK)/fault/check.log; echo "exit_table failed, but not on the VDD drop"; exit 1; }
