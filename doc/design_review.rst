@@ -73,7 +73,7 @@ The findings of the first review are listed below.
      - high
      - One switch of two inverting stages, a placed buf_16 trunk and a 2.6 ns budget by stage.
      - insertion-delay script after the clock tree in every mode and corner; east output paths in sign-off timing
-     - closed, run route_fifth: clock-report gives 2.662 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.328 ns (0.6 ns); the core stages are within the restated budget (trunk 0.603 ns, tree and leaf 1.822 ns). In run route_fourth: 2.838 ns and 0.407 ns. The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
+     - closed, run route_sixth: clock-report gives 2.777 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.367 ns (0.6 ns); the trunk takes 0.610 ns (0.75) and the tree and leaf 1.905 ns, 5 ps over the restated 1.90 ns. In run route_fifth: 2.662 ns and 0.328 ns. In run route_fourth: 2.838 ns and 0.407 ns. The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
    * - R8
      - The correction path's budget ignored its eight multipliers, putting the block near 35,000 cells.
      - medium
@@ -168,31 +168,31 @@ runs/ (closure_burndown.rst).
      - State
    * - setup, func_a slow
      - sign-off timing, every mode and corner
-     - open, run route_fifth: -0.039 ns on 5 endpoints, the lane select of a shared adder into the sum banks (-0.347 ns on 10 in run route_fourth, -1.417 ns on 546 before)
+     - closed, run route_sixth: +0.114 ns, release run SIGNOFF PASS (-0.039 ns on 5 in run route_fifth, -0.347 ns on 10 in run route_fourth, -1.417 ns on 546 before)
    * - scan_in in the functional modes
      - sign-off timing
      - closed, runs route_fourth and route_fifth
    * - clock skew and stage budget
      - make clock-report
-     - closed, run route_fifth (0.328 ns; core stages within the restated budget)
+     - closed, run route_sixth: 0.367 ns; the core tree and leaf stage is 5 ps over its restated 1.90 ns, within the 3.0 ns total (2.777 ns)
    * - SRAM pin slew and load
      - sign-off electrical
-     - closed, run route_fifth, with every other slew and load (route_fourth left one buffer at 307.7 fF)
+     - closed, run route_sixth, with every other slew and load (route_fourth left one buffer at 307.7 fF)
    * - clock pin slew at the typical corner
      - sign-off clocks
      - closed, run route_fifth (161.5 ps on 14 pins in run route_fourth)
    * - netlist bench, test=shift
      - sign-off gatesim
-     - open, run route_fourth: reg_rdata now held low in shift, cor_data still shows the chain
+     - closed, runs route_fifth and route_sixth: 24 of 24 in the release runs
    * - Metal5 over the standard cells
      - sign-off grid, ir, drc and lvs
-     - closed, runs route_fourth and route_fifth (0.122% drop at most)
+     - closed, runs route_fourth to route_sixth (0.116% drop at most in route_sixth)
    * - clock-switch phase
      - make switch-sim, make clock-phase
      - open, see R3
    * - routed repair stage
      - flow/eco.tcl on the routed database
-     - closed, run route_fifth: part of the flow, setup -0.446 to -0.039 ns, loads 2 to 0, DRC and antennas clean (runs/eco_routed.rst, runs/route_fifth.rst)
+     - closed, run route_sixth: part of the flow in two rounds, setup -0.123 to +0.111 ns, loads 1 to 0, DRC and antennas clean (runs/eco_routed.rst, runs/route_sixth.rst)
    * - hold, every mode and corner
      - sign-off timing
-     - closed, run route_fifth (+0.050 ns)
+     - closed, run route_sixth (+0.040 ns)

@@ -12,12 +12,12 @@ Snowfall-TICAL integration notes
 
 Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It holds ten
 SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
-The figures in these notes come from the layout of run route_fifth unless a row names
-another run. They are kept in tables so that a later run can replace them row by row.
-The outline, pins and TopMetal1 stripes have not changed since run route_third; the
-stripes of section 3 were counted again in the DEF of run route_fifth. Every figure of
-run route_fifth for each mode and corner is in runs/exit_criteria_route_fifth.rst,
-and its open items are in signoff/pending.
+The figures in these notes come from the layout of run route_sixth, release 1.0,
+unless a row names another run. They are kept in tables so that a later run can
+replace them row by row. The outline, pins and TopMetal1 stripes have not changed
+since run route_third; the stripes of section 3 were counted in the DEF of run
+route_fifth. Every figure of run route_sixth for each mode and corner is in
+runs/exit_criteria_route_sixth.rst, and its open items are in signoff/pending.
 
 The outline of the block is given below.
 
@@ -137,22 +137,22 @@ and SRAMs it drives. The converter's launch of adc_data is matched against the d
 to the input registers, and the capture of cor_data against the delay to the output
 registers. Each sample clock drives the core tree (clk_core) through the clock switch,
 clk_cfg drives the configuration tree, and clk_test drives both trees in shift. The
-insertion delays of run route_fifth, from its routed database and extracted
+insertion delays of run route_sixth, from its routed database and extracted
 parasitics (make clock-report), are given below in ns.
 
 ======  ======  ==========  ==========  ==========  ===========
 Mode    Corner  Pin         Tree        Min to max  Skew
 ======  ======  ==========  ==========  ==========  ===========
-func_a  slow    clk_smp_a   core        1.27, 2.66  0.328
-func_a  slow    clk_cfg     conf        2.16, 2.61  0.222
-func_a  fast    clk_smp_a   core        0.54, 1.20  0.209
-func_a  fast    clk_cfg     conf        0.91, 1.10  0.092
-func_b  slow    clk_smp_b   core        1.28, 2.66  0.328
-func_b  slow    clk_cfg     conf        2.16, 2.61  0.222
-func_b  fast    clk_smp_b   core        0.54, 1.20  0.209
-func_b  fast    clk_cfg     conf        0.91, 1.10  0.092
-shift   slow    clk_test    both        1.27, 2.66  0.328
-shift   fast    clk_test    both        0.54, 1.20  0.209
+func_a  slow    clk_smp_a   core        1.30, 2.78  0.367
+func_a  slow    clk_cfg     conf        2.28, 2.73  0.205
+func_a  fast    clk_smp_a   core        0.55, 1.26  0.243
+func_a  fast    clk_cfg     conf        0.96, 1.15  0.086
+func_b  slow    clk_smp_b   core        1.30, 2.77  0.367
+func_b  slow    clk_cfg     conf        2.28, 2.73  0.205
+func_b  fast    clk_smp_b   core        0.55, 1.26  0.243
+func_b  fast    clk_cfg     conf        0.96, 1.15  0.086
+shift   slow    clk_test    both        1.29, 2.76  0.367
+shift   fast    clk_test    both        0.55, 1.26  0.243
 ======  ======  ==========  ==========  ==========  ===========
 
 The lowest insertion delays belong to the SRAM clock pins. The skew is the spread
@@ -164,7 +164,7 @@ late end. The typical corner is not part of the clock report.
 
 The delay to the registers that take or drive a port matters most at the chip level.
 make port-registers gives its mean and the largest departure from the mean over those
-registers for run route_fifth, in ns, from the routed database and extracted
+registers for run route_sixth, in ns, from the routed database and extracted
 parasitics. The registers are those in the fanout of the data inputs and the fanin of
 the data outputs; clock gates are left out. No typical figure is given, as no typical
 SPEF is written.
@@ -172,14 +172,14 @@ SPEF is written.
 ======  =======  ==========  =========  =====  =========
 Mode    Corner   Pin         Registers  Mean   Departure
 ======  =======  ==========  =========  =====  =========
-func_a  slow     clk_smp_a   113        2.405  0.075
-func_a  fast     clk_smp_a   113        1.053  0.043
-func_b  slow     clk_smp_b   113        2.412  0.075
-func_b  fast     clk_smp_b   113        1.055  0.043
-func_a  slow     clk_cfg     86         2.562  0.085
-func_a  fast     clk_cfg     86         1.077  0.036
-shift   slow     clk_test    119        2.500  0.147
-shift   fast     clk_test    119        1.062  0.050
+func_a  slow     clk_smp_a   113        2.499  0.082
+func_a  fast     clk_smp_a   113        1.097  0.050
+func_b  slow     clk_smp_b   113        2.493  0.082
+func_b  fast     clk_smp_b   113        1.097  0.050
+func_a  slow     clk_cfg     86         2.625  0.103
+func_a  fast     clk_cfg     86         1.107  0.038
+shift   slow     clk_test    119        2.572  0.162
+shift   fast     clk_test    119        1.103  0.051
 ======  =======  ==========  =========  =====  =========
 
 Every clock pin must see the edge of an sg13g2_buf_4 or a stronger driver, because
@@ -208,9 +208,9 @@ sg13g2_buf_4 and every output sees 20 fF. The resets, and scan_in in the functio
 modes, where scan_en is held low, are bounded to 8.0 ns from their pins and have no
 hold relation.
 
-The sign-off timing of run route_fifth meets every port budget at every corner, with
-at least 0.776 ns of output setup slack in func_a at the slow corner
-(runs/exit_criteria_route_fifth.rst). While scan_en is high, cor_data, cor_ovr,
+The sign-off timing of run route_sixth meets every port budget at every corner, with
+at least 0.612 ns of port setup slack in func_a at the slow corner
+(runs/exit_criteria_route_sixth.rst). While scan_en is high, cor_data, cor_ovr,
 cor_valid, reg_ack, reg_rdata and reg_irq are held low.
 
 6 Resets and rate switch
@@ -255,9 +255,10 @@ Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.877 ns
 The short phases are low phases of clk_smp_a, and they are as short in steady rate A
 as across a switch. The clock tree stretches the high phase, so a sample clock whose
 duty cycle is below 50 % at the pin shortens the low phase further. The full report
-is the hand-off file switch_report.txt. The static figure of run route_fifth (make
-clock-phase, func_a slow) is 3.910 ns at the switch output and 3.878 ns at the
-registers.
+is the hand-off file switch_report.txt. The switch simulation of run route_sixth had
+not ended when these notes were written. Its static figure (make clock-phase, func_a
+slow) is 3.914 ns at the switch output and 3.886 ns at the registers, against 3.910
+and 3.878 ns on route_fifth.
 
 7 Scan
 ======
@@ -265,41 +266,43 @@ registers.
 The block has eight scan chains. Shift runs with test_mode and scan_en high, and every
 scan register takes scan_in data on the rising edge of clk_test (25 MHz). scan_out is
 the last register of its chain gated by scan_en, so it is low whenever scan_en is
-low. The chains of run route_fifth are given below.
+low. The chains of run route_sixth are given below.
 
 =====  ==========  ===========  ==========  =========
 Chain  Input       Output       Tree        Registers
 =====  ==========  ===========  ==========  =========
-0      scan_in[0]  scan_out[0]  core        805
-1      scan_in[1]  scan_out[1]  core        806
-2      scan_in[2]  scan_out[2]  core        806
-3      scan_in[3]  scan_out[3]  core        805
-4      scan_in[4]  scan_out[4]  core        806
-5      scan_in[5]  scan_out[5]  core        806
-6      scan_in[6]  scan_out[6]  core        806
+0      scan_in[0]  scan_out[0]  core        843
+1      scan_in[1]  scan_out[1]  core        843
+2      scan_in[2]  scan_out[2]  core        843
+3      scan_in[3]  scan_out[3]  core        843
+4      scan_in[4]  scan_out[4]  core        843
+5      scan_in[5]  scan_out[5]  core        843
+6      scan_in[6]  scan_out[6]  core        844
 7      scan_in[7]  scan_out[7]  conf        103
 =====  ==========  ===========  ==========  =========
 
-A full load takes 806 shift cycles, which is 32.2 us at 25 MHz. The 14 clock control
+A full load takes 844 shift cycles, which is 33.8 us at 25 MHz. The 14 clock control
 registers of the clock switches are left out of the chains. The order of every chain
 is in the hand-off file tical_scan.txt.
 
 8 Power and supply drop
 =======================
 
-The power and static drop of run route_fifth are given below. Power is taken at the
-typical corner with the switching activity of the workload simulation.
+The power and static drop of run route_sixth are given below. Power is taken at the
+typical corner with the switching activity of a simulation: the workload in func_a,
+and the rate B stream run, which corrects but does not sweep, in func_b.
 
 ============  ==========  ===============  ===================================
 Mode          Power       Static drop      Note
 ============  ==========  ===============  ===================================
-func_a        59.7 mW     VDD 1.40 mV      clock network 22.9 mW, SRAMs 2.9 mW
-                          VSS 1.47 mV
-func_b        not run                      sign-off analyses func_a only
-shift         not run                      sign-off analyses func_a only
+func_a        66.6 mW     VDD 1.15 mV      clock network 28.6 mW, SRAMs 2.9 mW
+                          VSS 1.39 mV
+func_b        39.9 mW                      clock network 21.0 mW, make
+                                           power-func-b, no drop analysed
+shift         not run                      not asked for
 ============  ==========  ===============  ===================================
 
-The drop is taken with the feed points of section 3 and is 0.122 % of the supply at
+The drop is taken with the feed points of section 3 and is 0.116 % of the supply at
 most.
 
 9 Hand-off views
@@ -339,8 +342,7 @@ slew of that driving cell instead.
 compares the slack of each port with the flat timing of the routed block, at the
 model's own mode and corner, one corner a session. The mode's constraints apply on
 both sides. A model passes when no port slack departs from the flat slack by more
-than 30 ps, which is below the 50 ps hold uncertainty of the constraints and above
-the interpolation error of the load tables. The check also times both sides without
+than 30 ps, which is below the 50 ps hold uncertainty of the constraints. The check also times both sides without
 derates, which separates faults of the model from the derates. Its report is
 build/handoff/view_check.txt, and ``make view-check-fault`` shows that it fails on a
 copy of the func_a slow model with the cor_valid arc moved by 0.3 ns.
@@ -348,23 +350,20 @@ copy of the func_a slow model with the cor_valid arc moved by 0.3 ns.
 10 Open items
 =============
 
-The items below are open for run route_fifth. Each names the figure that misses.
+The items below are open for run route_sixth. Each names the figure that misses.
 
 =============================  ======================================================
 Item                           State
 =============================  ======================================================
-Setup in func_a                -0.039 ns at the slow corner on 5 sum bank registers,
-                               0.134 ns in all (signoff/pending); func_b and shift
-                               meet setup at every corner
 Timing views                   the func_a and func_b slow views are optimistic on
-                               six reg_rdata hold checks by up to 0.035 ns against
+                               three reg_rdata hold checks by up to 0.031 ns against
                                the 0.030 ns tolerance of the view check; the views
-                               of the last hand-off are those of run route_fourth
+                               of the last full hand-off are those of run
+                               route_fourth
 Switch phase                   3.904 ns at the switch output and 3.877 ns at the
-                               registers (slow, SDF, run route_fifth), against
-                               4.0 ns
-Gate-level shift test          passes on this layout (release run)
-Power of func_b and shift      not analysed
+                               registers (slow, SDF, run route_fifth), and 3.914 and
+                               3.886 ns static on route_sixth, against 4.0 ns
+Power of func_b                on the rate B stream run, not on a sweep
 Typical corner views           no typical SPEF, SDF or timing model is written
 DRC and LVS                    clean, with the SRAMs checked as black boxes and
                                density not checked

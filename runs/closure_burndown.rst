@@ -12,9 +12,11 @@ Closure burn-down
 
 Each class that the sign-off run of route_third left open is listed below with its
 cause, the fix and the figure before and after. Before is run route_third, after is
-run route_fifth, with run route_fourth named where it decided the fix. Records:
+run route_sixth, with runs route_fourth and route_fifth named where they decided the
+fix. Records:
 route_third.rst, grt_repair_trials.rst, pdn_metal5_core.rst,
-switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst and route_fifth.rst.
+switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst, route_fifth.rst and
+route_sixth.rst.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +29,9 @@ switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst and route_fifth.rst.
      - After
    * - setup, func_a slow
      - The add enable of the sum banks left u_fit.overrange_5 through three gates before it fanned out to every bank; the host lane shared the adders' bank mux; each 20-bit sum half and the derivative taps were long carry chains; registers behind the bank gates were clocked 0.33 ns before their launch registers on placement-balanced trees; repair outside the incremental router strung buf_1 chains.
-     - Add, lane and bank enables registered a cycle ahead; own host read mux; carry-select adders and carry-save taps; register read and lane words as two-cycle paths after a decode state; leaves balanced again at global route; repair inside the incremental router. After route_fourth: the selected sum held beside the banks with its carry taken before the register, and the routed repair stage in the flow.
+     - Add, lane and bank enables registered a cycle ahead; own host read mux; carry-select adders and carry-save taps; register read and lane words as two-cycle paths after a decode state; leaves balanced again at global route; repair inside the incremental router. After route_fourth: the selected sum held beside the banks with its carry taken before the register, and the routed repair stage in the flow. After route_fifth: lane, turn and read selects registered in copies per 8-bit slice, a second global-route repair after the antennas, and routed repair to 0.08 ns.
      - -1.417 ns, 546 endpoints
-     - -0.039 ns, 5 endpoints (lane select of a shared adder into the sum banks); route_fourth -0.347 ns, 10 endpoints; global route -0.33 ns (flow constraints) before detailed routing
+     - +0.114 ns; route_fifth -0.039 ns, 5 endpoints (a lane register's six-level buffer tree into the sum banks); route_fourth -0.347 ns, 10 endpoints; global route -0.07 ns (flow constraints) before detailed routing, from -0.33 ns in route_fifth
    * - scan_in in func_a and func_b
      - The functional constraints timed scan_in as a clk_test input with 10 ns outside, against the 8 ns crossing bound.
      - scan_in bounded like the resets in the functional modes (set_max_delay 8 ns, no hold), shift timing unchanged.
@@ -39,20 +41,20 @@ switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst and route_fifth.rst.
      - Leaf balance judged on placement estimates; the fanout split added a level after the balance.
      - Tree buffers copied instead of split, before the balance; balance again on global-route parasitics.
      - 0.619 ns
-     - 0.328 ns (make clock-report, slow, every mode); route_fourth 0.407 ns
+     - 0.367 ns (make clock-report, slow, every mode); route_fifth 0.328 ns, route_fourth 0.407 ns
    * - stage budget
      - A 1.66 mm trunk of five buf_16 and four levels behind the bank gates.
      - Budget restated in the specification (section 7.1) to the 3.0 ns total.
      - trunk 0.603 ns, tree 1.640 ns
-     - trunk 0.603 ns (0.75), tree and leaf 1.822 ns (1.90), total 2.653 ns (func_a slow)
+     - trunk 0.610 ns (0.75), tree and leaf 1.905 ns (1.90, 5 ps over), total 2.777 ns (func_a slow); route_fifth 0.603, 1.822 and 2.653 ns
    * - SRAM pin slew and load
      - Long wires at the macro pins, repaired on placement estimates.
      - A buffer at every switching SRAM input and behind every used A_DOUT; repair at global route with 20% slew and load margins.
      - 1.011 ns slew, 70.5 fF
      - none over
    * - capacitance, other
-     - One repair buffer on a long net (route_fourth); a register on a long net, which the routed repair's mend found but looked up without the escaped name (route_fifth, build b).
-     - Mend of the routed repair takes the misses on extracted wires and the escaped name.
+     - One repair buffer on a long net (route_fourth); a register on a long net, which the routed repair's mend found but looked up without the escaped name (route_fifth, build b); a register whose net took the repair's own hold buffers, judged on placement estimates (route_sixth, build a, 309.8 fF).
+     - Mend of the routed repair takes the misses on extracted wires and the escaped name; a second repair round on the first round's extracted wires.
      - none
      - none; route_fourth 307.7 fF against 300 fF
    * - clock pin slew, typical
@@ -64,7 +66,7 @@ switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst and route_fifth.rst.
      - Scan flops drive reg_rdata and cor_data directly while scan_en shifts.
      - reg_ack, reg_rdata and reg_irq held low while scan_en is high; then cor_data, cor_ovr and cor_valid as well; the bench's scan_out check, which contradicted the interface document, now applies while scan_en is low only.
      - fails on reg_rdata
-     - route_fourth fails on cor_data; route_fifth see route_fifth.rst
+     - passes (route_fifth and route_sixth release runs); route_fourth fails on cor_data
    * - Metal5 core stripes
      - Metal1 and Metal5 run the same way, so a rail under a stripe lost its via stack and pdngen reported it as an unrepaired channel (PDN-0179).
      - Stripes on rails of their own net, joined by split via stacks.
@@ -74,7 +76,7 @@ switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst and route_fifth.rst.
      - The sources were not read by the sign-off configuration, which then fed the whole TopMetal1 stripes.
      - The generated feed points are included in signoff/tical.toml.
      - 0.135% (whole stripes)
-     - 0.117% VDD, 0.122% VSS (feed points only)
+     - 0.096% VDD, 0.116% VSS (feed points only); route_fifth 0.117% and 0.122%
    * - die area
      - The floorplan sized the die from the synthesized area of each run.
      - Outline held at the RTL freeze.
@@ -84,14 +86,14 @@ switch_phase_attempts.rst, route_fourth.rst, eco_routed.rst and route_fifth.rst.
      - Duty distortion of the NAND3 and the trunk against the clock gates and balance cells.
      - Three trims tried, none reaches 4.0 ns.
      - 3.897 ns (SDF slow, 3 switches)
-     - route_fourth 3.902 ns switch output, 3.868 ns registers (SDF slow, 100 switches each way); route_fifth static 3.910 and 3.878 ns
+     - route_fifth 3.904 ns switch output, 3.877 ns registers (SDF slow, 100 switches each way); route_sixth static 3.914 and 3.886 ns
    * - routed repair stage
      - Incremental detailed routing among the old wires stalls; buffering on router routes fails (RSZ-0074).
-     - Sizing only, extraction in a child session, full reroute along the guides.
+     - Sizing only, extraction in a child session, full reroute along the guides; setup and hold repaired to 0.08 ns, and a second round when a slew or load miss is left.
      - crashes
-     - runs in the flow: setup -0.446 to -0.039 ns, loads 2 to 0 (route_fifth)
+     - runs in the flow: setup -0.123 to +0.111 ns, loads 1 to 0 over two rounds (route_sixth); route_fifth -0.446 to -0.039 ns
    * - hold
      - none
      - hold margin 0.10 ns kept
      - +0.040 ns
-     - +0.050 ns; route_fourth +0.033 ns
+     - +0.040 ns (shift fast); route_fifth +0.050 ns, route_fourth +0.033 ns

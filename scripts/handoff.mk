@@ -16,9 +16,8 @@ HANDOFF_CORNERS  := slow fast
 HANDOFF_THREADS  := 4
 HANDOFF_TIMEOUT  := 1800
 
-# Slack difference allowed between a timing model and the flat block. It is
-# kept below the 50 ps hold uncertainty of the constraints and above the
-# interpolation error of the models' load tables.
+# Slack difference allowed between a timing model and the flat block, kept
+# below the 50 ps hold uncertainty of the constraints
 VIEW_TOLERANCE_NS := 0.030
 
 HANDOFF_ENV      = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(HANDOFF_WORK) TMPDIR=/tmp TICAL_THREADS=$(HANDOFF_THREADS)

@@ -1,0 +1,237 @@
+.. =============================================================================
+.. route_sixth.rst
+.. Sixth routed layout: select copies, second global-route repair
+.. =============================================================================
+
+=====================================
+Run route_sixth: select copies
+=====================================
+
+1 Cause
+=======
+
+The five func_a slow misses of run route_fifth (-0.039 ns) all started at one lane
+register of the sum banks. It drove 82 bank mux selects, and repair had hung them on a
+six-level tree of buf_1 and buf_2 that took 2.2 ns before the first mux. The next
+group, the sum read, started at the lane bit of the command register, which drove 574
+mux selects through ten levels (4.8 ns). The data logic behind both trees fits the
+period with room.
+
+.. code-block:: text
+
+   u_fit.u_sums.g_current[13].lane[0]$_DFF_PN0_/Q   2.8018
+   place19498/X (sg13g2_buf_1)                        4.9927   six buffer levels
+   u_fit.u_sums.g_lane[3].g_sum[12].value[37]/D       9.7041   slack -0.0391
+
+   u_regs.u_cmd.q[38]$_DFF_PN0_/Q                     3.0104
+   place18205/X (sg13g2_buf_1)                        7.8310   ten buffer levels
+   u_fit.u_sums.read_data[12]/D                       9.6392   slack -0.0247
+
+The global-route repair of route_fifth also ended at +0.051 ns on its own estimates,
+while the same design read -0.33 ns once the antenna repair had rerouted it.
+
+2 Fixes
+=======
+
+=========  ===================================================================================
+Commit     Change
+=========  ===================================================================================
+5073f4b    Each sum registers its own copies of its group's lane, one per 8-bit slice of the
+           bank mux, and each paired adder its turn select in the same way. The sum read
+           registers its lane and index in copies per slice before the held sum, and a sum
+           read waits one more access cycle for it (assertion in tical_regs, which fails
+           when the wait is removed). 267 copies replace 12 registers, and synthesis
+           keeps the copies apart.
+cc8309c    Global route: a second setup and hold repair on the routes after the antenna
+           repair.
+e6340f3    Routed repair: a second round on the first round's extracted wires when a slew
+           or load miss is left (section 4).
+6d6afdb    Routed repair: setup margin of 0.08 ns, and a second round that makes timing
+           worse is discarded (section 4).
+=========  ===================================================================================
+
+The bench passed 18 of 18 runs on 5073f4b, and CI passed on cc8309c and on 98af9de.
+
+3 Global route and detailed route
+=================================
+
+A fresh clone of cc8309c ran make signoff with 6 threads (build a). A clone of 5073f4b,
+which lacks the second global-route repair, ran beside it as the control and was
+stopped after global route. Both were the same up to the first repair round. The run
+of build a was stopped once at the start of detailed routing and resumed by make from
+the saved global-route database in the same folder.
+
+===========================================  ===========  ===========
+Global route, flow constraints               5073f4b      cc8309c
+===========================================  ===========  ===========
+before repair                                -0.91 ns     -0.91 ns
+first round, its own estimate                +0.050 ns    +0.050 ns
+after the antenna repair                     -0.28 ns     -0.28 ns
+second round                                 n/a          -0.07 ns
+end of the stage, TNS                        -10.32 ns    -0.50 ns
+overflow                                     0            0
+===========================================  ===========  ===========
+
+The worst global-route paths of build a run from the lane copies through the add into
+bit 39 of a sum, and from a read copy into the held sum (-0.066 ns). Detailed routing
+ended without violations after 33 minutes.
+
+4 Routed repair
+===============
+
+The routed repair of build a took setup from -0.123 to +0.037 ns and fast hold from
+-0.046 to +0.074 ns (extracted, slow RC x 1.11), but left one load miss that it had
+made itself. Its hold buffers went onto the net of u_capture.write_pending, which it
+judged on placement estimates, and sign-off read 309.8 fF against 300 fF on that flop.
+The sign-off run of build a (make signoff, 6 threads) gave SIGNOFF FAIL on electrical
+(that pin), on slack (only the pending row of the setup miss, which nothing failed
+under any more, +0.022 ns) and on record (the figures of route_fifth), with 26 checks
+passing.
+
+The stage now runs a second round on its own extracted wires when a slew or load miss
+is left (commit e6340f3). Its first trial, on build a's repaired database, changed
+four cells and moved setup from +0.037 to -0.023 ns through the full reroute from the
+kept guides, and the stage refused it:
+
+.. code-block:: text
+
+   Error: eco.tcl, 587 eco: timing worse after the ECO: slow setup_wns
+   0.036957105088940526 -> -0.02318145740978966
+
+Setup is now repaired to 0.08 ns, the margin that hold already had for the reroute,
+and a refused second round leaves the first round's database (commit 6d6afdb).
+Build c is a fresh clone of 6d6afdb with build a's databases and stamps up to the
+detailed route copied in. make signoff ran both rounds, the finish, SDF, the own checks
+and the sign-off run.
+
+=========================  ==========  ==========  ==========
+Routed repair, build c     Before      Round 1     Round 2
+=========================  ==========  ==========  ==========
+slow setup WNS             -0.123 ns   +0.076 ns   +0.111 ns
+fast hold WNS              -0.046 ns   +0.069 ns   +0.078 ns
+slow load misses           1           1           0
+cells added, resized       n/a         19, 14      6, 2
+detailed route, minutes    n/a         20          21
+=========================  ==========  ==========  ==========
+
+5 Sign-off
+==========
+
+The sign-off run inside make signoff on build c (6 threads) passed. Its record check
+compared against runs/signoff.csv as written, before that run reached it, by
+``signoff run --record`` on the figure checks of the same layout (bench, size,
+placement, routing, power, slack, constrained, exceptions, goals), since a release
+run refuses to write the record itself:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run
+   of your own
+
+The release run, ``signoff run signoff/tical.toml --release`` (5 threads, 22 minutes),
+then passed as well:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tical: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+lock was not applicable because the clone had no locked limits beside it; CI compares
+them.
+
+===============================  ==================  ==================
+Figure                           route_fifth         route_sixth
+===============================  ==================  ==================
+setup, func_a slow               -0.039 ns, 5        +0.114 ns
+setup, func_b and shift          +0.645 ns           +0.632 ns
+hold, worst mode and corner      +0.050 ns           +0.040 ns (shift fast)
+insertion delay, slow            2.662 ns            2.777 ns
+core skew, slow                  0.328 ns            0.367 ns
+loads and slews                  met                 met
+synthesized cells                87,147              88,813 (43,427 logic)
+standard-cell area               955,639 um2         982,998 um2
+utilization at start             53.00%              53.61%
+power, func_a workload           59.7 mW             66.6 mW
+power, func_b stream             not analysed        39.9 mW
+static IR drop, VDD and VSS      0.117%, 0.122%      0.096%, 0.116%
+DRC, LVS                         clean               clean
+mutants, all and control         27/30, 17/20        28/30, 17/20
+coverage, lines                  99.6%               99.6%
+===============================  ==================  ==================
+
+The power rose by 6.9 mW. The lane copies load every cycle as the lanes rotate; the
+share of the rise that they take was not measured.
+
+6 Own checks
+============
+
+make signoff ran its own checks beside the sign-off run. check-floorplan, clock-report,
+reset-sim and scan-sim passed. Chains are 843 registers long (844 for chain 6), and the
+configuration chain 103. clock-report gives 2.777 ns of insertion and 0.367 ns of core
+skew at the slow corner. Its stage table shows the core tree and leaf stage at 1.905 ns
+against the restated 1.90 ns, and the configuration trunk at 0.973 ns, which the
+specification holds to the total alone. The total of 2.777 ns is within 3.0 ns.
+clock-phase failed as before (3.914 ns at the switch output, 3.886 ns at the
+registers, func_a slow).
+
+make switch-sim runs five shards per run on five jobs. Its SDF shards took about an
+hour a wave beside the sign-off runs, and the second wave had not ended when this
+record was written. The switch phase figures therefore stay those of run route_fifth,
+and make handoff-views, which carries the switch report, was not run on this layout.
+
+make power-func-b gave 39.9 mW, and make exit-table the table of
+exit_criteria_route_sixth.rst. make port-registers passed.
+
+7 View check
+============
+
+make view-check on build c: the fast and shift views pass. The func_a and func_b slow
+views fail on three reg_rdata hold checks by 0.0302 to 0.0309 ns against the 0.030 ns
+tolerance, at about 3.3 ns of hold slack. On build a's layout the same check passed
+with +0.0300 ns at reg_rdata[30], so this difference sits at the tolerance on every
+layout so far. Its cause was not found.
+
+8 Times
+=======
+
+Build a started from an empty build folder at 20:50 and reached the end of detailed
+routing at 21:55, global route included (27 minutes from synthesis). Build c's
+routed repair took 31 minutes for the first round and 41 for the second, finish and
+SDF 2 minutes, and the sign-off run inside make signoff 32 minutes. No single make
+signoff ran from an empty build folder of the last flow commit to the end: build c
+took build a's databases up to the detailed route, whose inputs the later commits do
+not change.
+
+9 Mutants
+=========
+
+The mutation run starts every mutant from all ones, and a mutant whose flop is never
+reset keeps clocking its input. The shift run of the bench now cuts a sweep with a
+joint reset at three points one clk_core cycle apart, releases it in shift and reads
+CORE_STATUS and the lane 0 sums back as zero (commit 45211b9). That catches the
+missing reset of u_fit.u_sums.bank_add (28 of 30 caught, from 27). The other five
+survivors were worked through against the interface document and no port-level test
+was found for them:
+
+- u_regs.g_status_sync[0].u_sync.sync_stage2 never reset: clk_conf keeps running for
+  at least one edge into a configuration reset and copies the cleared first stage.
+  Only a reset released in shift with clk_test stopped keeps a 1, and then only the
+  first read differs, by the one-edge lag that the status register allows.
+- 'hit_coef | apply_command' in u_regs.access_wait stuck at 0 or 1: APPLY_BUSY lasts
+  7 cycles after an APPLY, and the next core access cannot start before the 8th edge,
+  so the wait never holds. Either mutant moves only an acknowledge by one cycle, which
+  the interface does not fix.
+- u_regs.table_access and u_fit.host_pending never reset: a functional core reset
+  reloads both from inputs held in reset for two clk_core edges. Released in shift,
+  the stale bit starts one read of SINE word 0 that ends before the port can wait on
+  it, and no table word or output changes.
+
+The shift run's reset points avoid a record read two cycles before clk_core stops,
+where read_load in tical_capture still compares with that read. From an all-ones or
+random start, the unmutated RTL also fails read_hold at 4.3 us in test=shift during
+power-up; the mutation run reads the design without assertions and is not affected.

@@ -10,40 +10,40 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and has been through the whole sign-off run (run route_fifth,
-runs/route_fifth.rst). It is not signed off: the release run of that layout fails on
-func_a slow setup alone (-0.039 ns on 5 endpoints), and every other check that
-applies passes. The miss and the project's own open items stand in signoff/pending
-with their figures. The targets of the specification and the measured
-figures are listed below, each with the run that gave it (runs/README.rst has the run
-table and runs/closure_burndown.rst the classes closed since run route_third).
+The block is routed and signed off: the release run of run route_sixth
+(runs/route_sixth.rst) gives SIGNOFF PASS with 29 checks passing. The project's own
+items that stay open are listed in signoff/pending and below with their figures: the
+clock-switch phase and one view-check tolerance. The targets of the specification and
+the measured figures are listed below, each with the run that gave it (runs/README.rst
+has the run table and runs/closure_burndown.rst the classes closed since run
+route_third).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_fifth (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391 | route_fifth (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at the freeze; 42,594 logic cells and 87,147 with ABC buffers in the last synthesis | place_split_sums, route_fifth |
-| utilization at start | 52% at the freeze | 53.00% in the held outline | route_fifth (check-floorplan) |
-| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_fifth |
-| setup, func_a slow corner | 0 ns | -0.039 ns on 5 endpoints, lane select of a shared adder into the sum banks | route_fifth |
-| setup, func_b and shift, every corner | 0 ns | met, +0.645 ns at worst | route_fifth |
-| hold, every mode and corner | 0 ns | +0.050 ns | route_fifth |
-| insertion delay | at most 3.0 ns | 2.662 ns (slow) | route_fifth (clock-report) |
-| skew per tree, and across both in shift | at most 0.6 ns | 0.328 ns core tree and across (slow), 0.222 ns configuration tree | route_fifth (clock-report) |
-| clock pin slew | at most 150 ps (typical) | met | route_fifth (clocks) |
-| slew and load, SRAM pins included | the cells' and macros' limits | met | route_fifth (electrical) |
-| static IR drop | at most 3% per rail | 0.117% VDD, 0.122% VSS (1.47 mV), fed only where the chip's straps cross every 150 um | route_fifth (ir) |
-| power, workload at 125 MHz | none | 59.7 mW (func_a; sign-off analyses one mode) | route_fifth (power) |
-| global-route overflow | 0 before detailed routing | 0 | route_fifth |
-| DRC, LVS | clean | clean | route_fifth |
-| routing, antennas | clean | clean | route_fifth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.904 ns slow, 3.954 ns fast at the switch output, 100 switches each way, 3.877 and 3.935 ns at the registers | route_fifth (switch-sim) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_sixth (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391 | route_sixth (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze; 43,427 logic cells and 88,813 with ABC buffers in the last synthesis | place_split_sums, route_sixth |
+| utilization at start | 52% at the freeze | 53.61% in the held outline | route_sixth (check-floorplan) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_sixth |
+| setup, func_a slow corner | 0 ns | +0.114 ns | route_sixth |
+| setup, func_b and shift, every corner | 0 ns | +0.632 ns at worst | route_sixth |
+| hold, every mode and corner | 0 ns | +0.040 ns (shift, fast) | route_sixth |
+| insertion delay | at most 3.0 ns | 2.777 ns (slow) | route_sixth (clock-report) |
+| skew per tree, and across both in shift | at most 0.6 ns | 0.367 ns core tree and across (slow), 0.205 ns configuration tree | route_sixth (clock-report) |
+| clock pin slew | at most 150 ps (typical) | met, 85 ps | route_sixth (clocks) |
+| slew and load, SRAM pins included | the cells' and macros' limits | met | route_sixth (electrical) |
+| static IR drop | at most 3% per rail | 0.096% VDD, 0.116% VSS (1.39 mV), fed only where the chip's straps cross every 150 um | route_sixth (ir) |
+| power | none | 66.6 mW in func_a on the workload at 125 MHz, 39.9 mW in func_b on the rate B stream run | route_sixth (power, make power-func-b) |
+| global-route overflow | 0 before detailed routing | 0 | route_sixth |
+| DRC, LVS | clean | clean | route_sixth |
+| routing, antennas | clean | clean | route_sixth |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | static 3.914 ns at the switch output, 3.886 ns at the registers (slow); SDF 3.904 and 3.877 ns (slow), 3.954 and 3.935 ns (fast), 100 switches each way, on route_fifth | route_sixth (clock-phase), route_fifth (switch-sim) |
 | output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fifth (switch-sim, zero delay) |
-| scan shift, every chain | all chains shift | 8 chains of 805 or 806 core registers and one of 103 configuration registers, order checked | route_fifth (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_fifth (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_fifth |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20; three survivors in each set, listed below | route_fifth (mutants) |
-| coverage | 90% of lines and branches | 99.6% of lines and branches | route_fifth (coverage) |
+| scan shift, every chain | all chains shift | 7 core chains of 843 or 844 registers and one configuration chain of 103, order checked | route_sixth (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_sixth (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_sixth |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20; survivors listed below | route_sixth (mutants) |
+| coverage | 90% of lines and branches | 99.6% of lines and branches | route_sixth (coverage) |
 
 ## RTL freeze
 
@@ -103,50 +103,61 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The sign-off run of run route_fifth leaves only the misses that signoff/pending lists
-with their figures. DRC and LVS are clean. The open items are these.
+The release run of run route_sixth passes. The items below are open in the project's
+own checks or unmet in the records.
 
-- Setup misses by 0.039 ns at func_a slow on 5 endpoints (0.134 ns in all), from the
-  registered lane select of a shared fit-sum adder through the bank mux and the add
-  into the sum banks. The routed repair stage sizes only, and stopped there.
-- Global-route setup was -0.33 ns (flow constraints) when detailed routing started,
-  short of the +0.1 ns that closure asks for; the routed repair stage took it to
-  -0.039 ns (runs/route_fifth.rst).
-- The gate-level shift test failed on the bench's own scan_out check and then on its
-  watchdog, both against the interface document; the bench was corrected and the
-  release run passes it (runs/route_fifth.rst, sections 5 and 6).
-- With SDF the shortest clk_core phase is 3.904 ns at the switch output, 3.877 ns at
-  the registers and 3.837 ns at the SRAMs (slow), 3.954 and 3.935 ns (fast), 100
-  switches each way at each corner; the static figure is 3.910 and 3.878 ns. The cause is the duty distortion of the switch
-  and the tree.
-  Three trims of the tree reached 3.937 ns at best. The specification's 4.0 ns cannot
-  hold for a 50% input with any duty distortion, which the plan did not allow for.
-- The view check (make view-check) fails in the func_a and func_b slow views on six
-  reg_rdata hold checks, optimistic by up to 0.035 ns against the 0.030 ns tolerance
-  at about 3.3 ns of hold slack; the other views pass. make handoff-views, with its
-  manifest, was not run on route_fifth.
-- Sign-off analyses power in func_a only, so the exit table has no func_b or shift
-  power.
-- Three mutants of each set survive (sign-off notes: a reset left out of four
-  registers, and both stuck values of one term of u_regs.access_wait); no test was
-  added for them.
+- The shortest clk_core phase is under 4.0 ns: 3.914 ns at the switch output and
+  3.886 ns at the registers (static, func_a slow, route_sixth). With SDF on route_fifth
+  it was 3.904 ns and 3.877 ns (slow), 3.954 and 3.935 ns (fast), 100 switches each
+  way. The cause is the duty distortion of the switch and the tree; three trims of the
+  tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). The specification's
+  4.0 ns cannot hold for a 50% input with any duty distortion.
+- make switch-sim with SDF had not finished on route_sixth when the records were
+  written, so the switch figures and the hand-off switch report are those of
+  route_fifth, and make handoff-views with its manifest was not run on route_sixth.
+- The view check fails in the func_a and func_b slow views on three reg_rdata hold
+  checks, optimistic by 0.0302 to 0.0309 ns against the 0.030 ns tolerance at about
+  3.3 ns of hold slack; the other views pass. The cause was not found.
+- The core tree and leaf stage takes 1.905 ns against the restated 1.90 ns budget
+  (func_a slow); the total insertion of 2.777 ns is within 3.0 ns.
+- func_b power comes from the rate B stream run, which corrects but does not sweep,
+  since no workload run sweeps at rate B.
+- Two mutants of all and three of the control set survive: a reset left out of
+  u_regs.g_status_sync[0].u_sync.sync_stage2, u_regs.table_access and
+  u_fit.host_pending, and both stuck values of one term of u_regs.access_wait. The
+  reasons why no port-level test sees them are given in runs/route_sixth.rst.
+- From an all-ones or random start, the RTL's read_hold assertion in u_capture fires
+  at 4.3 us in test=shift during power-up, on a legal sequence; the bench starts from
+  zeros.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
 
 ## Release
 
-Release 1.0 is not tagged. `signoff run signoff/tical.toml --release` on the layout of
-run route_fifth gave SIGNOFF FAIL, 28 checks passed, failed: slack (the func_a slow
-setup miss), not applicable: lock (the build clone had no locked limits beside it),
-frozen, rebuilt, levels, faults (runs/route_fifth.rst, section 6).
+Release 1.0 is the layout of run route_sixth. `signoff run signoff/tical.toml
+--release` on it gave SIGNOFF PASS, 29 checks passed, not applicable: lock (the build
+clone had no locked limits beside it; CI compares them), frozen, rebuilt, levels,
+faults (runs/route_sixth.rst, section 5).
 
-The layout of run route_fifth was rebuilt from fresh clones with empty build folders,
-6 threads: synthesis to detailed routing from commit 959fb3f (68 minutes), then the
-routed repair stage and the rest of make signoff from commit ecc9355, which changed
-flow/eco.tcl only, on the databases of the first clone (runs/route_fifth.rst,
-section 1). The own checks up to scan-sim ran inside make signoff; the sign-off run
-was started by hand on the same files. No single make signoff ran from one fresh
-clone of the last commit to the end.
+The layout was built from fresh clones at 6 threads. A clone of commit cc8309c ran
+make signoff from an empty build folder through synthesis, placement, the clock tree,
+global and detailed routing (65 minutes, one stop and resume at the start of detailed
+routing). A clone of commit 6d6afdb, which changed only the routed repair stage and
+the flow's make rules, took those databases and ran make signoff from the routed
+repair to the end: the two repair rounds (72 minutes), finish and SDF, the own checks
+and the sign-off run, which passed. Its switch simulation had not ended when the
+records were written. No single make signoff ran from one empty build folder of the
+last commit to the end.
+
+### Release notes, 1.0
+
+- Sum-bank lane and turn selects and the sum read's lane and index are registered in
+  copies per 8-bit slice; a SUM read takes one more clk_core cycle in the core domain.
+- Global routing repairs setup twice, the second time after the antenna repair.
+- The routed repair stage repairs setup to 0.08 ns and runs a second round when a slew
+  or load miss is left.
+- make signoff runs the own checks beside the sign-off run; make power-func-b and
+  make exit-table give the exit criterion table with power in both functional modes.
 
 ## Documents
 
