@@ -49,13 +49,13 @@ The findings of the first review are listed below.
      - medium
      - One three-way switch of two matched inverting stages. The shortest phase is reported from zero-delay and SDF netlist simulations.
      - clock-switch netlist simulation, 100 switches each way, zero delay and SDF at the slow and fast corners
-     - open, run route_fourth: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end). With SDF all 100 switches each way completed: the low phase of clk_core is 3.902 ns at the switch output, 3.868 ns at the registers and 3.825 ns at the SRAMs at the slow corner, 3.953, 3.932 and 3.914 ns at the fast corner, in steady rate A as well as across switches. The static figure (make clock-phase) gives 3.912 and 3.873 ns at the slow corner. The NAND3 of the switch and the first trunk stage stretch the high phase, which the clock gates and balance cells only partly undo. Three trims of the tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
+     - open, run route_sixth: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end). With SDF all 100 switches each way completed: the low phase of clk_core is 3.903 ns at the switch output, 3.882 ns at the registers and 3.833 ns at the SRAMs at the slow corner, 3.953, 3.933 and 3.917 ns at the fast corner, in steady rate A as well as across switches. The static figure (make clock-phase) gives 3.914 and 3.886 ns at the slow corner. Run route_fourth gave 3.902 and 3.868 ns with SDF. The NAND3 of the switch and the first trunk stage stretch the high phase, which the clock gates and balance cells only partly undo. Three trims of the tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
    * - R4
      - The asynchronous core reset clears the switch enable mid-phase and leaves a high phase under 1 ns.
      - medium
      - The reset reaches each switch enable through a synchronizer and acts on the falling edge.
      - clock-switch simulation with rst_core_n asserted at random points of the phase
-     - closed at zero delay and with SDF, run route_fourth: 40 core resets at random phase points in each run, and no phase across a reset shorter than the steady phases of R3
+     - closed at zero delay and with SDF, runs route_fourth and route_sixth: 40 core resets at random phase points in each run, and no phase across a reset shorter than the steady phases of R3
    * - R5
      - A capture arriving during a sweep shares the single SRAM port, so the sweep reads new data with the old phase.
      - medium

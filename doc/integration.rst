@@ -234,9 +234,9 @@ A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it o
 while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
 run during the switch. The switch simulation (make switch-sim) on the routed netlist,
 with an ideal 50 % duty cycle at the sample clock pins, gives the figures below: the
-zero-delay and slow SDF runs of run route_fifth, 100 switches each way. At the fast corner, over
-100 switches each way, the shortest phases were 3.954 ns at the switch output and
-3.935 ns at the registers.
+zero-delay and slow SDF runs of run route_sixth, 100 switches each way. At the fast corner, over
+100 switches each way, the shortest phases were 3.953 ns at the switch output and
+3.933 ns at the registers.
 
 =========================================  ===========  ===========  ===========
 Quantity                                   Requirement  Zero delay   SDF slow
@@ -247,18 +247,17 @@ clk_core cycles, switch end to correct     64 at most   15           15
 output
 clk_core cycles, core reset release to     none         21           21
 correct output
-Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.904 ns
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.903 ns
 output
-Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.877 ns
+Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.882 ns
 =========================================  ===========  ===========  ===========
 
 The short phases are low phases of clk_smp_a, and they are as short in steady rate A
 as across a switch. The clock tree stretches the high phase, so a sample clock whose
 duty cycle is below 50 % at the pin shortens the low phase further. The full report
-is the hand-off file switch_report.txt. The switch simulation of run route_sixth had
-not ended when these notes were written. Its static figure (make clock-phase, func_a
-slow) is 3.914 ns at the switch output and 3.886 ns at the registers, against 3.910
-and 3.878 ns on route_fifth.
+is the hand-off file switch_report.txt. The static figure of run route_sixth (make
+clock-phase, func_a slow) is 3.914 ns at the switch output and 3.886 ns at the
+registers.
 
 7 Scan
 ======
@@ -357,12 +356,9 @@ Item                           State
 =============================  ======================================================
 Timing views                   the func_a and func_b slow views are optimistic on
                                three reg_rdata hold checks by up to 0.031 ns against
-                               the 0.030 ns tolerance of the view check; the views
-                               of the last full hand-off are those of run
-                               route_fourth
-Switch phase                   3.904 ns at the switch output and 3.877 ns at the
-                               registers (slow, SDF, run route_fifth), and 3.914 and
-                               3.886 ns static on route_sixth, against 4.0 ns
+                               the 0.030 ns tolerance of the view check
+Switch phase                   3.903 ns at the switch output and 3.882 ns at the
+                               registers (slow, SDF), against 4.0 ns
 Power of func_b                on the rate B stream run, not on a sweep
 Typical corner views           no typical SPEF, SDF or timing model is written
 DRC and LVS                    clean, with the SRAMs checked as black boxes and

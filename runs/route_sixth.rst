@@ -179,10 +179,25 @@ specification holds to the total alone. The total of 2.777 ns is within 3.0 ns.
 clock-phase failed as before (3.914 ns at the switch output, 3.886 ns at the
 registers, func_a slow).
 
-make switch-sim runs five shards per run on five jobs. Its SDF shards took about an
-hour a wave beside the sign-off runs, and the second wave had not ended when this
-record was written. The switch phase figures therefore stay those of run route_fifth,
-and make handoff-views, which carries the switch report, was not run on this layout.
+make switch-sim ran five shards per run on five jobs (seeds 1 to 5, 20 switches each
+way and 8 core resets a shard) and completed every switch. It fails on the phases
+under 4.0 ns, as in route_fifth. make signoff therefore exits with an error on
+clock-phase and switch-sim, the two open items, after the sign-off run passed. It took
+2 h 30 min from the routed repair.
+
+==========================================  ==========  ==========  ===========
+Quantity                                    Zero delay  SDF slow    SDF fast
+==========================================  ==========  ==========  ===========
+switches completed, each way                100         100         100
+shortest clk_core phase, switch output      4.000 ns    3.903 ns    3.953 ns
+shortest clk_core phase, registers          4.000 ns    3.882 ns    3.933 ns
+shortest clk_core phase, SRAM clock pins    4.000 ns    3.833 ns    3.917 ns
+cycles, switch end to correct output        15          15          15
+cycles, RATE_SELECT write to correct output 31          31          31
+==========================================  ==========  ==========  ===========
+
+make handoff-views then wrote every view with its manifest (19 files, the switch
+report of this run included).
 
 make power-func-b gave 39.9 mW, and make exit-table the table of
 exit_criteria_route_sixth.rst. make port-registers passed.
@@ -202,7 +217,8 @@ layout so far. Its cause was not found.
 Build a started from an empty build folder at 20:50 and reached the end of detailed
 routing at 21:55, global route included (27 minutes from synthesis). Build c's
 routed repair took 31 minutes for the first round and 41 for the second, finish and
-SDF 2 minutes, and the sign-off run inside make signoff 32 minutes. No single make
+SDF 2 minutes, the sign-off run inside make signoff 32 minutes and its own checks
+about 75 minutes beside it. No single make
 signoff ran from an empty build folder of the last flow commit to the end: build c
 took build a's databases up to the detailed route, whose inputs the later commits do
 not change.

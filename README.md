@@ -37,8 +37,8 @@ route_third).
 | global-route overflow | 0 before detailed routing | 0 | route_sixth |
 | DRC, LVS | clean | clean | route_sixth |
 | routing, antennas | clean | clean | route_sixth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | static 3.914 ns at the switch output, 3.886 ns at the registers (slow); SDF 3.904 and 3.877 ns (slow), 3.954 and 3.935 ns (fast), 100 switches each way, on route_fifth | route_sixth (clock-phase), route_fifth (switch-sim) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_fifth (switch-sim, zero delay) |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.903 ns slow, 3.953 ns fast at the switch output, 3.882 and 3.933 ns at the registers, 100 switches each way; static 3.914 and 3.886 ns (slow) | route_sixth (switch-sim, clock-phase) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_sixth (switch-sim, zero delay and SDF) |
 | scan shift, every chain | all chains shift | 7 core chains of 843 or 844 registers and one configuration chain of 103, order checked | route_sixth (scan-sim) |
 | four-state reset, clk_test idle | no unknown output | none | route_sixth (reset-sim) |
 | equivalence, RTL match, structure, crossings | pass | pass | route_sixth |
@@ -106,15 +106,12 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 The release run of run route_sixth passes. The items below are open in the project's
 own checks or unmet in the records.
 
-- The shortest clk_core phase is under 4.0 ns: 3.914 ns at the switch output and
-  3.886 ns at the registers (static, func_a slow, route_sixth). With SDF on route_fifth
-  it was 3.904 ns and 3.877 ns (slow), 3.954 and 3.935 ns (fast), 100 switches each
-  way. The cause is the duty distortion of the switch and the tree; three trims of the
+- The shortest clk_core phase is under 4.0 ns: with SDF 3.903 ns at the switch output,
+  3.882 ns at the registers and 3.833 ns at the SRAMs (slow), 3.953, 3.933 and
+  3.917 ns (fast), 100 switches each way; static 3.914 and 3.886 ns (func_a slow,
+  route_sixth). The cause is the duty distortion of the switch and the tree; three trims of the
   tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). The specification's
   4.0 ns cannot hold for a 50% input with any duty distortion.
-- make switch-sim with SDF had not finished on route_sixth when the records were
-  written, so the switch figures and the hand-off switch report are those of
-  route_fifth, and make handoff-views with its manifest was not run on route_sixth.
 - The view check fails in the func_a and func_b slow views on three reg_rdata hold
   checks, optimistic by 0.0302 to 0.0309 ns against the 0.030 ns tolerance at about
   3.3 ns of hold slack; the other views pass. The cause was not found.
@@ -145,8 +142,9 @@ global and detailed routing (65 minutes, one stop and resume at the start of det
 routing). A clone of commit 6d6afdb, which changed only the routed repair stage and
 the flow's make rules, took those databases and ran make signoff from the routed
 repair to the end: the two repair rounds (72 minutes), finish and SDF, the own checks
-and the sign-off run, which passed. Its switch simulation had not ended when the
-records were written. No single make signoff ran from one empty build folder of the
+and the sign-off run, which passed, in 2 h 30 min. That make signoff exits with an
+error on the open clock-phase and switch-sim items. make handoff-views and make
+view-check then ran on the same layout. No single make signoff ran from one empty build folder of the
 last commit to the end.
 
 ### Release notes, 1.0
