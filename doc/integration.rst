@@ -312,20 +312,21 @@ most.
 checkout and the checksums of the routed database, chain file and switch report they
 were made from. The views are listed below.
 
-==================================  ===============================================
-File                                Contents
-==================================  ===============================================
-tical.gds                           layout with fill, SRAMs included
-tical.lef                           abstract with pins, supply pins and obstructions
-tical.v                             netlist without fill, decap and antenna cells
-tical_physical.v                    netlist with every cell and its supply pins
-tical_slow.spef, tical_fast.spef    parasitics of the slow and fast corners
-tical_slow.sdf, tical_fast.sdf      cell and wire delays of each corner
-sdc/tical_<mode>.sdc                constraints of func_a, func_b and shift
-lib/tical_<mode>_<corner>.lib       timing model of each mode at slow and fast
-tical_scan.txt                      chains, lengths, order and scan ports
-switch_report.txt                   shortest clk_core phases across rate switches
-==================================  ===============================================
+====================================  ===============================================
+File                                  Contents
+====================================  ===============================================
+tical.gds                             layout with fill, SRAMs included
+tical.lef                             abstract with pins, supply pins and obstructions
+tical.v                               netlist without fill, decap and antenna cells
+tical_physical.v                      netlist with every cell and its supply pins
+tical_slow.spef, tical_fast.spef      parasitics of the slow and fast corners
+tical_slow.sdf, tical_fast.sdf        cell and wire delays of each corner
+sdc/tical_<mode>.sdc                  constraints of func_a, func_b and shift
+lib/tical_<mode>_<corner>.lib         timing model of each mode at slow and fast
+lib/tical_<mode>_<corner>_early.lib   early view of each model, the min library
+tical_scan.txt                        chains, lengths, order and scan ports
+switch_report.txt                     shortest clk_core phases across rate switches
+====================================  ===============================================
 
 The parasitics of the slow and fast corners are one extraction of the kit's rule set
 with resistance and capacitance scaled by 1.11 and 0.89. No typical view is written.
@@ -337,14 +338,31 @@ left out while the model is written, because the model would count its delay int
 every arc and the chip's clock driver adds it again. The clock ports are given the
 slew of that driving cell instead.
 
-``make view-check`` times the ports of every model inside an empty wrapper and
-compares the slack of each port with the flat timing of the routed block, at the
+A Liberty arc holds one delay for each transition, and each model's clock-to-output
+arcs carry the latest path to the port. Where an earlier path reaches the same port,
+as on reg_rdata through another input of its last gate, hold at the chip read from the
+model alone is up to 31 ps optimistic (func_a slow, run route_sixth). Each model
+therefore comes with an early view, the same model with every clock-to-output table
+moved, at each load and transition, by the block's own difference between its latest
+and earliest arrival at the port (up to 29 ps in func_a slow). Read the pair as the
+max and min libraries of the block, for example in OpenSTA::
+
+    read_liberty -max lib/tical_func_a_slow.lib
+    read_liberty -min lib/tical_func_a_slow_early.lib
+
+The input setup and hold arcs are the same in both files.
+
+``make view-check`` times the ports of every model, with its early view as the min
+library, inside an empty wrapper and compares the slack of each port with the flat timing of the routed block, at the
 model's own mode and corner, one corner a session. The mode's constraints apply on
 both sides. A model passes when no port slack departs from the flat slack by more
 than 30 ps, which is below the 50 ps hold uncertainty of the constraints. The check also times both sides without
 derates, which separates faults of the model from the derates. Its report is
 build/handoff/view_check.txt, and ``make view-check-fault`` shows that it fails on a
-copy of the func_a slow model with the cor_valid arc moved by 0.3 ns.
+copy of the func_a slow model with the cor_valid arc moved by 0.3 ns, on one with the
+rst_cfg_n arcs moved, and on a copy of its early view with the reg_rdata[28] arcs moved.
+With the early views every model passes on run route_sixth, the worst port within
+10.2 ps (runs/route_sixth.rst, section 7).
 
 10 Open items
 =============
@@ -354,9 +372,6 @@ The items below are open for run route_sixth. Each names the figure that misses.
 =============================  ======================================================
 Item                           State
 =============================  ======================================================
-Timing views                   the func_a and func_b slow views are optimistic on
-                               three reg_rdata hold checks by up to 0.031 ns against
-                               the 0.030 ns tolerance of the view check
 Switch phase                   3.903 ns at the switch output and 3.882 ns at the
                                registers (slow, SDF), against 4.0 ns
 Power of func_b                on the rate B stream run, not on a sweep

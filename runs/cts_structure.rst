@@ -56,14 +56,14 @@ The figures below are the slow corner's register arrivals with placement estimat
 in the flow constraints (clk_smp_a for the core tree, clk_cfg for the configuration
 tree), from the stage's own log.
 
-=======================  ===========  ==========  ==================  ===================
-Run                      Core mean    Earliest    Latest              Levels, core
-=======================  ===========  ==========  ==================  ===================
-cts_first (distance 150) 3.26 ns      n/a         n/a                 11 to 12
-cts_distance_300         2.75 ns      2.10 ns     3.10 ns             6 to 7
-cts_no_distance          2.76 ns      2.12 ns     3.07 ns             4 to 5
-cts_balanced             2.58 ns      2.44 ns     2.89 ns             4 to 5, one balance
-=======================  ===========  ==========  ==================  ===================
+========================  =========  ========  =======  ===================
+Run                       Core mean  Earliest  Latest   Levels, core
+========================  =========  ========  =======  ===================
+cts_first (distance 150)  3.26 ns    n/a       n/a      11 to 12
+cts_distance_300          2.75 ns    2.10 ns   3.10 ns  6 to 7
+cts_no_distance           2.76 ns    2.12 ns   3.07 ns  4 to 5
+cts_balanced              2.58 ns    2.44 ns   2.89 ns  4 to 5, one balance
+========================  =========  ========  =======  ===================
 
 3 Not checked
 =============

@@ -197,16 +197,16 @@ all five shards first. The fifth fast shard finished last; the figures below are
 the summary of all fifteen shards (make switch-sim, which fails on the phases under
 4.0 ns).
 
-==========================================  ==========  ==========  ===========
-Quantity                                    Zero delay  SDF slow    SDF fast
-==========================================  ==========  ==========  ===========
-switches completed, each way                100         100         100
-shortest clk_core phase, switch output      4.000 ns    3.904 ns    3.954 ns
-shortest clk_core phase, registers          4.000 ns    3.877 ns    3.935 ns
-shortest clk_core phase, SRAM clock pins    4.000 ns    3.837 ns    3.914 ns
-cycles, switch end to correct output        15          15          15
-cycles, RATE_SELECT write to correct output 31          31          31
-==========================================  ==========  ==========  ===========
+===========================================  ==========  ========  ========
+Quantity                                     Zero delay  SDF slow  SDF fast
+===========================================  ==========  ========  ========
+switches completed, each way                 100         100       100
+shortest clk_core phase, switch output       4.000 ns    3.904 ns  3.954 ns
+shortest clk_core phase, registers           4.000 ns    3.877 ns  3.935 ns
+shortest clk_core phase, SRAM clock pins     4.000 ns    3.837 ns  3.914 ns
+cycles, switch end to correct output         15          15        15
+cycles, RATE_SELECT write to correct output  31          31        31
+===========================================  ==========  ========  ========
 
 The shortest phases are low phases of clk_smp_a in steady rate A, as in run
 route_fourth.

@@ -185,19 +185,19 @@ under 4.0 ns, as in route_fifth. make signoff therefore exits with an error on
 clock-phase and switch-sim, the two open items, after the sign-off run passed. It took
 2 h 30 min from the routed repair.
 
-==========================================  ==========  ==========  ===========
-Quantity                                    Zero delay  SDF slow    SDF fast
-==========================================  ==========  ==========  ===========
-switches completed, each way                100         100         100
-shortest clk_core phase, switch output      4.000 ns    3.903 ns    3.953 ns
-shortest clk_core phase, registers          4.000 ns    3.882 ns    3.933 ns
-shortest clk_core phase, SRAM clock pins    4.000 ns    3.833 ns    3.917 ns
-cycles, switch end to correct output        15          15          15
-cycles, RATE_SELECT write to correct output 31          31          31
-==========================================  ==========  ==========  ===========
+===========================================  ==========  ==========  ===========
+Quantity                                     Zero delay  SDF slow    SDF fast
+===========================================  ==========  ==========  ===========
+switches completed, each way                 100         100         100
+shortest clk_core phase, switch output       4.000 ns    3.903 ns    3.953 ns
+shortest clk_core phase, registers           4.000 ns    3.882 ns    3.933 ns
+shortest clk_core phase, SRAM clock pins     4.000 ns    3.833 ns    3.917 ns
+cycles, switch end to correct output         15          15          15
+cycles, RATE_SELECT write to correct output  31          31          31
+===========================================  ==========  ==========  ===========
 
 make handoff-views then wrote every view with its manifest (19 files, the switch
-report of this run included).
+report of this run included); with the early views of section 7 it writes 25.
 
 make power-func-b gave 39.9 mW, and make exit-table the table of
 exit_criteria_route_sixth.rst. make port-registers passed.
@@ -205,11 +205,42 @@ exit_criteria_route_sixth.rst. make port-registers passed.
 7 View check
 ============
 
-make view-check on build c: the fast and shift views pass. The func_a and func_b slow
-views fail on three reg_rdata hold checks by 0.0302 to 0.0309 ns against the 0.030 ns
-tolerance, at about 3.3 ns of hold slack. On build a's layout the same check passed
-with +0.0300 ns at reg_rdata[30], so this difference sits at the tolerance on every
-layout so far. Its cause was not found.
+make view-check on build c with the views of commit ffa83be: the fast and shift views
+pass. The func_a and func_b slow views fail on three reg_rdata hold checks by 0.0302
+to 0.0309 ns against the 0.030 ns tolerance, at about 3.3 ns of hold slack. On build
+a's layout the same check passed with +0.0300 ns at reg_rdata[30].
+
+Cause, from the paths of reg_rdata[28] (func_a slow, flat and model timed by
+scripts/view_check.tcl with report_checks added): the model has one table per
+transition for its clock-to-output arc, and write_timing_model fills it from the
+latest path to the port. The flat block's earliest falling path reaches the port
+3.4054 ns after the clock pin, its latest 3.4379 ns, through another input of the
+last gate, and the model gives 3.4379 ns to both setup and hold. A Liberty arc cannot
+hold both, so the hand-off now carries an early view of each model beside it
+(flow/views.tcl): the same model with each clock-to-output table moved, at each load of
+the table and for each transition, by the block's own difference between its latest
+and earliest arrival at the port. A top reads it as the min library. The view check
+reads the pair the same way (read_liberty -max and -min).
+
+With the early views, make view-check and make view-check-fault on build c's layout
+(views written again from the route_sixth database, hand-off folder outside the build):
+
+===========  ========================  =======================  =======
+view         worst difference, before  worst difference, now    verdict
+===========  ========================  =======================  =======
+func_a slow  +0.0309 ns reg_rdata[28]  +0.0101 ns reg_wdata[9]  PASS
+func_a fast  +0.0113 ns reg_rdata[29]  +0.0031 ns reg_wdata[9]  PASS
+func_b slow  +0.0309 ns reg_rdata[28]  +0.0101 ns reg_wdata[9]  PASS
+func_b fast  +0.0113 ns reg_rdata[29]  +0.0031 ns reg_wdata[9]  PASS
+shift slow   +0.0102 ns reg_wdata[9]   +0.0102 ns reg_wdata[9]  PASS
+shift fast   +0.0030 ns reg_wdata[9]   +0.0030 ns reg_wdata[9]  PASS
+===========  ========================  =======================  =======
+
+The early views move 380 clock-to-output tables of 95 ports in func_a slow, by up to
+0.0291 ns. make view-check-fault fails, as it must, on the model with the cor_valid
+arcs 0.3 ns early (setup), on the model with the rst_cfg_n arcs 0.3 ns early (setup
+from the clock edge) and on the early view with the reg_rdata[28] arcs 0.3 ns late
+(hold, +0.3020 ns).
 
 8 Times
 =======

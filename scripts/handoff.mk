@@ -26,12 +26,13 @@ HANDOFF_STA      = timeout $(HANDOFF_TIMEOUT) sta -threads 1 -no_init -exit
 HANDOFF_LOGS     = $(HANDOFF_WORK)/logs
 
 HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/tical_$(mode)_$(corner).lib))
+HANDOFF_EARLY := $(HANDOFF_LIBS:.lib=_early.lib)
 HANDOFF_SDFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tical_$(corner).sdf)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tical_$(corner).spef)
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/tical_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/tical.gds $(HANDOFF_DIR)/tical.lef $(HANDOFF_DIR)/tical.v \
                  $(HANDOFF_DIR)/tical_physical.v $(HANDOFF_SPEFS) $(HANDOFF_SDFS) $(HANDOFF_SDCS) \
-                 $(HANDOFF_LIBS) $(HANDOFF_DIR)/tical_scan.txt $(HANDOFF_DIR)/switch_report.txt
+                 $(HANDOFF_LIBS) $(HANDOFF_EARLY) $(HANDOFF_DIR)/tical_scan.txt $(HANDOFF_DIR)/switch_report.txt
 
 # A missing input stops the target with its name, before any tool starts
 handoff_input = @test -r "$(1)" || { echo "handoff: input $(1) is missing"; exit 1; }
@@ -96,7 +97,8 @@ $(HANDOFF_DIR)/tical_%.sdf: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/tical_%.spef flow
 	  || { tail -5 $(HANDOFF_LOGS)/sdf_$*.log; exit 1; }
 	mv $(HANDOFF_WORK)/sdf_$*/tical_$*.sdf $@
 
-# One mode and corner a session, see flow/views.tcl
+# One mode and corner a session, see flow/views.tcl. The session writes the
+# model and its early view, the min library beside it.
 $(HANDOFF_DIR)/lib/tical_%.lib: $(HANDOFF_ODB) flow/views.tcl $(HANDOFF_SDCS)
 	$(call handoff_input,$<)
 	mkdir -p $(@D) $(HANDOFF_LOGS) $(HANDOFF_WORK)/views
@@ -108,6 +110,12 @@ $(HANDOFF_DIR)/lib/tical_%.lib: $(HANDOFF_ODB) flow/views.tcl $(HANDOFF_SDCS)
 	@if grep -q "^\[WARNING STA-\|^\[ERROR" $(HANDOFF_LOGS)/views_$*.log; then \
 	  grep "^\[WARNING STA-\|^\[ERROR" $(HANDOFF_LOGS)/views_$*.log; exit 1; fi
 	cp $(HANDOFF_WORK)/views/tical_$*.lib $@
+	cp $(HANDOFF_WORK)/views/tical_$*_early.lib $(@D)/tical_$*_early.lib
+
+# The shorter stem wins, so an early view comes from its model's session
+$(HANDOFF_DIR)/lib/tical_%_early.lib: $(HANDOFF_DIR)/lib/tical_%.lib
+	$(call handoff_input,$(HANDOFF_WORK)/views/tical_$*_early.lib)
+	cp $(HANDOFF_WORK)/views/tical_$*_early.lib $@
 
 $(HANDOFF_DIR)/tical_scan.txt: $(HANDOFF_CHAINS) $(HANDOFF_DIR)/tical.v scripts/scan_description.py
 	$(call handoff_input,$<)
@@ -139,12 +147,12 @@ handoff-views: $(HANDOFF_VIEWS)
 
 VIEW_CHECK_WORK := $(HANDOFF_WORK)/view_check
 
-# $(call view_side,side,mode,corner,input,tsv,log) writes the port slacks of
-# the flat block (input: odb) or of a timing model (input: lib) and fails on
-# a crash, a time-out or a timer warning
+# $(call view_side,side,mode,corner,input,tsv,log,early) writes the port
+# slacks of the flat block (input: odb) or of a timing model (input: lib,
+# early: its early view) and fails on a crash, a time-out or a timer warning
 define view_side
 $(HANDOFF_ENV) TICAL_CHECK_SIDE=$(1) TICAL_MODE=$(2) TICAL_CORNER=$(3) \
-  TICAL_IN_ODB=$(4) TICAL_IN_LIB=$(4) TICAL_IN_SPEF=$(HANDOFF_SPEF_DIR)/tical_$(3).spef TICAL_OUT_TSV=$(5) \
+  TICAL_IN_ODB=$(4) TICAL_IN_LIB=$(4) TICAL_IN_EARLY=$(7) TICAL_IN_SPEF=$(HANDOFF_SPEF_DIR)/tical_$(3).spef TICAL_OUT_TSV=$(5) \
   $(if $(filter flat,$(1)),$(HANDOFF_OPENROAD),$(HANDOFF_STA)) scripts/view_check.tcl > $(6) 2>&1 \
   || { echo "view-check: $(1) run $(2) $(3) failed, see $(6)"; tail -3 $(6); exit 1; }; \
 if grep -q "^\[WARNING STA-\|^\[ERROR\|^Warning:\|^Error" $(6); then \
@@ -158,61 +166,69 @@ endef
 # -ignore_clock_latency with the hold cut) has no such bound in a model. It
 # is listed as not modelled, and its bound is compared from the clock edge
 # instead (scripts/view_check.tcl).
-view-check: $(HANDOFF_LIBS)
+view-check: $(HANDOFF_LIBS) $(HANDOFF_EARLY)
 	$(call handoff_input,$(HANDOFF_ODB))
 	mkdir -p $(VIEW_CHECK_WORK)
 	@set -e; pairs=""; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  view=$${mode}_$$corner; \
 	  $(call view_side,flat,$$mode,$$corner,$(HANDOFF_ODB),$(VIEW_CHECK_WORK)/flat_$$view.tsv,$(VIEW_CHECK_WORK)/flat_$$view.log); \
-	  $(call view_side,model,$$mode,$$corner,$(HANDOFF_DIR)/lib/tical_$$view.lib,$(VIEW_CHECK_WORK)/model_$$view.tsv,$(VIEW_CHECK_WORK)/model_$$view.log); \
+	  $(call view_side,model,$$mode,$$corner,$(HANDOFF_DIR)/lib/tical_$$view.lib,$(VIEW_CHECK_WORK)/model_$$view.tsv,$(VIEW_CHECK_WORK)/model_$$view.log,$(HANDOFF_DIR)/lib/tical_$${view}_early.lib); \
 	  pairs="$$pairs $$view $(VIEW_CHECK_WORK)/flat_$$view.tsv $(VIEW_CHECK_WORK)/model_$$view.tsv"; \
 	done; done; \
 	$(PYTHON_EXE) scripts/view_check.py --tolerance $(VIEW_TOLERANCE_NS) \
 	  --database $(HANDOFF_ODB) --output $(HANDOFF_DIR)/view_check.txt $$pairs
 
 # The check must fail on a copy of the func_a slow view with the arcs of one
-# pin 0.3 ns early, and it must name that pin and check. Two pins are
-# planted: cor_valid, a clocked output, and rst_cfg_n, whose crossing bound
-# is compared from the clock edge. The view as written must not fail on
-# either pin, so that each failure is the plant's.
-VIEW_FAULT_WORK := $(HANDOFF_WORK)/view_fault
+# pin moved by 0.3 ns, and it must name that pin and check. Three pins are
+# planted: cor_valid, a clocked output, 0.3 ns early in the model (setup);
+# rst_cfg_n, whose crossing bound is compared from the clock edge, 0.3 ns
+# early in the model; and reg_rdata[28], 0.3 ns late in the early view
+# (hold). The views as written must not fail on any of them, so that each
+# failure is the plant's.
+VIEW_FAULT_WORK  := $(HANDOFF_WORK)/view_fault
+VIEW_FAULT_LATE  := $(HANDOFF_DIR)/lib/tical_func_a_slow.lib
+VIEW_FAULT_EARLY := $(HANDOFF_DIR)/lib/tical_func_a_slow_early.lib
+VIEW_FAULT_PINS  := cor_valid\|rst_cfg_n\|reg_rdata\[28\]
 
-# $(call view_fault_case,pin,check) times one planted copy and checks its verdict
+# $(call view_fault_case,pin,check,view,shift,name) times one planted copy
+# (view: late moves the model, early the early view) and checks its verdict
 define view_fault_case
-$(PYTHON_EXE) tests/cases/shift_view_arc.py $< $(VIEW_FAULT_WORK)/tical_$(1).lib --pin $(1) --shift -0.3
+$(PYTHON_EXE) tests/cases/shift_view_arc.py $(if $(filter early,$(3)),$(VIEW_FAULT_EARLY),$(VIEW_FAULT_LATE)) \
+  $(VIEW_FAULT_WORK)/tical_$(5).lib --pin '$(1)' --shift $(4)
 @set -e; \
-$(call view_side,model,func_a,slow,$(VIEW_FAULT_WORK)/tical_$(1).lib,$(VIEW_FAULT_WORK)/model_$(1).tsv,$(VIEW_FAULT_WORK)/model_$(1).log)
-@rm -f $(VIEW_FAULT_WORK)/view_check_$(1).txt
+$(call view_side,model,func_a,slow,$(if $(filter early,$(3)),$(VIEW_FAULT_LATE),$(VIEW_FAULT_WORK)/tical_$(5).lib),$(VIEW_FAULT_WORK)/model_$(5).tsv,$(VIEW_FAULT_WORK)/model_$(5).log,$(if $(filter early,$(3)),$(VIEW_FAULT_WORK)/tical_$(5).lib,$(VIEW_FAULT_EARLY)))
+@rm -f $(VIEW_FAULT_WORK)/view_check_$(5).txt
 @if $(PYTHON_EXE) scripts/view_check.py --tolerance $(VIEW_TOLERANCE_NS) --database $(HANDOFF_ODB) \
-    --output $(VIEW_FAULT_WORK)/view_check_$(1).txt \
-    func_a_slow $(VIEW_FAULT_WORK)/flat.tsv $(VIEW_FAULT_WORK)/model_$(1).tsv > $(VIEW_FAULT_WORK)/check_$(1).log 2>&1; then \
-  cat $(VIEW_FAULT_WORK)/check_$(1).log; echo "view-check passed a view with the $(1) arcs shifted"; exit 1; fi
-@grep -q "^view_check: FAIL$$" $(VIEW_FAULT_WORK)/view_check_$(1).txt \
+    --output $(VIEW_FAULT_WORK)/view_check_$(5).txt \
+    func_a_slow $(VIEW_FAULT_WORK)/flat.tsv $(VIEW_FAULT_WORK)/model_$(5).tsv > $(VIEW_FAULT_WORK)/check_$(5).log 2>&1; then \
+  cat $(VIEW_FAULT_WORK)/check_$(5).log; echo "view-check passed a view with the $(1) arcs shifted"; exit 1; fi
+@grep -q "^view_check: FAIL$$" $(VIEW_FAULT_WORK)/view_check_$(5).txt \
   || { echo "view-check-fault: no verdict on the view with $(1) shifted"; exit 1; }
-@grep -q "^FAIL func_a_slow $(1) $(2) " $(VIEW_FAULT_WORK)/view_check_$(1).txt \
-  || { cat $(VIEW_FAULT_WORK)/check_$(1).log; echo "view-check failed, but not on the shifted $(1) arcs"; exit 1; }
-@grep "^FAIL func_a_slow $(1) " $(VIEW_FAULT_WORK)/view_check_$(1).txt
+@grep -qF "FAIL func_a_slow $(1) $(2) " $(VIEW_FAULT_WORK)/view_check_$(5).txt \
+  || { cat $(VIEW_FAULT_WORK)/check_$(5).log; echo "view-check failed, but not on the shifted $(1) arcs"; exit 1; }
+@grep -F "FAIL func_a_slow $(1) " $(VIEW_FAULT_WORK)/view_check_$(5).txt
 @echo "view-check failed on the shifted $(1) arcs, as it must"
 endef
 
-view-check-fault: $(HANDOFF_DIR)/lib/tical_func_a_slow.lib
+view-check-fault: $(VIEW_FAULT_LATE) $(VIEW_FAULT_EARLY)
 	$(call handoff_input,$(HANDOFF_ODB))
 	mkdir -p $(VIEW_FAULT_WORK)
 	@set -e; \
 	$(call view_side,flat,func_a,slow,$(HANDOFF_ODB),$(VIEW_FAULT_WORK)/flat.tsv,$(VIEW_FAULT_WORK)/flat.log); \
-	$(call view_side,model,func_a,slow,$<,$(VIEW_FAULT_WORK)/model_written.tsv,$(VIEW_FAULT_WORK)/model_written.log)
+	$(call view_side,model,func_a,slow,$(VIEW_FAULT_LATE),$(VIEW_FAULT_WORK)/model_written.tsv,$(VIEW_FAULT_WORK)/model_written.log,$(VIEW_FAULT_EARLY))
 	@rm -f $(VIEW_FAULT_WORK)/view_check_written.txt
 	@$(PYTHON_EXE) scripts/view_check.py --tolerance $(VIEW_TOLERANCE_NS) --database $(HANDOFF_ODB) \
 	    --output $(VIEW_FAULT_WORK)/view_check_written.txt \
 	    func_a_slow $(VIEW_FAULT_WORK)/flat.tsv $(VIEW_FAULT_WORK)/model_written.tsv > /dev/null || true
 	@grep -q "^view_check: \(PASS\|FAIL\)$$" $(VIEW_FAULT_WORK)/view_check_written.txt \
 	  || { echo "view-check-fault: no verdict on the written view"; exit 1; }
-	@if grep -q "^FAIL func_a_slow \(cor_valid\|rst_cfg_n\) " $(VIEW_FAULT_WORK)/view_check_written.txt; then \
-	  grep "^FAIL func_a_slow \(cor_valid\|rst_cfg_n\) " $(VIEW_FAULT_WORK)/view_check_written.txt; \
+	@if grep -q "^FAIL func_a_slow \($(VIEW_FAULT_PINS)\) " $(VIEW_FAULT_WORK)/view_check_written.txt; then \
+	  grep "^FAIL func_a_slow \($(VIEW_FAULT_PINS)\) " $(VIEW_FAULT_WORK)/view_check_written.txt; \
 	  echo "view-check-fault: the written view already fails on a planted pin"; exit 1; fi
-	$(call view_fault_case,cor_valid,setup)
-	$(call view_fault_case,rst_cfg_n,setup from clock edge)
+	$(call view_fault_case,cor_valid,setup,late,-0.3,cor_valid)
+	$(call view_fault_case,rst_cfg_n,setup from clock edge,late,-0.3,rst_cfg_n)
+	$(call view_fault_case,reg_rdata[28],hold,early,0.3,reg_rdata_early)
 
 # -----------------------------------------------------------------------------
 # Exit criterion table

@@ -136,7 +136,16 @@ proc load_model {} {
   puts "view_check: $dropped constraint lines on internal pins or cells left out of $port_sdc"
 
   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$stdcell.lib
-  read_liberty $lib_file
+  # The model gives each clock-to-output arc its latest path and the early
+  # view its earliest (flow/views.tcl), so a top reads the pair as the max
+  # and min libraries of the block
+  set early_file $::env(TICAL_IN_EARLY)
+  if {![file readable $early_file]} { fail "cannot read the early view $early_file" }
+  if {![regexp {\n\s*cell\s*\(\s*"?tical"?\s*\)} [read_text $early_file]]} {
+    fail "no cell tical in the early view $early_file"
+  }
+  read_liberty -max $lib_file
+  read_liberty -min $early_file
   read_verilog $wrapper
   link_design tical_top
   set ::clock_tree_built 1

@@ -13,7 +13,7 @@ the project's own OpenROAD stages.
 The block is routed and signed off: the release run of run route_sixth
 (runs/route_sixth.rst) gives SIGNOFF PASS with 29 checks passing. The project's own
 items that stay open are listed in signoff/pending and below with their figures: the
-clock-switch phase and one view-check tolerance. The targets of the specification and
+clock-switch phase. The targets of the specification and
 the measured figures are listed below, each with the run that gave it (runs/README.rst
 has the run table and runs/closure_burndown.rst the classes closed since run
 route_third).
@@ -78,7 +78,7 @@ placed database. CI does not route. The other targets are listed below.
 |---|---|
 | `make place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saving a database in build/flow |
 | `make finish ECO=0` | leaves out the routed repair stage (flow/eco.tcl), which the flow runs by default (runs/eco_routed.rst) |
-| `make views` | Liberty per mode and corner, SDF per corner and the abstract LEF of the routed block |
+| `make views` | Liberty per mode and corner with its early view (the min library), SDF per corner and the abstract LEF of the routed block |
 | `make handoff` | every hand-off view with its manifest in build/handoff, and the check of the Liberty views against flat timing |
 | `make signoff` | the project's own checks beside the whole sign-off run on the routed block (own checks logged in build/own_checks.log) |
 | `make clock-phase` | each clk_core phase from the rise and fall arrivals, every functional mode and corner |
@@ -112,9 +112,6 @@ own checks or unmet in the records.
   route_sixth). The cause is the duty distortion of the switch and the tree; three trims of the
   tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). The specification's
   4.0 ns cannot hold for a 50% input with any duty distortion.
-- The view check fails in the func_a and func_b slow views on three reg_rdata hold
-  checks, optimistic by 0.0302 to 0.0309 ns against the 0.030 ns tolerance at about
-  3.3 ns of hold slack; the other views pass. The cause was not found.
 - The core tree and leaf stage takes 1.905 ns against the restated 1.90 ns budget
   (func_a slow); the total insertion of 2.777 ns is within 3.0 ns.
 - func_b power comes from the rate B stream run, which corrects but does not sweep,
