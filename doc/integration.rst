@@ -140,24 +140,30 @@ clk_cfg drives the configuration tree, and clk_test drives both trees in shift. 
 insertion delays of run route_sixth, from its routed database and extracted
 parasitics (make clock-report), are given below in ns.
 
-======  ======  ==========  ==========  ==========  ===========
-Mode    Corner  Pin         Tree        Min to max  Skew
-======  ======  ==========  ==========  ==========  ===========
-func_a  slow    clk_smp_a   core        1.30, 2.78  0.367
-func_a  slow    clk_cfg     conf        2.28, 2.73  0.205
-func_a  fast    clk_smp_a   core        0.55, 1.26  0.243
-func_a  fast    clk_cfg     conf        0.96, 1.15  0.086
-func_b  slow    clk_smp_b   core        1.30, 2.77  0.367
-func_b  slow    clk_cfg     conf        2.28, 2.73  0.205
-func_b  fast    clk_smp_b   core        0.55, 1.26  0.243
-func_b  fast    clk_cfg     conf        0.96, 1.15  0.086
-shift   slow    clk_test    both        1.29, 2.76  0.367
-shift   fast    clk_test    both        0.55, 1.26  0.243
-======  ======  ==========  ==========  ==========  ===========
+======  =======  ==========  ==========  ==========  ===========
+Mode    Corner   Pin         Tree        Min to max  Skew
+======  =======  ==========  ==========  ==========  ===========
+func_a  slow     clk_smp_a   core        1.30, 2.78  0.367
+func_a  slow     clk_cfg     conf        2.28, 2.73  0.205
+func_a  typical  clk_smp_a   core        0.83, 1.84  0.302
+func_a  typical  clk_cfg     conf        1.43, 1.72  0.129
+func_a  fast     clk_smp_a   core        0.55, 1.26  0.243
+func_a  fast     clk_cfg     conf        0.96, 1.15  0.086
+func_b  slow     clk_smp_b   core        1.30, 2.77  0.367
+func_b  slow     clk_cfg     conf        2.28, 2.73  0.205
+func_b  typical  clk_smp_b   core        0.83, 1.84  0.302
+func_b  typical  clk_cfg     conf        1.43, 1.72  0.129
+func_b  fast     clk_smp_b   core        0.55, 1.26  0.243
+func_b  fast     clk_cfg     conf        0.96, 1.15  0.086
+shift   slow     clk_test    both        1.29, 2.76  0.367
+shift   typical  clk_test    both        0.82, 1.83  0.302
+shift   fast     clk_test    both        0.55, 1.26  0.243
+======  =======  ==========  ==========  ==========  ===========
 
 The lowest insertion delays belong to the SRAM clock pins. The skew is the spread
 of the delay over the registers of a tree, where an SRAM clock pin can only raise its
-late end. The typical corner is not part of the clock report.
+late end. The typical figures come from the same report, on parasitics from
+flow/extract.tcl.
 
 4.2 Port registers
 ------------------
@@ -166,19 +172,22 @@ The delay to the registers that take or drive a port matters most at the chip le
 make port-registers gives its mean and the largest departure from the mean over those
 registers for run route_sixth, in ns, from the routed database and extracted
 parasitics. The registers are those in the fanout of the data inputs and the fanin of
-the data outputs; clock gates are left out. No typical figure is given, as no typical
-SPEF is written.
+the data outputs; clock gates are left out.
 
 ======  =======  ==========  =========  =====  =========
 Mode    Corner   Pin         Registers  Mean   Departure
 ======  =======  ==========  =========  =====  =========
 func_a  slow     clk_smp_a   113        2.499  0.082
+func_a  typical  clk_smp_a   113        1.618  0.063
 func_a  fast     clk_smp_a   113        1.097  0.050
 func_b  slow     clk_smp_b   113        2.493  0.082
+func_b  typical  clk_smp_b   113        1.615  0.063
 func_b  fast     clk_smp_b   113        1.097  0.050
 func_a  slow     clk_cfg     86         2.625  0.103
+func_a  typical  clk_cfg     86         1.658  0.058
 func_a  fast     clk_cfg     86         1.107  0.038
 shift   slow     clk_test    119        2.572  0.162
+shift   typical  clk_test    119        1.641  0.086
 shift   fast     clk_test    119        1.103  0.051
 ======  =======  ==========  =========  =====  =========
 
@@ -319,17 +328,21 @@ tical.gds                             layout with fill, SRAMs included
 tical.lef                             abstract with pins, supply pins and obstructions
 tical.v                               netlist without fill, decap and antenna cells
 tical_physical.v                      netlist with every cell and its supply pins
-tical_slow.spef, tical_fast.spef      parasitics of the slow and fast corners
-tical_slow.sdf, tical_fast.sdf        cell and wire delays of each corner
+tical_<corner>.spef                   parasitics of the slow, typical and fast corners
+tical_<corner>.sdf                    cell and wire delays of each corner
 sdc/tical_<mode>.sdc                  constraints of func_a, func_b and shift
-lib/tical_<mode>_<corner>.lib         timing model of each mode at slow and fast
+lib/tical_<mode>_<corner>.lib         timing model of each mode at each corner
 lib/tical_<mode>_<corner>_early.lib   early view of each model, the min library
 tical_scan.txt                        chains, lengths, order and scan ports
 switch_report.txt                     shortest clk_core phases across rate switches
 ====================================  ===============================================
 
-The parasitics of the slow and fast corners are one extraction of the kit's rule set
-with resistance and capacitance scaled by 1.11 and 0.89. No typical view is written.
+The parasitics of the three corners are one extraction of the kit's rule set with
+resistance and capacitance scaled by 1.11 (slow), 1.00 (typical) and 0.89 (fast).
+The flow writes the slow and fast files, which its stages use; flow/extract.tcl
+writes the typical one from the final database in a session of its own. Given the
+slow corner, it reproduced the flow's slow file of run route_sixth byte for byte
+after the header.
 
 Each timing model is written from the routed block in a session that holds only its
 own corner, because a model written with both corners loaded takes the slow
@@ -375,7 +388,6 @@ Item                           State
 Switch phase                   3.903 ns at the switch output and 3.882 ns at the
                                registers (slow, SDF), against 4.0 ns
 Power of func_b                on the rate B stream run, not on a sweep
-Typical corner views           no typical SPEF, SDF or timing model is written
 DRC and LVS                    clean, with the SRAMs checked as black boxes and
                                density not checked
 =============================  ======================================================

@@ -226,13 +226,23 @@ $(FINAL_DIR)/tical.gds: $(FINAL_DIR)/tical.odb
 
 # Liberty for each mode and corner, and SDF for each corner, one session each
 VIEW_MODES   := func_a func_b shift
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/tical_$(mode)_$(corner).lib))
 
-$(FINAL_DIR)/tical_%.lib: $(FINAL_DIR)/tical.odb
+# flow/finish.tcl writes the slow and fast parasitics, which the stages
+# use. The typical corner's come from the same extraction of the final
+# database in a session of their own (flow/extract.tcl).
+$(FINAL_DIR)/tical_typical.spef: $(FINAL_DIR)/tical.odb flow/extract.tcl flow/tical_corners.tcl
+	$(FLOW_ENV) TICAL_CORNER=typical TICAL_IN_ODB=$< TICAL_OUT_SPEF=$@.tmp \
+	  $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_5_extract_typical.log 2>&1
+	mv $@.tmp $@
+
+$(FINAL_DIR)/tical_%.lib: $(FINAL_DIR)/tical.odb $(FINAL_DIR)/tical_typical.spef
 	$(FLOW_ENV) TICAL_FINAL_DIR=$(FINAL_DIR) \
-	  TICAL_MODE=$(patsubst %_slow,%,$(patsubst %_fast,%,$*)) TICAL_CORNER=$(lastword $(subst _, ,$*)) \
+	  TICAL_MODE=$(patsubst %_slow,%,$(patsubst %_typical,%,$(patsubst %_fast,%,$*))) TICAL_CORNER=$(lastword $(subst _, ,$*)) \
 	  $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_LOGS)/6_3_views_$*.log 2>&1
+
+$(FINAL_DIR)/tical_typical.sdf: $(FINAL_DIR)/tical_typical.spef
 
 $(FINAL_DIR)/tical_%.sdf: $(FINAL_DIR)/tical.odb
 	$(FLOW_ENV) TICAL_FINAL_DIR=$(FINAL_DIR) TICAL_CORNER=$* \
@@ -252,7 +262,8 @@ power-sources: $(FINAL_DIR)/tical.odb
 finish: $(FINAL_DIR)/tical.odb $(FINAL_DIR)/tical.gds
 VIEW_SDFS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/tical_$(corner).sdf)
 
-sdf: $(VIEW_SDFS)
+# The gate-level simulations read the slow and fast delays
+sdf: $(FINAL_DIR)/tical_slow.sdf $(FINAL_DIR)/tical_fast.sdf
 views: finish $(VIEW_LIBS) $(VIEW_SDFS) $(FINAL_DIR)/tical.lef
 
 # Placed timing in every sign-off mode, one corner a session

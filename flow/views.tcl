@@ -3,7 +3,7 @@
 # Timing model of one mode and corner
 # =============================================================================
 
-source $::env(TICAL_ROOT)/flow/tical_common.tcl
+source $::env(TICAL_ROOT)/flow/tical_corners.tcl
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -22,7 +22,7 @@ set out_lib   [env_or TICAL_OUT_LIB $final_dir/tical_${mode}_$corner.lib]
 proc load_block {sdc} {
   global corner in_odb in_spef platform_dir
   set ::clock_tree_built 1
-  tical_read_libraries [list $corner]
+  tical_read_corner_libraries [list $corner]
   read_db $in_odb
   read_sdc $sdc
   source $platform_dir/setRC.tcl

@@ -197,7 +197,8 @@ cycles, RATE_SELECT write to correct output  31          31          31
 ===========================================  ==========  ==========  ===========
 
 make handoff-views then wrote every view with its manifest (19 files, the switch
-report of this run included); with the early views of section 7 it writes 25.
+report of this run included); with the early views and the typical corner of
+section 7 it writes 33.
 
 make power-func-b gave 39.9 mW, and make exit-table the table of
 exit_criteria_route_sixth.rst. make port-registers passed.
@@ -241,6 +242,16 @@ The early views move 380 clock-to-output tables of 95 ports in func_a slow, by u
 arcs 0.3 ns early (setup), on the model with the rst_cfg_n arcs 0.3 ns early (setup
 from the clock edge) and on the early view with the reg_rdata[28] arcs 0.3 ns late
 (hold, +0.3020 ns).
+
+Typical corner, written afterwards on the same layout: flow/extract.tcl gives the
+typical parasitics (factor 1.00 on the kit's rule set); given the slow corner it
+reproduced the flow's tical_slow.spef byte for byte after the header. make
+handoff-views then wrote 33 files (SPEF, SDF, three models and three early views at
+the typical corner added), and make view-check passed at every corner: typical worst
++0.0058 ns in func_a and func_b and +0.0057 ns in shift (reg_wdata[9] hold); the slow
+and fast figures are those above. make clock-report and make port-registers passed
+with the typical corner added, their slow and fast lines unchanged; the typical
+figures are in doc/integration.rst and exit_criteria_route_sixth.rst.
 
 8 Times
 =======

@@ -8,7 +8,10 @@ CLOCK_SPEF_DIR ?= build/flow/final
 CLOCK_OUT      := build/clock_report
 CLOCK_FAULT    := $(CLOCK_OUT)/fault
 CLOCK_MODES    := func_a func_b shift
-CLOCK_CORNERS  := slow fast
+CLOCK_CORNERS  := slow typical fast
+# The flow writes the slow and fast parasitics; the typical ones come from
+# the rule in flow/flow.mk when the report reads the flow's own folder
+CLOCK_TYPICAL  := $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/tical_typical.spef)
 CLOCK_THREADS  := 4
 CLOCK_TIMEOUT  := 1800
 
@@ -40,7 +43,7 @@ endef
 # Every mode at every corner, one corner per session as sign-off reads them.
 # An empty CLOCK_SPEF_DIR selects placement estimates, which the reports
 # state, while a named but missing SPEF fails the run.
-clock-report:
+clock-report: $(CLOCK_TYPICAL)
 	mkdir -p $(CLOCK_OUT)
 	@test -r "$(CLOCK_ODB)" || { echo "clock-report: database $(CLOCK_ODB) is missing"; exit 1; }
 	@failed=0; \
@@ -75,7 +78,7 @@ endef
 
 # Mean clock arrival at the registers of the data ports and the largest
 # departure from it, for each clock pin, mode and corner
-port-registers:
+port-registers: $(CLOCK_TYPICAL)
 	mkdir -p $(CLOCK_OUT)
 	@test -r "$(CLOCK_ODB)" || { echo "port-registers: database $(CLOCK_ODB) is missing"; exit 1; }
 	@failed=0; rm -f $(CLOCK_OUT)/port_registers.txt; \

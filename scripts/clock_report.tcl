@@ -45,7 +45,7 @@ proc fail {reason} {
 
 # The constraints propagate the clocks only when this is set before reading
 set ::clock_tree_built 1
-source $::env(TICAL_ROOT)/flow/tical_common.tcl
+source $::env(TICAL_ROOT)/flow/tical_corners.tcl
 
 # The shared settings ask for 8 threads, reports are held to 4
 set_thread_count 4
@@ -57,7 +57,7 @@ foreach file_name [list $odb $spef] {
   }
 }
 
-tical_load $odb $mode [list $corner]
+tical_load_corners $odb $mode [list $corner]
 if {$spef eq ""} {
   estimate_parasitics -placement
   puts "parasitics: $mode $corner estimate_parasitics -placement, no SPEF given"

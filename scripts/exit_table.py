@@ -13,7 +13,7 @@ import sys
 
 MODES = ("func_a", "func_b", "shift")
 CORNERS = (("slow", "slow_1p08V_125C"), ("typical", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C"))
-CLOCK_CORNERS = ("slow", "fast")
+CLOCK_CORNERS = ("slow", "typical", "fast")
 RAILS = ("VDD", "VSS")
 POWER_MODES = ("func_a", "func_b")
 

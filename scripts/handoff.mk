@@ -12,7 +12,7 @@ HANDOFF_SPEF_DIR ?= $(HANDOFF_FINAL)
 HANDOFF_CHAINS   ?= build/flow/reports/scan_chains.txt
 HANDOFF_SWITCH   ?= build/switch_sim/summary.txt
 HANDOFF_MODES    := func_a func_b shift
-HANDOFF_CORNERS  := slow fast
+HANDOFF_CORNERS  := slow typical fast
 HANDOFF_THREADS  := 4
 HANDOFF_TIMEOUT  := 1800
 
@@ -99,7 +99,8 @@ $(HANDOFF_DIR)/tical_%.sdf: $(HANDOFF_ODB) $(HANDOFF_SPEF_DIR)/tical_%.spef flow
 
 # One mode and corner a session, see flow/views.tcl. The session writes the
 # model and its early view, the min library beside it.
-$(HANDOFF_DIR)/lib/tical_%.lib: $(HANDOFF_ODB) flow/views.tcl $(HANDOFF_SDCS)
+$(HANDOFF_DIR)/lib/tical_%.lib: $(HANDOFF_ODB) flow/views.tcl $(HANDOFF_SDCS) \
+                                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/tical_$(corner).spef)
 	$(call handoff_input,$<)
 	mkdir -p $(@D) $(HANDOFF_LOGS) $(HANDOFF_WORK)/views
 	corner=$(lastword $(subst _, ,$*)); mode=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*); \

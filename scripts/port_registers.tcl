@@ -8,13 +8,13 @@
 # mode and corner, each clock pin's port registers are listed with the mean
 # of their clock arrival and the largest departure from that mean.
 
-source $::env(TICAL_ROOT)/flow/tical_common.tcl
+source $::env(TICAL_ROOT)/flow/tical_corners.tcl
 set_thread_count $::env(TICAL_THREADS)
 
 set mode   $::env(PORT_MODE)
 set corner $::env(PORT_CORNER)
 set ::clock_tree_built 1
-tical_load $::env(PORT_ODB) $mode [list $corner]
+tical_load_corners $::env(PORT_ODB) $mode [list $corner]
 if {$::env(PORT_SPEF) ne ""} {
   read_spef $::env(PORT_SPEF)
 } else {

@@ -68,10 +68,10 @@ foreach {patterns bound} $bound_groups {
 
 proc load_flat {} {
   global mode corner root
-  uplevel #0 [list source $root/flow/tical_common.tcl]
+  uplevel #0 [list source $root/flow/tical_corners.tcl]
   set_thread_count $::env(TICAL_THREADS)
   set ::clock_tree_built 1
-  tical_load $::env(TICAL_IN_ODB) $mode [list $corner]
+  tical_load_corners $::env(TICAL_IN_ODB) $mode [list $corner]
   read_spef $::env(TICAL_IN_SPEF)
 }
 
@@ -86,7 +86,7 @@ proc load_model {} {
   global mode corner root sdc_text lib_text
   set lib_file $::env(TICAL_IN_LIB)
   set work_dir [file dirname $::env(TICAL_OUT_TSV)]
-  set stdcell  [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+  set stdcell  [dict get {slow sg13g2_stdcell_slow_1p08V_125C typical sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 
   set text [read_text $lib_file]
   set lib_text $text

@@ -78,7 +78,7 @@ placed database. CI does not route. The other targets are listed below.
 |---|---|
 | `make place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saving a database in build/flow |
 | `make finish ECO=0` | leaves out the routed repair stage (flow/eco.tcl), which the flow runs by default (runs/eco_routed.rst) |
-| `make views` | Liberty per mode and corner with its early view (the min library), SDF per corner and the abstract LEF of the routed block |
+| `make views` | Liberty per mode and corner (slow, typical, fast) with its early view (the min library), SDF per corner and the abstract LEF of the routed block |
 | `make handoff` | every hand-off view with its manifest in build/handoff, and the check of the Liberty views against flat timing |
 | `make signoff` | the project's own checks beside the whole sign-off run on the routed block (own checks logged in build/own_checks.log) |
 | `make clock-phase` | each clk_core phase from the rise and fall arrivals, every functional mode and corner |
