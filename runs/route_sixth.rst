@@ -293,3 +293,47 @@ The shift run's reset points avoid a record read two cycles before clk_core stop
 where read_load in tical_capture still compares with that read. From an all-ones or
 random start, the unmutated RTL also fails read_hold at 4.3 us in test=shift during
 power-up; the mutation run reads the design without assertions and is not affected.
+
+10 Clean rebuild
+================
+
+A fresh clone of commit ffa83be (tag v1.0) ran ``make signoff THREADS=6`` from an
+empty build folder. The hand-off trials of section 7 and one CI run shared the
+machine meanwhile; the thread count of the run was 6 throughout. It started at 02:08
+and ended at 05:50 (3 h 42 min 13 s):
+
+=====================================  =====  ==========
+Stage                                  End    Duration
+=====================================  =====  ==========
+synthesis to placement                 02:14  6 min
+clock tree and its repair              02:23  9 min
+global route                           02:33  10 min
+detailed route                         03:08  35 min
+routed repair, first round             03:42  34 min
+routed repair, second round            04:23  41 min
+finish, GDS and SDF                    04:25  2 min
+sign-off run (beside the own checks)   04:57  32 min
+own checks, switch-sim last            05:50  85 min
+=====================================  =====  ==========
+
+The repair rounds gave the figures of section 4 (-0.123, +0.076 and +0.111 ns slow
+setup, loads 1, 1 and 0). The final DEF, the netlist and the slow parasitics are
+identical to those of build c (compared without their date lines), and the GDS differs only in the dates of its library
+and cell headers (record by record, 7,180,634 records each). The sign-off run gave
+SIGNOFF PASS with 29 checks passing and the same 127 figures in report.json as
+build c's (only the RTL simulation's run time differs). check-floorplan,
+clock-report, reset-sim and scan-sim passed; clock-phase and switch-sim failed with
+the same figures as section 6 (the switch summary and the clock report equal build
+c's), so make signoff exits with status 2, as it does on those two open items.
+
+The clone was then pulled to commit 356242a, whose changes touch no stage input (the
+stamps held, and no stage ran again), and ran ``make handoff view-check-fault
+clock-report port-registers`` in 8 min 35 s: 33 views with a manifest naming commit
+356242a and no changed file, the view check passing at every mode and corner (worst
++0.0102 ns), the three planted views failing as they must, and the clock report and
+port registers passing at the three corners.
+make power-func-b and make exit-table in the same folder then gave the table of
+exit_criteria_route_sixth.rst line for line (66.55 mW in func_a, 39.88 mW in func_b).
+``signoff run signoff/tical.toml --release -j 5`` on the rebuilt layout at commit
+356242a gave SIGNOFF PASS, 29 checks passed; not applicable: lock (no locked limits
+beside the clone; CI compares them), frozen, rebuilt, levels, faults (21 min).

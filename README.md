@@ -133,16 +133,33 @@ Release 1.0 is the layout of run route_sixth. `signoff run signoff/tical.toml
 clone had no locked limits beside it; CI compares them), frozen, rebuilt, levels,
 faults (runs/route_sixth.rst, section 5).
 
-The layout was built from fresh clones at 6 threads. A clone of commit cc8309c ran
-make signoff from an empty build folder through synthesis, placement, the clock tree,
-global and detailed routing (65 minutes, one stop and resume at the start of detailed
-routing). A clone of commit 6d6afdb, which changed only the routed repair stage and
-the flow's make rules, took those databases and ran make signoff from the routed
-repair to the end: the two repair rounds (72 minutes), finish and SDF, the own checks
-and the sign-off run, which passed, in 2 h 30 min. That make signoff exits with an
-error on the open clock-phase and switch-sim items. make handoff-views and make
-view-check then ran on the same layout. No single make signoff ran from one empty build folder of the
-last commit to the end.
+The layout was first built from two fresh clones at 6 threads (commit cc8309c through
+detailed routing, commit 6d6afdb from the routed repair on; runs/route_sixth.rst).
+
+Clean rebuild: a fresh clone of the release commit ffa83be (tag v1.0) ran `make
+signoff THREADS=6` from an empty build folder in 3 h 42 min (runs/route_sixth.rst,
+section 10). It rebuilt the same layout (DEF, netlist and parasitics identical to
+run route_sixth's, GDS equal apart from header dates), its sign-off run gave SIGNOFF
+PASS with the same 127 figures, and its own checks gave the same results, so make
+signoff exits with status 2 on the two open items, clock-phase and switch-sim. The
+figures above therefore hold for the release commit. Results depend on the thread
+count: the flow's figures are those of 6 threads.
+
+Release 1.0.1 (commit 356242a and the records after it, tag v1.0.1) keeps that layout
+and adds to the hand-off views an early view beside each timing model and the typical
+corner. In the same build folder, pulled to 356242a without any stage running again,
+make handoff wrote 33 views with their manifest and the view check passed at every
+mode and corner, the worst port within 10.2 ps; `signoff run signoff/tical.toml
+--release` on that folder gave SIGNOFF PASS, 29 checks passed, with the same items not
+applicable as above.
+
+### Release notes, 1.0.1
+
+- Each timing model comes with an early view, the min library, which carries the
+  earliest clock-to-output path; the model alone read reg_rdata hold up to 31 ps
+  optimistic (doc/integration.rst, section on the views).
+- SPEF, SDF, timing models and early views are written at the typical corner too,
+  and the clock report and port register report cover it.
 
 ### Release notes, 1.0
 
