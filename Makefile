@@ -21,6 +21,7 @@ include scripts/clock_checks.mk
 include scripts/switch_sim.mk
 include scripts/netlist_sim.mk
 include scripts/handoff.mk
+include scripts/assertion_fault.mk
 
 # ------------------------------------------------------------------------------
 # Function checks

@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=stream_a",
-      "+test=stream_b",
+      "+test=stream_sweep_b",
       "+test=workload",
       "+test=registers",
       "+test=sums",

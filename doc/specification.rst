@@ -495,8 +495,21 @@ output margin of section 7.2 falls from 0.53 ns to 0.11 ns, and sign-off times t
 outputs from the measured tree.
 
 Skew is at most 0.6 ns within each tree, and in shift mode also across both trees, so
-the configuration tree's root is delayed to match the core tree. SRAM clock pins may
-be early.
+the configuration tree's root is delayed to match the core tree. Every sink counts at
+both ends of the skew, flops and SRAM clock pins alike.
+
+The tree builder hangs the SRAMs beside the clock gates, about 1.2 ns ahead of the
+registers at the slow corner. Each SRAM clock pin therefore gets a chain of buf_2 in
+front of it. The SRAMs are held at the early end of the window, because every step
+later costs hold delay on each of their inputs (the address and data hold times of the
+SRAMs are 0.85 and 0.91 ns at the slow corner).
+
+The clk_core duty cycle is kept by the choice of cells. A buf_4 that drives a small
+load delays the rising edge about 24 ps more than the falling edge at the slow corner,
+while a buf_2 differs by about 3 ps and a buf_16 by about -7 ps. Every balance cell is
+therefore a buf_2. The first trunk stage, which the switch's NAND3 drives, and the root
+of the register tree outside the clock gates are buf_4, which shorten the high phase
+and so cancel the stretch of the NAND3 and of the clock gates.
 
 The trees are built in the order below, because the tree builder skips a net that a
 buffer already drives and balances the trees behind the clock gates only coarsely.
@@ -504,17 +517,22 @@ buffer already drives and balances the trees behind the clock gates only coarsel
 1. The gates of both switches are fixed beside the clock pins before placement.
 2. The tree builder runs on the two switch outputs and on every clock gate output,
    with clusters of eight sinks at most.
-3. The trunk is inserted on the wire from each switch to its tree root, one buf_16
-   beside the switch and one every 400 um after it, north first and then east.
-4. The configuration tree is delayed at its tap until its mean register arrival is
+3. The trunk is inserted on the wire from each switch to its tree root, one buffer
+   beside the switch and one buf_16 every 400 um after it, north first and then east.
+   The first core trunk stage is a buf_4, and the first configuration stage a buf_16.
+4. The root of the core register tree becomes a buf_4.
+5. The configuration tree is delayed at its tap until its mean register arrival is
    within 0.1 ns of the core tree's.
-5. A tree buffer with more than eight sinks is copied beside each further group of
+6. A tree buffer with more than eight sinks is copied beside each further group of
    eight sinks, on the same input net, so that its branch gains no level.
-6. Every leaf net whose registers arrive more than 0.30 ns before the latest register
-   of either tree gets a buffer in front of those registers, one a round, until every
-   register lies inside that window.
-7. After global routing the leaves are balanced again to the same window on the
-   global-route parasitics, because the routed wires spread the arrivals that step 6
+7. Each SRAM clock pin gets a buf_2 in front of it, one a round, until it lies within
+   0.35 ns of the latest register.
+8. Every leaf net whose registers arrive more than 0.30 ns before the latest sink of
+   either tree gets a buf_2 in front of those registers, one a round, until every
+   register lies inside that window. An SRAM clock pin gets one only when it lies
+   more than 0.40 ns before the latest sink.
+9. After global routing the leaves are balanced again to the same windows on the
+   global-route parasitics, because the routed wires spread the arrivals that step 8
    balanced on placement estimates by up to 0.72 ns.
 
 7.2 Paths

@@ -46,24 +46,6 @@ proc sink_centre {net} {
   return [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}] $weight]
 }
 
-# A point inside a macro or its halo is moved to the nearer of the free
-# rows above or below it, so that legalization moves the buffer only a little.
-proc clear_of_macros {x y} {
-  global macro_halo dbu
-  set halo [expr {int($macro_halo * $dbu)}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-    set y [expr {($y - $y0) < ($y1 - $y) ? $y0 - $dbu : $y1 + $dbu}]
-  }
-  return [list $x $y]
-}
-
 # -----------------------------------------------------------------------------
 # Gated branches
 # -----------------------------------------------------------------------------
@@ -106,7 +88,7 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
 # tree's root, near the centre of the sinks. The chain runs north first
 # and then east, so that it climbs beside the clock corner and enters the
 # band of its sinks from the west.
-proc build_trunk {switch name} {
+proc build_trunk {switch name {first_buffer ""}} {
   global dbu trunk_buffer trunk_step
   set block [ord::get_db_block]
   set net [root_net $switch]
@@ -147,8 +129,9 @@ proc build_trunk {switch name} {
       set x [expr {$x0 + ($xc > $x0 ? 1 : -1) * ($along - $north)}]
       set y $yc
     }
-    lassign [clear_of_macros $x $y] x y
-    set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+    lassign [tical_clear_of_macros $x $y] x y
+    set cell [expr {$index == 1 && $first_buffer ne "" ? $first_buffer : $trunk_buffer}]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name ${name}_trunk -net_name ${name}_trunk_net]
     lappend buffers [$block findInst [get_full_name $buffer]]
@@ -161,11 +144,27 @@ set trunk_step      400.0
 set conf_delay_cell sg13g2_dlygate4sd3_1
 set conf_step_cell  sg13g2_buf_2
 
-lassign [build_trunk u_clocks.u_core_switch clk_core] core_tap core_trunk
+# The switch's NAND3 drives the first core trunk stage with a slow falling
+# edge. A buf_16 there stretches the high phase by about 55 ps at the slow
+# corner, and a buf_4, a much smaller load, by little.
+lassign [build_trunk u_clocks.u_core_switch clk_core $clock_trunk_first_cell] core_tap core_trunk
 lassign [build_trunk u_clocks.u_conf_switch clk_conf] conf_tap conf_trunk
 
 # Long wires left inside the trees are buffered once the trunks stand
 repair_clock_nets
+
+# The registers outside the clock gates miss the gate's own shortening of
+# the high phase (about 40 ps at the slow corner). A smaller root of their
+# tree shortens it in the same way.
+set regs_root ""
+foreach iterm [[$block findNet clk_core_regs] getITerms] {
+  if {[$iterm isOutputSignal]} { set regs_root [$iterm getInst] }
+}
+if {$regs_root eq "" || ![string match sg13g2_buf_* [[$regs_root getMaster] getName]]} {
+  error "cts: clk_core_regs is not driven by a buffer"
+}
+puts "cts: [$regs_root getName] [[$regs_root getMaster] getName] to $clock_regs_root_cell"
+replace_cell [get_cells [$regs_root getName]] $clock_regs_root_cell
 
 # -----------------------------------------------------------------------------
 # Configuration tree delay
@@ -243,6 +242,38 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock delay
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs the SRAMs beside the clock gates, about a
+# nanosecond ahead of the registers, and the skew counts every sink. Each
+# SRAM clock pin gets buffers in front of it, one a round, until it lies
+# within sram_clock_gap of the latest register. The leaf balance below
+# takes the rest.
+estimate_parasitics -placement
+for {set round 0} {$round < 24} {incr round} {
+  set latest 0.0
+  dict for {net sinks} [tical_leaf_arrivals] {
+    foreach sink $sinks { set latest [expr {max($latest, [lindex $sink 1])}] }
+  }
+  set early {}
+  set earliest $latest
+  foreach pin [tical_sram_clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    if {$arrival < $latest - $sram_clock_gap} { lappend early $pin }
+  }
+  puts [format "cts: SRAM round %d, earliest SRAM clock %.3f ns, latest sink %.3f ns, %d SRAMs early" \
+    $round $earliest $latest [llength $early]]
+  if {![llength $early]} break
+  foreach pin $early {
+    insert_buffer -buffer_cell $sram_clock_cell -load_pins $pin -location [pins_centre [list $pin]] \
+      -buffer_name clk_sram_delay -net_name clk_sram_delay_net
+  }
+  estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Leaf balance

@@ -43,10 +43,12 @@ STAMP_eco       = $(FLOW_STAMPS)/route.sha flow/eco.tcl
 STAMP_eco_second = $(FLOW_STAMPS)/eco.sha flow/eco.tcl
 STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
 
+# The own checks run as parallel sub-makes that each recompute the stamps,
+# so every shell writes its own temporary file and the rename is atomic.
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(STAMP_$*) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha
 $(FLOW_STAMPS)/scan.sha: $(FLOW_STAMPS)/floorplan.sha

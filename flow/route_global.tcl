@@ -81,7 +81,13 @@ report_worst_slack -max
 repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt
+
+# The incremental route of this last round ended with congestion once, on a
+# design that routed in full without overflow. It is then routed in full.
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt} message]} {
+  puts "grt: incremental route failed ($message), global route in full"
+  global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion_full.rpt -verbose
+}
 check_placement -verbose
 global_connect
 

@@ -35,7 +35,29 @@ proc tical_remove_rebuffer_chains {{parasitics -placement}} {
 # Clock leaf balance
 # -----------------------------------------------------------------------------
 
-# Without a location a new buffer lands far from its loads
+# A point inside a macro or its halo is moved to the nearer of the free
+# rows above or below it, so that legalization moves the buffer only a little
+proc tical_clear_of_macros {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {int($macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set y [expr {($y - $y0) < ($y1 - $y) ? $y0 - $dbu : $y1 + $dbu}]
+  }
+  return [list $x $y]
+}
+
+# Without a location a new buffer lands far from its loads. An SRAM's
+# origin lies far from its clock pin, so a macro pin counts at its own
+# shape, moved clear of the macro.
 proc pins_centre {pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -46,7 +68,13 @@ proc pins_centre {pins} {
     set name [get_name [get_cells -of_objects $pin]]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $name]] }
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lassign [tical_clear_of_macros [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    } else {
+      lassign [$inst getLocation] x y
+    }
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr count
@@ -54,29 +82,46 @@ proc pins_centre {pins} {
   return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
 
-# Registers of both trees by leaf net, without the switches' own flops,
-# their run synchronizers and the clock gates
+# Clock pins of the SRAMs
+proc tical_sram_clock_pins {} {
+  set pins {}
+  foreach cell [get_cells -quiet *] {
+    if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "A_CLK"} { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { error "clock: no SRAM clock pins" }
+  return $pins
+}
+
+# Registers and SRAMs of both trees by leaf net, without the switches' own
+# flops, their run synchronizers and the clock gates
 proc tical_leaf_arrivals {} {
   set leaves [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
+  foreach pin [concat [get_pins -hierarchical */CLK] [tical_sram_clock_pins]] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
     if {[get_name [lindex $clocks 0]] ni {clk_smp_a clk_cfg}} continue
     set inst [get_name [get_cells -of_objects $pin]]
     if {[string match u_clocks.u_co*_switch.* $inst] || [string match u_clocks.u_run_*_sync.* $inst]} continue
     if {[string match sg13g2_*lgcp* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} continue
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [get_property $pin arrival_max_rise]]
+    set sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] \
+      [list $pin [get_property $pin arrival_max_rise] $sram]
   }
   return $leaves
 }
 
 # A leaf net whose registers are clocked more than window before the latest
-# register gets a buffer in front of those loads, one a round, until every
+# sink gets a buffer in front of those loads, one a round, until every
 # register of both trees lies inside the window. Only the early registers
 # move behind the buffer, so that a net that also feeds the tree below it is
-# not delayed as a whole.
+# not delayed as a whole. SRAM clock pins are held to a wider window, at
+# its early end, because every step later costs hold delay on each of their
+# inputs.
 proc tical_balance_leaves {window parasitics} {
-  set balance_cell sg13g2_buf_4
+  global clock_balance_cell sram_clock_window
   for {set round 0} {$round < 8} {incr round} {
     set leaves [tical_leaf_arrivals]
     set latest 0.0
@@ -88,20 +133,22 @@ proc tical_balance_leaves {window parasitics} {
       }
     }
     set floor [expr {$latest - $window}]
+    set sram_floor [expr {$latest - $sram_clock_window}]
     set early [dict create]
     dict for {net sinks} $leaves {
       foreach sink $sinks {
-        if {[lindex $sink 1] < $floor} { dict lappend early $net [lindex $sink 0] }
+        lassign $sink pin arrival sram
+        if {$arrival < ($sram ? $sram_floor : $floor)} { dict lappend early $net $pin }
       }
     }
-    puts [format "balance: round %d, registers from %.3f to %.3f ns, %d leaf nets before %.3f ns" \
+    puts [format "balance: round %d, sinks from %.3f to %.3f ns, %d leaf nets before %.3f ns" \
       $round $earliest $latest [dict size $early] $floor]
     if {![dict size $early]} break
 
     dict for {net pins} $early {
       foreach cluster [pins_clusters $pins] {
         set net_option [expr {[llength $cluster] > 1 ? [list -net $net] : {}}]
-        insert_buffer -buffer_cell $balance_cell {*}$net_option -load_pins $cluster \
+        insert_buffer -buffer_cell $clock_balance_cell {*}$net_option -load_pins $cluster \
           -location [pins_centre $cluster] -buffer_name clk_balance -net_name clk_balance_net
       }
     }

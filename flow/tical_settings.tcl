@@ -91,6 +91,19 @@ set route_skew_window       0.30
 set balance_cluster_um      80.0
 set clock_slew_limit_slow   0.200
 
+# Cells that keep the clock's rise and fall delays alike, for the clk_core
+# duty cycle. A buf_4 driving another small cell delays the rising edge about
+# 24 ps more than the falling one at the slow corner, a buf_2 about 3 ps.
+set clock_balance_cell      sg13g2_buf_2
+set clock_trunk_first_cell  sg13g2_buf_4
+set clock_regs_root_cell    sg13g2_buf_4
+
+# SRAM clock pins are delayed to within the gap below the latest register,
+# and held within the window after that
+set sram_clock_cell         sg13g2_buf_2
+set sram_clock_gap          0.35
+set sram_clock_window       0.40
+
 # -----------------------------------------------------------------------------
 # Global route repair
 # -----------------------------------------------------------------------------

@@ -358,19 +358,26 @@ module tical_capture (
   // The record read is constrained as a two-cycle path. These checks hold it:
   // an SRAM sees no access in the cycle after a read, and its read register
   // loads two cycles after that read and at no other time.
+
+  // cycle_count counts clk edges since the core reset, and no check takes a
+  // $past sample from further back, because the reset can pulse while clk is
+  // stopped and disable iff then never sees it. In scan shift the read
+  // registers load on every edge, since their clock gates are held open.
   for (genvar lane = 0; lane < 4; lane++) begin : read_check
     for (genvar half = 0; half < 2; half++) begin : half_check
       read_gap : assert property (@(posedge clk) disable iff (!rst_n)
-        !($past(record_read[lane][half]) && record_enable[lane][half]))
+        !((cycle_count >= 32'd1) && $past(record_read[lane][half]) && record_enable[lane][half]))
         else $error("record SRAM %0d_%0d accessed in the cycle after a read", lane, half);
 
       read_load : assert property (@(posedge clk) disable iff (!rst_n)
-        (lane_load[lane] && (settle_half == half)) == $past(record_read[lane][half], 2))
+        (lane_load[lane] && (settle_half == half))
+          == ((cycle_count >= 32'd2) && $past(record_read[lane][half], 2)))
         else $error("read register %0d not loaded two cycles after SRAM %0d_%0d", lane, lane, half);
     end
 
     read_hold : assert property (@(posedge clk) disable iff (!rst_n)
-      (lane_data[lane] == $past(lane_data[lane])) || $past(|record_read[lane], 3))
+      (cycle_count == 32'd0) || (lane_data[lane] == $past(lane_data[lane])) || $past(scan_enable)
+        || ((cycle_count >= 32'd3) && $past(|record_read[lane], 3)))
       else $error("read register %0d changed without a read", lane);
   end
 

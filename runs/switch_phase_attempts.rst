@@ -88,7 +88,8 @@ short phase became the high phase behind the gates and balance chains.
 -----------------------------
 
 With both trims the register range is -63..+2 ps at the slow corner and -22..+1 ps at
-the fast corner, the best figure found. This is the content of flow/clock_duty.tcl.
+the fast corner, the best figure found. The clock-tree stage (flow/cts.tcl) has built
+these trims into the tree since release 1.1 (runs/route_seventh.rst).
 The range now sits below zero, and the next steps that the library offers overshoot:
 a buf_8 as the first trunk stage moves every register by about +85 ps (slow), a buf_4
 as the second by about -45 ps, and the register tree root at buf_8 or buf_16 raises
@@ -172,7 +173,8 @@ duty cycle at the pin, to be met by any tree of this kind.
 ==========
 
 The edited databases were not routed or extracted, and the skew, hold and setup
-figures after the trims were not checked. flow/clock_duty.tcl has not run in the flow.
+figures after the trims were not checked here. The trims were not in the flow until
+release 1.1.
 The global-route stage balances the leaves again with buf_4, which the script does not
 see when it is sourced at the end of the clock-tree stage, so the balance cells added
 there keep their larger shortening of the high phase. The typical corner was not

@@ -5,7 +5,7 @@
 
 CLOCK_ODB      ?= build/flow/final/tical.odb
 CLOCK_SPEF_DIR ?= build/flow/final
-CLOCK_OUT      := build/clock_report
+CLOCK_OUT      ?= build/clock_report
 CLOCK_FAULT    := $(CLOCK_OUT)/fault
 CLOCK_MODES    := func_a func_b shift
 CLOCK_CORNERS  := slow typical fast
@@ -29,7 +29,7 @@ CLOCK_OPENROAD = timeout $(CLOCK_TIMEOUT) openroad -threads $(CLOCK_THREADS) -no
 # run passes only with exit status 0, a final "clock: PASS" and no timer
 # warning, so a crash, a time-out or a misnamed constraint fails it.
 define clock_run
-$(CLOCK_ENV) CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) \
+$(CLOCK_ENV) TICAL_THREADS=$(CLOCK_THREADS) CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) \
   $(CLOCK_OPENROAD) scripts/clock_report.tcl > $(5) 2>&1; \
 status=$$?; \
 final=$$(grep "^clock: \(PASS\|FAIL\)" $(5) | tail -1); \
@@ -108,14 +108,22 @@ port-registers-fault:
 # Planted faults
 # -----------------------------------------------------------------------------
 
-# The check must fail on three copies of the design in func_a at the slow
-# corner, each planted at the latest core sink of a clean run:
+# The check must fail on four copies of the design in func_a at the slow
+# corner. The first two are planted at the latest core sink of a clean run:
 #   clock_delay_chain.odb    eight sg13g2_dlygate4sd3_1 ahead of that leaf
 #   clock_leaf_off_tree.odb  that leaf moved to an undriven net
+#   clock_early_sram.odb     CLOCK_SRAM_PIN moved to the net below the trunk
 #   clock_missing_net.spef   the slow SPEF without the configuration root net
-# The two databases are timed on placement estimates, because the routed SPEF
+# The databases are timed on placement estimates, because the routed SPEF
 # does not describe their new nets. The SPEF case runs only when
 # CLOCK_SPEF_DIR is set, since the report reads no SPEF otherwise.
+# A layout whose clean run already fails on core skew would fail the early
+# SRAM case without the plant. That case therefore passes only when the
+# report names the planted pin as the earliest sink and at the low end of
+# the failing core skew, and the skew rises by CLOCK_SRAM_RISE ns at least
+# over the clean run.
+CLOCK_SRAM_PIN  := u_fit.u_table_cos.u_sram/A_CLK
+CLOCK_SRAM_RISE := 0.1
 clock-report-fault:
 	mkdir -p $(CLOCK_FAULT)
 	@test -r "$(CLOCK_ODB)" || { echo "clock-report-fault: database $(CLOCK_ODB) is missing"; exit 1; }
@@ -151,6 +159,26 @@ clock-report-fault:
 	  *) echo "clock-report-fault: the check did not fail on the leaf off the tree"; exit 1;; esac; \
 	grep -qxF "clock: unclocked $$leaf" $(CLOCK_FAULT)/leaf_off_tree.txt \
 	  || { echo "clock-report-fault: the moved leaf is not named"; exit 1; }; \
+	\
+	sram='$(CLOCK_SRAM_PIN)'; \
+	clean_skew=$$(grep "^clock: func_a slow core " $(CLOCK_FAULT)/clean.txt | sed -n 's/.* skew_ns=\([^ ]*\).*/\1/p'); \
+	$(CLOCK_ENV) TICAL_IN_ODB=$(CLOCK_ODB) TICAL_OUT_ODB=$(CLOCK_FAULT)/clock_early_sram.odb CLOCK_FAULT_PIN="$$sram" \
+	  $(CLOCK_OPENROAD) tests/cases/clock_early_sram.tcl > $(CLOCK_FAULT)/plant_early_sram.log 2>&1 \
+	  || { echo "clock-report-fault: SRAM clock pin not moved"; exit 1; }; \
+	grep "^plant: .* moved from " $(CLOCK_FAULT)/plant_early_sram.log; \
+	$(call clock_run,$(CLOCK_FAULT)/clock_early_sram.odb,,func_a,slow,$(CLOCK_FAULT)/early_sram.txt); \
+	echo "early SRAM: $$verdict"; \
+	line=$$(grep "^clock: func_a slow core " $(CLOCK_FAULT)/early_sram.txt); \
+	earliest=$$(echo "$$line" | sed -n 's/.* earliest=\([^ ]*\).*/\1/p'); \
+	fault_skew=$$(echo "$$line" | sed -n 's/.* skew_ns=\([^ ]*\).*/\1/p'); \
+	case "$$verdict" in "FAIL "*"core skew "*" from $$sram to "*) ;; \
+	  *) echo "clock-report-fault: the check did not fail on core skew from $$sram"; exit 1;; esac; \
+	[ "$$earliest" = "$$sram" ] \
+	  || { echo "clock-report-fault: the earliest core sink is $$earliest, not $$sram"; exit 1; }; \
+	awk -v clean="$$clean_skew" -v fault="$$fault_skew" -v rise=$(CLOCK_SRAM_RISE) \
+	  'BEGIN { exit !(clean != "" && fault != "" && fault - clean >= rise) }' \
+	  || { echo "clock-report-fault: core skew went from $$clean_skew to $$fault_skew ns only"; exit 1; }; \
+	echo "early SRAM: core skew $$clean_skew -> $$fault_skew ns, earliest sink $$sram"; \
 	\
 	if [ -z "$(CLOCK_SPEF_DIR)" ]; then \
 	  echo "missing net: not run, CLOCK_SPEF_DIR is empty and the report reads no SPEF"; \

@@ -47,8 +47,12 @@ proc fail {reason} {
 set ::clock_tree_built 1
 source $::env(TICAL_ROOT)/flow/tical_corners.tcl
 
-# The shared settings ask for 8 threads, reports are held to 4
-set_thread_count 4
+# The shared settings ask for 8 threads, reports are held to 4 at most
+set threads 4
+if {[info exists ::env(TICAL_THREADS)]} {
+  set threads [expr {min(4, $::env(TICAL_THREADS))}]
+}
+set_thread_count $threads
 
 foreach file_name [list $odb $spef] {
   if {$file_name ne "" && ![file readable $file_name]} {
@@ -253,29 +257,36 @@ proc keep {figures_name key value pin min_max} {
   }
 }
 
-# Flops set both ends of the skew. SRAM clock pins may be early, so they
-# only raise the late end, while they count fully for insertion delay.
+# Every sink of a tree, flop or SRAM clock pin, counts at both ends of the
+# skew, once over the late arrivals and once over the early ones
 proc spread {sink_list} {
   set figures [dict create flops 0 srams 0]
   foreach sink $sink_list {
     lassign $sink pin kind late early
     dict incr figures ${kind}s
     keep figures insertion_max $late  $pin max
-    keep figures insertion_min $early $pin min
+    keep figures late_min      $late  $pin min
     keep figures early_max     $early $pin max
+    keep figures insertion_min $early $pin min
     keep figures ${kind}_max   $late  $pin max
     keep figures ${kind}_min   $early $pin min
-    if {$kind eq "flop"} {
-      keep figures late_min  $late  $pin min
-      keep figures early_min $early $pin min
-    }
   }
   if {[dict get $figures flops] == 0} {
     return $figures
   }
-  dict set figures skew_late  [expr {[dict get $figures insertion_max] - [dict get $figures late_min]}]
-  dict set figures skew_early [expr {[dict get $figures early_max] - [dict get $figures early_min]}]
-  dict set figures skew [expr {max([dict get $figures skew_late], [dict get $figures skew_early])}]
+  set skew_late  [expr {[dict get $figures insertion_max] - [dict get $figures late_min]}]
+  set skew_early [expr {[dict get $figures early_max] - [dict get $figures insertion_min]}]
+  dict set figures skew_late  $skew_late
+  dict set figures skew_early $skew_early
+  if {$skew_late >= $skew_early} {
+    dict set figures skew      $skew_late
+    dict set figures skew_from [dict get $figures late_min_pin]
+    dict set figures skew_to   [dict get $figures insertion_max_pin]
+  } else {
+    dict set figures skew      $skew_early
+    dict set figures skew_from [dict get $figures insertion_min_pin]
+    dict set figures skew_to   [dict get $figures early_max_pin]
+  }
   return $figures
 }
 
@@ -295,7 +306,8 @@ proc report_spread {label figures} {
     flops [dict get $figures flops] srams [dict get $figures srams] \
     flop_max_ns [figure $figures flop_max] flop_min_ns [figure $figures flop_min] \
     sram_max_ns [figure $figures sram_max] sram_min_ns [figure $figures sram_min] \
-    latest [dict get $figures insertion_max_pin] earliest_flop [dict get $figures late_min_pin]]
+    latest [dict get $figures insertion_max_pin] earliest [dict get $figures insertion_min_pin] \
+    earliest_flop [dict get $figures flop_min_pin]]
   set line "clock: $mode $corner $label"
   foreach {key value} $fields {
     append line " $key=$value"
@@ -310,7 +322,8 @@ proc check_limits {label figures {insertion 1}} {
       [dict get $figures insertion_max] $insertion_limit [dict get $figures insertion_max_pin]]
   }
   if {[dict get $figures skew] > $skew_limit} {
-    fail [format "%s skew %.3f ns over %.1f ns" $label [dict get $figures skew] $skew_limit]
+    fail [format "%s skew %.3f ns over %.1f ns from %s to %s" $label [dict get $figures skew] \
+      $skew_limit [dict get $figures skew_from] [dict get $figures skew_to]]
   }
 }
 

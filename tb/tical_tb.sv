@@ -647,8 +647,18 @@ module tical_tb;
 
   always @(negedge rst_cfg_n) control_value = '0;
 
+  // The resets stay released for 201 ns, so that every reset synchronizer
+  // passes its released state and the power-up reset is a falling edge on
+  // each domain reset from any start state. The clk_conf synchronizers are
+  // the last to release, at 146 ns. The wait is 1 ns plus a common multiple
+  // of the clock periods, and the seed is applied again at the reset, so the
+  // runs see the clock phases and random values that a reset at 1 ns gives.
+  // Assertions are off until the reset has cleared the core, because clk_core
+  // runs on the start state until the switch stops it.
   task automatic power_up();
-    #1;
+    $assertoff;
+    #201;
+    void'($urandom(seed));
     rst_cfg_n  = 1'b0;
     rst_core_n = 1'b0;
     clear_core_model();
@@ -656,6 +666,7 @@ module tical_tb;
     control_value = '0;
     #150;
     armed = 1'b1;
+    $asserton;
     #100;
     rst_cfg_n  = 1'b1;
     #7;
@@ -894,8 +905,8 @@ module tical_tb;
   // Each run is its own process so that no single coroutine grows too
   // large for the C++ compiler.
   bit    started = 1'b0;
-  string known [11] = '{"stream_a", "stream_b", "workload", "registers", "sums", "reset_core", "reset_cfg",
-                        "reset_min", "rate_switch", "collisions", "shift"};
+  string known [12] = '{"stream_a", "stream_b", "stream_sweep_b", "workload", "registers", "sums", "reset_core",
+                        "reset_cfg", "reset_min", "rate_switch", "collisions", "shift"};
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -911,16 +922,17 @@ module tical_tb;
     started = 1'b1;
   end
 
-  initial begin wait (started); if (test_name == "stream_a")    begin run_stream(1'b0);  finish_run(); end end
-  initial begin wait (started); if (test_name == "stream_b")    begin run_stream(1'b1);  finish_run(); end end
-  initial begin wait (started); if (test_name == "workload")    begin run_workload();    finish_run(); end end
-  initial begin wait (started); if (test_name == "registers")   begin run_registers();   finish_run(); end end
-  initial begin wait (started); if (test_name == "sums")        begin run_sums();        finish_run(); end end
-  initial begin wait (started); if (test_name == "reset_core")  begin run_reset_core();  finish_run(); end end
-  initial begin wait (started); if (test_name == "reset_cfg")   begin run_reset_cfg();   finish_run(); end end
-  initial begin wait (started); if (test_name == "reset_min")   begin run_reset_min();   finish_run(); end end
-  initial begin wait (started); if (test_name == "rate_switch") begin run_rate_switch(); finish_run(); end end
-  initial begin wait (started); if (test_name == "collisions")  begin run_collisions();  finish_run(); end end
-  initial begin wait (started); if (test_name == "shift")       begin run_shift();       finish_run(); end end
+  initial begin wait (started); if (test_name == "stream_a")       begin run_stream(1'b0);     finish_run(); end end
+  initial begin wait (started); if (test_name == "stream_b")       begin run_stream(1'b1);     finish_run(); end end
+  initial begin wait (started); if (test_name == "stream_sweep_b") begin run_stream_sweep_b(); finish_run(); end end
+  initial begin wait (started); if (test_name == "workload")       begin run_workload();       finish_run(); end end
+  initial begin wait (started); if (test_name == "registers")      begin run_registers();      finish_run(); end end
+  initial begin wait (started); if (test_name == "sums")           begin run_sums();           finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_core")     begin run_reset_core();     finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_cfg")      begin run_reset_cfg();      finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_min")      begin run_reset_min();      finish_run(); end end
+  initial begin wait (started); if (test_name == "rate_switch")    begin run_rate_switch();    finish_run(); end end
+  initial begin wait (started); if (test_name == "collisions")     begin run_collisions();     finish_run(); end end
+  initial begin wait (started); if (test_name == "shift")          begin run_shift();          finish_run(); end end
 
 endmodule

@@ -354,6 +354,138 @@
   endtask
 
   // ===========================================================================
+  // stream_sweep_b
+  // ===========================================================================
+
+  // func_b power is taken in this window (signoff/tical_power_func_b.toml).
+  // The run fails when the sweep no longer spans it, so that the power is
+  // never taken outside the sweep.
+  localparam real PowerFromNs = 220000.0;
+  localparam real PowerToNs   = 420000.0;
+
+  task automatic run_stream_sweep_b();
+    int          start;
+    int          request;
+    int          delay;
+    int          first;
+    bit          aligned;
+    logic [31:0] stamp;
+    longint      ack_count;
+    longint      sweep_cycles;
+    real         sweep_from;
+    logic [39:0] value;
+    bit          sign_ok;
+
+    // every check of stream_b first
+    run_stream(1'b1);
+    run_limit_ns = 800000.0;
+    load_golden();
+
+    // sustained correction at rate B
+    stream_mode = ModeRandom;
+    ovr_percent = 2;
+    write_coefficients(random_coefficients());
+    apply_coefficients();
+    wait_apply_idle();
+    enable_correction(1'b1);
+
+    write_tables();
+    write_fit_parameters();
+    reg_write(AddrCommand, CmdClearSums);
+    model_clear_sums();
+
+    // calibration capture for the command delay
+    host_grid();
+    reg_write(AddrCommand, CmdCapture);
+    request = host_req_index;
+    wait_core_flag(CaptureDone, "CAPTURE_DONE at rate B");
+    reg_write(AddrCoreStatus, CaptureDone);
+    locate_record(start);
+    if (start < 0) return;
+    check_timestamp(start);
+    delay = start - request;
+
+    // golden capture, repeated if it started elsewhere
+    aligned = 1'b0;
+    for (int attempt = 0; attempt < 3 && !aligned; attempt++) begin
+      host_grid();
+      golden_start = stream_index + delay;
+      stream_mode  = ModeGolden;
+      reg_write(AddrCommand, CmdCapture);
+      request = host_req_index;
+      wait_core_flag(CaptureDone, "CAPTURE_DONE at rate B");
+      reg_write(AddrCoreStatus, CaptureDone);
+      reg_read(AddrTimestamp, stamp);
+      first = capture_start + int'(stamp - capture_timestamp);
+      capture_start     = first;
+      capture_timestamp = stamp;
+      aligned = (first == golden_start);
+      if (!aligned) begin
+        note($sformatf("golden capture started at word %0d, not %0d", first, golden_start));
+        delay = first - request;
+      end
+      stream_mode  = ModeRandom;
+    end
+    if (!aligned) begin
+      fail("golden stream never lined up with a capture at rate B");
+      return;
+    end
+
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 2048; n++) record_model[k][n] = golden[526 + 4 * n + k][12:0];
+    for (int k = 0; k < 4; k++) begin
+      check_record(k, 0, "of the golden capture at rate B");
+      check_record(k, 1023, "of the golden capture at rate B");
+    end
+
+    // full sweep, timed through the interrupt in clk_smp_b cycles
+    // The host counts clk_smp_a at the acknowledge, so clk_smp_b is counted
+    // here, at the same instant as the host samples reg_ack.
+    reg_write(AddrIrqEnable, SweepDone);
+    fork
+      reg_write(AddrCommand, sweep_command(4'hF));
+      begin
+        do begin
+          @(posedge clk_cfg);
+          #1;
+        end while (!reg_ack && host_go);
+        ack_count = count_b;
+      end
+    join
+    sweep_from = host_ack_time;
+    for (int i = 0; i < 20000 && !reg_irq; i++) host_edge();
+    host_time = $realtime;
+    if (!reg_irq) begin
+      fail("reg_irq never rose for SWEEP_DONE at rate B");
+      return;
+    end
+    sweep_cycles = count_b - ack_count;
+    $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    note($sformatf("rate B sweep from %0.1f ns to %0.1f ns", sweep_from, $realtime));
+    if (sweep_from > PowerFromNs || $realtime < PowerToNs)
+      fail($sformatf("rate B sweep from %0.1f ns to %0.1f ns misses the power window %0.0f to %0.0f ns", sweep_from,
+                     $realtime, PowerFromNs, PowerToNs));
+    model_sweep(4'hF);
+
+    reg_write(AddrCoreStatus, SweepDone);
+    expect_irq(1'b0, "after SWEEP_DONE was cleared at rate B");
+
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 14; i++) begin
+        read_sum(k, i, value, sign_ok);
+        if (value != golden[8718 + 14 * k + i][39:0] || !sign_ok)
+          fail($sformatf("SUM %0d,%0d at rate B is %010h%0s, golden %010h", k, i, value,
+                         sign_ok ? "" : " (bad sign extension)", golden[8718 + 14 * k + i][39:0]));
+        if (sum_model[k][i] != golden[8718 + 14 * k + i][39:0])
+          fail($sformatf("bench model SUM %0d,%0d is %010h, golden %010h", k, i, sum_model[k][i],
+                         golden[8718 + 14 * k + i][39:0]));
+      end
+
+    wait_checked(100);
+    note($sformatf("%0d corrected words checked", checked_words));
+  endtask
+
+  // ===========================================================================
   // registers
   // ===========================================================================
 
@@ -1292,24 +1424,9 @@
     disable_correction();
     release_valid();
 
-    // The read_hold assertion in tical_capture compares with the value taken
-    // before the reset, which no clock edge renews in these trials. Zero words
-    // are read into every record read register first, so that the reset
-    // leaves them unchanged.
-    lane_fixed = 4'hF;
-    for (int k = 0; k < 4; k++) lane_value[k] = '0;
-    reg_write(AddrCommand, CmdCapture);
-    wait_core_flag(CaptureDone, "CAPTURE_DONE of zero words");
-    reg_write(AddrCoreStatus, CaptureDone);
-    lane_fixed = '0;
-    for (int k = 0; k < 4; k++) reg_expect(addr_record(k, 700), 32'h0, $sformatf("RECORD %0d,700 of zero words", k));
-
     // joint reset in a sweep, released in shift
     // Three reset points one cycle apart cut each add cycle of a sample, and
-    // the sums of lane 0 must read zero after every one. The points avoid a
-    // record read two cycles before clk_core stops, since read_load in
-    // tical_capture still compares with that read when no clock edge passes
-    // in the reset. The zero words keep read_hold true in the same way.
+    // the sums of lane 0 must read zero after every one.
     for (int step = 0; step < 3; step++) begin
       host_grid();
       reg_write(AddrCommand, sweep_command(4'hF));
