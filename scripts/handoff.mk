@@ -240,7 +240,7 @@ EXIT_CLOCKS  ?= build/clock_report/summary.txt
 EXIT_POWER   ?= build/signoff/power_func_b
 EXIT_WORK    := $(HANDOFF_WORK)/exit_table
 
-# Power in func_b by the sign-off command, on the rate B stream run
+# Power in func_b by the sign-off command, on the rate B sweep of test=stream_sweep_b
 power-func-b:
 	signoff run signoff/tical_power_func_b.toml -j $(THREADS) --only power --out $(EXIT_POWER)
 

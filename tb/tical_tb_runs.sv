@@ -1414,6 +1414,11 @@
     wait_apply_idle();
     enable_correction(1'b0);
     wait_checked(100);
+
+    // The sweeps below read this record. An overrange word adds nothing, so a
+    // reset point on its sample would stop clk_core with no bank add decoded.
+    // The record is therefore taken without overrange words.
+    ovr_percent = 0;
     run_capture(start);
     if (start >= 0) check_record(1, 321, "after shift");
 
@@ -1426,7 +1431,9 @@
 
     // joint reset in a sweep, released in shift
     // Three reset points one cycle apart cut each add cycle of a sample, and
-    // the sums of lane 0 must read zero after every one.
+    // the sums of lane 0 must read zero after every one. No clock edge reaches
+    // the core flops in the reset, so an add decoded before clk_core stopped
+    // must not reach the banks at the first clk_test edge.
     for (int step = 0; step < 3; step++) begin
       host_grid();
       reg_write(AddrCommand, sweep_command(4'hF));

@@ -136,7 +136,7 @@ faults (runs/route_sixth.rst, section 5).
 The layout was first built from two fresh clones at 6 threads (commit cc8309c through
 detailed routing, commit 6d6afdb from the routed repair on; runs/route_sixth.rst).
 
-Clean rebuild: a fresh clone of the release commit ffa83be (tag v1.0) ran `make
+Clean rebuild: a fresh clone of the release commit ffa83be ran `make
 signoff THREADS=6` from an empty build folder in 3 h 42 min (runs/route_sixth.rst,
 section 10). It rebuilt the same layout (DEF, netlist and parasitics identical to
 run route_sixth's, GDS equal apart from header dates), its sign-off run gave SIGNOFF
@@ -145,7 +145,7 @@ signoff exits with status 2 on the two open items, clock-phase and switch-sim. T
 figures above therefore hold for the release commit. Results depend on the thread
 count: the flow's figures are those of 6 threads.
 
-Release 1.0.1 (commit 356242a and the records after it, tag v1.0.1) keeps that layout
+Release 1.0.1 (commit 356242a and the records after it) keeps that layout
 and adds to the hand-off views an early view beside each timing model and the typical
 corner. In the same build folder, pulled to 356242a without any stage running again,
 make handoff wrote 33 views with their manifest and the view check passed at every
