@@ -160,10 +160,10 @@ shift   typical  clk_test    both        0.82, 1.83  0.302
 shift   fast     clk_test    both        0.55, 1.26  0.243
 ======  =======  ==========  ==========  ==========  ===========
 
-The lowest insertion delays belong to the SRAM clock pins. The skew is the spread
-of the delay over the registers of a tree, where an SRAM clock pin can only raise its
-late end. The typical figures come from the same report, on parasitics from
-flow/extract.tcl.
+The SRAM clock pins sit at the early end of the core tree's window. The skew is the
+spread of the delay over every sink of a tree, registers and SRAM clock pins alike,
+taken once over the late arrivals and once over the early ones. The typical figures
+come from the same report, on parasitics from flow/extract.tcl.
 
 4.2 Port registers
 ------------------

@@ -9,12 +9,12 @@ SWITCH_SDF_FAST    ?= build/flow/final/tical_fast.sdf
 SWITCH_SEED        ?= 1
 SWITCH_COUNT       ?= 100
 SWITCH_RESET_EVERY ?= 5
-SWITCH_SHARDS      ?= 5
+SWITCH_SHARDS      ?= 2
 SWITCH_JOBS        ?= 5
 SWITCH_TIMEOUT     ?= 7200
 SWITCH_SDF_TIMEOUT ?= 36000
 
-SWITCH_OUT := build/switch_sim
+SWITCH_OUT ?= build/switch_sim
 SWITCH_RUN  = scripts/switch_run.sh
 
 .PHONY: switch-sim switch-sim-fault
@@ -26,8 +26,11 @@ SWITCH_RUN  = scripts/switch_run.sh
 # Each run (zero delay, slow SDF, fast SDF) is split into SWITCH_SHARDS
 # simulations with their own seeds, and the summary adds their switches up.
 # The SDF shards are queued first, since their SDF annotation alone takes
-# about 20 minutes. At most SWITCH_JOBS simulations run at once, each on one
-# simulator thread, and every one leaves its status in its folder.
+# about 45 minutes on a loaded machine, against about 9 minutes for 20
+# switches each way. Icarus looks up every SDF cell by name among all
+# instances of the flat netlist copy. Two shards a run therefore finish
+# soonest with five slots. At most SWITCH_JOBS simulations run at once, each
+# on one simulator thread, and every one leaves its status in its folder.
 SWITCH_PER_SHARD  = $(shell echo $$(( ($(SWITCH_COUNT) + $(SWITCH_SHARDS) - 1) / $(SWITCH_SHARDS) )))
 SWITCH_SHARD_LIST = $(shell seq 1 $(SWITCH_SHARDS))
 SWITCH_SHARD_DIRS = $(foreach run,zero slow fast,$(foreach shard,$(SWITCH_SHARD_LIST),$(SWITCH_OUT)/$(run)_s$(shard)))

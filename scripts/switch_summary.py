@@ -76,6 +76,7 @@ def judge(run_dir):
         reasons.append(f"{misses} clk_core phases under {LIMIT_NS} ns or unknown")
     if single("unknown_clock_levels") not in (None, "0"):
         reasons.append("unknown levels on clk_core")
+    values["_pins"] = pin_coverage(run_dir, values, reasons)
 
     phases = {}
     for rest in values.get("phase", []):
@@ -122,6 +123,8 @@ def judge(run_dir):
         notes.append("the simulator ignores timing checks, so setup and hold are not checked in this run")
 
     lines.append(f"switches A to B {a_to_b}, B to A {b_to_a}, core resets {resets}")
+    lines.append(f"captures started {values.get('captures_started', ['not recorded'])[0]}, "
+                 f"sweeps started {values.get('sweeps_started', ['not recorded'])[0]}")
     lines.append(f"worst cycles to correct output after the switch end {cycles}")
     lines.append(f"worst cycles to correct output after the RATE_SELECT write {request}")
     lines.append(f"worst cycles to correct output after a core reset release {recovery}")
@@ -137,6 +140,103 @@ def judge(run_dir):
     shown = [line for line in log if line.startswith(("SWITCH MISS", "SWITCH FAIL"))][:10]
     lines.extend(f"  log: {line}" for line in shown)
     return name, reasons, notes, lines, values
+
+
+# -----------------------------------------------------------------------------
+# Clock pin coverage
+# -----------------------------------------------------------------------------
+
+# The testbench names every sink that saw no phase (unmeasured) or saw phases
+# only between switches (unswitched). clock_pins.txt gives the clock gate in
+# front of each sink, as the netlist copy found it.
+def pin_coverage(run_dir, values, reasons):
+    lines = read_lines(os.path.join(run_dir, "clock_pins.txt"))
+    if lines is None:
+        reasons.append("no clock_pins.txt, clock pin coverage unknown")
+        return None
+    gates = {}
+    for line in lines:
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            reasons.append(f"unparsed line in clock_pins.txt: {line}")
+            return None
+        gates[(fields[0], fields[1])] = fields[2]
+    coverage = {"gates": gates}
+    for key in ("pins_measured", "pins_switched"):
+        if key not in values:
+            reasons.append(f"result file lacks '{key}'")
+            return None
+        counts = re.fullmatch(r"registers (\d+) of (\d+) memories (\d+) of (\d+)", values[key][0])
+        if not counts:
+            reasons.append(f"unparsed {key} line: {values[key][0]}")
+            return None
+        numbers = [int(number) for number in counts.groups()]
+        coverage[key] = {"registers": numbers[:2], "memories": numbers[2:]}
+    for key in ("unmeasured", "unswitched"):
+        found = set()
+        for rest in values.get(key, []):
+            fields = rest.split()
+            if len(fields) != 2 or tuple(fields) not in gates:
+                reasons.append(f"{key} pin {rest} is not in clock_pins.txt")
+                continue
+            found.add(tuple(fields))
+        coverage[key] = found
+    for group in ("registers", "memories"):
+        measured, total = coverage["pins_measured"][group]
+        switched, _ = coverage["pins_switched"][group]
+        listed = len([pin for pin in gates if pin[0] == group])
+        unmeasured = len([pin for pin in coverage["unmeasured"] if pin[0] == group])
+        unswitched = len([pin for pin in coverage["unswitched"] if pin[0] == group])
+        if listed != total or unmeasured != total - measured or unswitched != measured - switched:
+            reasons.append(f"{group} pin counts disagree: {total} probed, {listed} in clock_pins.txt, "
+                           f"{measured} measured with {unmeasured} listed unmeasured, {switched} in switches "
+                           f"with {unswitched} listed unswitched")
+    return coverage
+
+
+def by_gate(pins, gates):
+    totals = {}
+    for pin, gate in gates.items():
+        key = f"{pin[0]:9} {'ungated' if gate == 'none' else gate}"
+        totals.setdefault(key, [0, 0])[1] += 1
+        if pin in pins:
+            totals[key][0] += 1
+    return [(key, count, total) for key, (count, total) in sorted(totals.items()) if count]
+
+
+def coverage_lines(shard_values):
+    coverages = [values["_pins"] for values in shard_values if values.get("_pins")]
+    if len(coverages) != len(shard_values) or not coverages:
+        return ["clock pin coverage: not known for every shard"]
+    gates = coverages[0]["gates"]
+    if any(coverage["gates"] != gates for coverage in coverages):
+        return ["clock pin coverage: the shards probed different clock pins"]
+
+    # A pin counts as covered if any shard measured it.
+    never = set.intersection(*(coverage["unmeasured"] for coverage in coverages))
+    no_switch = set.intersection(*(coverage["unmeasured"] | coverage["unswitched"] for coverage in coverages))
+    lines = []
+    for group in ("registers", "memories"):
+        total = len([pin for pin in gates if pin[0] == group])
+        missing = len([pin for pin in never if pin[0] == group])
+        outside = len([pin for pin in no_switch if pin[0] == group])
+        lines.append(f"{group} clock pins: {total}, with phases in some shard {total - missing}, "
+                     f"with phases in a switch window {total - outside}")
+    if never:
+        lines.append("clock pins that saw no phase in any shard, which only the static phase figure covers, "
+                     "by clock gate (pins without a phase of all pins behind it):")
+        lines.extend(f"  {gate:58} {count:5d} of {total:5d}" for gate, count, total in by_gate(never, gates))
+    else:
+        lines.append("every clock pin saw phases in at least one shard")
+    only_steady = no_switch - never
+    if only_steady:
+        lines.append("clock pins that saw phases only between switches, whose gate was closed in every switch, "
+                     "core reset and first enable, so that for the switch only the static phase figure covers "
+                     "them, by clock gate:")
+        lines.extend(f"  {gate:58} {count:5d} of {total:5d}" for gate, count, total in by_gate(only_steady, gates))
+    return lines
 
 
 GROUPS = ("root", "registers", "memories")
@@ -183,6 +283,11 @@ report = [
     "clock pin behind it (registers) or at the SRAM clock pins (memories). Every phase from the end of",
     f"power-up on is counted, and one under {LIMIT_NS} ns fails. Windows: steady_a and steady_b between",
     "switches, switch during a switch, a core reset or the first enable.",
+    "Clock gates are opened by writing every gated core register once (coefficients with their reset",
+    "values, then APPLY), CLEAR_SUMS, a read of each record, a CAPTURE just before the first core reset,",
+    "which abandons it, and a one-lane SWEEP after every core reset, lanes in turn, which runs across",
+    "the following switches until the next core reset. The SRAMs start with random words, so the sweeps",
+    "read known overrange bits. Clock pin coverage is reported and is not part of the verdict.",
     "",
 ]
 
@@ -232,10 +337,11 @@ for group, run_dirs in groups.items():
     for values in shard_values:
         shard = values.get("run", ["?"])[0]
         if "pins_measured" in values:
-            report.append(f"  clock pins with phases in {shard}: {values['pins_measured'][0]} "
-                          f"(the rest sit behind clock gates that stayed closed)")
+            report.append(f"  clock pins with phases in {shard}: {values['pins_measured'][0]}, "
+                          f"in a switch window {values.get('pins_switched', ['not counted'])[0]}")
         else:
             report.append(f"  clock pins with phases in {shard}: not counted by the testbench of this run")
+    report.extend(f"  {line}" for line in coverage_lines(shard_values))
     merged = merge_spreads(shard_values)
     if merged:
         report.append(f"  {'probe':10} {'window':9} {'level':5} {'phases':>9} {'min ns':>8} {'max ns':>8} {'mean ns':>9}")

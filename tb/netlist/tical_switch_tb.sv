@@ -128,6 +128,7 @@ module tical_switch_pin #(
   longint last_ps    = -1;
   logic   last_level = 1'b0;
   bit     measured   = 1'b0;
+  bit     switched   = 1'b0;
 
   always @(clk) begin
     longint now;
@@ -144,17 +145,27 @@ module tical_switch_pin #(
       // The net went and came back before this process ran: a pulse of zero width.
       tical_switch_tb.pin_phase(GROUP, !last_level, 0, NAME);
       measured = 1'b1;
+      switched |= tical_switch_tb.in_switch;
     end else begin
       tical_switch_tb.pin_phase(GROUP, last_level, now - last_ps, NAME);
       last_ps    = now;
       last_level = clk;
       measured   = 1'b1;
+      switched  |= tical_switch_tb.in_switch;
     end
   end
 
-  // Pins behind a clock gate that stays closed see no phase at all
+  // Pins behind a clock gate that stays closed see no phase at all, and
+  // pins behind one that is open only between switches see no switch.
   always @(tical_switch_tb.report_now)
-    if (measured) tical_switch_tb.pins_measured[GROUP]++;
+    if (GROUP != 0) begin
+      if (measured) tical_switch_tb.pins_measured[GROUP]++;
+      if (switched) tical_switch_tb.pins_switched[GROUP]++;
+      if (!measured)
+        $fdisplay(tical_switch_tb.result_fd, "unmeasured %0s %0s", GROUP == 1 ? "registers" : "memories", NAME);
+      else if (!switched)
+        $fdisplay(tical_switch_tb.result_fd, "unswitched %0s %0s", GROUP == 1 ? "registers" : "memories", NAME);
+    end
 
 endmodule
 
@@ -204,14 +215,16 @@ module tical_switch_tb;
   // Run control
   // ---------------------------------------------------------------------------
 
-  localparam logic [15:0] AddrId      = 16'h0000;
-  localparam logic [15:0] AddrControl = 16'h0001;
-  localparam logic [15:0] AddrStatus  = 16'h0002;
-  localparam logic [31:0] IdValue     = 32'h5449_4341;
-  localparam int          CycleLimit  = 64;
-  localparam int          Latency     = 11;
-  localparam int          SteadyWords = 16;
-  localparam int          ErrorsShown = 50;
+  localparam logic [15:0] AddrId         = 16'h0000;
+  localparam logic [15:0] AddrControl    = 16'h0001;
+  localparam logic [15:0] AddrStatus     = 16'h0002;
+  localparam logic [15:0] AddrCommand    = 16'h0100;
+  localparam logic [15:0] AddrCoreStatus = 16'h0101;
+  localparam logic [31:0] IdValue        = 32'h5449_4341;
+  localparam int          CycleLimit     = 64;
+  localparam int          Latency        = 11;
+  localparam int          SteadyWords    = 16;
+  localparam int          ErrorsShown    = 50;
 
   int    switches     = 100;
   int    reset_every  = 5;
@@ -302,12 +315,14 @@ module tical_switch_tb;
   longint phase_bins  [Groups][2][MaxBin + 1];
   longint group_misses [Groups];
   int     pins_measured [Groups];
+  int     pins_switched [Groups];
   longint unknown_count = 0;
 
   initial
     for (int group = 0; group < Groups; group++) begin
       group_misses[group] = 0;
       pins_measured[group] = 0;
+      pins_switched[group] = 0;
       for (int level = 0; level < 2; level++) begin
         for (int window = 0; window < Windows; window++) begin
           phase_count[group][window][level] = 0;
@@ -511,6 +526,85 @@ module tical_switch_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core commands
+  // ---------------------------------------------------------------------------
+
+  // Most register clock pins sit behind clock gates that only a command, a
+  // register write or a sweep opens. The SRAMs start with random words (see
+  // preload_memories), and the coefficients are written with their reset
+  // values, so the scoreboard stays valid.
+  localparam logic [15:0] AddrTheta0   = 16'h0104;
+  localparam logic [15:0] AddrOmega    = 16'h0105;
+  localparam logic [15:0] AddrLane     = 16'h0110;
+  localparam logic [15:0] AddrEstimate = 16'h0120;
+  localparam logic [15:0] AddrSine     = 16'h0400;
+  localparam logic [15:0] AddrCosine   = 16'h0500;
+  localparam logic [15:0] AddrRecord   = 16'h1000;
+
+  localparam logic [31:0] CmdCapture   = 32'h0001;
+  localparam logic [31:0] CmdSweep     = 32'h0002;
+  localparam logic [31:0] CmdApply     = 32'h0004;
+  localparam logic [31:0] CmdClearSums = 32'h0008;
+
+  int captures_started = 0;
+  int sweeps_started   = 0;
+
+  task automatic check_command_error(string what);
+    logic [31:0] status;
+    reg_read(AddrCoreStatus, status);
+    if (status[6] !== 1'b0) fail($sformatf("COMMAND_ERROR after %0s (CORE_STATUS 0x%0h)", what, status));
+  endtask
+
+  // Coefficients go back in with their reset values, and the sums, NCO,
+  // estimates and tables take any word. Record reads are free while no
+  // capture or sweep runs.
+  task automatic open_gates();
+    logic [31:0] data;
+    activity = "core register writes at rate A";
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(AddrLane + 16'(4 * lane),         32'h0000);
+      reg_write(AddrLane + 16'(4 * lane + 1),     32'h8000);
+      reg_write(AddrLane + 16'(4 * lane + 2),     32'h0000);
+      reg_write(AddrEstimate + 16'(4 * lane),     32'(16'h0100 + lane));
+      reg_write(AddrEstimate + 16'(4 * lane + 1), 32'(16'hFF00 - lane));
+      reg_write(AddrEstimate + 16'(4 * lane + 2), 32'(16'h0010 * lane));
+    end
+    reg_write(AddrTheta0, 32'h1234_5678);
+    reg_write(AddrOmega,  32'h0800_0000);
+    reg_write(AddrSine,   32'h0000);
+    reg_write(AddrCosine, 32'h7FFF);
+    reg_write(AddrCommand, CmdApply);
+    reg_write(AddrCommand, CmdClearSums);
+    for (int lane = 0; lane < 4; lane++) reg_read(AddrRecord + 16'(1024 * lane), data);
+    check_command_error("the core register writes");
+    activity = "steady at rate A after the core register writes";
+  endtask
+
+  // A capture holds off every rate switch until it ends, 2,049 cycles later,
+  // so it is started just before a core reset, which abandons it.
+  task automatic start_capture();
+    logic [31:0] status;
+    reg_write(AddrCommand, CmdCapture);
+    reg_read(AddrCoreStatus, status);
+    if (status[0] !== 1'b1 || status[6] !== 1'b0)
+      fail($sformatf("capture not running (CORE_STATUS 0x%0h)", status));
+    captures_started++;
+  endtask
+
+  // A one-lane sweep keeps the fit engine and that lane's sum bank clocked
+  // across the next switches. It takes 6,144 cycles, so the next core reset
+  // abandons it long before it ends.
+  task automatic start_sweep();
+    logic [31:0] status;
+    int          lane = sweeps_started % 4;
+    reg_write(AddrCommand, CmdSweep | (32'h100 << lane));
+    reg_read(AddrCoreStatus, status);
+    if (status[1] !== 1'b1 || status[6] !== 1'b0)
+      fail($sformatf("sweep of lane %0d not running (CORE_STATUS 0x%0h)", lane, status));
+    sweeps_started++;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequences
   // ---------------------------------------------------------------------------
 
@@ -652,6 +746,8 @@ module tical_switch_tb;
     $fdisplay(result_fd, "probes registers %0d memories %0d", RegisterPins, MemoryPins);
     $fdisplay(result_fd, "pins_measured registers %0d of %0d memories %0d of %0d", pins_measured[1], RegisterPins,
               pins_measured[2], MemoryPins);
+    $fdisplay(result_fd, "pins_switched registers %0d of %0d memories %0d of %0d", pins_switched[1], RegisterPins,
+              pins_switched[2], MemoryPins);
     for (int group = 0; group < Groups; group++) begin
       for (int window = 0; window < Windows; window++)
         for (int level = 1; level >= 0; level--) begin
@@ -694,6 +790,8 @@ module tical_switch_tb;
     $fdisplay(result_fd, "switches_b_to_a %0d", count_b_to_a);
     $fdisplay(result_fd, "switches_required %0d", switches);
     $fdisplay(result_fd, "core_resets %0d", count_resets);
+    $fdisplay(result_fd, "captures_started %0d", captures_started);
+    $fdisplay(result_fd, "sweeps_started %0d", sweeps_started);
     $fdisplay(result_fd, "worst_cycles_to_correct %0d limit %0d at %0s", worst_cycles, CycleLimit, worst_where);
     $fdisplay(result_fd, "worst_cycles_from_request %0d limit %0d at %0s", worst_request, CycleLimit,
               request_where);
@@ -741,6 +839,7 @@ module tical_switch_tb;
     void'($value$plusargs("netlist=%s", netlist_name));
     rng = seed;
     for (int i = 0; i < HistSize; i++) hist[i] = '0;
+    preload_memories(seed);
 
 `ifdef SWITCH_SDF
     if (!$value$plusargs("sdf=%s", sdf_path)) begin
@@ -762,7 +861,7 @@ module tical_switch_tb;
       join_none
 
     // watchdog, about four times the expected run
-    limit_ns = 5000.0 + 8000.0 * switches;
+    limit_ns = 20000.0 + 8000.0 * switches;
     fork
       begin
         #(limit_ns);
@@ -779,10 +878,17 @@ module tical_switch_tb;
     reg_write(AddrControl, 32'h1);
     wait_output(activity, 20000.0);
     in_switch = 1'b0;
+    open_gates();
 
+    // Without core resets a sweep runs across all switches and no capture is started.
+    if (reset_every <= 0) start_sweep();
     for (int number = 1; number <= 2 * switches; number++) begin
       rate_switch(number);
-      if (reset_every > 0 && number % reset_every == 0) core_reset(number / reset_every);
+      if (reset_every > 0 && number % reset_every == 0) begin
+        if (captures_started == 0) start_capture();
+        core_reset(number / reset_every);
+        start_sweep();
+      end
     end
     write_result();
   end
