@@ -498,9 +498,9 @@ Skew is at most 0.6 ns within each tree, and in shift mode also across both tree
 the configuration tree's root is delayed to match the core tree. Every sink counts at
 both ends of the skew, flops and SRAM clock pins alike.
 
-The tree builder hangs the SRAMs beside the clock gates, about 1.2 ns ahead of the
-registers at the slow corner. Each SRAM clock pin therefore gets a chain of buf_2 in
-front of it. The SRAMs are held at the early end of the window, because every step
+The tree builder hangs the SRAMs beside the clock gates, where they arrived 0.6 to
+1.5 ns ahead of the registers at the slow corner (run route_sixth). Each SRAM clock pin
+therefore gets a chain of buf_2 in front of it. The SRAMs are held at the early end of the window, because every step
 later costs hold delay on each of their inputs (the address and data hold times of the
 SRAMs are 0.85 and 0.91 ns at the slow corner).
 
@@ -551,11 +551,22 @@ east output, func_a                8.0 - 3.6 - 0.25 - (3.0 + 0.45 + 0.4) x 1.05 
 west input, hold at fast corner    0 minimum input delay against about 1.4 ns           about
                                    of insertion                                         1.5 ns
                                                                                         padding
+SRAM input, hold                   0.91 ns data and 0.85 ns address hold time against   padding
+                                   the launch register's clock-to-output, with the
+                                   SRAM clock up to the skew after that register's
 =================================  ===================================================  ========
 
 The record read is constrained as a two-cycle path, because the SRAM output holds
 until the next read of that SRAM and the read data register loads only two cycles
 after the read (section 3).
+
+The read margins are those at equal clock arrival. The SRAM clock pins lie at the
+early end of the core tree's window, so a read gains up to the window's width. Their
+inputs lose the same amount of hold margin, which the hold repair pads. On run
+route_seventh the worst SRAM input hold slack is +0.19 ns at the slow corner and
++0.07 ns at the fast corner, the worst SRAM input setup slack +2.62 ns and the worst
+read path +1.61 ns at the slow corner (func_a, routed database and extracted
+parasitics), against +1.18 ns, +0.46 ns, +1.36 ns and +2.69 ns on run route_sixth.
 
 8 Power grid
 ============

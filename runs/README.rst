@@ -20,7 +20,9 @@ use the flow constraints. The burn-down of the classes that route_third left ope
 in closure_burndown.rst. DRC counts the Metal1 spacing
 faults of the kit's deck. Area is the synthesized standard-cell area without
 the SRAMs, or the area after scan replacement and repair where the stage placed cells.
-Every run used 8 threads, but route_fifth and route_sixth, which used 6.
+Every run used 8 threads, but route_fifth to route_seventh and sram_clock_trial,
+which used 6. The global route of sram_clock_trial stopped in its last incremental
+round on congestion, after setup repair to +0.051 ns on its own parasitics.
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -43,12 +45,15 @@ grt_repair_trials      global route      -0.30     -6.59      +0.090   0        
 route_fourth           sign-off          -0.347    -1.198     +0.033   0         0      930,227      route_fourth.rst
 route_fifth            sign-off          -0.039    -0.134     +0.050   0         0      955,639      route_fifth.rst
 route_sixth            sign-off          +0.114    0.000      +0.040   0         0      982,998      route_sixth.rst
+sram_clock_trial       global route      +0.051    n/a        n/a      stop      n/a    n/a          route_seventh.rst
+route_seventh          sign-off          +0.027    0.000      +0.043   0         0      961,030      route_seventh.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
 ======================
 
-The figures of run route_sixth for every mode and corner, its clock trees, drop and
-power are in exit_criteria_route_sixth.rst, generated from its sign-off reports.
-Those of runs route_fifth and route_fourth are in exit_criteria_route_fifth.rst and
+The figures of run route_seventh (release 1.1) for every mode and corner, its clock
+trees, drop and power are in exit_criteria_route_seventh.rst, generated from its
+sign-off reports. Those of runs route_sixth, route_fifth and route_fourth are in
+exit_criteria_route_sixth.rst, exit_criteria_route_fifth.rst and
 exit_criteria_route_fourth.rst.

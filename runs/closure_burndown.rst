@@ -86,7 +86,7 @@ route_sixth.rst.
      - Duty distortion of the NAND3 and the trunk against the clock gates and balance cells.
      - Three trims tried, none reaches 4.0 ns.
      - 3.897 ns (SDF slow, 3 switches)
-     - route_fifth 3.904 ns switch output, 3.877 ns registers (SDF slow, 100 switches each way); route_sixth static 3.914 and 3.886 ns
+     - route_fifth 3.904 ns switch output, 3.877 ns registers (SDF slow, 100 switches each way); route_sixth static 3.914 and 3.886 ns; route_seventh in section 2
    * - routed repair stage
      - Incremental detailed routing among the old wires stalls; buffering on router routes fails (RSZ-0074).
      - Sizing only, extraction in a child session, full reroute along the guides; setup and hold repaired to 0.08 ns, and a second round when a slew or load miss is left.
@@ -97,3 +97,45 @@ route_sixth.rst.
      - hold margin 0.10 ns kept
      - +0.040 ns
      - +0.040 ns (shift fast); route_fifth +0.050 ns, route_fourth +0.033 ns
+
+2 Release 1.1
+=============
+
+A reading of release 1.0 found the classes below. Before is run route_sixth, after is
+run route_seventh (runs/route_seventh.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 15 15
+
+   * - Class
+     - Cause
+     - Fix
+     - Before
+     - After
+   * - skew over every sink
+     - The clock report let an SRAM clock pin raise only the late end of the skew, and the tree builder hung the SRAMs beside the clock gates, ahead of the registers.
+     - Every sink counts at both ends; each SRAM clock pin gets a buf_2 chain in the clock-tree stage and is held at the early end of the window.
+     - 1.336 ns (slow, counted over every sink)
+     - 0.433 ns slow, 0.284 ns typical, 0.169 ns fast
+   * - clock-switch phase
+     - Duty distortion of the NAND3 and the trunk against the clock gates and balance cells; the best trims were not in the flow.
+     - buf_2 balance cells, buf_4 as the first core trunk stage and as the register tree root, in the clock-tree stage.
+     - SDF slow 3.903, 3.882 and 3.833 ns (switch output, registers, SRAMs)
+     - SDF slow 3.972, 3.941 and 3.946 ns; static 3.988 and 3.920 ns; open
+   * - switch simulation coverage
+     - The switch bench never opened the clock gates, so 3,633 register clock pins saw no phase.
+     - Register writes, a capture and a sweep after every core reset open every gate.
+     - 2,269 of 5,902 pins
+     - 5,902 of 5,902 pins, 5,123 inside a switch window
+   * - func_b power
+     - No run swept at rate B.
+     - test=stream_sweep_b sweeps all four records at rate B; power counted over the sweep.
+     - 39.88 mW (stream only)
+     - 58.18 mW
+   * - own checks in make signoff
+     - The content stamps' parallel sub-makes shared one temporary file name.
+     - A temporary file per shell.
+     - clock-report failed on a missing stamp file
+     - fails only on the listed phase items
+

@@ -1,0 +1,167 @@
+.. =============================================================================
+.. route_seventh.rst
+.. Seventh routed layout: SRAM clock pins in the skew window
+.. =============================================================================
+
+=============================================
+Run route_seventh: SRAMs in the skew window
+=============================================
+
+1 Cause
+=======
+
+The skew of release 1.0 was taken over the registers only, and an SRAM clock pin could
+raise only its late end. The requirement holds skew per domain, and the ten SRAMs are
+sinks of the core domain. Counted in full, the core tree of run route_sixth spans 1.441
+to 2.777 ns of late arrival at the slow corner in func_a, a skew of 1.336 ns, because the
+tree builder hangs the SRAMs beside the clock gates, on the level above the gated trees.
+
+.. code-block:: text
+
+   clock: func_a slow core insertion_max_ns=2.777 insertion_min_ns=1.300 skew_ns=1.336
+          flop_max_ns=2.777 flop_min_ns=2.177 sram_max_ns=1.562 sram_min_ns=1.300
+   clock: FAIL core skew 1.336 ns over 0.6 ns from u_capture.u_record_2_1.u_sram/A_CLK
+          to u_fit.g_multiplier[0].u_multiplier.product[27]$_DFF_PN0_/CLK
+
+The duty trims that runs/switch_phase_attempts.rst found best were also not in the
+flow, so release 1.0 carried the baseline tree.
+
+2 Fixes
+=======
+
+=========  ===================================================================================
+Commit     Change
+=========  ===================================================================================
+7014e68    Clock-tree stage: each SRAM clock pin gets buf_2 in front of it, one a round,
+           until it lies within 0.35 ns of the latest register, and the leaf balance holds
+           it within 0.40 ns. Balance cells are buf_2, the first core trunk stage and the
+           register tree root buf_4. The last incremental global route falls back to a
+           full global route when it ends with congestion. The clock report counts every
+           sink at both ends of the skew (fault case: an SRAM pin moved to the first tree
+           level). Content stamps use a temporary file per shell.
+7014e68    Capture read-path assertions guarded by cycle_count and by scan shift; the
+           bench's work-around before the joint-reset trials is dropped; the bench
+           releases its resets for 201 ns at power-up, so that every reset synchronizer
+           releases before the power-up reset, and holds assertions off until then.
+7014e68    stream_b becomes stream_sweep_b, which after the stream checks sweeps all four
+           records at rate B; func_b power is taken from its sweep.
+370c31e    The shift run's reset trials read a record without overrange words, so the
+           lost reset of u_fit.u_sums.bank_add shows.
+8e3e797    The switch simulation opens every clock gate, in two shards a run.
+=========  ===================================================================================
+
+3 Trial of the SRAM delay
+=========================
+
+The first version delayed the SRAM clock pins to within 0.20 ns of the latest register
+(same clone, same 6 threads, from the placed database). The SRAMs reached 2.812 ns
+against 3.007 ns of the latest register on placement estimates in 11 rounds of 10
+buf_2 each, the leaf balance closed in 8 rounds, and the tree repair reported 1,635
+hold buffers (792 in run route_sixth). Global routing then stopped in its last
+incremental round with GRT-0116 (congestion), after setup repair had reached
++0.051 ns. A full global route of the same design, run from a copy of that stage,
+ended with no overflow, setup -0.12 ns and hold +0.06 ns on global-route parasitics.
+
+Two changes followed. The SRAMs sit at the early end of the window (0.35 ns gap,
+0.40 ns window), since every step later costs hold delay on their inputs, whose hold
+times are 0.85 ns (address) and 0.91 ns (data) at the slow corner. The last
+incremental route falls back to a full one. The run below took neither branch of the
+fallback: its last incremental route passed.
+
+4 Flow
+======
+
+A fresh clone of 7014e68 ran ``make signoff THREADS=6`` from an empty build folder
+(build r), starting at 11:00. Synthesis gave the same netlist as run route_sixth, and
+the placed database is the same byte for byte as the trial's, since the clock-tree
+stage is the first to differ. The stages took the times below.
+
+=====================  =========  ===========================================================
+Stage                  Minutes    Result
+=====================  =========  ===========================================================
+synthesis to placed    7          the netlist of route_sixth
+clock tree             8          SRAMs delayed in 11 rounds to 2.665 ns, leaves in 8 rounds
+tree repair            4          setup +0.02 ns, hold +0.10 ns (placement estimates)
+global route           14         no overflow, setup +0.04 ns, hold +0.10 ns, TNS 0
+detailed route         45         0 violations
+routed repair          31         setup -0.148 to +0.049 ns, hold -0.105 to +0.067 ns (fast),
+                                  one load miss mended, 26 hold cells, 69 nets rerouted
+second repair round    0          no slew or load miss left, database copied
+finish, GDS, SDF       1
+=====================  =========  ===========================================================
+
+The global route balanced all sinks, SRAMs included, to 2.481 to 2.789 ns at the slow
+corner on its own parasitics in 5 rounds, and its last incremental route passed, so
+the full-route fallback did not run. The layout holds 90 buf_2 in the SRAM clock
+chains (9 per SRAM) and 5,131 buf_2 balance cells, where run route_sixth had 4,719
+buf_4.
+
+5 Clock trees
+=============
+
+make clock-report on the routed database and the extracted parasitics passed in every
+mode and corner. Every sink counts at both ends of the skew. The table gives the core
+tree in func_a; func_b and shift are within 5 ps of it, and shift's figure across both
+trees equals the core tree's.
+
+======================  ==================  ==================  ==================
+Figure (func_a)         slow                typical             fast
+======================  ==================  ==================  ==================
+insertion, min to max   2.151 to 2.816 ns   1.373 to 1.806 ns   0.916 to 1.184 ns
+SRAM clock pins         2.231 to 2.699 ns   1.395 to 1.680 ns   0.916 to 1.091 ns
+core skew               0.433 ns            0.284 ns            0.169 ns
+configuration skew      0.273 ns            0.168 ns            0.104 ns
+======================  ==================  ==================  ==================
+
+Against run route_sixth, counted the same way, the core skew falls from 1.336 ns to
+0.433 ns at the slow corner. The tree and leaf stage takes 1.934 ns against its
+1.90 ns budget (1.905 ns before), and the total of 2.816 ns is within 3.0 ns.
+
+The SRAM timing that the later clock moves was read with OpenSTA on the routed
+database and the slow and fast SPEF in func_a (the flow's own query, not a sign-off
+check).
+
+==================================  ===========  ============
+Worst slack (func_a)                route_sixth  route_seventh
+==================================  ===========  ============
+SRAM input hold, slow               +1.18 ns     +0.19 ns
+SRAM input hold, fast               +0.46 ns     +0.07 ns
+SRAM input setup, slow              +1.36 ns     +2.62 ns
+SRAM read to a register, slow       +2.69 ns     +1.61 ns
+==================================  ===========  ============
+
+6 Sign-off
+==========
+
+The sign-off run inside make signoff (6 threads) passed, its record check against
+runs/signoff.csv as written by ``signoff run --record`` on the figure checks of the
+same layout.
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tical: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+===============================  ==================  ==================
+Figure                           route_sixth         route_seventh
+===============================  ==================  ==================
+setup, func_a slow               +0.114 ns           +0.027 ns
+setup, func_b slow               +0.632 ns           +0.376 ns
+hold, worst mode and corner      +0.040 ns           +0.043 ns (shift fast)
+clock pin slew, typical          85 ps               105.6 ps
+power, func_a workload           66.55 mW            62.06 mW
+static drop, VDD and VSS         0.096%, 0.116%      0.089%, 0.113%
+placed cells                     n/a                 60,979
+mutants, all and control         28 of 30, 17 of 20  28 of 30, 17 of 20
+lines and branches               99.6%               99.6%
+===============================  ==================  ==================
+
+The worst func_a slow path runs from u_fit.stage_valid[11] to a sum row of the first
+fit multiplier. The five surviving mutants are those of release 1.0 (runs/route_sixth.rst,
+section 9). The sum-bank lost reset, which the dropped work-around had caught by its
+side effect, is caught by the shift run again (section 2).

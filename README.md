@@ -10,40 +10,40 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and signed off: the release run of run route_sixth
-(runs/route_sixth.rst) gives SIGNOFF PASS with 29 checks passing. The project's own
-items that stay open are listed in signoff/pending and below with their figures: the
-clock-switch phase. The targets of the specification and
-the measured figures are listed below, each with the run that gave it (runs/README.rst
-has the run table and runs/closure_burndown.rst the classes closed since run
-route_third).
+The block is routed and signed off: release 1.1 is the layout of run route_seventh
+(runs/route_seventh.rst), built from a fresh clone at 6 threads, whose sign-off run
+gives SIGNOFF PASS with 29 checks passing. The project's own items that stay open are
+listed in signoff/pending and below with their figures: the clock-switch phase. The
+targets of the specification and the measured figures are listed below, each with
+the run that gave it (runs/README.rst has the run table and runs/closure_burndown.rst
+the classes closed since run route_third).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_sixth (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391 | route_sixth (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at the freeze; 43,427 logic cells and 88,813 with ABC buffers in the last synthesis | place_split_sums, route_sixth |
-| utilization at start | 52% at the freeze | 53.61% in the held outline | route_sixth (check-floorplan) |
-| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_sixth |
-| setup, func_a slow corner | 0 ns | +0.114 ns | route_sixth |
-| setup, func_b and shift, every corner | 0 ns | +0.632 ns at worst | route_sixth |
-| hold, every mode and corner | 0 ns | +0.040 ns (shift, fast) | route_sixth |
-| insertion delay | at most 3.0 ns | 2.777 ns (slow) | route_sixth (clock-report) |
-| skew per tree, and across both in shift | at most 0.6 ns | 0.367 ns core tree and across (slow), 0.205 ns configuration tree | route_sixth (clock-report) |
-| clock pin slew | at most 150 ps (typical) | met, 85 ps | route_sixth (clocks) |
-| slew and load, SRAM pins included | the cells' and macros' limits | met | route_sixth (electrical) |
-| static IR drop | at most 3% per rail | 0.096% VDD, 0.116% VSS (1.39 mV), fed only where the chip's straps cross every 150 um | route_sixth (ir) |
-| power | none | 66.6 mW in func_a on the workload at 125 MHz, 39.9 mW in func_b on the rate B stream run | route_sixth (power, make power-func-b) |
-| global-route overflow | 0 before detailed routing | 0 | route_sixth |
-| DRC, LVS | clean | clean | route_sixth |
-| routing, antennas | clean | clean | route_sixth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.903 ns slow, 3.953 ns fast at the switch output, 3.882 and 3.933 ns at the registers, 100 switches each way; static 3.914 and 3.886 ns (slow) | route_sixth (switch-sim, clock-phase) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_sixth (switch-sim, zero delay and SDF) |
-| scan shift, every chain | all chains shift | 7 core chains of 843 or 844 registers and one configuration chain of 103, order checked | route_sixth (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_sixth (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_sixth |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20; survivors listed below | route_sixth (mutants) |
-| coverage | 90% of lines and branches | 99.6% of lines and branches | route_sixth (coverage) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_seventh (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391, at rate A and at rate B | route_seventh (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze; 43,427 logic cells and 88,813 with ABC buffers in the last synthesis | place_split_sums, route_seventh |
+| utilization at start | 52% at the freeze | 53.61% in the held outline | route_seventh (check-floorplan) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_seventh |
+| setup, func_a slow corner | 0 ns | +0.027 ns | route_seventh |
+| setup, func_b and shift, every corner | 0 ns | +0.376 ns at worst | route_seventh |
+| hold, every mode and corner | 0 ns | +0.043 ns (shift, fast) | route_seventh |
+| insertion delay | at most 3.0 ns | 2.816 ns (slow) | route_seventh (clock-report) |
+| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.433 ns core tree and across, SRAM clock pins included (slow), 0.273 ns configuration tree | route_seventh (clock-report) |
+| clock pin slew | at most 150 ps (typical) | met, 105.6 ps | route_seventh (clocks) |
+| slew and load, SRAM pins included | the cells' and macros' limits | met | route_seventh (electrical) |
+| static IR drop | at most 3% per rail | 0.089% VDD, 0.113% VSS (1.35 mV), fed only where the chip's straps cross every 150 um | route_seventh (ir) |
+| power | none | 62.1 mW in func_a on the workload at 125 MHz, 58.2 mW in func_b on the rate B sweep at 100 MHz | route_seventh (power, make power-func-b) |
+| global-route overflow | 0 before detailed routing | 0 | route_seventh |
+| DRC, LVS | clean | clean | route_seventh |
+| routing, antennas | clean | clean | route_seventh |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.972 ns slow, 3.988 ns fast at the switch output, 3.941 and 3.977 ns at the registers, 3.946 and 3.967 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.988 and 3.920 ns (slow) | route_seventh (switch-sim, clock-phase) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_seventh (switch-sim, zero delay and SDF) |
+| scan shift, every chain | all chains shift | 7 core chains of 843 or 844 registers and one configuration chain of 103, order checked | route_seventh (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_seventh (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_seventh |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20; survivors listed below | route_seventh (mutants) |
+| coverage | 90% of lines and branches | 99.6% of lines and branches | route_seventh (coverage) |
 
 ## RTL freeze
 
@@ -85,7 +85,8 @@ placed database. CI does not route. The other targets are listed below.
 | `make exit-table` | the exit criterion table from the sign-off reports |
 | `make clock-report` | insertion delay, skew and stage budget in every mode and corner |
 | `make port-registers` | mean clock arrival at the data port registers of each clock pin, and the largest departure from it |
-| `make switch-sim` | 100 rate switches each way on the routed netlist, zero delay and SDF |
+| `make switch-sim` | 100 rate switches each way on the routed netlist, zero delay and SDF, with every clock gate opened by register writes, a capture and sweeps |
+| `make read-hold-fault` | the capture read-path assertions on a planted read register that loads without a read |
 | `make reset-sim` | four-state reset simulation with clk_test idle |
 | `make scan-sim` | shift through every scan chain on the routed netlist |
 | `make timing-report` | placed timing in every mode and corner |
@@ -103,28 +104,40 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The release run of run route_sixth passes. The items below are open in the project's
-own checks or unmet in the records.
+The sign-off run of run route_seventh passes. The items below are open in the
+project's own checks or unmet in the records.
 
-- The shortest clk_core phase is under 4.0 ns: with SDF 3.903 ns at the switch output,
-  3.882 ns at the registers and 3.833 ns at the SRAMs (slow), 3.953, 3.933 and
-  3.917 ns (fast), 100 switches each way; static 3.914 and 3.886 ns (func_a slow,
-  route_sixth). The cause is the duty distortion of the switch and the tree; three trims of the
-  tree reached 3.937 ns at best (runs/switch_phase_attempts.rst). The specification's
+- The shortest clk_core phase is under 4.0 ns: with SDF 3.972 ns at the switch output,
+  3.941 ns at the registers and 3.946 ns at the SRAMs (slow), 3.988, 3.977 and
+  3.967 ns (fast), 100 switches each way; static 3.988 and 3.920 ns (func_a slow,
+  route_seventh). The cause is the duty distortion of the switch and the tree. The
+  duty trims (runs/switch_phase_attempts.rst) are now in the clock-tree stage and
+  took the slow SDF figures up from 3.903, 3.882 and 3.833 ns. The specification's
   4.0 ns cannot hold for a 50% input with any duty distortion.
-- The core tree and leaf stage takes 1.905 ns against the restated 1.90 ns budget
-  (func_a slow); the total insertion of 2.777 ns is within 3.0 ns.
-- func_b power comes from the rate B stream run, which corrects but does not sweep,
-  since no workload run sweeps at rate B.
+- The switch simulation clocks every register clock pin, but the 779 behind the
+  host-access and command gates (u_regs coefficient, estimate, command, read data,
+  OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host
+  gate) see phases only between switches; for the switch itself only the static
+  figure covers them.
+- The core tree and leaf stage takes 1.934 ns against the restated 1.90 ns budget
+  (func_a slow); the total insertion of 2.816 ns is within 3.0 ns.
+- Setup in func_a at the slow corner is met by +0.027 ns (+0.114 ns in release 1.0),
+  and SRAM input hold by +0.07 ns at the fast corner (OpenSTA on the routed database,
+  not a sign-off figure), since the SRAM clock pins now arrive with the registers.
 - Two mutants of all and three of the control set survive: a reset left out of
   u_regs.g_status_sync[0].u_sync.sync_stage2, u_regs.table_access and
   u_fit.host_pending, and both stuck values of one term of u_regs.access_wait. The
   reasons why no port-level test sees them are given in runs/route_sixth.rst.
-- From an all-ones or random start, the RTL's read_hold assertion in u_capture fires
-  at 4.3 us in test=shift during power-up, on a legal sequence; the bench starts from
-  zeros.
+- The RTL bench keeps assertions off for the first 351 ns of every run, until the
+  power-up reset has acted, and releases its resets for 201 ns first so that every
+  reset synchronizer leaves its start state. The 201 ns come from 200 random starts,
+  not from a proof.
+- func_b power is counted over 220 to 420 us of test=stream_sweep_b. The window is set
+  in signoff/tical_power_func_b.toml and checked by the bench, which fails when its
+  sweep no longer spans it.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
+- Results depend on the thread count: the flow's figures are those of 6 threads.
 
 ## Release
 
