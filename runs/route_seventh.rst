@@ -165,3 +165,110 @@ The worst func_a slow path runs from u_fit.stage_valid[11] to a sum row of the f
 fit multiplier. The five surviving mutants are those of release 1.0 (runs/route_sixth.rst,
 section 9). The sum-bank lost reset, which the dropped work-around had caught by its
 side effect, is caught by the shift run again (section 2).
+
+7 Own checks
+============
+
+make signoff ran the own checks beside the sign-off run, and it exited with status 2
+on the two listed phase items only. The content stamps of the own checks' parallel
+sub-makes no longer collide: twelve makes of one stamp side by side failed 33 times in
+36 with the old rule (``mv: cannot stat``) and never with the new one.
+
+.. code-block:: text
+
+   signoff: make check-floorplan passed
+   signoff: make clock-phase failed
+   signoff: make clock-report passed
+   signoff: make reset-sim passed
+   signoff: make scan-sim passed
+   signoff: make switch-sim failed
+
+The switch simulation ran on the routed netlist in two shards a run, 100 switches each
+way with 40 core resets, and opened every clock gate. Every one of the 5,902 register
+clock pins saw phases, 5,123 of them inside a switch window. The 779 others sit behind
+the 33 gates of host accesses and commands (u_regs coefficient, estimate, command,
+read data, OMEGA and THETA0 words, the three APPLY gates, the capture timestamp and the
+fit host gate), which open for one cycle and never during a switch. The SDF shards
+took about 60 minutes each beside the sign-off run, of which about 45 went to SDF
+annotation.
+
+=================================  ==========  ==========  ==========  ==========
+Shortest phase (ns)                SDF slow    SDF fast    static      static
+                                                           slow        fast
+=================================  ==========  ==========  ==========  ==========
+switch output, route_seventh       3.972       3.988       3.988       3.992
+registers, route_seventh           3.941       3.977       3.920       3.979
+SRAMs, route_seventh               3.946       3.967       3.962       3.973
+switch output, route_sixth         3.903       3.953       3.914       3.956
+registers, route_sixth             3.882       3.933       3.886       3.933
+SRAMs, route_sixth                 3.833       3.917       n/a         n/a
+=================================  ==========  ==========  ==========  ==========
+
+The trims moved the shortest phase at the registers from a low phase to a high phase
+(u_fit.phase[21] behind the most balance cells), and the range of the distortion over
+the registers is now 96 ps at the slow corner (static, 3.920 to 4.016 ns high). The
+zero-delay run passed, output was correct 15 cycles after each switch end and 31 after
+the RATE_SELECT write, and 21 after a core reset release.
+
+clock-report-fault passed on this layout: with u_fit.u_table_cos.u_sram/A_CLK moved
+to the net after the trunk (11 cells nearer the trunk end), the core skew on placement
+estimates rose from 0.596 to 1.865 ns and the report named the planted pin as the
+earliest sink. read-hold-fault passed: the read_hold assertion fired at 283.6 us with
+the read register gates held open.
+
+8 Hand-off
+==========
+
+make handoff wrote the 33 views with their manifest. The view check passed in shift
+(within 9.3 ps) and at every port of the func_a and func_b models but scan_in[4].
+
+.. code-block:: text
+
+   FAIL func_a_slow scan_in[4] setup from clock edge model 6.4626 flat 5.8998 difference +0.5628 ns
+   FAIL func_b_slow scan_in[4] setup from clock edge model 6.4103 flat 5.8998 difference +0.5105 ns
+
+In the functional modes scan_in carries an 8 ns crossing bound, which the check times
+once more counted from the clock edge. On the flat side the worst scan_in[4] path then
+ends at ANTENNA_73/A, an antenna diode input on the net after wire21840, a pin that has
+no check (slack 5.795 ns in a session of its own); the path to the chain's first
+register, u_regs.g_lane[1].u_estimate_c.q[15], has 6.177 ns there. The model's setup
+arc is 1.328 ns where flat timing gives 3.407 ns of data, 0.514 ns of setup and
+2.349 ns of clock latency, so the model is optimistic by about 0.24 ns even against
+the register path. The cause of that remainder was not found. The item is listed in
+signoff/pending; scan_in is held inactive by scan_en in these modes, and the bound has
+5.9 ns to spare.
+
+9 Release run
+=============
+
+In the same folder, pulled to the records commit 95db954 (no flow input changed, so
+no stage ran again and the hand-off manifest names that commit with no changed file),
+``signoff run signoff/tical.toml --release -j 6`` passed in 21 minutes.
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tical: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+lock was not applicable because the clone had no locked limits beside it; CI compares
+them. CI passed on a clean clone of 95db954.
+
+10 Open and not done
+====================
+
+- The shortest clk_core phase stays under 4.0 ns (section 7). The trims cannot bring
+  the distortion to zero at every register and corner at once.
+- The view check fails at scan_in[4] in func_a and func_b (section 8), and the
+  optimism of about 0.24 ns against the register path itself was not explained.
+- The core tree and leaf stage takes 1.934 ns against its 1.90 ns budget.
+- Setup in func_a at the slow corner has +0.027 ns, less than release 1.0's
+  +0.114 ns, and SRAM input hold +0.07 ns at the fast corner on the OpenSTA query.
+- The full-route fallback of the global-route stage ran only in the trial, from a copy
+  of that stage's script, and not in this run.
+- The 779 register clock pins behind host-access and command gates see no phase during
+  a switch in the simulation.
+- The SDF switch shards take about an hour each, most of it in SDF annotation.

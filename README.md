@@ -141,6 +141,37 @@ project's own checks or unmet in the records.
 
 ## Release
 
+Release 1.1 is the layout of run route_seventh, built from commit 7014e68. A fresh
+clone of that commit ran `make signoff THREADS=6` from an empty build folder in 2 h 50
+min (11:00 to 13:50): the flow reached the final database in 1 h 51 min, and the sign-off
+run inside it gave SIGNOFF PASS with 29 checks passing. Its own checks passed but
+clock-phase and switch-sim, the listed phase items, so make signoff exited with status
+2. The same folder, pulled to the records commit (no flow input changed, so no stage
+ran again), ran make handoff (33 views; the view check fails only at scan_in[4] in
+func_a and func_b, listed in signoff/pending), make power-func-b, make exit-table,
+make port-registers, make clock-report-fault and make read-hold-fault. `signoff run
+signoff/tical.toml --release -j 6` on that folder at commit 95db954 gave SIGNOFF PASS,
+29 checks passed, not applicable: lock (no locked limits beside the clone; CI compares
+them), frozen, rebuilt, levels, faults, in 21 min (runs/route_seventh.rst, section 9).
+Results depend on the thread count: the flow's figures are those of 6 threads.
+
+### Release notes, 1.1
+
+- Every SRAM clock pin is delayed by a buf_2 chain into the core tree's window, and
+  the skew counts every sink at both ends: 0.433 ns (slow) where release 1.0 measured
+  1.336 ns counted the same way.
+- The duty trims are built into the clock-tree stage (buf_2 balance cells, buf_4 as
+  the first core trunk stage and the register tree root). The shortest clk_core phase
+  with SDF rose from 3.882 to 3.941 ns at the registers (slow); it stays under 4.0 ns.
+- The switch simulation opens every clock gate, so every register clock pin is
+  clocked; it runs in two shards a run.
+- func_b power comes from test=stream_sweep_b, which sweeps all four records at rate
+  B: 58.18 mW.
+- The flow's content stamps are safe under parallel sub-makes.
+- The capture read-path assertions hold across a reset released with clk_core
+  stopped; the RTL bench passes from zeros, all ones and random starts.
+- Releases are named by commit; the repository carries no tags.
+
 Release 1.0 is the layout of run route_sixth. `signoff run signoff/tical.toml
 --release` on it gave SIGNOFF PASS, 29 checks passed, not applicable: lock (the build
 clone had no locked limits beside it; CI compares them), frozen, rebuilt, levels,
@@ -149,14 +180,13 @@ faults (runs/route_sixth.rst, section 5).
 The layout was first built from two fresh clones at 6 threads (commit cc8309c through
 detailed routing, commit 6d6afdb from the routed repair on; runs/route_sixth.rst).
 
-Clean rebuild: a fresh clone of the release commit ffa83be ran `make
+Clean rebuild of release 1.0: a fresh clone of the release commit ffa83be ran `make
 signoff THREADS=6` from an empty build folder in 3 h 42 min (runs/route_sixth.rst,
 section 10). It rebuilt the same layout (DEF, netlist and parasitics identical to
 run route_sixth's, GDS equal apart from header dates), its sign-off run gave SIGNOFF
 PASS with the same 127 figures, and its own checks gave the same results, so make
 signoff exits with status 2 on the two open items, clock-phase and switch-sim. The
-figures above therefore hold for the release commit. Results depend on the thread
-count: the flow's figures are those of 6 threads.
+figures of release 1.0 therefore held for its release commit.
 
 Release 1.0.1 (commit 356242a and the records after it) keeps that layout
 and adds to the hand-off views an early view beside each timing model and the typical
