@@ -383,12 +383,10 @@ build/handoff/view_check.txt, and ``make view-check-fault`` shows that it fails 
 copy of the func_a slow model with the cor_valid arc moved by 0.3 ns, on one with the
 rst_cfg_n arcs moved, and on a copy of its early view with the reg_rdata[28] arcs moved.
 With the early views every model passed on run route_sixth, the worst port within
-10.2 ps (runs/route_sixth.rst, section 7). On run route_seventh the shift models pass
-within 9.3 ps, and the func_a and func_b models pass at every port but scan_in[4]. Its
-setup arc is up to 0.563 ns (slow) more optimistic than flat timing of the 8 ns
-crossing bound counted from the clock edge, where flat timing ends the worst path at
-the input of an antenna diode on the scan_in[4] net. scan_in is held inactive by
-scan_en in these modes, and the flat bound has 5.9 ns to spare (runs/route_seventh.rst).
+10.2 ps (runs/route_sixth.rst, section 7). On run route_seventh every model passes,
+the worst port within 9.3 ps. The flat side cuts every path through an antenna diode
+input, a pin with no check that a bound set with -from alone would otherwise end a
+path at (scan_in[4] in func_a and func_b, 0.563 ns worse than its register path).
 
 10 Open items
 =============
@@ -401,8 +399,6 @@ Item                           State
 Switch phase                   3.972 ns at the switch output, 3.941 ns at the
                                registers and 3.946 ns at the SRAMs (slow, SDF),
                                against 4.0 ns
-View check                     func_a and func_b models at scan_in[4], up to 0.563 ns
-                               optimistic against its crossing bound (section 9)
 DRC and LVS                    clean, with the SRAMs checked as black boxes and
                                density not checked
 =============================  ======================================================

@@ -219,8 +219,8 @@ the read register gates held open.
 8 Hand-off
 ==========
 
-make handoff wrote the 33 views with their manifest. The view check passed in shift
-(within 9.3 ps) and at every port of the func_a and func_b models but scan_in[4].
+make handoff wrote the 33 views with their manifest. The view check first passed in
+shift (within 9.3 ps) and at every port of the func_a and func_b models but scan_in[4].
 
 .. code-block:: text
 
@@ -229,14 +229,15 @@ make handoff wrote the 33 views with their manifest. The view check passed in sh
 
 In the functional modes scan_in carries an 8 ns crossing bound, which the check times
 once more counted from the clock edge. On the flat side the worst scan_in[4] path then
-ends at ANTENNA_73/A, an antenna diode input on the net after wire21840, a pin that has
-no check (slack 5.795 ns in a session of its own); the path to the chain's first
-register, u_regs.g_lane[1].u_estimate_c.q[15], has 6.177 ns there. The model's setup
-arc is 1.328 ns where flat timing gives 3.407 ns of data, 0.514 ns of setup and
-2.349 ns of clock latency, so the model is optimistic by about 0.24 ns even against
-the register path. The cause of that remainder was not found. The item is listed in
-signoff/pending; scan_in is held inactive by scan_en in these modes, and the bound has
-5.9 ns to spare.
+ended at ANTENNA_73/A, an antenna diode input on the net after wire21840, a pin with no
+check, which the bound set with -from alone makes an endpoint. Without derates, as the
+check times both sides, the path to the chain's first register,
+u_regs.g_lane[1].u_estimate_c.q[15], has 6.4632 ns against the model's 6.4626 ns.
+scripts/view_check.tcl now cuts every path through an antenna diode input on the flat
+side (set_false_path -through, since the timer refuses such a pin as an endpoint). On
+the same folder every view then passed, the worst port within 9.3 ps (reg_wdata[9]
+hold, shift slow), and view-check-fault failed on each of its three plants, as it
+must.
 
 9 Release run
 =============
@@ -262,8 +263,8 @@ them. CI passed on a clean clone of 95db954.
 
 - The shortest clk_core phase stays under 4.0 ns (section 7). The trims cannot bring
   the distortion to zero at every register and corner at once.
-- The view check fails at scan_in[4] in func_a and func_b (section 8), and the
-  optimism of about 0.24 ns against the register path itself was not explained.
+- The release run and the first view check ran at 95db954; the view check was run
+  again after the change to scripts/view_check.tcl, on the same views.
 - The core tree and leaf stage takes 1.934 ns against its 1.90 ns budget.
 - Setup in func_a at the slow corner has +0.027 ns, less than release 1.0's
   +0.114 ns, and SRAM input hold +0.07 ns at the fast corner on the OpenSTA query.

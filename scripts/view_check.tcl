@@ -73,6 +73,11 @@ proc load_flat {} {
   set ::clock_tree_built 1
   tical_load_corners $::env(TICAL_IN_ODB) $mode [list $corner]
   read_spef $::env(TICAL_IN_SPEF)
+
+  # An antenna diode's input has no timing check, but a bound set with -from
+  # alone ends paths there too, and the model has no such pin
+  set diodes [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+  if {[llength $diodes]} { set_false_path -through $diodes }
 }
 
 # -----------------------------------------------------------------------------

@@ -147,9 +147,11 @@ min (11:00 to 13:50): the flow reached the final database in 1 h 51 min, and the
 run inside it gave SIGNOFF PASS with 29 checks passing. Its own checks passed but
 clock-phase and switch-sim, the listed phase items, so make signoff exited with status
 2. The same folder, pulled to the records commit (no flow input changed, so no stage
-ran again), ran make handoff (33 views; the view check fails only at scan_in[4] in
-func_a and func_b, listed in signoff/pending), make power-func-b, make exit-table,
-make port-registers, make clock-report-fault and make read-hold-fault. `signoff run
+ran again), ran make handoff (33 views), make power-func-b, make exit-table, make port-registers,
+make clock-report-fault and make read-hold-fault. The view check first failed at
+scan_in[4] in func_a and func_b, where flat timing ended a path at an antenna diode
+input; with such paths cut on the flat side (commit after 95db954) every view passes
+within 9.3 ps and view-check-fault still fails on its three plants. `signoff run
 signoff/tical.toml --release -j 6` on that folder at commit 95db954 gave SIGNOFF PASS,
 29 checks passed, not applicable: lock (no locked limits beside the clone; CI compares
 them), frozen, rebuilt, levels, faults, in 21 min (runs/route_seventh.rst, section 9).
@@ -170,6 +172,8 @@ Results depend on the thread count: the flow's figures are those of 6 threads.
 - The flow's content stamps are safe under parallel sub-makes.
 - The capture read-path assertions hold across a reset released with clk_core
   stopped; the RTL bench passes from zeros, all ones and random starts.
+- The view check cuts paths that end at antenna diode inputs on the flat side, so a
+  crossing bound is compared at its registers.
 - Releases are named by commit; the repository carries no tags.
 
 Release 1.0 is the layout of run route_sixth. `signoff run signoff/tical.toml
