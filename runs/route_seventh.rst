@@ -72,7 +72,9 @@ fallback: its last incremental route passed.
 ======
 
 A fresh clone of 7014e68 ran ``make signoff THREADS=6`` from an empty build folder
-(build r), starting at 11:00. Synthesis gave the same netlist as run route_sixth, and
+(build r), starting at 11:00. The clone was pulled to 8e3e797 during detailed routing
+(no flow input changed), so the sign-off run and the own checks ran with the bench and
+the switch simulation of that commit. Synthesis gave the same netlist as run route_sixth, and
 the placed database is the same byte for byte as the trial's, since the clock-tree
 stage is the first to differ. The stages took the times below.
 

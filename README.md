@@ -141,20 +141,30 @@ project's own checks or unmet in the records.
 
 ## Release
 
-Release 1.1 is the layout of run route_seventh, built from commit 7014e68. A fresh
-clone of that commit ran `make signoff THREADS=6` from an empty build folder in 2 h 50
-min (11:00 to 13:50): the flow reached the final database in 1 h 51 min, and the sign-off
-run inside it gave SIGNOFF PASS with 29 checks passing. Its own checks passed but
+Release 1.1 is commit 08d6a1c and the records after it, with the layout of run
+route_seventh. The layout was built from commit 7014e68, and no flow input changed
+after it, so every stage's content stamp is the same at 08d6a1c. A fresh clone of
+7014e68 ran `make signoff
+THREADS=6` from an empty build folder in 2 h 50 min (11:00 to 13:50): the flow reached
+the final database in 1 h 51 min, and the sign-off run inside it gave SIGNOFF PASS with
+29 checks passing. The clone was pulled to 8e3e797 during detailed routing, before
+the sign-off run and the own checks started, so they ran with the switch simulation
+that opens every gate and the bench of that commit. The own checks passed but
 clock-phase and switch-sim, the listed phase items, so make signoff exited with status
-2. The same folder, pulled to the records commit (no flow input changed, so no stage
-ran again), ran make handoff (33 views), make power-func-b, make exit-table, make port-registers,
-make clock-report-fault and make read-hold-fault. The view check first failed at
-scan_in[4] in func_a and func_b, where flat timing ended a path at an antenna diode
-input; with such paths cut on the flat side (commit after 95db954) every view passes
-within 9.3 ps and view-check-fault still fails on its three plants. `signoff run
-signoff/tical.toml --release -j 6` on that folder at commit 95db954 gave SIGNOFF PASS,
-29 checks passed, not applicable: lock (no locked limits beside the clone; CI compares
-them), frozen, rebuilt, levels, faults, in 21 min (runs/route_seventh.rst, section 9).
+2. The same folder was later pulled forward without any stage running again.
+
+- At 8e3e797, make power-func-b, make exit-table, make port-registers, make
+  clock-report-fault and make read-hold-fault passed.
+- At 95db954, the records commit, `signoff run signoff/tical.toml --release -j 6` gave
+  SIGNOFF PASS, 29 checks passed, not applicable: lock (no locked limits beside the
+  clone; CI compares them), frozen, rebuilt, levels, faults, in 21 min
+  (runs/route_seventh.rst, section 9).
+- The view check of make handoff first failed at scan_in[4] in func_a and func_b,
+  where flat timing ended a path at an antenna diode input. At 08d6a1c, which cuts
+  such paths on the flat side, make handoff wrote the 33 views with a manifest that
+  names 08d6a1c and no changed file, every view passed within 9.3 ps, and
+  view-check-fault failed on its three plants, as it must.
+
 Results depend on the thread count: the flow's figures are those of 6 threads.
 
 ### Release notes, 1.1
