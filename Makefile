@@ -22,6 +22,7 @@ include scripts/switch_sim.mk
 include scripts/netlist_sim.mk
 include scripts/handoff.mk
 include scripts/assertion_fault.mk
+include scripts/power_breakdown.mk
 
 # ------------------------------------------------------------------------------
 # Function checks

@@ -23,8 +23,9 @@ set classes {
   sram_buffer   {sram_in* sram_out*}                      name
   hold_buffer   {hold*}                                   name
   clock_trunk   {clk_core_trunk* clk_conf_trunk* clk_conf_delay* clk_conf_step*} name
+  clock_delay   {clk_delay* clk_sram_delay*}              name
   clock_balance {clk_balance* clk_split*}                 name
-  clock_tree    {clkbuf* clkload*}                        name
+  clock_tree    {clkbuf* clkload* clk_clone*}             name
   scan          {scan_out_gate*}                          name
   repair_buffer {rebuffer* split* wire* place* fanout* max_cap* max_length* gate_clone* clone* buffer* load_slew* resize*} name
   tie           {sg13g2_tie*}                             master
