@@ -506,17 +506,25 @@ SRAMs are 0.85 and 0.91 ns at the slow corner).
 
 The clk_core duty cycle is kept by the choice of cells. A buf_4 that drives a small
 load delays the rising edge about 24 ps more than the falling edge at the slow corner,
-while a buf_2 differs by about 3 ps and a buf_16 by about -7 ps. Every balance cell is
-therefore a buf_2. The first trunk stage, which the switch's NAND3 drives, and the root
-of the register tree outside the clock gates are buf_4, which shorten the high phase
-and so cancel the stretch of the NAND3 and of the clock gates.
+while a buf_2 differs by about 3 ps and a buf_8 or buf_16 by about -7 ps. Every leaf
+balance cell and every buffer left with a single near load is therefore a buf_2, and
+the leaf cluster drivers and the subtree delay cells are buf_8. The first trunk stage,
+which the switch's NAND3 drives, and the root of the register tree outside the clock
+gates are buf_4, which shorten the high phase and so cancel the stretch of the NAND3
+and of the clock gates.
+
+The clock network drew 35.6 of the 62.1 mW of workload power in release 1.1, 8.6 mW of
+it in 5,131 leaf balance cells, 8.4 mW in buf_16 leaf drivers and 1.2 mW in the tree
+builder's dummy loads (runs/power_recovery.rst). The trees are therefore balanced at
+the roots of early subtrees first, the leaves are driven by buf_8, and the tree
+builder adds no dummy loads.
 
 The trees are built in the order below, because the tree builder skips a net that a
 buffer already drives and balances the trees behind the clock gates only coarsely.
 
 1. The gates of both switches are fixed beside the clock pins before placement.
 2. The tree builder runs on the two switch outputs and on every clock gate output,
-   with clusters of eight sinks at most.
+   with clusters of eight sinks at most, each driven by a buf_8, and no dummy loads.
 3. The trunk is inserted on the wire from each switch to its tree root, one buffer
    beside the switch and one buf_16 every 400 um after it, north first and then east.
    The first core trunk stage is a buf_4, and the first configuration stage a buf_16.
@@ -525,15 +533,23 @@ buffer already drives and balances the trees behind the clock gates only coarsel
    within 0.1 ns of the core tree's.
 6. A tree buffer with more than eight sinks is copied beside each further group of
    eight sinks, on the same input net, so that its branch gains no level.
-7. Each SRAM clock pin gets a buf_2 in front of it, one a round, until it lies within
+7. Subtree balance: from the top of each tree down, a clock net whose sinks all lie
+   at least 0.05 ns before the window (0.30 ns before the latest sink, 0.40 ns for an
+   SRAM) and at least 0.25 ns before the latest sink gets a buf_8 at its root, which
+   delays its whole subtree; a net without that room is passed to the nets below it.
+   One buffer a net a round, until no net qualifies.
+8. Each SRAM clock pin gets a buf_2 in front of it, one a round, until it lies within
    0.35 ns of the latest register.
-8. Every leaf net whose registers arrive more than 0.30 ns before the latest sink of
+9. Every leaf net whose registers arrive more than 0.30 ns before the latest sink of
    either tree gets a buf_2 in front of those registers, one a round, until every
    register lies inside that window. An SRAM clock pin gets one only when it lies
    more than 0.40 ns before the latest sink.
-9. After global routing the leaves are balanced again to the same windows on the
-   global-route parasitics, because the routed wires spread the arrivals that step 8
-   balanced on placement estimates by up to 0.72 ns.
+10. A tree or subtree delay buffer that drives a single buffer within 30 um becomes a
+    buf_2.
+11. After global routing, steps 7 and 9 run again to the same windows on the
+    global-route parasitics, because the routed wires spread the arrivals that the
+    steps before balanced on placement estimates by up to 0.72 ns, and step 10 runs
+    after the stage's last repair.
 
 7.2 Paths
 ---------

@@ -70,11 +70,18 @@ puts "cts: [llength $clock_nets] clock nets, [expr {[llength $clock_nets] - 2}] 
 # -----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds clock nets too, so clusters hold at most
-# eight sinks. The tree builder splits the net list at spaces, and names with
-# escaped brackets must reach it unquoted.
+# eight sinks. The tree builder drove each cluster from a buf_16 (run
+# route_seventh: 369 on the register tree, 7.3 mW), whose eight register
+# clock pins a buf_8 drives with the same rise and fall delays. The tree
+# builder's dummy loads (633 cells, 1.2 mW in run route_seventh) are left
+# out: they evened the load of its branches, which the subtree and leaf
+# balance below do on the arrivals themselves. The tree builder splits the
+# net list at spaces, and names with escaped brackets must reach it unquoted.
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer $clock_sink_cell \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60
@@ -244,6 +251,15 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Subtree balance
+# -----------------------------------------------------------------------------
+
+# Trees that lie early as a whole, the register tree beside the gated ones
+# above all, are delayed at their roots before the SRAMs and the leaves are
+# brought in
+tical_balance_subtrees $cts_skew_window -placement
+
+# -----------------------------------------------------------------------------
 # SRAM clock delay
 # -----------------------------------------------------------------------------
 
@@ -284,6 +300,7 @@ for {set round 0} {$round < 24} {incr round} {
 # tighter than the skew target, because routed wires spread the arrivals
 # again, and the global-route stage balances once more on its parasitics.
 tical_balance_leaves $cts_skew_window -placement
+tical_clock_downsize -placement
 
 # Supplies are joined before the trunk is held, since global_connect skips
 # dont_touch cells

@@ -156,6 +156,188 @@ proc tical_balance_leaves {window parasitics} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Clock subtree balance
+# -----------------------------------------------------------------------------
+
+# The tree builder makes one tree for the registers outside the clock gates
+# and one behind each gate, and leaves them up to a nanosecond apart. On the
+# leaf balance alone every early leaf cluster took its own chain of buffers:
+# 5,131 buf_2 in run route_seventh, 8.6 mW of the 62.1 mW workload power.
+# Here a clock net whose sinks all lie early, with room below the latest
+# sink, gets one buffer at its root, which delays its whole subtree; the
+# search starts at the top of each tree and goes down only where a net holds
+# sinks without room. One buffer a net a round, until no net gains; the leaf
+# balance then takes the rest.
+proc tical_clock_parent {net} {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1} { return "" }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_buf_* $master]} {
+    set input A
+  } elseif {[string match sg13g2_*lgcp* $master]} {
+    set input CLK
+  } else {
+    return ""
+  }
+  set pin [get_pins -quiet [get_full_name $cell]/$input]
+  if {$pin eq ""} { return "" }
+  set up [get_nets -quiet -of_objects $pin]
+  if {$up eq ""} { return "" }
+  return [get_full_name $up]
+}
+
+proc tical_balance_subtrees {window parasitics} {
+  global clock_subtree_cell clock_subtree_step clock_subtree_need sram_clock_window
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set parents [dict create]
+  set total 0
+  for {set round 0} {$round < 16} {incr round} {
+    set leaves [tical_leaf_arrivals]
+    set latest 0.0
+    dict for {net sinks} $leaves {
+      foreach sink $sinks { set latest [expr {max($latest, [lindex $sink 1])}] }
+    }
+    set floor [expr {$latest - $window}]
+    set sram_floor [expr {$latest - $sram_clock_window}]
+
+    # Need (the most that a sink below lies before its floor) and room (the
+    # least that a sink below lies before the latest sink) of every net,
+    # carried up through buffers and clock gates
+    set need [dict create]
+    set room [dict create]
+    set children [dict create]
+    dict for {net sinks} $leaves {
+      set net_need -1e9
+      set net_room 1e9
+      foreach sink $sinks {
+        lassign $sink pin arrival sram
+        set net_need [expr {max($net_need, ($sram ? $sram_floor : $floor) - $arrival)}]
+        set net_room [expr {min($net_room, $latest - $arrival)}]
+      }
+      set name $net
+      while {$name ne ""} {
+        if {[dict exists $need $name]} {
+          dict set need $name [expr {max([dict get $need $name], $net_need)}]
+          dict set room $name [expr {min([dict get $room $name], $net_room)}]
+        } else {
+          dict set need $name $net_need
+          dict set room $name $net_room
+        }
+        if {![dict exists $parents $name]} { dict set parents $name [tical_clock_parent $name] }
+        set up [dict get $parents $name]
+        if {$up ne ""} {
+          if {![dict exists $children $up] || $name ni [dict get $children $up]} {
+            dict lappend children $up $name
+          }
+        }
+        set name $up
+      }
+    }
+
+    # Nets that also clock pins outside the list (the switches' own flops,
+    # their run synchronizers, registers on several clocks) are not delayed
+    # as a whole
+    set blocked [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set name [get_full_name $net]
+      if {![dict exists $need $name]} continue
+      set listed 0
+      if {[dict exists $leaves $name]} {
+        foreach sink [dict get $leaves $name] {
+          if {[lindex $sink 0] eq $pin} { set listed 1; break }
+        }
+      }
+      if {$listed} continue
+      if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      while {$name ne ""} {
+        dict set blocked $name 1
+        set name [dict get $parents $name]
+      }
+    }
+
+    # Top down from each root
+    set chosen {}
+    set stack {}
+    dict for {name up} $parents {
+      if {$up eq "" && [dict exists $need $name]} { lappend stack $name }
+    }
+    while {[llength $stack]} {
+      set name [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      set net_need [dict get $need $name]
+      if {$net_need < $clock_subtree_need} continue
+      if {![dict exists $blocked $name] && [dict get $room $name] >= $clock_subtree_step} {
+        lappend chosen $name
+        continue
+      }
+      if {[dict exists $children $name]} { lappend stack {*}[dict get $children $name] }
+    }
+    puts [format "subtree: round %d, latest %.3f ns, %d nets in the trees, %d blocked, %d delayed" \
+      $round $latest [dict size $need] [dict size $blocked] [llength $chosen]]
+    if {![llength $chosen]} break
+
+    foreach name $chosen {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL"} { set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]] }
+      set box [$inst getBBox]
+      lassign [tical_clear_of_macros [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+      insert_buffer -buffer_cell $clock_subtree_cell -net $name \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_delay -net_name clk_delay_net
+      incr total
+    }
+    # The driver of each delayed net is now the new buffer
+    set parents [dict create]
+    estimate_parasitics $parasitics
+  }
+  puts "subtree: $total delay buffers"
+}
+
+# -----------------------------------------------------------------------------
+# Clock buffers with a single near load
+# -----------------------------------------------------------------------------
+
+# A subtree delay moves a net's loads behind a new buffer, and the leaf
+# balance often moves all of a leaf's registers behind one, so the buffer
+# before it then drives a single buffer input a few micrometres away: a
+# buf_16 or buf_8 where a buf_2 does (internal power a quarter or an eighth,
+# rise and fall within 3 ps of each other at that load). Trunk buffers are
+# left as they are.
+proc tical_clock_downsize {parasitics} {
+  global clock_downsize_cell clock_downsize_reach_um
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # replace_cell keeps the router and the parasitics in step, inside the
+  # global route stage's incremental mode too
+  set smaller {}
+  foreach cell [get_cells -quiet {clkbuf* clk_delay*}] {
+    if {[get_property $cell ref_name] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $output] != 1} continue
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} continue
+    set load [get_cells -of_objects $loads]
+    if {![string match sg13g2_buf_* [get_property $load ref_name]]} continue
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x0 y0
+    lassign [[sta::sta_to_db_inst $load] getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $clock_downsize_reach_um} continue
+    lappend smaller $cell
+  }
+  foreach cell $smaller {
+    replace_cell $cell $clock_downsize_cell
+  }
+  puts "downsize: [llength $smaller] clock buffers with a single near load to $clock_downsize_cell"
+  estimate_parasitics $parasitics
+}
+
 # Early pins of one leaf net can lie far apart (a tree's last level groups
 # the few registers of the configuration side across the die). One buffer
 # at their centre then drove a wire of 700 um, and its loads broke the clock

@@ -98,6 +98,21 @@ set clock_balance_cell      sg13g2_buf_2
 set clock_trunk_first_cell  sg13g2_buf_4
 set clock_regs_root_cell    sg13g2_buf_4
 
+# Leaf cluster driver of the tree builder, and the cell that delays a whole
+# subtree at its root: buf_8 delays rise and fall alike (within 8 ps at the
+# slow corner) at a third of the internal power of a buf_16. A subtree is
+# delayed when a sink below lies at least the need before its floor and
+# every sink below at least the step before the latest sink.
+set clock_sink_cell         sg13g2_buf_8
+set clock_subtree_cell      sg13g2_buf_8
+set clock_subtree_step      0.25
+set clock_subtree_need      0.05
+
+# A tree or delay buffer that drives a single buffer within the reach
+# takes the small cell
+set clock_downsize_cell     sg13g2_buf_2
+set clock_downsize_reach_um 30.0
+
 # SRAM clock pins are delayed to within the gap below the latest register,
 # and held within the window after that
 set sram_clock_cell         sg13g2_buf_2

@@ -1,0 +1,116 @@
+.. =============================================================================
+.. power_recovery.rst
+.. Where the func_a workload power goes, and what the clock-tree stage changed
+.. =============================================================================
+
+=====================================================
+Power recovery: where the workload power goes (1.1)
+=====================================================
+
+1 Method
+========
+
+``make power-breakdown`` runs scripts/power_breakdown.tcl in OpenROAD's OpenSTA on the
+routed database and its typical parasitics (flow/extract.tcl), at the typical corner,
+with the per-pin activity that the sign-off run writes for its power check (func_a,
+test=workload, 362,670 ns, every one of 194,219 pins annotated; the power check of
+the sign-off configuration uses the same window and corner). It writes the power of
+every instance, then holds every register and SRAM pin but the clock still and takes
+their power again, which gives the clock pin's own share (an SRAM held deselected:
+its idle clock power, counted for the share of cycles in which it is not selected).
+scripts/power_table.py sorts the instances into classes; a combinational cell, buffer
+or inverter belongs to the unit whose registers, SRAM inputs or output ports it
+reaches forward through logic. The SRAM views are read with their clock-to-output arc
+as combinational, as OpenSTA otherwise gives the 1,009 pins on the SRAM output nets no
+workload activity (the arc carries no power).
+
+On the layout of run route_seventh the table gives 62.056 mW, the sign-off figure
+(62.0553 mW, runs/signoff.csv) to within 0.001 mW: the same timer, parasitics,
+activity and loads. The table is runs/power_route_seventh.rst; the class totals are
+in runs/power_route_seventh.tsv.
+
+2 Where the power goes
+======================
+
+=======================================  =======  =========  ======================================
+Class (run route_seventh)                mW       share      cells
+=======================================  =======  =========  ======================================
+clock network, all                       35.60    57.4 %
+- leaf balance buffers                   8.58     13.8 %     5,131 buf_2
+- leaf (cluster) buffers                 8.37     13.5 %     676 buf_16, internal power 7.18 mW
+- tree buffers                           5.55     8.9 %      904 buf_16
+- dummy loads of the tree builder        1.21     2.0 %      633 buffers and inverters, no load
+- SRAM clock delay buffers               0.30     0.5 %      90 buf_2
+- clock gates, trunks, switches          0.32     0.5 %      62 gates, 12 trunk cells, 15 cells
+- register clock pins                    10.90    17.6 %     6,019 registers
+- SRAM clock pins while idle             0.36     0.6 %      10 SRAMs
+registers, data side                     9.99     16.1 %     u_correct 5.59 mW
+combinational logic                      9.65     15.6 %     u_correct 6.55, multipliers 1.78 mW
+buffers and inverters                    4.24     6.8 %      repair buffers 2.70 (6,702), synthesis
+                                                             inverters 0.92 (4,190), hold 0.62 (2,209)
+SRAM accesses                            2.57     4.1 %      tables 0.65 each, records 0.16 each
+leakage (in the rows above)              0.016
+=======================================  =======  =========  ======================================
+
+The clock network draws more than half of the power, and 23.7 mW of it in buffers
+that the function does not need in that number:
+
+- **Leaf balance.** The tree builder makes one tree for the 2,269 registers outside the
+  clock gates and one behind each of the 62 gates, and leaves them up to 1.0 ns apart
+  (the register tree early). The leaf balance of 1.1 put a buf_2 in front of each early
+  leaf cluster, one a round: the registers outside the gates sat behind 3 to 5 of them
+  in series, and those behind gates behind 1 to 5 (scripts run on the routed database:
+  381 registers with none, 704 with one, 1,304 with two, 839 with three, 1,126 with four,
+  1,587 with five, 78 with six to eight).
+- **Leaf buffers.** The tree builder drove every cluster of up to eight registers from
+  a buf_16 (its characterisation buffer), 20 uW each on the register tree, almost all
+  of it the cell's internal power (0.08 pJ a transition).
+- **Dummy loads.** 633 cells that the tree builder adds to even the load of its branches.
+
+Clock gates (table in runs/power_route_seventh.rst): 3,682 of 6,019 registers (61.2 %)
+sit behind 62 clock gates; 2,337 have none. The fit stages' gates are open 18.1 % of the
+cycles, the sum banks' 4.5 %, the capture's 2.3 to 4.5 %, the correction coefficient
+gates and the lane registers' gates under 0.01 %. A register outside a gate draws
+4.4 uW at its clock pin; behind a gate 0.1 to 0.8 uW.
+
+SRAM enables: the records are selected in 3.4 % of the time (write enable high 4.5 %),
+the sine and cosine tables in 36.7 %.
+The enables are raised only for an access (read from rtl/tical_capture.sv, the record
+enables, and rtl/tical_fit.sv, the table enables), so chip select and write enable are
+already limited to real accesses. The SRAMs draw 2.57 mW on accesses and 0.36 mW on
+their clock pins while idle.
+
+3 What a fix could save, and its cost
+=====================================
+
+=================================  ==========  ==============================================================
+Class                              could save  cost in timing, area and phase
+=================================  ==========  ==============================================================
+leaf balance buffers               6 to 7 mW   Delay a whole early subtree at its root with one buffer
+                                               instead of each leaf cluster; a few hundred buffers instead of
+                                               5,131. Skew is set by the same windows. Area: 4.0 um2 a buf_2
+                                               saved. Phase: each stage shifts the duty by 1 to 8 ps.
+leaf buffers                       3 to 4 mW   buf_8 leaves: half the internal power, rise and fall as even
+                                               as buf_16 (within 8 ps at the slow corner), 20 ps more delay;
+                                               buf_4 would save a quarter more but delays the rising edge
+                                               25 ps more than the falling one, which shortens the high phase
+                                               that is already under 4.0 ns.
+dummy loads                        1.2 mW      none in timing once the balance works on arrivals; less area.
+
+buffers with one load              1 to 2 mW   a tree buffer left driving a single buffer a few micrometres
+                                               away is a buf_16 or buf_8 where a buf_2 does.
+tree buffers (upper levels)        about 1 mW  buf_8 in place of buf_16 on the upper levels: 0.2 ns more
+                                               insertion delay, against 2.82 of the 3.0 ns limit. Not taken.
+SRAM clock delay                   0.1 mW      a later tap; the subtree balance takes part of the delay.
+register clock pins, ungated       2.5 mW      gate the 328 multiplier registers (fit stages open 18 %) and
+                                               the 319 select copies of the sum adders: an RTL change on the
+                                               worst func_a path (+0.027 ns). Not taken in this release.
+SRAM idle clock                    0.36 mW     a clock gate per SRAM: ten more gated trees with their own
+                                               skew and hold work. Not taken.
+correction path                    none        u_correct works on every sample; its registers and logic
+                                               (12.1 mW) load new data each cycle.
+hold buffers                       0.6 mW      2,209 delay cells; they follow the clock arrivals and are
+                                               rebuilt by the repair on the new tree.
+repair buffers                     (2.7 mW)    fanout and slew repair of placement (5,150 buf_1); not judged
+                                               here.
+=================================  ==========  ==============================================================
