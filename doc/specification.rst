@@ -545,11 +545,13 @@ buffer already drives and balances the trees behind the clock gates only coarsel
    register lies inside that window. An SRAM clock pin gets one only when it lies
    more than 0.40 ns before the latest sink.
 10. A tree or subtree delay buffer that drives a single buffer within 30 um becomes a
-    buf_2.
+    buf_2; the register tree's root stays a buf_4.
 11. After global routing, steps 7 and 9 run again to the same windows on the
     global-route parasitics, because the routed wires spread the arrivals that the
-    steps before balanced on placement estimates by up to 0.72 ns, and step 10 runs
-    after the stage's last repair.
+    steps before balanced on placement estimates by up to 0.72 ns. Step 10 does not
+    run again there: run route_eighth ran it after that stage's last balance, which
+    left the routed core skew at 0.579 ns and took the duty trim off the register
+    tree's root.
 
 7.2 Paths
 ---------

@@ -40,7 +40,7 @@ STAMP_repair    = $(FLOW_STAMPS)/cts.sha flow/cts_repair.tcl flow/tical_repair.t
 STAMP_grt       = $(FLOW_STAMPS)/repair.sha flow/route_global.tcl flow/tical_repair.tcl
 STAMP_route     = $(FLOW_STAMPS)/grt.sha flow/route_detail.tcl
 STAMP_eco       = $(FLOW_STAMPS)/route.sha flow/eco.tcl
-STAMP_eco_second = $(FLOW_STAMPS)/eco.sha flow/eco.tcl
+STAMP_eco_second = $(FLOW_STAMPS)/eco.sha flow/eco.tcl flow/flow.mk
 STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
 
 # The own checks run as parallel sub-makes that each recompute the stamps,
@@ -160,16 +160,27 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_OUT)/5_2_route.odb
 # it judged on placement estimates, shows only once the result is extracted
 # (u_capture.write_pending, 309.8 fF against 300 fF, run route_sixth). A
 # second round of the same stage takes the misses of its own extracted
-# wires. It copies the database when the first round left no slew or load
-# miss, and keeps the first round's when the second made timing worse.
-ECO_SECOND_DIR := $(FLOW_OUT)/eco_second
+# wires. The first round reroutes the whole block, which takes back part of
+# the margin that it repaired to (setup +0.161 ns before and +0.045 ns after
+# the route, hold +0.034 ns at the fast corner, run route_eighth), so the
+# second round also runs when setup at the slow corner or hold at either
+# corner ends under the stage's own margins. It copies the database when the
+# first round left neither, and keeps the first round's when the second made
+# timing worse. The rule is part of the stage's stamp.
+ECO_SECOND_DIR   := $(FLOW_OUT)/eco_second
+ECO_SECOND_SETUP := 0.08
+ECO_SECOND_HOLD  := 0.08
 
 $(FLOW_OUT)/5_4_eco_second.odb: $(FLOW_STAMPS)/eco_second.sha | $(FLOW_OUT)/5_3_eco.odb
 	@test -r $(FLOW_OUT)/reports/eco.rpt || { echo "eco_second: no $(FLOW_OUT)/reports/eco.rpt"; exit 1; }
-	@if awk '($$2 == "slew" || $$2 == "cap") && NF == 4 { seen++; if ($$4 != 0) left = 1 } \
-	      END { if (seen != 4) { print "eco_second: eco.rpt has " seen " slew and load rows, not 4"; exit 2 } exit !left }' \
+	@if awk -v setup=$(ECO_SECOND_SETUP) -v hold=$(ECO_SECOND_HOLD) \
+	      '($$2 == "slew" || $$2 == "cap") && NF == 4 { seen++; if ($$4 != 0) left = 1 } \
+	       $$1 == "slow" && $$2 == "setup_wns" && NF == 4 { timed++; if ($$4 < setup) left = 1 } \
+	       $$2 == "hold_wns" && NF == 4 { timed++; if ($$4 < hold) left = 1 } \
+	      END { if (seen != 4) { print "eco_second: eco.rpt has " seen " slew and load rows, not 4"; exit 2 } \
+	            if (timed != 3) { print "eco_second: eco.rpt has " timed " setup and hold rows, not 3"; exit 2 } exit !left }' \
 	      $(FLOW_OUT)/reports/eco.rpt; then \
-	  echo "eco_second: slew or load misses left by the first round, second round in $(ECO_SECOND_DIR)"; \
+	  echo "eco_second: slew or load misses, or setup or hold under the margin, left by the first round, second round in $(ECO_SECOND_DIR)"; \
 	  mkdir -p $(ECO_SECOND_DIR); \
 	  $(FLOW_ENV) TICAL_FLOW_DIR=$(CURDIR)/$(ECO_SECOND_DIR) TICAL_IN_ODB=$(FLOW_OUT)/5_3_eco.odb TICAL_OUT_ODB=$@ \
 	    $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_4_eco_second.log 2>&1 \
@@ -179,7 +190,7 @@ $(FLOW_OUT)/5_4_eco_second.odb: $(FLOW_STAMPS)/eco_second.sha | $(FLOW_OUT)/5_3_
 	       echo "eco_second: the second round made timing worse and is discarded, first round's database copied"; \
 	       cp $(FLOW_OUT)/5_3_eco.odb $@; }; \
 	elif [ $$? -eq 1 ]; then \
-	  echo "eco_second: no slew or load miss left, database copied" | tee $(FLOW_LOGS)/5_4_eco_second.log; \
+	  echo "eco_second: no slew or load miss left and timing within the margins, database copied" | tee $(FLOW_LOGS)/5_4_eco_second.log; \
 	  cp $(FLOW_OUT)/5_3_eco.odb $@; \
 	else exit 1; fi
 

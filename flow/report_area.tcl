@@ -31,6 +31,7 @@ set classes {
   tie           {sg13g2_tie*}                             master
   flop          {sg13g2_sdf* sg13g2_df* sg13g2_dl*}       master
   clock_gate    {sg13g2_*lgcp*}                           master
+  synth_buffer  {sg13g2_buf_* sg13g2_inv_*}               master
 }
 
 proc cell_area {master} {

@@ -89,22 +89,6 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/co
   puts "grt: incremental route failed ($message), global route in full"
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion_full.rpt -verbose
 }
-# -----------------------------------------------------------------------------
-# Clock buffers with a single near load
-# -----------------------------------------------------------------------------
-
-# The leaf balance above leaves more tree buffers driving a single buffer,
-# which take the small cell here. A repair after replace_cell in this process
-# failed (EST-0104, inconsistent parasitics state), so this comes after the
-# last repair round, and the routed repair stages time the result on
-# extracted wires.
-global_route -start_incremental
-tical_clock_downsize -global_routing
-detailed_placement
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_downsize.rpt} message]} {
-  puts "grt: incremental route after the downsize failed ($message), global route in full"
-  global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion_full.rpt -verbose
-}
 check_placement -verbose
 global_connect
 

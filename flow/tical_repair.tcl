@@ -308,8 +308,9 @@ proc tical_balance_subtrees {window parasitics} {
 # balance often moves all of a leaf's registers behind one, so the buffer
 # before it then drives a single buffer input a few micrometres away: a
 # buf_16 or buf_8 where a buf_2 does (internal power a quarter or an eighth,
-# rise and fall within 3 ps of each other at that load). Trunk buffers are
-# left as they are.
+# rise and fall within 3 ps of each other at that load). Trunk buffers and
+# the register tree's root, whose cells trim the duty cycle, are left as
+# they are.
 proc tical_clock_downsize {parasitics} {
   global clock_downsize_cell clock_downsize_reach_um
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -317,6 +318,7 @@ proc tical_clock_downsize {parasitics} {
   # global route stage's incremental mode too
   set smaller {}
   foreach cell [get_cells -quiet {clkbuf* clk_delay*}] {
+    if {[string match clkbuf_regs* [get_full_name $cell]]} continue
     if {[get_property $cell ref_name] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
     set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
     if {[llength $output] != 1} continue

@@ -44,6 +44,12 @@ GROUPS = ["clock network", "registers, data side", "combinational logic", "buffe
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
+def milli(value, scale=1e3, digits=3):
+    """A power in W as mW (or uW with scale 1e6), without a negative zero"""
+    scaled = round(value * scale, digits)
+    return f"{scaled + 0.0:.{digits}f}"
+
+
 def fail(message):
     sys.exit(f"power_table: {message}")
 
@@ -267,12 +273,11 @@ def main():
 
     for (group, label), (count, internal, switching, leakage) in sorted(classes.items(), key=position):
         value = (internal + switching + leakage) * 1e3
-        row = [group, label, str(count) if count else "-", f"{internal * 1e3:.3f}",
-               f"{switching * 1e3:.3f}", f"{leakage * 1e6:.2f}", f"{value:.3f}",
-               f"{100 * value / whole:.1f} %"]
+        row = [group, label, str(count) if count else "-", milli(internal), milli(switching),
+               milli(leakage, 1e6, 2), milli(value, 1.0), f"{100 * value / whole:.1f} %"]
         old = before.get((group, label))
         if args.before:
-            row += ["-", "-"] if old is None else [f"{old:.3f}", f"{value - old:+.3f}"]
+            row += ["-", "-"] if old is None else [milli(old, 1.0), f"{round(value - old, 3) + 0.0:+.3f}"]
         rows.append(row)
         entry = group_totals[group]
         entry[0] += internal
@@ -281,10 +286,10 @@ def main():
         entry[3] += old or 0.0
     for group, (internal, switching, leakage, old) in group_totals.items():
         value = (internal + switching + leakage) * 1e3
-        row = [group, "**all**", "", f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}",
-               f"{leakage * 1e6:.2f}", f"{value:.3f}", f"{100 * value / whole:.1f} %"]
+        row = [group, "**all**", "", milli(internal), milli(switching), milli(leakage, 1e6, 2),
+               milli(value, 1.0), f"{100 * value / whole:.1f} %"]
         if args.before:
-            row += [f"{old:.3f}", f"{value - old:+.3f}"]
+            row += [milli(old, 1.0), f"{round(value - old, 3) + 0.0:+.3f}"]
         rows.append(row)
     if args.before:
         old = sum(before.values())
