@@ -20,8 +20,10 @@ use the flow constraints. The burn-down of the classes that route_third left ope
 in closure_burndown.rst. DRC counts the Metal1 spacing
 faults of the kit's deck. Area is the synthesized standard-cell area without
 the SRAMs, or the area after scan replacement and repair where the stage placed cells.
-Every run used 8 threads, but route_fifth to route_seventh and sram_clock_trial,
-which used 6. The global route of sram_clock_trial stopped in its last incremental
+Every run used 8 threads, but route_fifth to route_eighth, sram_clock_trial and
+power_trials, which used 6. power_trials are the four trials t1 to t4 of
+power_recovery.rst, from the placement of route_seventh to global route; the row gives
+t4. The global route of sram_clock_trial stopped in its last incremental
 round on congestion, after setup repair to +0.051 ns on its own parasitics.
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
@@ -47,6 +49,8 @@ route_fifth            sign-off          -0.039    -0.134     +0.050   0        
 route_sixth            sign-off          +0.114    0.000      +0.040   0         0      982,998      route_sixth.rst
 sram_clock_trial       global route      +0.051    n/a        n/a      stop      n/a    n/a          route_seventh.rst
 route_seventh          sign-off          +0.027    0.000      +0.043   0         0      961,030      route_seventh.rst
+power_trials           global route      -0.01     n/a        +0.08    0         n/a    n/a          power_recovery.rst
+route_eighth           sign-off          +0.023    0.000      +0.028   0         0      894,670      route_eighth.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

@@ -114,3 +114,52 @@ hold buffers                       0.6 mW      2,209 delay cells; they follow th
 repair buffers                     (2.7 mW)    fanout and slew repair of placement (5,150 buf_1); not judged
                                                here.
 =================================  ==========  ==============================================================
+
+4 Fixes taken
+=============
+
+All went into one run, route_eighth (commit c83cd41), from the placement of
+route_seventh, which the flow rebuilt byte for byte since no input of the stages up to
+placement changed in content.
+
+=========================================  ==================================================
+Change                                     Where
+=========================================  ==================================================
+subtree balance: an early subtree is       flow/tical_repair.tcl (tical_balance_subtrees),
+delayed at its root by one buf_8, from     called by flow/cts.tcl before the SRAM delay and
+the top of each tree down, before the      the leaf balance, and by flow/route_global.tcl
+SRAM delay and the leaf balance take the   before its leaf balance
+rest
+buf_8 leaf cluster drivers                 flow/cts.tcl (-sink_clustering_buffer)
+no dummy loads                             flow/cts.tcl (-dont_use_dummy_load)
+a tree or delay buffer that drives one     flow/tical_repair.tcl (tical_clock_downsize), at
+buffer within 30 um becomes a buf_2        the end of flow/cts.tcl and after the last repair
+                                           of flow/route_global.tcl
+=========================================  ==================================================
+
+Not taken: RTL gating of the multiplier and select-copy registers, buf_8 on the upper
+tree levels, an SRAM clock gate (section 3 gives the reasons). No RTL changed, so the
+freeze table of the README has no new row.
+
+Trials from the placement of route_seventh to the end of global route (6 threads,
+scripts/power_breakdown.tcl with TICAL_POWER_ESTIMATE=1: placement parasitics, and the
+workload activity of route_seventh propagated to the cells that it does not name).
+The estimate of route_seventh's own global-route database is 62.48 mW.
+
+=====  ===========================================  ========  ========  ===========  ===========
+Trial  Change over the one before                   Balance   Estimate  Setup at     Hold at
+                                                    cells     (mW)      global route global route
+=====  ===========================================  ========  ========  ===========  ===========
+1.1    (route_seventh)                              5,131     62.48     +0.04 ns     +0.10 ns
+t1     subtree balance (need 0.10 ns), buf_8        1,061     not run   +0.04 ns     +0.10 ns
+       leaves
+t2     no dummy loads                               1,059     53.06     +0.03 ns     +0.10 ns
+t3     subtree need 0.05 ns                         584       52.27     -0.04 ns     +0.10 ns
+t4     single-load buffers to buf_2                 521       50.25     -0.01 ns     +0.08 ns
+=====  ===========================================  ========  ========  ===========  ===========
+
+The first form of the single-load step ran inside the global-route stage's repair and
+stopped it with EST-0104 (inconsistent parasitics state) in repair_design, both with
+dbInst::swapMaster and with replace_cell; a test on the same database showed that
+estimate_parasitics passes after replace_cell but the next repair_design fails. The
+step therefore runs after the stage's last repair.
