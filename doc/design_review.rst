@@ -49,7 +49,7 @@ The findings of the first review are listed below.
      - medium
      - One three-way switch of two matched inverting stages. The shortest phase is reported from zero-delay and SDF netlist simulations.
      - clock-switch netlist simulation, 100 switches each way, zero delay and SDF at the slow and fast corners
-     - open, run route_seventh: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end). The switch runs now open every clock gate, and every one of the 5,902 register clock pins saw phases (2,269 in run route_sixth); 779 pins behind host-access and command gates saw them only between switches, where only the static figure covers the switch. With SDF the shortest phase is 3.972 ns at the switch output, 3.941 ns at the registers and 3.946 ns at the SRAMs at the slow corner, and 3.988, 3.977 and 3.967 ns at the fast corner, in steady rate A as well as across switches. The static figure (make clock-phase) gives 3.988 ns at the switch output and 3.920 ns at the registers at the slow corner. The duty trims of runs/switch_phase_attempts.rst are built into the clock-tree stage, which took the slow SDF figures up from 3.903, 3.882 and 3.833 ns (run route_sixth). A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
+     - open, run route_ninth: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end). The switch runs open every clock gate, and every one of the 5,902 register clock pins saw phases; 779 pins behind host-access and command gates saw them only between switches, where only the static figure covers the switch. With SDF the shortest phase is 3.973 ns at the switch output, 3.927 ns at the registers and 3.950 ns at the SRAMs at the slow corner, and 3.989, 3.976 and 3.970 ns at the fast corner, in steady rate A as well as across switches (release 1.1, run route_seventh: 3.972, 3.941 and 3.946 ns slow). The static figure (make clock-phase) gives 3.988 ns at the switch output and 3.903 ns at the registers at the slow corner. The registers' figure fell 14 ps with the power recovery of release 1.2: tree buffers made buf_2 on the gated trees stretch the high phase less than the buf_16 they replace. A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
    * - R4
      - The asynchronous core reset clears the switch enable mid-phase and leaves a high phase under 1 ns.
      - medium
@@ -73,7 +73,7 @@ The findings of the first review are listed below.
      - high
      - One switch of two inverting stages, a placed buf_16 trunk and a 2.6 ns budget by stage.
      - insertion-delay script after the clock tree in every mode and corner; east output paths in sign-off timing
-     - closed, run route_seventh: clock-report gives 2.816 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.433 ns over every sink, SRAM clock pins included (0.6 ns); the trunk takes 0.685 ns (0.75) and the tree and leaf 1.934 ns, 34 ps over the restated 1.90 ns. Run route_sixth gave 2.777 ns and 0.367 ns with its skew taken over the registers only, and 1.336 ns counted over every sink, because its SRAM clock pins arrived 0.6 to 1.5 ns ahead of the registers. In run route_fifth: 2.662 ns and 0.328 ns. In run route_fourth: 2.838 ns and 0.407 ns. The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
+     - closed, run route_ninth: clock-report gives 2.845 ns at most (slow corner, extracted) in every mode against 3.0 ns, and core skew 0.453 ns over every sink, SRAM clock pins included (0.6 ns); the trunk takes 0.674 ns (0.75) and the tree and leaf 1.972 ns, 72 ps over the restated 1.90 ns. The trees are balanced at subtree roots since release 1.2 (runs/power_recovery.rst); run route_eighth, whose single-load step ran after the global-route balance, gave 0.579 ns. Run route_seventh gave 2.816 ns and 0.433 ns; run route_sixth 2.777 ns and 0.367 ns with its skew taken over the registers only, and 1.336 ns counted over every sink, because its SRAM clock pins arrived 0.6 to 1.5 ns ahead of the registers. In run route_fifth: 2.662 ns and 0.328 ns. In run route_fourth: 2.838 ns and 0.407 ns. The trunk took 0.716 ns and the tree 1.871 ns with its leaf wires, against the first budget of 0.50 and 1.40 ns, and the specification restates the stage budget to the 3.0 ns total (section 7.1)
    * - R8
      - The correction path's budget ignored its eight multipliers, putting the block near 35,000 cells.
      - medium
@@ -168,31 +168,31 @@ runs/ (closure_burndown.rst).
      - State
    * - setup, func_a slow
      - sign-off timing, every mode and corner
-     - closed, run route_seventh: +0.027 ns, SIGNOFF PASS (+0.114 ns in run route_sixth, -0.039 ns on 5 in run route_fifth, -0.347 ns on 10 in run route_fourth, -1.417 ns on 546 before)
+     - closed, run route_ninth: +0.023 ns, 4 ps under run route_seventh's +0.027 ns after the clock trees' power recovery (listed in the README); +0.114 ns in run route_sixth, -0.039 ns on 5 in run route_fifth, -0.347 ns on 10 in run route_fourth, -1.417 ns on 546 before)
    * - scan_in in the functional modes
      - sign-off timing
      - closed, runs route_fourth and route_fifth
    * - clock skew and stage budget
      - make clock-report, every sink counted
-     - closed, run route_seventh: 0.433 ns with the SRAM clock pins delayed into the window (1.336 ns counted the same way on run route_sixth); the core tree and leaf stage is 34 ps over its restated 1.90 ns, within the 3.0 ns total (2.816 ns)
+     - closed, run route_ninth: 0.453 ns (route_seventh 0.433 ns, with the SRAM clock pins delayed into the window; 1.336 ns counted the same way on run route_sixth); the core tree and leaf stage is 72 ps over its restated 1.90 ns, within the 3.0 ns total (2.845 ns)
    * - SRAM pin slew and load
      - sign-off electrical
-     - closed, runs route_sixth and route_seventh, with every other slew and load (route_fourth left one buffer at 307.7 fF)
+     - closed, runs route_sixth to route_ninth, with every other slew and load (route_fourth left one buffer at 307.7 fF)
    * - clock pin slew at the typical corner
      - sign-off clocks
-     - closed, run route_fifth (161.5 ps on 14 pins in run route_fourth)
+     - closed, run route_fifth (161.5 ps on 14 pins in run route_fourth); 125.5 ps in run route_ninth
    * - netlist bench, test=shift
      - sign-off gatesim
-     - closed, runs route_fifth to route_seventh: 24 of 24 in the release runs
+     - closed, runs route_fifth to route_ninth: 24 of 24 in the release runs
    * - Metal5 over the standard cells
      - sign-off grid, ir, drc and lvs
-     - closed, runs route_fourth to route_seventh (0.113% drop at most in route_seventh)
+     - closed, runs route_fourth to route_ninth (0.079% drop at most in route_ninth)
    * - clock-switch phase
      - make switch-sim, make clock-phase
      - open, see R3
    * - routed repair stage
      - flow/eco.tcl on the routed database
-     - closed, run route_seventh: one round, setup -0.148 to +0.049 ns (flow constraints), hold -0.105 to +0.067 ns, loads 1 to 0, DRC and antennas clean; run route_sixth needed two rounds (runs/eco_routed.rst, runs/route_sixth.rst, runs/route_seventh.rst)
+     - closed, run route_ninth: two rounds, the second on the stage's margins; setup -0.458 to +0.021 and then +0.048 ns (flow constraints), hold -0.026 to +0.070 and then +0.080 ns, loads 2 to 0, DRC and antennas clean; run route_seventh needed one round, run route_sixth two (runs/eco_routed.rst, runs/route_sixth.rst, runs/route_seventh.rst, runs/route_ninth.rst)
    * - hold, every mode and corner
      - sign-off timing
-     - closed, run route_seventh (+0.043 ns, shift fast); route_sixth +0.040 ns
+     - closed, run route_ninth (+0.011 ns, shift fast, into a status synchronizer on the configuration tree); route_seventh +0.043 ns, route_sixth +0.040 ns

@@ -12,12 +12,12 @@ Snowfall-TICAL integration notes
 
 Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It holds ten
 SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
-The figures in these notes come from the layout of run route_seventh, release 1.1,
+The figures in these notes come from the layout of run route_ninth, release 1.2,
 unless a row names another run. They are kept in tables so that a later run can
 replace them row by row. The outline, pins and TopMetal1 stripes have not changed
 since run route_third; the stripes of section 3 were counted in the DEF of run
-route_fifth. Every figure of run route_seventh for each mode and corner is in
-runs/exit_criteria_route_seventh.rst, and its open items are in signoff/pending.
+route_fifth. Every figure of run route_ninth for each mode and corner is in
+runs/exit_criteria_route_ninth.rst, and its open items are in signoff/pending.
 
 The outline of the block is given below.
 
@@ -137,31 +137,31 @@ and SRAMs it drives. The converter's launch of adc_data is matched against the d
 to the input registers, and the capture of cor_data against the delay to the output
 registers. Each sample clock drives the core tree (clk_core) through the clock switch,
 clk_cfg drives the configuration tree, and clk_test drives both trees in shift. The
-insertion delays of run route_seventh, from its routed database and extracted
+insertion delays of run route_ninth, from its routed database and extracted
 parasitics (make clock-report), are given below in ns.
 
 ======  =======  ==========  ==========  ==========  ===========
 Mode    Corner   Pin         Tree        Min to max  Skew
 ======  =======  ==========  ==========  ==========  ===========
-func_a  slow     clk_smp_a   core        2.15, 2.82  0.433
-func_a  slow     clk_cfg     conf        2.25, 2.76  0.273
-func_a  typical  clk_smp_a   core        1.37, 1.81  0.284
-func_a  typical  clk_cfg     conf        1.42, 1.74  0.168
-func_a  fast     clk_smp_a   core        0.92, 1.18  0.169
-func_a  fast     clk_cfg     conf        0.95, 1.16  0.104
-func_b  slow     clk_smp_b   core        2.15, 2.81  0.433
-func_b  slow     clk_cfg     conf        2.25, 2.76  0.273
-func_b  typical  clk_smp_b   core        1.37, 1.80  0.284
-func_b  typical  clk_cfg     conf        1.42, 1.74  0.168
-func_b  fast     clk_smp_b   core        0.92, 1.18  0.169
-func_b  fast     clk_cfg     conf        0.95, 1.16  0.104
-shift   slow     clk_test    both        2.14, 2.80  0.433
-shift   typical  clk_test    both        1.37, 1.80  0.284
-shift   fast     clk_test    both        0.92, 1.18  0.169
+func_a  slow     clk_smp_a   core        2.16, 2.85  0.453
+func_a  slow     clk_cfg     conf        2.36, 2.69  0.076
+func_a  typical  clk_smp_a   core        1.35, 1.80  0.301
+func_a  typical  clk_cfg     conf        1.49, 1.70  0.047
+func_a  fast     clk_smp_a   core        0.89, 1.16  0.181
+func_a  fast     clk_cfg     conf        1.00, 1.13  0.020
+func_b  slow     clk_smp_b   core        2.16, 2.84  0.453
+func_b  slow     clk_cfg     conf        2.36, 2.69  0.076
+func_b  typical  clk_smp_b   core        1.35, 1.80  0.301
+func_b  typical  clk_cfg     conf        1.49, 1.70  0.047
+func_b  fast     clk_smp_b   core        0.89, 1.16  0.181
+func_b  fast     clk_cfg     conf        1.00, 1.13  0.020
+shift   slow     clk_test    both        2.14, 2.83  0.453
+shift   typical  clk_test    both        1.35, 1.80  0.301
+shift   fast     clk_test    both        0.89, 1.16  0.181
 ======  =======  ==========  ==========  ==========  ===========
 
-The SRAM clock pins sit at the early end of the core tree's window, at 2.23 to 2.70 ns
-(slow) and 0.92 to 1.09 ns (fast) in func_a. The skew is the
+The SRAM clock pins sit at the early end of the core tree's window, at 2.22 to 2.67 ns
+(slow) and 0.89 to 1.07 ns (fast) in func_a. The skew is the
 spread of the delay over every sink of a tree, registers and SRAM clock pins alike,
 taken once over the late arrivals and once over the early ones. The typical figures
 come from the same report, on parasitics from flow/extract.tcl.
@@ -171,25 +171,25 @@ come from the same report, on parasitics from flow/extract.tcl.
 
 The delay to the registers that take or drive a port matters most at the chip level.
 make port-registers gives its mean and the largest departure from the mean over those
-registers for run route_seventh, in ns, from the routed database and extracted
+registers for run route_ninth, in ns, from the routed database and extracted
 parasitics. The registers are those in the fanout of the data inputs and the fanin of
 the data outputs; clock gates are left out.
 
 ======  =======  ==========  =========  =====  =========
 Mode    Corner   Pin         Registers  Mean   Departure
 ======  =======  ==========  =========  =====  =========
-func_a  slow     clk_smp_a   113        2.490  0.066
-func_a  typical  clk_smp_a   113        1.595  0.055
-func_a  fast     clk_smp_a   113        1.073  0.047
-func_b  slow     clk_smp_b   113        2.486  0.066
-func_b  typical  clk_smp_b   113        1.594  0.055
-func_b  fast     clk_smp_b   113        1.073  0.047
-func_a  slow     clk_cfg     86         2.662  0.099
-func_a  typical  clk_cfg     86         1.682  0.058
-func_a  fast     clk_cfg     86         1.122  0.033
-shift   slow     clk_test    119        2.574  0.188
-shift   typical  clk_test    119        1.636  0.107
-shift   fast     clk_test    119        1.094  0.070
+func_a  slow     clk_smp_a   113        2.500  0.047
+func_a  typical  clk_smp_a   113        1.581  0.031
+func_a  fast     clk_smp_a   113        1.048  0.037
+func_b  slow     clk_smp_b   113        2.494  0.047
+func_b  typical  clk_smp_b   113        1.579  0.031
+func_b  fast     clk_smp_b   113        1.048  0.037
+func_a  slow     clk_cfg     86         2.662  0.044
+func_a  typical  clk_cfg     86         1.677  0.028
+func_a  fast     clk_cfg     86         1.118  0.012
+shift   slow     clk_test    119        2.589  0.154
+shift   typical  clk_test    119        1.634  0.092
+shift   fast     clk_test    119        1.086  0.077
 ======  =======  ==========  =========  =====  =========
 
 Every clock pin must see the edge of an sg13g2_buf_4 or a stronger driver, because
@@ -218,9 +218,9 @@ sg13g2_buf_4 and every output sees 20 fF. The resets, and scan_in in the functio
 modes, where scan_en is held low, are bounded to 8.0 ns from their pins and have no
 hold relation.
 
-The sign-off timing of run route_seventh meets every port budget at every corner, with
-at least 0.645 ns of port setup slack in func_a at the slow corner
-(runs/exit_criteria_route_seventh.rst). While scan_en is high, cor_data, cor_ovr,
+The sign-off timing of run route_ninth meets every port budget at every corner, with
+at least 0.685 ns of port setup slack in func_a at the slow corner
+(runs/exit_criteria_route_ninth.rst). While scan_en is high, cor_data, cor_ovr,
 cor_valid, reg_ack, reg_rdata and reg_irq are held low.
 
 6 Resets and rate switch
@@ -244,11 +244,11 @@ A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it o
 while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
 run during the switch. The switch simulation (make switch-sim) on the routed netlist,
 with an ideal 50 % duty cycle at the sample clock pins, gives the figures below: the
-zero-delay and slow SDF runs of run route_seventh, 100 switches each way. The runs open
+zero-delay and slow SDF runs of run route_ninth, 100 switches each way. The runs open
 every clock gate by register writes, a capture and a sweep after every core reset, so
 that every register clock pin is clocked. At the fast corner, over 100 switches each
-way, the shortest phases were 3.988 ns at the switch output, 3.977 ns at the registers
-and 3.967 ns at the SRAMs.
+way, the shortest phases were 3.989 ns at the switch output, 3.976 ns at the registers
+and 3.970 ns at the SRAMs.
 
 =========================================  ===========  ===========  ===========
 Quantity                                   Requirement  Zero delay   SDF slow
@@ -259,20 +259,20 @@ clk_core cycles, switch end to correct     64 at most   15           15
 output
 clk_core cycles, core reset release to     none         21           21
 correct output
-Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.972 ns
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.973 ns
 output
-Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.941 ns
-Shortest clk_core phase at the SRAMs       4.0 ns       4.000 ns     3.946 ns
+Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.927 ns
+Shortest clk_core phase at the SRAMs       4.0 ns       4.000 ns     3.950 ns
 =========================================  ===========  ===========  ===========
 
 The short phases come in steady rate A as well as across a switch. The clock tree
-shortens the high phase at some registers and the low phase at others, by up to 80 ps
+shortens the high phase at some registers and the low phase at others, by up to 97 ps
 at the slow corner in the static figure, so a sample clock whose duty cycle differs from 50 % at the
 pin shortens one of the phases further. The 779 register clock pins behind the
 host-access and command gates saw phases only between switches, so for the switch
 itself only the static figure covers them. The full report is the hand-off file
-switch_report.txt. The static figure of run route_seventh (make clock-phase, func_a
-slow) is 3.988 ns at the switch output and 3.920 ns at the registers.
+switch_report.txt. The static figure of run route_ninth (make clock-phase, func_a
+slow) is 3.988 ns at the switch output and 3.903 ns at the registers.
 
 7 Scan
 ======
@@ -280,7 +280,7 @@ slow) is 3.988 ns at the switch output and 3.920 ns at the registers.
 The block has eight scan chains. Shift runs with test_mode and scan_en high, and every
 scan register takes scan_in data on the rising edge of clk_test (25 MHz). scan_out is
 the last register of its chain gated by scan_en, so it is low whenever scan_en is
-low. The chains of run route_seventh, the same as those of run route_sixth, are given
+low. The chains of run route_ninth, the same as those of run route_sixth, are given
 below.
 
 =====  ==========  ===========  ==========  =========
@@ -303,7 +303,7 @@ is in the hand-off file tical_scan.txt.
 8 Power and supply drop
 =======================
 
-The power and static drop of run route_seventh are given below. Power is taken at
+The power and static drop of run route_ninth are given below. Power is taken at
 the typical corner with the switching activity of a simulation: the workload in func_a,
 and in func_b the rate B sweep of test=stream_sweep_b, which corrects the stream and
 sweeps all four records, counted from 220 to 420 us.
@@ -311,15 +311,19 @@ sweeps all four records, counted from 220 to 420 us.
 ============  ==========  ===============  ===================================
 Mode          Power       Static drop      Note
 ============  ==========  ===============  ===================================
-func_a        62.1 mW     VDD 1.06 mV      clock network 24.3 mW, SRAMs 2.9 mW
-                          VSS 1.35 mV
-func_b        58.2 mW                      clock network 20.7 mW, SRAMs 2.8 mW,
+func_a        49.9 mW     VDD 0.94 mV      clock network 12.1 mW, SRAMs 2.9 mW
+                          VSS 0.95 mV
+func_b        48.1 mW                      clock network 10.6 mW, SRAMs 2.8 mW,
                                            make power-func-b, no drop analysed
 shift         not run                      not asked for
 ============  ==========  ===============  ===================================
 
-The drop is taken with the feed points of section 3 and is 0.113 % of the supply at
-most.
+The drop is taken with the feed points of section 3 and is 0.079 % of the supply at
+most. The clock network figure is the timer's clock group (tree cells and clock gates);
+make power-breakdown counts the register and SRAM clock pins to the clock network too
+and gives 23.5 mW of the 49.9 mW there (runs/power_route_ninth.rst). Release 1.1 drew
+62.1 mW in func_a and 58.2 mW in func_b; the difference is in the clock trees alone
+(runs/power_recovery.rst).
 
 9 Hand-off views
 ================
@@ -383,21 +387,21 @@ build/handoff/view_check.txt, and ``make view-check-fault`` shows that it fails 
 copy of the func_a slow model with the cor_valid arc moved by 0.3 ns, on one with the
 rst_cfg_n arcs moved, and on a copy of its early view with the reg_rdata[28] arcs moved.
 With the early views every model passed on run route_sixth, the worst port within
-10.2 ps (runs/route_sixth.rst, section 7). On run route_seventh every model passes,
-the worst port within 9.3 ps. The flat side cuts every path through an antenna diode
+10.2 ps (runs/route_sixth.rst, section 7). On run route_seventh every model passed
+within 9.3 ps, and on run route_ninth within 9.7 ps (reg_wdata[8] hold, slow). The flat side cuts every path through an antenna diode
 input, a pin with no check that a bound set with -from alone would otherwise end a
 path at (scan_in[4] in func_a and func_b, 0.563 ns worse than its register path).
 
 10 Open items
 =============
 
-The items below are open for run route_seventh. Each names the figure that misses.
+The items below are open for run route_ninth. Each names the figure that misses.
 
 =============================  ======================================================
 Item                           State
 =============================  ======================================================
-Switch phase                   3.972 ns at the switch output, 3.941 ns at the
-                               registers and 3.946 ns at the SRAMs (slow, SDF),
+Switch phase                   3.973 ns at the switch output, 3.927 ns at the
+                               registers and 3.950 ns at the SRAMs (slow, SDF),
                                against 4.0 ns
 DRC and LVS                    clean, with the SRAMs checked as black boxes and
                                density not checked

@@ -20,7 +20,7 @@ use the flow constraints. The burn-down of the classes that route_third left ope
 in closure_burndown.rst. DRC counts the Metal1 spacing
 faults of the kit's deck. Area is the synthesized standard-cell area without
 the SRAMs, or the area after scan replacement and repair where the stage placed cells.
-Every run used 8 threads, but route_fifth to route_eighth, sram_clock_trial and
+Every run used 8 threads, but route_fifth to route_ninth, sram_clock_trial and
 power_trials, which used 6. power_trials are the four trials t1 to t4 of
 power_recovery.rst, from the placement of route_seventh to global route; the row gives
 t4. The global route of sram_clock_trial stopped in its last incremental
@@ -51,13 +51,15 @@ sram_clock_trial       global route      +0.051    n/a        n/a      stop     
 route_seventh          sign-off          +0.027    0.000      +0.043   0         0      961,030      route_seventh.rst
 power_trials           global route      -0.01     n/a        +0.08    0         n/a    n/a          power_recovery.rst
 route_eighth           sign-off          +0.023    0.000      +0.028   0         0      894,670      route_eighth.rst
+route_ninth            sign-off          +0.023    0.000      +0.011   0         0      897,687      route_ninth.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
 ======================
 
-The figures of run route_seventh (release 1.1) for every mode and corner, its clock
-trees, drop and power are in exit_criteria_route_seventh.rst, generated from its
-sign-off reports. Those of runs route_sixth, route_fifth and route_fourth are in
-exit_criteria_route_sixth.rst, exit_criteria_route_fifth.rst and
-exit_criteria_route_fourth.rst.
+The figures of run route_ninth (release 1.2) for every mode and corner, its clock
+trees, drop and power are in exit_criteria_route_ninth.rst, generated from its
+sign-off reports, and its power by class in power_route_ninth.rst. Those of runs
+route_seventh (release 1.1), route_sixth, route_fifth and route_fourth are in
+exit_criteria_route_seventh.rst, exit_criteria_route_sixth.rst,
+exit_criteria_route_fifth.rst and exit_criteria_route_fourth.rst.

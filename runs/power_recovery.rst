@@ -163,3 +163,78 @@ stopped it with EST-0104 (inconsistent parasitics state) in repair_design, both 
 dbInst::swapMaster and with replace_cell; a test on the same database showed that
 estimate_parasitics passes after replace_cell but the next repair_design fails. The
 step therefore runs after the stage's last repair.
+
+5 Results
+=========
+
+Two runs from fresh clones, both at 6 threads: route_eighth (c83cd41, the form above)
+and route_ninth (2167e39), which keeps the global-route balance to the end of that
+stage, keeps the register tree's root a buf_4, and gives the routed repair a second
+round on its margins (runs/route_eighth.rst, section 6, gives the causes). Release 1.2
+is the layout of route_ninth.
+
+Power by class group, func_a workload, typical corner, on each layout's own sign-off
+activity (make power-breakdown; the sign-off figure equals the table's total in each
+run). The tables by class are runs/power_route_eighth.rst and runs/power_route_ninth.rst.
+
+=======================================  ==============  ==============  ==============
+Class                                    route_seventh   route_eighth    route_ninth
+=======================================  ==============  ==============  ==============
+leaf balance buffers                     8.583           0.817           1.431
+leaf (cluster) buffers                   8.365           4.929           4.808
+tree buffers                             5.553           3.205           3.516
+dummy loads                              1.212           0               0
+subtree delay buffers                    0               1.779           1.854
+SRAM clock delay buffers                 0.303           0.211           0.209
+clock gates, trunks, switches            0.324           0.316           0.318
+register clock pins                      10.900          11.031          10.994
+SRAM clock pins, idle                    0.359           0.359           0.359
+**clock network**                        **35.599**      **22.648**      **23.488**
+registers, data side                     9.994           9.998           9.993
+combinational logic                      9.651           9.623           9.623
+buffers and inverters (hold included)    4.244           4.243           4.252
+SRAM accesses                            2.568           2.568           2.568
+**total (mW)**                           **62.056**      **49.080**      **49.925**
+func_b, rate B sweep (make power-func-b) 58.18           47.42           48.13
+=======================================  ==============  ==============  ==============
+
+The saving is in the clock network alone (-12.1 mW in route_ninth, -19.6 % of the
+total); registers, logic, buffers and SRAMs are within 0.03 mW of release 1.1, since the
+netlist and placement are the same. route_ninth draws 0.85 mW more than route_eighth:
+its global-route balance is not followed by the single-load step (161 more leaf
+balance cells, and tree buffers left as buf_16 where they drive one buffer).
+route_eighth, which continued trial t4, came out 1.2 mW under t4's estimate at global
+route (50.25 mW); release 1.1's estimate was 0.4 mW above its routed figure.
+
+Standard-cell area by class in um2 (make area-report; fill and taps left out), and the
+utilization of the held core (1,949.28 x 1,288.98 um) with the SRAMs:
+
+=========================================  ==============  ==============  ==============
+Class                                      route_seventh   route_eighth    route_ninth
+=========================================  ==============  ==============  ==============
+logic                                      324,308         324,297         324,266
+registers                                  382,087         382,085         382,080
+clock (trees, balance, delays, trunks,     129,222         61,717          66,219
+gates)
+buffers and inverters (repair, ports,      80,885          81,098          80,754
+SRAM pins, synthesis)
+hold delay cells                           36,056          36,823          35,729
+antenna diodes, ties, scan gates           8,470           8,650           8,639
+**cells**                                  **961,030**     **894,670**     **897,687**
+utilization with the SRAMs                 65.87 %         63.23 %         63.35 %
+=========================================  ==============  ==============  ==============
+
+The area that the clock trees gave back (63,000 um2) is left empty: the outline, pins
+and placement are those of release 1.1.
+
+Slack did not gain from the change. The clock trees changed only the clock arrivals;
+the routed repair of route_eighth ended at +0.045 ns on its own parasitics and
++0.023 ns at sign-off, and the second round of route_ninth took the routed repair to
++0.048 ns and sign-off to +0.023 ns again (u_fit.lane_4[1] to a sum row of the first
+fit multiplier), 4 ps under release 1.1's +0.027 ns. The sign-off slow corner reads
+the wires' capacitance 12 % up and 5 % derate on every cell, and came out 22 to 25 ps
+under the flow's own figure in all three runs. func_b slow setup fell from +0.376 to
++0.270 ns (the rate switch's enable path), hold from +0.043 to +0.011 ns (shift, fast,
+into a status synchronizer on the configuration tree), and the clock pin slew rose
+from 105.6 to 125.5 ps at u_fit.host_wdata[0]; each stays within its limit, and the
+README lists them.
