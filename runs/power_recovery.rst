@@ -24,6 +24,10 @@ reaches forward through logic. The SRAM views are read with their clock-to-outpu
 as combinational, as OpenSTA otherwise gives the 1,009 pins on the SRAM output nets no
 workload activity (the arc carries no power).
 
+``make power-breakdown-fault`` drops every register pin from the activity table, and
+the breakdown then stops, as it must (on route_seventh: 36,093 of 194,219 pins without
+workload activity).
+
 On the layout of run route_seventh the table gives 62.056 mW, the sign-off figure
 (62.0553 mW, runs/signoff.csv) to within 0.001 mW: the same timer, parasitics,
 activity and loads. The table is runs/power_route_seventh.rst; the class totals are

@@ -174,7 +174,8 @@ but clock-phase and switch-sim, the listed phase items, so make signoff exited w
 status 2. In the same folder, with no stage run again:
 
 - `signoff run signoff/tical.toml --record -j 8`, from a second clone of 2167e39 on the
-  same build folder, wrote runs/signoff.csv on this layout (RECORD_RESULT).
+  same build folder, wrote runs/signoff.csv on this layout; the run itself gave SIGNOFF
+  PASS, 29 passed, not applicable: frozen, rebuilt, levels, faults, record, in 29 min.
 - make power-func-b (48.13 mW), make power-breakdown, make area-report, make
   exit-table and make port-registers passed.
 - make handoff (-j 6, 3 min 39 s) wrote the 33 views with a manifest that names 2167e39
@@ -182,6 +183,11 @@ status 2. In the same folder, with no stage run again:
   the worst port within 9.7 ps (reg_wdata[8] hold, slow).
 - At RECORDS_COMMIT, the records commit (no flow input changed, so no stamp changed),
   `signoff run signoff/tical.toml --release -j 8` gave RELEASE_RESULT.
+
+A first fresh clone, of c83cd41 (run route_eighth, runs/route_eighth.rst), gave
+49.08 mW with every sign-off check but the record passing, but left the core skew at
+0.579 ns and setup at +0.023 ns; 2167e39 took up its causes. The thread count was 6
+for every flow stage in both.
 
 Release 1.1 (commit 08d6a1c and the records after it) is the layout of run
 route_seventh; runs/route_seventh.rst gives its builds and runs.
