@@ -3,9 +3,9 @@
 .. Where the func_a workload power goes, and what the clock-tree stage changed
 .. =============================================================================
 
-=====================================================
-Power recovery: where the workload power goes (1.1)
-=====================================================
+=======================================================
+Power recovery of release 1.2: where the power goes
+=======================================================
 
 1 Method
 ========
@@ -42,7 +42,7 @@ Class (run route_seventh)                mW       share      cells
 clock network, all                       35.60    57.4 %
 - leaf balance buffers                   8.58     13.8 %     5,131 buf_2
 - leaf (cluster) buffers                 8.37     13.5 %     676 buf_16, internal power 7.18 mW
-- tree buffers                           5.55     8.9 %      904 buf_16
+- tree buffers                           5.55     8.9 %      904, all buf_16 but the register root
 - dummy loads of the tree builder        1.21     2.0 %      633 buffers and inverters, no load
 - SRAM clock delay buffers               0.30     0.5 %      90 buf_2
 - clock gates, trunks, switches          0.32     0.5 %      62 gates, 12 trunk cells, 15 cells

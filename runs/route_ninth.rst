@@ -178,7 +178,20 @@ mean 0.047 ns for clk_smp_a at the slow corner, 0.066 ns in route_seventh).
 
 make handoff wrote the 33 views with a manifest that names 2167e39 with no changed
 file; the view check passed at every mode and corner, the worst port within 9.7 ps.
-The record and release runs are given in the README, section Release.
+``signoff run --record -j 8`` from a second clone of 2167e39 on the same build folder
+gave SIGNOFF PASS (29 passed, record not applicable while it is written) and wrote
+runs/signoff.csv. At the records commit bfd8c61, pulled into the clone with no stamp
+changed, the release run passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tical: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 9 Open and not done
 ===================

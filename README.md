@@ -181,8 +181,10 @@ status 2. In the same folder, with no stage run again:
 - make handoff (-j 6, 3 min 39 s) wrote the 33 views with a manifest that names 2167e39
   with no changed or new file, and the view check passed at every mode and corner,
   the worst port within 9.7 ps (reg_wdata[8] hold, slow).
-- At RECORDS_COMMIT, the records commit (no flow input changed, so no stamp changed),
-  `signoff run signoff/tical.toml --release -j 8` gave RELEASE_RESULT.
+- At bfd8c61, the records commit, pulled into the clone (no flow input changed, so no
+  stamp changed and no stage ran again), `signoff run signoff/tical.toml --release -j 8`
+  gave SIGNOFF PASS, 30 passed (lock and record among them), not applicable: frozen,
+  rebuilt, levels, faults, in 13 min (21:14 to 21:27).
 
 A first fresh clone, of c83cd41 (run route_eighth, runs/route_eighth.rst), gave
 49.08 mW with every sign-off check but the record passing, but left the core skew at
