@@ -350,11 +350,12 @@ switch_report.txt                     shortest clk_core phases across rate switc
 ====================================  ===============================================
 
 The parasitics of the three corners are one extraction of the kit's rule set with
-resistance and capacitance scaled by 1.11 (slow), 1.00 (typical) and 0.89 (fast).
-The flow writes the slow and fast files, which its stages use; flow/extract.tcl
-writes the typical one from the final database in a session of its own. Given the
-slow corner, it reproduced the flow's slow file of run route_sixth byte for byte
-after the header.
+the capacitance scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast) and the
+resistance as extracted, the scaling of the sign-off run. Each corner is extracted
+from the final database in a session of its own (flow/extract.tcl), because a second
+extraction in one session scales its capacitance relative to the first. Up to
+release 1.2 the slow and fast files took resistance and capacitance 11% up and
+down, and the fast file's capacitance came out at 0.80 of the rule set's.
 
 Each timing model is written from the routed block in a session that holds only its
 own corner, because a model written with both corners loaded takes the slow

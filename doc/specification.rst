@@ -613,3 +613,50 @@ SRAM macro grid, Metal5     2.00 um every 20.00 um
 
 Stripes narrower than 1.4 um need one cut per via on Metal5. A join with one via
 array along the whole rail would have closed Metal2 to Metal4 to vertical routing.
+
+9 Spare cells
+=============
+
+From release 1.3 the base layers hold groups of unused cells, so that a later
+functional change can be made in the metal and via layers alone. The plan is set by
+area and cell mix, not by any one change. Each group holds the cells below.
+
+==================  =====  ===================================================
+Cell                Count  Connection
+==================  =====  ===================================================
+sg13g2_inv_2        2      inputs on the group's tielo, output open
+sg13g2_nand2_2      2      inputs on the group's tielo, output open
+sg13g2_nor2_2       2      inputs on the group's tielo, output open
+sg13g2_a21oi_2      1      inputs on the group's tielo, output open
+sg13g2_o21ai_1      1      inputs on the group's tielo, output open
+sg13g2_mux2_2       1      inputs on the group's tielo, output open
+sg13g2_xor2_1       1      inputs on the group's tielo, output open
+sg13g2_buf_4        2      input on the group's tielo, output open
+sg13g2_antennanp    2      open
+sg13g2_sdfrbp_1     2      core clock and reset, D on the tielo, in a chain
+sg13g2_tielo        1      net spare_gNN_lo
+sg13g2_tiehi        1      net spare_gNN_hi
+==================  =====  ===================================================
+
+Groups stand on a grid of 240 x 220 um over the standard-cell area. A grid point that
+falls on a macro or its halo is dropped, and the site farthest from every group then
+gets a group at the nearest free point, until every site lies within 150 um of a
+group. Only the 20 um strip between the two table SRAMs stays farther, at up to
+190 um. The flow places 47 groups with 864 cells, 2.0% of the 43,427 logic cells of
+synthesis. Each group is placed and fixed before global placement, its gates, ties
+and diodes in one row and its registers in the row below.
+
+The spare registers are clocked from the core switch output, the root of the register
+tree outside the clock gates (clk_core_regs after the tree is built), and reset by the
+core reset, so that the tree builder clusters and balances them like any other
+register. The nine groups within 150 um of the core's south edge hold two more
+registers on the configuration switch output and the configuration reset. The
+registers are made before the scan chains are stitched and join them. The spare stage
+and the clock tree stage stop when a spare register's clock passes anything but
+buffers and inverters on its way to its switch.
+
+The spare gates, buffers, ties and diodes, and the tie nets, are dont_touch once
+their supplies are joined, so that repair and buffer removal leave them in place. The
+spare registers are not, because the tree builder stops on a dont_touch register. A
+change connects spare inputs to the signals it needs, and may connect a spare
+antenna diode to a long new net.

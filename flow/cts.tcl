@@ -313,6 +313,11 @@ foreach inst [concat $core_trunk $conf_trunk] {
 }
 check_placement -verbose
 
+# The tree builder may hang a spare register on any leaf of its tree, so the
+# spares are checked once more outside the clock gates
+source $::env(TICAL_ROOT)/flow/spares_check.tcl
+spares_check_clocks
+
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------

@@ -26,8 +26,17 @@ set eco_mend_buffer         sg13g2_buf_4
 set eco_design_attempts     4
 set eco_route_attempts      3
 set eco_slack_tolerance     0.002
-set eco_rc_factors          {slow 1.11 fast 0.89}
 set eco_full_route          1
+
+# The corners' resistance and capacitance factors are sign-off's. With 1.11
+# on both at the slow corner, func_a slow setup read 25 ps better than
+# sign-off (run route_ninth), because 1% less capacitance outweighs 11% more
+# resistance.
+source $::env(TICAL_ROOT)/flow/tical_corners.tcl
+set eco_rc_factors {}
+foreach corner {slow fast} {
+  dict set eco_rc_factors $corner [list [tical_corner_view $corner res] [tical_corner_view $corner cap]]
+}
 
 # The thread count can be lowered for a shared machine
 if {[info exists ::env(TICAL_THREADS)]} {
@@ -51,22 +60,24 @@ if {[info exists ::env(TICAL_ECO_EXTRACT)]} {
   set ::clock_tree_built 1
   tical_load $::env(TICAL_ECO_EXTRACT_ODB)
 
-  # The slow and fast corners take the kit's rules 11% up and down, as the
-  # finish stage writes them
+  set corner $::env(TICAL_ECO_EXTRACT_CORNER)
+  lassign [dict get $eco_rc_factors $corner] res_factor cap_factor
   define_process_corner -ext_model_index 0 X
-  foreach {corner factor} $eco_rc_factors {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $spef_dir/tical_${corner}_$::env(TICAL_ECO_EXTRACT).spef
-  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  adjust_rc -res_factor $res_factor -cc_factor $cap_factor -gndc_factor $cap_factor
+  write_spef $spef_dir/tical_${corner}_$::env(TICAL_ECO_EXTRACT).spef
   exit
 }
 
+# A second extraction in the same session takes its capacitance factor
+# relative to the first (the fast file came out at 0.80 of the kit's
+# capacitance, not 0.89, on run route_ninth), so each corner is extracted in
+# a session of its own.
 proc extract_corners {odb tag} {
   global eco_script spef_dir eco_rc_factors threads
-  exec env TICAL_ECO_EXTRACT=$tag TICAL_ECO_EXTRACT_ODB=$odb \
-    openroad -threads $threads -no_init -exit $eco_script >@ stdout 2>@ stderr
-  foreach {corner factor} $eco_rc_factors {
+  foreach {corner factors} $eco_rc_factors {
+    exec env TICAL_ECO_EXTRACT=$tag TICAL_ECO_EXTRACT_ODB=$odb TICAL_ECO_EXTRACT_CORNER=$corner \
+      openroad -threads $threads -no_init -exit $eco_script >@ stdout 2>@ stderr
     read_spef -corner $corner $spef_dir/tical_${corner}_$tag.spef
   }
 }

@@ -1,6 +1,6 @@
 # =============================================================================
 # finish.tcl
-# Fill, final database, netlist and parasitics
+# Fill, final database and netlist
 # =============================================================================
 
 source $::env(TICAL_ROOT)/flow/tical_common.tcl
@@ -29,16 +29,3 @@ tical_save $final_dir/tical.odb
 write_def $final_dir/tical.def
 write_verilog -remove_cells {sg13g2_fill_*} $final_dir/tical.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $final_dir/tical_power.v
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-# One rule set is given for the kit. The slow and fast views take its
-# resistance and capacitance 11% up and down.
-define_process_corner -ext_model_index 0 X
-foreach {corner factor} {slow 1.11 fast 0.89} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $final_dir/tical_$corner.spef
-}

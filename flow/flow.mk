@@ -17,7 +17,7 @@ FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
 FLOW_RTL    = $(sort $(wildcard rtl/*.sv))
 TICAL_SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
-.PHONY: synth floorplan scan pdn global-place place cts global-route route eco finish sdf views power-sources timing-report flow-image flow-image-routed \
+.PHONY: synth floorplan scan pdn spares spares-fault global-place place cts global-route route eco finish sdf views power-sources timing-report flow-image flow-image-routed \
         check-floorplan check-floorplan-fault check-floorplan-chain-fault floorplan-narrow ci-flow ci-flow-fault \
         flow-clean FORCE
 
@@ -33,15 +33,16 @@ STAMP_synth     = $(FLOW_RTL) flow/config.mk
 STAMP_floorplan = $(FLOW_STAMPS)/synth.sha flow/floorplan.tcl $(FLOW_COMMON) sdc/tical_flow.sdc
 STAMP_scan      = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl
 STAMP_pdn       = $(FLOW_STAMPS)/scan.sha flow/pdn.tcl
-STAMP_global    = $(FLOW_STAMPS)/pdn.sha flow/place_global.tcl $(TICAL_SCAN_STITCH_TCL)
+STAMP_spares    = $(FLOW_STAMPS)/pdn.sha flow/spares.tcl flow/spares_check.tcl
+STAMP_global    = $(FLOW_STAMPS)/spares.sha flow/place_global.tcl $(TICAL_SCAN_STITCH_TCL)
 STAMP_place     = $(FLOW_STAMPS)/global.sha flow/place.tcl flow/tical_repair.tcl
-STAMP_cts       = $(FLOW_STAMPS)/place.sha flow/cts.tcl
+STAMP_cts       = $(FLOW_STAMPS)/place.sha flow/cts.tcl flow/spares_check.tcl
 STAMP_repair    = $(FLOW_STAMPS)/cts.sha flow/cts_repair.tcl flow/tical_repair.tcl
 STAMP_grt       = $(FLOW_STAMPS)/repair.sha flow/route_global.tcl flow/tical_repair.tcl
 STAMP_route     = $(FLOW_STAMPS)/grt.sha flow/route_detail.tcl
-STAMP_eco       = $(FLOW_STAMPS)/route.sha flow/eco.tcl
-STAMP_eco_second = $(FLOW_STAMPS)/eco.sha flow/eco.tcl flow/flow.mk
-STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
+STAMP_eco       = $(FLOW_STAMPS)/route.sha flow/eco.tcl flow/tical_corners.tcl
+STAMP_eco_second = $(FLOW_STAMPS)/eco.sha flow/eco.tcl flow/tical_corners.tcl flow/flow.mk
+STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl flow/extract.tcl flow/tical_corners.tcl $(if $(filter 0,$(ECO)),flow/flow.mk)
 
 # The own checks run as parallel sub-makes that each recompute the stamps,
 # so every shell writes its own temporary file and the rename is atomic.
@@ -53,7 +54,8 @@ $(FLOW_STAMPS)/%.sha: FORCE
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha
 $(FLOW_STAMPS)/scan.sha: $(FLOW_STAMPS)/floorplan.sha
 $(FLOW_STAMPS)/pdn.sha: $(FLOW_STAMPS)/scan.sha
-$(FLOW_STAMPS)/global.sha: $(FLOW_STAMPS)/pdn.sha
+$(FLOW_STAMPS)/spares.sha: $(FLOW_STAMPS)/pdn.sha
+$(FLOW_STAMPS)/global.sha: $(FLOW_STAMPS)/spares.sha
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/global.sha
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha
 $(FLOW_STAMPS)/repair.sha: $(FLOW_STAMPS)/cts.sha
@@ -102,11 +104,37 @@ scan: $(FLOW_OUT)/2_2_scan.odb
 pdn: $(FLOW_OUT)/2_3_pdn.odb
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spare groups go into the base layers ahead of placement, so that a later
+# functional change needs new metal and vias only. Their registers are made
+# before the chains are stitched and join them.
+$(FLOW_OUT)/2_4_spares.odb: $(FLOW_STAMPS)/spares.sha | $(FLOW_OUT)/2_3_pdn.odb
+	mkdir -p $(FLOW_OUT)/reports
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/2_3_pdn.odb TICAL_OUT_ODB=$@ \
+	  $(FLOW_OPENROAD) flow/spares.tcl > $(FLOW_LOGS)/2_4_spares.log 2>&1
+	grep "^spares:" $(FLOW_LOGS)/2_4_spares.log
+
+spares: $(FLOW_OUT)/2_4_spares.odb
+
+# The stage's clock check must stop on a spare register moved behind a
+# clock gate
+spares-fault: $(FLOW_OUT)/2_4_spares.odb
+	mkdir -p $(FLOW_OUT)/fault
+	if $(FLOW_ENV) TICAL_IN_ODB=$< $(FLOW_OPENROAD) tests/cases/plant_gated_spare.tcl \
+	    > $(FLOW_LOGS)/fault_spares.log 2>&1; then \
+	  echo "the spare clock check passed a spare register behind a clock gate"; exit 1; fi
+	grep "^spares: FAIL\|^plant:" $(FLOW_LOGS)/fault_spares.log
+	grep -q "^spares: FAIL .*clock passes" $(FLOW_LOGS)/fault_spares.log
+	@echo "the spare clock check stopped on the gated spare register, as it must"
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-$(FLOW_OUT)/3_1_global.odb: $(FLOW_STAMPS)/global.sha | $(FLOW_OUT)/2_3_pdn.odb
-	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/2_3_pdn.odb TICAL_OUT_ODB=$@ \
+$(FLOW_OUT)/3_1_global.odb: $(FLOW_STAMPS)/global.sha | $(FLOW_OUT)/2_4_spares.odb
+	$(FLOW_ENV) TICAL_IN_ODB=$(FLOW_OUT)/2_4_spares.odb TICAL_OUT_ODB=$@ \
 	  TICAL_SCAN_STITCH_TCL=$(TICAL_SCAN_STITCH_TCL) \
 	  $(FLOW_OPENROAD) flow/place_global.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
 	mkdir -p $(FLOW_OUT)/ci
@@ -214,9 +242,15 @@ SRAM_VIEWS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 ECO ?= 1
 FINISH_INPUT := $(if $(filter 0,$(ECO)),$(FLOW_OUT)/5_2_route.odb,$(FLOW_OUT)/5_4_eco_second.odb)
 
+# The slow and fast parasitics, which the later stages and checks read, are
+# extracted with the database, each corner in a session of its own
 $(FINAL_DIR)/tical.odb: $(FLOW_STAMPS)/finish.sha | $(FINISH_INPUT)
 	$(FLOW_ENV) TICAL_IN_ODB=$(FINISH_INPUT) TICAL_FINAL_DIR=$(FINAL_DIR) \
 	  $(FLOW_OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_1_finish.log 2>&1
+	for corner in slow fast; do \
+	  $(FLOW_ENV) TICAL_CORNER=$$corner TICAL_IN_ODB=$(FINAL_DIR)/tical.odb TICAL_OUT_SPEF=$(FINAL_DIR)/tical_$$corner.spef \
+	    $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_1_extract_$$corner.log 2>&1 || exit 1; \
+	done
 
 # The SRAM LEFs name bit-cell kit cells that their GDS leaves out, as the
 # platform allows
@@ -242,9 +276,8 @@ VIEW_MODES   := func_a func_b shift
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/tical_$(mode)_$(corner).lib))
 
-# flow/finish.tcl writes the slow and fast parasitics, which the stages
-# use. The typical corner's come from the same extraction of the final
-# database in a session of their own (flow/extract.tcl).
+# The typical corner's parasitics come from the same extraction of the
+# final database (flow/extract.tcl), for the views alone
 $(FINAL_DIR)/tical_typical.spef: $(FINAL_DIR)/tical.odb flow/extract.tcl flow/tical_corners.tcl
 	$(FLOW_ENV) TICAL_CORNER=typical TICAL_IN_ODB=$< TICAL_OUT_SPEF=$@.tmp \
 	  $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_5_extract_typical.log 2>&1
