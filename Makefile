@@ -23,6 +23,8 @@ include scripts/netlist_sim.mk
 include scripts/handoff.mk
 include scripts/assertion_fault.mk
 include scripts/power_breakdown.mk
+include eco/ovr_flags/patch.mk
+include eco/ovr_flags/change.mk
 
 # ------------------------------------------------------------------------------
 # Function checks

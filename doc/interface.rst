@@ -117,7 +117,8 @@ Address             Name          Type  Contents
 0x0101              CORE_STATUS   RW    bit 0 CAPTURE_BUSY, bit 1 SWEEP_BUSY,
                                         bit 2 APPLY_BUSY (read only);
                                         bit 4 CAPTURE_DONE, bit 5 SWEEP_DONE,
-                                        bit 6 COMMAND_ERROR (write 1 to clear)
+                                        bit 6 COMMAND_ERROR, bits 11:8
+                                        OVERRANGE 3 to 0 (write 1 to clear)
 0x0102              IRQ_ENABLE    RW    bits 6:4, as CORE_STATUS
 0x0103              TIMESTAMP     RO    clk_core count at the first captured sample
 0x0104              THETA0        RW    NCO start phase, 32 bits
@@ -144,6 +145,13 @@ to 4.
 reg_irq is high while any bit of CORE_STATUS[6:4] is set together with the same bit of
 IRQ_ENABLE, as seen in clk_cfg through a synchronizer. It is low while the
 configuration domain is in reset.
+
+The OVERRANGE flags are part of release 1.4 and later, and read as zero before it.
+Bit 8 + k is set in the clk_core cycle after a word leaves on cor_data with cor_ovr[k]
+high, and stays set until the host writes CORE_STATUS with bit 8 + k set. cor_ovr is
+zero while cor_valid is low, so a word without cor_valid sets nothing. The core reset
+clears the flags and the configuration reset leaves them. They raise no interrupt, and
+IRQ_ENABLE has no bit for them.
 
 4 Resets
 ========
@@ -227,8 +235,8 @@ sweep
 RATE_SELECT change while correction is     accepted in CONTROL; the rate register
 active, or a capture runs                  follows once the correction is inactive, the
                                            pipeline has drained and no capture runs
-CORE_STATUS write 1 to clear in the cycle  the event wins and the bit stays set
-that the same event sets the bit
+CORE_STATUS write 1 to clear in the cycle  the event wins and the bit stays set, for
+that the same event sets the bit           bits 6:4 and the OVERRANGE bits alike
 any core-domain access during a core       waits until the reset ends and clk_core runs
 reset or a rate switch
 any access during a configuration reset    not acknowledged; the host retries after it

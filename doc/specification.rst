@@ -660,3 +660,49 @@ their supplies are joined, so that repair and buffer removal leave them in place
 spare registers are not, because the tree builder stops on a dont_touch register. A
 change connects spare inputs to the signals it needs, and may connect a spare
 antenna diode to a long new net.
+
+10 Overrange flags
+==================
+
+Release 1.4 adds the four OVERRANGE flags of CORE_STATUS (interface, section 3.3) to
+release 1.3's layout by a change of the metal and via layers alone. The RTL and the
+testbench of the base stay as released. The change is kept in eco/ovr_flags as the
+RTL patch, the testbench patch and the layout patch, and make applies them to copies.
+
+10.1 Function
+-------------
+
+Each flag is a register in clk_core that the core reset clears. Its next state is the
+lane's overrange output register ORed with the flag held while no write of one
+clears it, so that a set wins over a clear in the same cycle. In the RTL the flags
+join the read data after the port's selection, ORed into bits 11:8 under the
+CORE_STATUS address decode, because that is one gate on each bit of the read data
+register. The read and write latencies of CORE_STATUS do not change.
+
+10.2 Layout patch
+-----------------
+
+The patch is computed from the synthesized patched RTL and the base's final netlist
+by eco/ovr_flags/make_patch.py. Registers are matched by name. The four flags are new
+registers, and bits 11:8 of the read data register are the only points whose next
+state changes. For each changed point the base net at its D pin is kept and only the
+new term is built, from base nets that a random and SAT-guided simulation finds with
+the needed function and a proof confirms (the CORE_STATUS address decode, its write
+term and the write data bits). The new logic is mapped onto the spare kinds and
+placed on the nearest free spares, and each overrange tap on the east output
+registers goes through a spare buffer beside its register, so that those paths gain
+one buffer input as load. A spare whose pin lies under the base's Metal2 wiring
+cannot be reached without moving that wiring. The change stage's router names such
+spares as shorts, and they are listed in eco/ovr_flags/blocked_spares.txt and left
+out of the next patch.
+
+10.3 Change stage
+-----------------
+
+flow/change.tcl reads the routed base database and applies the patch. The touched
+nets, those that gain or lose a pin, lose their wires. Every other net is written as
+special wiring into a scratch DEF, so that the router in a scratch session treats its
+shapes as fixed and routes the touched nets alone. A touched net that breaks an
+antenna rule takes the nearest free spare diode, and no cell is inserted. The result
+is compared with the base, and the stage fails unless every untouched net, every cell
+and every filler is identical.
