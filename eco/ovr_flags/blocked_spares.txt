@@ -7,3 +7,4 @@ spare_g13_o21ai_0
 spare_g13_tiehi
 spare_g14_tiehi
 spare_g15_o21ai_0
+spare_g31_mux2_0

@@ -24,8 +24,9 @@ The patch is a difference on the base netlist. The base net at the D pin of ever
 3. Bit-parallel simulation runs 1024 random patterns plus guided ones. ABC finds one pattern for every cofactor combination of each candidate, and its single-bit neighbours are added, so that rare decodes such as `hit_status` are exercised.
 4. For a changed register the cofactors in each new register give the interval that the new term must fall in. For a new register the same is done in its own state, which gives a set function and a hold function. A base net or its complement that fits the interval is searched by signature, then up to three base nets joined by AND and OR. Every choice is proven by ABC, and a counterexample is added as a pattern before the search runs again.
 5. The construction of each register is proven equal to the patched synthesis, then mapped onto the spare kinds by a small dynamic program. A kind costs one cell plus its distance to the nearest free spare over 250 um.
-6. Read-bit logic is placed next to its read-data register. A flag takes the spare register where its own logic maps cheapest near its readers, and its logic goes next to it.
-7. A base net with a new load over 150 um from its driver is tapped by a spare buffer next to the driver, so the base path sees one buffer input and its small driver no long wire. A new net over 900 um gets one repeater near its middle, in one round only.
+6. A hold literal at least six logic levels deeper than the others is late (the write decode `_079989_`). The flag is then built as `set | q & late | q & rest`, and the mapper charges each gate on the late path for its delay, so that the late net passes two gates (`nand2` into `nand2`, or `a21oi` into `inv`).
+7. The flags are placed first. A flag takes the spare register near the driver of its late literal where its own logic maps cheapest, and its logic goes in or next to that group. Read-bit logic, a path of two cycles from the command register, then takes the spares left next to its read-data register.
+8. A base net with a new load over 150 um from its driver is tapped by a spare buffer next to the driver, so the base path sees one buffer input and its small driver no long wire. A new net over 900 um gets one repeater near its middle, in one round only.
 
 Spare registers must share the clock root, the reset function and a scan enable that is low in function mode with the register they take. Spares already in use, with an input off the low tie or a loaded output, are skipped.
 
