@@ -154,3 +154,42 @@ change-patch-fault: $(CHANGE_DEV_OUT)/base/tical.odb
 	  echo "change-patch-fault: the development patch was refused"; failed=1; fi; \
 	test $$count -gt 0 || { echo "change-patch-fault: no cases read"; failed=1; }; \
 	test $$failed = 0 && echo "change-patch-fault: $$count bad patches refused, development patch accepted"
+
+# -----------------------------------------------------------------------------
+# Sign-off of the change
+# -----------------------------------------------------------------------------
+
+# The project's own checks on the changed layout, each in a folder of its own
+# beside the base's, and the sign-off run of level tical_ovr
+OVR_CHECK_OUT  := build/eco/ovr_flags/checks
+OVR_OWN_CHECKS := clock-report port-registers clock-phase reset-sim scan-sim switch-sim
+OVR_CHECK_VARS := CLOCK_ODB=$(CHANGE_OUT)/tical.odb CLOCK_SPEF_DIR=$(CHANGE_OUT) CLOCK_OUT=$(OVR_CHECK_OUT)/clock_report \
+                  PHASE_ODB=$(CHANGE_OUT)/tical.odb PHASE_SPEF_SLOW=$(CHANGE_OUT)/tical_slow.spef \
+                  PHASE_SPEF_FAST=$(CHANGE_OUT)/tical_fast.spef PHASE_OUT=$(OVR_CHECK_OUT)/clock_phase \
+                  NETLIST_SIM_NETLIST=$(CHANGE_OUT)/tical.v NETLIST_SIM_SDF=$(CHANGE_OUT)/tical_slow.sdf \
+                  NETLIST_SIM_OUT=$(OVR_CHECK_OUT)/netlist_sim \
+                  SWITCH_NETLIST=$(CHANGE_OUT)/tical.v SWITCH_SDF_SLOW=$(CHANGE_OUT)/tical_slow.sdf \
+                  SWITCH_SDF_FAST=$(CHANGE_OUT)/tical_fast.sdf SWITCH_OUT=$(OVR_CHECK_OUT)/switch_sim
+
+# The committed layout patch must be the one that the script makes from this
+# base, and it must prove equal to the patched synthesis, before it is laid
+.PHONY: signoff-ovr ovr-patch-same
+ovr-patch-same: ovr-spares
+	$(MAKE) --no-print-directory ovr-patch
+	diff <(grep -v '^#' $(CHANGE_PATCH)) <(grep -v '^#' build/eco/ovr_flags/layout.patch) \
+	  || { echo "ovr-patch-same: $(CHANGE_PATCH) differs from the patch made from this base"; exit 1; }
+	$(MAKE) --no-print-directory ovr-check
+	@echo "ovr-patch-same: $(CHANGE_PATCH) is the patch of this base, and it proves equal"
+
+signoff-ovr: ovr-patch-same change-views ovr-design ovr-synth
+	mkdir -p $(OVR_CHECK_OUT)
+	status=0; \
+	{ for check in $(OVR_OWN_CHECKS); do echo $$check; done \
+	  | xargs -P $(words $(OVR_OWN_CHECKS)) -I@ sh -c \
+	    '$(MAKE) --no-print-directory @ $(OVR_CHECK_VARS) > $(OVR_CHECK_OUT)/own_@.log 2>&1 && echo "signoff-ovr: make @ passed" || echo "signoff-ovr: make @ failed"' \
+	  > $(OVR_CHECK_OUT)/own_checks.status; } & own=$$!; \
+	signoff run signoff/tical_ovr.toml -j $(THREADS) --out build/signoff/tical_ovr || status=1; \
+	wait $$own; \
+	cat $(OVR_CHECK_OUT)/own_checks.status; \
+	test "$$(grep -c '^signoff-ovr: make .* passed$$' $(OVR_CHECK_OUT)/own_checks.status)" = $(words $(OVR_OWN_CHECKS)) || status=1; \
+	exit $$status
