@@ -23,6 +23,7 @@ include scripts/netlist_sim.mk
 include scripts/handoff.mk
 include scripts/assertion_fault.mk
 include scripts/power_breakdown.mk
+include scripts/spare_report.mk
 
 # ------------------------------------------------------------------------------
 # Function checks

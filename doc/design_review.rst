@@ -196,3 +196,51 @@ runs/ (closure_burndown.rst).
    * - hold, every mode and corner
      - sign-off timing
      - closed, run route_ninth (+0.011 ns, shift fast, into a status synchronizer on the configuration tree); route_seventh +0.043 ns, route_sixth +0.040 ns
+
+1.4 Spare cells and the metal-only change
+-----------------------------------------
+
+The plan's section on spare cells and the overrange flags was reviewed in the same
+way before that work began. Its findings are listed below. Release 1.3 is the layout
+of run route_tenth. The change of release 1.4 is made on it and is not yet released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - E1
+     - Spare registers with dont_touch stop the tree builder (ODB-0370). Hung on leaves after the tree, they overload a cluster of eight and miss the chains. A flag on a register behind a host-access gate would be clocked only on coefficient writes, and the frozen clock tree would keep that sink.
+     - high
+     - Spare registers are made before the chains are stitched, clocked from the switch outputs outside the clock gates, and carry no dont_touch. The spare stage and the clock-tree stage stop when a spare register's clock passes a clock gate.
+     - make spares-fault (a spare register moved behind a clock gate stops the check); scan-sim through the chains with the spares; make clock-report over every sink with the spares
+     - closed, run route_tenth: 112 spare registers clocked from their switches through buffers alone at both stages; make spares-fault stopped on spare_g00_reg_0 behind u_capture.read_bank[0]; scan-sim passes on 8 chains of 856 or 857 core registers and one of 121; core skew 0.410 ns over 6,006 sinks
+   * - E2
+     - The change's configuration includes the block's, which already sets design, files and limits. Included files cannot override each other, so the run either fails to load or judges the base's files, and the frozen check compares the base with itself.
+     - high
+     - signoff/tical_shared.toml holds macros, modes, inserted logic and crossings without paths or limits. signoff/tical.toml and signoff/tical_ovr.toml each include it and set their own design, files and locked limits.
+     - a tical_ovr run whose report names the change's database, synthesis and patched RTL, with frozen figures that are not zero
+     - split closed, run route_tenth; the tical_ovr run is open until release 1.4
+   * - E3
+     - The set nets run about 1 mm. Long new routes break antenna rules, repair_antennas inserts diodes as new cells, and the refill places fill around them, so the frozen base layers fail.
+     - high
+     - Two antenna diodes in every spare group, placed open. The change stage connects a spare diode or changes layers, never inserts a cell, and keeps the base's fill.
+     - the tical_ovr sign-off run (antenna, frozen base_layers)
+     - open until release 1.4
+   * - E4
+     - The routed repair reroutes the whole block, which moved hold by 0.049 ns and setup by 0.060 ns, while release 1.2 holds +0.023 ns setup and +0.011 ns hold. A metal-only stage can neither resize nor add a hold cell, and a tap on cor_ovr loads east output paths.
+     - high
+     - The change routes only the touched nets with every other net's wiring held. Release 1.3 states its setup and hold reserve near the register block and the east outputs (make reserve-report). Each cor_ovr tap goes through a spare buffer beside its register.
+     - make reserve-report on release 1.3; the tical_ovr sign-off run in every mode and corner, with the figures that move against release 1.3
+     - reserve stated, run route_tenth (runs/route_tenth.rst, section 7); the change's figures are open until release 1.4
+   * - E5
+     - The changed read data bits 11:8 have the whole read selection as fan-in cone. Copied onto the spare mix they need 150 to 200 gates, while the groups near the register block hold about 55.
+     - medium
+     - The layout patch is a difference on the base netlist: the base net at each changed register input is kept and combined with the new term, and the script reports the spares used by type and distance.
+     - the patch script's report; its function-mode check against the patched synthesis; the tical_ovr equivalence check
+     - open until release 1.4

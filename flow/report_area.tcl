@@ -17,6 +17,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # matches decides, so the specific names come before the general ones.
 set classes {
   fill          {sg13g2_fill_* sg13g2_decap_*}            master
+  spare         {spare_g*}                                name
   tap           {TAP_* tap*}                              name
   antenna       {sg13g2_antennanp}                        master
   port_buffer   {input* output*}                          name

@@ -21,7 +21,8 @@ in closure_burndown.rst. DRC counts the Metal1 spacing
 faults of the kit's deck. Area is the synthesized standard-cell area without
 the SRAMs, or the area after scan replacement and repair where the stage placed cells.
 Every run used 8 threads, but route_fifth to route_ninth, sram_clock_trial and
-power_trials, which used 6. power_trials are the four trials t1 to t4 of
+power_trials, which used 6. route_tenth is release 1.3, the first layout with spare
+cells (spares_map.rst). power_trials are the four trials t1 to t4 of
 power_recovery.rst, from the placement of route_seventh to global route; the row gives
 t4. The global route of sram_clock_trial stopped in its last incremental
 round on congestion, after setup repair to +0.051 ns on its own parasitics.
@@ -52,14 +53,15 @@ route_seventh          sign-off          +0.027    0.000      +0.043   0        
 power_trials           global route      -0.01     n/a        +0.08    0         n/a    n/a          power_recovery.rst
 route_eighth           sign-off          +0.023    0.000      +0.028   0         0      894,670      route_eighth.rst
 route_ninth            sign-off          +0.023    0.000      +0.011   0         0      897,687      route_ninth.rst
+route_tenth            sign-off          +0.046    0.000      +0.023   0         0      908,617      route_tenth.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
 ======================
 
-The figures of run route_ninth (release 1.2) for every mode and corner, its clock
-trees, drop and power are in exit_criteria_route_ninth.rst, generated from its
-sign-off reports, and its power by class in power_route_ninth.rst. Those of runs
-route_seventh (release 1.1), route_sixth, route_fifth and route_fourth are in
-exit_criteria_route_seventh.rst, exit_criteria_route_sixth.rst,
+The figures of run route_tenth (release 1.3) for every mode and corner, its clock
+trees, drop and power are in exit_criteria_route_tenth.rst, generated from its
+sign-off reports, and its power by class in power_route_tenth.rst. Those of runs
+route_ninth (release 1.2) and route_seventh (release 1.1), route_sixth, route_fifth and route_fourth are in
+exit_criteria_route_ninth.rst, exit_criteria_route_seventh.rst, exit_criteria_route_sixth.rst,
 exit_criteria_route_fifth.rst and exit_criteria_route_fourth.rst.

@@ -2,19 +2,19 @@ name,figure,value
 tical,bench_fit_multipliers,4
 tical,bench_latency_cycles,11
 tical,bench_sweep_cycles,24587
-tical,cell_area_um2,897687
+tical,cell_area_um2,908617
 tical,core_area_um2,2.51258e+06
 tical,die_area_um2,2.58328e+06
-tical,excepted_endpoints,14812
+tical,excepted_endpoints,15046
 tical,exceptions,67
-tical,hold_slack_ns,0.010684
+tical,hold_slack_ns,0.023416
 tical,latency_spread_cycles,0
 tical,max_delays_ns,8
 tical,multicycles,3
 tical,period_ns,8
-tical,power_mw,49.9245
-tical,setup_slack_ns,0.022715
+tical,power_mw,50.8245
+tical,setup_slack_ns,0.045646
 tical,sweep_cycles_at_six_multipliers,16391.3
 tical,synth_cells,88813
-tical,timed_endpoints,55236
-tical,wire_length_um,2.73206e+06
+tical,timed_endpoints,55909
+tical,wire_length_um,2.80965e+06

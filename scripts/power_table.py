@@ -40,7 +40,7 @@ REPAIR_PREFIXES = ("place", "rebuffer", "fanout", "wire", "split", "input", "out
                    "eco", "repair")
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp", "sg13g2_tiehi", "sg13g2_tielo")
 GROUPS = ["clock network", "registers, data side", "combinational logic", "buffers and inverters",
-          "SRAMs, accesses", "physical cells"]
+          "SRAMs, accesses", "physical cells", "spare cells"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
@@ -192,6 +192,17 @@ def main():
         total[0] += internal
         total[1] += switching
         total[2] += leakage
+        # Spare cells, registers with their clock pins, stay in a group of their own
+        if name.startswith("spare_g"):
+            if "df" in cell:
+                if name not in clock_pins:
+                    fail(f"{name}: no clock pin power")
+                clock = float(clock_pins[name][2])
+                add("spare cells", "spare register clock pins", clock, 0.0, 0.0, 0)
+                add("spare cells", "spare registers, data side", internal - clock, switching, leakage)
+            else:
+                add("spare cells", "spare gates, buffers, diodes and ties", internal, switching, leakage)
+            continue
         placed = False
         for label, rule in CLOCK_NAMES:
             if rule(name, cell):

@@ -10,42 +10,46 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and signed off: release 1.2 is the layout of run route_ninth
-(runs/route_ninth.rst), built from a fresh clone at 6 threads, whose release run gives
-SIGNOFF PASS. It draws 49.9 mW in func_a on the workload, 19.6 % under release 1.1's
-62.1 mW, all of it saved in the clock trees (runs/power_recovery.rst). The project's
-own items that stay open are listed in signoff/pending and below with their figures:
-the clock-switch phase, and func_a slow setup 4 ps under release 1.1's. The targets of
-the specification and the measured figures are listed below, each with the run that
-gave it (runs/README.rst has the run table and runs/closure_burndown.rst the classes
-closed since run route_third).
+The block is routed and signed off: release 1.3 is the layout of run route_tenth
+(runs/route_tenth.rst), built from a fresh clone at 8 threads, whose release run gives
+SIGNOFF PASS. It is release 1.2 with 47 groups of spare cells in its base layers
+(864 cells, 1.7 % of the cell area, runs/spares_map.rst), so that a later functional
+change can be made in metal alone, and with the routed repair reading the sign-off
+run's parasitics, which brought func_a slow setup to +0.046 ns. It draws 50.8 mW in
+func_a on the workload. The change of release 1.4 (sticky overrange flags in
+CORE_STATUS, made on the spares in metal alone) is under way and not released
+(eco/ovr_flags, runs/ovr_second.rst). The project's own items that stay open are listed
+in signoff/pending and below: the clock-switch phase. The targets of the specification
+and the measured figures are listed below, each with the run that gave it
+(runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
+since run route_third).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_ninth (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391, at rate A and at rate B | route_ninth (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at the freeze; 43,427 logic cells and 88,813 with ABC buffers in the last synthesis | place_split_sums, route_ninth |
-| utilization at start | 52% at the freeze | 53.61% in the held outline; 63.35% with the SRAMs after routing (65.87% in release 1.1) | route_ninth (check-floorplan, area-report) |
-| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_ninth |
-| setup, func_a slow corner | 0 ns, and not under release 1.1's +0.027 ns | +0.023 ns (4 ps under release 1.1, listed below) | route_ninth |
-| setup, func_b and shift, every corner | 0 ns | +0.270 ns at worst | route_ninth |
-| hold, every mode and corner | 0 ns | +0.011 ns (shift, fast); +0.060 ns in func_a and func_b | route_ninth |
-| insertion delay | at most 3.0 ns | 2.845 ns (slow) | route_ninth (clock-report) |
-| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.453 ns core tree and across, SRAM clock pins included (slow), 0.076 ns configuration tree | route_ninth (clock-report) |
-| clock pin slew | at most 150 ps (typical) | met, 125.5 ps | route_ninth (clocks) |
-| slew and load, SRAM pins included | the cells' and macros' limits | met | route_ninth (electrical) |
-| static IR drop | at most 3% per rail | 0.079% VDD and VSS (0.95 mV), fed only where the chip's straps cross every 150 um | route_ninth (ir) |
-| power | func_a workload at most 55.85 mW, 10% under release 1.1's 62.06 mW; func_b not above release 1.1's | 49.92 mW in func_a on the workload at 125 MHz, 48.13 mW in func_b on the rate B sweep at 100 MHz (58.18 mW in release 1.1) | route_ninth (power, make power-func-b, make power-breakdown) |
-| global-route overflow | 0 before detailed routing | 0 | route_ninth |
-| DRC, LVS | clean | clean | route_ninth |
-| routing, antennas | clean | clean | route_ninth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.973 ns slow, 3.989 ns fast at the switch output, 3.927 and 3.976 ns at the registers, 3.950 and 3.970 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.988 and 3.903 ns (slow) | route_ninth (switch-sim, clock-phase) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_ninth (switch-sim, zero delay and SDF) |
-| scan shift, every chain | all chains shift | 7 core chains of 843 or 844 registers and one configuration chain of 103, order checked | route_ninth (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_ninth (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_ninth |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20; survivors listed below | route_ninth (mutants) |
-| coverage | 90% of lines and branches | 99.6% of lines and branches | route_ninth (coverage) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_tenth (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391, at rate A and at rate B | route_tenth (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze; 43,427 logic cells and 88,813 with ABC buffers in the last synthesis, and 864 spare cells | place_split_sums, route_tenth |
+| utilization at start | 52% at the freeze | 53.61% in the held outline; 63.78% with the SRAMs after routing (63.35% in release 1.2) | route_tenth (check-floorplan, area-report) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_tenth |
+| setup, func_a slow corner | 0 ns, and not under release 1.1's +0.027 ns | +0.046 ns | route_tenth |
+| setup, func_b and shift, every corner | 0 ns | +0.461 ns at worst | route_tenth |
+| hold, every mode and corner | 0 ns | +0.023 ns (shift, fast); +0.063 ns in func_a and func_b | route_tenth |
+| insertion delay | at most 3.0 ns | 2.885 ns (slow) | route_tenth (clock-report) |
+| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.410 ns core tree and across, SRAM clock pins and spare registers included (slow), 0.273 ns configuration tree | route_tenth (clock-report) |
+| clock pin slew | at most 150 ps (typical) | met, 102.4 ps | route_tenth (clocks) |
+| slew and load, SRAM pins included | the cells' and macros' limits | met | route_tenth (electrical) |
+| static IR drop | at most 3% per rail | 0.081% VDD and VSS (0.97 mV), fed only where the chip's straps cross every 150 um | route_tenth (ir) |
+| power | func_a workload at most 55.85 mW, 10% under release 1.1's 62.06 mW; func_b not above release 1.1's | 50.82 mW in func_a on the workload at 125 MHz (49.92 mW in release 1.2, 0.56 mW of the step in the spare cells), 48.84 mW in func_b on the rate B sweep at 100 MHz (58.18 mW in release 1.1) | route_tenth (power, make power-func-b, make power-breakdown) |
+| global-route overflow | 0 before detailed routing | 0 | route_tenth |
+| DRC, LVS | clean | clean | route_tenth |
+| routing, antennas | clean | clean | route_tenth |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.972 ns slow, 3.988 ns fast at the switch output, 3.950 and 3.979 ns at the registers, 3.937 and 3.965 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.991 and 3.925 ns (slow) | route_tenth (switch-sim, clock-phase) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_tenth (switch-sim, zero delay and SDF) |
+| scan shift, every chain | all chains shift | 7 core chains of 856 or 857 registers and one configuration chain of 121, the 112 spare registers among them, order checked | route_tenth (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | route_tenth (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | route_tenth |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20; survivors listed below | route_tenth (mutants) |
+| coverage | 90% of lines and branches | 99.6% of lines and branches | route_tenth (coverage) |
 
 ## RTL freeze
 
@@ -95,6 +99,9 @@ placed database. CI does not route. The other targets are listed below.
 | `make power-sources` | the supply feed points for the drop analysis (signoff/tical.sources.toml) |
 | `make power-breakdown` | workload power of the routed block by class, with the clock gates' and SRAM enables' activity (OpenSTA with the func_a activity of the sign-off run; `POWER_BEFORE=runs/power_route_seventh.tsv` compares with an earlier run) |
 | `make area-report` | standard-cell area by the step that added each cell |
+| `make spares-fault` | the spare stage's clock check on a spare register moved behind a clock gate, which must stop it |
+| `make spare-map` | map and list of the spare groups of the final layout |
+| `make reserve-report` | slack near the register block and the east outputs in every mode and corner, the reserve for a metal-only change |
 
 Each of the project's own checks has a target ending in `-fault` that plants a bad
 input and passes only when the check fails on it.
@@ -108,40 +115,32 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The release run of run route_ninth passes. The items below are open in the project's
+The release run of run route_tenth passes. The items below are open in the project's
 own checks or unmet in the records.
 
-- The shortest clk_core phase is under 4.0 ns: with SDF 3.973 ns at the switch output,
-  3.927 ns at the registers and 3.950 ns at the SRAMs (slow), 3.989, 3.976 and
-  3.970 ns (fast), 100 switches each way; static 3.988 and 3.903 ns (func_a slow,
-  route_ninth). The cause is the duty distortion of the switch and the tree. The
-  registers' slow SDF figure is 14 ps under release 1.1's 3.941 ns: the tree buffers
-  that the clock-tree stage makes buf_2 on the gated trees stretch the high phase
-  about 6 ps less a stage than the buf_16 they replace (u_fit.phase[17]). The
-  specification's 4.0 ns cannot hold for a 50% input with any duty distortion.
-- func_a setup at the slow corner is met by +0.023 ns, 4 ps under release 1.1's
-  +0.027 ns, which the power change was not to take. Two runs tried: route_eighth
-  (+0.023 ns) and route_ninth with a second routed repair round on margin (the flow's
-  own figure rose from +0.021 to +0.048 ns, sign-off stayed at +0.023 ns). The worst
-  path is again the fit multiplier's (u_fit.lane_4[1] to a sum row); the sign-off slow
-  corner reads 22 to 25 ps under the flow's figure in every run since release 1.1.
-- Other figures worse than release 1.1, each within its limit: hold +0.011 ns (shift,
-  fast, from u_regs.rate_pending_core into a status synchronizer on the configuration
-  tree; +0.043 ns), func_b slow setup +0.270 ns (+0.376 ns), core skew 0.453 ns
-  (0.433 ns), insertion 2.845 ns (2.816 ns), clock pin slew 125.5 ps at
-  u_fit.host_wdata[0] (105.6 ps). They follow the new clock arrivals; the trees'
-  power saving is not traded against them by any setting.
+- The shortest clk_core phase is under 4.0 ns: with SDF 3.972 ns at the switch output,
+  3.950 ns at the registers and 3.937 ns at the SRAMs (slow), 3.988, 3.979 and
+  3.965 ns (fast), 100 switches each way; static 3.991 and 3.925 ns (func_a slow,
+  route_tenth). The cause is the duty distortion of the switch and the tree, and the
+  specification's 4.0 ns cannot hold for a 50% input with any duty distortion. The
+  SRAMs' figures are 11 to 13 ps under release 1.2's; that step was not traced.
+- Figures worse than release 1.2, each within its limit: func_a workload power
+  50.82 mW (49.92 mW; the spares draw 0.56 mW), insertion 2.885 ns (2.845 ns; the
+  trunk takes 0.768 ns against its 0.75 ns budget), configuration tree skew 0.273 ns
+  (0.076 ns; its 18 spare registers lie along the south edge), wire length 2.810 m
+  (2.732 m).
+- Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
+  spare group, over the plan's 150 um, because no group fits in the 20 um strip.
+- Release 1.4, the overrange flags as a metal-only change, is not released. Its
+  patches, change stage and configuration are in eco/ovr_flags and
+  signoff/tical_ovr.toml once landed; its runs so far are recorded in runs/.
 - The switch simulation clocks every register clock pin, but the 779 behind the
   host-access and command gates (u_regs coefficient, estimate, command, read data,
   OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host
   gate) see phases only between switches; for the switch itself only the static
   figure covers them.
-- The core tree and leaf stage takes 1.972 ns against the restated 1.90 ns budget
-  (func_a slow); the total insertion of 2.845 ns is within 3.0 ns.
-- SRAM input hold is met by +0.089 ns at the fast corner (+0.07 ns in release 1.1;
-  OpenSTA on the routed database, not a sign-off figure).
-- The clock pins of the 2,277 core registers outside the clock gates draw 10.1 of the
-  49.9 mW; gating the fit multipliers' and the sum adders' select-copy registers (647
+- The clock pins of the 2,277 core registers outside the clock gates draw about 10 mW
+  of the workload power (release 1.2); gating the fit multipliers' and the sum adders' select-copy registers (647
   registers, about 2.5 mW) is an RTL change on the worst func_a path and was not made
   (runs/power_recovery.rst, section 3).
 - Two mutants of all and three of the control set survive: a reset left out of
@@ -160,9 +159,46 @@ own checks or unmet in the records.
   propagated activity) served only to judge trials.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
-- Results depend on the thread count: the flow's figures are those of 6 threads.
+- Results depend on the thread count: the flow's figures are those of 8 threads in
+  release 1.3 (6 in release 1.2).
 
 ## Release
+
+Release 1.3 is commit 99d4c22 and the records after it, with the layout of run
+route_tenth (runs/route_tenth.rst). A fresh clone of 99d4c22 beside the locked files
+ran `make signoff THREADS=8` from an empty build folder, without a pull: the flow
+reached the final database in 1 h 15 min (23:24 to 00:39), and the sign-off run inside
+it passed every check but the record (29 passed), whose wire length and excepted
+endpoints had moved beyond its tolerance from release 1.2's record. The own checks
+passed but clock-phase and switch-sim, the listed phase items, so make signoff exited
+with status 2. In the same folder, with no stage run again:
+
+- `signoff run signoff/tical.toml --record -j 6`, from a second clone of 99d4c22 on the
+  same build folder, wrote runs/signoff.csv on this layout; the run itself gave SIGNOFF
+  PASS, 29 passed, not applicable: frozen, rebuilt, levels, faults, record, in 30 min.
+- make power-func-b (48.84 mW), make power-breakdown, make area-report, make spare-map
+  and make reserve-report passed.
+- make handoff (-j 6, 3 min 32 s) wrote the 33 views with a manifest that names 99d4c22
+  with no changed or new file, and the view check passed at every mode and corner,
+  the worst port within 10.0 ps (reg_addr[14] hold, shift slow).
+- RELEASE_RUN_LINE
+
+### Release notes, 1.3
+
+- 47 spare groups (864 cells: inverters, NAND, NOR, AOI, OAI, mux, XOR, buf_4, antenna
+  diodes, ties and 112 scan registers, 94 on the core clock and 18 on the
+  configuration clock) in the base layers, placed and fixed before global placement,
+  the registers in the scan chains and on the clock trees outside the clock gates
+  (specification, section 9; runs/spares_map.rst).
+- The routed repair reads the sign-off run's parasitics: func_a slow setup +0.046 ns in
+  the flow and in sign-off alike (+0.023 ns in release 1.2, +0.027 ns in release 1.1).
+- Hold +0.023 ns (+0.011 ns), func_b slow setup +0.461 ns (+0.270 ns), core skew
+  0.410 ns (0.453 ns), clock pin slew 102.4 ps (125.5 ps); the tree and leaf stage
+  is within its 1.90 ns budget (1.894 ns).
+- The slack that a metal-only change may use near the register block and the east
+  outputs is stated in runs/route_tenth.rst, section 7.
+- The sign-off configuration is split: signoff/tical_shared.toml holds what the block
+  and its changes share.
 
 Release 1.2 is commit 2167e39 and the records after it, with the layout of run
 route_ninth. A fresh clone of 2167e39 beside the locked files ran `make signoff
