@@ -217,7 +217,19 @@ make handoff (-j 6, 3 min 32 s) wrote the 33 views with a manifest that names 99
 with no changed file; the view check passed at every mode and corner, the worst port
 within 10.0 ps (reg_addr[14] hold, shift slow). ``signoff run --record -j 6`` from a
 second clone of 99d4c22 on the same build folder gave SIGNOFF PASS (29 passed, record
-not applicable while it is written, 30 min) and wrote runs/signoff.csv.
+not applicable while it is written, 30 min) and wrote runs/signoff.csv. At the records
+commit c3b1a01, pulled into the clone with no stamp changed, the release run passed
+(-j 8, 15 min):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  power        5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tical: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 10 Open and not done
 ====================

@@ -181,7 +181,10 @@ with status 2. In the same folder, with no stage run again:
 - make handoff (-j 6, 3 min 32 s) wrote the 33 views with a manifest that names 99d4c22
   with no changed or new file, and the view check passed at every mode and corner,
   the worst port within 10.0 ps (reg_addr[14] hold, shift slow).
-- RELEASE_RUN_LINE
+- At c3b1a01, the records commit, pulled into the clone (no flow input changed, so no
+  stamp changed and no stage ran again), `signoff run signoff/tical.toml --release -j 8`
+  gave SIGNOFF PASS, 30 passed (lock and record among them), not applicable: frozen,
+  rebuilt, levels, faults, in 15 min (01:51 to 02:06).
 
 ### Release notes, 1.3
 
