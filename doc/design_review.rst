@@ -202,7 +202,8 @@ runs/ (closure_burndown.rst).
 
 The plan's section on spare cells and the overrange flags was reviewed in the same
 way before that work began. Its findings are listed below. Release 1.3 is the layout
-of run route_tenth. The change of release 1.4 is made on it and is not yet released.
+of run route_tenth. The change of release 1.4 was made on it in runs ovr_first to
+ovr_third (runs/ovr_change.rst) and is not yet released.
 
 .. list-table::
    :header-rows: 1
@@ -225,22 +226,22 @@ of run route_tenth. The change of release 1.4 is made on it and is not yet relea
      - high
      - signoff/tical_shared.toml holds macros, modes, inserted logic and crossings without paths or limits. signoff/tical.toml and signoff/tical_ovr.toml each include it and set their own design, files and locked limits.
      - a tical_ovr run whose report names the change's database, synthesis and patched RTL, with frozen figures that are not zero
-     - split closed, run route_tenth; the tical_ovr run is open until release 1.4
+     - closed, run ovr_third: the tical_ovr report names build/eco/ovr_flags/final/tical.odb, the patched synthesis and the patched RTL and bench copies; frozen gives 74 nets rerouted and no cell added, removed, resized or moved; the release 1.4 run is open
    * - E3
      - The set nets run about 1 mm. Long new routes break antenna rules, repair_antennas inserts diodes as new cells, and the refill places fill around them, so the frozen base layers fail.
      - high
      - Two antenna diodes in every spare group, placed open. The change stage connects a spare diode or changes layers, never inserts a cell, and keeps the base's fill.
      - the tical_ovr sign-off run (antenna, frozen base_layers)
-     - open until release 1.4
+     - closed, run ovr_third: one spare diode connected by the change stage, antenna and frozen base_layers pass, fill unchanged (the stage's own comparison of every cell and untouched net)
    * - E4
      - The routed repair reroutes the whole block, which moved hold by 0.049 ns and setup by 0.060 ns, while release 1.2 holds +0.023 ns setup and +0.011 ns hold. A metal-only stage can neither resize nor add a hold cell, and a tap on cor_ovr loads east output paths.
      - high
      - The change routes only the touched nets with every other net's wiring held. Release 1.3 states its setup and hold reserve near the register block and the east outputs (make reserve-report). Each cor_ovr tap goes through a spare buffer beside its register.
      - make reserve-report on release 1.3; the tical_ovr sign-off run in every mode and corner, with the figures that move against release 1.3
-     - reserve stated, run route_tenth (runs/route_tenth.rst, section 7); the change's figures are open until release 1.4
+     - closed, runs route_tenth and ovr_third: only the 74 touched nets routed; every mode and corner passes; east outputs -15 ps, register block -25 ps, read data bits -0.81 ns of setup on their two-cycle path, hold within 2 ps but the read bits (+55 ps) (runs/ovr_change.rst)
    * - E5
      - The changed read data bits 11:8 have the whole read selection as fan-in cone. Copied onto the spare mix they need 150 to 200 gates, while the groups near the register block hold about 55.
      - medium
      - The layout patch is a difference on the base netlist: the base net at each changed register input is kept and combined with the new term, and the script reports the spares used by type and distance.
      - the patch script's report; its function-mode check against the patched synthesis; the tical_ovr equivalence check
-     - open until release 1.4
+     - closed, run ovr_third: 44 spares in 12 groups (report of make ovr-patch); make ovr-check proves the patched base equal to the patched synthesis and fails on swapped lanes; tical_ovr equivalence passes

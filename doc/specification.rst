@@ -706,3 +706,13 @@ shapes as fixed and routes the touched nets alone. A touched net that breaks an
 antenna rule takes the nearest free spare diode, and no cell is inserted. The result
 is compared with the base, and the stage fails unless every untouched net, every cell
 and every filler is identical.
+
+10.4 Result
+-----------
+
+On release 1.3's layout the change uses 44 spares in 12 groups: four registers, 20
+gates and 16 buf_4, 11 of them taps beside base drivers and 5 repeaters, and one
+spare antenna diode. It reroutes 74 nets and adds, removes, resizes and moves no cell
+(run ovr_third, runs/ovr_change.rst). Setup at the slow corner is unchanged at
++0.046 ns in func_a; the east outputs lose 15 ps to the taps, and the read data bits
+11:8 keep +1.77 ns on their two-cycle path.

@@ -22,7 +22,10 @@ faults of the kit's deck. Area is the synthesized standard-cell area without
 the SRAMs, or the area after scan replacement and repair where the stage placed cells.
 Every run used 8 threads, but route_fifth to route_ninth, sram_clock_trial and
 power_trials, which used 6. route_tenth is release 1.3, the first layout with spare
-cells (spares_map.rst). power_trials are the four trials t1 to t4 of
+cells (spares_map.rst). change_dev and the ovr runs are the metal-only change of the
+overrange flags, on planted spares and then on route_tenth's database, with 4 threads
+for the change stage; ovr_first and ovr_second were stopped at their first sign-off
+failures, so their hold was not read. power_trials are the four trials t1 to t4 of
 power_recovery.rst, from the placement of route_seventh to global route; the row gives
 t4. The global route of sram_clock_trial stopped in its last incremental
 round on congestion, after setup repair to +0.051 ns on its own parasitics.
@@ -54,6 +57,10 @@ power_trials           global route      -0.01     n/a        +0.08    0        
 route_eighth           sign-off          +0.023    0.000      +0.028   0         0      894,670      route_eighth.rst
 route_ninth            sign-off          +0.023    0.000      +0.011   0         0      897,687      route_ninth.rst
 route_tenth            sign-off          +0.046    0.000      +0.023   0         0      908,617      route_tenth.rst
+change_dev             metal-only ECO    n/a       n/a        n/a      n/a       0      n/a          change_dev.rst
+ovr_first              metal-only ECO    -1.317    n/a        n/a      n/a       n/a     908,617      ovr_change.rst
+ovr_second             metal-only ECO    -0.291    n/a        n/a      n/a       n/a     908,617      ovr_change.rst
+ovr_third              metal-only ECO    +0.046    0.000      +0.023   n/a       0      908,617      ovr_change.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

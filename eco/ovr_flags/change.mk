@@ -193,3 +193,12 @@ signoff-ovr: ovr-patch-same change-views ovr-design ovr-synth
 	cat $(OVR_CHECK_OUT)/own_checks.status; \
 	test "$$(grep -c '^signoff-ovr: make .* passed$$' $(OVR_CHECK_OUT)/own_checks.status)" = $(words $(OVR_OWN_CHECKS)) || status=1; \
 	exit $$status
+
+# Hand-off views of the changed layout, with their manifest and view check,
+# in a folder of their own
+OVR_HANDOFF_VARS := HANDOFF_DIR=build/eco/ovr_flags/handoff HANDOFF_WORK=build/eco/ovr_flags/handoff_work \
+                    HANDOFF_FINAL=$(CHANGE_OUT) HANDOFF_SWITCH=$(OVR_CHECK_OUT)/switch_sim/summary.txt
+
+.PHONY: handoff-ovr
+handoff-ovr: change-views
+	$(MAKE) --no-print-directory handoff-views view-check $(OVR_HANDOFF_VARS)

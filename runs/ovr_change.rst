@@ -1,0 +1,156 @@
+.. =============================================================================
+.. ovr_change.rst
+.. Overrange flags made in metal on release 1.3
+.. =============================================================================
+
+======================================================================
+Runs ovr_first to ovr_third: overrange flags in metal on release 1.3
+======================================================================
+
+1 Runs
+======
+
+The overrange flags (specification, section 10) were made three times on the final
+database of run route_tenth, each with the layout patch of eco/ovr_flags/make_patch.py,
+the change stage flow/change.tcl and a tical_ovr sign-off run. The base database, its
+cells and every untouched net were the same in all three. Each change stage ran on 4
+threads and each sign-off run on 6, beside other jobs.
+
+==========  =======================================================  ===============  ===============
+Run         Patch                                                    func_a slow      Result
+                                                                     setup (ns)
+==========  =======================================================  ===============  ===============
+ovr_first   33 spares in 11 groups, base nets joined straight to     -1.317           slew 3.24 ns on
+            far loads, taps only where the nearest load lay over                      16 pins
+            400 um
+ovr_second  a buffer beside the driver of every base net with a      -0.291           one endpoint
+            load over 150 um, one repeater round                                      misses
+ovr_third   the late clear term through two gates, each flag's       +0.046 (base)    see section 3
+            logic in its register's group
+==========  =======================================================  ===============  ===============
+
+2 Causes and fixes
+==================
+
+In ovr_first the base drivers of the CORE_STATUS decode (_061416_, a nor3_1) and of its
+write term (_079989_, a nand2_1) drove new loads up to 1 mm away. The slow corner's
+slew reached 3.24 ns at spare_g05_nand2_1/B against 2.51 ns, and the clear path from
+the command register to a flag missed by 1.317 ns. Every new load of a base net that
+lies over 150 um from its driver now hangs on a spare buffer beside the driver. A
+second repeater round had chased its own repeaters across the core (81 buffers), so
+one round is kept.
+
+In ovr_second one path missed by 0.291 ns: u_regs.u_cmd.q[46] through the decode to
+_079989_, which arrives at 8.38 ns, then a tap and a repeater, an o21ai in group 6 and
+a mux2 in group 15 to the flag register in group 14. The decode is 17 levels deep, and
+each group holds a single o21ai and mux2, so the flag's logic was scattered 240 um
+apart. The patch script now finds a late literal by its logic depth and builds the
+flag as set | q & late | q & rest, so that the late term passes two gates (nand2 into
+nand2, or a21oi into inv), maps those gates on the kinds that every group holds twice,
+places the flags first, beside the late term's driver, with their logic in their own
+groups, and taps _079989_ once without a repeater.
+
+The change stage found spare pins under the base's Metal2 wiring as router shorts in
+ovr_first (seven spares) and ovr_third (one). They are listed in
+eco/ovr_flags/blocked_spares.txt, written by eco/ovr_flags/blocked_spares.tcl from the
+router's report, and the patch is made without them.
+
+3 Run ovr_third
+===============
+
+The patch uses 44 spares in 12 groups: 4 registers, 6 nand2, 4 nor2, 5 a21oi, 5 inv,
+4 mux2 and 16 buf_4 (11 taps and 5 repeaters). The function-mode check proves the base
+with the patch equal to the patched synthesis at every register, and fails on the patch
+with two flag lanes swapped. The change stage touched 74 nets, 42 of them new, with 158
+patch statements:
+
+.. code-block:: text
+
+   Diodes connected for antennas         1
+   Router DRC violations                 0
+   Antenna violations, block             0
+   Clearance of new wiring            PASS
+   Untouched wiring and cells         PASS
+
+The tical_ovr sign-off run on this layout passed every check but the record, which
+has no row for the level until it is recorded:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for tical_ovr: run once with --record, and commit it
+   SIGNOFF FAIL tical_ovr (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The frozen check kept base_layers, clock_tree, ports, pins, pin_order and outline
+against route_tenth's final database: cells added 0, removed 0, resized 0, moved 0,
+and 74 nets rerouted. The figures against release 1.3 are listed below.
+
+=================================  ==================  ==================
+Figure                             route_tenth (1.3)   ovr_third
+=================================  ==================  ==================
+setup, func_a slow                 +0.0456 ns          +0.0456 ns
+setup, func_b slow                 +0.461 ns           +0.460 ns
+hold, worst mode and corner        +0.0234 ns          +0.0231 ns
+hold, func_a fast                  +0.0633 ns          +0.0633 ns
+power, func_a workload             50.82 mW            50.84 mW
+clock pin slew, typical            102.4 ps            102.4 ps
+static drop                        0.081%              0.081%
+wire length                        2.8097 m            2.8234 m
+registers                          6,019               6,023
+mutants, all and control           28 of 30, 17 of 20  28 of 30, 17 of 20
+lines                              99.61%              99.61%
+=================================  ==================  ==================
+
+The slack near the register block and the east outputs moved as below (make
+reserve-report on each run's sign-off parasitics, the worst of each mode). Hold at the
+fast corner moved by 2 ps at most, except at the read data bits, where it rose from
++0.398 to +0.453 ns.
+
+====================================  =============  =============
+Worst setup slack, slow (ns)          route_tenth    ovr_third
+====================================  =============  =============
+read data bits 11:8, func_a           +2.580         +1.772
+read data bits 11:8, func_b           +4.530         +3.722
+register block, func_a                +1.229         +1.204
+east output registers, func_a         +0.692         +0.677
+east output registers, func_b         +1.778         +1.762
+====================================  =============  =============
+
+The taps on cor_ovr cost the east outputs 15 ps. The flags' own endpoints meet setup by
++0.81 to +0.96 ns at the slow corner (an OpenSTA query on the sign-off database and
+parasitics, not a sign-off figure).
+
+The own checks on the changed layout (make signoff-ovr) gave:
+
+.. code-block:: text
+
+   signoff-ovr: make clock-report passed
+   signoff-ovr: make port-registers passed
+   signoff-ovr: make reset-sim passed
+   signoff-ovr: make scan-sim passed
+   signoff-ovr: make clock-phase failed
+   SWITCH_SIM_LINE
+
+scan-sim first failed for want of the base's chain file in the folder where the
+change was built, and passed once it was there (all 6,117 registers in order). The
+clock-phase figures equal route_tenth's (3.991 ns at the switch output, 3.925 ns at the
+registers, 3.956 ns at the SRAMs), since no clock net was touched.
+
+4 Open
+======
+
+- The run used route_tenth's database in place; release 1.4 must still be built from
+  a fresh clone of its release commit, its record row written and its release run
+  made, with the hand-off views of the changed layout (make handoff-ovr).
+- Each sign-off run here ran beside other jobs on the machine; their times are not
+  figures of the stages.

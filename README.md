@@ -17,8 +17,9 @@ SIGNOFF PASS. It is release 1.2 with 47 groups of spare cells in its base layers
 change can be made in metal alone, and with the routed repair reading the sign-off
 run's parasitics, which brought func_a slow setup to +0.046 ns. It draws 50.8 mW in
 func_a on the workload. The change of release 1.4 (sticky overrange flags in
-CORE_STATUS, made on the spares in metal alone) is under way and not released
-(eco/ovr_flags, runs/ovr_second.rst). The project's own items that stay open are listed
+CORE_STATUS, made on the spares in metal alone, eco/ovr_flags) passes every sign-off
+check of its level on route_tenth's database but the record, which it had not yet
+written (run ovr_third, runs/ovr_change.rst); it is not yet released. The project's own items that stay open are listed
 in signoff/pending and below: the clock-switch phase. The targets of the specification
 and the measured figures are listed below, each with the run that gave it
 (runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
@@ -68,6 +69,7 @@ freeze only for the reasons below.
 | 4c331c0 | the held sum takes its pending carry before the register | the held sum through the carry increment to the read data missed by 0.205 ns at global route (flow constraints, run of 7c93879) |
 | 8d994fa | cor_data, cor_ovr and cor_valid held low while scan_en is high | the netlist bench's shift run failed on cor_data showing the chain (run route_fourth) |
 | 5073f4b | lane and turn selects of the sum adders registered in copies per 8-bit slice, the sum read's lane and index registered first (a sum read waits one more access cycle) | the five func_a slow misses of run route_fifth (-0.039 ns) came through a six-level buffer tree from one lane register, and the sum read through a ten-level tree from the command register |
+| eco/ovr_flags/rtl.patch | CORE_STATUS bits 11:8 OVERRANGE 3 to 0, sticky, write 1 to clear, as a patch applied to a copy (release 1.4) | a specification change; the base RTL stays as frozen, and the change is made in metal on release 1.3's spares |
 
 ## Use
 
@@ -102,6 +104,11 @@ placed database. CI does not route. The other targets are listed below.
 | `make spares-fault` | the spare stage's clock check on a spare register moved behind a clock gate, which must stop it |
 | `make spare-map` | map and list of the spare groups of the final layout |
 | `make reserve-report` | slack near the register block and the east outputs in every mode and corner, the reserve for a metal-only change |
+| `make ovr-bench` | the change level's lock, design and bench checks on the patched RTL and bench copies (CI runs it) |
+| `make ovr-patch-same` | the layout patch made again from the base, compared with eco/ovr_flags/layout.patch and proved equal to the patched synthesis |
+| `make change-views` | the metal-only change on the routed base (flow/change.tcl) with its GDS, netlist, parasitics and SDF in build/eco/ovr_flags/final |
+| `make signoff-ovr` | the own checks on the changed layout beside the sign-off run of level tical_ovr; make signoff runs it after the base |
+| `make handoff-ovr` | the hand-off views of the changed layout with their manifest and view check |
 
 Each of the project's own checks has a target ending in `-fault` that plants a bad
 input and passes only when the check fails on it.
@@ -131,9 +138,13 @@ own checks or unmet in the records.
   (2.732 m).
 - Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
   spare group, over the plan's 150 um, because no group fits in the 20 um strip.
-- Release 1.4, the overrange flags as a metal-only change, is not released. Its
-  patches, change stage and configuration are in eco/ovr_flags and
-  signoff/tical_ovr.toml once landed; its runs so far are recorded in runs/.
+- Release 1.4, the overrange flags as a metal-only change, is not released. On
+  route_tenth's database it adds, removes, resizes and moves no cell, reroutes 74 nets
+  and passes 30 checks of level tical_ovr (run ovr_third); its record row, the build
+  from a fresh clone of the release commit, its hand-off views and both release runs
+  are still to be made. The new RTL lines' mutants were tried by hand (seven patches in
+  eco/ovr_flags/mutants, each failing the overrange run); the sign-off mutant draw of
+  tical_ovr did not land on them.
 - The switch simulation clocks every register clock pin, but the 779 behind the
   host-access and command gates (u_regs coefficient, estimate, command, read data,
   OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host

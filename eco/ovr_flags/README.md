@@ -61,8 +61,13 @@ The targets below write under `build/eco/ovr_flags`. The base is given by `OVR_B
 | `ovr-patch-fault`  | Stops `make_patch.py` on an unread line, a missing construction and missing spares |
 | `ovr-eco`          | `ovr-spares`, then patch, check and both fault checks                   |
 | `ovr-dev-base`     | `dev/` base with 40 fake spare groups, from `OVR_DEV_V` and `OVR_DEV_ODB` |
+| `ovr-design`       | `design.json`, `rtl/` and `tb/`, the change's design description on the patched copies |
+| `ovr-bench`        | the change level's lock, design and bench checks, which CI runs         |
+| `ovr-patch-same`   | fails unless the committed `layout.patch` is the one made from this base, and proves it |
+| `change`, `change-views` | `final/`, the changed layout (flow/change.tcl on `CHANGE_BASE`), its GDS, netlist, parasitics and SDF |
+| `signoff-ovr`      | the own checks on `final/` and the sign-off run of level tical_ovr; make signoff runs it after the base |
 
-The release 1.3 base is run with `make ovr-eco OVR_BASE_V=... OVR_BASE_ODB=...`. The development base is run with `make ovr-dev-base`, then `ovr-patch ovr-check ovr-check-fault` with `OVR_BASE_V`, `OVR_CELLS` and `OVR_SPARES` set to the files in `dev/`.
+The layout patch is committed as `layout.patch`, made by `make ovr-patch` from the release 1.3 base, without the spares listed in `blocked_spares.txt`. The development base is run with `make ovr-dev-base`, then `ovr-patch ovr-check ovr-check-fault` with `OVR_BASE_V`, `OVR_CELLS` and `OVR_SPARES` set to the files in `dev/`.
 
 ## 5. Layout patch
 
@@ -82,6 +87,31 @@ Names are database names, with brackets of escaped identifiers written as `\[` a
 
 `apply_patch.py` refuses a patch that touches a base pin other than a register D, creates an existing net or uses an unknown one.
 
-## 7. Limits
+## 7. Testbench change
+
+`bench.patch` applies to a copy of tb/ with `patch -p1`. The host model predicts
+CORE_STATUS bits 11:8 from the valid words on cor_*, and every CORE_STATUS read of
+every run is compared with it as a whole word. The new run `+test=overrange` repeats
+every check of `+test=registers` first and takes its place in the change's design
+description, because a bench holds at most 12 runs. It checks the set and clear edge of
+each lane at both rates, each bit alone, writes of one and of zero, a set and a clear
+in the same cycle, the other CORE_STATUS bits, reg_irq, words with cor_valid low and
+both resets.
+
+`bench.mk` runs the patched bench on the patched RTL, on the RTL without the flags and
+on each RTL mutant in `mutants/`, and every one but the first must fail the overrange
+run (`make -f eco/ovr_flags/bench.mk eco-bench-all`).
+
+| Mutant          | Change                                                      |
+|-----------------|-------------------------------------------------------------|
+| clear_all       | a write of any flag bit clears all four                     |
+| clear_wins      | a clear in the cycle of a set wins                          |
+| irq_source      | any flag raises reg_irq                                     |
+| lanes_reversed  | the flags read back in reverse lane order                   |
+| no_reset        | the core reset keeps the flags                              |
+| raw_input       | the flags are set from the input register, valid or not     |
+| set_late        | the flags are set one cycle late                            |
+
+## 8. Limits
 
 Only changes that add OR terms in the new registers to existing next states are handled, with each new register positive unate in its own state. Other changes stop `make_patch.py`. The equivalence is proven in function mode only, and the scan chain through the spare registers is not checked. Timing is estimated by distance alone, and the patched layout still needs the full timing and sign-off run.
