@@ -226,7 +226,7 @@ ovr_third (runs/ovr_change.rst) and is not yet released.
      - high
      - signoff/tical_shared.toml holds macros, modes, inserted logic and crossings without paths or limits. signoff/tical.toml and signoff/tical_ovr.toml each include it and set their own design, files and locked limits.
      - a tical_ovr run whose report names the change's database, synthesis and patched RTL, with frozen figures that are not zero
-     - closed, run ovr_third: the tical_ovr report names build/eco/ovr_flags/final/tical.odb, the patched synthesis and the patched RTL and bench copies; frozen gives 74 nets rerouted and no cell added, removed, resized or moved; the release 1.4 run is open
+     - closed, run ovr_third: the tical_ovr report names build/eco/ovr_flags/final/tical.odb, the patched synthesis and the patched RTL and bench copies; frozen gives 74 nets rerouted and no cell added, removed, resized or moved; SIGNOFF PASS with its record; the release 1.4 run from a fresh clone is open
    * - E3
      - The set nets run about 1 mm. Long new routes break antenna rules, repair_antennas inserts diodes as new cells, and the refill places fill around them, so the frozen base layers fail.
      - high

@@ -139,18 +139,28 @@ The own checks on the changed layout (make signoff-ovr) gave:
    signoff-ovr: make reset-sim passed
    signoff-ovr: make scan-sim passed
    signoff-ovr: make clock-phase failed
-   SWITCH_SIM_LINE
+   signoff-ovr: make switch-sim failed
 
 scan-sim first failed for want of the base's chain file in the folder where the
 change was built, and passed once it was there (all 6,117 registers in order). The
-clock-phase figures equal route_tenth's (3.991 ns at the switch output, 3.925 ns at the
-registers, 3.956 ns at the SRAMs), since no clock net was touched.
+clock-phase and switch-sim figures equal route_tenth's (static 3.991, 3.925 and
+3.956 ns at the switch output, the registers and the SRAMs; with SDF 3.972, 3.950 and
+3.937 ns slow, 3.988, 3.979 and 3.965 ns fast, 100 switches each way), since no clock
+net was touched; both are the listed phase items, and the zero-delay switch run
+passed.
+
+``signoff run signoff/tical_ovr.toml --record -j 6`` then wrote the level's rows in
+runs/signoff.csv and gave SIGNOFF PASS, 30 passed, not applicable: rebuilt, levels,
+faults, record (28 min). make handoff-ovr (-j 6, 3 min 34 s) wrote the 33 views of the
+changed layout with a manifest that names 56b8d46 with no changed file, and the view
+check passed at every mode and corner, the worst port within 10.0 ps (reg_addr[14]
+hold, shift slow).
 
 4 Open
 ======
 
-- The run used route_tenth's database in place; release 1.4 must still be built from
-  a fresh clone of its release commit, its record row written and its release run
-  made, with the hand-off views of the changed layout (make handoff-ovr).
+- The run used route_tenth's database in place, in a folder where the base was not
+  built again. Release 1.4 must still be built from a fresh clone of its release
+  commit (make signoff, base and change), with its release runs of both levels.
 - Each sign-off run here ran beside other jobs on the machine; their times are not
   figures of the stages.

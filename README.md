@@ -18,8 +18,9 @@ change can be made in metal alone, and with the routed repair reading the sign-o
 run's parasitics, which brought func_a slow setup to +0.046 ns. It draws 50.8 mW in
 func_a on the workload. The change of release 1.4 (sticky overrange flags in
 CORE_STATUS, made on the spares in metal alone, eco/ovr_flags) passes every sign-off
-check of its level on route_tenth's database but the record, which it had not yet
-written (run ovr_third, runs/ovr_change.rst); it is not yet released. The project's own items that stay open are listed
+check of its level on route_tenth's database, where its record run gave SIGNOFF
+PASS (run ovr_third, runs/ovr_change.rst); it is not yet released, since it has not
+been built from a fresh clone of a release commit. The project's own items that stay open are listed
 in signoff/pending and below: the clock-switch phase. The targets of the specification
 and the measured figures are listed below, each with the run that gave it
 (runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
@@ -140,9 +141,9 @@ own checks or unmet in the records.
   spare group, over the plan's 150 um, because no group fits in the 20 um strip.
 - Release 1.4, the overrange flags as a metal-only change, is not released. On
   route_tenth's database it adds, removes, resizes and moves no cell, reroutes 74 nets
-  and passes 30 checks of level tical_ovr (run ovr_third); its record row, the build
-  from a fresh clone of the release commit, its hand-off views and both release runs
-  are still to be made. The new RTL lines' mutants were tried by hand (seven patches in
+  and gives SIGNOFF PASS for level tical_ovr with its record (run ovr_third), with
+  hand-off views and a passing view check; the build from a fresh clone of the release
+  commit and both release runs are still to be made. The new RTL lines' mutants were tried by hand (seven patches in
   eco/ovr_flags/mutants, each failing the overrange run); the sign-off mutant draw of
   tical_ovr did not land on them.
 - The switch simulation clocks every register clock pin, but the 779 behind the
