@@ -12,7 +12,7 @@ Run change_dev: metal-only change on planted spares
 
 The release 1.3 database with its spare cells was not yet available, so the stage
 (flow/change.tcl) was developed on a copy of release 1.2's final layout
-(rel12bbuild/flow/final/tical.odb, run route_ninth). tests/cases/plant_spares.tcl
+(the final database of run route_ninth). tests/cases/plant_spares.tcl
 replaced fill by six spare groups on a three by two grid of the core, each with a
 buf_4, a nand2_2, two inv_2, two antennanp, a tielo and a tiehi, named as in release
 1.3. It writes a seed patch that ties the spare inputs to spare_gNN_lo, and the stage
@@ -26,7 +26,7 @@ commands were:
 
 .. code-block:: text
 
-   make change-dev CHANGE_DEV_SOURCE=/var/cache/tical/s9/rel12bbuild/flow/final/tical.odb
+   make change-dev CHANGE_DEV_SOURCE=<route_ninth build>/flow/final/tical.odb
    make change-patch-fault CHANGE_DEV_SOURCE=...
    make change-fault CHANGE_DEV_SOURCE=...
 
