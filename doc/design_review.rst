@@ -203,7 +203,8 @@ runs/ (closure_burndown.rst).
 The plan's section on spare cells and the overrange flags was reviewed in the same
 way before that work began. Its findings are listed below. Release 1.3 is the layout
 of run route_tenth. The change of release 1.4 was made on it in runs ovr_first to
-ovr_third (runs/ovr_change.rst) and is not yet released.
+ovr_third (runs/ovr_change.rst), and built again from a fresh clone of release 1.4's
+commit with the same databases (runs/ovr_change.rst, section 4).
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,7 @@ ovr_third (runs/ovr_change.rst) and is not yet released.
      - high
      - signoff/tical_shared.toml holds macros, modes, inserted logic and crossings without paths or limits. signoff/tical.toml and signoff/tical_ovr.toml each include it and set their own design, files and locked limits.
      - a tical_ovr run whose report names the change's database, synthesis and patched RTL, with frozen figures that are not zero
-     - closed, run ovr_third: the tical_ovr report names build/eco/ovr_flags/final/tical.odb, the patched synthesis and the patched RTL and bench copies; frozen gives 74 nets rerouted and no cell added, removed, resized or moved; SIGNOFF PASS with its record; the release 1.4 run from a fresh clone is open
+     - closed, run ovr_third: the tical_ovr report names build/eco/ovr_flags/final/tical.odb, the patched synthesis and the patched RTL and bench copies; frozen gives 74 nets rerouted and no cell added, removed, resized or moved; SIGNOFF PASS with its record; the release 1.4 build from a fresh clone gave the same
    * - E3
      - The set nets run about 1 mm. Long new routes break antenna rules, repair_antennas inserts diodes as new cells, and the refill places fill around them, so the frozen base layers fail.
      - high

@@ -24,7 +24,9 @@ Every run used 8 threads, but route_fifth to route_ninth, sram_clock_trial and
 power_trials, which used 6. route_tenth is release 1.3, the first layout with spare
 cells (spares_map.rst). change_dev and the ovr runs are the metal-only change of the
 overrange flags, on planted spares and then on route_tenth's database, with 4 threads
-for the change stage; ovr_first and ovr_second were stopped at their first sign-off
+for the change stage; ovr_third is release 1.4, whose build from a fresh clone of its
+release commit gave the same databases as route_tenth and ovr_third
+(ovr_change.rst, section 4); ovr_first and ovr_second were stopped at their first sign-off
 failures, so their hold was not read. power_trials are the four trials t1 to t4 of
 power_recovery.rst, from the placement of route_seventh to global route; the row gives
 t4. The global route of sram_clock_trial stopped in its last incremental

@@ -10,18 +10,19 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and signed off: release 1.3 is the layout of run route_tenth
-(runs/route_tenth.rst), built from a fresh clone at 8 threads, whose release run gives
-SIGNOFF PASS. It is release 1.2 with 47 groups of spare cells in its base layers
-(864 cells, 1.7 % of the cell area, runs/spares_map.rst), so that a later functional
-change can be made in metal alone, and with the routed repair reading the sign-off
-run's parasitics, which brought func_a slow setup to +0.046 ns. It draws 50.8 mW in
-func_a on the workload. The change of release 1.4 (sticky overrange flags in
-CORE_STATUS, made on the spares in metal alone, eco/ovr_flags) passes every sign-off
-check of its level on route_tenth's database, where its record run gave SIGNOFF
-PASS (run ovr_third, runs/ovr_change.rst); it is not yet released, since it has not
-been built from a fresh clone of a release commit. The project's own items that stay open are listed
-in signoff/pending and below: the clock-switch phase. The targets of the specification
+The block is routed and signed off. Release 1.4 is the latest: the layout of run
+route_tenth (release 1.3, runs/route_tenth.rst) with the sticky overrange flags of
+CORE_STATUS made on its spare cells in metal alone (eco/ovr_flags, run ovr_third,
+runs/ovr_change.rst). A fresh clone of its release commit built the base and the
+change at 8 threads, and its make signoff gave SIGNOFF PASS for both levels, tical and
+tical_ovr (section Release). Release 1.3 is release 1.2
+with 47 groups of spare cells in its base layers (864 cells, 1.7 % of the cell area,
+runs/spares_map.rst), so that a later functional change can be made in metal alone,
+and with the routed repair reading the sign-off run's parasitics, which brought
+func_a slow setup to +0.046 ns. It draws 50.8 mW in func_a on the workload. The
+figures in the table are release 1.3's; the few that the change moves (power
+50.84 mW, wire length, the read data bits' slack) are listed in runs/ovr_change.rst.
+The project's own items that stay open are listed in signoff/pending and below: the clock-switch phase. The targets of the specification
 and the measured figures are listed below, each with the run that gave it
 (runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
 since run route_third).
@@ -123,8 +124,8 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The release run of run route_tenth passes. The items below are open in the project's
-own checks or unmet in the records.
+The release runs of release 1.4 (levels tical and tical_ovr) and of release 1.3 pass.
+The items below are open in the project's own checks or unmet in the records.
 
 - The shortest clk_core phase is under 4.0 ns: with SDF 3.972 ns at the switch output,
   3.950 ns at the registers and 3.937 ns at the SRAMs (slow), 3.988, 3.979 and
@@ -139,11 +140,7 @@ own checks or unmet in the records.
   (2.732 m).
 - Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
   spare group, over the plan's 150 um, because no group fits in the 20 um strip.
-- Release 1.4, the overrange flags as a metal-only change, is not released. On
-  route_tenth's database it adds, removes, resizes and moves no cell, reroutes 74 nets
-  and gives SIGNOFF PASS for level tical_ovr with its record (run ovr_third), with
-  hand-off views and a passing view check; the build from a fresh clone of the release
-  commit and both release runs are still to be made. The new RTL lines' mutants were tried by hand (seven patches in
+- The mutants of the change's new RTL lines were tried by hand (seven patches in
   eco/ovr_flags/mutants, each failing the overrange run); the sign-off mutant draw of
   tical_ovr did not land on them.
 - The switch simulation clocks every register clock pin, but the 779 behind the
@@ -175,6 +172,46 @@ own checks or unmet in the records.
   release 1.3 (6 in release 1.2).
 
 ## Release
+
+Release 1.4 is commit 5bb3a33 and the records after it: the base layers of release
+1.3 (run route_tenth) and the overrange flags made on them in metal (run ovr_third).
+A fresh clone of 5bb3a33 beside the locked files ran `make signoff THREADS=8` from an
+empty build folder, without a pull, in 2 h 54 min (03:22 to 06:17), building the base
+and then the change:
+
+- The flow reached the base's final database in 1 h 21 min. Its database is the same
+  file as route_tenth's (equal SHA-256), and its GDS equal but for the date records.
+  The sign-off run of level tical gave SIGNOFF PASS, 30 passed (lock and record among
+  them), not applicable: frozen, rebuilt, levels, faults; every figure in its report
+  equals route_tenth's.
+- make ovr-patch-same made the layout patch again from this base, found it equal to
+  eco/ovr_flags/layout.patch and proved it equal to the patched synthesis. The change
+  stage (4 threads) touched 74 nets and passed its own comparison of every untouched
+  net and cell; its database is the same file as ovr_third's.
+- The sign-off run of level tical_ovr gave SIGNOFF PASS, 31 passed (lock, frozen and
+  record among them), not applicable: rebuilt, levels, faults; frozen: cells added 0,
+  removed 0, resized 0, moved 0, nets rerouted 74; every figure equals ovr_third's.
+- The own checks passed on both layouts but clock-phase and switch-sim, the listed
+  phase items, with the figures of release 1.3 on both; make signoff exited with
+  status 2 for them.
+
+In the same folder, with no stage run again, make handoff (-j 4, 6 min 6 s) and make
+handoff-ovr (-j 4, 3 min 56 s) wrote the 33 views of each layout with a manifest that names 5bb3a33 with
+no changed or new file, and the view check passed at every mode and corner, the worst
+port within 10.0 ps (reg_addr[14] hold, shift slow) on both.
+
+### Release notes, 1.4
+
+- CORE_STATUS bits 11:8 are OVERRANGE 3 to 0: set the cycle after a corrected word
+  leaves with cor_ovr high for its lane, held, cleared by writing 1, set winning over a
+  same-cycle clear, cleared by the core reset (interface, section 3.3; specification,
+  section 10).
+- Made on 44 spare cells of release 1.3 in 12 groups, in metal and via layers only; the
+  base layers, clock tree, ports, pins and outline are those of release 1.3.
+- Figures that the change moves against release 1.3: func_a workload power 50.84 mW
+  (50.82 mW), wire length 2.8234 m (2.8097 m), hold +0.0231 ns (+0.0234 ns), the east
+  outputs' setup 15 ps less, and the read data bits 11:8 +1.772 ns (+2.580 ns) in
+  func_a slow (runs/ovr_change.rst, section 3).
 
 Release 1.3 is commit 99d4c22 and the records after it, with the layout of run
 route_tenth (runs/route_tenth.rst). A fresh clone of 99d4c22 beside the locked files
