@@ -184,6 +184,14 @@ clock-phase and switch-sim fail with release 1.3's phase figures). make handoff-
 changed or new file, and the view check passed, the worst port within 10.0 ps
 (reg_addr[14] hold, shift slow).
 
+At 6238285, the records commit, pulled into the clone with no stage run again, the
+release runs of both levels passed side by side (-j 6 each, 06:26 to 06:46):
+
+.. code-block:: text
+
+   SIGNOFF PASS tical: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tical_ovr: 31 passed; not applicable: rebuilt, levels, faults
+
 5 Open
 ======
 

@@ -15,7 +15,7 @@ route_tenth (release 1.3, runs/route_tenth.rst) with the sticky overrange flags 
 CORE_STATUS made on its spare cells in metal alone (eco/ovr_flags, run ovr_third,
 runs/ovr_change.rst). A fresh clone of its release commit built the base and the
 change at 8 threads, and its make signoff gave SIGNOFF PASS for both levels, tical and
-tical_ovr (section Release). Release 1.3 is release 1.2
+tical_ovr, as did the release runs of both levels (section Release). Release 1.3 is release 1.2
 with 47 groups of spare cells in its base layers (864 cells, 1.7 % of the cell area,
 runs/spares_map.rst), so that a later functional change can be made in metal alone,
 and with the routed repair reading the sign-off run's parasitics, which brought
@@ -199,6 +199,15 @@ In the same folder, with no stage run again, make handoff (-j 4, 6 min 6 s) and 
 handoff-ovr (-j 4, 3 min 56 s) wrote the 33 views of each layout with a manifest that names 5bb3a33 with
 no changed or new file, and the view check passed at every mode and corner, the worst
 port within 10.0 ps (reg_addr[14] hold, shift slow) on both.
+
+At 6238285, the records commit, pulled into the clone (no flow input changed, so no
+stamp changed and no stage ran again), `signoff run signoff/tical.toml --release -j 6`
+gave SIGNOFF PASS, 30 passed (lock and record among them), not applicable: frozen,
+rebuilt, levels, faults, and `signoff run signoff/tical_ovr.toml --release -j 6` gave
+SIGNOFF PASS, 31 passed (lock, frozen and record among them), not applicable: rebuilt,
+levels, faults, the two side by side in 19 min (06:26 to 06:46). The rows of both
+levels in runs/signoff.csv are those recorded on route_tenth and ovr_third, which this
+build matched.
 
 ### Release notes, 1.4
 
