@@ -7,6 +7,14 @@ SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF := signoff run signoff/tical.toml -j $(THREADS)
 
+# The flow closes the block at the 560 MS/s grade. Every SDC reads the period
+# of clk_smp_a and the bound on crossings from these two variables, and the
+# own checks take PERIOD_A=8.0 MAX_DELAY=8.0 for the 125 MHz level.
+PERIOD_A  ?= 7.1429
+MAX_DELAY ?= 7.1429
+export TICAL_PERIOD_A  := $(PERIOD_A)
+export TICAL_MAX_DELAY := $(MAX_DELAY)
+
 .PHONY: all ci ci-early bench mutants early signoff handoff
 
 all: finish

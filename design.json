@@ -69,7 +69,7 @@
       "+test=stream_a",
       "+test=stream_sweep_b",
       "+test=workload",
-      "+test=registers",
+      "+test=overrange",
       "+test=sums",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -47,14 +47,14 @@ export CORNERS = slow fast
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# Map against the slow corner, where the 8 ns clock binds
+# Map against the slow corner, where the clk_smp_a period binds
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(ADDITIONAL_SLOW_LIBS)
 
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8000
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { printf \"%d\", $(TICAL_PERIOD_A) * 1000 }")
 
 # The floorplan stage strips the buffers that ABC leaves
 export REMOVE_ABC_BUFFERS     = 1

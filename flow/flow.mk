@@ -25,8 +25,8 @@ TICAL_SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 # Content stamps
 # -----------------------------------------------------------------------------
 
-# A stamp holds the checksums of a stage's inputs and the stamp of the stage
-# before. It is rewritten only when that content changes. Each database
+# A stamp holds the checksums of a stage's inputs, the grade's period and
+# bound, and the stamp of the stage before. It is rewritten only when that content changes. Each database
 # depends on its own stamp and only in order on the database before it, so a
 # stage reruns on changed content and never on a touched date.
 STAMP_synth     = $(FLOW_RTL) flow/config.mk
@@ -48,7 +48,7 @@ STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl flow/extract.tcl
 # so every shell writes its own temporary file and the rename is atomic.
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; sha256sum $(STAMP_$*) > $$new || { rm -f $$new; exit 1; }; \
+	@new=$@.new.$$$$; { sha256sum $(STAMP_$*) && echo "period_a $(TICAL_PERIOD_A) max_delay $(TICAL_MAX_DELAY)"; } > $$new || { rm -f $$new; exit 1; }; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha

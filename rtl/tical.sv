@@ -248,6 +248,7 @@ module tical (
     .coef_delay         (coef_delay),
     .coef_apply         (coef_apply),
     .apply_busy         (apply_busy),
+    .word_ovr           (cor_ovr_reg),
     .capture_start      (capture_start),
     .capture_busy       (capture_busy),
     .capture_done       (capture_done),

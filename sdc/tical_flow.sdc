@@ -7,7 +7,13 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk_smp_a -period  8.0 [get_ports clk_smp_a]
+# The period of clk_smp_a and the bound on every crossing and asynchronous
+# input follow the grade: 8.0 ns at 125 MHz, 7.1429 ns (200/28) at 140 MHz.
+# Both come from the environment, so that one pair of values serves every mode.
+set period_a  $::env(TICAL_PERIOD_A)
+set max_delay $::env(TICAL_MAX_DELAY)
+
+create_clock -name clk_smp_a -period $period_a [get_ports clk_smp_a]
 create_clock -name clk_smp_b -period 10.0 [get_ports clk_smp_b]
 create_clock -name clk_cfg   -period 25.0 [get_ports clk_cfg]
 create_clock -name clk_test  -period 40.0 [get_ports clk_test]
@@ -114,7 +120,7 @@ set_false_path -from [get_ports scan_en] -to [get_ports {reg_ack reg_rdata[*] re
 
 # Both resets are asynchronous. They reach reset synchronizers, and every
 # flop through the shift bypass, so they are bounded but not held.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n}]
 
@@ -125,19 +131,19 @@ set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n}]
 # The four clocks are asynchronous. Every crossing ends on a two-flop
 # synchronizer or on data held until a synchronized qualifier arrives, so it
 # is bounded to one core period and its hold check is removed.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
 # Crossings into clk_smp_b, as above
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
 # Crossings into clk_cfg, as above
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
 # Crossings into clk_test, as above
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_cfg}] -to [get_clocks clk_test]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_cfg}] -to [get_clocks clk_test]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_cfg}] -to [get_clocks clk_test]
 

@@ -7,7 +7,13 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk_smp_a -period  8.0 [get_ports clk_smp_a]
+# The period of clk_smp_a and the bound on every crossing and asynchronous
+# input follow the grade: 8.0 ns at 125 MHz, 7.1429 ns (200/28) at 140 MHz.
+# Both come from the environment, so that one pair of values serves every mode.
+set period_a  $::env(TICAL_PERIOD_A)
+set max_delay $::env(TICAL_MAX_DELAY)
+
+create_clock -name clk_smp_a -period $period_a [get_ports clk_smp_a]
 create_clock -name clk_smp_b -period 10.0 [get_ports clk_smp_b]
 create_clock -name clk_cfg   -period 25.0 [get_ports clk_cfg]
 create_clock -name clk_test  -period 40.0 [get_ports clk_test]
@@ -95,7 +101,7 @@ set_output_delay -clock clk_cfg -min  0.0 $reg_outputs
 
 # scan_en is held low here, so scan_in is a static input like the resets.
 # It is bounded but not held, and its shift timing is in the shift mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Static in this mode, no hold relation
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out is gated low by scan_en, which this mode holds low, so these
@@ -109,7 +115,7 @@ set_output_delay -clock clk_test -min  0.0 [get_ports {scan_out[*]}]
 
 # Both resets are asynchronous and reach only reset synchronizers here, so
 # they are bounded but not held.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n}]
 
@@ -121,15 +127,15 @@ set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n}]
 # synchronizer or on data held until a synchronized qualifier arrives, so it
 # is bounded to one core period and its hold check is removed. No crossing
 # reaches clk_test here, because test_mode holds its switch enables clear.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_b clk_cfg clk_test}] -to [get_clocks clk_smp_a]
 # Crossings into clk_smp_b, as above
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_a clk_cfg clk_test}] -to [get_clocks clk_smp_b]
 # Crossings into clk_cfg, as above
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
 # Unrelated edges, no hold relation
 set_false_path -hold -from [get_clocks {clk_smp_a clk_smp_b clk_test}] -to [get_clocks clk_cfg]
 

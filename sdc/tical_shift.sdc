@@ -7,7 +7,13 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk_smp_a -period  8.0 [get_ports clk_smp_a]
+# The period of clk_smp_a and the bound on every crossing and asynchronous
+# input follow the grade: 8.0 ns at 125 MHz, 7.1429 ns (200/28) at 140 MHz.
+# Both come from the environment, so that one pair of values serves every mode.
+set period_a  $::env(TICAL_PERIOD_A)
+set max_delay $::env(TICAL_MAX_DELAY)
+
+create_clock -name clk_smp_a -period $period_a [get_ports clk_smp_a]
 create_clock -name clk_smp_b -period 10.0 [get_ports clk_smp_b]
 create_clock -name clk_cfg   -period 25.0 [get_ports clk_cfg]
 create_clock -name clk_test  -period 40.0 [get_ports clk_test]
@@ -83,7 +89,7 @@ set_output_delay -clock clk_test -min  0.0 $test_outputs
 
 # Both resets are asynchronous. Through the shift bypass they reach every
 # flop while all clocks are stopped, so they are bounded but not held.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {rst_cfg_n rst_core_n}]
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_cfg_n rst_core_n}]
 

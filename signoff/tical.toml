@@ -1,6 +1,6 @@
 # ==============================================================================
 # tical.toml
-# Sign-off configuration of the flat block
+# Sign-off configuration of the block at 125 MHz
 # ==============================================================================
 
 include = ["signoff/tical.limits.toml", "signoff/tical.sources.toml", "signoff/tical_shared.toml"]
@@ -10,3 +10,23 @@ design  = "design.json"
 synth = "build/flow/synth/tical.v"
 odb   = "build/flow/final/tical.odb"
 gds   = "build/flow/final/tical.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# clk_smp_a at 8.0 ns, and every crossing and asynchronous input bounded to it
+[[mode]]
+name = "func_a"
+sdc  = ["sdc/tical_func_a.sdc"]
+vars = { TICAL_PERIOD_A = "8.0", TICAL_MAX_DELAY = "8.0" }
+
+[[mode]]
+name = "func_b"
+sdc  = ["sdc/tical_func_b.sdc"]
+vars = { TICAL_PERIOD_A = "8.0", TICAL_MAX_DELAY = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/tical_shift.sdc"]
+vars = { TICAL_PERIOD_A = "8.0", TICAL_MAX_DELAY = "8.0" }

@@ -1,10 +1,10 @@
 # ==============================================================================
 # tical_shared.toml
-# Sign-off settings common to the block and its changes
+# Sign-off settings common to both grades
 # ==============================================================================
 
-# Macros, modes, inserted logic and crossings of the flat block. Each level's
-# own configuration adds its design, files and limits.
+# Macros, inserted logic and crossings of the flat block. Each level's own
+# configuration adds its design, files, limits and the modes at its period.
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -15,22 +15,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func_a"
-sdc  = ["sdc/tical_func_a.sdc"]
-
-[[mode]]
-name = "func_b"
-sdc  = ["sdc/tical_func_b.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["sdc/tical_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Inserted logic

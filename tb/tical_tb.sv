@@ -196,6 +196,7 @@ module tical_tb;
   typedef enum int {ModeRandom, ModeRails, ModeGolden} stream_mode_t;
 
   logic [51:0]  hist [HistSize];
+  real          edge_time [HistSize];
   logic [63:0]  golden [8774];
   int           stream_index = 0;
   bit           stream_on_b  = 1'b0;
@@ -204,10 +205,12 @@ module tical_tb;
   bit   [3:0]   lane_fixed   = '0;
   logic [12:0]  lane_value [4];
   int           golden_start = Never;
+  logic [3:0]   ovr_pulses [int];
   event         stream_tick;
 
   initial begin
     for (int j = 0; j < HistSize; j++) hist[j] = '0;
+    for (int j = 0; j < HistSize; j++) edge_time[j] = 0.0;
     for (int k = 0; k < 4; k++) lane_value[k] = '0;
   end
 
@@ -236,6 +239,10 @@ module tical_tb;
       word[12 * k +: 12] = sample[11:0];
       word[48 + k]       = sample[12];
     end
+    if (ovr_pulses.exists(index)) begin
+      word[51:48] = word[51:48] | ovr_pulses[index];
+      ovr_pulses.delete(index);
+    end
     return word;
   endfunction
 
@@ -245,6 +252,7 @@ module tical_tb;
     logic [51:0] word;
     #1;
     stream_index++;
+    edge_time[stream_index & HistMask] = $realtime - 1.0;
     score_output(stream_index);
     word = make_word(stream_index + 1);
     hist[(stream_index + 1) & HistMask] = word;
@@ -267,6 +275,61 @@ module tical_tb;
   `include "tical_tb_model.sv"
 
   // ---------------------------------------------------------------------------
+  // Overrange flags
+  // ---------------------------------------------------------------------------
+
+  // Entry i of flag_sets holds the lanes set at edge i, one edge after the
+  // word appeared on cor_*. Each lane counts sets from its flag_clear edge.
+  logic [3:0] flag_sets  [HistSize];
+  int         flag_clear [4] = '{Never, Never, Never, Never};
+  int         flag_first [4] = '{Never, Never, Never, Never};
+
+  initial for (int j = 0; j < HistSize; j++) flag_sets[j] = '0;
+
+  function automatic void record_overrange(int point);
+    logic [3:0] lanes;
+    lanes = (cor_valid && rst_core_n) ? cor_ovr : 4'b0;
+    flag_sets[(point + 1) & HistMask] = lanes;
+    for (int k = 0; k < 4; k++)
+      if (lanes[k] && flag_first[k] == Never && point + 1 >= flag_clear[k]) flag_first[k] = point + 1;
+  endfunction
+
+  // flags seen by a read made at edge `at`
+  function automatic logic [3:0] flags_at(int at);
+    logic [3:0] flags;
+    for (int k = 0; k < 4; k++) flags[k] = (flag_first[k] <= at - 1);
+    return flags;
+  endfunction
+
+  // A write made at edge `at` keeps a set from the word that leaves in its
+  // own cycle, which lands on edge `at`.
+  function automatic void flags_clear(logic [3:0] lanes, int at);
+    int from;
+    for (int k = 0; k < 4; k++) begin
+      if (!lanes[k] || flag_clear[k] == Never) continue;
+      from = (at > flag_clear[k]) ? at : flag_clear[k];
+      if (stream_index + 1 - from > 1024) fail($sformatf("bench: overrange clear at edge %0d is %0d edges old", at,
+                                                         stream_index + 1 - from));
+      flag_clear[k] = from;
+      flag_first[k] = Never;
+      for (int i = from; i <= stream_index + 1 && flag_first[k] == Never; i++)
+        if (flag_sets[i & HistMask][k]) flag_first[k] = i;
+    end
+  endfunction
+
+  // The core flops clear some cycles into the reset, so every set from its
+  // start to its release is dropped.
+  function automatic void flags_reset(int from);
+    for (int k = 0; k < 4; k++) begin
+      flag_clear[k] = from;
+      flag_first[k] = Never;
+    end
+  endfunction
+
+  always @(negedge rst_core_n) flags_reset(Never);
+  always @(posedge rst_core_n) flags_reset(stream_index + 1);
+
+  // ---------------------------------------------------------------------------
   // Output scoreboard
   // ---------------------------------------------------------------------------
 
@@ -279,6 +342,7 @@ module tical_tb;
   logic [63:0] apply_candidates;
   int          apply_checks    = 0;
   int          applies_checked = 0;
+  int          apply_alive     = 0;
 
   bit          measure_latency = 1'b0;
   int          latency_seen    = 0;
@@ -315,6 +379,7 @@ module tical_tb;
         if (chosen < 0) chosen = apply_lo + b;
       end
     if (apply_checks > 0) applies_checked++;
+    apply_alive = alive;
     if (alive > 1 && apply_checks > 0) note($sformatf("APPLY switch-over word not unique (%0d candidates)", alive));
     switch_word   = (chosen < 0) ? apply_hi + 1 : chosen;
     apply_pending = 1'b0;
@@ -328,6 +393,7 @@ module tical_tb;
 
     word = point + 1 - Latency;
     seen = {cor_ovr, cor_data};
+    record_overrange(point);
 
     if (apply_pending && apply_hi_known && word - 1 > apply_hi + 1) resolve_apply();
     if (!armed || word < 4) return;
@@ -431,6 +497,20 @@ module tical_tb;
     #1;
   endtask
 
+  // A core-domain transfer that does not wait is acknowledged four clk_cfg
+  // cycles after the edge that takes its request, and is made at the fifth
+  // clk_core edge after that edge. CORE_STATUS waits only while clk_core is
+  // stopped, and no flag can change then.
+  function automatic int access_edge(real ack_time);
+    real request_at;
+    int  first;
+    if (host_on_test) return stream_index;
+    request_at = ack_time - 1.0 - 4.0 * PeriodCfg;
+    first      = stream_index;
+    while (first > stream_index - 64 && edge_time[(first - 1) & HistMask] > request_at) first--;
+    return first + 4;
+  endfunction
+
   bit          host_go = 1'b0;
   bit          job_we;
   logic [15:0] job_addr;
@@ -440,6 +520,29 @@ module tical_tb;
   bit          job_check;
   logic [31:0] job_expected;
   string       job_name;
+  logic [31:0] status_flags = '0;
+  int          status_edge  = 0;
+
+  // Every CORE_STATUS read is compared as a whole word. Callers give bits
+  // 6:0, the flag model gives bits 11:8, and the other bits read zero.
+  function automatic void track_core_status();
+    if (!host_last_acked) begin
+      if (job_we && job_wdata[11:8] != '0) fail("bench: a cut CORE_STATUS write leaves the overrange flags unknown");
+      return;
+    end
+    status_edge = access_edge(host_ack_time);
+    if (job_we) begin
+      flags_clear(job_wdata[11:8], status_edge);
+      return;
+    end
+    status_flags = {20'b0, flags_at(status_edge), 8'b0};
+    if (job_check) begin
+      if (job_expected[11:8] != '0) fail($sformatf("bench: %0s expects overrange bits of its own", job_name));
+      job_expected = job_expected | status_flags;
+    end else if ((job_rdata & 32'hFFFF_FF88) != status_flags)
+      fail($sformatf("CORE_STATUS (0x%04h) reads 0x%08h, expected flags %04b at edge %0d and bits 31:12, 7, 3 clear",
+                     job_addr, job_rdata, status_flags[11:8], status_edge));
+  endfunction
 
   // One transfer by the handshake. It returns one cycle after the
   // acknowledge, with reg_req still high when hold is set. A configuration
@@ -485,6 +588,7 @@ module tical_tb;
         2'd2:    shadow[job_addr[3:2]].delay  = job_wdata[15:0];
         default: ;
       endcase
+    if (job_addr == AddrCoreStatus) track_core_status();
     if (host_last_acked && job_check && job_rdata !== job_expected)
       fail($sformatf("%0s (0x%04h) reads 0x%08h, expected 0x%08h", job_name, job_addr, job_rdata, job_expected));
 
@@ -905,8 +1009,8 @@ module tical_tb;
   // Each run is its own process so that no single coroutine grows too
   // large for the C++ compiler.
   bit    started = 1'b0;
-  string known [12] = '{"stream_a", "stream_b", "stream_sweep_b", "workload", "registers", "sums", "reset_core",
-                        "reset_cfg", "reset_min", "rate_switch", "collisions", "shift"};
+  string known [13] = '{"stream_a", "stream_b", "stream_sweep_b", "workload", "registers", "sums", "reset_core",
+                        "reset_cfg", "reset_min", "rate_switch", "collisions", "shift", "overrange"};
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -934,5 +1038,6 @@ module tical_tb;
   initial begin wait (started); if (test_name == "rate_switch")    begin run_rate_switch();    finish_run(); end end
   initial begin wait (started); if (test_name == "collisions")     begin run_collisions();     finish_run(); end end
   initial begin wait (started); if (test_name == "shift")          begin run_shift();          finish_run(); end end
+  initial begin wait (started); if (test_name == "overrange")      begin run_overrange();      finish_run(); end end
 
 endmodule

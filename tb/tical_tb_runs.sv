@@ -914,8 +914,8 @@
 
       wait_stream(2100);
       reg_read(AddrCoreStatus, data);
-      if (data != 32'h0 && data != CaptureDone)
-        fail($sformatf("CORE_STATUS 0x%02h after a CAPTURE cut in cycle %0d, a duplicate or a stuck capture", data,
+      if (data != status_flags && data != (CaptureDone | status_flags))
+        fail($sformatf("CORE_STATUS 0x%03h after a CAPTURE cut in cycle %0d, a duplicate or a stuck capture", data,
                        cycle));
       reg_write(AddrCoreStatus, CaptureDone);
     end
@@ -1465,4 +1465,202 @@
       reg_expect(AddrTimestamp, 32'h0, "TIMESTAMP in shift after a joint reset in a CAPTURE write");
       leave_shift();
     end
+  endtask
+
+  // ===========================================================================
+  // overrange
+  // ===========================================================================
+
+  int grid_step   = 25;
+  int grid_offset = 0;
+
+  // The flag model must agree with the flags that the test expects.
+  task automatic status_expect(logic [31:0] base, logic [3:0] flags, string what);
+    reg_expect(AddrCoreStatus, base, what);
+    if (status_flags[11:8] != flags)
+      fail($sformatf("bench: overrange model gives %04b, the test %04b (%0s)", status_flags[11:8], flags, what));
+  endtask
+
+  task automatic pulse_overrange(logic [3:0] lanes);
+    ovr_pulses[stream_index + 2] = lanes;
+    wait_stream(16);
+  endtask
+
+  // Every core-domain access started at a grid point is made at the same
+  // edge after it, and an APPLY made at edge E switches at word E + 1. The
+  // switch-over word therefore places the grid on the stream without the
+  // acknowledge timing that access_edge assumes, and the two must agree.
+  task automatic calibrate_grid();
+    int grid;
+    int made;
+
+    grid_step = stream_on_b ? 20 : 25;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      write_coefficients(random_coefficients());
+      host_grid();
+      grid = stream_index;
+      apply_coefficients();
+      made = access_edge(host_ack_time);
+      wait (!apply_pending);
+      if (apply_alive == 1) break;
+    end
+    if (apply_alive != 1) fail("APPLY switch-over word not unique in three attempts");
+    if (switch_word != made + 1)
+      fail($sformatf("APPLY made at edge %0d switched at word %0d", made, switch_word));
+    grid_offset = switch_word - 1 - grid;
+    note($sformatf("rate %0s: a grid-aligned write is made %0d edges after the grid point", stream_on_b ? "B" : "A",
+                   grid_offset));
+  endtask
+
+  // Lane k gets an overrange word (round + k) % 4 - 1 words after word
+  // E - 12, the last one that a read at edge E sees. Word E - 12 is on cor_*
+  // from edge E - 2 and sets its flag at edge E - 1. A write 1 to clear at
+  // edge E keeps offsets 1 and 2, set in its own cycle or later.
+  task automatic flag_timing(bit clear);
+    int         grid;
+    int         made;
+    int         target;
+    int         offset;
+    int         word;
+    logic [3:0] flags;
+    string      what;
+
+    for (int round = 0; round < 4; round++) begin
+      reg_write(AddrCoreStatus, 32'hF00);
+      host_grid();
+      grid   = stream_index;
+      target = grid + grid_step + grid_offset;
+      flags  = '0;
+      for (int k = 0; k < 4; k++) begin
+        offset = (round + k) % 4 - 1;
+        word   = target - 12 + offset;
+        ovr_pulses[word] = (ovr_pulses.exists(word) ? ovr_pulses[word] : 4'b0) | 4'(1 << k);
+        flags[k] = clear ? (offset >= 1) : (offset <= 0);
+      end
+
+      host_grid();
+      if (stream_index != grid + grid_step) fail($sformatf("grid points %0d edges apart", stream_index - grid));
+      what = $sformatf("%0s at edge %0d, round %0d, rate %0s", clear ? "write 1 to clear" : "read", target, round,
+                       stream_on_b ? "B" : "A");
+      if (clear) reg_write(AddrCoreStatus, 32'hF00);
+      else status_expect(32'h0, flags, {"CORE_STATUS ", what});
+      made = access_edge(host_ack_time);
+      if (made != target) fail($sformatf("%0s made at edge %0d", what, made));
+
+      wait_stream(8);
+      status_expect(32'h0, clear ? flags : 4'hF, {"CORE_STATUS after the ", what});
+    end
+  endtask
+
+  task automatic run_overrange();
+    int         start;
+    logic [3:0] flags;
+    int         order [4] = '{2, 0, 3, 1};
+
+    // every check of registers first
+    run_registers();
+    run_limit_ns = $realtime + 500000.0;
+
+    // clean stream, correction at rate A
+    stream_mode = ModeRandom;
+    ovr_percent = 0;
+    lane_fixed  = '0;
+    reg_write(AddrIrqEnable, 32'hFFFF_FFFF);
+    reg_expect(AddrIrqEnable, 32'h70, "IRQ_ENABLE after writing ones");
+    reg_write(AddrCoreStatus, 32'hFFFF_FFFF);
+    write_coefficients(random_coefficients());
+    apply_coefficients();
+    wait_apply_idle();
+    enable_correction(1'b0);
+    wait_checked(100);
+    status_expect(32'h0, 4'b0, "CORE_STATUS with no overrange word");
+    expect_irq(1'b0, "with no status flag");
+
+    // set and clear cycles at rate A
+    calibrate_grid();
+    flag_timing(1'b0);
+    flag_timing(1'b1);
+
+    // each lane alone
+    foreach (order[i]) begin
+      reg_write(AddrCoreStatus, 32'hF00);
+      pulse_overrange(4'(1 << order[i]));
+      status_expect(32'h0, 4'(1 << order[i]), $sformatf("CORE_STATUS after an overrange word in lane %0d", order[i]));
+    end
+
+    // held, and cleared one bit at a time
+    reg_write(AddrCoreStatus, 32'hF00);
+    pulse_overrange(4'hF);
+    flags = 4'hF;
+    wait_stream(2000);
+    status_expect(32'h0, flags, "CORE_STATUS 2,000 words after one overrange word");
+    expect_irq(1'b0, "with every overrange flag set");
+    foreach (order[i]) begin
+      reg_write(AddrCoreStatus, 32'h0);
+      status_expect(32'h0, flags, "CORE_STATUS after writing zero");
+      reg_write(AddrCoreStatus, 32'hFFFF_F0FF);
+      status_expect(32'h0, flags, "CORE_STATUS after writing ones outside bits 11:8");
+      reg_write(AddrCoreStatus, 32'h100 << order[i]);
+      flags[order[i]] = 1'b0;
+      status_expect(32'h0, flags, $sformatf("CORE_STATUS after clearing OVERRANGE %0d", order[i]));
+    end
+
+    // other CORE_STATUS bits and the interrupt
+    pulse_overrange(4'hF);
+    reg_write(AddrCommand, CmdCapture, 1'b1);
+    status_expect(CaptureBusy, 4'hF, "CORE_STATUS during a capture with the flags set");
+    wait_core_flag(CaptureDone, "CAPTURE_DONE");
+    status_expect(CaptureDone, 4'hF, "CORE_STATUS after a capture with the flags set");
+    expect_irq(1'b1, "with CAPTURE_DONE set");
+    reg_write(AddrCoreStatus, 32'hF00);
+    status_expect(CaptureDone, 4'h0, "CORE_STATUS after clearing the flags alone");
+    locate_record(start);
+    if (start >= 0) check_timestamp(start);
+    pulse_overrange(4'b0100);
+    reg_write(AddrCommand, 32'h0);
+    status_expect(CaptureDone | CommandError, 4'b0100, "CORE_STATUS after a refused command");
+    reg_write(AddrCoreStatus, CaptureDone | CommandError);
+    status_expect(32'h0, 4'b0100, "CORE_STATUS after clearing CAPTURE_DONE and COMMAND_ERROR");
+    expect_irq(1'b0, "with only OVERRANGE 2 set");
+    run_sweep(4'h1);
+    status_expect(32'h0, 4'b0100, "CORE_STATUS after a sweep");
+    check_sums(4'h1, "after a sweep with an overrange flag set");
+
+    // overrange words with cor_valid low
+    disable_correction();
+    release_valid();
+    reg_write(AddrCoreStatus, 32'hF00);
+    ovr_percent = 100;
+    wait_stream(300);
+    status_expect(32'h0, 4'h0, "CORE_STATUS after 300 overrange words with the correction disabled");
+    run_capture(start);
+    if (start >= 0) for (int k = 0; k < 4; k++) check_record(k, 100, "of overrange words");
+    status_expect(32'h0, 4'h0, "CORE_STATUS after capturing overrange words with the correction disabled");
+    enable_correction(1'b0);
+    status_expect(32'h0, 4'hF, "CORE_STATUS with every word overrange");
+
+    // core reset clears, configuration reset keeps
+    ovr_percent = 0;
+    wait_stream(20);
+    core_reset_pulse(150.0);
+    status_expect(32'h0, 4'h0, "CORE_STATUS after a core reset");
+    resume_correction();
+    status_expect(32'h0, 4'h0, "CORE_STATUS once the correction resumed after a core reset");
+    pulse_overrange(4'b1001);
+    status_expect(32'h0, 4'b1001, "CORE_STATUS after an overrange word following a core reset");
+    cfg_reset_pulse(150.0);
+    status_expect(32'h0, 4'b1001, "CORE_STATUS after a configuration reset");
+    settle_rate_a("rate A after a configuration reset");
+
+    // set and clear cycles at rate B
+    switch_rate(1'b1);
+    enable_correction(1'b1);
+    calibrate_grid();
+    flag_timing(1'b0);
+    flag_timing(1'b1);
+    reg_write(AddrCoreStatus, 32'hF00);
+    pulse_overrange(4'b0110);
+    reg_write(AddrCoreStatus, 32'h400);
+    status_expect(32'h0, 4'b0010, "CORE_STATUS after clearing OVERRANGE 2 at rate B");
+    disable_correction();
   endtask
