@@ -246,3 +246,51 @@ commit with the same databases (runs/ovr_change.rst, section 4).
      - The layout patch is a difference on the base netlist: the base net at each changed register input is kept and combined with the new term, and the script reports the spares used by type and distance.
      - the patch script's report; its function-mode check against the patched synthesis; the tical_ovr equivalence check
      - closed, run ovr_third: 44 spares in 12 groups (report of make ovr-patch); make ovr-check proves the patched base equal to the patched synthesis and fails on swapped lanes; tical_ovr equivalence passes
+
+1.5 The 560 MS/s grade
+----------------------
+
+The plan's section on the 560 MS/s grade was reviewed by reading before that work
+began. Its findings are listed below. The grade first stood at 550 MS/s (7.272 ns),
+and findings G1 and G2 moved it to 200/28 ns, which the bench can run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - G1
+     - Both levels name one design description, whose first clock is clk_smp_a at 8.0 ns, so the power workload runs at 8.0 ns while tical_g560 signs clk_smp_a off at the grade. The power check needs the workload at the signed-off period within 1%, so power fails and the drop check cannot run.
+     - high
+     - signoff/tical_g560.toml has its own power entry, the workload with +period_ns=7.1429, whose first +period_ns the bench takes ahead of the one that sign-off appends. The design description stays at 8.0 ns for both levels.
+     - the power and drop checks of the tical_g560 sign-off run at 7.1429 ns
+     - open: the workload passes on the RTL at +period_ns=7.1429 (BENCH PASS, finished at 338 us against 363 us at 8.0 ns); the sign-off run waits for the grade's layout
+   * - G2
+     - The bench aligns host traffic to 200 ns, and its overrange test steps 25 clk_smp_a edges each 200 ns. At 7.272 ns the overrange test fails and the workload's golden capture lines up only by chance.
+     - high
+     - The grade's period is 200/28 ns. The bench, gate and mutant runs of both levels stay at 8.0 ns, and the grade's timing rests on static timing. Only the grade's power workload runs at the grade.
+     - bench runs at 8.0 ns in both levels (make bench, make bench-g560, which CI runs); the power workload at 7.1429 ns (G1)
+     - closed for the bench: 18 of 18 items pass at both levels on the RTL with the flags
+   * - G3
+     - The grade's limits hold clk_smp_a at 7.143 ns in every mode and every set_max_delay at 7.143 ns, while the func_b and shift constraints created clk_smp_a at 8.0 ns and every mode bounded resets, crossings and scan_in at 8.0 ns, so the sdc check of tical_g560 fails, as does its early run.
+     - medium
+     - Every constraint file reads the period from TICAL_PERIOD_A and every set_max_delay bound from TICAL_MAX_DELAY. Each level's configuration sets both for its modes, and the flow sets them to the grade (specification, section 5.1).
+     - the sdc check of both levels, and their early runs in CI
+     - closed for the early runs: tical_g560 early on the grade's global placement passes sdc, constrained and exceptions with max_delays_ns 7.1429; tical passes the same at 8.0 ns
+   * - G4
+     - clock-phase took the period against 4.0 ns and fails every pin at 7.1429 ns (3.571 ns nominal). The switch bench fixes clk_smp_a's half period at 4.0 ns, so no switch into or out of 140 MHz is simulated.
+     - medium
+     - Exit criterion 2 and the 4.0 ns check are judged on level tical at 8.0 ns. clock-phase holds each phase to half the period of clk_smp_a and runs at both periods (make clock-phase, make clock-phase-125) under the listed phase item. The README says that the grade's switch is not simulated.
+     - make clock-phase at both periods; make switch-sim at 8.0 ns
+     - open: waits for the grade's layout
+   * - G5
+     - The plan let any path class gain a stage. The bench also fixes the core register access at the fifth clk_core edge after the request, the APPLY switch-over word and the overrange flag's set and clear edges, so a stage on the command decode, APPLY, coefficient or flag paths fails the bench.
+     - medium
+     - Only the fit engine gains stages. Every other path is retimed within its cycles, and each RTL change names the report and path class that called for it in the README's freeze table.
+     - the bench (overrange, collisions, workload and the other runs) on the changed RTL and on the netlists
+     - open: waits for the retimed RTL

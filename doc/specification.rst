@@ -308,17 +308,31 @@ acknowledge of the SWEEP write to SWEEP_DONE, which scales to 16,389.
 5.1 Clocks
 ----------
 
-The clocks are named after their ports in every constraint file.
+The clocks are named after their ports in every constraint file. The block is built
+once and signed off at two grades on that layout: at the specification's 125 MHz
+(level tical) and at 140 MHz for the converter's 560 MS/s grade (level tical_g560).
+Only clk_smp_a differs between them.
 
 =========  =========  ================  ========================================
 Clock      Period     Uncertainty       Reaches
                       (hold / setup)
 =========  =========  ================  ========================================
-clk_smp_a  8.0 ns     0.05 / 0.25 ns    core tree in func_a
+clk_smp_a  8.0 ns,    0.05 / 0.25 ns    core tree in func_a
+           7.1429 ns
+           at 140 MHz
 clk_smp_b  10.0 ns    0.05 / 0.30 ns    core tree in func_b
 clk_cfg    25.0 ns    0.05 / 0.25 ns    configuration tree in func_a and func_b
 clk_test   40.0 ns    0.05 / 0.25 ns    both trees in shift
 =========  =========  ================  ========================================
+
+The grade's period is 200/28 ns, so that eight clk_cfg cycles hold a whole number of
+clk_smp_a cycles. Every constraint file reads the period of clk_smp_a from
+TICAL_PERIOD_A and the bound on every crossing and asynchronous input from
+TICAL_MAX_DELAY. Both are 7.1429 ns in the flow, which closes the block at the grade,
+and each level's sign-off configuration sets them for its modes (8.0 ns for tical).
+The port budgets do not scale with the grade: the sample ports keep 3.6 ns outside at
+rate A, because the converter's launch and the acquisition memory's capture are set
+by their own circuits.
 
 The core tree is driven by one three-way glitch-free switch, u_clocks.u_core_switch,
 which selects clk_smp_a, clk_smp_b or clk_test. Its output is clk_core. The
@@ -553,6 +567,15 @@ buffer already drives and balances the trees behind the clock gates only coarsel
     left the routed core skew at 0.579 ns and took the duty trim off the register
     tree's root.
 
+12. The registers that drive the cor_* ports stand beside their ports and are clocked
+    from a subtree of their own, clk_core_out, which a branch of buf_16 feeds from the
+    first trunk stage along the correction band. The subtree is delayed at its root
+    until its latest register lies 0.50 ns before the latest other sink of the core
+    tree, and its early registers are balanced to within 0.08 ns, after step 10 and
+    again after global routing. At the grade the east outputs leave 2.24 ns of
+    insertion to these registers (section 7.2), while the skew limit counts them
+    with every other sink.
+
 7.2 Paths
 ---------
 
@@ -572,6 +595,20 @@ west input, hold at fast corner    0 minimum input delay against about 1.4 ns   
 SRAM input, hold                   0.91 ns data and 0.85 ns address hold time against   padding
                                    the launch register's clock-to-output, with the
                                    SRAM clock up to the skew after that register's
+=================================  ===================================================  ========
+
+At the 560 MS/s grade the same derivations at 7.1429 ns give the budgets below. The
+register-to-register margin of release 1.4 (+0.046 ns at 8.0 ns) falls short by about
+0.81 ns there, so the fit engine gains pipeline stages and the other paths are
+retimed within their cycles (section 7.3).
+
+=================================  ===================================================  ========
+Path at 7.1429 ns                  Derivation                                           Margin
+=================================  ===================================================  ========
+record SRAM read, two cycles       14.286 - 6.38 x 1.05 - 0.25 - 0.10                   7.24 ns
+table SRAM read                    7.143 - 4.99 x 1.05 - 0.25 - 0.10                    1.55 ns
+east output, func_a                7.143 - 3.6 - 0.25 - (I + 0.45 + 0.4) x 1.05         0 at
+                                                                                        I = 2.29 ns
 =================================  ===================================================  ========
 
 The record read is constrained as a two-cycle path, because the SRAM output holds

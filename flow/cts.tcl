@@ -66,6 +66,38 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $clock_nets] clock nets, [expr {[llength $clock_nets] - 2}] behind clock gates"
 
 # -----------------------------------------------------------------------------
+# Output subtree
+# -----------------------------------------------------------------------------
+
+# At 140 MHz the east outputs leave at most 2.24 ns of insertion to the
+# registers that drive them, about 0.6 ns less than the register tree takes.
+# The output registers therefore leave the register tree for a net of their
+# own, which the tree builder balances apart and a branch of the trunk feeds.
+set output_root [odb::dbInst_create $block [[ord::get_db] findMaster $output_root_cell] clk_out_root]
+set output_net [odb::dbNet_create $block clk_core_out]
+$output_net setSigType CLOCK
+[$output_root findITerm A] connect $core_root
+[$output_root findITerm X] connect $output_net
+set sum_x 0.0
+set sum_y 0.0
+set output_registers [tical_output_registers]
+foreach register $output_registers {
+  set clock [$register findITerm CLK]
+  $clock disconnect
+  $clock connect $output_net
+  lassign [$register getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set output_x [expr {round($sum_x / [llength $output_registers])}]
+set output_y [expr {round($sum_y / [llength $output_registers])}]
+$output_root setLocation $output_x $output_y
+$output_root setPlacementStatus PLACED
+lappend clock_nets [$output_net getName]
+puts [format "cts: %d output registers on clk_core_out, root at (%.0f, %.0f)" \
+  [llength $output_registers] [expr {$output_x / $dbu}] [expr {$output_y / $dbu}]]
+
+# -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
 
@@ -154,8 +186,42 @@ set conf_step_cell  sg13g2_buf_2
 # The switch's NAND3 drives the first core trunk stage with a slow falling
 # edge. A buf_16 there stretches the high phase by about 55 ps at the slow
 # corner, and a buf_4, a much smaller load, by little.
+# The output branch leaves the trunk after its first buffer, south of the
+# record rows, so the trunk's own end is placed without it
+[$output_root findITerm A] disconnect
 lassign [build_trunk u_clocks.u_core_switch clk_core $clock_trunk_first_cell] core_tap core_trunk
 lassign [build_trunk u_clocks.u_conf_switch clk_conf] conf_tap conf_trunk
+
+# The branch runs east along the output registers' row band to the output
+# root, a buf_16 every output_branch_step. Each buffer is inserted in front
+# of the last, from the root back towards the trunk.
+set branch_source [lindex $core_trunk 0]
+[$output_root findITerm A] connect [[$branch_source findITerm X] getNet]
+lassign [$branch_source getLocation] branch_x branch_y
+set branch_length [expr {(abs($output_x - $branch_x) + abs($output_y - $branch_y)) / double($dbu)}]
+set branch_count [expr {max(1, int(ceil($branch_length / $output_branch_step)) - 1)}]
+set branch_load [sta::find_pin clk_out_root/A]
+set output_branch {}
+for {set index $branch_count} {$index >= 1} {incr index -1} {
+  set along [expr {double($index) / ($branch_count + 1)}]
+  set north [expr {abs($output_y - $branch_y)}]
+  set east  [expr {abs($output_x - $branch_x)}]
+  set distance [expr {($north + $east) * $along}]
+  if {$distance <= $north} {
+    set x $branch_x
+    set y [expr {$branch_y + ($output_y > $branch_y ? 1 : -1) * $distance}]
+  } else {
+    set x [expr {$branch_x + ($output_x > $branch_x ? 1 : -1) * ($distance - $north)}]
+    set y $output_y
+  }
+  lassign [tical_clear_of_macros $x $y] x y
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $branch_load \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clk_out_branch -net_name clk_out_branch_net]
+  lappend output_branch [$block findInst [get_full_name $buffer]]
+  set branch_load [get_pins -of_objects $buffer -filter "direction == input"]
+}
+puts [format "cts: output branch %.0f um from [$branch_source getName], %d buffers" $branch_length $branch_count]
 
 # Long wires left inside the trees are buffered once the trunks stand
 repair_clock_nets
@@ -302,12 +368,16 @@ for {set round 0} {$round < 24} {incr round} {
 tical_balance_leaves $cts_skew_window -placement
 tical_clock_downsize -placement
 
+# The output subtree is placed in time last, against the settled tree
+estimate_parasitics -placement
+tical_balance_outputs -placement
+
 # Supplies are joined before the trunk is held, since global_connect skips
 # dont_touch cells
 estimate_parasitics -placement
 detailed_placement
 global_connect
-foreach inst [concat $core_trunk $conf_trunk] {
+foreach inst [concat $core_trunk $conf_trunk $output_branch] {
   $inst setDoNotTouch 1
   $inst setPlacementStatus FIRM
 }

@@ -10,7 +10,8 @@ FLOW_STAMPS   := $(FLOW_OUT)/stamps
 FLOW_LOGS     := $(FLOW_OUT)/logs
 ORFS_RESULTS  := $(FLOW_OUT)/orfs/results/ihp-sg13g2/tical/base
 
-FLOW_ENV = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(FLOW_OUT) TICAL_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+FLOW_ENV = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(FLOW_OUT) TICAL_THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+           TICAL_PERIOD_A=$(FLOW_PERIOD_A) TICAL_MAX_DELAY=$(FLOW_MAX_DELAY)
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -exit
 
 FLOW_COMMON = flow/tical_common.tcl flow/tical_settings.tcl
@@ -48,7 +49,7 @@ STAMP_finish    = $(FLOW_STAMPS)/eco_second.sha flow/finish.tcl flow/extract.tcl
 # so every shell writes its own temporary file and the rename is atomic.
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; { sha256sum $(STAMP_$*) && echo "period_a $(TICAL_PERIOD_A) max_delay $(TICAL_MAX_DELAY)"; } > $$new || { rm -f $$new; exit 1; }; \
+	@new=$@.new.$$$$; { sha256sum $(STAMP_$*) && echo "period_a $(FLOW_PERIOD_A) max_delay $(FLOW_MAX_DELAY)"; } > $$new || { rm -f $$new; exit 1; }; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha

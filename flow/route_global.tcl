@@ -41,6 +41,7 @@ detailed_placement
 # arrivals that the tree stage balanced on placement estimates
 tical_balance_subtrees $route_skew_window -global_routing
 tical_balance_leaves $route_skew_window -global_routing
+tical_balance_outputs -global_routing
 tical_clock_slew_upsize -global_routing
 
 # The margins cover the step to extracted wires, which placement estimates

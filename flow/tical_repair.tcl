@@ -96,7 +96,7 @@ proc tical_sram_clock_pins {} {
 }
 
 # Registers and SRAMs of both trees by leaf net, without the switches' own
-# flops, their run synchronizers and the clock gates
+# flops, their run synchronizers, the clock gates and the output subtree
 proc tical_leaf_arrivals {} {
   set leaves [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [tical_sram_clock_pins]] {
@@ -104,7 +104,9 @@ proc tical_leaf_arrivals {} {
     if {[llength $clocks] != 1} continue
     if {[get_name [lindex $clocks 0]] ni {clk_smp_a clk_cfg}} continue
     set inst [get_name [get_cells -of_objects $pin]]
-    if {[string match u_clocks.u_co*_switch.* $inst] || [string match u_clocks.u_run_*_sync.* $inst]} continue
+    if {[string match u_clocks.u_co*_switch.* $inst] || [string match u_clocks.u_run_*_sync.* $inst]
+        || [string match u_clocks.rate_switch* $inst]} continue
+    if {[dict exists [tical_output_names] $inst]} continue
     if {[string match sg13g2_*lgcp* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} continue
     set sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] \
@@ -410,4 +412,120 @@ proc tical_clock_slew_upsize {parasitics} {
     }
     estimate_parasitics $parasitics
   }
+}
+
+# -----------------------------------------------------------------------------
+# Output registers
+# -----------------------------------------------------------------------------
+
+# Registers that drive the cor_* ports, through the scan_en gate and any
+# port buffer, by database instance
+proc tical_output_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {![string match cor_* [$bterm getName]]} continue
+    incr ports
+    set found [llength $registers]
+    set front [list [$bterm getNet]]
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend registers $inst
+            continue
+          }
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    if {[llength $registers] == $found} { error "output registers: no register drives [$bterm getName]" }
+  }
+  if {$ports != 61} { error "output registers: $ports cor_* ports, not 61" }
+  return [lsort -unique $registers]
+}
+
+# Names of the output registers as the timer gives them, found once a session
+proc tical_output_names {} {
+  global tical_output_cache
+  if {![info exists tical_output_cache]} {
+    set tical_output_cache [dict create]
+    foreach inst [tical_output_registers] {
+      set pin [sta::find_pin [$inst getName]/CLK]
+      dict set tical_output_cache [get_name [get_cells -of_objects $pin]] $pin
+    }
+  }
+  return $tical_output_cache
+}
+
+# Clock arrivals at the output registers and at the latest other sink
+proc tical_output_window {} {
+  set arrivals {}
+  dict for {name pin} [tical_output_names] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set latest 0.0
+  dict for {net sinks} [tical_leaf_arrivals] {
+    foreach sink $sinks { set latest [expr {max($latest, [lindex $sink 1])}] }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals end] $latest]
+}
+
+# The output subtree is held below the rest of the core tree, so that the
+# east outputs keep their budget: its latest register no later than
+# output_gap before the latest other sink, and its earliest within
+# output_window of its latest. A subtree that lies early as a whole is
+# delayed at its root, and its early registers at their leaves.
+proc tical_balance_outputs {parasitics} {
+  global output_gap output_window output_delay_cell output_step_cell clock_balance_cell
+  set root_input [sta::find_pin clk_out_root/A]
+  if {$root_input eq "NULL" || $root_input eq ""} { error "outputs: no output subtree root clk_out_root" }
+  set before 1e9
+  for {set round 0} {$round < 24} {incr round} {
+    lassign [tical_output_window] earliest latest_output latest
+    set target [expr {$latest - $output_gap}]
+    puts [format "outputs: round %d, output registers %.3f to %.3f ns, target %.3f ns, latest other sink %.3f ns" \
+      $round $earliest $latest_output $target $latest]
+    set gap [expr {$target - $latest_output}]
+    if {$gap > 0.03} {
+      set root_input [sta::find_pin clk_out_root/A]
+      set cell [expr {$gap > 0.6 ? $output_delay_cell : $output_step_cell}]
+      insert_buffer -buffer_cell $cell -load_pins $root_input -location [pins_centre [list $root_input]] \
+        -buffer_name clk_out_delay -net_name clk_out_delay_net
+      estimate_parasitics $parasitics
+      continue
+    }
+    set floor [expr {$latest_output - $output_window}]
+    set early [dict create]
+    dict for {name pin} [tical_output_names] {
+      if {[get_property $pin arrival_max_rise] < $floor} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    set count 0
+    dict for {net pins} $early { incr count [llength $pins] }
+    if {!$count || $count >= $before} break
+    set before $count
+    dict for {net pins} $early {
+      foreach cluster [pins_clusters $pins] {
+        set net_option [expr {[llength $cluster] > 1 ? [list -net $net] : {}}]
+        insert_buffer -buffer_cell $clock_balance_cell {*}$net_option -load_pins $cluster \
+          -location [pins_centre $cluster] -buffer_name clk_out_balance -net_name clk_out_balance_net
+      }
+    }
+    estimate_parasitics $parasitics
+  }
+  lassign [tical_output_window] earliest latest_output latest
+  puts [format "outputs: output registers %.3f to %.3f ns, latest other sink %.3f ns, %.3f ns apart" \
+    $earliest $latest_output $latest [expr {$latest - $earliest}]]
 }

@@ -104,6 +104,13 @@ set clock_regs_root_cell    sg13g2_buf_4
 # delayed when a sink below lies at least the need before its floor and
 # every sink below at least the step before the latest sink.
 set clock_sink_cell         sg13g2_buf_8
+set output_register_inset  4.0
+set output_root_cell        sg13g2_buf_16
+set output_branch_step      400.0
+set output_gap              0.50
+set output_window           0.08
+set output_delay_cell       sg13g2_dlygate4sd3_1
+set output_step_cell        sg13g2_buf_2
 set clock_subtree_cell      sg13g2_buf_8
 set clock_subtree_step      0.25
 set clock_subtree_need      0.05

@@ -62,9 +62,23 @@ module tical_clocks (
   logic [2:0] core_clear_n;
   logic [2:0] core_enable;
 
+  // The switch takes the rate from a copy on the falling edge of clk_core.
+  // Its enables load on the falling edge of their own input, ahead of the
+  // core tree, so from the rising edge the path had half a period less the
+  // tree's insertion. The copy resets to rate A with rate_active.
+  logic rate_switch;
+
+  always_ff @(negedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      rate_switch <= 1'b0;
+    end else begin
+      rate_switch <= rate_active;
+    end
+  end
+
   // inputs: 0 clk_smp_a, 1 clk_smp_b, 2 clk_test
-  assign core_select[0] = ~test_mode & ~rate_active & run_a;
-  assign core_select[1] = ~test_mode & rate_active & run_b;
+  assign core_select[0] = ~test_mode & ~rate_switch & run_a;
+  assign core_select[1] = ~test_mode & rate_switch & run_b;
   assign core_select[2] = test_mode;
 
   assign core_clear_n[0] = ~test_mode;

@@ -287,7 +287,8 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [buffered_source $net] ne "scan_en"} { incr loose_enables }
   } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
     continue
-  } elseif {![string match u_clocks.u_co*_switch.* $name] && ![string match u_clocks.u_run_*_sync.* $name]} {
+  } elseif {![string match u_clocks.u_co*_switch.* $name] && ![string match u_clocks.u_run_*_sync.* $name]
+            && ![string match u_clocks.rate_switch* $name]} {
     lappend plain_flops $name
   }
 }

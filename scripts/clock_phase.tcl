@@ -190,7 +190,7 @@ proc measure {label} {
     if {$label ne "nominal"} {
       foreach {level width} [list high $high low $low] {
         if {$width < $limit} {
-          fail [format "root %s phase %.3f ns under %.1f ns (%s %s)" $level $width $limit $label $min_max]
+          fail [format "root %s phase %.3f ns under %.3f ns (%s %s)" $level $width $limit $label $min_max]
         }
       }
     }
@@ -228,11 +228,11 @@ proc measure {label} {
               $label $min_max $group $high_min $high_max $low_min $low_max $high_min_pin $high_max_pin]
       if {$label ne "nominal"} {
         if {$high_min < $limit} {
-          fail [format "%s high phase %.3f ns under %.1f ns at %s (%s %s)" $group $high_min $limit \
+          fail [format "%s high phase %.3f ns under %.3f ns at %s (%s %s)" $group $high_min $limit \
                   $high_min_pin $label $min_max]
         }
         if {$low_min < $limit} {
-          fail [format "%s low phase %.3f ns under %.1f ns at %s (%s %s)" $group $low_min $limit \
+          fail [format "%s low phase %.3f ns under %.3f ns at %s (%s %s)" $group $low_min $limit \
                   $high_max_pin $label $min_max]
         }
       }

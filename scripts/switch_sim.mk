@@ -75,7 +75,10 @@ PHASE_CORNERS   := slow fast
 PHASE_TIMEOUT   := 900
 PHASE_OUT       := build/clock_phase
 
-PHASE_ENV      = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(PHASE_OUT) TMPDIR=/tmp
+# Each phase is held to half the period of clk_smp_a
+PHASE_LIMIT    := $(shell awk "BEGIN { print $(TICAL_PERIOD_A) / 2 }")
+
+PHASE_ENV      = TICAL_ROOT=$(CURDIR) TICAL_FLOW_DIR=$(CURDIR)/$(PHASE_OUT) TMPDIR=/tmp PHASE_LIMIT=$(PHASE_LIMIT)
 PHASE_OPENROAD = timeout $(PHASE_TIMEOUT) openroad -threads 4 -no_init -exit
 
 .PHONY: clock-phase clock-phase-fault
@@ -103,7 +106,7 @@ clock-phase:
 	@failed=0; \
 	{ echo "database: $(PHASE_ODB)"; \
 	  echo "spef: slow $(PHASE_SPEF_SLOW), fast $(PHASE_SPEF_FAST)"; \
-	  echo "limit: 4.0 ns for both phases at the switch output and at every clk_core register clock pin"; \
+	  echo "limit: $(PHASE_LIMIT) ns for both phases at the switch output and at every clk_core register clock pin (clk_smp_a $(TICAL_PERIOD_A) ns)"; \
 	  echo "not run: typical corner (no typical view in the shared library setup)"; } \
 	  > $(PHASE_OUT)/summary.txt; \
 	for mode in $(PHASE_MODES); do for corner in $(PHASE_CORNERS); do \

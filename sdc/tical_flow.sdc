@@ -109,10 +109,11 @@ set_output_delay -clock clk_smp_a -min 0.0 [get_ports {scan_out[*]}]
 # rather than a chain of buffers
 set_input_delay  -clock clk_smp_a -max 2.0 [get_ports scan_en]
 set_input_delay  -clock clk_smp_a -min 0.0 [get_ports scan_en]
-# scan_en holds the register port low in shift and stays low in the
-# functional modes, so it never switches while the port is read. Every
-# sign-off mode holds it constant, and this flow-only path is not timed.
-set_false_path -from [get_ports scan_en] -to [get_ports {reg_ack reg_rdata[*] reg_irq}]
+# scan_en holds the register port and the corrected samples low in shift
+# and stays low in the functional modes, so it never switches while either
+# is read. Every sign-off mode holds it constant, and this flow-only path is
+# not timed.
+set_false_path -from [get_ports scan_en] -to [get_ports {reg_ack reg_rdata[*] reg_irq cor_data[*] cor_ovr[*] cor_valid}]
 
 # -----------------------------------------------------------------------------
 # Resets

@@ -52,9 +52,9 @@ reason = "core reset, held on until every core switch enable is clear and releas
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clocks.rate_active"]
+from   = ["u_clocks.rate_switch"]
 to     = ["u_clocks.u_core_switch.path[*].enable_stage1"]
-reason = "glitch-free clock switch: each enable is a two-flop synchronizer on its own clock's falling edge, set only once every other enable is seen clear (the enables' crossings to each other fall under the core reset entry above)"
+reason = "glitch-free clock switch: the rate reaches the switch through a falling-edge copy in clk_core; each enable is a two-flop synchronizer on its own clock's falling edge, set only once every other enable is seen clear (the enables' crossings to each other fall under the core reset entry above)"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,7 +10,13 @@ the project's own OpenROAD stages.
 
 ![routed layout](runs/tical_routed.png)
 
-The block is routed and signed off. Release 1.4 is the latest: the layout of run
+The block is routed and signed off at 125 MHz. Release 1.5, in work, is the next
+base-layer revision: one layout that signs off at 125 MHz as level tical and at
+140 MHz, the converter's 560 MS/s grade, as level tical_g560, with the overrange flags
+of release 1.4 in the RTL. Its layout is not built yet, so the figures below are
+still release 1.3's and 1.4's, and the section Release 1.5 below gives its state.
+
+Release 1.4 is the latest release: the layout of run
 route_tenth (release 1.3, runs/route_tenth.rst) with the sticky overrange flags of
 CORE_STATUS made on its spare cells in metal alone (eco/ovr_flags, run ovr_third,
 runs/ovr_change.rst). A fresh clone of its release commit built the base and the
@@ -72,6 +78,7 @@ freeze only for the reasons below.
 | 8d994fa | cor_data, cor_ovr and cor_valid held low while scan_en is high | the netlist bench's shift run failed on cor_data showing the chain (run route_fourth) |
 | 5073f4b | lane and turn selects of the sum adders registered in copies per 8-bit slice, the sum read's lane and index registered first (a sum read waits one more access cycle) | the five func_a slow misses of run route_fifth (-0.039 ns) came through a six-level buffer tree from one lane register, and the sum read through a ten-level tree from the command register |
 | eco/ovr_flags/rtl.patch | CORE_STATUS bits 11:8 OVERRANGE 3 to 0, sticky, write 1 to clear, as a patch applied to a copy (release 1.4) | a specification change; the base RTL stays as frozen, and the change is made in metal on release 1.3's spares |
+| 88b07dc | the release 1.4 change (eco/ovr_flags/rtl.patch of that release) applied to rtl/, with the bench that its change level ran | release 1.5 is a new base-layer revision, so the change moves from metal into the base |
 
 ## Use
 
@@ -172,6 +179,25 @@ The items below are open in the project's own checks or unmet in the records.
   release 1.3 (6 in release 1.2).
 
 ## Release
+
+### Release 1.5, in work
+
+- The overrange flags are in the RTL (commit 88b07dc), and the locked bench holds
+  their checks: its overrange run takes the registers run's place among the twelve,
+  because it repeats every check of that run first. Bench on the RTL: 18 of 18 items
+  pass at both levels.
+- Every constraint file reads the period of clk_smp_a and the bound on crossings
+  from TICAL_PERIOD_A and TICAL_MAX_DELAY: 7.1429 ns in the flow and in
+  signoff/tical_g560.toml, 8.0 ns in signoff/tical.toml. The grade's power entry runs
+  the workload at +period_ns=7.1429; the bench, gate and mutant runs of both levels
+  stay at 8.0 ns.
+- CI runs the bench and the early run on the placed database for both levels.
+- No switch into or out of 140 MHz is simulated, because the switch bench fixes the
+  half period of clk_smp_a at 4.0 ns; exit criterion 2 is judged at 8.0 ns.
+- Release 1.4 builds from its own commit, 5bb3a33, whose Makefile still holds the
+  change level tical_ovr and its targets, which retire from release 1.5 on.
+
+### Release 1.4
 
 Release 1.4 is commit 5bb3a33 and the records after it: the base layers of release
 1.3 (run route_tenth) and the overrange flags made on them in metal (run ovr_third).
