@@ -32,8 +32,8 @@ include scripts/handoff.mk
 include scripts/assertion_fault.mk
 include scripts/power_breakdown.mk
 include scripts/spare_report.mk
-include eco/ovr_flags/patch.mk
-include eco/ovr_flags/change.mk
+include eco/patch.mk
+include eco/change.mk
 
 # ------------------------------------------------------------------------------
 # Function checks
@@ -54,7 +54,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 # The order runs the quick checks first, so a broken bench fails early.
-ci: model mutants ovr-bench ci-flow check-floorplan ci-early
+ci: model mutants ci-flow check-floorplan ci-early
 
 ci-early:
 	$(SIGNOFF) --early build/flow/ci/tical.odb --out build/signoff/early
@@ -65,8 +65,7 @@ ci-early:
 
 # The project's own checks run beside the sign-off run, each in its own
 # folder, and a failing one stops neither, so that every miss is reported.
-# Their output is kept in build/own_checks.log, one check at a time. The
-# overrange-flag change follows on the base's routed database (signoff-ovr).
+# Their output is kept in build/own_checks.log, one check at a time.
 OWN_CHECKS := check-floorplan clock-report clock-phase reset-sim scan-sim switch-sim
 
 signoff: finish sdf
@@ -80,7 +79,6 @@ signoff: finish sdf
 	for check in $(OWN_CHECKS); do cat build/own_$$check.log; done > build/own_checks.log; \
 	cat build/own_checks.status; \
 	test "$$(grep -c '^signoff: make .* passed$$' build/own_checks.status)" = $(words $(OWN_CHECKS)) || status=1; \
-	$(MAKE) --no-print-directory signoff-ovr || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

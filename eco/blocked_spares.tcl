@@ -9,11 +9,11 @@
 # a violation box touches is listed, so that the patch is made again
 # without it.
 
-read_db $::env(OVR_IN_ODB)
+read_db $::env(CHANGE_IN_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set channel [open $::env(OVR_DRC_RPT)]
+set channel [open $::env(CHANGE_DRC_RPT)]
 set boxes {}
 foreach line [split [read $channel] \n] {
   if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
@@ -21,7 +21,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-if {![llength $boxes]} { error "blocked_spares: no violation boxes in $::env(OVR_DRC_RPT)" }
+if {![llength $boxes]} { error "blocked_spares: no violation boxes in $::env(CHANGE_DRC_RPT)" }
 
 set blocked {}
 foreach box $boxes {
@@ -37,9 +37,9 @@ foreach box $boxes {
   }
   if {!$found} { puts "blocked_spares: violation at ($x0, $y0) touches no spare cell" }
 }
-set channel [open $::env(OVR_BLOCKED) w]
+set channel [open $::env(CHANGE_BLOCKED_TXT) w]
 puts $channel "# Spare cells that a trial route of the change could not reach under the base's wiring,"
-puts $channel "# listed by eco/ovr_flags/blocked_spares.tcl from [file tail $::env(OVR_DRC_RPT)]"
+puts $channel "# listed by eco/blocked_spares.tcl from [file tail $::env(CHANGE_DRC_RPT)]"
 foreach name [lsort $blocked] { puts $channel $name }
 close $channel
 puts "blocked_spares: [llength $blocked] spare cells under [llength $boxes] violations"

@@ -1,9 +1,9 @@
 # =============================================================================
 # dump_cells.tcl
-# Cell and spare cell positions of a database
+# Cell positions, spare cells and netlist of a database
 # =============================================================================
 
-read_db $::env(OVR_IN_ODB)
+read_db $::env(CHANGE_IN_ODB)
 
 set block  [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -20,7 +20,7 @@ proc cell_line {inst micron} {
 # Every cell
 # -----------------------------------------------------------------------------
 
-set cells [open $::env(OVR_CELLS_TSV) w]
+set cells [open $::env(CHANGE_CELLS_TSV) w]
 puts $cells [format "# core\t%.3f\t%.3f\t%.3f\t%.3f" \
   [expr {[$core xMin] / $micron}] [expr {[$core yMin] / $micron}] \
   [expr {[$core xMax] / $micron}] [expr {[$core yMax] / $micron}]]
@@ -38,7 +38,14 @@ close $cells
 # Spare cells
 # -----------------------------------------------------------------------------
 
-set spares [open $::env(OVR_SPARES_TSV) w]
+set spares [open $::env(CHANGE_SPARES_TSV) w]
 foreach line [lsort $spare_lines] { puts $spares $line }
 close $spares
 puts "dump_cells: [llength $spare_lines] spare cells"
+
+# -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+
+# Written as the finish stage writes it, so that the spare diodes stay in
+write_verilog -remove_cells {sg13g2_fill_*} $::env(CHANGE_OUT_V)
