@@ -8,7 +8,7 @@ A change has a folder of its own, `eco/<name>/`, which holds its RTL patch `rtl.
 
     make change-patch change-check CHANGE_DIR=eco/<name>
 
-and the results are written under `build/eco/<name>/`. The layout patch that is to be laid is committed as `eco/<name>/layout.patch`, with the header that the script writes. The change stage then builds the changed layout from it:
+and the results are written under `build/eco/<name>/`. The layout patch to be laid is copied to `eco/<name>/layout.patch` and committed with the header that the script writes. The change stage then builds the changed layout from it:
 
     make change-views CHANGE_DIR=eco/<name>
 
@@ -93,7 +93,7 @@ The fault checks run a test change of their own, `tests/cases/change_busy_seen.p
 | `u_regs.busy_seen[1]`          | new     | `sweep_busy \| (busy_seen[1] & !(write_go & hit_status & cmd_wdata[13]))`   |
 | `u_regs.u_core_rdata.q[12+k]`  | changed | base D \| (`hit_status & busy_seen[k]`)                                  |
 
-The test change is made on `CHANGE_TEST_BASE` (default `build/flow/3_1_global.odb`, the placed database that CI builds) in `CHANGE_TEST_OUT` (default `build/eco/test_placed`), and on `CHANGE_TEST_ROUTED` (default `build/flow/final/tical.odb`) in `build/eco/test_routed`. `CHANGE_TEST_RTL` names the RTL of an older base. Each check below passes only when its tool fails on the bad input.
+The test change is made on `CHANGE_TEST_BASE` (default `build/flow/3_1_global.odb`, the placed database that CI builds) in `CHANGE_TEST_OUT` (default `build/eco/test_placed`), and on `CHANGE_TEST_ROUTED` (default `build/flow/final/tical.odb`) in `build/eco/test_routed`. `CHANGE_TEST_RTL` names the RTL of an older base, and `CHANGE_TEST_BLOCKED` a list of the spares that its wiring covers. Each check below passes only when its tool fails on the bad input.
 
 | Target               | Bad input                                                  | Required failure                                              | Base   |
 |----------------------|------------------------------------------------------------|---------------------------------------------------------------|--------|
