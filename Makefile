@@ -36,8 +36,8 @@ include scripts/handoff.mk
 include scripts/assertion_fault.mk
 include scripts/power_breakdown.mk
 include scripts/spare_report.mk
-include eco/ovr_flags/patch.mk
-include eco/ovr_flags/change.mk
+include eco/patch.mk
+include eco/change.mk
 
 # ------------------------------------------------------------------------------
 # Function checks
@@ -63,7 +63,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 # The order runs the quick checks first, so a broken bench fails early.
-ci: model mutants bench-g560 ci-flow check-floorplan ci-early
+ci: model mutants bench-g560 ci-flow check-floorplan change-ci ci-early
 
 # Both levels judge the one placement, which the flow made at the grade
 ci-early:
