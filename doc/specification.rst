@@ -701,55 +701,38 @@ antenna diode to a long new net.
 10 Overrange flags
 ==================
 
-Release 1.4 adds the four OVERRANGE flags of CORE_STATUS (interface, section 3.3) to
-release 1.3's layout by a change of the metal and via layers alone. The RTL and the
-testbench of the base stay as released. The change is kept in eco/ovr_flags as the
-RTL patch, the testbench patch and the layout patch, and make applies them to copies.
+CORE_STATUS bits 11:8 are the four OVERRANGE flags (interface, section 3.3). Release
+1.4 made them on release 1.3's spare cells by a change of the metal and via layers
+alone. Release 1.5 is a new base-layer revision, so the flags are part of the RTL and
+of its testbench from then on, with the same function and latencies.
 
 10.1 Function
 -------------
 
 Each flag is a register in clk_core that the core reset clears. Its next state is the
 lane's overrange output register ORed with the flag held while no write of one
-clears it, so that a set wins over a clear in the same cycle. In the RTL the flags
-join the read data after the port's selection, ORed into bits 11:8 under the
-CORE_STATUS address decode, because that is one gate on each bit of the read data
-register. The read and write latencies of CORE_STATUS do not change.
+clears it, so that a set wins over a clear in the same cycle. The flags join the read
+data after the port's selection, ORed into bits 11:8 under the CORE_STATUS address
+decode, because that is one gate on each bit of the read data register. The read and
+write latencies of CORE_STATUS are those of every other core register.
 
-10.2 Layout patch
------------------
+The flags take cor_ovr from the output registers at the east edge, about 1 mm from the
+register block. Those registers stay beside their ports (section 7.1, step 12), and
+the wire to the flags has a whole period.
 
-The patch is computed from the synthesized patched RTL and the base's final netlist
-by eco/ovr_flags/make_patch.py. Registers are matched by name. The four flags are new
-registers, and bits 11:8 of the read data register are the only points whose next
-state changes. For each changed point the base net at its D pin is kept and only the
-new term is built, from base nets that a random and SAT-guided simulation finds with
-the needed function and a proof confirms (the CORE_STATUS address decode, its write
-term and the write data bits). The new logic is mapped onto the spare kinds and
-placed on the nearest free spares, and each overrange tap on the east output
-registers goes through a spare buffer beside its register, so that those paths gain
-one buffer input as load. A spare whose pin lies under the base's Metal2 wiring
-cannot be reached without moving that wiring. The change stage's router names such
-spares as shorts, and they are listed in eco/ovr_flags/blocked_spares.txt and left
-out of the next patch.
+10.2 Metal-only changes
+-----------------------
 
-10.3 Change stage
------------------
+The spare groups of section 9 stay in the base layers for the next functional change.
+The tools of eco/ compute such a change as a difference on the base netlist: the base
+net at each changed register input is kept, only the new term is built from base nets
+that a simulation finds and a proof confirms, and it is mapped onto the nearest free
+spares. The patched base is proved equal to the synthesized patched RTL in function
+mode. The change stage, flow/change.tcl, reads the routed base, routes only the nets
+that gain or lose a pin with every other net's wiring held, mends antennas only with
+spare diodes, and fails unless every untouched net, cell and filler is unchanged.
+eco/README.md gives the targets.
 
-flow/change.tcl reads the routed base database and applies the patch. The touched
-nets, those that gain or lose a pin, lose their wires. Every other net is written as
-special wiring into a scratch DEF, so that the router in a scratch session treats its
-shapes as fixed and routes the touched nets alone. A touched net that breaks an
-antenna rule takes the nearest free spare diode, and no cell is inserted. The result
-is compared with the base, and the stage fails unless every untouched net, every cell
-and every filler is identical.
-
-10.4 Result
------------
-
-On release 1.3's layout the change uses 44 spares in 12 groups: four registers, 20
-gates and 16 buf_4, 11 of them taps beside base drivers and 5 repeaters, and one
-spare antenna diode. It reroutes 74 nets and adds, removes, resizes and moves no cell
-(run ovr_third, runs/ovr_change.rst). Setup at the slow corner is unchanged at
-+0.046 ns in func_a; the east outputs lose 15 ps to the taps, and the read data bits
-11:8 keep +1.77 ns on their two-cycle path.
+On release 1.3's layout the release 1.4 change used 44 spares in 12 groups and
+rerouted 74 nets, with no cell added, removed, resized or moved (run ovr_third,
+runs/ovr_change.rst).

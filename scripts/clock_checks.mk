@@ -54,7 +54,7 @@ clock-report: $(CLOCK_TYPICAL)
 	  report=$(CLOCK_OUT)/$${mode}_$$corner.txt; \
 	  spef=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/tical_$$corner.spef); \
 	  $(call clock_run,$(CLOCK_ODB),$$spef,$$mode,$$corner,$$report); \
-	  grep "^parasitics: \|^clock: [a-z_]* [a-z]* \(core\|conf\|across\) \|^budget: .* stage=" $$report \
+	  grep "^parasitics: \|^clock: [a-z_]* [a-z]* \(core\|conf\|across\|outputs\|core_other\) \|^budget: .* \(stage=\|outputs \)" $$report \
 	    >> $(CLOCK_OUT)/summary.txt; \
 	  echo "run: $$mode $$corner $$verdict" | tee -a $(CLOCK_OUT)/summary.txt; \
 	  [ "$$verdict" = PASS ] || failed=1; \

@@ -342,6 +342,45 @@ foreach tree [dict keys $trees] {
   dict set tree_figures $tree $figures
 }
 
+# The registers that drive cor_* take the early end of the core tree on a
+# subtree of their own. Their spread is reported beside that of every other
+# core sink, and their latest arrival against the grade's budget of 2.24 ns
+# at the slow corner. The core skew above already counts them.
+set output_budget 2.24
+set output_names {}
+foreach pin [get_fanin -to [get_ports {cor_data[*] cor_ovr[*] cor_valid}] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  dict set output_names [get_full_name [get_cells -of_objects $pin]] 1
+}
+set output_sinks {}
+set other_sinks {}
+foreach sink [dict get $sinks core] {
+  if {[dict exists $output_names [file dirname [lindex $sink 0]]]} {
+    lappend output_sinks $sink
+  } else {
+    lappend other_sinks $sink
+  }
+}
+if {[llength $output_sinks] != [dict size $output_names] || [llength $output_sinks] == 0} {
+  fail "[llength $output_sinks] of [dict size $output_names] output registers on the core tree"
+} else {
+  set outputs [spread $output_sinks]
+  set others [spread $other_sinks]
+  report_spread outputs $outputs
+  report_spread core_other $others
+  set latest [dict get $outputs insertion_max]
+  if {$corner ne $budget_corner} {
+    set status reference
+  } elseif {$latest <= $output_budget} {
+    set status within
+  } else {
+    set status over
+  }
+  puts [format "budget: %s %s outputs insertion_max_ns=%.3f budget_ns=%.2f status=%s others_from_ns=%.3f others_to_ns=%.3f gap_ns=%.3f" \
+    $mode $corner $latest $output_budget $status [dict get $others insertion_min] [dict get $others insertion_max] \
+    [expr {[dict get $others insertion_max] - [dict get $outputs insertion_min]}]]
+}
+
 # clk_test drives both trees in shift, so their skew is held across them too
 if {$mode eq "shift"} {
   set both [concat {*}[dict values $sinks]]

@@ -28,7 +28,9 @@ proc fail {message} {
 
 # Registers in the fanout of the data inputs and the fanin of the outputs.
 # The clock, reset and scan ports are left out, and so are the test and
-# scan enables, which reach every register.
+# scan enables, which reach every register. Each clock port's registers are
+# also listed by side, because the output registers of clk_smp_a stand on an
+# early subtree of their own.
 set data_inputs  [get_ports -quiet {adc_data[*] adc_ovr[*] reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set data_outputs [get_ports -quiet {cor_data[*] cor_ovr[*] cor_valid reg_ack reg_rdata[*] reg_irq}]
 if {[llength $data_inputs] != 102 || [llength $data_outputs] != 95} {
@@ -36,13 +38,16 @@ if {[llength $data_inputs] != 102 || [llength $data_outputs] != 95} {
 }
 
 set registers {}
+set roles [dict create]
 foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
   if {[get_property $pin is_port]} continue
   lappend registers [get_cells -of_objects $pin]
+  dict set roles [get_full_name [get_cells -of_objects $pin]] inputs
 }
 foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
   if {[get_property $pin is_port]} continue
   lappend registers [get_cells -of_objects $pin]
+  dict set roles [get_full_name [get_cells -of_objects $pin]] outputs
 }
 
 set arrivals [dict create]
@@ -59,6 +64,9 @@ foreach cell [lsort -unique $registers] {
   set port [get_full_name [lindex [get_property [lindex $clocks 0] sources] 0]]
   dict lappend arrivals $port $arrival
   dict lappend names $port [get_full_name $clock_pin]
+  set role [dict get $roles [get_full_name $cell]]
+  dict lappend arrivals "$port $role" $arrival
+  dict lappend names "$port $role" [get_full_name $clock_pin]
 }
 if {![dict size $arrivals]} { fail "no clocked port register" }
 
@@ -74,7 +82,8 @@ dict for {port values} $arrivals {
       set farthest $name
     }
   }
+  set label [expr {[llength $port] > 1 ? "[lindex $port 0] [lindex $port 1]" : "$port all"}]
   puts [format "port_registers: %s %s %s registers=%d mean_ns=%.3f departure_ns=%.3f farthest=%s" \
-    $mode $corner $port [llength $values] $mean $departure $farthest]
+    $mode $corner $label [llength $values] $mean $departure $farthest]
 }
 puts "port_registers: PASS"

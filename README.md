@@ -87,20 +87,23 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's checks, the testbench with coverage and mutants through
-`signoff`, the flow through global placement held to every mode's constraints, the
-placement and the floorplan and scan target check, and `signoff run --early` on the
-placed database. CI does not route. The other targets are listed below.
+`signoff` (and the bench of level tical_g560), the flow through global placement held
+to every mode's constraints, the placement and the floorplan and scan target check,
+the change tools' fault checks, and `signoff run --early` of both levels on the placed
+database. CI does not route. The other targets are listed below.
 
 | Target | What it does |
 |---|---|
+| `make bench`, `make bench-g560` | the lock, design and bench checks of level tical or tical_g560 (the same bench at 8.0 ns) |
 | `make place`, `cts`, `route`, `finish` | the flow up to that stage, each stage saving a database in build/flow |
 | `make finish ECO=0` | leaves out the routed repair stage (flow/eco.tcl), which the flow runs by default (runs/eco_routed.rst) |
 | `make views` | Liberty per mode and corner (slow, typical, fast) with its early view (the min library), SDF per corner and the abstract LEF of the routed block |
 | `make handoff` | every hand-off view with its manifest in build/handoff, and the check of the Liberty views against flat timing |
-| `make signoff` | the project's own checks beside the whole sign-off run on the routed block (own checks logged in build/own_checks.log) |
+| `make signoff` | the project's own checks beside the sign-off runs of both levels, tical and tical_g560, on the routed block (own checks logged in build/own_checks.log) |
 | `make clock-phase` | each clk_core phase from the rise and fall arrivals, every functional mode and corner |
 | `make exit-table` | the exit criterion table from the sign-off reports |
 | `make clock-report` | insertion delay, skew and stage budget in every mode and corner |
+| `make clock-report-125`, `port-registers-125`, `clock-phase-125` | the same clock checks with clk_smp_a at 8.0 ns; the plain targets run at the grade's 7.1429 ns |
 | `make port-registers` | mean clock arrival at the data port registers of each clock pin, and the largest departure from it |
 | `make switch-sim` | 100 rate switches each way on the routed netlist, zero delay and SDF, with every clock gate opened by register writes, a capture and sweeps |
 | `make read-hold-fault` | the capture read-path assertions on a planted read register that loads without a read |
@@ -113,11 +116,11 @@ placed database. CI does not route. The other targets are listed below.
 | `make spares-fault` | the spare stage's clock check on a spare register moved behind a clock gate, which must stop it |
 | `make spare-map` | map and list of the spare groups of the final layout |
 | `make reserve-report` | slack near the register block and the east outputs in every mode and corner, the reserve for a metal-only change |
-| `make ovr-bench` | the change level's lock, design and bench checks on the patched RTL and bench copies (CI runs it) |
-| `make ovr-patch-same` | the layout patch made again from the base, compared with eco/ovr_flags/layout.patch and proved equal to the patched synthesis |
-| `make change-views` | the metal-only change on the routed base (flow/change.tcl) with its GDS, netlist, parasitics and SDF in build/eco/ovr_flags/final |
-| `make signoff-ovr` | the own checks on the changed layout beside the sign-off run of level tical_ovr; make signoff runs it after the base |
-| `make handoff-ovr` | the hand-off views of the changed layout with their manifest and view check |
+| `make change-patch CHANGE_DIR=eco/NAME` | the layout patch of a metal-only change on the base's spare cells, from its RTL patch |
+| `make change-check CHANGE_DIR=eco/NAME` | the patched base proved equal to the patched synthesis in function mode |
+| `make change-views CHANGE_DIR=eco/NAME` | the metal-only change on the routed base (flow/change.tcl) with its GDS, netlist, parasitics and SDF in build/eco/NAME/final |
+| `make change-ci` | the change tools' fault checks with the test change (tests/cases/change_busy_seen.patch) on the placed database (CI runs it) |
+| `make change-fault`, `make change-test-stage` | the change stage on a routed base with planted faults, which must fail, and with the test change, which must pass |
 
 Each of the project's own checks has a target ending in `-fault` that plants a bad
 input and passes only when the check fails on it.
