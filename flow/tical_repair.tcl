@@ -481,11 +481,13 @@ proc tical_output_window {} {
   return [list [lindex $arrivals 0] [lindex $arrivals end] $latest]
 }
 
-# The output subtree is held below the rest of the core tree, so that the
-# east outputs keep their budget: its latest register no later than
-# output_gap before the latest other sink, and its earliest within
-# output_window of its latest. A subtree that lies early as a whole is
-# delayed at its root, and its early registers at their leaves.
+# The output subtree is held at the early end of the core tree, so that the
+# east outputs keep their budget while the skew counts every sink: its
+# earliest register no earlier than output_gap before the latest other sink,
+# and its registers within output_window of each other. Early registers get a
+# buffer at their leaf while that narrows the subtree's spread, and a subtree
+# that still lies early as a whole is delayed at its root. A subtree that
+# lies late is only reported.
 proc tical_balance_outputs {parasitics} {
   global output_gap output_window output_delay_cell output_step_cell clock_balance_cell
   set root_input [sta::find_pin clk_out_root/A]
@@ -494,38 +496,41 @@ proc tical_balance_outputs {parasitics} {
   for {set round 0} {$round < 24} {incr round} {
     lassign [tical_output_window] earliest latest_output latest
     set target [expr {$latest - $output_gap}]
-    puts [format "outputs: round %d, output registers %.3f to %.3f ns, target %.3f ns, latest other sink %.3f ns" \
+    puts [format "outputs: round %d, output registers %.3f to %.3f ns, earliest at least %.3f ns, latest other sink %.3f ns" \
       $round $earliest $latest_output $target $latest]
-    set gap [expr {$target - $latest_output}]
-    if {$gap > 0.03} {
-      set root_input [sta::find_pin clk_out_root/A]
-      set cell [expr {$gap > 0.6 ? $output_delay_cell : $output_step_cell}]
-      insert_buffer -buffer_cell $cell -load_pins $root_input -location [pins_centre [list $root_input]] \
-        -buffer_name clk_out_delay -net_name clk_out_delay_net
-      estimate_parasitics $parasitics
-      continue
-    }
+
     set floor [expr {$latest_output - $output_window}]
     set early [dict create]
+    set count 0
     dict for {name pin} [tical_output_names] {
       if {[get_property $pin arrival_max_rise] < $floor} {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        incr count
       }
     }
-    set count 0
-    dict for {net pins} $early { incr count [llength $pins] }
-    if {!$count || $count >= $before} break
-    set before $count
-    dict for {net pins} $early {
-      foreach cluster [pins_clusters $pins] {
-        set net_option [expr {[llength $cluster] > 1 ? [list -net $net] : {}}]
-        insert_buffer -buffer_cell $clock_balance_cell {*}$net_option -load_pins $cluster \
-          -location [pins_centre $cluster] -buffer_name clk_out_balance -net_name clk_out_balance_net
+    set spread [expr {$latest_output - $earliest}]
+    if {$count && $spread < $before - 0.005} {
+      set before $spread
+      dict for {net pins} $early {
+        foreach cluster [pins_clusters $pins] {
+          set net_option [expr {[llength $cluster] > 1 ? [list -net $net] : {}}]
+          insert_buffer -buffer_cell $clock_balance_cell {*}$net_option -load_pins $cluster \
+            -location [pins_centre $cluster] -buffer_name clk_out_balance -net_name clk_out_balance_net
+        }
       }
+      estimate_parasitics $parasitics
+      continue
     }
+
+    set gap [expr {$target - $earliest}]
+    if {$gap <= 0.03} break
+    set cell [expr {$gap > 0.6 ? $output_delay_cell : $output_step_cell}]
+    set root_input [sta::find_pin clk_out_root/A]
+    insert_buffer -buffer_cell $cell -load_pins $root_input -location [pins_centre [list $root_input]] \
+      -buffer_name clk_out_delay -net_name clk_out_delay_net
     estimate_parasitics $parasitics
   }
   lassign [tical_output_window] earliest latest_output latest
-  puts [format "outputs: output registers %.3f to %.3f ns, latest other sink %.3f ns, %.3f ns apart" \
+  puts [format "outputs: output registers %.3f to %.3f ns, latest other sink %.3f ns, %.3f ns after the earliest" \
     $earliest $latest_output $latest [expr {$latest - $earliest}]]
 }
