@@ -29,7 +29,8 @@ HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 HANDOFF_EARLY := $(HANDOFF_LIBS:.lib=_early.lib)
 HANDOFF_SDFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tical_$(corner).sdf)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tical_$(corner).spef)
-HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/tical_$(mode).sdc)
+HANDOFF_GRADES := 125 140
+HANDOFF_SDCS  := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(grade)/tical_$(mode).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/tical.gds $(HANDOFF_DIR)/tical.lef $(HANDOFF_DIR)/tical.v \
                  $(HANDOFF_DIR)/tical_physical.v $(HANDOFF_SPEFS) $(HANDOFF_SDFS) $(HANDOFF_SDCS) \
                  $(HANDOFF_LIBS) $(HANDOFF_EARLY) $(HANDOFF_DIR)/tical_scan.txt $(HANDOFF_DIR)/switch_report.txt
@@ -53,9 +54,24 @@ $(HANDOFF_DIR)/tical_%.spef: $(HANDOFF_SPEF_DIR)/tical_%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/sdc/%.sdc: sdc/%.sdc
+# Each grade gets its own copy of the constraints, with the period of
+# clk_smp_a and the crossing bound written in, so that no environment
+# variable is needed at the chip level
+define grade_sdc
 	mkdir -p $(@D)
-	cp $< $@
+	sed -e "s|^set period_a  \$$::env(TICAL_PERIOD_A)$$|set period_a  $(1)|" \
+	    -e "s|^set max_delay \$$::env(TICAL_MAX_DELAY)$$|set max_delay $(1)|" \
+	    -e "s|^# Both come from the environment, so that one pair of values serves every mode.$$|# Both are written in for the grade of this copy.|" $< > $@.tmp
+	@test "$$(grep -c '^set \(period_a \|max_delay\) [0-9.]*$$' $@.tmp)" = 2 && ! grep -q 'env(TICAL' $@.tmp \
+	  || { echo "handoff: the grade's values were not written into $@"; exit 1; }
+	mv $@.tmp $@
+endef
+
+$(HANDOFF_DIR)/sdc/125/%.sdc: sdc/%.sdc
+	$(call grade_sdc,8.0)
+
+$(HANDOFF_DIR)/sdc/140/%.sdc: sdc/%.sdc
+	$(call grade_sdc,7.1429)
 
 $(HANDOFF_DIR)/switch_report.txt: $(HANDOFF_SWITCH)
 	$(call handoff_input,$<)
