@@ -194,16 +194,17 @@ lassign [build_trunk u_clocks.u_conf_switch clk_conf] conf_tap conf_trunk
 
 # The branch runs east along the output registers' row band to the output
 # root, a buf_16 every output_branch_step. Each buffer is inserted in front
-# of the last, from the root back towards the trunk.
+# of the last, from the root back towards the trunk. The first stands beside
+# the trunk's first buffer, a buf_4 that must not drive the branch's wire.
 set branch_source [lindex $core_trunk 0]
 [$output_root findITerm A] connect [[$branch_source findITerm X] getNet]
 lassign [$branch_source getLocation] branch_x branch_y
 set branch_length [expr {(abs($output_x - $branch_x) + abs($output_y - $branch_y)) / double($dbu)}]
-set branch_count [expr {max(1, int(ceil($branch_length / $output_branch_step)) - 1)}]
+set branch_count [expr {max(1, int(ceil($branch_length / $output_branch_step)))}]
 set branch_load [sta::find_pin clk_out_root/A]
 set output_branch {}
 for {set index $branch_count} {$index >= 1} {incr index -1} {
-  set along [expr {double($index) / ($branch_count + 1)}]
+  set along [expr {double($index - 1) / $branch_count}]
   set north [expr {abs($output_y - $branch_y)}]
   set east  [expr {abs($output_x - $branch_x)}]
   set distance [expr {($north + $east) * $along}]
