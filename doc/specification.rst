@@ -569,12 +569,13 @@ buffer already drives and balances the trees behind the clock gates only coarsel
 
 12. The registers that drive the cor_* ports stand beside their ports and are clocked
     from a subtree of their own, clk_core_out, which a branch of buf_16 feeds from the
-    first trunk stage along the correction band. The subtree is delayed at its root
-    until its latest register lies 0.50 ns before the latest other sink of the core
-    tree, and its early registers are balanced to within 0.08 ns, after step 10 and
-    again after global routing. At the grade the east outputs leave 2.24 ns of
-    insertion to these registers (section 7.2), while the skew limit counts them
-    with every other sink.
+    first trunk stage along the correction band. Its early registers are balanced to
+    within 0.12 ns, and the subtree is delayed at its root until its earliest
+    register lies no more than 0.50 ns before the latest other sink of the core
+    tree, after step 10 and again after global routing. At the grade the east
+    outputs leave 2.24 ns of insertion to these registers (section 7.2), while the
+    skew limit counts them with every other sink, so the subtree takes the early
+    end of the window and the rest of the tree sets where that end lies.
 
 7.2 Paths
 ---------

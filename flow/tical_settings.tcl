@@ -108,7 +108,7 @@ set output_register_inset  4.0
 set output_root_cell        sg13g2_buf_16
 set output_branch_step      400.0
 set output_gap              0.50
-set output_window           0.08
+set output_window           0.12
 set output_delay_cell       sg13g2_dlygate4sd3_1
 set output_step_cell        sg13g2_buf_2
 set clock_subtree_cell      sg13g2_buf_8
