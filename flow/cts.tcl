@@ -47,6 +47,75 @@ proc sink_centre {net} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gate copies
+# -----------------------------------------------------------------------------
+
+# The first sum bank gate of each lane drives 246 registers, three tree levels
+# behind the gate, and that branch set the latest arrival to which every
+# other branch was delayed (3.12 ns at this stage, 0.5 ns after the output
+# subtree, at 7.1429 ns). A gate with more than gate_split_sinks loads is
+# copied, each copy on the gate's own enable and clock and driving one part
+# of its loads, cut by position along the longer side of their box, so that
+# each part's tree is a level shallower.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set parts [expr {int(ceil([llength $loads] / double($gate_split_sinks)))}]
+  if {$parts < 2} continue
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set size [expr {int(ceil([llength $loads] / double($parts)))}]
+
+  # The gate itself keeps the first part and moves to its centre
+  set group [lrange $loads 0 [expr {$size - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $group {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy [odb::dbInst_create $block [$inst getMaster] clk_gate_copy_$gate_copies]
+    set net [odb::dbNet_create $block clk_gate_copy_net_$gate_copies]
+    incr gate_copies
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $copy setPlacementStatus PLACED
+  }
+  puts "cts: [$inst getName] drives [llength $loads] sinks, split over $parts gates"
+}
+puts "cts: $gate_copies clock gate copies"
+
+# -----------------------------------------------------------------------------
 # Gated branches
 # -----------------------------------------------------------------------------
 

@@ -17,30 +17,38 @@ global_placement -density $place_density -timing_driven -routability_driven
 
 # The overrange flags in the register block load cor_ovr too, and the placer
 # drew two of its registers about 1 mm west of their ports. Every register
-# that drives a cor_* port, with the scan_en gate behind it, is moved beside
-# its port, where the output subtree of the clock reaches them. Detailed
-# placement legalizes them with the rest.
+# that drives a cor_* port, with the cells between it and the port (the
+# scan_en gate, and an inverter that the flags share), is moved beside its
+# port, where the output subtree of the clock reaches them. Detailed placement
+# legalizes them with the rest.
 source $::env(TICAL_ROOT)/flow/tical_repair.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set east [[$block getCoreArea] xMax]
 set moved 0
-foreach bterm [$block getBTerms] {
-  if {![string match cor_* [$bterm getName]]} continue
-  lassign [$bterm getFirstPinLocation] found port_x port_y
-  set gate [[[$bterm getNet] getFirstOutput] getInst]
-  set cells [list $gate]
-  foreach input [expr {[$gate findITerm CLK] eq "NULL" ? [$gate getITerms] : {}}] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} { lappend cells [$driver getInst] }
+foreach register [tical_output_registers] {
+  set source [sta::find_pin [$register getName]/Q]
+  set ahead [dict create]
+  foreach cell [get_fanout -from $source -flat -only_cells -levels 6] {
+    dict set ahead [get_full_name $cell] 1
   }
-  set x [expr {$east - int($output_register_inset * $dbu)}]
-  foreach cell $cells {
-    set width [[$cell getMaster] getWidth]
-    set x [expr {$x - $width}]
-    $cell setLocation $x [expr {$port_y - [[$cell getMaster] getHeight] / 2}]
-    incr moved
+  foreach port [get_fanout -from $source -flat -endpoints_only -levels 6] {
+    if {![get_property $port is_port] || ![string match cor_* [get_full_name $port]]} continue
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found port_x port_y
+
+    # The cells between the register and its port
+    set cells {}
+    foreach cell [get_fanin -to $port -flat -only_cells -levels 6] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL" && [dict exists $ahead [get_full_name $cell]]} { lappend cells $inst }
+    }
+    lappend cells $register
+    set x [expr {$east - int($output_register_inset * $dbu)}]
+    foreach cell [lsort -unique $cells] {
+      set x [expr {$x - [[$cell getMaster] getWidth]}]
+      $cell setLocation $x [expr {$port_y - [[$cell getMaster] getHeight] / 2}]
+      incr moved
+    }
   }
 }
 set output_registers [tical_output_registers]
