@@ -196,79 +196,66 @@ module tical_correct (
   // Derivative
   // ---------------------------------------------------------------------------
 
-  // One side of the filter
-  function automatic logic signed [24:0] half_taps(
-    input logic signed [17:0] near,
-    input logic signed [17:0] middle,
-    input logic signed [17:0] far
-  );
-    logic signed [24:0] wide_near;
-    logic signed [24:0] wide_middle;
-    logic signed [24:0] wide_far;
-    logic        [24:0] sum_near;
-    logic        [24:0] carry_near;
-    logic        [24:0] sum_rest;
-    logic        [24:0] carry_rest;
-    logic        [24:0] sum_mixed;
-    logic        [24:0] carry_mixed;
-    logic        [24:0] sum_final;
-    logic        [24:0] carry_final;
-    logic        [12:0] total_lower;
-    logic        [12:0] total_upper_0;
-    logic        [12:0] total_upper_1;
-    wide_near = 25'(near);
-    wide_middle = 25'(middle);
-    wide_far = 25'(far);
+  localparam int TAP_ROWS = 13;
 
-    // 49 near - 10 middle + far in carry-save form. Each subtracted term is
-    // inverted, and its +1 enters the free low bit of a carry word.
-    sum_near    = (wide_near <<< 5) ^ (wide_near <<< 4) ^ wide_near;
-    carry_near  = {majority(wide_near <<< 5, wide_near <<< 4, wide_near), 1'b1};
-    sum_rest    = ~(wide_middle <<< 3) ^ ~(wide_middle <<< 1) ^ wide_far;
-    carry_rest  = {majority(~(wide_middle <<< 3), ~(wide_middle <<< 1), wide_far), 1'b1};
-    sum_mixed   = sum_near ^ carry_near ^ sum_rest;
-    carry_mixed = {majority(sum_near, carry_near, sum_rest), 1'b0};
-    sum_final   = sum_mixed ^ carry_mixed ^ carry_rest;
-    carry_final = {majority(sum_mixed, carry_mixed, carry_rest), 1'b0};
+  logic signed [17:0] ahead_current  [4];
+  logic signed [24:0] window         [10];
+  logic        [24:0] filter_sum     [4];
+  logic        [24:0] filter_carry   [4];
+  logic        [6:0]  filter_low     [4];
+  logic        [18:0] slope_sum      [4];
+  logic        [18:0] slope_carry    [4];
+  logic               slope_carry_in [4];
+  logic signed [18:0] slope          [4];
+  logic signed [17:0] gain_at_slope  [4];
 
-    // The final adder forms its upper part for both carries and selects one
-    total_lower   = {1'b0, sum_final[11:0]} + {1'b0, carry_final[11:0]};
-    total_upper_0 = sum_final[24:12] + carry_final[24:12];
-    total_upper_1 = sum_final[24:12] + carry_final[24:12] + 13'd1;
-    return {total_lower[12] ? total_upper_1 : total_upper_0, total_lower[11:0]};
-  endfunction
-
-  // Carry word of a 3:2 compressor, before its shift
-  function automatic logic [23:0] majority(
-    input logic [24:0] first,
-    input logic [24:0] second,
-    input logic [24:0] third
-  );
-    logic [24:0] carry;
-    carry = (first & second) | (first & third) | (second & third);
-    return carry[23:0];
-  endfunction
-
-  logic signed [17:0] ahead_current [4];
-  logic signed [17:0] neighbour     [1:6];
-  logic signed [24:0] trailing_sum  [4];
-  logic signed [24:0] leading_sum   [4];
-  logic signed [18:0] slope         [4];
-  logic signed [17:0] gain_at_slope [4];
-
-  // Positions 1 to 3 hold lanes 1 to 3 of the older word and 4 to 6 lanes 0
-  // to 2 of the newer one. The trailing taps of word n are summed while word
-  // n is the newer word, and its leading taps one cycle later, when word n + 1
-  // has arrived.
+  // The whole window of word n is read in the cycle before its slope, while
+  // the gain rounding register already holds word n + 1. Positions 0 to 2
+  // hold lanes 1 to 3 of word n - 1, 3 to 6 word n and 7 to 9 lanes 0 to 2
+  // of word n + 1.
   always_comb begin
-    for (int lane = 1; lane < 4; lane++) begin
-      neighbour[lane] = ahead_current[lane];
-    end
-    for (int lane = 0; lane < 3; lane++) begin
-      neighbour[lane + 4] = gain_value[lane];
+    for (int index = 0; index < 3; index++) begin
+      window[index] = 25'(ahead_current[index + 1]);
+      window[index + 7] = 25'(gain_rounded[index]);
     end
     for (int lane = 0; lane < 4; lane++) begin
-      leading_sum[lane] = half_taps(neighbour[lane + 1], neighbour[lane + 2], neighbour[lane + 3]) - trailing_sum[lane] + 25'sd32;
+      window[lane + 3] = 25'(gain_value[lane]);
+    end
+  end
+
+  // 49, -10 and 1 in shifted rows, reduced three rows at a time
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [24:0] row [3 * TAP_ROWS - 4];
+
+      row[0]  = window[lane + 4] <<< 5;
+      row[1]  = window[lane + 4] <<< 4;
+      row[2]  = window[lane + 4];
+      row[3]  = ~(window[lane + 2] <<< 5);
+      row[4]  = ~(window[lane + 2] <<< 4);
+      row[5]  = ~window[lane + 2];
+      row[6]  = ~(window[lane + 5] <<< 3);
+      row[7]  = ~(window[lane + 5] <<< 1);
+      row[8]  = window[lane + 1] <<< 3;
+      row[9]  = window[lane + 1] <<< 1;
+      row[10] = window[lane + 6];
+      row[11] = ~window[lane];
+      // Rounding constant 32 and the +1 of the six inverted rows
+      row[12] = 25'd38;
+
+      for (int index = 0; index < TAP_ROWS - 2; index++) begin
+        row[TAP_ROWS + 2 * index] = row[3 * index] ^ row[3 * index + 1] ^ row[3 * index + 2];
+        row[TAP_ROWS + 2 * index + 1] = ((row[3 * index] & row[3 * index + 1])
+                                       | (row[3 * index] & row[3 * index + 2])
+                                       | (row[3 * index + 1] & row[3 * index + 2])) << 1;
+      end
+
+      filter_sum[lane] = row[3 * TAP_ROWS - 6];
+      filter_carry[lane] = row[3 * TAP_ROWS - 5];
+
+      // The six bits under the rounding point are added here, and only their
+      // carry goes on to the slope adder.
+      filter_low[lane] = {1'b0, filter_sum[lane][5:0]} + {1'b0, filter_carry[lane][5:0]};
     end
   end
 
@@ -276,15 +263,19 @@ module tical_correct (
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= '0;
-        trailing_sum[lane] <= '0;
+        slope_sum[lane] <= '0;
+        slope_carry[lane] <= '0;
+        slope_carry_in[lane] <= 1'b0;
         slope[lane] <= '0;
         gain_at_slope[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= gain_value[lane];
-        trailing_sum[lane] <= half_taps(neighbour[lane + 3], neighbour[lane + 2], neighbour[lane + 1]);
-        slope[lane] <= leading_sum[lane][24:6];
+        slope_sum[lane] <= filter_sum[lane][24:6];
+        slope_carry[lane] <= filter_carry[lane][24:6];
+        slope_carry_in[lane] <= filter_low[lane][6];
+        slope[lane] <= slope_sum[lane] + slope_carry[lane] + 19'(slope_carry_in[lane]);
         gain_at_slope[lane] <= ahead_current[lane];
       end
     end
