@@ -46,7 +46,22 @@ module tical_correct (
   logic        delay_clk;
   logic [63:0] offset_active;
   logic [63:0] gain_active;
-  logic [63:0] delay_active;
+  logic [23:0] delay_digits [4];
+
+  // Radix-4 Booth digits of an 18-bit value, each as negate, double and single
+  function automatic logic [26:0] booth_digits(input logic [17:0] value);
+    logic [18:0] extended;
+    logic [2:0]  group;
+    logic [26:0] digits;
+    extended = {value, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      group = extended[2 * digit +: 3];
+      digits[3 * digit] = group[1] ^ group[0];
+      digits[3 * digit + 1] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      digits[3 * digit + 2] = group[2];
+    end
+    return digits;
+  endfunction
 
   // Each bank loads as the apply marker enters the register that its stage reads
   tical_clock_gate u_offset_gate (
@@ -86,11 +101,17 @@ module tical_correct (
     end
   end
 
+  // The delay is kept as Booth digits, recoded as the bank loads, so that its
+  // multiplier selects come straight from registers behind the gated clock.
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_active <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        delay_digits[lane] <= '0;
+      end
     end else begin
-      delay_active <= coef_delay;
+      for (int lane = 0; lane < 4; lane++) begin
+        delay_digits[lane] <= 24'(booth_digits({{2{coef_delay[16 * lane + 15]}}, coef_delay[16 * lane +: 16]}));
+      end
     end
   end
 
@@ -152,6 +173,7 @@ module tical_correct (
   // Gain
   // ---------------------------------------------------------------------------
 
+  logic        [26:0] gain_digits        [4];
   logic        [32:0] gain_product_sum   [4];
   logic        [32:0] gain_product_carry [4];
   logic        [32:0] gain_sum           [4];
@@ -159,16 +181,22 @@ module tical_correct (
   logic signed [17:0] gain_rounded       [4];
   logic signed [17:0] gain_value         [4];
 
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      gain_digits[lane] = booth_digits({2'b00, gain_active[16 * lane +: 16]});
+    end
+  end
+
   // The rounding constant 2^14 is added in the multiplier's constant row
   for (genvar lane = 0; lane < 4; lane++) begin : g_gain
     tical_correct_multiply #(
       .MULTIPLICAND_WIDTH (17),
-      .MULTIPLIER_WIDTH   (18),
+      .DIGITS             (9),
       .PRODUCT_WIDTH      (33),
       .ADDEND             (64'd16384)
     ) u_multiply (
       .multiplicand  (offset_value[lane]),
-      .multiplier    ($signed({2'b00, gain_active[16 * lane +: 16]})),
+      .digits        (gain_digits[lane]),
       .product_sum   (gain_product_sum[lane]),
       .product_carry (gain_product_carry[lane])
     );
@@ -296,12 +324,12 @@ module tical_correct (
   for (genvar lane = 0; lane < 4; lane++) begin : g_delay
     tical_correct_multiply #(
       .MULTIPLICAND_WIDTH (19),
-      .MULTIPLIER_WIDTH   (16),
+      .DIGITS             (8),
       .PRODUCT_WIDTH      (34),
       .ADDEND             (64'd16384)
     ) u_multiply (
       .multiplicand  (slope[lane]),
-      .multiplier    (delay_active[16 * lane +: 16]),
+      .digits        (delay_digits[lane]),
       .product_sum   (delay_product_sum[lane]),
       .product_carry (delay_product_carry[lane])
     );

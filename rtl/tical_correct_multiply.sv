@@ -1,22 +1,21 @@
 // =============================================================================
 // tical_correct_multiply.sv
-// Radix-4 Booth multiplier with carry-save output
+// Booth multiplier on recoded digits, carry-save output
 // =============================================================================
 
 module tical_correct_multiply #(
   parameter int          MULTIPLICAND_WIDTH = 17,
-  parameter int          MULTIPLIER_WIDTH   = 18,
+  parameter int          DIGITS             = 9,
   parameter int          PRODUCT_WIDTH      = 33,
   parameter logic [63:0] ADDEND             = 64'd0
 ) (
   input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
-  input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier,
+  input  logic        [3*DIGITS-1:0]           digits,
   output logic        [PRODUCT_WIDTH-1:0]      product_sum,
   output logic        [PRODUCT_WIDTH-1:0]      product_carry
 );
 
-  localparam int DIGITS = MULTIPLIER_WIDTH / 2;
-  localparam int ROWS   = DIGITS + 2;
+  localparam int ROWS = DIGITS + 2;
 
   // Every row carries its sign bit inverted, which adds 2^(width + 2i). The
   // constant row takes these back out together with the addend, so no row is
@@ -40,18 +39,15 @@ module tical_correct_multiply #(
     row[DIGITS] = '0;
     row[DIGITS + 1] = constant_row();
     for (int digit = 0; digit < DIGITS; digit++) begin
-      logic                        below;
       logic                        single;
       logic                        double;
       logic                        negate;
       logic [MULTIPLICAND_WIDTH:0] magnitude;
       logic [MULTIPLICAND_WIDTH:0] selected;
 
-      below = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
-      single = multiplier[2 * digit] ^ below;
-      double = (multiplier[2 * digit + 1] & ~multiplier[2 * digit] & ~below)
-             | (~multiplier[2 * digit + 1] & multiplier[2 * digit] & below);
-      negate = multiplier[2 * digit + 1];
+      single = digits[3 * digit];
+      double = digits[3 * digit + 1];
+      negate = digits[3 * digit + 2];
 
       if (single) begin
         magnitude = {multiplicand[MULTIPLICAND_WIDTH - 1], multiplicand};
