@@ -230,9 +230,10 @@ module tical_correct (
   logic signed [24:0] window         [10];
   logic        [24:0] filter_sum     [4];
   logic        [24:0] filter_carry   [4];
-  logic        [6:0]  filter_low     [4];
-  logic        [18:0] slope_sum      [4];
-  logic        [18:0] slope_carry    [4];
+  logic        [9:0]  filter_low     [4];
+  logic        [2:0]  slope_low      [4];
+  logic        [15:0] slope_sum      [4];
+  logic        [15:0] slope_carry    [4];
   logic               slope_carry_in [4];
   logic signed [18:0] slope          [4];
   logic signed [17:0] gain_at_slope  [4];
@@ -281,9 +282,10 @@ module tical_correct (
       filter_sum[lane] = row[3 * TAP_ROWS - 6];
       filter_carry[lane] = row[3 * TAP_ROWS - 5];
 
-      // The six bits under the rounding point are added here, and only their
-      // carry goes on to the slope adder.
-      filter_low[lane] = {1'b0, filter_sum[lane][5:0]} + {1'b0, filter_carry[lane][5:0]};
+      // The low nine bits are added in this cycle. Six of them lie under the
+      // rounding point, so three slope bits and the carry into bit 9 are kept,
+      // and the slope cycle adds only the upper 16 bits.
+      filter_low[lane] = {1'b0, filter_sum[lane][8:0]} + {1'b0, filter_carry[lane][8:0]};
     end
   end
 
@@ -294,16 +296,18 @@ module tical_correct (
         slope_sum[lane] <= '0;
         slope_carry[lane] <= '0;
         slope_carry_in[lane] <= 1'b0;
+        slope_low[lane] <= '0;
         slope[lane] <= '0;
         gain_at_slope[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= gain_value[lane];
-        slope_sum[lane] <= filter_sum[lane][24:6];
-        slope_carry[lane] <= filter_carry[lane][24:6];
-        slope_carry_in[lane] <= filter_low[lane][6];
-        slope[lane] <= slope_sum[lane] + slope_carry[lane] + 19'(slope_carry_in[lane]);
+        slope_sum[lane] <= filter_sum[lane][24:9];
+        slope_carry[lane] <= filter_carry[lane][24:9];
+        slope_carry_in[lane] <= filter_low[lane][9];
+        slope_low[lane] <= filter_low[lane][8:6];
+        slope[lane] <= {slope_sum[lane] + slope_carry[lane] + 16'(slope_carry_in[lane]), slope_low[lane]};
         gain_at_slope[lane] <= ahead_current[lane];
       end
     end
