@@ -29,10 +29,8 @@ module tical_correct_multiply #(
     return value;
   endfunction
 
-  logic [PRODUCT_WIDTH-1:0] row [ROWS];
-  logic [PRODUCT_WIDTH-1:0] save_sum;
-  logic [PRODUCT_WIDTH-1:0] save_carry;
-  logic [PRODUCT_WIDTH-1:0] next_carry;
+  logic [PRODUCT_WIDTH-1:0] row  [ROWS];
+  logic [PRODUCT_WIDTH-1:0] tree [3 * ROWS - 4];
 
   // Partial products
   always_comb begin
@@ -63,18 +61,23 @@ module tical_correct_multiply #(
     end
   end
 
-  // Carry-save reduction
+  // Carry-save tree
   always_comb begin
-    save_sum = row[0];
-    save_carry = row[1];
-    next_carry = '0;
-    for (int index = 2; index < ROWS; index++) begin
-      next_carry = ((save_sum & save_carry) | (save_sum & row[index]) | (save_carry & row[index])) << 1;
-      save_sum = save_sum ^ save_carry ^ row[index];
-      save_carry = next_carry;
+    for (int index = 0; index < ROWS; index++) begin
+      tree[index] = row[index];
     end
-    product_sum = save_sum;
-    product_carry = save_carry;
+
+    // Each 3:2 compressor takes the three oldest rows and appends its sum and
+    // carry, which reduces the rows level by level as in a Wallace tree.
+    for (int index = 0; index < ROWS - 2; index++) begin
+      tree[ROWS + 2 * index] = tree[3 * index] ^ tree[3 * index + 1] ^ tree[3 * index + 2];
+      tree[ROWS + 2 * index + 1] = ((tree[3 * index] & tree[3 * index + 1])
+                                 | (tree[3 * index] & tree[3 * index + 2])
+                                 | (tree[3 * index + 1] & tree[3 * index + 2])) << 1;
+    end
+
+    product_sum = tree[3 * ROWS - 6];
+    product_carry = tree[3 * ROWS - 5];
   end
 
 endmodule
