@@ -178,6 +178,9 @@ module tical_correct (
   logic        [32:0] gain_product_carry [4];
   logic        [32:0] gain_sum           [4];
   logic        [32:0] gain_carry         [4];
+  logic        [15:0] gain_lower         [4];
+  logic        [17:0] gain_upper_0       [4];
+  logic        [17:0] gain_upper_1       [4];
   logic signed [17:0] gain_rounded       [4];
   logic signed [17:0] gain_value         [4];
 
@@ -202,6 +205,16 @@ module tical_correct (
     );
   end
 
+  // Carry-select rounding. The low 15 bits give only the carry, and the upper
+  // part is formed for both carries.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      gain_lower[lane] = {1'b0, gain_sum[lane][14:0]} + {1'b0, gain_carry[lane][14:0]};
+      gain_upper_0[lane] = gain_sum[lane][32:15] + gain_carry[lane][32:15];
+      gain_upper_1[lane] = gain_sum[lane][32:15] + gain_carry[lane][32:15] + 18'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -214,7 +227,7 @@ module tical_correct (
       for (int lane = 0; lane < 4; lane++) begin
         gain_sum[lane] <= gain_product_sum[lane];
         gain_carry[lane] <= gain_product_carry[lane];
-        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane]) >> 15);
+        gain_rounded[lane] <= gain_lower[lane][15] ? gain_upper_1[lane] : gain_upper_0[lane];
         gain_value[lane] <= gain_rounded[lane];
       end
     end
@@ -321,22 +334,37 @@ module tical_correct (
   logic        [33:0] delay_product_carry [4];
   logic        [33:0] delay_sum           [4];
   logic        [33:0] delay_carry         [4];
+  logic        [15:0] delay_lower         [4];
+  logic        [18:0] delay_upper_0       [4];
+  logic        [18:0] delay_upper_1       [4];
   logic signed [18:0] delay_value         [4];
   logic signed [17:0] gain_at_product     [4];
   logic signed [17:0] gain_at_delay       [4];
 
+  // The addend 2^14 rounds the product, and 2^16 adds the sum stage's
+  // rounding constant of 2 here. The sum is then a two-operand add, which
+  // the carry-select split needs.
   for (genvar lane = 0; lane < 4; lane++) begin : g_delay
     tical_correct_multiply #(
       .MULTIPLICAND_WIDTH (19),
       .DIGITS             (8),
       .PRODUCT_WIDTH      (34),
-      .ADDEND             (64'd16384)
+      .ADDEND             (64'd81920)
     ) u_multiply (
       .multiplicand  (slope[lane]),
       .digits        (delay_digits[lane]),
       .product_sum   (delay_product_sum[lane]),
       .product_carry (delay_product_carry[lane])
     );
+  end
+
+  // Carry-select rounding
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      delay_lower[lane] = {1'b0, delay_sum[lane][14:0]} + {1'b0, delay_carry[lane][14:0]};
+      delay_upper_0[lane] = delay_sum[lane][33:15] + delay_carry[lane][33:15];
+      delay_upper_1[lane] = delay_sum[lane][33:15] + delay_carry[lane][33:15] + 19'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -352,7 +380,7 @@ module tical_correct (
       for (int lane = 0; lane < 4; lane++) begin
         delay_sum[lane] <= delay_product_sum[lane];
         delay_carry[lane] <= delay_product_carry[lane];
-        delay_value[lane] <= 19'((delay_sum[lane] + delay_carry[lane]) >> 15);
+        delay_value[lane] <= delay_lower[lane][15] ? delay_upper_1[lane] : delay_upper_0[lane];
         gain_at_product[lane] <= gain_at_slope[lane];
         gain_at_delay[lane] <= gain_at_product[lane];
       end
@@ -363,14 +391,23 @@ module tical_correct (
   // Sum
   // ---------------------------------------------------------------------------
 
-  logic signed [19:0] sum_full  [4];
-  logic signed [17:0] sum_round [4];
-  logic signed [13:0] sum_value [4];
+  logic signed [19:0] sum_gain    [4];
+  logic signed [19:0] sum_delay   [4];
+  logic        [10:0] sum_lower   [4];
+  logic        [9:0]  sum_upper_0 [4];
+  logic        [9:0]  sum_upper_1 [4];
+  logic signed [17:0] sum_round   [4];
+  logic signed [13:0] sum_value   [4];
 
+  // Carry-select add
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      sum_full[lane] = 20'(gain_at_delay[lane]) + 20'(delay_value[lane]) + 20'sd2;
-      sum_round[lane] = sum_full[lane][19:2];
+      sum_gain[lane] = 20'(gain_at_delay[lane]);
+      sum_delay[lane] = 20'(delay_value[lane]);
+      sum_lower[lane] = {1'b0, sum_gain[lane][9:0]} + {1'b0, sum_delay[lane][9:0]};
+      sum_upper_0[lane] = sum_gain[lane][19:10] + sum_delay[lane][19:10];
+      sum_upper_1[lane] = sum_gain[lane][19:10] + sum_delay[lane][19:10] + 10'd1;
+      sum_round[lane] = {sum_lower[lane][10] ? sum_upper_1[lane] : sum_upper_0[lane], sum_lower[lane][9:2]};
     end
   end
 
@@ -381,9 +418,9 @@ module tical_correct (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (sum_round[lane] > 18'sd8191) begin
+        if (!sum_round[lane][17] && sum_round[lane][16:13] != 4'b0000) begin
           sum_value[lane] <= 14'sd8191;
-        end else if (sum_round[lane] < -18'sd8192) begin
+        end else if (sum_round[lane][17] && sum_round[lane][16:13] != 4'b1111) begin
           sum_value[lane] <= -14'sd8192;
         end else begin
           sum_value[lane] <= sum_round[lane][13:0];
