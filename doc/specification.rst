@@ -121,7 +121,7 @@ Stage               Cycles  Contents
 input register      1       adc_data and adc_ovr of all lanes, valid flag
 offset              1       y for four lanes
 gain                3       17 x 17 multiply, rounding
-derivative          2       one word of look-ahead, then the FIR and rounding
+derivative          2       seven-tap FIR in carry-save form, add and round
 delay               2       19 x 16 multiply, rounding
 sum                 1       add, round, saturate
 output register     1       cor_data, cor_ovr, cor_valid
@@ -129,8 +129,9 @@ output register     1       cor_data, cor_ovr, cor_valid
 
 A word presented on adc_data for rising edge j of clk_core appears on cor_data for
 edge j + 11, so the correction latency is 11 cycles in both modes, against the
-specification's limit of 14. The derivative of a word needs the next word, and this
-look-ahead is inside the two derivative cycles.
+specification's limit of 14. The derivative of a word needs the next word. Its first
+cycle reads all seven samples while the next word is still in the gain stage, so the
+look-ahead costs no cycle.
 
 A word is valid when the core copy of the correction enable is set in the cycle that
 the input register takes it. The valid flag travels with the word and leaves as
