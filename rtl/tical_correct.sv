@@ -176,11 +176,10 @@ module tical_correct (
   logic        [26:0] gain_digits        [4];
   logic        [32:0] gain_product_sum   [4];
   logic        [32:0] gain_product_carry [4];
-  logic        [32:0] gain_sum           [4];
-  logic        [32:0] gain_carry         [4];
-  logic        [15:0] gain_lower         [4];
-  logic        [17:0] gain_upper_0       [4];
-  logic        [17:0] gain_upper_1       [4];
+  logic        [8:0]  gain_low           [4];
+  logic        [24:0] gain_sum           [4];
+  logic        [24:0] gain_carry         [4];
+  logic               gain_carry_in      [4];
   logic signed [17:0] gain_rounded       [4];
   logic signed [17:0] gain_value         [4];
 
@@ -205,13 +204,11 @@ module tical_correct (
     );
   end
 
-  // Carry-select rounding. The low 15 bits give only the carry, and the upper
-  // part is formed for both carries.
+  // The low eight product bits are added in the multiply cycle, and only
+  // their carry goes on to the rounding adder.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      gain_lower[lane] = {1'b0, gain_sum[lane][14:0]} + {1'b0, gain_carry[lane][14:0]};
-      gain_upper_0[lane] = gain_sum[lane][32:15] + gain_carry[lane][32:15];
-      gain_upper_1[lane] = gain_sum[lane][32:15] + gain_carry[lane][32:15] + 18'd1;
+      gain_low[lane] = {1'b0, gain_product_sum[lane][7:0]} + {1'b0, gain_product_carry[lane][7:0]};
     end
   end
 
@@ -220,14 +217,16 @@ module tical_correct (
       for (int lane = 0; lane < 4; lane++) begin
         gain_sum[lane] <= '0;
         gain_carry[lane] <= '0;
+        gain_carry_in[lane] <= 1'b0;
         gain_rounded[lane] <= '0;
         gain_value[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_sum[lane] <= gain_product_sum[lane];
-        gain_carry[lane] <= gain_product_carry[lane];
-        gain_rounded[lane] <= gain_lower[lane][15] ? gain_upper_1[lane] : gain_upper_0[lane];
+        gain_sum[lane] <= gain_product_sum[lane][32:8];
+        gain_carry[lane] <= gain_product_carry[lane][32:8];
+        gain_carry_in[lane] <= gain_low[lane][8];
+        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane] + 25'(gain_carry_in[lane])) >> 7);
         gain_value[lane] <= gain_rounded[lane];
       end
     end
@@ -332,18 +331,17 @@ module tical_correct (
 
   logic        [33:0] delay_product_sum   [4];
   logic        [33:0] delay_product_carry [4];
-  logic        [33:0] delay_sum           [4];
-  logic        [33:0] delay_carry         [4];
-  logic        [15:0] delay_lower         [4];
-  logic        [18:0] delay_upper_0       [4];
-  logic        [18:0] delay_upper_1       [4];
+  logic        [8:0]  delay_low           [4];
+  logic        [25:0] delay_sum           [4];
+  logic        [25:0] delay_carry         [4];
+  logic               delay_carry_in      [4];
   logic signed [18:0] delay_value         [4];
   logic signed [17:0] gain_at_product     [4];
   logic signed [17:0] gain_at_delay       [4];
 
   // The addend 2^14 rounds the product, and 2^16 adds the sum stage's
   // rounding constant of 2 here. The sum is then a two-operand add, which
-  // the carry-select split needs.
+  // its carry-select split needs.
   for (genvar lane = 0; lane < 4; lane++) begin : g_delay
     tical_correct_multiply #(
       .MULTIPLICAND_WIDTH (19),
@@ -358,12 +356,9 @@ module tical_correct (
     );
   end
 
-  // Carry-select rounding
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      delay_lower[lane] = {1'b0, delay_sum[lane][14:0]} + {1'b0, delay_carry[lane][14:0]};
-      delay_upper_0[lane] = delay_sum[lane][33:15] + delay_carry[lane][33:15];
-      delay_upper_1[lane] = delay_sum[lane][33:15] + delay_carry[lane][33:15] + 19'd1;
+      delay_low[lane] = {1'b0, delay_product_sum[lane][7:0]} + {1'b0, delay_product_carry[lane][7:0]};
     end
   end
 
@@ -372,15 +367,17 @@ module tical_correct (
       for (int lane = 0; lane < 4; lane++) begin
         delay_sum[lane] <= '0;
         delay_carry[lane] <= '0;
+        delay_carry_in[lane] <= 1'b0;
         delay_value[lane] <= '0;
         gain_at_product[lane] <= '0;
         gain_at_delay[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        delay_sum[lane] <= delay_product_sum[lane];
-        delay_carry[lane] <= delay_product_carry[lane];
-        delay_value[lane] <= delay_lower[lane][15] ? delay_upper_1[lane] : delay_upper_0[lane];
+        delay_sum[lane] <= delay_product_sum[lane][33:8];
+        delay_carry[lane] <= delay_product_carry[lane][33:8];
+        delay_carry_in[lane] <= delay_low[lane][8];
+        delay_value[lane] <= 19'((delay_sum[lane] + delay_carry[lane] + 26'(delay_carry_in[lane])) >> 7);
         gain_at_product[lane] <= gain_at_slope[lane];
         gain_at_delay[lane] <= gain_at_product[lane];
       end
