@@ -176,9 +176,9 @@ module tical_correct (
   logic        [26:0] gain_digits        [4];
   logic        [32:0] gain_product_sum   [4];
   logic        [32:0] gain_product_carry [4];
-  logic        [8:0]  gain_low           [4];
-  logic        [24:0] gain_sum           [4];
-  logic        [24:0] gain_carry         [4];
+  logic        [12:0] gain_low           [4];
+  logic        [20:0] gain_sum           [4];
+  logic        [20:0] gain_carry         [4];
   logic               gain_carry_in      [4];
   logic signed [17:0] gain_rounded       [4];
   logic signed [17:0] gain_value         [4];
@@ -204,11 +204,11 @@ module tical_correct (
     );
   end
 
-  // The low eight product bits are added in the multiply cycle, and only
-  // their carry goes on to the rounding adder.
+  // The low product bits are added in the multiply cycle, and only their
+  // carry goes on to the rounding adder.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      gain_low[lane] = {1'b0, gain_product_sum[lane][7:0]} + {1'b0, gain_product_carry[lane][7:0]};
+      gain_low[lane] = {1'b0, gain_product_sum[lane][11:0]} + {1'b0, gain_product_carry[lane][11:0]};
     end
   end
 
@@ -223,10 +223,10 @@ module tical_correct (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_sum[lane] <= gain_product_sum[lane][32:8];
-        gain_carry[lane] <= gain_product_carry[lane][32:8];
-        gain_carry_in[lane] <= gain_low[lane][8];
-        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane] + 25'(gain_carry_in[lane])) >> 7);
+        gain_sum[lane] <= gain_product_sum[lane][32:12];
+        gain_carry[lane] <= gain_product_carry[lane][32:12];
+        gain_carry_in[lane] <= gain_low[lane][12];
+        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane] + 21'(gain_carry_in[lane])) >> 3);
         gain_value[lane] <= gain_rounded[lane];
       end
     end
