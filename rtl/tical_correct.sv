@@ -176,9 +176,9 @@ module tical_correct (
   logic        [26:0] gain_digits        [4];
   logic        [32:0] gain_product_sum   [4];
   logic        [32:0] gain_product_carry [4];
-  logic        [12:0] gain_low           [4];
-  logic        [20:0] gain_sum           [4];
-  logic        [20:0] gain_carry         [4];
+  logic        [15:0] gain_low           [4];
+  logic        [17:0] gain_sum           [4];
+  logic        [17:0] gain_carry         [4];
   logic               gain_carry_in      [4];
   logic signed [17:0] gain_rounded       [4];
   logic signed [17:0] gain_value         [4];
@@ -204,11 +204,11 @@ module tical_correct (
     );
   end
 
-  // The low product bits are added in the multiply cycle, and only their
-  // carry goes on to the rounding adder.
+  // The multiply cycle adds the 15 product bits under the rounding point, and
+  // only their carry goes on to the rounding adder.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      gain_low[lane] = {1'b0, gain_product_sum[lane][11:0]} + {1'b0, gain_product_carry[lane][11:0]};
+      gain_low[lane] = {1'b0, gain_product_sum[lane][14:0]} + {1'b0, gain_product_carry[lane][14:0]};
     end
   end
 
@@ -223,10 +223,10 @@ module tical_correct (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_sum[lane] <= gain_product_sum[lane][32:12];
-        gain_carry[lane] <= gain_product_carry[lane][32:12];
-        gain_carry_in[lane] <= gain_low[lane][12];
-        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane] + 21'(gain_carry_in[lane])) >> 3);
+        gain_sum[lane] <= gain_product_sum[lane][32:15];
+        gain_carry[lane] <= gain_product_carry[lane][32:15];
+        gain_carry_in[lane] <= gain_low[lane][15];
+        gain_rounded[lane] <= gain_sum[lane] + gain_carry[lane] + 18'(gain_carry_in[lane]);
         gain_value[lane] <= gain_rounded[lane];
       end
     end
@@ -331,9 +331,9 @@ module tical_correct (
 
   logic        [33:0] delay_product_sum   [4];
   logic        [33:0] delay_product_carry [4];
-  logic        [8:0]  delay_low           [4];
-  logic        [25:0] delay_sum           [4];
-  logic        [25:0] delay_carry         [4];
+  logic        [15:0] delay_low           [4];
+  logic        [18:0] delay_sum           [4];
+  logic        [18:0] delay_carry         [4];
   logic               delay_carry_in      [4];
   logic signed [18:0] delay_value         [4];
   logic signed [17:0] gain_at_product     [4];
@@ -358,7 +358,7 @@ module tical_correct (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      delay_low[lane] = {1'b0, delay_product_sum[lane][7:0]} + {1'b0, delay_product_carry[lane][7:0]};
+      delay_low[lane] = {1'b0, delay_product_sum[lane][14:0]} + {1'b0, delay_product_carry[lane][14:0]};
     end
   end
 
@@ -374,10 +374,10 @@ module tical_correct (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        delay_sum[lane] <= delay_product_sum[lane][33:8];
-        delay_carry[lane] <= delay_product_carry[lane][33:8];
-        delay_carry_in[lane] <= delay_low[lane][8];
-        delay_value[lane] <= 19'((delay_sum[lane] + delay_carry[lane] + 26'(delay_carry_in[lane])) >> 7);
+        delay_sum[lane] <= delay_product_sum[lane][33:15];
+        delay_carry[lane] <= delay_product_carry[lane][33:15];
+        delay_carry_in[lane] <= delay_low[lane][15];
+        delay_value[lane] <= delay_sum[lane] + delay_carry[lane] + 19'(delay_carry_in[lane]);
         gain_at_product[lane] <= gain_at_slope[lane];
         gain_at_delay[lane] <= gain_at_product[lane];
       end
