@@ -46,7 +46,22 @@ module tical_correct (
   logic        delay_clk;
   logic [63:0] offset_active;
   logic [63:0] gain_active;
-  logic [63:0] delay_active;
+  logic [23:0] delay_digits [4];
+
+  // Radix-4 Booth digits of an 18-bit value, each as negate, double and single
+  function automatic logic [26:0] booth_digits(input logic [17:0] value);
+    logic [18:0] extended;
+    logic [2:0]  group;
+    logic [26:0] digits;
+    extended = {value, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      group = extended[2 * digit +: 3];
+      digits[3 * digit] = group[1] ^ group[0];
+      digits[3 * digit + 1] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      digits[3 * digit + 2] = group[2];
+    end
+    return digits;
+  endfunction
 
   // Each bank loads as the apply marker enters the register that its stage reads
   tical_clock_gate u_offset_gate (
@@ -86,11 +101,17 @@ module tical_correct (
     end
   end
 
+  // The delay is kept as Booth digits, recoded as the bank loads, so that its
+  // multiplier selects come straight from registers behind the gated clock.
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_active <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        delay_digits[lane] <= '0;
+      end
     end else begin
-      delay_active <= coef_delay;
+      for (int lane = 0; lane < 4; lane++) begin
+        delay_digits[lane] <= 24'(booth_digits({{2{coef_delay[16 * lane + 15]}}, coef_delay[16 * lane +: 16]}));
+      end
     end
   end
 
@@ -152,26 +173,43 @@ module tical_correct (
   // Gain
   // ---------------------------------------------------------------------------
 
+  logic        [26:0] gain_digits        [4];
   logic        [32:0] gain_product_sum   [4];
   logic        [32:0] gain_product_carry [4];
-  logic        [32:0] gain_sum           [4];
-  logic        [32:0] gain_carry         [4];
+  logic        [15:0] gain_low           [4];
+  logic        [17:0] gain_sum           [4];
+  logic        [17:0] gain_carry         [4];
+  logic               gain_carry_in      [4];
   logic signed [17:0] gain_rounded       [4];
   logic signed [17:0] gain_value         [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      gain_digits[lane] = booth_digits({2'b00, gain_active[16 * lane +: 16]});
+    end
+  end
 
   // The rounding constant 2^14 is added in the multiplier's constant row
   for (genvar lane = 0; lane < 4; lane++) begin : g_gain
     tical_correct_multiply #(
       .MULTIPLICAND_WIDTH (17),
-      .MULTIPLIER_WIDTH   (18),
+      .DIGITS             (9),
       .PRODUCT_WIDTH      (33),
       .ADDEND             (64'd16384)
     ) u_multiply (
       .multiplicand  (offset_value[lane]),
-      .multiplier    ($signed({2'b00, gain_active[16 * lane +: 16]})),
+      .digits        (gain_digits[lane]),
       .product_sum   (gain_product_sum[lane]),
       .product_carry (gain_product_carry[lane])
     );
+  end
+
+  // The multiply cycle adds the 15 product bits under the rounding point, and
+  // only their carry goes on to the rounding adder.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      gain_low[lane] = {1'b0, gain_product_sum[lane][14:0]} + {1'b0, gain_product_carry[lane][14:0]};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,14 +217,16 @@ module tical_correct (
       for (int lane = 0; lane < 4; lane++) begin
         gain_sum[lane] <= '0;
         gain_carry[lane] <= '0;
+        gain_carry_in[lane] <= 1'b0;
         gain_rounded[lane] <= '0;
         gain_value[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        gain_sum[lane] <= gain_product_sum[lane];
-        gain_carry[lane] <= gain_product_carry[lane];
-        gain_rounded[lane] <= 18'((gain_sum[lane] + gain_carry[lane]) >> 15);
+        gain_sum[lane] <= gain_product_sum[lane][32:15];
+        gain_carry[lane] <= gain_product_carry[lane][32:15];
+        gain_carry_in[lane] <= gain_low[lane][15];
+        gain_rounded[lane] <= gain_sum[lane] + gain_carry[lane] + 18'(gain_carry_in[lane]);
         gain_value[lane] <= gain_rounded[lane];
       end
     end
@@ -196,79 +236,68 @@ module tical_correct (
   // Derivative
   // ---------------------------------------------------------------------------
 
-  // One side of the filter
-  function automatic logic signed [24:0] half_taps(
-    input logic signed [17:0] near,
-    input logic signed [17:0] middle,
-    input logic signed [17:0] far
-  );
-    logic signed [24:0] wide_near;
-    logic signed [24:0] wide_middle;
-    logic signed [24:0] wide_far;
-    logic        [24:0] sum_near;
-    logic        [24:0] carry_near;
-    logic        [24:0] sum_rest;
-    logic        [24:0] carry_rest;
-    logic        [24:0] sum_mixed;
-    logic        [24:0] carry_mixed;
-    logic        [24:0] sum_final;
-    logic        [24:0] carry_final;
-    logic        [12:0] total_lower;
-    logic        [12:0] total_upper_0;
-    logic        [12:0] total_upper_1;
-    wide_near = 25'(near);
-    wide_middle = 25'(middle);
-    wide_far = 25'(far);
+  localparam int TAP_ROWS = 13;
 
-    // 49 near - 10 middle + far in carry-save form. Each subtracted term is
-    // inverted, and its +1 enters the free low bit of a carry word.
-    sum_near    = (wide_near <<< 5) ^ (wide_near <<< 4) ^ wide_near;
-    carry_near  = {majority(wide_near <<< 5, wide_near <<< 4, wide_near), 1'b1};
-    sum_rest    = ~(wide_middle <<< 3) ^ ~(wide_middle <<< 1) ^ wide_far;
-    carry_rest  = {majority(~(wide_middle <<< 3), ~(wide_middle <<< 1), wide_far), 1'b1};
-    sum_mixed   = sum_near ^ carry_near ^ sum_rest;
-    carry_mixed = {majority(sum_near, carry_near, sum_rest), 1'b0};
-    sum_final   = sum_mixed ^ carry_mixed ^ carry_rest;
-    carry_final = {majority(sum_mixed, carry_mixed, carry_rest), 1'b0};
+  logic signed [17:0] ahead_current  [4];
+  logic signed [24:0] window         [10];
+  logic        [24:0] filter_sum     [4];
+  logic        [24:0] filter_carry   [4];
+  logic        [9:0]  filter_low     [4];
+  logic        [2:0]  slope_low      [4];
+  logic        [15:0] slope_sum      [4];
+  logic        [15:0] slope_carry    [4];
+  logic               slope_carry_in [4];
+  logic signed [18:0] slope          [4];
+  logic signed [17:0] gain_at_slope  [4];
 
-    // The final adder forms its upper part for both carries and selects one
-    total_lower   = {1'b0, sum_final[11:0]} + {1'b0, carry_final[11:0]};
-    total_upper_0 = sum_final[24:12] + carry_final[24:12];
-    total_upper_1 = sum_final[24:12] + carry_final[24:12] + 13'd1;
-    return {total_lower[12] ? total_upper_1 : total_upper_0, total_lower[11:0]};
-  endfunction
-
-  // Carry word of a 3:2 compressor, before its shift
-  function automatic logic [23:0] majority(
-    input logic [24:0] first,
-    input logic [24:0] second,
-    input logic [24:0] third
-  );
-    logic [24:0] carry;
-    carry = (first & second) | (first & third) | (second & third);
-    return carry[23:0];
-  endfunction
-
-  logic signed [17:0] ahead_current [4];
-  logic signed [17:0] neighbour     [1:6];
-  logic signed [24:0] trailing_sum  [4];
-  logic signed [24:0] leading_sum   [4];
-  logic signed [18:0] slope         [4];
-  logic signed [17:0] gain_at_slope [4];
-
-  // Positions 1 to 3 hold lanes 1 to 3 of the older word and 4 to 6 lanes 0
-  // to 2 of the newer one. The trailing taps of word n are summed while word
-  // n is the newer word, and its leading taps one cycle later, when word n + 1
-  // has arrived.
+  // The whole window of word n is read in the cycle before its slope, while
+  // the gain rounding register already holds word n + 1. Positions 0 to 2
+  // hold lanes 1 to 3 of word n - 1, 3 to 6 word n and 7 to 9 lanes 0 to 2
+  // of word n + 1.
   always_comb begin
-    for (int lane = 1; lane < 4; lane++) begin
-      neighbour[lane] = ahead_current[lane];
-    end
-    for (int lane = 0; lane < 3; lane++) begin
-      neighbour[lane + 4] = gain_value[lane];
+    for (int index = 0; index < 3; index++) begin
+      window[index] = 25'(ahead_current[index + 1]);
+      window[index + 7] = 25'(gain_rounded[index]);
     end
     for (int lane = 0; lane < 4; lane++) begin
-      leading_sum[lane] = half_taps(neighbour[lane + 1], neighbour[lane + 2], neighbour[lane + 3]) - trailing_sum[lane] + 25'sd32;
+      window[lane + 3] = 25'(gain_value[lane]);
+    end
+  end
+
+  // 49, -10 and 1 in shifted rows, reduced three rows at a time
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [24:0] row [3 * TAP_ROWS - 4];
+
+      row[0]  = window[lane + 4] <<< 5;
+      row[1]  = window[lane + 4] <<< 4;
+      row[2]  = window[lane + 4];
+      row[3]  = ~(window[lane + 2] <<< 5);
+      row[4]  = ~(window[lane + 2] <<< 4);
+      row[5]  = ~window[lane + 2];
+      row[6]  = ~(window[lane + 5] <<< 3);
+      row[7]  = ~(window[lane + 5] <<< 1);
+      row[8]  = window[lane + 1] <<< 3;
+      row[9]  = window[lane + 1] <<< 1;
+      row[10] = window[lane + 6];
+      row[11] = ~window[lane];
+      // Rounding constant 32 and the +1 of the six inverted rows
+      row[12] = 25'd38;
+
+      for (int index = 0; index < TAP_ROWS - 2; index++) begin
+        row[TAP_ROWS + 2 * index] = row[3 * index] ^ row[3 * index + 1] ^ row[3 * index + 2];
+        row[TAP_ROWS + 2 * index + 1] = ((row[3 * index] & row[3 * index + 1])
+                                       | (row[3 * index] & row[3 * index + 2])
+                                       | (row[3 * index + 1] & row[3 * index + 2])) << 1;
+      end
+
+      filter_sum[lane] = row[3 * TAP_ROWS - 6];
+      filter_carry[lane] = row[3 * TAP_ROWS - 5];
+
+      // The low nine bits are added in this cycle. Six of them lie under the
+      // rounding point, so three slope bits and the carry into bit 9 are kept,
+      // and the slope cycle adds only the upper 16 bits.
+      filter_low[lane] = {1'b0, filter_sum[lane][8:0]} + {1'b0, filter_carry[lane][8:0]};
     end
   end
 
@@ -276,15 +305,21 @@ module tical_correct (
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= '0;
-        trailing_sum[lane] <= '0;
+        slope_sum[lane] <= '0;
+        slope_carry[lane] <= '0;
+        slope_carry_in[lane] <= 1'b0;
+        slope_low[lane] <= '0;
         slope[lane] <= '0;
         gain_at_slope[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         ahead_current[lane] <= gain_value[lane];
-        trailing_sum[lane] <= half_taps(neighbour[lane + 3], neighbour[lane + 2], neighbour[lane + 1]);
-        slope[lane] <= leading_sum[lane][24:6];
+        slope_sum[lane] <= filter_sum[lane][24:9];
+        slope_carry[lane] <= filter_carry[lane][24:9];
+        slope_carry_in[lane] <= filter_low[lane][9];
+        slope_low[lane] <= filter_low[lane][8:6];
+        slope[lane] <= {slope_sum[lane] + slope_carry[lane] + 16'(slope_carry_in[lane]), slope_low[lane]};
         gain_at_slope[lane] <= ahead_current[lane];
       end
     end
@@ -296,24 +331,35 @@ module tical_correct (
 
   logic        [33:0] delay_product_sum   [4];
   logic        [33:0] delay_product_carry [4];
-  logic        [33:0] delay_sum           [4];
-  logic        [33:0] delay_carry         [4];
+  logic        [15:0] delay_low           [4];
+  logic        [18:0] delay_sum           [4];
+  logic        [18:0] delay_carry         [4];
+  logic               delay_carry_in      [4];
   logic signed [18:0] delay_value         [4];
   logic signed [17:0] gain_at_product     [4];
   logic signed [17:0] gain_at_delay       [4];
 
+  // The addend 2^14 rounds the product, and 2^16 adds the sum stage's
+  // rounding constant of 2 here. The sum is then a two-operand add, which
+  // its carry-select split needs.
   for (genvar lane = 0; lane < 4; lane++) begin : g_delay
     tical_correct_multiply #(
       .MULTIPLICAND_WIDTH (19),
-      .MULTIPLIER_WIDTH   (16),
+      .DIGITS             (8),
       .PRODUCT_WIDTH      (34),
-      .ADDEND             (64'd16384)
+      .ADDEND             (64'd81920)
     ) u_multiply (
       .multiplicand  (slope[lane]),
-      .multiplier    (delay_active[16 * lane +: 16]),
+      .digits        (delay_digits[lane]),
       .product_sum   (delay_product_sum[lane]),
       .product_carry (delay_product_carry[lane])
     );
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      delay_low[lane] = {1'b0, delay_product_sum[lane][14:0]} + {1'b0, delay_product_carry[lane][14:0]};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,15 +367,17 @@ module tical_correct (
       for (int lane = 0; lane < 4; lane++) begin
         delay_sum[lane] <= '0;
         delay_carry[lane] <= '0;
+        delay_carry_in[lane] <= 1'b0;
         delay_value[lane] <= '0;
         gain_at_product[lane] <= '0;
         gain_at_delay[lane] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        delay_sum[lane] <= delay_product_sum[lane];
-        delay_carry[lane] <= delay_product_carry[lane];
-        delay_value[lane] <= 19'((delay_sum[lane] + delay_carry[lane]) >> 15);
+        delay_sum[lane] <= delay_product_sum[lane][33:15];
+        delay_carry[lane] <= delay_product_carry[lane][33:15];
+        delay_carry_in[lane] <= delay_low[lane][15];
+        delay_value[lane] <= delay_sum[lane] + delay_carry[lane] + 19'(delay_carry_in[lane]);
         gain_at_product[lane] <= gain_at_slope[lane];
         gain_at_delay[lane] <= gain_at_product[lane];
       end
@@ -340,14 +388,23 @@ module tical_correct (
   // Sum
   // ---------------------------------------------------------------------------
 
-  logic signed [19:0] sum_full  [4];
-  logic signed [17:0] sum_round [4];
-  logic signed [13:0] sum_value [4];
+  logic signed [19:0] sum_gain    [4];
+  logic signed [19:0] sum_delay   [4];
+  logic        [10:0] sum_lower   [4];
+  logic        [9:0]  sum_upper_0 [4];
+  logic        [9:0]  sum_upper_1 [4];
+  logic signed [17:0] sum_round   [4];
+  logic signed [13:0] sum_value   [4];
 
+  // Carry-select add
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      sum_full[lane] = 20'(gain_at_delay[lane]) + 20'(delay_value[lane]) + 20'sd2;
-      sum_round[lane] = sum_full[lane][19:2];
+      sum_gain[lane] = 20'(gain_at_delay[lane]);
+      sum_delay[lane] = 20'(delay_value[lane]);
+      sum_lower[lane] = {1'b0, sum_gain[lane][9:0]} + {1'b0, sum_delay[lane][9:0]};
+      sum_upper_0[lane] = sum_gain[lane][19:10] + sum_delay[lane][19:10];
+      sum_upper_1[lane] = sum_gain[lane][19:10] + sum_delay[lane][19:10] + 10'd1;
+      sum_round[lane] = {sum_lower[lane][10] ? sum_upper_1[lane] : sum_upper_0[lane], sum_lower[lane][9:2]};
     end
   end
 
@@ -358,9 +415,9 @@ module tical_correct (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (sum_round[lane] > 18'sd8191) begin
+        if (!sum_round[lane][17] && sum_round[lane][16:13] != 4'b0000) begin
           sum_value[lane] <= 14'sd8191;
-        end else if (sum_round[lane] < -18'sd8192) begin
+        end else if (sum_round[lane][17] && sum_round[lane][16:13] != 4'b1111) begin
           sum_value[lane] <= -14'sd8192;
         end else begin
           sum_value[lane] <= sum_round[lane][13:0];

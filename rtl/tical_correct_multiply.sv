@@ -1,22 +1,21 @@
 // =============================================================================
 // tical_correct_multiply.sv
-// Radix-4 Booth multiplier with carry-save output
+// Booth multiplier on recoded digits, carry-save output
 // =============================================================================
 
 module tical_correct_multiply #(
   parameter int          MULTIPLICAND_WIDTH = 17,
-  parameter int          MULTIPLIER_WIDTH   = 18,
+  parameter int          DIGITS             = 9,
   parameter int          PRODUCT_WIDTH      = 33,
   parameter logic [63:0] ADDEND             = 64'd0
 ) (
   input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
-  input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier,
+  input  logic        [3*DIGITS-1:0]           digits,
   output logic        [PRODUCT_WIDTH-1:0]      product_sum,
   output logic        [PRODUCT_WIDTH-1:0]      product_carry
 );
 
-  localparam int DIGITS = MULTIPLIER_WIDTH / 2;
-  localparam int ROWS   = DIGITS + 2;
+  localparam int ROWS = DIGITS + 2;
 
   // Every row carries its sign bit inverted, which adds 2^(width + 2i). The
   // constant row takes these back out together with the addend, so no row is
@@ -30,28 +29,23 @@ module tical_correct_multiply #(
     return value;
   endfunction
 
-  logic [PRODUCT_WIDTH-1:0] row [ROWS];
-  logic [PRODUCT_WIDTH-1:0] save_sum;
-  logic [PRODUCT_WIDTH-1:0] save_carry;
-  logic [PRODUCT_WIDTH-1:0] next_carry;
+  logic [PRODUCT_WIDTH-1:0] row  [ROWS];
+  logic [PRODUCT_WIDTH-1:0] tree [3 * ROWS - 4];
 
   // Partial products
   always_comb begin
     row[DIGITS] = '0;
     row[DIGITS + 1] = constant_row();
     for (int digit = 0; digit < DIGITS; digit++) begin
-      logic                        below;
       logic                        single;
       logic                        double;
       logic                        negate;
       logic [MULTIPLICAND_WIDTH:0] magnitude;
       logic [MULTIPLICAND_WIDTH:0] selected;
 
-      below = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
-      single = multiplier[2 * digit] ^ below;
-      double = (multiplier[2 * digit + 1] & ~multiplier[2 * digit] & ~below)
-             | (~multiplier[2 * digit + 1] & multiplier[2 * digit] & below);
-      negate = multiplier[2 * digit + 1];
+      single = digits[3 * digit];
+      double = digits[3 * digit + 1];
+      negate = digits[3 * digit + 2];
 
       if (single) begin
         magnitude = {multiplicand[MULTIPLICAND_WIDTH - 1], multiplicand};
@@ -67,18 +61,23 @@ module tical_correct_multiply #(
     end
   end
 
-  // Carry-save reduction
+  // Carry-save tree
   always_comb begin
-    save_sum = row[0];
-    save_carry = row[1];
-    next_carry = '0;
-    for (int index = 2; index < ROWS; index++) begin
-      next_carry = ((save_sum & save_carry) | (save_sum & row[index]) | (save_carry & row[index])) << 1;
-      save_sum = save_sum ^ save_carry ^ row[index];
-      save_carry = next_carry;
+    for (int index = 0; index < ROWS; index++) begin
+      tree[index] = row[index];
     end
-    product_sum = save_sum;
-    product_carry = save_carry;
+
+    // Each 3:2 compressor takes the three oldest rows and appends its sum and
+    // carry, which reduces the rows level by level as in a Wallace tree.
+    for (int index = 0; index < ROWS - 2; index++) begin
+      tree[ROWS + 2 * index] = tree[3 * index] ^ tree[3 * index + 1] ^ tree[3 * index + 2];
+      tree[ROWS + 2 * index + 1] = ((tree[3 * index] & tree[3 * index + 1])
+                                 | (tree[3 * index] & tree[3 * index + 2])
+                                 | (tree[3 * index + 1] & tree[3 * index + 2])) << 1;
+    end
+
+    product_sum = tree[3 * ROWS - 6];
+    product_carry = tree[3 * ROWS - 5];
   end
 
 endmodule
