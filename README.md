@@ -79,6 +79,13 @@ freeze only for the reasons below.
 | 5073f4b | lane and turn selects of the sum adders registered in copies per 8-bit slice, the sum read's lane and index registered first (a sum read waits one more access cycle) | the five func_a slow misses of run route_fifth (-0.039 ns) came through a six-level buffer tree from one lane register, and the sum read through a ten-level tree from the command register |
 | eco/ovr_flags/rtl.patch | CORE_STATUS bits 11:8 OVERRANGE 3 to 0, sticky, write 1 to clear, as a patch applied to a copy (release 1.4) | a specification change; the base RTL stays as frozen, and the change is made in metal on release 1.3's spares |
 | 88b07dc | the release 1.4 change (eco/ovr_flags/rtl.patch of that release) applied to rtl/, with the bench that its change level ran | release 1.5 is a new base-layer revision, so the change moves from metal into the base |
+| 8843a6a | the core switch reads the rate from rate_switch, a copy of rate_active on the falling edge of clk_core, left out of the chains as clock control | func_a slow at 7.1429 ns, tree repair of run grade_trial: u_clocks.rate_active to the core switch's enable_stage1, -0.200 ns (half a period less the tree's insertion) |
+| f279777 | the derivative reads its seven samples a cycle ahead and reduces its rows in a carry-save tree | func_a slow at 7.1429 ns on release 1.4's layout (run grade_trial): u_correct.ahead_current to slope -0.459 ns, gain_value to slope -0.341 ns, gain_value to trailing_sum -0.141 ns |
+| a71f3e6 | the delay bank holds Booth digits, recoded as it loads | the same report: u_correct.delay_active to delay_sum -0.148 ns, to delay_carry -0.125 ns |
+| 41569b1 | the slope's adder split across the two derivative cycles | global placement of f279777: slope_carry to slope +0.413 ns, a 19-bit ripple |
+| b3fb461 | both correction multipliers reduce their rows in a tree of five levels | the delay_active class above, launched from a gated bank about 1 ns into the tree |
+| 82b26e3 | the sum stage's add split at bit 10, its rounding constant moved into the delay multiplier's addend, saturation from the top bits | global placement of b3fb461: gain_at_delay to sum_value +0.419 ns |
+| 51943ed, d832857, 7143323 | the gain and delay multiply cycles add the product bits under the rounding point, so the rounding adders are 18 and 19 bits wide with a carry in | global placement of 82b26e3: gain_sum to gain_rounded +0.101 ns |
 
 ## Use
 
