@@ -54,7 +54,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { printf \"%d\", $(TICAL_PERIOD_A) * 1000 }")
+# ABC's delay model leaves out clock-to-output, setup, uncertainty and wire,
+# and it rebuilt carry-select adders as ripple chains up to about 6.2 ns of
+# arrival at 7.1429 ns. Its target is the period less 1.1 ns for those.
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { printf \"%d\", ($(TICAL_PERIOD_A) - 1.1) * 1000 }")
 
 # The floorplan stage strips the buffers that ABC leaves
 export REMOVE_ABC_BUFFERS     = 1

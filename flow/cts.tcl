@@ -58,6 +58,7 @@ proc sink_centre {net} {
 # of its loads, cut by position along the longer side of their box, so that
 # each part's tree is a level shallower.
 set gate_copies 0
+set split_gates {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
@@ -112,8 +113,32 @@ foreach inst [$block getInsts] {
     $copy setPlacementStatus PLACED
   }
   puts "cts: [$inst getName] drives [llength $loads] sinks, split over $parts gates"
+  lappend split_gates $inst
 }
 puts "cts: $gate_copies clock gate copies"
+
+# The enable's driver now reaches gates a few hundred micrometres apart, with
+# slews near 2.3 ns that the setup repair leaves on the gating checks
+# (-0.71 ns after the tree repair). Each gate of a split group takes its
+# enable through a buffer beside the driver, so that the driver sees only
+# near buffer inputs.
+foreach inst $split_gates {
+  set enable [[$inst findITerm GATE] getNet]
+  set driver [$enable getFirstOutput]
+  if {$driver eq "NULL"} { error "cts: the enable of [$inst getName] has no driver" }
+  lassign [[$driver getInst] getLocation] x y
+  set gates {}
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [sta::find_pin [[$iterm getInst] getName]/GATE]
+    }
+  }
+  foreach gate $gates {
+    insert_buffer -buffer_cell $gate_enable_buffer -load_pins $gate \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_gate_enable -net_name clk_gate_enable_net
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Gated branches

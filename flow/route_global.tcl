@@ -17,8 +17,10 @@ set report_dir $::env(TICAL_FLOW_DIR)/reports
 # Global route
 # -----------------------------------------------------------------------------
 
+# Thirty rounds left one net over a gcell at the edge of the record row's
+# centre gap (total overflow 3, run grade_third)
 pin_access
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations 100 \
   -congestion_report_file $report_dir/congestion_route.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -105,6 +105,7 @@ set clock_regs_root_cell    sg13g2_buf_4
 # every sink below at least the step before the latest sink.
 set clock_sink_cell         sg13g2_buf_8
 set gate_split_sinks        96
+set gate_enable_buffer      sg13g2_buf_4
 set output_register_inset  4.0
 set output_root_cell        sg13g2_buf_16
 set output_branch_step      400.0
