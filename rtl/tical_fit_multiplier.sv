@@ -29,6 +29,14 @@ module tical_fit_multiplier (
   logic [35:0] carry_next;
   logic [35:0] sum_row;
   logic [35:0] carry_row;
+  logic        middle_carry;
+
+  // Parts of the final add, kept apart in synthesis (stage 2)
+  (* keep *) logic [12:0] low_part;
+  (* keep *) logic [12:0] middle_part_0;
+  (* keep *) logic [12:0] middle_part_1;
+  (* keep *) logic [11:0] high_part_0;
+  (* keep *) logic [11:0] high_part_1;
 
   function automatic logic [71:0] carry_save(input logic [35:0] x,
                                              input logic [35:0] y,
@@ -102,11 +110,24 @@ module tical_fit_multiplier (
   // Stage 2: carry-propagate add
   // ---------------------------------------------------------------------------
 
+  // The two upper thirds are formed for both carries into them and then
+  // selected, which cuts the carry chain to twelve bits. The parts are kept,
+  // because synthesis otherwise merges them back into one adder that ripples
+  // through all 36 bits.
+  assign low_part      = {1'b0, sum_row[11:0]} + {1'b0, carry_row[11:0]};
+  assign middle_part_0 = {1'b0, sum_row[23:12]} + {1'b0, carry_row[23:12]};
+  assign middle_part_1 = {1'b0, sum_row[23:12]} + {1'b0, carry_row[23:12]} + 13'd1;
+  assign high_part_0   = sum_row[35:24] + carry_row[35:24];
+  assign high_part_1   = sum_row[35:24] + carry_row[35:24] + 12'd1;
+  assign middle_carry  = low_part[12] ? middle_part_1[12] : middle_part_0[12];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= $signed(sum_row + carry_row);
+      product <= $signed({middle_carry ? high_part_1 : high_part_0,
+                          low_part[12] ? middle_part_1[11:0] : middle_part_0[11:0],
+                          low_part[11:0]});
     end
   end
 
