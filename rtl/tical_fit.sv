@@ -40,7 +40,7 @@ module tical_fit #(
 );
 
   localparam int          SAMPLE_CYCLES = (FIT_MULTIPLIERS == 4) ? 3 : 2;
-  localparam int          LAST_ADD      = (FIT_MULTIPLIERS == 4) ? 13 : 12;
+  localparam int          LAST_ADD      = (FIT_MULTIPLIERS == 4) ? 15 : 12;
   localparam logic [31:0] DITHER_SEED   = 32'h2545F491;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
@@ -726,7 +726,9 @@ module tical_fit #(
     // =========================================================================
 
     logic               clock_stage_7;
+    logic               clock_stage_8;
     logic               clock_stage_10;
+    logic               clock_stage_12;
     logic               clock_stage_13;
 
     logic signed [16:0] cos_7;
@@ -734,14 +736,18 @@ module tical_fit #(
     logic [1:0]         lane_7;
     logic [10:0]        index_7;
     logic               overrange_7;
-    logic signed [17:0] quadrature_7;
-    logic signed [17:0] residual_7;
+    logic signed [17:0] centered_7;
+
+    logic signed [17:0] quadrature_8;
+    logic signed [17:0] residual_8;
 
     logic signed [16:0] cos_10;
     logic signed [16:0] sin_10;
     logic [1:0]         lane_10;
     logic               overrange_10;
     logic signed [17:0] residual_10;
+
+    logic signed [17:0] slope_12;
 
     logic [1:0]         lane_13;
     logic               overrange_13;
@@ -754,22 +760,11 @@ module tical_fit #(
     logic signed [18:0] residual_full;
     logic signed [15:0] estimate_c_lane;
     logic signed [12:0] time_7;
-    logic               quadrature_slot;
-    logic               slope_slot;
+    logic signed [17:0] factor_a_next [4];
+    logic signed [17:0] factor_b_next [4];
 
-    // Stage 7: quadrature, residual and the second-level operands
-    assign ac_product      = product[0][31:15];
-    assign bs_product      = product[1][31:15];
-    assign bc_product      = product[2][31:15];
-    assign as_product      = product[3][31:15];
+    // Stage 7: second-level operands and the sample less its offset estimate
     assign estimate_c_lane = estimate_c[16*lane_4 +: 16];
-
-    // The operand bounds keep the residual inside 18 bits, so it is not
-    // saturated. The assertion below guards the bound.
-    assign residual_full = 19'(sample_5) * 19'sd16
-                         - 19'(ac_product)
-                         - 19'(bs_product)
-                         - 19'(estimate_c_lane);
 
     tical_clock_gate u_gate_stage_7 (
       .clk         (clk),
@@ -780,21 +775,48 @@ module tical_fit #(
 
     always_ff @(posedge clock_stage_7 or negedge rst_n) begin
       if (!rst_n) begin
-        cos_7        <= '0;
-        sin_7        <= '0;
-        lane_7       <= '0;
-        index_7      <= '0;
-        overrange_7  <= 1'b0;
-        quadrature_7 <= '0;
-        residual_7   <= '0;
+        cos_7       <= '0;
+        sin_7       <= '0;
+        lane_7      <= '0;
+        index_7     <= '0;
+        overrange_7 <= 1'b0;
+        centered_7  <= '0;
       end else begin
-        cos_7        <= cos_4;
-        sin_7        <= sin_4;
-        lane_7       <= lane_4;
-        index_7      <= index_4;
-        overrange_7  <= overrange_5;
-        quadrature_7 <= 18'(bc_product) - 18'(as_product);
-        residual_7   <= residual_full[17:0];
+        cos_7       <= cos_4;
+        sin_7       <= sin_4;
+        lane_7      <= lane_4;
+        index_7     <= index_4;
+        overrange_7 <= overrange_5;
+        centered_7  <= 18'(sample_5) * 18'sd16 - 18'(estimate_c_lane);
+      end
+    end
+
+    // Stage 8: quadrature and residual
+    assign ac_product = product[0][31:15];
+    assign bs_product = product[1][31:15];
+    assign bc_product = product[2][31:15];
+    assign as_product = product[3][31:15];
+
+    // The operand bounds keep the residual inside 18 bits, so it is not
+    // saturated. The assertion below guards the bound.
+    assign residual_full = 19'(centered_7)
+                         - 19'(ac_product)
+                         - 19'(bs_product);
+
+    tical_clock_gate u_gate_stage_8 (
+      .clk         (clk),
+      .enable      (stage_valid[7]),
+      .scan_enable (scan_enable),
+      .gated_clk   (clock_stage_8)
+    );
+
+    always_ff @(posedge clock_stage_8 or negedge rst_n) begin
+      if (!rst_n) begin
+        quadrature_8 <= '0;
+        residual_8   <= '0;
+      end else begin
+        quadrature_8 <= 18'(bc_product) - 18'(as_product);
+        residual_8   <= residual_full[17:0];
       end
     end
 
@@ -818,7 +840,25 @@ module tical_fit #(
         sin_10       <= sin_7;
         lane_10      <= lane_7;
         overrange_10 <= overrange_7;
-        residual_10  <= residual_7;
+        residual_10  <= residual_8;
+      end
+    end
+
+    // Stage 12: slope for the third level
+    assign slope_now = product[0][29:12];
+
+    tical_clock_gate u_gate_stage_12 (
+      .clk         (clk),
+      .enable      (stage_valid[11]),
+      .scan_enable (scan_enable),
+      .gated_clk   (clock_stage_12)
+    );
+
+    always_ff @(posedge clock_stage_12 or negedge rst_n) begin
+      if (!rst_n) begin
+        slope_12 <= '0;
+      end else begin
+        slope_12 <= slope_now;
       end
     end
 
@@ -840,89 +880,97 @@ module tical_fit #(
       end
     end
 
-    // Slot plan. The three levels fall in different cycles modulo three, so
-    // consecutive samples never compete for a multiplier. The level-two tq
-    // product is used as g in the cycle that it appears.
+    // Slot plan. Operands are chosen in the cycle shown and held in the factor
+    // registers for the next one, and the product is ready three cycles after
+    // the choice. The three levels fall in different cycles modulo three, so
+    // consecutive samples never compete for a multiplier.
     //
-    //   multiplier   issue + 4   issue + 9   issue + 11
+    //   multiplier   issue + 4   issue + 8   issue + 12
     //   0            A c         t q         g g
     //   1            B s         c r         c g
     //   2            B c         s r         s g
     //   3            A s         idle        g r
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        quadrature_slot <= 1'b0;
-        slope_slot      <= 1'b0;
-      end else begin
-        quadrature_slot <= stage_valid[8];
-        slope_slot      <= stage_valid[10];
-      end
-    end
 
     // t = 4 n + k - 4096
-    assign time_7    = $signed({~index_7[10], index_7[9:0], lane_7});
-    assign slope_now = product[0][29:12];
+    assign time_7 = $signed({~index_7[10], index_7[9:0], lane_7});
 
     always_comb begin
-      factor_a[0] = 18'(estimate_a_lane);
-      factor_b[0] = 18'(cos_4);
-      factor_a[1] = 18'(estimate_b_lane);
-      factor_b[1] = 18'(sin_4);
-      factor_a[2] = 18'(estimate_b_lane);
-      factor_b[2] = 18'(cos_4);
-      factor_a[3] = 18'(estimate_a_lane);
-      factor_b[3] = 18'(sin_4);
-      rounding[0] = 15'h4000;
-      rounding[1] = 15'h4000;
-      rounding[2] = 15'h4000;
-      rounding[3] = 15'h4000;
+      factor_a_next[0] = 18'(estimate_a_lane);
+      factor_b_next[0] = 18'(cos_4);
+      factor_a_next[1] = 18'(estimate_b_lane);
+      factor_b_next[1] = 18'(sin_4);
+      factor_a_next[2] = 18'(estimate_b_lane);
+      factor_b_next[2] = 18'(cos_4);
+      factor_a_next[3] = 18'(estimate_a_lane);
+      factor_b_next[3] = 18'(sin_4);
 
-      if (quadrature_slot) begin
-        factor_a[0] = 18'(time_7);
-        factor_b[0] = quadrature_7;
-        factor_a[1] = 18'(cos_7);
-        factor_b[1] = residual_7;
-        factor_a[2] = 18'(sin_7);
-        factor_b[2] = residual_7;
-        rounding[0] = 15'h0800;
+      if (stage_valid[8]) begin
+        factor_a_next[0] = 18'(time_7);
+        factor_b_next[0] = quadrature_8;
+        factor_a_next[1] = 18'(cos_7);
+        factor_b_next[1] = residual_8;
+        factor_a_next[2] = 18'(sin_7);
+        factor_b_next[2] = residual_8;
       end
 
-      if (slope_slot) begin
-        factor_a[0] = slope_now;
-        factor_b[0] = slope_now;
-        factor_a[1] = 18'(cos_10);
-        factor_b[1] = slope_now;
-        factor_a[2] = 18'(sin_10);
-        factor_b[2] = slope_now;
-        factor_a[3] = slope_now;
-        factor_b[3] = residual_10;
+      if (stage_valid[12]) begin
+        factor_a_next[0] = slope_12;
+        factor_b_next[0] = slope_12;
+        factor_a_next[1] = 18'(cos_10);
+        factor_b_next[1] = slope_12;
+        factor_a_next[2] = 18'(sin_10);
+        factor_b_next[2] = slope_12;
+        factor_a_next[3] = slope_12;
+        factor_b_next[3] = residual_10;
       end
     end
 
-    // Groups add at issue + 6, + 11 and + 13. Overrange samples add nothing.
-    assign group_add[0]  = stage_valid[6] & ~overrange_5;
+    // Factor registers, so that the slot selects and the estimate lane mux
+    // end at a register instead of running on into the partial products
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int m = 0; m < 4; m++) begin
+          factor_a[m] <= '0;
+          factor_b[m] <= '0;
+        end
+      end else begin
+        for (int m = 0; m < 4; m++) begin
+          factor_a[m] <= factor_a_next[m];
+          factor_b[m] <= factor_b_next[m];
+        end
+      end
+    end
+
+    // The rounding goes with the factors in the register, a cycle after the slot
+    assign rounding[0] = stage_valid[9] ? 15'h0800 : 15'h4000;
+    assign rounding[1] = 15'h4000;
+    assign rounding[2] = 15'h4000;
+    assign rounding[3] = 15'h4000;
+
+    // Groups add at issue + 7, + 11 and + 15. Overrange samples add nothing.
+    assign group_add[0]  = stage_valid[7] & ~overrange_7;
     assign group_add[1]  = stage_valid[11] & ~overrange_10;
-    assign group_add[2]  = stage_valid[13] & ~overrange_13;
-    assign group_add[3]  = stage_valid[13] & ~overrange_13;
-    assign group_lane[0] = lane_4;
+    assign group_add[2]  = stage_valid[15] & ~overrange_13;
+    assign group_add[3]  = stage_valid[15] & ~overrange_13;
+    assign group_lane[0] = lane_7;
     assign group_lane[1] = lane_10;
     assign group_lane[2] = lane_13;
     assign group_lane[3] = lane_13;
 
     // The same decode a cycle ahead. A stage register still holds its sample
     // then, because samples issue at least three cycles apart.
-    assign group_add_next[0]  = stage_valid[5] & ~overrange_5;
+    assign group_add_next[0]  = stage_valid[6] & ~overrange_5;
     assign group_add_next[1]  = stage_valid[10] & ~overrange_10;
-    assign group_add_next[2]  = stage_valid[12] & ~overrange_10;
-    assign group_add_next[3]  = stage_valid[12] & ~overrange_10;
+    assign group_add_next[2]  = stage_valid[14] & ~overrange_13;
+    assign group_add_next[3]  = stage_valid[14] & ~overrange_13;
     assign group_lane_next[0] = lane_4;
     assign group_lane_next[1] = lane_10;
-    assign group_lane_next[2] = lane_10;
-    assign group_lane_next[3] = lane_10;
+    assign group_lane_next[2] = lane_13;
+    assign group_lane_next[3] = lane_13;
 
     assign term[0]  = 21'sd1;
-    assign term[1]  = 21'(cos_4);
-    assign term[2]  = 21'(sin_4);
+    assign term[1]  = 21'(cos_7);
+    assign term[2]  = 21'(sin_7);
     assign term[3]  = 21'(slope_now);
     assign term[4]  = 21'($signed(square_cos_5));
     assign term[5]  = 21'(cos_sin_5);
@@ -936,10 +984,10 @@ module tical_fit #(
     assign term[13] = product[3][35:15];
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !stage_valid[6] || residual_full[18] == residual_full[17]);
+      !stage_valid[7] || residual_full[18] == residual_full[17]);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(stage_valid[4] && (quadrature_slot || slope_slot)) && !(quadrature_slot && slope_slot));
+      !(stage_valid[4] && (stage_valid[8] || stage_valid[12])) && !(stage_valid[8] && stage_valid[12]));
 
   end else begin : g_unsupported
 
