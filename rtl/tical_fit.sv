@@ -59,6 +59,7 @@ module tical_fit #(
   // registers load on stage_valid[d-1] and hold until the next sample, for
   // SAMPLE_CYCLES cycles.
   logic [LAST_ADD:0] stage_valid;
+  logic              sweep_launch;
   logic              nco_load;
   logic              nco_clock;
   logic              pipeline_active;
@@ -76,7 +77,7 @@ module tical_fit #(
   // ===========================================================================
 
   // Busy ends with the add of the last sample's group 3 terms
-  assign pipeline_active = sweep_start | (|stage_valid[LAST_ADD-1:0]);
+  assign pipeline_active = sweep_start | sweep_launch | (|stage_valid[LAST_ADD-1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,23 +99,43 @@ module tical_fit #(
   logic [10:0] index;
   logic [3:0]  lanes_left;
   logic        lane_end;
-  logic [3:0]  next_mask;
+  logic        lane_start;
   logic [1:0]  next_lane;
   logic [31:0] lane_phase;
 
-  assign lane_end  = (index == 11'd2047);
-  assign nco_load  = sweep_start | (stage_valid[SAMPLE_CYCLES-1] & ~(lane_end & (lanes_left == 4'd0)));
-  assign next_mask = sweep_start ? sweep_lanes : lanes_left;
+  // The first lane starts the cycle after SWEEP, from the mask that SWEEP has
+  // loaded into lanes_left, so that sweep_start does not reach the phase adder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_launch <= 1'b0;
+    end else begin
+      sweep_launch <= sweep_start;
+    end
+  end
+
+  assign lane_end   = (index == 11'd2047);
+  assign lane_start = sweep_launch | lane_end;
+  assign nco_load   = sweep_launch | (stage_valid[SAMPLE_CYCLES-1] & ~(lane_end & (lanes_left == 4'd0)));
 
   always_comb begin
-    if (next_mask[0]) begin
+    if (lanes_left[0]) begin
       next_lane = 2'd0;
-    end else if (next_mask[1]) begin
+    end else if (lanes_left[1]) begin
       next_lane = 2'd1;
-    end else if (next_mask[2]) begin
+    end else if (lanes_left[2]) begin
       next_lane = 2'd2;
     end else begin
       next_lane = 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes_left <= '0;
+    end else if (sweep_start) begin
+      lanes_left <= sweep_lanes;
+    end else if (nco_load & lane_start) begin
+      lanes_left <= lanes_left & ~(4'd1 << next_lane);
     end
   end
 
@@ -133,22 +154,20 @@ module tical_fit #(
 
   always_ff @(posedge nco_clock or negedge rst_n) begin
     if (!rst_n) begin
-      phase      <= '0;
-      dither     <= '0;
-      lane       <= '0;
-      index      <= '0;
-      lanes_left <= '0;
+      phase  <= '0;
+      dither <= '0;
+      lane   <= '0;
+      index  <= '0;
     end else begin
-      if (sweep_start | lane_end) begin
-        phase      <= lane_phase;
-        lane       <= next_lane;
-        index      <= '0;
-        lanes_left <= next_mask & ~(4'd1 << next_lane);
+      if (lane_start) begin
+        phase <= lane_phase;
+        lane  <= next_lane;
+        index <= '0;
       end else begin
-        phase      <= phase + {omega[29:0], 2'd0};
-        index      <= index + 11'd1;
+        phase <= phase + {omega[29:0], 2'd0};
+        index <= index + 11'd1;
       end
-      dither <= xorshift((sweep_start | lane_end) ? DITHER_SEED : dither);
+      dither <= xorshift(lane_start ? DITHER_SEED : dither);
     end
   end
 
