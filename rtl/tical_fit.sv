@@ -40,7 +40,7 @@ module tical_fit #(
 );
 
   localparam int          SAMPLE_CYCLES = (FIT_MULTIPLIERS == 4) ? 3 : 2;
-  localparam int          LAST_ADD      = (FIT_MULTIPLIERS == 4) ? 15 : 12;
+  localparam int          LAST_ADD      = (FIT_MULTIPLIERS == 4) ? 16 : 13;
   localparam logic [31:0] DITHER_SEED   = 32'h2545F491;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
@@ -966,7 +966,8 @@ module tical_fit #(
     assign rounding[2] = 15'h4000;
     assign rounding[3] = 15'h4000;
 
-    // Groups add at issue + 7, + 11 and + 15. Overrange samples add nothing.
+    // Groups add at issue + 7, + 11 and + 15, and the banks take the sums a
+    // cycle later. Overrange samples add nothing.
     assign group_add[0]  = stage_valid[7] & ~overrange_7;
     assign group_add[1]  = stage_valid[11] & ~overrange_10;
     assign group_add[2]  = stage_valid[15] & ~overrange_13;

@@ -51,7 +51,9 @@ module tical_fit_sums #(
 
   // A sum is kept as {high, low} plus a carry out of low that high has not
   // taken yet. Each add takes the previous add's carry, so the loop through
-  // the shared adder is 20 bits long instead of 40.
+  // the shared adder is 20 bits long instead of 40. The operands of an add
+  // are selected in the cycle that a group adds and registered beside the
+  // adder, and the bank takes the result in the cycle after.
   logic [3:0][13:0][40:0] bank;
   logic [3:0][3:0]        bank_clock;
   logic [13:0][40:0]      current;
@@ -66,16 +68,19 @@ module tical_fit_sums #(
   // fans out across the banks. The lane and turn selects of the adders are
   // registered a cycle ahead in the same way, below.
   logic [3:0][3:0]  bank_add;
+  logic [3:0][3:0]  bank_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_add <= '0;
+      bank_add   <= '0;
+      bank_write <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         for (int g = 0; g < 4; g++) begin
           bank_add[k][g] <= group_add_next[g] & (group_lane_next[g] == 2'(k));
         end
       end
+      bank_write <= bank_add;
     end
   end
 
@@ -133,6 +138,10 @@ module tical_fit_sums #(
     localparam int FIRST  = int'(ADDER_FIRST[4*j +: 4]);
     localparam int SECOND = int'(ADDER_SECOND[4*j +: 4]);
 
+    logic [40:0] operand_next;
+    logic [20:0] addend_next;
+    logic        operand_load;
+    logic        operand_clock;
     logic [40:0] operand;
     logic [20:0] addend;
     logic [20:0] low_sum;
@@ -164,34 +173,54 @@ module tical_fit_sums #(
         localparam int LOW  = s * SLICE;
         localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
 
-        assign operand[HIGH:LOW] = second_turn[s] ? current[SECOND][HIGH:LOW] : current[FIRST][HIGH:LOW];
+        assign operand_next[HIGH:LOW] = second_turn[s] ? current[SECOND][HIGH:LOW] : current[FIRST][HIGH:LOW];
       end
 
       for (genvar s = 0; s < TURNS - SLICES; s++) begin : g_addend
         localparam int LOW  = s * SLICE;
         localparam int HIGH = (LOW + SLICE > 21) ? 20 : LOW + SLICE - 1;
 
-        assign addend[HIGH:LOW] = second_turn[SLICES + s] ? term[SECOND][HIGH:LOW] : term[FIRST][HIGH:LOW];
+        assign addend_next[HIGH:LOW] = second_turn[SLICES + s] ? term[SECOND][HIGH:LOW] : term[FIRST][HIGH:LOW];
       end
 
+      assign operand_load    = group_add[SUM_GROUP[2*FIRST +: 2]] | group_add[SUM_GROUP[2*SECOND +: 2]];
       assign updated[SECOND] = result;
 
       assert property (@(posedge clk) disable iff (!rst_n)
         !(group_add[SUM_GROUP[2*SECOND +: 2]] && group_add[SUM_GROUP[2*FIRST +: 2]]));
     end else begin : g_single
-      assign operand = current[FIRST];
-      assign addend  = term[FIRST];
+      assign operand_next = current[FIRST];
+      assign addend_next  = term[FIRST];
+      assign operand_load = group_add[SUM_GROUP[2*FIRST +: 2]];
+    end
+
+    tical_clock_gate u_gate_operand (
+      .clk         (clk),
+      .enable      (operand_load),
+      .scan_enable (scan_enable),
+      .gated_clk   (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        operand <= '0;
+        addend  <= '0;
+      end else begin
+        operand <= operand_next;
+        addend  <= addend_next;
+      end
     end
 
     // operand is {carry, high, low}. Each 20-bit half is two 10-bit adders,
     // the upper one formed for both carries and then selected, which halves
-    // the carry chain that the mapped adders ripple through.
-    logic [10:0] low_lower;
-    logic [10:0] low_upper_0;
-    logic [10:0] low_upper_1;
-    logic [10:0] high_lower;
-    logic [9:0]  high_upper_0;
-    logic [9:0]  high_upper_1;
+    // the carry chain. The parts are kept, because synthesis otherwise merges
+    // them back into one adder that ripples through all 20 bits.
+    (* keep *) logic [10:0] low_lower;
+    (* keep *) logic [10:0] low_upper_0;
+    (* keep *) logic [10:0] low_upper_1;
+    (* keep *) logic [10:0] high_lower;
+    (* keep *) logic [9:0]  high_upper_0;
+    (* keep *) logic [9:0]  high_upper_1;
 
     assign low_lower    = {1'b0, operand[9:0]} + {1'b0, addend[9:0]};
     assign low_upper_0  = {1'b0, operand[19:10]} + {1'b0, addend[19:10]};
@@ -216,7 +245,7 @@ module tical_fit_sums #(
     for (genvar g = 0; g < 4; g++) begin : g_group
       logic enable;
 
-      assign enable = clear | bank_add[k][g];
+      assign enable = clear | bank_write[k][g];
 
       tical_clock_gate u_gate (
         .clk         (clk),
