@@ -289,6 +289,9 @@ module tical_fit_sums #(
   logic [40:0]            read_value;
   logic [39:0]            read_held;
 
+  (* keep *) logic [10:0] read_lower;
+  (* keep *) logic [9:0]  read_upper;
+
   for (genvar s = 0; s < SLICES; s++) begin : g_read
     localparam int LOW  = s * SLICE;
     localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
@@ -314,16 +317,20 @@ module tical_fit_sums #(
     end
   end
 
+  // The high half takes its pending carry before the register, so that the
+  // path from the register to the read data has no carry chain. Its upper
+  // ten bits are incremented apart and selected by the lower ten's carry.
+  assign read_lower = {1'b0, read_value[29:20]} + {10'd0, read_value[40]};
+  assign read_upper = read_value[39:30] + 10'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_held <= '0;
     end else begin
-      read_held <= {read_value[39:20] + {19'd0, read_value[40]}, read_value[19:0]};
+      read_held <= {read_lower[10] ? read_upper : read_value[39:30], read_lower[9:0], read_value[19:0]};
     end
   end
 
-  // The high half takes its pending carry before the register, so that the
-  // path from the register to the read data has no carry chain
   assign read_data = read_held;
 
 endmodule
