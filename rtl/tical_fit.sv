@@ -319,6 +319,10 @@ module tical_fit #(
   logic signed [16:0] table_cosine;
   logic signed [16:0] fold_cos;
   logic signed [16:0] fold_sin;
+  logic signed [16:0] cos_entry;
+  logic signed [16:0] sin_entry;
+  logic               cos_negate;
+  logic               sin_negate;
 
   assign table_sine   = $signed({sine_data[15], sine_data});
   assign table_cosine = $signed({cosine_data[15], cosine_data});
@@ -366,6 +370,9 @@ module tical_fit #(
   logic signed [11:0] sample_5;
   logic               overrange_5;
   logic [12:0]        record_sample;
+  logic [17:0]        square_cos_sum;
+  logic [17:0]        square_sin_sum;
+  logic [16:0]        cos_sin_sum;
 
   assign record_sample = index_4[0] ? record_data[28:16] : record_data[12:0];
 
@@ -409,7 +416,18 @@ module tical_fit #(
     end
   end
 
-  // Stage 5: double-angle terms and the record sample
+  // Stage 5: double-angle terms and the record sample. The negation of the
+  // fold is merged into each add, so that only one carry chain follows the
+  // table read.
+  assign cos_entry  = quadrant[0] ? table_sine : table_cosine;
+  assign cos_negate = quadrant[0] ^ quadrant[1];
+  assign sin_entry  = quadrant[0] ? table_cosine : table_sine;
+  assign sin_negate = quadrant[1];
+
+  assign square_cos_sum = 18'd32769 + (18'(cos_entry) ^ {18{cos_negate}}) + {17'd0, cos_negate};
+  assign square_sin_sum = 18'd32769 + (18'(cos_entry) ^ {18{~cos_negate}}) + {17'd0, ~cos_negate};
+  assign cos_sin_sum    = (17'(sin_entry) ^ {17{sin_negate}}) + {15'd0, sin_negate, ~sin_negate};
+
   tical_clock_gate u_gate_stage_5 (
     .clk         (clk),
     .enable      (stage_valid[4]),
@@ -425,9 +443,9 @@ module tical_fit #(
       sample_5     <= '0;
       overrange_5  <= 1'b0;
     end else begin
-      square_cos_5 <= 17'((18'sd32769 + 18'(fold_cos)) >>> 1);
-      square_sin_5 <= 17'((18'sd32769 - 18'(fold_cos)) >>> 1);
-      cos_sin_5    <= 16'((fold_sin + 17'sd1) >>> 1);
+      square_cos_5 <= square_cos_sum[17:1];
+      square_sin_5 <= square_sin_sum[17:1];
+      cos_sin_5    <= cos_sin_sum[16:1];
       sample_5     <= record_sample[11:0];
       overrange_5  <= record_sample[12];
     end
