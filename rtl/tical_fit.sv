@@ -103,6 +103,13 @@ module tical_fit #(
   logic [1:0]  next_lane;
   logic [31:0] lane_phase;
 
+  // The upper half of the phase step is formed for both carries and then
+  // selected. The parts are kept, because synthesis otherwise merges them
+  // back into one adder that ripples through all 32 bits.
+  (* keep *) logic [16:0] advance_low;
+  (* keep *) logic [15:0] advance_high_0;
+  (* keep *) logic [15:0] advance_high_1;
+
   // The first lane starts the cycle after SWEEP, from the mask that SWEEP has
   // loaded into lanes_left, so that sweep_start does not reach the phase adder
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,6 +152,10 @@ module tical_fit #(
                     + (next_lane[1] ? {omega[30:0], 1'b0} : 32'd0)
                     + (next_lane[0] ? omega : 32'd0);
 
+  assign advance_low    = {1'b0, phase[15:0]} + {1'b0, omega[13:0], 2'd0};
+  assign advance_high_0 = phase[31:16] + omega[29:14];
+  assign advance_high_1 = phase[31:16] + omega[29:14] + 16'd1;
+
   tical_clock_gate u_gate_nco (
     .clk         (clk),
     .enable      (nco_load),
@@ -164,7 +175,7 @@ module tical_fit #(
         lane  <= next_lane;
         index <= '0;
       end else begin
-        phase <= phase + {omega[29:0], 2'd0};
+        phase <= {advance_low[16] ? advance_high_1 : advance_high_0, advance_low[15:0]};
         index <= index + 11'd1;
       end
       dither <= xorshift(lane_start ? DITHER_SEED : dither);
