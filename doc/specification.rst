@@ -275,12 +275,14 @@ Sums 0 to 9 form the 10 entries of J'J and sums 10 to 13 the 4 entries of J'r, w
 the Jacobian columns are c, s, 1 and g. The products cc, cs and ss come from the
 2 theta reads, because cos^2 = (1 + cos 2theta) / 2 and so on, and need no multiplier.
 The eleven true products (ac, bs, bc, as, tq, cr, sr, cg, sg, gg, gr) are 18 x 18 bit
-signed multiplications or narrower. FIT_MULTIPLIERS multipliers of two pipeline
-stages each share them in twelve slots per sample: six multipliers over two cycles, or
-four over three cycles. The specification accepts 4 to 12 multipliers after trial
-synthesis. The first synthesis of the whole block gave 42,800 logic cells with six,
-against an estimate of about 32,000, and four save about 4,300 of them, so the block
-uses four. The RTL also builds with six.
+signed multiplications or narrower. FIT_MULTIPLIERS multipliers of two pipeline stages
+each share them in twelve slots per sample: six multipliers over two cycles, or four
+over three cycles. With four multipliers the operands of a slot are registered ahead
+of the multiplier, so a product is ready three cycles after its slot. The
+specification accepts 4 to 12 multipliers after trial synthesis. The first synthesis
+of the whole block gave 42,800 logic cells with six, against an estimate of about
+32,000, and four save about 4,300 of them, so the block uses four. The RTL also builds
+with six.
 
 4.4 Sum banks and overflow
 --------------------------
@@ -297,10 +299,10 @@ therefore never overflow a 40-bit sum.
 --------------
 
 Sweeping four records takes 4 x 2,048 x 3 = 24,576 cycles plus one pipeline fill of
-12 cycles with four multipliers. The specification's limit of 16,500 cycles holds for
+16 cycles with four multipliers. The specification's limit of 16,500 cycles holds for
 six multipliers and scales with their number, so the sweep time is judged as
-sweep cycles x FIT_MULTIPLIERS / 6. The bench measures 24,584 cycles from the
-acknowledge of the SWEEP write to SWEEP_DONE, which scales to 16,389.
+sweep cycles x FIT_MULTIPLIERS / 6. The bench measures 24,590 cycles from the
+acknowledge of the SWEEP write to SWEEP_DONE, which scales to 16,393.
 
 5 Clocks, modes and resets
 ==========================
