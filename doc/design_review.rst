@@ -95,8 +95,9 @@ The findings of the first review are listed below.
 
 Two notes of that review are not faults. The sweep of four records was at exactly
 16,500 cycles with a fill per lane, and one fill now serves the whole sweep. With the
-four fit multipliers that the block uses, the sweep takes 24,584 cycles, or 16,389
-scaled to six multipliers (test=workload). The west input hold padding at the fast
+four fit multipliers that the block uses, the sweep takes 24,590 cycles, or 16,393
+scaled to six multipliers (test=workload, with the fit engine's stages for the
+560 MS/s grade). The west input hold padding at the fast
 corner is about 1.5 ns, and the hold repair after the tree met it (run route_second,
 hold +0.011 ns at the worst corner).
 
@@ -293,4 +294,4 @@ and findings G1 and G2 moved it to 200/28 ns, which the bench can run.
      - medium
      - Only the fit engine gains stages. Every other path is retimed within its cycles, and each RTL change names the report and path class that called for it in the README's freeze table.
      - the bench (overrange, collisions, workload and the other runs) on the changed RTL and on the netlists
-     - open: waits for the retimed RTL
+     - open: the retimed RTL passes the bench (18 of 18 items, sweep 24,590 cycles, latency 11 in both modes) and the model; the netlist runs wait for the grade's layout

@@ -215,8 +215,21 @@ scan_out output delay           10.0 ns        10.0 ns        10.0 ns
 The sample ports are timed to the selected sample clock, the register port to clk_cfg
 and every port to clk_test in shift. Every input is driven by the equivalent of
 sg13g2_buf_4 and every output sees 20 fF. The resets, and scan_in in the functional
-modes, where scan_en is held low, are bounded to 8.0 ns from their pins and have no
-hold relation.
+modes, where scan_en is held low, are bounded to one period of clk_smp_a from their
+pins and have no hold relation.
+
+The block serves two grades with one layout. At the specification's 125 MHz,
+clk_smp_a has 8.0 ns and every bound on a crossing or an asynchronous input is 8.0 ns.
+At the converter's 560 MS/s grade, clk_smp_a has 7.1429 ns (140 MHz) in every mode,
+and every such bound is 7.1429 ns. The port budgets in the table above are the same
+at both grades, because the converter's launch and the acquisition memory's capture
+do not scale with the rate. The hand-off holds one set of mode constraint files for
+each grade (sdc/125 and sdc/140), with the period written in.
+
+At the grade, the registers that drive cor_data, cor_ovr and cor_valid stand beside
+their pins at the east edge and are clocked from a subtree of their own at the early
+end of the core tree's window (section 4.2), because the 3.6 ns outside leave little
+of the shorter period for insertion.
 
 The sign-off timing of run route_ninth meets every port budget at every corner, with
 at least 0.685 ns of port setup slack in func_a at the slow corner

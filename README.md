@@ -86,6 +86,12 @@ freeze only for the reasons below.
 | b3fb461 | both correction multipliers reduce their rows in a tree of five levels | the delay_active class above, launched from a gated bank about 1 ns into the tree |
 | 82b26e3 | the sum stage's add split at bit 10, its rounding constant moved into the delay multiplier's addend, saturation from the top bits | global placement of b3fb461: gain_at_delay to sum_value +0.419 ns |
 | 51943ed, d832857, 7143323 | the gain and delay multiply cycles add the product bits under the rounding point, so the rounding adders are 18 and 19 bits wide with a carry in | global placement of 82b26e3: gain_sum to gain_rounded +0.101 ns |
+| 7aae47b | the fit multiplier's final 36-bit add split into three kept carry-select parts | func_a slow at 7.1429 ns on release 1.4's layout (run grade_trial): multiplier carry_row to product -0.526 ns |
+| cc21093 | factor registers ahead of the four fit multipliers, products three cycles after their slot, the adds moved with them (fit engine stage) | the same report: u_fit.stage_valid to multiplier sum_row -0.811 ns, lane selects to sum_row -0.768 ns and to carry_row -0.726 ns |
+| e76ace3 | SWEEP loads the lane mask, and the NCO starts one cycle later (fit engine stage) | the same report: u_regs.sweep_start to u_fit.phase -0.239 ns |
+| 3da6a03 | the sum adds take operand and addend from registers beside each adder, and the banks write a cycle later (fit engine stage) | the same report: sum lane selects to the sums -0.733 ns, sum to sum -0.661 ns, second_turn to sums -0.658 ns, products to sums -0.596 ns |
+| 7403056 | the sum read resolves its pending carry in a kept 10/10 carry select, with the read latency unchanged | the same report: read_index_copy to read_data -0.594 ns |
+| 24f1f0f, ca4b1e1 | the fold's negation merged into the double-angle adds, and the NCO step split into kept halves | global placement of cc21093: quadrant to square_cos_5 +0.116 ns, phase to phase +0.261 ns |
 
 ## Use
 
