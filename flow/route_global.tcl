@@ -44,7 +44,6 @@ detailed_placement
 tical_balance_subtrees $route_skew_window -global_routing
 tical_balance_leaves $route_skew_window -global_routing
 tical_balance_outputs -global_routing
-tical_clock_slew_upsize -global_routing
 
 # The margins cover the step to extracted wires, which placement estimates
 # fell short of at the SRAM pins
@@ -84,6 +83,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 repair_timing -setup -setup_margin $setup_slack_margin -max_utilization $max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_slack_margin -max_utilization $max_utilization
+
+# A clock buffer swapped inside the router's incremental mode leaves the
+# resizer's parasitics out of step, and the next repair_design stopped with
+# EST-0104 (an SRAM clock pin's buf_8 to buf_16, run grade_second). The clock
+# pin slew is therefore mended after the last repair.
+tical_clock_slew_upsize -global_routing
 detailed_placement
 
 # The incremental route of this last round ended with congestion once, on a
