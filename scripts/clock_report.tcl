@@ -410,9 +410,10 @@ if {$sram_count == 0 || $tree_srams != $sram_count} {
 # -----------------------------------------------------------------------------
 
 # Stage ends on the path: the switch input pin, the switch output, the end of
-# the trunk, and the leaf. The
-# trunk runs from the switch through any cells whose output net has a single
-# load, and ends at the first cell after it, the top of the tree.
+# the trunk, and the leaf. The trunk runs from the switch through any cells
+# whose output net has a single load, or whose next cell is a trunk buffer
+# (the first trunk stage also feeds the output branch), and ends at the first
+# cell after it, the top of the tree.
 proc stage_pins {names switch} {
   set last [expr {[llength $names] - 1}]
   set input -1
@@ -427,7 +428,8 @@ proc stage_pins {names switch} {
     return {}
   }
   set driver $output
-  while {$driver + 2 < $last && [load_count [lindex $names $driver]] == 1} {
+  while {$driver + 2 < $last && ([load_count [lindex $names $driver]] == 1
+         || [string match *_trunk* [lindex $names [expr {$driver + 2}]]])} {
     incr driver 2
   }
   set trunk [expr {$driver + 1 < $last ? $driver + 1 : $driver}]
