@@ -447,7 +447,7 @@ below from north to south.
 Region             Contents
 =================  ==========================================================
 record row N       lanes 2 and 3 at the north edge, orientation R0, pins south
-fit band           about 480 um; u_fit, the record read registers at the
+fit band           about 520 um; u_fit, the record read registers at the
                    pins, the table SRAMs stacked at the east end
 record row M       lanes 0 and 1, orientation MX, pins north
 correction band    u_correct, lanes in pin order, west to east
@@ -462,6 +462,13 @@ which 52% utilization gives from 0.46 mm2 of cells upward. The floorplan script 
 the rows from the core's actual width and stops with an error if they do not fit.
 Capture write data runs north through the west gap, and register traffic to the fit
 engine through the centre gap.
+
+The fit band was 480 um up to release 1.4. The fit engine's stages for the 560 MS/s
+grade add about 650 registers, and at 480 um the placer spilled 329 of the fit
+engine's registers south of record row M (99 before), whose wires to the band then
+overflowed the vertical layers across the row (1,640 in a trial global route of ten
+rounds). The band is therefore 520 um, and the correction band, whose unit lost 88
+registers in its retiming, is 40 um lower.
 
 6.3 Pins
 --------
@@ -574,7 +581,7 @@ buffer already drives and balances the trees behind the clock gates only coarsel
     from a subtree of their own, clk_core_out, which a branch of buf_16 feeds from the
     first trunk stage along the correction band. Its early registers are balanced to
     within 0.12 ns, and the subtree is delayed at its root until its earliest
-    register lies no more than 0.50 ns before the latest other sink of the core
+    register lies no more than 0.56 ns before the latest other sink of the core
     tree, after step 10 and again after global routing. At the grade the east
     outputs leave 2.24 ns of insertion to these registers (section 7.2), while the
     skew limit counts them with every other sink, so the subtree takes the early

@@ -25,7 +25,7 @@ set record_master           RM_IHPSG13_1P_512x32_c2_bm_bist
 set table_master            RM_IHPSG13_1P_256x16_c2_bm_bist
 set record_lane_gap         20.0
 set record_min_gap          60.0
-set fit_band_height         480.0
+set fit_band_height         520.0
 set table_gap               60.0
 set macro_halo              20.0
 
@@ -52,7 +52,7 @@ set clock_layer_min         Metal4
 set clock_layer_max         Metal5
 set layer_adjustments {
   Metal2 0.65
-  Metal3 0.50
+  Metal3 0.45
   Metal4 0.15
   Metal5 0.15
 }
@@ -109,7 +109,7 @@ set gate_enable_buffer      sg13g2_buf_4
 set output_register_inset  4.0
 set output_root_cell        sg13g2_buf_16
 set output_branch_step      400.0
-set output_gap              0.50
+set output_gap              0.56
 set output_window           0.12
 set output_delay_cell       sg13g2_dlygate4sd3_1
 set output_step_cell        sg13g2_buf_2

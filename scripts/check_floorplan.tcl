@@ -11,7 +11,7 @@ set frozen_die          {1968.48 1312.32}
 set target_aspect       1.5
 set record_lane_gap     20.0
 set record_min_gap      60.0
-set fit_band_height     480.0
+set fit_band_height     520.0
 set fit_band_limit      10.0
 set halo_min            10.0
 set top_signal_layer    Metal5
