@@ -1,0 +1,66 @@
+.. =============================================================================
+.. grade_runs.rst
+.. Runs toward the 140 MHz grade after the trial
+.. =============================================================================
+
+==================================================
+Runs grade_second to grade_fifth: the 140 MHz grade
+==================================================
+
+1 Runs
+======
+
+Each run below started from the commit named, with 8 threads, and was judged at the
+tree repair (placement parasitics, propagated clocks, func_a slow) and at the first
+global route. Slack is in ns at 7.1429 ns. The output registers' arrival and the
+latest other core sink are those that the tree stage's output balance printed.
+
+=============  ========  =============================================  ==============  ===========  ===================================
+Run            Commit    Change                                         Outputs, latest  Tree repair  Global route
+                                                                        other (ns)
+=============  ========  =============================================  ==============  ===========  ===================================
+grade_second   8843a6a   output registers at their ports on their own    2.610-2.733,     -1.457       stopped: EST-0104 in repair_design
+                         subtree, rate copy for the switch               3.105
+grade_third    d14b9c8   the correction path retimed, gate copies,       2.337-2.359,     -0.708       overflow 3 (GRT-0116)
+                         cells between output register and port moved    2.829
+grade_fourth   c737199   the fit engine's stages, ABC target at the      2.656-2.675,     -0.355       not cleared after 100 rounds and
+                         period less 1.1 ns, gate enable buffers         3.113                         six clock nets without their rule
+density trial  (local)   density 0.58, Metal3 0.45, output gap 0.56      2.358-2.377,     +0.01        overflow 1,640 after ten rounds
+                                                                         2.914
+=============  ========  =============================================  ==============  ===========  ===================================
+
+2 Causes and fixes
+==================
+
+- grade_second. The register behind cor_ovr[0] stood at its port, but the inverter
+  that cor_ovr shares with the overrange flags stayed 1 mm west, and its wire made
+  the scan_en gate's slew 1.06 ns (cor_ovr[0] -1.457 ns). Global placement now moves
+  every cell between an output register and its port. The global-route stage
+  stopped in repair_design with ``[ERROR EST-0104] inconsistent parasitics state``.
+  Three trials on the run's tree-repair database isolated the clock slew step: with
+  the output balance and no slew step, repair_design passed; with the slew step, which
+  swapped the buf_8 that drives u_capture.u_record_3_0's clock pin (0.206 ns) for a
+  buf_16, it stopped, also after the incremental route was closed and opened again.
+  The slew step now runs after the last repair of the stage.
+- grade_third. The first sum bank gate of each lane drove 246 registers three levels
+  deep; split over three gates, the tree stage's latest sink fell by 0.05 ns. The
+  copies' common enable driver, a nand2b_1, then reached three gates with a 2.28 ns
+  slew, which the setup repair left on the gating checks (-0.708 ns); each gate now
+  takes the enable through a buf_4 beside the driver. One net overflowed a gcell at
+  the edge of the record row's centre gap.
+- grade_fourth. With the fit engine's stages the tree repair met every register path;
+  the east outputs missed by up to 0.355 ns with the output subtree at 2.66 ns, half a
+  nanosecond before a latest sink of 3.11 ns. The first global route did not clear its
+  overflow in 100 rounds and had taken the routing rule off six clock nets after 45
+  minutes, when it was stopped.
+- density trial. A ten-round global route of its tree-repair database gave the map:
+  1,640 overflow, 619 on Metal2 and 969 on Metal4, all over record row M between
+  y = 400 and 600 um. 329 of the fit engine's registers lay south of row M (99 in the
+  trial), most of them sum bank words, the NCO phase and dither, so their wires
+  crossed the row. The fit band grows to 520 um (specification, section 6.2).
+
+3 Not checked
+=============
+
+None of these runs was detailed-routed or signed off. The density trial's settings
+(density 0.58) were not kept; its Metal3 adjustment and output gap were.

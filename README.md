@@ -150,6 +150,17 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 The release runs of release 1.4 (levels tical and tical_ovr) and of release 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
+- Release 1.5 is not built: no layout of the current RTL has been routed or signed
+  off at either level, so tical and tical_g560 are not signed off on it. The runs
+  toward the grade are in runs/grade_trial.rst and runs/grade_runs.rst.
+- The output subtree does not reach the plan's 2.24 ns at the tree stage: its natural
+  insertion is about 2.45 ns there (run grade_fifth), and the skew limit holds the
+  rest of the core tree within 0.6 ns of it. The east outputs are timed against
+  their 3.6 ns budget in sign-off, whatever the subtree's insertion.
+- The sign-off mutant draw of the current RTL does not land on the overrange flags'
+  lines; their cover is the bench's overrange run (coverage reaches every line of
+  them). The seven hand mutants of release 1.4's change were not carried over.
+
 - The shortest clk_core phase is under 4.0 ns: with SDF 3.972 ns at the switch output,
   3.950 ns at the registers and 3.937 ns at the SRAMs (slow), 3.988, 3.979 and
   3.965 ns (fast), 100 switches each way; static 3.991 and 3.925 ns (func_a slow,
@@ -163,9 +174,6 @@ The items below are open in the project's own checks or unmet in the records.
   (2.732 m).
 - Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
   spare group, over the plan's 150 um, because no group fits in the 20 um strip.
-- The mutants of the change's new RTL lines were tried by hand (seven patches in
-  eco/ovr_flags/mutants, each failing the overrange run); the sign-off mutant draw of
-  tical_ovr did not land on them.
 - The switch simulation clocks every register clock pin, but the 779 behind the
   host-access and command gates (u_regs coefficient, estimate, command, read data,
   OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host
