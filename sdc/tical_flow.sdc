@@ -109,6 +109,12 @@ set_output_delay -clock clk_smp_a -min 0.0 [get_ports {scan_out[*]}]
 # rather than a chain of buffers
 set_input_delay  -clock clk_smp_a -max 2.0 [get_ports scan_en]
 set_input_delay  -clock clk_smp_a -min 0.0 [get_ports scan_en]
+# Every sign-off mode holds scan_en constant, and the tester changes it
+# between shift and capture with whole clk_test periods around it, so its
+# paths get no hold repair here. Padding its 6,300 scan enable pins against
+# the 2.9 ns tree held the tree repair at its first hold round for over
+# 20 minutes (run grade_fifth).
+set_false_path -hold -from [get_ports scan_en]
 # scan_en holds the register port and the corrected samples low in shift
 # and stays low in the functional modes, so it never switches while either
 # is read. Every sign-off mode holds it constant, and this flow-only path is
