@@ -30,7 +30,10 @@ release commit gave the same databases as route_tenth and ovr_third
 failures, so their hold was not read. power_trials are the four trials t1 to t4 of
 power_recovery.rst, from the placement of route_seventh to global route; the row gives
 t4. The global route of sram_clock_trial stopped in its last incremental
-round on congestion, after setup repair to +0.051 ns on its own parasitics.
+round on congestion, after setup repair to +0.051 ns on its own parasitics. The
+grade runs are timed at 7.1429 ns: grade_trial's figures are those of its global
+route, and the figures of grade_second to grade_fifth those of their tree repair
+(placement parasitics), where each was judged or stopped (grade_runs.rst).
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -63,6 +66,11 @@ change_dev             metal-only ECO    n/a       n/a        n/a      n/a      
 ovr_first              metal-only ECO    -1.317    n/a        n/a      n/a       n/a     908,617      ovr_change.rst
 ovr_second             metal-only ECO    -0.291    n/a        n/a      n/a       n/a     908,617      ovr_change.rst
 ovr_third              metal-only ECO    +0.046    0.000      +0.023   n/a       0      908,617      ovr_change.rst
+grade_trial            global route      -0.702    -34.0      +0.100   0         n/a    n/a          grade_trial.rst
+grade_second           global route      -1.457    n/a        n/a      stop      n/a    n/a          grade_runs.rst
+grade_third            global route      -0.708    -22.2      +0.100   3         n/a    n/a          grade_runs.rst
+grade_fourth           global route      -0.355    -13.4      -0.030   stop      n/a    n/a          grade_runs.rst
+grade_fifth            tree repair       -0.177    n/a        -2.561   n/a       n/a    n/a          grade_runs.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

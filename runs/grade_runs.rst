@@ -27,6 +27,8 @@ grade_fourth   c737199   the fit engine's stages, ABC target at the      2.656-2
                          period less 1.1 ns, gate enable buffers         3.113                         six clock nets without their rule
 density trial  (local)   density 0.58, Metal3 0.45, output gap 0.56      2.358-2.377,     +0.01        overflow 1,640 after ten rounds
                                                                          2.914
+grade_fifth    5bf7e13   fit band 520 um, Metal3 0.45, output gap 0.56   2.455-2.490,     -0.177       not reached: hold repair stalled
+                                                                         2.954
 =============  ========  =============================================  ==============  ===========  ===================================
 
 2 Causes and fixes
@@ -58,6 +60,14 @@ density trial  (local)   density 0.58, Metal3 0.45, output gap 0.56      2.358-2
   y = 400 and 600 um. 329 of the fit engine's registers lay south of row M (99 in the
   trial), most of them sum bank words, the NCO phase and dither, so their wires
   crossed the row. The fit band grows to 520 um (specification, section 6.2).
+
+- grade_fifth. With the fit band at 520 um, 67 of the fit engine's registers lay
+  south of row M. The setup repair of the tree stage ended at -0.177 ns on a gating
+  check of the register block. Its hold repair found 7,545 endpoints (-2.561 ns,
+  TNS -1,944 ns), most of them scan enable pins, whose scan_en the flow constraints
+  timed from a 0.0 ns minimum input delay against 2.9 ns of tree; it was still at its
+  first round after 25 minutes and was stopped. scan_en, which every sign-off mode
+  holds constant, now gets no hold repair in the flow.
 
 3 Not checked
 =============
