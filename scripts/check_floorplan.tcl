@@ -327,8 +327,9 @@ proc next_in_chain {net} {
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
           lappend buffered [[$inst findITerm X] getNet]
         }
-        # scan_out is gated by scan_en at the end of each chain
-        if {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        # scan_out is gated by scan_en at the end of each chain. Setup repair
+        # may swap the gate's two inputs, so the chain may enter on either.
+        if {[string match sg13g2_and2_* $master]} {
           lappend buffered [[$inst findITerm X] getNet]
         }
       }

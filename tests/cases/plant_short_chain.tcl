@@ -9,9 +9,18 @@ read_db $::env(TICAL_IN_ODB)
 set block [ord::get_db_block]
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
 
+# The first SCD load after a net, across the port and repair buffers
 proc scan_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+  for {set level 0} {$level < 8} {incr level} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
   }
   error "no SCD load on [$net getName]"
 }
