@@ -215,7 +215,15 @@ The items below are open in the project's own checks or unmet in the records.
   signoff/tical_g560.toml, 8.0 ns in signoff/tical.toml. The grade's power entry runs
   the workload at +period_ns=7.1429; the bench, gate and mutant runs of both levels
   stay at 8.0 ns.
-- CI runs the bench and the early run on the placed database for both levels.
+- CI runs the bench and the early run on the placed database for both levels, and
+  the change tools' fault checks.
+- The fit engine gained stages (sweep 24,590 cycles, 16,393 at six multipliers), and
+  the correction path, the rate copy for the switch and the sum read were retimed
+  within their cycles (RTL freeze table). The register paths that missed by up to
+  0.81 ns at 7.1429 ns on release 1.4's layout meet at the tree stage.
+- The east output registers stand at their ports on a clock subtree of their own,
+  the largest clock gates are copied by position, the fit band is 520 um, and the
+  flow gives scan_en no hold repair (runs/grade_trial.rst, runs/grade_runs.rst).
 - No switch into or out of 140 MHz is simulated, because the switch bench fixes the
   half period of clk_smp_a at 4.0 ns; exit criterion 2 is judged at 8.0 ns.
 - Release 1.4 builds from its own commit, 5bb3a33, whose Makefile still holds the
