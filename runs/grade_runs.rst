@@ -69,8 +69,32 @@ grade_fifth    5bf7e13   fit band 520 um, Metal3 0.45, output gap 0.56   2.455-2
   first round after 25 minutes and was stopped. scan_en, which every sign-off mode
   holds constant, now gets no hold repair in the flow.
 
-3 Not checked
+3 Run grade_sixth
+================
+
+grade_sixth ran the flow of commit 3a89e60 (grade_fifth with no hold repair on
+scan_en) from the floorplan, in a second clone of the repository with its own build
+folder, 8 threads. Its stages are listed below.
+
+=====================  ===================================================================
+Stage                  Result
+=====================  ===================================================================
+placement              setup +0.15 ns, hold +0.10 ns (ideal clocks, flow constraints)
+tree                   latest other sink 2.954 ns, output registers 2.455 to 2.490 ns
+tree repair            setup -0.18 ns (TNS -0.89 ns), hold +0.09 ns; in func_a only
+                       cor_valid -0.141 ns and cor_ovr -0.111 ns miss
+global route           17 extra rounds, overflow 0; after the balance the latest other
+                       sink is 2.824 ns and the output registers 2.359 to 2.369 ns;
+                       setup +0.01 ns, hold +0.10 ns at the end of the stage
+detailed route         0 violations
+routed repair          slow setup -0.534 ns before and +0.119 ns after on extracted
+                       parasitics, fast hold +0.004 and +0.073 ns; 54 cells added, 125
+                       nets routed again, 0 DRC and antenna violations. Hold under the
+                       stage's 0.08 ns margin started the second round.
+=====================  ===================================================================
+
+4 Not checked
 =============
 
-None of these runs was detailed-routed or signed off. The density trial's settings
-(density 0.58) were not kept; its Metal3 adjustment and output gap were.
+None of the runs of section 1 was detailed-routed or signed off. The density trial's
+settings (density 0.58) were not kept; its Metal3 adjustment and output gap were.
