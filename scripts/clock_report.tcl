@@ -361,7 +361,10 @@ foreach sink [dict get $sinks core] {
     lappend other_sinks $sink
   }
 }
-if {[llength $output_sinks] != [dict size $output_names] || [llength $output_sinks] == 0} {
+if {$mode eq "shift" && [dict size $output_names] == 0} {
+  # scan_en holds cor_* low in shift, so no register drives them there
+  puts "clock: $mode $corner outputs none, cor_* held low by scan_en"
+} elseif {[llength $output_sinks] != [dict size $output_names] || [llength $output_sinks] == 0} {
   fail "[llength $output_sinks] of [dict size $output_names] output registers on the core tree"
 } else {
   set outputs [spread $output_sinks]
