@@ -32,8 +32,9 @@ power_recovery.rst, from the placement of route_seventh to global route; the row
 t4. The global route of sram_clock_trial stopped in its last incremental
 round on congestion, after setup repair to +0.051 ns on its own parasitics. The
 grade runs are timed at 7.1429 ns: grade_trial's figures are those of its global
-route, and the figures of grade_second to grade_fifth those of their tree repair
-(placement parasitics), where each was judged or stopped (grade_runs.rst).
+route, the figures of grade_second to grade_fifth those of their tree repair (placement
+parasitics), where each was judged or stopped, and grade_sixth's those of its
+tical_g560 sign-off run at 7.1429 ns (grade_runs.rst).
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -71,6 +72,7 @@ grade_second           global route      -1.457    n/a        n/a      stop     
 grade_third            global route      -0.708    -22.2      +0.100   3         n/a    n/a          grade_runs.rst
 grade_fourth           global route      -0.355    -13.4      -0.030   stop      n/a    n/a          grade_runs.rst
 grade_fifth            tree repair       -0.177    n/a        -2.561   n/a       n/a    n/a          grade_runs.rst
+grade_sixth            sign-off          +0.141    0.000      +0.040   0         0      n/a          grade_runs.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
