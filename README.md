@@ -13,8 +13,11 @@ the project's own OpenROAD stages.
 The block is routed and signed off at 125 MHz. Release 1.5, in work, is the next
 base-layer revision: one layout that signs off at 125 MHz as level tical and at
 140 MHz, the converter's 560 MS/s grade, as level tical_g560, with the overrange flags
-of release 1.4 in the RTL. Its layout is not built yet, so the figures below are
-still release 1.3's and 1.4's, and the section Release 1.5 below gives its state.
+of release 1.4 in the RTL. Its first routed layout (run grade_sixth,
+runs/grade_runs.rst) passes every sign-off check of tical_g560 at 140 MHz but the
+record, which has no row of that level yet: setup +0.141 ns, hold +0.040 ns, 60.67 mW.
+It is not yet built from a release commit, so the figures in the table below are still
+release 1.3's and 1.4's, and the section Release 1.5 below gives its state.
 
 Release 1.4 is the latest release: the layout of run
 route_tenth (release 1.3, runs/route_tenth.rst) with the sticky overrange flags of
@@ -150,13 +153,21 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 The release runs of release 1.4 (levels tical and tical_ovr) and of release 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
-- Release 1.5 is not built: no layout of the current RTL has been routed or signed
-  off at either level, so tical and tical_g560 are not signed off on it. The runs
-  toward the grade are in runs/grade_trial.rst and runs/grade_runs.rst.
-- The output subtree does not reach the plan's 2.24 ns at the tree stage: its natural
-  insertion is about 2.45 ns there (run grade_fifth), and the skew limit holds the
-  rest of the core tree within 0.6 ns of it. The east outputs are timed against
-  their 3.6 ns budget in sign-off, whatever the subtree's insertion.
+- Release 1.5 is not built from a release commit. Run grade_sixth, the first routed
+  layout of the current RTL, was built in a development clone; its tical_g560
+  sign-off run failed only the record check (no row of the level in
+  runs/signoff.csv), and the level's record was not yet written. The runs toward the
+  grade are in runs/grade_trial.rst and runs/grade_runs.rst.
+- The latest output register (cor_valid) is clocked at 2.252 ns in func_a at the slow
+  corner, 12 ps over the plan's 2.24 ns, with the other 60 at 2.020 to 2.031 ns (run
+  grade_sixth, make clock-report). Its subtree cannot be earlier at the tree stage,
+  where its natural insertion is about 2.45 ns on placement estimates. The east
+  outputs meet their 3.6 ns budget in the sign-off run of either level.
+- make switch-sim and make scan-sim were not run to their end on grade_sixth's layout
+  in this work; the switch simulation takes about an hour a shard.
+- Mutant survivor 27 (u_fit.u_sums.bank_add never reset) is set aside by rule in the
+  CI runs but stayed a survivor in grade_sixth's sign-off run, whose analysis did not
+  finish under the load of two runs side by side; the bars hold either way.
 - The sign-off mutant draw of the current RTL does not land on the overrange flags'
   lines; their cover is the bench's overrange run (coverage reaches every line of
   them). The seven hand mutants of release 1.4's change were not carried over.
