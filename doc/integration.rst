@@ -228,8 +228,12 @@ each grade (sdc/125 and sdc/140), with the period written in.
 
 At the grade, the registers that drive cor_data, cor_ovr and cor_valid stand beside
 their pins at the east edge and are clocked from a subtree of their own at the early
-end of the core tree's window (section 4.2), because the 3.6 ns outside leave little
-of the shorter period for insertion.
+end of the core tree's window, because the 3.6 ns outside leave little of the shorter
+period for insertion. On the layout of run grade_sixth (development build, not yet a
+release) they are clocked 2.020 to 2.252 ns after clk_smp_a at the slow corner in
+func_a, while the other core sinks lie at 2.203 to 2.759 ns, and cor_valid, the worst
+east output, has +0.141 ns of setup slack at 7.1429 ns, the worst path of the block
+at that grade.
 
 The sign-off timing of run route_ninth meets every port budget at every corner, with
 at least 0.685 ns of port setup slack in func_a at the slow corner
