@@ -131,6 +131,9 @@ clock-report, clock-report-125          pass after the report stopped looking fo
 port-registers, port-registers-125      pass
 clock-phase, clock-phase-125            fail as listed (signoff/pending, clock_phase)
 reset-sim                               pass
+scan-sim                                pass, 7 core chains of 937 registers and one
+                                        configuration chain of 121, order checked
+switch-sim                              not run
 ======================================  ======================================================
 
 4 Not checked

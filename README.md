@@ -163,8 +163,9 @@ The items below are open in the project's own checks or unmet in the records.
   grade_sixth, make clock-report). Its subtree cannot be earlier at the tree stage,
   where its natural insertion is about 2.45 ns on placement estimates. The east
   outputs meet their 3.6 ns budget in the sign-off run of either level.
-- make switch-sim and make scan-sim were not run to their end on grade_sixth's layout
-  in this work; the switch simulation takes about an hour a shard.
+- make switch-sim was not run on grade_sixth's layout; the switch simulation takes
+  about an hour a shard. make scan-sim passed there (7 core chains of 937 registers
+  and one configuration chain of 121).
 - Mutant survivor 27 (u_fit.u_sums.bank_add never reset) is set aside by rule in the
   CI runs but stayed a survivor in grade_sixth's sign-off run, whose analysis did not
   finish under the load of two runs side by side; the bars hold either way.
