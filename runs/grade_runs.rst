@@ -100,22 +100,30 @@ and fast hold +0.076 ns on the flow's constraints), was signed off at both level
 ========================================  ======================  ======================
 Figure                                    tical_g560 (7.1429 ns)  tical (8.0 ns)
 ========================================  ======================  ======================
-verdict                                   29 passed, failed:      see below
-                                          record
-setup, func_a slow                        +0.141 ns
-hold, worst mode and corner               +0.040 ns (shift fast)
-setup, func_b slow                        +2.050 ns
-power, func_a workload                    60.67 mW at 140 MHz
-static IR drop                            0.12 %
-mean clock arrival, func_a slow           2.449 ns
-largest port register departure           0.319 ns
-clock pin slew (typical)                  125.4 ps
+verdict                                   29 passed, failed:      29 passed, failed:
+                                          record                  record
+setup, func_a slow                        +0.141 ns               +0.998 ns
+hold, worst mode and corner               +0.040 ns (shift fast)  +0.040 ns (shift fast)
+setup, func_b slow                        +2.050 ns               +2.050 ns
+power, func_a workload                    60.67 mW at 140 MHz     54.17 mW at 125 MHz
+static IR drop                            0.12 %                  0.10 %
+mean clock arrival, func_a slow           2.449 ns                2.449 ns
+largest port register departure           0.319 ns                0.319 ns
+clock pin slew (typical)                  125.4 ps                125.4 ps
 ========================================  ======================  ======================
 
 The record check of tical_g560 failed because runs/signoff.csv has no row of that
-level yet. Every other check passed: slack 60 of 60 items, gatesim 24 of 24, equiv,
-crossings, electrical, power, ir, drc, lvs, antenna, routing, mutants, coverage and
-goals.
+level yet, and that of tical because its figures moved from release 1.3's row beyond
+their tolerance (cell area 954,910 against 908,620 um2, power 54.17 against 50.83 mW,
+setup +0.998 against +0.046 ns, wire length 2.955 against 2.810 m, synthesized cells
+91,036 against 88,813, timed endpoints 61,041 against 55,909). Every other check
+passed at both levels: slack 60 of 60 items, gatesim 24 of 24, equiv, crossings,
+electrical, power, ir, drc, lvs, antenna, routing, mutants, coverage and goals.
+
+At 125 MHz the func_a workload draws 54.17 mW, within the 55.85 mW target but
+3.35 mW over release 1.4's 50.82 mW. The cause was not broken down by class here; the
+fit engine's 650 new registers (144 factor registers clocked in every cycle), the
+copied clock gates and the output branch are the changes that add clocked load.
 
 The own checks on this layout gave the results below.
 

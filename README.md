@@ -14,8 +14,10 @@ The block is routed and signed off at 125 MHz. Release 1.5, in work, is the next
 base-layer revision: one layout that signs off at 125 MHz as level tical and at
 140 MHz, the converter's 560 MS/s grade, as level tical_g560, with the overrange flags
 of release 1.4 in the RTL. Its first routed layout (run grade_sixth,
-runs/grade_runs.rst) passes every sign-off check of tical_g560 at 140 MHz but the
-record, which has no row of that level yet: setup +0.141 ns, hold +0.040 ns, 60.67 mW.
+runs/grade_runs.rst) passes every sign-off check of both levels but the record:
+tical_g560 at 140 MHz with setup +0.141 ns, hold +0.040 ns and 60.67 mW, and tical at
+125 MHz with setup +0.998 ns and 54.17 mW. The records of both levels were not yet
+written for this layout.
 It is not yet built from a release commit, so the figures in the table below are still
 release 1.3's and 1.4's, and the section Release 1.5 below gives its state.
 
@@ -154,9 +156,13 @@ The release runs of release 1.4 (levels tical and tical_ovr) and of release 1.3 
 The items below are open in the project's own checks or unmet in the records.
 
 - Release 1.5 is not built from a release commit. Run grade_sixth, the first routed
-  layout of the current RTL, was built in a development clone; its tical_g560
-  sign-off run failed only the record check (no row of the level in
-  runs/signoff.csv), and the level's record was not yet written. The runs toward the
+  layout of the current RTL, was built in a development clone; the sign-off runs of
+  both levels failed only the record check (no tical_g560 row in runs/signoff.csv,
+  and tical's figures moved beyond their tolerance from release 1.3's row), and the
+  records were not yet written.
+- func_a workload power at 125 MHz is 54.17 mW on grade_sixth, within 55.85 mW but
+  3.35 mW over release 1.4; the step was not broken down by class (the fit engine's
+  new registers, the gate copies and the output branch add clocked load). The runs toward the
   grade are in runs/grade_trial.rst and runs/grade_runs.rst.
 - The latest output register (cor_valid) is clocked at 2.252 ns in func_a at the slow
   corner, 12 ps over the plan's 2.24 ns, with the other 60 at 2.020 to 2.031 ns (run
