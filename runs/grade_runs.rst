@@ -93,7 +93,8 @@ routed repair          slow setup -0.534 ns before and +0.119 ns after on extrac
                        stage's 0.08 ns margin started the second round.
 =====================  ===================================================================
 
-The final database, after a second round of the routed repair (slow setup +0.049 ns
+The routed layout is pictured in grade_sixth_routed.png. The final database, after a
+second round of the routed repair (slow setup +0.049 ns
 and fast hold +0.076 ns on the flow's constraints), was signed off at both levels with
 6 threads each, side by side.
 
