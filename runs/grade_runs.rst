@@ -113,8 +113,11 @@ largest port register departure           0.319 ns                0.319 ns
 clock pin slew (typical)                  125.4 ps                125.4 ps
 ========================================  ======================  ======================
 
-The record check of tical_g560 failed because runs/signoff.csv has no row of that
-level yet, and that of tical because its figures moved from release 1.3's row beyond
+The record check of tical_g560 failed because runs/signoff.csv had no row of that
+level yet. `signoff run signoff/tical_g560.toml --record -j 8` on the same layout then
+gave SIGNOFF PASS, 29 passed, not applicable: frozen, rebuilt, levels, faults, record,
+in 32 min beside the own checks, and wrote the level's rows into runs/signoff.csv.
+The record check of tical failed that of tical because its figures moved from release 1.3's row beyond
 their tolerance (cell area 954,910 against 908,620 um2, power 54.17 against 50.83 mW,
 setup +0.998 against +0.046 ns, wire length 2.955 against 2.810 m, synthesized cells
 91,036 against 88,813, timed endpoints 61,041 against 55,909). Every other check

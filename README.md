@@ -16,8 +16,8 @@ base-layer revision: one layout that signs off at 125 MHz as level tical and at
 of release 1.4 in the RTL. Its first routed layout (run grade_sixth,
 runs/grade_runs.rst) passes every sign-off check of both levels but the record:
 tical_g560 at 140 MHz with setup +0.141 ns, hold +0.040 ns and 60.67 mW, and tical at
-125 MHz with setup +0.998 ns and 54.17 mW. The records of both levels were not yet
-written for this layout.
+125 MHz with setup +0.998 ns and 54.17 mW. Its run with --record gave SIGNOFF PASS for
+tical_g560 and wrote that level's rows; tical's rows are still release 1.3's.
 It is not yet built from a release commit, so the figures in the table below are still
 release 1.3's and 1.4's, and the section Release 1.5 below gives its state.
 
@@ -158,8 +158,9 @@ The items below are open in the project's own checks or unmet in the records.
 - Release 1.5 is not built from a release commit. Run grade_sixth, the first routed
   layout of the current RTL, was built in a development clone; the sign-off runs of
   both levels failed only the record check (no tical_g560 row in runs/signoff.csv,
-  and tical's figures moved beyond their tolerance from release 1.3's row), and the
-  records were not yet written.
+  and tical's figures moved beyond their tolerance from release 1.3's row). The run
+  with --record of tical_g560 on that layout gave SIGNOFF PASS and wrote its rows;
+  tical's record was not written again (signoff/pending, tical:record).
 - func_a workload power at 125 MHz is 54.17 mW on grade_sixth, within 55.85 mW but
   3.35 mW over release 1.4; the step was not broken down by class (the fit engine's
   new registers, the gate copies and the output branch add clocked load). The runs toward the
