@@ -37,22 +37,3 @@ tical_g560,sweep_cycles_at_six_multipliers,16393.3
 tical_g560,synth_cells,91036
 tical_g560,timed_endpoints,61041
 tical_g560,wire_length_um,2.95479e+06
-tical_ovr,bench_fit_multipliers,4
-tical_ovr,bench_latency_cycles,11
-tical_ovr,bench_sweep_cycles,24587
-tical_ovr,cell_area_um2,908617
-tical_ovr,core_area_um2,2.51258e+06
-tical_ovr,die_area_um2,2.58328e+06
-tical_ovr,excepted_endpoints,15046
-tical_ovr,exceptions,67
-tical_ovr,hold_slack_ns,0.023135
-tical_ovr,latency_spread_cycles,0
-tical_ovr,max_delays_ns,8
-tical_ovr,multicycles,3
-tical_ovr,period_ns,8
-tical_ovr,power_mw,50.8407
-tical_ovr,setup_slack_ns,0.045647
-tical_ovr,sweep_cycles_at_six_multipliers,16391.3
-tical_ovr,synth_cells,88800
-tical_ovr,timed_endpoints,55921
-tical_ovr,wire_length_um,2.82335e+06
