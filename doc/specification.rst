@@ -583,9 +583,11 @@ buffer already drives and balances the trees behind the clock gates only coarsel
     within 0.12 ns, and the subtree is delayed at its root until its earliest
     register lies no more than 0.56 ns before the latest other sink of the core
     tree, after step 10 and again after global routing. At the grade the east
-    outputs leave 2.24 ns of insertion to these registers (section 7.2), while the
-    skew limit counts them with every other sink, so the subtree takes the early
-    end of the window and the rest of the tree sets where that end lies.
+    outputs leave 2.24 ns of insertion before derate to these registers (section
+    7.2; clock-report divides the late arrival by the mode's late derate and fails
+    above it), while the skew limit counts them with every other sink, so the
+    subtree takes the early end of the window and the rest of the tree sets where
+    that end lies.
 
 7.2 Paths
 ---------

@@ -108,11 +108,16 @@ port-registers-fault:
 # Planted faults
 # -----------------------------------------------------------------------------
 
-# The check must fail on four copies of the design in func_a at the slow
+# The check must fail on five copies of the design in func_a at the slow
 # corner. The first two are planted at the latest core sink of a clean run:
 #   clock_delay_chain.odb    eight sg13g2_dlygate4sd3_1 ahead of that leaf
 #   clock_leaf_off_tree.odb  that leaf moved to an undriven net
 #   clock_early_sram.odb     CLOCK_SRAM_PIN moved to the net below the trunk
+#   clock_weak_output.odb    the CLOCK_OUTPUT_LEVELS clock buffers ahead of
+#                            the latest cor_* output register made buf_1,
+#                            timed on the routed slow SPEF (no net changes),
+#                            where the clean run must be within the
+#                            outputs' budget
 #   clock_missing_net.spef   the slow SPEF without the configuration root net
 # The databases are timed on placement estimates, because the routed SPEF
 # does not describe their new nets. The SPEF case runs only when
@@ -124,6 +129,7 @@ port-registers-fault:
 # over the clean run.
 CLOCK_SRAM_PIN  := u_fit.u_table_cos.u_sram/A_CLK
 CLOCK_SRAM_RISE := 0.1
+CLOCK_OUTPUT_LEVELS := 2
 clock-report-fault:
 	mkdir -p $(CLOCK_FAULT)
 	@test -r "$(CLOCK_ODB)" || { echo "clock-report-fault: database $(CLOCK_ODB) is missing"; exit 1; }
@@ -179,6 +185,28 @@ clock-report-fault:
 	  'BEGIN { exit !(clean != "" && fault != "" && fault - clean >= rise) }' \
 	  || { echo "clock-report-fault: core skew went from $$clean_skew to $$fault_skew ns only"; exit 1; }; \
 	echo "early SRAM: core skew $$clean_skew -> $$fault_skew ns, earliest sink $$sram"; \
+	\
+	if [ -z "$(CLOCK_SPEF_DIR)" ]; then \
+	  echo "late output: not run, CLOCK_SPEF_DIR is empty and the outputs' budget is judged on routed parasitics"; \
+	else \
+	  $(call clock_run,$(CLOCK_ODB),$(CLOCK_SPEF_DIR)/tical_slow.spef,func_a,slow,$(CLOCK_FAULT)/clean_routed.txt); \
+	  output=$$(grep "^clock: func_a slow outputs " $(CLOCK_FAULT)/clean_routed.txt | sed -n 's/.* latest=\([^ ]*\).*/\1/p'); \
+	  clean_status=$$(grep "^budget: func_a slow outputs " $(CLOCK_FAULT)/clean_routed.txt | sed -n 's/.* status=\([^ ]*\).*/\1/p'); \
+	  [ -n "$$output" ] || { echo "clock-report-fault: the routed clean run named no output register"; exit 1; }; \
+	  [ "$$clean_status" = within ] \
+	    || { echo "clock-report-fault: the routed clean outputs are $$clean_status their budget, so the plant would show nothing"; exit 1; }; \
+	  grep "^budget: func_a slow outputs " $(CLOCK_FAULT)/clean_routed.txt; \
+	  $(CLOCK_ENV) TICAL_IN_ODB=$(CLOCK_ODB) TICAL_OUT_ODB=$(CLOCK_FAULT)/clock_weak_output.odb CLOCK_FAULT_PIN="$$output" \
+	    CLOCK_FAULT_LEVELS=$(CLOCK_OUTPUT_LEVELS) \
+	    $(CLOCK_OPENROAD) tests/cases/clock_weak_output.tcl > $(CLOCK_FAULT)/plant_weak_output.log 2>&1 \
+	    || { echo "clock-report-fault: weak output buffers not planted"; exit 1; }; \
+	  grep "^plant: " $(CLOCK_FAULT)/plant_weak_output.log; \
+	  $(call clock_run,$(CLOCK_FAULT)/clock_weak_output.odb,$(CLOCK_SPEF_DIR)/tical_slow.spef,func_a,slow,$(CLOCK_FAULT)/weak_output.txt); \
+	  echo "weak output: $$verdict"; \
+	  case "$$verdict" in "FAIL "*"outputs insertion "*" over the 2.24 ns budget at "*) ;; \
+	    *) echo "clock-report-fault: the check did not fail on the weak output buffers ahead of $$output"; exit 1;; esac; \
+	  grep "^budget: func_a slow outputs " $(CLOCK_FAULT)/weak_output.txt; \
+	fi; \
 	\
 	if [ -z "$(CLOCK_SPEF_DIR)" ]; then \
 	  echo "missing net: not run, CLOCK_SPEF_DIR is empty and the report reads no SPEF"; \

@@ -346,7 +346,28 @@ foreach tree [dict keys $trees] {
 # subtree of their own. Their spread is reported beside that of every other
 # core sink, and their latest arrival against the grade's budget of 2.24 ns
 # at the slow corner. The core skew above already counts them.
+# The budget's derivation (specification, section 7.2) applies the 5% late
+# derate to the insertion itself, so the budget holds the underated
+# insertion: the late arrival over the late derate of the mode's SDC, which
+# applies to cell and wire delays alike. A budget miss fails the report.
 set output_budget 2.24
+set sdc_file $::env(TICAL_ROOT)/sdc/tical_$mode.sdc
+set late_derates {}
+set channel [open $sdc_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_timing_derate\s+-late\s+([0-9.]+)\s*$} $line -> value]} {
+    lappend late_derates $value
+  } elseif {[regexp {^\s*set_timing_derate.*-late} $line]} {
+    fail "late derate line not read: $line"
+  }
+}
+close $channel
+if {[llength $late_derates] == 1} {
+  set late_derate [lindex $late_derates 0]
+} else {
+  fail "[llength $late_derates] late derates in $sdc_file, one expected"
+  set late_derate 1.0
+}
 set output_names {}
 foreach pin [get_fanin -to [get_ports {cor_data[*] cor_ovr[*] cor_valid}] -startpoints_only -flat] {
   if {[get_property $pin is_port]} continue
@@ -372,15 +393,18 @@ if {$mode eq "shift" && [dict size $output_names] == 0} {
   report_spread outputs $outputs
   report_spread core_other $others
   set latest [dict get $outputs insertion_max]
+  set nominal [expr {$latest / $late_derate}]
   if {$corner ne $budget_corner} {
     set status reference
-  } elseif {$latest <= $output_budget} {
+  } elseif {$nominal <= $output_budget} {
     set status within
   } else {
     set status over
+    fail [format "outputs insertion %.3f ns underated (%.3f ns at late derate %s) over the %.2f ns budget at %s" \
+      $nominal $latest $late_derate $output_budget [dict get $outputs insertion_max_pin]]
   }
-  puts [format "budget: %s %s outputs insertion_max_ns=%.3f budget_ns=%.2f status=%s others_from_ns=%.3f others_to_ns=%.3f gap_ns=%.3f" \
-    $mode $corner $latest $output_budget $status [dict get $others insertion_min] [dict get $others insertion_max] \
+  puts [format "budget: %s %s outputs insertion_max_ns=%.3f late_derate=%s underated_ns=%.3f budget_ns=%.2f status=%s others_from_ns=%.3f others_to_ns=%.3f gap_ns=%.3f" \
+    $mode $corner $latest $late_derate $nominal $output_budget $status [dict get $others insertion_min] [dict get $others insertion_max] \
     [expr {[dict get $others insertion_max] - [dict get $outputs insertion_min]}]]
 }
 

@@ -162,14 +162,21 @@ The items below are open in the project's own checks or unmet in the records.
   with --record of tical_g560 on that layout gave SIGNOFF PASS and wrote its rows;
   tical's record was not written again (signoff/pending, tical:record).
 - func_a workload power at 125 MHz is 54.17 mW on grade_sixth, within 55.85 mW but
-  3.35 mW over release 1.4; the step was not broken down by class (the fit engine's
-  new registers, the gate copies and the output branch add clocked load). The runs toward the
-  grade are in runs/grade_trial.rst and runs/grade_runs.rst.
-- The latest output register (cor_valid) is clocked at 2.252 ns in func_a at the slow
-  corner, 12 ps over the plan's 2.24 ns, with the other 60 at 2.020 to 2.031 ns (run
-  grade_sixth, make clock-report). Its subtree cannot be earlier at the tree stage,
-  where its natural insertion is about 2.45 ns on placement estimates. The east
-  outputs meet their 3.6 ns budget in the sign-off run of either level.
+  3.35 mW over release 1.4. make power-breakdown on that layout against route_tenth
+  (runs/power_grade_sixth.rst) puts +3.46 mW in the clock network: clock tree buffers
+  +2.05 mW (1,277 cells against 863, with the gate copies and the output branch),
+  register clock pins +0.96 mW (6,695 registers against 6,131, the fit engine's new
+  stages among them), subtree delay buffers +0.49 mW and leaf balance buffers
+  +0.21 mW; the registers' data side adds 0.75 mW (u_fit +0.42, u_fit.u_sums +0.28),
+  while the combinational logic gives back 0.55 mW and the repair buffers 0.58 mW.
+  The runs toward the grade are in runs/grade_trial.rst and runs/grade_runs.rst.
+- The output registers' budget of 2.24 ns (specification, section 7.2) holds the
+  insertion before the 5% late derate, which its derivation applies. Until this
+  correction clock-report compared the derated arrival and listed cor_valid at
+  2.252 ns as 12 ps over; underated it is 2.144 ns, within the budget (run
+  grade_sixth, make clock-report-fault's clean routed run). clock-report now fails on
+  a budget miss, and make clock-report-fault plants two buf_1 ahead of the latest
+  output register, which the report fails at 2.875 ns.
 - make switch-sim was not run on grade_sixth's layout; the switch simulation takes
   about an hour a shard. make scan-sim passed there (7 core chains of 937 registers
   and one configuration chain of 121).
