@@ -1,23 +1,23 @@
 name,figure,value
 tical,bench_fit_multipliers,4
 tical,bench_latency_cycles,11
-tical,bench_sweep_cycles,24587
-tical,cell_area_um2,908617
+tical,bench_sweep_cycles,24590
+tical,cell_area_um2,954908
 tical,core_area_um2,2.51258e+06
 tical,die_area_um2,2.58328e+06
-tical,excepted_endpoints,15046
+tical,excepted_endpoints,16156
 tical,exceptions,67
-tical,hold_slack_ns,0.023416
+tical,hold_slack_ns,0.039772
 tical,latency_spread_cycles,0
 tical,max_delays_ns,8
 tical,multicycles,3
 tical,period_ns,8
-tical,power_mw,50.8245
-tical,setup_slack_ns,0.045646
-tical,sweep_cycles_at_six_multipliers,16391.3
-tical,synth_cells,88813
-tical,timed_endpoints,55909
-tical,wire_length_um,2.80965e+06
+tical,power_mw,54.1708
+tical,setup_slack_ns,0.998447
+tical,sweep_cycles_at_six_multipliers,16393.3
+tical,synth_cells,91036
+tical,timed_endpoints,61041
+tical,wire_length_um,2.95479e+06
 tical_g560,bench_fit_multipliers,4
 tical_g560,bench_latency_cycles,11
 tical_g560,bench_sweep_cycles,24590
