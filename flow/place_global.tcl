@@ -44,7 +44,7 @@ foreach register [tical_output_registers] {
     }
     lappend cells $register
     set x [expr {$east - int($output_register_inset * $dbu)}]
-    foreach cell [lsort -unique $cells] {
+    foreach cell [tical_sort_insts $cells] {
       set x [expr {$x - [[$cell getMaster] getWidth]}]
       $cell setLocation $x [expr {$port_y - [[$cell getMaster] getHeight] / 2}]
       incr moved

@@ -451,7 +451,18 @@ proc tical_output_registers {} {
     if {[llength $registers] == $found} { error "output registers: no register drives [$bterm getName]" }
   }
   if {$ports != 61} { error "output registers: $ports cor_* ports, not 61" }
-  return [lsort -unique $registers]
+  return [tical_sort_insts $registers]
+}
+
+# Database instances without repeats, in the order of their names. A handle's
+# text holds its memory address, so sorting the handles themselves gives an
+# order that changes from run to run.
+proc tical_sort_insts {insts} {
+  set by_name [dict create]
+  foreach inst $insts {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
 }
 
 # Names of the output registers as the timer gives them, found once a session
