@@ -226,7 +226,11 @@ The items below are open in the project's own checks or unmet in the records.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
 - Results depend on the thread count: the flow's figures are those of 8 threads in
-  release 1.3 (6 in release 1.2).
+  release 1.3 (6 in release 1.2) and release 1.5. At a fixed count they repeat: two
+  builds of commit 89aec37 side by side gave equal databases through global route.
+  Before that commit the flow placed the output registers and the cells to their ports
+  in the order of their database handles, whose text holds a memory address, so a
+  fresh build placed 79 of those cells apart from run grade_sixth's.
 
 ## Release
 
