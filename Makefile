@@ -82,7 +82,9 @@ ci-early:
 OWN_CHECKS := check-floorplan clock-report clock-report-125 port-registers port-registers-125 \
               clock-phase clock-phase-125 reset-sim scan-sim switch-sim
 
-signoff: finish sdf
+# The typical parasitics are made first: several own checks read them, and
+# made by each at once their extractions raced on one file.
+signoff: finish sdf $(CLOCK_TYPICAL)
 	status=0; \
 	{ for check in $(OWN_CHECKS); do echo $$check; done \
 	  | xargs -P $(words $(OWN_CHECKS)) -I@ sh -c \

@@ -125,9 +125,16 @@ passed at both levels: slack 60 of 60 items, gatesim 24 of 24, equiv, crossings,
 electrical, power, ir, drc, lvs, antenna, routing, mutants, coverage and goals.
 
 At 125 MHz the func_a workload draws 54.17 mW, within the 55.85 mW target but
-3.35 mW over release 1.4's 50.82 mW. The cause was not broken down by class here; the
-fit engine's 650 new registers (144 factor registers clocked in every cycle), the
-copied clock gates and the output branch are the changes that add clocked load.
+3.35 mW over release 1.4's 50.82 mW. make power-breakdown on this layout against
+route_tenth (power_grade_sixth.rst) gives the step by class: the clock network
++3.46 mW (clock tree buffers +2.05 mW with 1,277 cells against 863, register clock
+pins +0.96 mW with 6,695 registers against 6,131, subtree delay buffers +0.49 mW, leaf
+balance buffers +0.21 mW), the registers' data side +0.75 mW, and back 0.55 mW in the
+combinational logic and 0.58 mW in the repair buffers.
+
+Later, `signoff run signoff/tical.toml --record -j 6` on the same layout gave 29
+passed and failed only the record item, whose pending row (tical:record) then held no
+miss; it wrote tical's rows into runs/signoff.csv, and the row went.
 
 The own checks on this layout gave the results below.
 
@@ -138,14 +145,22 @@ check-floorplan                         pass (fit band 520 um)
 clock-report, clock-report-125          pass after the report stopped looking for output
                                         registers in shift; func_a slow: core insertion
                                         2.020 to 2.759 ns, skew 0.520 ns; output registers
-                                        2.020 to 2.252 ns (cor_valid), 12 ps over the
-                                        plan's 2.24 ns
+                                        2.020 (early) to 2.252 ns (late, cor_valid), read
+                                        then as 12 ps over the plan's 2.24 ns. The budget
+                                        holds the insertion before the late derate, which
+                                        its derivation applies: 2.144 ns, within (make
+                                        clock-report-fault, clean routed run)
 port-registers, port-registers-125      pass
 clock-phase, clock-phase-125            fail as listed (signoff/pending, clock_phase)
 reset-sim                               pass
 scan-sim                                pass, 7 core chains of 937 registers and one
                                         configuration chain of 121, order checked
-switch-sim                              not run
+switch-sim                              fail as listed (signoff/pending, switch_phase):
+                                        zero delay passes, 100 switches each way; with SDF
+                                        the shortest phase is 3.970 ns at the switch
+                                        output (low), 3.924 ns at the registers (high) and
+                                        3.934 ns at the SRAMs (low) at the slow corner,
+                                        3.988, 3.967 and 3.970 ns at the fast corner
 ======================================  ======================================================
 
 4 Not checked

@@ -37,10 +37,16 @@ if {[llength $data_inputs] != 102 || [llength $data_outputs] != 95} {
   fail "found [llength $data_inputs] data inputs and [llength $data_outputs] data outputs, expected 102 and 95"
 }
 
+# An antenna diode on a net ends the timer's fanout there, but a cell without
+# an output is no register
+proc no_output {pin} {
+  return [expr {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]] == 0}]
+}
+
 set registers {}
 set roles [dict create]
 foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-  if {[get_property $pin is_port]} continue
+  if {[get_property $pin is_port] || [no_output $pin]} continue
   lappend registers [get_cells -of_objects $pin]
   dict set roles [get_full_name [get_cells -of_objects $pin]] inputs
 }
