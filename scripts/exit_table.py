@@ -111,7 +111,9 @@ for mode in MODES:
                "port_setup": summary(port_setup), "port_hold": summary(port_hold)}
         for check in ("setup", "hold"):
             figure = figures.get(f"{check}_slack_{mode}_{corner}_ns")
-            inner = summary([entry for entry in (setup if check == "setup" else hold) if not entry[0].startswith("output")])
+            # The report's figure is the worst of every endpoint, the ports'
+            # output checks included (grade_seventh, func_a typical: cor_valid)
+            inner = summary(setup if check == "setup" else hold)
             if figure is None:
                 missing.append(f"{check} slack figure of {mode} {corner}")
             elif inner is None or abs(inner[0] - figure) > 1e-5:
@@ -134,6 +136,9 @@ except OSError as error:
     missing.append(f"clock report {args.clock_report}: {error.strerror}")
 for line in clock_lines:
     if not line.startswith("clock: "):
+        continue
+    # In shift scan_en holds cor_* low, and the report says so in a line of its own
+    if re.match(r"clock: \w+ \w+ outputs none, cor_\* held low by scan_en$", line):
         continue
     match = re.match(r"clock: (\w+) (\w+) (\w+) insertion_max_ns=([\d.]+) insertion_min_ns=([\d.]+) skew_ns=([\d.]+) ", line)
     if not match:
@@ -179,7 +184,7 @@ for source, report_checks in power_reports:
     for item in report_checks.get("power", {}).get("items", []):
         if item.get("name") != "total":
             continue
-        match = re.match(r"([\d.]+) mW on the run (\S+), mode (\w+), corner (\w+)", item.get("text", ""))
+        match = re.match(r"([\d.]+) mW on the run (.+?), mode (\w+), corner (\w+)$", item.get("text", ""))
         if not match:
             stop(f"cannot parse power item {item} of {source}")
         if match.group(3) in power:
