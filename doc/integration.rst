@@ -12,12 +12,15 @@ Snowfall-TICAL integration notes
 
 Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It holds ten
 SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
-The figures in these notes come from the layout of run route_ninth, release 1.2,
-unless a row names another run. They are kept in tables so that a later run can
-replace them row by row. The outline, pins and TopMetal1 stripes have not changed
-since run route_third; the stripes of section 3 were counted in the DEF of run
-route_fifth. Every figure of run route_ninth for each mode and corner is in
-runs/exit_criteria_route_ninth.rst, and its open items are in signoff/pending.
+Sections 4.1 and 4.2 and the grade's port timing in section 5 give the layout of
+run grade_seventh, release 1.5. The other figures in these notes come from the layout
+of run route_ninth, release 1.2, unless a row names another run. They are kept in
+tables so that a later run can replace them row by row. The outline, pins and
+TopMetal1 stripes have not changed since run route_third; the stripes of section 3
+were counted in the DEF of run route_fifth. Every figure of run grade_seventh for each
+mode and corner is in runs/exit_criteria_grade_seventh.rst (125 MHz) and
+runs/exit_criteria_grade_seventh_g560.rst (140 MHz), that of run route_ninth in
+runs/exit_criteria_route_ninth.rst, and the open items are in signoff/pending.
 
 The outline of the block is given below.
 
@@ -137,33 +140,35 @@ and SRAMs it drives. The converter's launch of adc_data is matched against the d
 to the input registers, and the capture of cor_data against the delay to the output
 registers. Each sample clock drives the core tree (clk_core) through the clock switch,
 clk_cfg drives the configuration tree, and clk_test drives both trees in shift. The
-insertion delays of run route_ninth, from its routed database and extracted
-parasitics (make clock-report), are given below in ns.
+insertion delays of run grade_seventh (release 1.5), from its routed database and
+extracted parasitics (make clock-report), are given below in ns, with early and late
+derate applied.
 
-======  =======  ==========  ==========  ==========  ===========
-Mode    Corner   Pin         Tree        Min to max  Skew
-======  =======  ==========  ==========  ==========  ===========
-func_a  slow     clk_smp_a   core        2.16, 2.85  0.453
-func_a  slow     clk_cfg     conf        2.36, 2.69  0.076
-func_a  typical  clk_smp_a   core        1.35, 1.80  0.301
-func_a  typical  clk_cfg     conf        1.49, 1.70  0.047
-func_a  fast     clk_smp_a   core        0.89, 1.16  0.181
-func_a  fast     clk_cfg     conf        1.00, 1.13  0.020
-func_b  slow     clk_smp_b   core        2.16, 2.84  0.453
-func_b  slow     clk_cfg     conf        2.36, 2.69  0.076
-func_b  typical  clk_smp_b   core        1.35, 1.80  0.301
-func_b  typical  clk_cfg     conf        1.49, 1.70  0.047
-func_b  fast     clk_smp_b   core        0.89, 1.16  0.181
-func_b  fast     clk_cfg     conf        1.00, 1.13  0.020
-shift   slow     clk_test    both        2.14, 2.83  0.453
-shift   typical  clk_test    both        1.35, 1.80  0.301
-shift   fast     clk_test    both        0.89, 1.16  0.181
-======  =======  ==========  ==========  ==========  ===========
+======  =======  =========  ====  ==========  =====
+Mode    Corner   Pin        Tree  Min to max  Skew
+======  =======  =========  ====  ==========  =====
+func_a  slow     clk_smp_a  core  2.02, 2.73  0.498
+func_a  slow     clk_cfg    conf  2.25, 2.75  0.259
+func_a  typical  clk_smp_a  core  1.28, 1.74  0.324
+func_a  typical  clk_cfg    conf  1.42, 1.73  0.164
+func_a  fast     clk_smp_a  core  0.87, 1.19  0.224
+func_a  fast     clk_cfg    conf  0.97, 1.17  0.102
+func_b  slow     clk_smp_b  core  2.02, 2.73  0.498
+func_b  slow     clk_cfg    conf  2.25, 2.75  0.259
+func_b  typical  clk_smp_b  core  1.28, 1.74  0.324
+func_b  typical  clk_cfg    conf  1.42, 1.73  0.164
+func_b  fast     clk_smp_b  core  0.88, 1.19  0.224
+func_b  fast     clk_cfg    conf  0.97, 1.17  0.102
+shift   slow     clk_test   both  2.00, 2.74  0.535
+shift   typical  clk_test   both  1.27, 1.73  0.329
+shift   fast     clk_test   both  0.87, 1.19  0.224
+======  =======  =========  ====  ==========  =====
 
-The SRAM clock pins sit at the early end of the core tree's window, at 2.22 to 2.67 ns
-(slow) and 0.89 to 1.07 ns (fast) in func_a. The skew is the
-spread of the delay over every sink of a tree, registers and SRAM clock pins alike,
-taken once over the late arrivals and once over the early ones. The typical figures
+The SRAM clock pins sit in the core tree's window, at 2.28 to 2.63 ns (slow) and
+0.94 to 1.09 ns (fast) in func_a, and the registers that drive cor_* at its early
+end (section 5). The skew is the spread of the delay over every sink of a tree,
+registers and SRAM clock pins alike, taken once over the late arrivals and once over
+the early ones. The typical figures
 come from the same report, on parasitics from flow/extract.tcl.
 
 4.2 Port registers
@@ -171,26 +176,30 @@ come from the same report, on parasitics from flow/extract.tcl.
 
 The delay to the registers that take or drive a port matters most at the chip level.
 make port-registers gives its mean and the largest departure from the mean over those
-registers for run route_ninth, in ns, from the routed database and extracted
+registers for run grade_seventh, in ns, from the routed database and extracted
 parasitics. The registers are those in the fanout of the data inputs and the fanin of
 the data outputs; clock gates are left out.
 
-======  =======  ==========  =========  =====  =========
-Mode    Corner   Pin         Registers  Mean   Departure
-======  =======  ==========  =========  =====  =========
-func_a  slow     clk_smp_a   113        2.500  0.047
-func_a  typical  clk_smp_a   113        1.581  0.031
-func_a  fast     clk_smp_a   113        1.048  0.037
-func_b  slow     clk_smp_b   113        2.494  0.047
-func_b  typical  clk_smp_b   113        1.579  0.031
-func_b  fast     clk_smp_b   113        1.048  0.037
-func_a  slow     clk_cfg     86         2.662  0.044
-func_a  typical  clk_cfg     86         1.677  0.028
-func_a  fast     clk_cfg     86         1.118  0.012
-shift   slow     clk_test    119        2.589  0.154
-shift   typical  clk_test    119        1.634  0.092
-shift   fast     clk_test    119        1.086  0.077
-======  =======  ==========  =========  =====  =========
+======  =======  =========  =========  =====  =========
+Mode    Corner   Pin        Registers  Mean   Departure
+======  =======  =========  =========  =====  =========
+func_a  slow     clk_smp_a  113        2.370  0.228
+func_a  typical  clk_smp_a  113        1.508  0.148
+func_a  fast     clk_smp_a  113        1.032  0.097
+func_b  slow     clk_smp_b  113        2.370  0.228
+func_b  typical  clk_smp_b  113        1.509  0.148
+func_b  fast     clk_smp_b  113        1.033  0.097
+func_a  slow     clk_cfg    86         2.667  0.181
+func_a  typical  clk_cfg    86         1.684  0.116
+func_a  fast     clk_cfg    86         1.143  0.074
+shift   slow     clk_test   119        2.599  0.149
+shift   typical  clk_test   119        1.650  0.086
+shift   fast     clk_test   119        1.124  0.054
+======  =======  =========  =========  =====  =========
+
+Since release 1.5 the registers that drive cor_* are clocked early on purpose, so the
+departure over all clk_smp_a port registers is 0.228 ns; taken by side, the input
+registers' departure is 0.085 ns and the output registers' 0.011 ns (func_a, slow).
 
 Every clock pin must see the edge of an sg13g2_buf_4 or a stronger driver, because
 the figures above and the timing views assume that slew (about 0.09 ns at the slow
@@ -229,11 +238,12 @@ each grade (sdc/125 and sdc/140), with the period written in.
 At the grade, the registers that drive cor_data, cor_ovr and cor_valid stand beside
 their pins at the east edge and are clocked from a subtree of their own at the early
 end of the core tree's window, because the 3.6 ns outside leave little of the shorter
-period for insertion. On the layout of run grade_sixth (development build, not yet a
-release) they are clocked 2.020 to 2.252 ns after clk_smp_a at the slow corner in
-func_a, while the other core sinks lie at 2.203 to 2.759 ns, and cor_valid, the worst
-east output, has +0.141 ns of setup slack at 7.1429 ns, the worst path of the block
-at that grade.
+period for insertion. On release 1.5's layout (run grade_seventh) they are clocked
+2.147 ns after clk_smp_a at the latest, before derate, at the slow corner in func_a
+(2.254 ns with the 5% late derate), while the other core sinks lie at 2.183 ns
+(early derate) to 2.735 ns (late derate), and cor_valid, the worst east output, has +0.174 ns of setup slack at
+7.1429 ns and +1.031 ns at 8.0 ns (runs/exit_criteria_grade_seventh_g560.rst and
+runs/exit_criteria_grade_seventh.rst).
 
 The sign-off timing of run route_ninth meets every port budget at every corner, with
 at least 0.685 ns of port setup slack in func_a at the slow corner

@@ -33,8 +33,9 @@ t4. The global route of sram_clock_trial stopped in its last incremental
 round on congestion, after setup repair to +0.051 ns on its own parasitics. The
 grade runs are timed at 7.1429 ns: grade_trial's figures are those of its global
 route, the figures of grade_second to grade_fifth those of their tree repair (placement
-parasitics), where each was judged or stopped, and grade_sixth's those of its
-tical_g560 sign-off run at 7.1429 ns (grade_runs.rst).
+parasitics), where each was judged or stopped, and grade_sixth's and grade_seventh's
+those of their tical_g560 sign-off runs at 7.1429 ns (grade_runs.rst). grade_seventh is
+release 1.5, built from a fresh clone.
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -72,15 +73,20 @@ grade_second           global route      -1.457    n/a        n/a      stop     
 grade_third            global route      -0.708    -22.2      +0.100   3         n/a    n/a          grade_runs.rst
 grade_fourth           global route      -0.355    -13.4      -0.030   stop      n/a    n/a          grade_runs.rst
 grade_fifth            tree repair       -0.177    n/a        -2.561   n/a       n/a    n/a          grade_runs.rst
-grade_sixth            sign-off          +0.141    0.000      +0.040   0         0      n/a          grade_runs.rst
+grade_sixth            sign-off          +0.141    0.000      +0.040   0         0      954,908      grade_runs.rst
+grade_seventh          sign-off          +0.014    0.000      +0.065   0         0      955,273      grade_runs.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
 ======================
 
-The figures of run route_tenth (release 1.3) for every mode and corner, its clock
-trees, drop and power are in exit_criteria_route_tenth.rst, generated from its
-sign-off reports, and its power by class in power_route_tenth.rst. Those of runs
-route_ninth (release 1.2) and route_seventh (release 1.1), route_sixth, route_fifth and route_fourth are in
-exit_criteria_route_ninth.rst, exit_criteria_route_seventh.rst, exit_criteria_route_sixth.rst,
-exit_criteria_route_fifth.rst and exit_criteria_route_fourth.rst.
+The figures of run grade_seventh (release 1.5) for every mode and corner, its clock
+trees, drop and power are in exit_criteria_grade_seventh.rst (level tical, 8.0 ns)
+and exit_criteria_grade_seventh_g560.rst (level tical_g560, 7.1429 ns), generated from
+its sign-off reports. The power by class of run grade_sixth, the development layout
+before it, is in power_grade_sixth.rst. Those of run route_tenth (release 1.3) are in
+exit_criteria_route_tenth.rst and power_route_tenth.rst. Those of runs route_ninth
+(release 1.2) and route_seventh (release 1.1), route_sixth, route_fifth and
+route_fourth are in exit_criteria_route_ninth.rst, exit_criteria_route_seventh.rst,
+exit_criteria_route_sixth.rst, exit_criteria_route_fifth.rst and
+exit_criteria_route_fourth.rst.

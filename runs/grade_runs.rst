@@ -163,7 +163,93 @@ switch-sim                              fail as listed (signoff/pending, switch_
                                         3.988, 3.967 and 3.970 ns at the fast corner
 ======================================  ======================================================
 
-4 Not checked
+4 Run grade_seventh, release 1.5
+================================
+
+grade_seventh is the build of release 1.5 from a fresh clone with an empty build
+folder, at 8 threads. The clone of c203d4b ran synthesis to global route, and its
+global placement put 79 of the cells that the flow moves beside the cor_* ports
+apart from grade_sixth's, the rest of the placement being equal: the flow placed them
+in the order of their database handles, whose text holds a memory address. The
+run was stopped in the routed repair; commit 89aec37 orders them by name, and the
+clone, pulled to it, ran again from global placement (its earlier stages' inputs are
+unchanged, so their stamps held). A second build of 89aec37 beside it, in the
+development clone, gave equal databases from global placement through global route.
+
+=====================  ===================================================================
+Stage                  Result
+=====================  ===================================================================
+tree                   latest sink 2.971 ns after the SRAM rounds; output branch of six
+                       buffers, 2,085 um from the first trunk stage
+tree repair            setup -0.15 ns, hold +0.09 ns at the end of the stage
+global route           overflow 0; after the balance the latest other sink is 2.824 ns
+                       and the output registers 2.350 to 2.360 ns
+detailed route         0 violations
+routed repair          first round: slow setup -0.791 ns before and +0.002 ns after on
+                       extracted parasitics, fast hold +0.003 and +0.070 ns; 53 cells
+                       added, 10 resized, 133 nets routed again. Second round: slow
+                       setup +0.014 ns, fast hold +0.077 ns; 12 added, 5 resized,
+                       40 nets. 0 DRC and antenna violations after each.
+=====================  ===================================================================
+
+The flow from global placement to the SDF took 1 h 42 min (14:37 to 16:19). The
+layout is pictured in grade_seventh_routed.png. A second clone of c314acd beside the
+locked files, on the same build folder, ran `make signoff THREADS=8` with --record
+given to both sign-off runs (16:20 to 17:17, no stage ran again). Both levels gave
+SIGNOFF PASS, 29 passed, not applicable: frozen, rebuilt, levels, faults, record, and
+wrote their rows into runs/signoff.csv. The figures of every mode and corner are in
+exit_criteria_grade_seventh.rst and exit_criteria_grade_seventh_g560.rst.
+
+========================================  ======================  ======================
+Figure                                    tical_g560 (7.1429 ns)  tical (8.0 ns)
+========================================  ======================  ======================
+setup, func_a slow                        +0.014 ns               +0.871 ns
+east output setup, func_a slow            +0.174 ns (cor_valid)   +1.031 ns
+hold, worst mode and corner               +0.065 ns (shift fast)  +0.065 ns (shift fast)
+setup, func_b slow                        +2.081 ns               +2.081 ns
+power, func_a workload                    60.47 mW at 140 MHz     54.01 mW at 125 MHz
+static IR drop                            0.120 %                 0.103 %
+clock pin slew                            145.0 ps                145.0 ps
+mutants, all and control set              28 of 30, 17 of 20      27 of 30, 17 of 20
+========================================  ======================  ======================
+
+The worst path at the grade runs from u_fit.lane_4[0] through a buf_1 with eight
+loads (0.69 ns) to u_fit.g_four.centered_7[15], a fit engine path; grade_sixth had
++0.141 ns there. make power-func-b gave 53.29 mW in func_b on the rate B sweep.
+
+The own checks ran beside the sign-off runs. check-floorplan, clock-report,
+clock-phase at both periods, reset-sim, scan-sim and switch-sim ran as the release
+commit had them. Three failed for faults of the checks, not of the layout: four
+checks extracted the typical parasitics at once and raced on one file
+(clock-report-125 failed on the missing file; the file that the others read equals a
+fresh extraction but for its date line), and port-registers read an antenna diode on
+an input's net as a register. Commit 989799e makes the parasitics before the checks
+and skips cells without an output; clock-report-125, port-registers and
+port-registers-125 then passed on the same layout.
+
+======================================  ======================================================
+Check                                   Result
+======================================  ======================================================
+check-floorplan                         pass
+clock-report, clock-report-125          pass; func_a slow: core insertion 2.019 to 2.735 ns,
+                                        skew 0.498 ns (0.535 ns across both trees in shift),
+                                        configuration tree 2.245 to 2.745 ns; output
+                                        registers 2.147 ns underated (2.254 ns late), within
+                                        2.24 ns, other core sinks 2.183 to 2.735 ns
+port-registers, port-registers-125      pass at 989799e (see above)
+clock-phase, clock-phase-125            fail as listed (signoff/pending, clock_phase)
+reset-sim                               pass
+scan-sim                                pass, 7 core chains of 937 registers and one
+                                        configuration chain of 121, order checked
+switch-sim                              fail as listed (signoff/pending, switch_phase):
+                                        zero delay passes, 100 switches each way, output
+                                        correct 15 cycles after the switch end; with SDF
+                                        3.970, 3.920 and 3.938 ns (slow), 3.988, 3.965 and
+                                        3.971 ns (fast) at the switch output, registers
+                                        and SRAMs
+======================================  ======================================================
+
+5 Not checked
 =============
 
 None of the runs of section 1 was detailed-routed or signed off. The density trial's
