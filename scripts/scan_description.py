@@ -73,6 +73,9 @@ for match in Netlist(args.netlist).instances():
             sinks[net].append((name, pin))
 
 
+entered = {}
+
+
 def next_stop(net, chain, position):
     """Scan data pin or scan_out gate that a net reaches through buffers."""
     found = []
@@ -87,7 +90,10 @@ def next_stop(net, chain, position):
             cell = cells[instance]
             if pin == "SCD" and cell.startswith("sg13g2_sdf"):
                 found.append(instance)
-            elif instance == f"scan_out_gate_{chain}" and pin == "A":
+            elif instance == f"scan_out_gate_{chain}" and pin in ("A", "B"):
+                # Setup repair may swap the gate's two inputs, so the chain
+                # may enter on either; the other must be the enable
+                entered[instance] = pin
                 found.append(instance)
             elif PASS_CELLS.match(cell) and pin == "A":
                 pending.append(pins[instance]["X"])
@@ -109,7 +115,8 @@ for index in range(SCAN_PORTS):
     if current != f"scan_out_gate_{index}":
         stop(f"chain {index}: last register drives {current}, not scan_out_gate_{index}")
     gate = f"scan_out_gate_{index}"
-    if pins[gate].get("B") is None:
+    enable = "B" if entered[gate] == "A" else "A"
+    if pins[gate].get(enable) is None:
         stop(f"{gate} has no enable input")
 
 # -----------------------------------------------------------------------------
