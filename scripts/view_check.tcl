@@ -44,9 +44,19 @@ foreach line [split $sdc_text \n] {
     }
     lappend constant_patterns {*}$patterns
   } elseif {[regexp {^\s*set_max_delay\s} $line]} {
-    if {![regexp {^\s*set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{([^\}]+)\}\]\s*$} \
+    if {![regexp {^\s*set_max_delay\s+([0-9.]+|\$max_delay)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{([^\}]+)\}\]\s*$} \
         $line - bound patterns]} {
       fail "unclassified port bound in tical_$mode.sdc: $line"
+    }
+    # The constraints take every bound from TICAL_MAX_DELAY, through the
+    # variable max_delay (specification, section 5.1)
+    if {$bound eq {$max_delay}} {
+      if {![regexp -line {^set max_delay \$::env\(TICAL_MAX_DELAY\)$} $sdc_text] \
+          || ![info exists ::env(TICAL_MAX_DELAY)] || ![string is double -strict $::env(TICAL_MAX_DELAY)]} {
+        fail "port bound \$max_delay in tical_$mode.sdc not resolved from TICAL_MAX_DELAY: $line"
+        continue
+      }
+      set bound $::env(TICAL_MAX_DELAY)
     }
     lappend bound_groups $patterns $bound
   } elseif {[regexp {^\s*set_(false_path|multicycle_path|min_delay)\s} $line]} {
