@@ -8,62 +8,51 @@ fit for each lane, which the host solves. It is one flat block, `tical`, in IHP
 SG13G2 with ten SRAMs from the PDK, built from SystemVerilog through ORFS synthesis and
 the project's own OpenROAD stages.
 
-![routed layout](runs/tical_routed.png)
+![routed layout](runs/grade_seventh_routed.png)
 
-The block is routed and signed off at 125 MHz. Release 1.5, in work, is the next
-base-layer revision: one layout that signs off at 125 MHz as level tical and at
-140 MHz, the converter's 560 MS/s grade, as level tical_g560, with the overrange flags
-of release 1.4 in the RTL. Its first routed layout (run grade_sixth,
-runs/grade_runs.rst) passes every sign-off check of both levels but the record:
-tical_g560 at 140 MHz with setup +0.141 ns, hold +0.040 ns and 60.67 mW, and tical at
-125 MHz with setup +0.998 ns and 54.17 mW. Its run with --record gave SIGNOFF PASS for
-tical_g560 and wrote that level's rows; tical's rows are still release 1.3's.
-It is not yet built from a release commit, so the figures in the table below are still
-release 1.3's and 1.4's, and the section Release 1.5 below gives its state.
+Release 1.5 is the latest release, a new base-layer revision: one layout (run
+grade_seventh, runs/grade_runs.rst, section 4) that signs off at 125 MHz as level
+tical and at 140 MHz, the converter's 560 MS/s grade, as level tical_g560, with the
+overrange flags of release 1.4 in the RTL. A fresh clone built it at 8 threads, and
+make signoff gave SIGNOFF PASS at both levels: func_a slow setup +0.871 ns at 8.0 ns
+and +0.014 ns at 7.1429 ns, hold +0.065 ns, 54.01 mW on the workload at 125 MHz
+(within 55.85 mW) and 60.47 mW at 140 MHz. The release runs of both levels are in
+section Release. Release 1.4 (commit 5bb3a33) stays the release of the 500 MS/s
+converter built in metal on release 1.3's base layers.
 
-Release 1.4 is the latest release: the layout of run
-route_tenth (release 1.3, runs/route_tenth.rst) with the sticky overrange flags of
-CORE_STATUS made on its spare cells in metal alone (eco/ovr_flags, run ovr_third,
-runs/ovr_change.rst). A fresh clone of its release commit built the base and the
-change at 8 threads, and its make signoff gave SIGNOFF PASS for both levels, tical and
-tical_ovr, as did the release runs of both levels (section Release). Release 1.3 is release 1.2
-with 47 groups of spare cells in its base layers (864 cells, 1.7 % of the cell area,
-runs/spares_map.rst), so that a later functional change can be made in metal alone,
-and with the routed repair reading the sign-off run's parasitics, which brought
-func_a slow setup to +0.046 ns. It draws 50.8 mW in func_a on the workload. The
-figures in the table are release 1.3's; the few that the change moves (power
-50.84 mW, wire length, the read data bits' slack) are listed in runs/ovr_change.rst.
-The project's own items that stay open are listed in signoff/pending and below: the clock-switch phase. The targets of the specification
-and the measured figures are listed below, each with the run that gave it
-(runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
-since run route_third).
+The project's own items that stay open are listed in signoff/pending and below: the
+clock-switch phase. The targets of the specification and the measured figures are
+listed below, each with the run that gave it (runs/README.rst has the run table and
+runs/closure_burndown.rst the classes closed since run route_third). Figures are
+those of level tical at 125 MHz unless the grade is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | route_tenth (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,587 x 4 / 6 = 16,391, at rate A and at rate B | route_tenth (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at the freeze; 43,427 logic cells and 88,813 with ABC buffers in the last synthesis, and 864 spare cells | place_split_sums, route_tenth |
-| utilization at start | 52% at the freeze | 53.61% in the held outline; 63.78% with the SRAMs after routing (63.35% in release 1.2) | route_tenth (check-floorplan, area-report) |
-| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | route_tenth |
-| setup, func_a slow corner | 0 ns, and not under release 1.1's +0.027 ns | +0.046 ns | route_tenth |
-| setup, func_b and shift, every corner | 0 ns | +0.461 ns at worst | route_tenth |
-| hold, every mode and corner | 0 ns | +0.023 ns (shift, fast); +0.063 ns in func_a and func_b | route_tenth |
-| insertion delay | at most 3.0 ns | 2.885 ns (slow) | route_tenth (clock-report) |
-| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.410 ns core tree and across, SRAM clock pins and spare registers included (slow), 0.273 ns configuration tree | route_tenth (clock-report) |
-| clock pin slew | at most 150 ps (typical) | met, 102.4 ps | route_tenth (clocks) |
-| slew and load, SRAM pins included | the cells' and macros' limits | met | route_tenth (electrical) |
-| static IR drop | at most 3% per rail | 0.081% VDD and VSS (0.97 mV), fed only where the chip's straps cross every 150 um | route_tenth (ir) |
-| power | func_a workload at most 55.85 mW, 10% under release 1.1's 62.06 mW; func_b not above release 1.1's | 50.82 mW in func_a on the workload at 125 MHz (49.92 mW in release 1.2, 0.56 mW of the step in the spare cells), 48.84 mW in func_b on the rate B sweep at 100 MHz (58.18 mW in release 1.1) | route_tenth (power, make power-func-b, make power-breakdown) |
-| global-route overflow | 0 before detailed routing | 0 | route_tenth |
-| DRC, LVS | clean | clean | route_tenth |
-| routing, antennas | clean | clean | route_tenth |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.972 ns slow, 3.988 ns fast at the switch output, 3.950 and 3.979 ns at the registers, 3.937 and 3.965 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.991 and 3.925 ns (slow) | route_tenth (switch-sim, clock-phase) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 31 after the write | route_tenth (switch-sim, zero delay and SDF) |
-| scan shift, every chain | all chains shift | 7 core chains of 856 or 857 registers and one configuration chain of 121, the 112 spare registers among them, order checked | route_tenth (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | route_tenth (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | route_tenth |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20; survivors listed below | route_tenth (mutants) |
-| coverage | 90% of lines and branches | 99.6% of lines and branches | route_tenth (coverage) |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | grade_seventh (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,590 x 4 / 6 = 16,393, at rate A and at rate B | grade_seventh (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze; 43,888 logic cells and 91,036 with ABC buffers in the synthesis of release 1.5 | place_split_sums, grade_seventh |
+| utilization at start | 52% at the freeze | 54.52% in the held outline (53.61% in release 1.3); 65.64% with the SRAMs after routing (63.78% in release 1.3) | grade_seventh (check-floorplan, size) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | grade_seventh |
+| setup, func_a slow corner | 0 ns, and not under release 1.1's +0.027 ns | +0.871 ns at 125 MHz; +0.014 ns at 140 MHz (tical_g560) | grade_seventh |
+| setup, func_b and shift, every corner | 0 ns | +1.583 ns at worst at 125 MHz, +0.726 ns at 140 MHz (shift slow) | grade_seventh |
+| hold, every mode and corner | 0 ns | +0.065 ns (shift, fast); +0.077 ns in func_a and func_b | grade_seventh |
+| insertion delay | at most 3.0 ns | 2.745 ns (slow, configuration tree), 2.735 ns core tree | grade_seventh (clock-report) |
+| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.498 ns core tree, 0.535 ns across in shift, SRAM clock pins and spare registers included (slow), 0.259 ns configuration tree | grade_seventh (clock-report) |
+| east output registers at the grade | at most 2.24 ns insertion before derate (slow) | 2.147 ns (2.254 ns late, derated), the other core sinks 2.183 to 2.735 ns | grade_seventh (clock-report) |
+| clock pin slew | at most 150 ps (typical) | met, 145.0 ps | grade_seventh (clocks) |
+| slew and load, SRAM pins included | the cells' and macros' limits | met | grade_seventh (electrical) |
+| static IR drop | at most 3% per rail | 0.103% VDD (1.23 mV) at 125 MHz, 0.120% at 140 MHz, fed only where the chip's straps cross every 150 um | grade_seventh (ir) |
+| power | func_a workload at most 55.85 mW, 10% under release 1.1's 62.06 mW; func_b not above release 1.1's | 54.01 mW in func_a on the workload at 125 MHz (50.82 mW in release 1.4; the step by class in runs/power_grade_sixth.rst), 60.47 mW at 140 MHz, 53.29 mW in func_b on the rate B sweep at 100 MHz (58.18 mW in release 1.1) | grade_seventh (power, make power-func-b), grade_sixth (make power-breakdown) |
+| global-route overflow | 0 before detailed routing | 0 | grade_seventh |
+| DRC, LVS | clean | clean | grade_seventh |
+| routing, antennas | clean | clean | grade_seventh |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.970 ns slow, 3.988 ns fast at the switch output, 3.920 and 3.965 ns at the registers, 3.938 and 3.971 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.985 and 3.903 ns (slow) | grade_seventh (switch-sim, clock-phase-125) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 32 after the write | grade_seventh (switch-sim, zero delay and SDF) |
+| scan shift, every chain | all chains shift | 7 core chains of 937 registers and one configuration chain of 121, the spare registers among them, order checked | grade_seventh (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | grade_seventh (reset-sim) |
+| equivalence, RTL match, structure, crossings | pass | pass | grade_seventh |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 at level tical, 28 of 30 and 17 of 20 at tical_g560; survivors listed below | grade_seventh (mutants) |
+| coverage | 90% of lines and branches | 99.6% of lines and branches | grade_seventh (coverage) |
 
 ## RTL freeze
 
@@ -152,59 +141,58 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The release runs of release 1.4 (levels tical and tical_ovr) and of release 1.3 pass.
+The release runs of release 1.5 (levels tical and tical_g560), 1.4 and 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
-- Release 1.5 is not built from a release commit. Run grade_sixth, the first routed
-  layout of the current RTL, was built in a development clone; the sign-off runs of
-  both levels failed only the record check (no tical_g560 row in runs/signoff.csv,
-  and tical's figures moved beyond their tolerance from release 1.3's row). The run
-  with --record of tical_g560 on that layout gave SIGNOFF PASS and wrote its rows;
-  tical's record was not written again (signoff/pending, tical:record).
-- func_a workload power at 125 MHz is 54.17 mW on grade_sixth, within 55.85 mW but
-  3.35 mW over release 1.4. make power-breakdown on that layout against route_tenth
-  (runs/power_grade_sixth.rst) puts +3.46 mW in the clock network: clock tree buffers
-  +2.05 mW (1,277 cells against 863, with the gate copies and the output branch),
-  register clock pins +0.96 mW (6,695 registers against 6,131, the fit engine's new
-  stages among them), subtree delay buffers +0.49 mW and leaf balance buffers
-  +0.21 mW; the registers' data side adds 0.75 mW (u_fit +0.42, u_fit.u_sums +0.28),
-  while the combinational logic gives back 0.55 mW and the repair buffers 0.58 mW.
-  The runs toward the grade are in runs/grade_trial.rst and runs/grade_runs.rst.
+- The shortest clk_core phase is under 4.0 ns: with SDF 3.970 ns at the switch output,
+  3.920 ns at the registers and 3.938 ns at the SRAMs (slow), 3.988, 3.965 and
+  3.971 ns (fast), 100 switches each way; static 3.985 and 3.903 ns at 8.0 ns (func_a
+  slow, make clock-phase-125), and at the grade 3.557 and 3.474 ns against half its
+  period, 3.571 ns (make clock-phase; run grade_seventh). The cause is the duty
+  distortion of the switch and the tree, and the specification's 4.0 ns cannot hold
+  for a 50% input with any duty distortion. The registers' figure is 30 ps under
+  release 1.4's 3.950 ns; that step was not traced. No switch into or out of 140 MHz
+  is simulated, because the switch bench fixes the half period of clk_smp_a at 4.0 ns.
+- Setup at the grade is +0.014 ns in func_a at the slow corner on release 1.5's
+  layout, on a fit engine path through a buf_1 with eight loads
+  (u_fit.lane_4[0] to u_fit.g_four.centered_7[15]); the development layout of run
+  grade_sixth had +0.141 ns. The two differ in the order of 79 cells beside the cor_*
+  ports (runs/grade_runs.rst, section 4) and in all that followed from it.
+- func_a workload power at 125 MHz is 54.01 mW, within 55.85 mW but 3.19 mW over
+  release 1.4. make power-breakdown on run grade_sixth, whose power was 54.17 mW,
+  against route_tenth (runs/power_grade_sixth.rst) puts +3.46 mW in the clock network:
+  clock tree buffers +2.05 mW (1,277 cells against 863, with the gate copies and the
+  output branch), register clock pins +0.96 mW (6,695 registers against 6,131, the
+  fit engine's new stages among them), subtree delay buffers +0.49 mW and leaf
+  balance buffers +0.21 mW; the registers' data side adds 0.75 mW (u_fit +0.42,
+  u_fit.u_sums +0.28), while the combinational logic gives back 0.55 mW and the repair
+  buffers 0.58 mW. The breakdown was not run on grade_seventh. func_b draws 53.29 mW
+  (48.84 mW in release 1.4), within release 1.1's 58.18 mW; that step was not broken
+  down. The runs toward the grade are in runs/grade_trial.rst and runs/grade_runs.rst.
 - The output registers' budget of 2.24 ns (specification, section 7.2) holds the
   insertion before the 5% late derate, which its derivation applies. Until this
-  correction clock-report compared the derated arrival and listed cor_valid at
-  2.252 ns as 12 ps over; underated it is 2.144 ns, within the budget (run
-  grade_sixth, make clock-report-fault's clean routed run). clock-report now fails on
-  a budget miss, and make clock-report-fault plants two buf_1 ahead of the latest
-  output register, which the report fails at 2.875 ns.
-- make switch-sim was not run on grade_sixth's layout; the switch simulation takes
-  about an hour a shard. make scan-sim passed there (7 core chains of 937 registers
-  and one configuration chain of 121).
-- Mutant survivor 27 (u_fit.u_sums.bank_add never reset) is set aside by rule in the
-  CI runs but stayed a survivor in grade_sixth's sign-off run, whose analysis did not
-  finish under the load of two runs side by side; the bars hold either way.
+  release clock-report compared the derated arrival and listed cor_valid at 2.252 ns
+  on grade_sixth as 12 ps over; underated it was 2.144 ns. On release 1.5's layout it
+  is 2.147 ns (2.254 ns derated). clock-report fails on a budget miss, and make
+  clock-report-fault plants two buf_1 ahead of the latest output register, which the
+  report fails at 2.875 ns (grade_sixth).
 - The sign-off mutant draw of the current RTL does not land on the overrange flags'
   lines; their cover is the bench's overrange run (coverage reaches every line of
   them). The seven hand mutants of release 1.4's change were not carried over.
-
-- The shortest clk_core phase is under 4.0 ns: with SDF 3.972 ns at the switch output,
-  3.950 ns at the registers and 3.937 ns at the SRAMs (slow), 3.988, 3.979 and
-  3.965 ns (fast), 100 switches each way; static 3.991 and 3.925 ns (func_a slow,
-  route_tenth). The cause is the duty distortion of the switch and the tree, and the
-  specification's 4.0 ns cannot hold for a 50% input with any duty distortion. The
-  SRAMs' figures are 11 to 13 ps under release 1.2's; that step was not traced.
-- Figures worse than release 1.2, each within its limit: func_a workload power
-  50.82 mW (49.92 mW; the spares draw 0.56 mW), insertion 2.885 ns (2.845 ns; the
-  trunk takes 0.768 ns against its 0.75 ns budget), configuration tree skew 0.273 ns
-  (0.076 ns; its 18 spare registers lie along the south edge), wire length 2.810 m
-  (2.732 m).
+- The configuration tree's trunk takes 1.664 ns against its 0.75 ns stage budget
+  (the tree's total, 2.745 ns, is within 3.0 ns).
+- Figures worse than release 1.4 at 125 MHz, each within its limit: func_a workload
+  power 54.01 mW (50.84 mW, above), clock pin slew 145.0 ps against 150 ps (102.4 ps;
+  grade_sixth had 125.4 ps; the cause was not traced), wire length 2.954 m
+  (2.823 m), cell area 955,273 um2 (908,617 um2), func_b power 53.29 mW (48.84 mW),
+  core skew 0.498 ns (0.410 ns; the early output subtree sets its low end).
 - Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
   spare group, over the plan's 150 um, because no group fits in the 20 um strip.
-- The switch simulation clocks every register clock pin, but the 779 behind the
+- The switch simulation clocks every register clock pin, but the 811 behind the
   host-access and command gates (u_regs coefficient, estimate, command, read data,
   OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host
-  gate) see phases only between switches; for the switch itself only the static
-  figure covers them.
+  gate) see phases only between switches (run grade_seventh; 779 on route_tenth); for
+  the switch itself only the static figure covers them.
 - The clock pins of the 2,277 core registers outside the clock gates draw about 10 mW
   of the workload power (release 1.2); gating the fit multipliers' and the sum adders' select-copy registers (647
   registers, about 2.5 mW) is an RTL change on the worst func_a path and was not made
@@ -212,7 +200,10 @@ The items below are open in the project's own checks or unmet in the records.
 - Two mutants of all and three of the control set survive: a reset left out of
   u_regs.g_status_sync[0].u_sync.sync_stage2, u_regs.table_access and
   u_fit.host_pending, and both stuck values of one term of u_regs.access_wait. The
-  reasons why no port-level test sees them are given in runs/route_sixth.rst.
+  reasons why no port-level test sees them are given in runs/route_sixth.rst. At
+  level tical a third of all survives as well in the release's sign-off run: a reset
+  left out of u_fit.u_sums.bank_add (mutant 27), which CI sets aside by rule and
+  which no test has been written for.
 - The RTL bench keeps assertions off for the first 351 ns of every run, until the
   power-up reset has acted, and releases its resets for 201 ns first so that every
   reset synchronizer leaves its start state. The 201 ns come from 200 random starts,
@@ -234,30 +225,80 @@ The items below are open in the project's own checks or unmet in the records.
 
 ## Release
 
-### Release 1.5, in work
+### Release 1.5
 
-- The overrange flags are in the RTL (commit 88b07dc), and the locked bench holds
-  their checks: its overrange run takes the registers run's place among the twelve,
-  because it repeats every check of that run first. Bench on the RTL: 18 of 18 items
-  pass at both levels.
-- Every constraint file reads the period of clk_smp_a and the bound on crossings
-  from TICAL_PERIOD_A and TICAL_MAX_DELAY: 7.1429 ns in the flow and in
-  signoff/tical_g560.toml, 8.0 ns in signoff/tical.toml. The grade's power entry runs
-  the workload at +period_ns=7.1429; the bench, gate and mutant runs of both levels
-  stay at 8.0 ns.
-- CI runs the bench and the early run on the placed database for both levels, and
-  the change tools' fault checks.
-- The fit engine gained stages (sweep 24,590 cycles, 16,393 at six multipliers), and
+Release 1.5 is commit c314acd and the records after it, with the layout of run
+grade_seventh (runs/grade_runs.rst, section 4): one layout signed off at 125 MHz as
+level tical and at 140 MHz, the 560 MS/s grade, as level tical_g560. It was built at
+8 threads:
+
+- A fresh clone of c203d4b in a folder of its own, with an empty build folder, ran
+  `make finish sdf THREADS=8`. Its global placement put 79 of the cells beside the
+  cor_* ports apart from those of run grade_sixth, the development layout, because
+  the flow placed them in the order of their database handles; the run was stopped
+  in the routed repair. Commit 89aec37 places them in name order. Pulled to it, the
+  same folder ran the flow again from global placement (synthesis to the spare cells
+  have the same inputs in both commits, so their stamps held), in 1 h 42 min to the
+  SDF: global-route overflow 0, detailed route 0 violations, two rounds of routed
+  repair. A second build of 89aec37 gave equal databases through global route.
+- A second clone of c314acd beside the locked files, on the same build folder, ran
+  `make signoff THREADS=8` with --record given to both sign-off runs, in 56 min with
+  no stage run again. Both levels gave SIGNOFF PASS, 29 passed (lock among them), not
+  applicable: frozen, rebuilt, levels, faults, record, and wrote their rows into
+  runs/signoff.csv (commit 7d85dac). Of the own checks, check-floorplan, clock-report,
+  reset-sim and scan-sim passed, clock-phase at both periods and switch-sim failed as
+  listed (signoff/pending), and clock-report-125, port-registers and
+  port-registers-125 failed on faults of the checks (a race on the typical
+  parasitics, and an antenna diode read as a register); after commit 989799e the
+  three passed on the same layout. make signoff exited with status 1 for these.
+- In the same folder: make power-func-b (53.29 mW), make exit-table at both levels
+  (runs/exit_criteria_grade_seventh.rst and _g560.rst) and make flow-image-routed
+  (runs/grade_seventh_routed.png).
+- At 7d85dac, the records commit, with no flow input changed and no stage run again,
+  `signoff run signoff/tical_g560.toml --release -j 6` and, beside it,
+  `signoff run signoff/tical.toml --release -j 6` each gave SIGNOFF PASS, 30 passed
+  (lock and record among them), not applicable: frozen, rebuilt, levels, faults, in
+  19 min (17:18 to 17:38).
+- In the same folder, make handoff (-j 4) stopped first on two faults of its own
+  checks, which release 1.5 was the first to meet: the scan description read the
+  scan_out gate's chain input on one pin only (setup repair had swapped them, commit
+  2c6b647), and the view check could not read port bounds written as $max_delay
+  (commit c8cf4ad). At c8cf4ad, with no stage run again, it wrote the 36 views (the
+  constraint files once for each grade, sdc/125 and sdc/140) in 2 min 18 s, with a
+  manifest that names c8cf4ad with no changed or new file, and the view check passed
+  at every mode and corner, the worst port within 6.9 ps (reg_wdata[30] hold, shift
+  slow).
+
+No switch into or out of 140 MHz is simulated, because the switch bench fixes the half
+period of clk_smp_a at 4.0 ns; exit criterion 2 is judged at 8.0 ns. Release 1.4
+builds from its own commit, 5bb3a33, whose Makefile still holds the change level
+tical_ovr and its targets, which retired from release 1.5 on.
+
+### Release notes, 1.5
+
+- The 560 MS/s grade: level tical_g560 signs clk_smp_a off at 7.1429 ns (140 MHz) on
+  the same layout as level tical at 8.0 ns. Every constraint file reads the period of
+  clk_smp_a and the bound on crossings from TICAL_PERIOD_A and TICAL_MAX_DELAY; the
+  hand-off holds one constraint set for each grade (sdc/125 and sdc/140) with the
+  values written in. The grade's power entry runs the workload at +period_ns=7.1429;
+  the bench, gate and mutant runs of both levels stay at 8.0 ns.
+- The overrange flags of release 1.4 (CORE_STATUS bits 11:8) are in the base RTL, with
+  the same function; the bench's overrange run takes the registers run's place.
+- Every base layer changes. The outline is release 1.4's. The fit engine gained
+  pipeline stages (sweep 24,590 cycles, 24,587 before; 16,393 at six multipliers), and
   the correction path, the rate copy for the switch and the sum read were retimed
-  within their cycles (RTL freeze table). The register paths that missed by up to
-  0.81 ns at 7.1429 ns on release 1.4's layout meet at the tree stage.
-- The east output registers stand at their ports on a clock subtree of their own,
-  the largest clock gates are copied by position, the fit band is 520 um, and the
-  flow gives scan_en no hold repair (runs/grade_trial.rst, runs/grade_runs.rst).
-- No switch into or out of 140 MHz is simulated, because the switch bench fixes the
-  half period of clk_smp_a at 4.0 ns; exit criterion 2 is judged at 8.0 ns.
-- Release 1.4 builds from its own commit, 5bb3a33, whose Makefile still holds the
-  change level tical_ovr and its targets, which retire from release 1.5 on.
+  within their cycles (RTL freeze table); the correction latency stays 11 cycles.
+- The east output registers stand at their ports on a clock subtree of their own, at
+  2.147 ns before derate at the slow corner (budget 2.24 ns); cor_valid has +0.174 ns
+  of output setup slack at 7.1429 ns and +1.031 ns at 8.0 ns. The largest clock gates
+  are copied by position, and the fit band is 520 um.
+- Figures against release 1.4 at 125 MHz: func_a slow setup +0.871 ns (+0.046 ns),
+  hold +0.065 ns (+0.023 ns), insertion 2.745 ns (2.885 ns), core skew 0.498 ns
+  (0.410 ns), clock pin slew 145.0 ps (102.4 ps), func_a workload power 54.01 mW
+  (50.84 mW), func_b 53.29 mW (48.84 mW), cell area 955,273 um2 (908,617 um2), wire
+  length 2.954 m (2.823 m). At 140 MHz: setup +0.014 ns, 60.47 mW.
+- The change tools of release 1.4 that are not specific to the flags stay in eco/ for
+  the next metal-only change; the change level tical_ovr retired.
 
 ### Release 1.4
 
