@@ -185,38 +185,40 @@ module tical (
   logic [1:0]  sum_lane;
   logic [3:0]  sum_index;
   logic [39:0] sum_data;
+  logic        sum_command_load;
 
   // Four multipliers came nearest the cell estimate at the first synthesis
   tical_fit #(
     .FIT_MULTIPLIERS (4)
   ) u_fit (
-    .clk           (clk_core),
-    .rst_n         (rst_core_sync_n),
-    .scan_enable   (scan_en),
-    .sweep_start   (sweep_start),
-    .sweep_lanes   (sweep_lanes),
-    .sweep_busy    (sweep_busy),
-    .sweep_done    (sweep_done),
-    .sums_clear    (sums_clear),
-    .theta0        (theta0),
-    .omega         (omega),
-    .estimate_a    (estimate_a),
-    .estimate_b    (estimate_b),
-    .estimate_c    (estimate_c),
-    .record_read   (fit_read),
-    .record_lane   (fit_read_lane),
-    .record_word   (fit_read_word),
-    .record_data   (fit_read_data),
-    .table_access  (host_table_access),
-    .table_write   (host_table_write),
-    .table_select  (host_table_select),
-    .table_index   (host_table_index),
-    .table_wdata   (host_table_wdata),
-    .table_rdata   (host_table_rdata),
-    .table_ready   (host_table_ready),
-    .sum_lane      (sum_lane),
-    .sum_index     (sum_index),
-    .sum_data      (sum_data)
+    .clk              (clk_core),
+    .rst_n            (rst_core_sync_n),
+    .scan_enable      (scan_en),
+    .sweep_start      (sweep_start),
+    .sweep_lanes      (sweep_lanes),
+    .sweep_busy       (sweep_busy),
+    .sweep_done       (sweep_done),
+    .sums_clear       (sums_clear),
+    .theta0           (theta0),
+    .omega            (omega),
+    .estimate_a       (estimate_a),
+    .estimate_b       (estimate_b),
+    .estimate_c       (estimate_c),
+    .record_read      (fit_read),
+    .record_lane      (fit_read_lane),
+    .record_word      (fit_read_word),
+    .record_data      (fit_read_data),
+    .table_access     (host_table_access),
+    .table_write      (host_table_write),
+    .table_select     (host_table_select),
+    .table_index      (host_table_index),
+    .table_wdata      (host_table_wdata),
+    .table_rdata      (host_table_rdata),
+    .table_ready      (host_table_ready),
+    .sum_lane         (sum_lane),
+    .sum_index        (sum_index),
+    .sum_command_load (sum_command_load),
+    .sum_data         (sum_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -277,6 +279,7 @@ module tical (
     .table_ready        (host_table_ready),
     .sum_lane           (sum_lane),
     .sum_index          (sum_index),
+    .command_load       (sum_command_load),
     .sum_data           (sum_data)
   );
 

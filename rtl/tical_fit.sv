@@ -36,6 +36,7 @@ module tical_fit #(
 
   input  logic [1:0]  sum_lane,
   input  logic [3:0]  sum_index,
+  input  logic        sum_command_load,
   output logic [39:0] sum_data
 );
 
@@ -472,24 +473,30 @@ module tical_fit #(
   logic signed [17:0] factor_b [FIT_MULTIPLIERS];
   logic        [14:0] rounding [FIT_MULTIPLIERS];
   logic signed [35:0] product  [FIT_MULTIPLIERS];
+  logic               row_load_next;
+  logic               product_load_next;
 
   assign estimate_a_lane = estimate_a[16*lane_4 +: 16];
   assign estimate_b_lane = estimate_b[16*lane_4 +: 16];
 
   for (genvar m = 0; m < FIT_MULTIPLIERS; m++) begin : g_multiplier
     tical_fit_multiplier u_multiplier (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .multiplicand (factor_a[m]),
-      .multiplier   (factor_b[m]),
-      .rounding     (rounding[m]),
-      .product      (product[m])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_enable       (scan_enable),
+      .row_load_next     (row_load_next),
+      .product_load_next (product_load_next),
+      .multiplicand      (factor_a[m]),
+      .multiplier        (factor_b[m]),
+      .rounding          (rounding[m]),
+      .product           (product[m])
     );
   end
 
   logic [3:0]        group_add;
   logic [3:0][1:0]   group_lane;
   logic [3:0]        group_add_next;
+  logic [3:0]        group_add_ahead;
   logic [3:0][1:0]   group_lane_next;
   logic [13:0][20:0] term;
 
@@ -744,6 +751,11 @@ module tical_fit #(
     assign group_add_next[1]  = stage_valid[8] & ~overrange_8;
     assign group_add_next[2]  = stage_valid[10] & ~overrange_10;
     assign group_add_next[3]  = stage_valid[11] & ~overrange_10;
+    assign group_add_ahead    = {stage_valid[10], stage_valid[9], stage_valid[7], stage_valid[4]};
+
+    // Stage 1 of the multipliers takes the operands of every cycle here
+    assign row_load_next      = 1'b1;
+    assign product_load_next  = 1'b1;
     assign group_lane_next[0] = lane_4;
     assign group_lane_next[1] = lane_8;
     assign group_lane_next[2] = lane_10;
@@ -974,19 +986,44 @@ module tical_fit #(
     end
 
     // Factor registers, so that the slot selects and the estimate lane mux
-    // end at a register instead of running on into the partial products
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int m = 0; m < 4; m++) begin
+    // end at a register instead of running on into the partial products.
+    // They and the multiplier stages load only in the slot cycles, each
+    // behind a gate whose enable is registered a cycle ahead beside it.
+    assign row_load_next     = stage_valid[4] | stage_valid[8] | stage_valid[12];
+    assign product_load_next = stage_valid[5] | stage_valid[9] | stage_valid[13];
+
+    for (genvar m = 0; m < 4; m++) begin : g_factor
+      logic load;
+      logic load_clock;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          load <= 1'b0;
+        end else begin
+          load <= stage_valid[3] | stage_valid[7] | stage_valid[11];
+        end
+      end
+
+      tical_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .scan_enable (scan_enable),
+        .gated_clk   (load_clock)
+      );
+
+      always_ff @(posedge load_clock or negedge rst_n) begin
+        if (!rst_n) begin
           factor_a[m] <= '0;
           factor_b[m] <= '0;
-        end
-      end else begin
-        for (int m = 0; m < 4; m++) begin
+        end else begin
           factor_a[m] <= factor_a_next[m];
           factor_b[m] <= factor_b_next[m];
         end
       end
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        load == (stage_valid[4] | stage_valid[8] | stage_valid[12]));
     end
 
     // The rounding goes with the factors in the register, a cycle after the slot
@@ -1012,6 +1049,7 @@ module tical_fit #(
     assign group_add_next[1]  = stage_valid[10] & ~overrange_10;
     assign group_add_next[2]  = stage_valid[14] & ~overrange_13;
     assign group_add_next[3]  = stage_valid[14] & ~overrange_13;
+    assign group_add_ahead    = {stage_valid[13], stage_valid[13], stage_valid[9], stage_valid[5]};
     assign group_lane_next[0] = lane_4;
     assign group_lane_next[1] = lane_10;
     assign group_lane_next[2] = lane_13;
@@ -1058,10 +1096,12 @@ module tical_fit #(
     .group_add       (group_add),
     .group_lane      (group_lane),
     .group_add_next  (group_add_next),
+    .group_add_ahead (group_add_ahead),
     .group_lane_next (group_lane_next),
     .term            (term),
     .read_lane       (sum_lane),
     .read_index      (sum_index),
+    .read_load       (sum_command_load),
     .read_data       (sum_data)
   );
 

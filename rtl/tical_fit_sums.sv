@@ -13,10 +13,12 @@ module tical_fit_sums #(
   input  logic [3:0]        group_add,
   input  logic [3:0][1:0]   group_lane,
   input  logic [3:0]        group_add_next,
+  input  logic [3:0]        group_add_ahead,
   input  logic [3:0][1:0]   group_lane_next,
   input  logic [13:0][20:0] term,
   input  logic [1:0]        read_lane,
   input  logic [3:0]        read_index,
+  input  logic              read_load,
   output logic [39:0]       read_data
 );
 
@@ -103,8 +105,38 @@ module tical_fit_sums #(
   // bank muxes. A single register per group drove 82 mux selects through a
   // six-level buffer tree of 2.2 ns (run route_fifth). The copies are kept
   // apart in synthesis, which would otherwise merge equal registers.
+  //
+  // The copies load only in the cycle before their group adds, behind a gate
+  // for each group. Its enable is the group's stage valid without the
+  // overrange term, registered a cycle ahead beside the gate, so the copies
+  // also load for an overrange sample, which adds nothing.
   localparam int SLICE  = 8;
   localparam int SLICES = (41 + SLICE - 1) / SLICE;
+
+  logic [3:0] lane_clock;
+
+  for (genvar g = 0; g < 4; g++) begin : g_lane_gate
+    logic load;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= group_add_ahead[g];
+      end
+    end
+
+    tical_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .scan_enable (scan_enable),
+      .gated_clk   (lane_clock[g])
+    );
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !group_add_next[g] || load);
+  end
 
   for (genvar i = 0; i < 14; i++) begin : g_current
     logic [SLICES-1:0][1:0] lane;
@@ -114,7 +146,7 @@ module tical_fit_sums #(
       localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
 
       (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge lane_clock[SUM_GROUP[2*i +: 2]] or negedge rst_n) begin
         if (!rst_n) begin
           lane[s] <= '0;
         end else begin
@@ -151,13 +183,36 @@ module tical_fit_sums #(
     if (SECOND != 15) begin : g_pair
       // The turn select has registered copies as the lane has: one for each
       // slice of the operand and of the addend
+      // They load only in the cycle before either group adds, as the lane
+      // copies do.
       localparam int TURNS = SLICES + (21 + SLICE - 1) / SLICE;
 
       logic [TURNS-1:0] second_turn;
+      logic             turn_load;
+      logic             turn_clock;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          turn_load <= 1'b0;
+        end else begin
+          turn_load <= group_add_ahead[SUM_GROUP[2*FIRST +: 2]] | group_add_ahead[SUM_GROUP[2*SECOND +: 2]];
+        end
+      end
+
+      tical_clock_gate u_gate_turn (
+        .clk         (clk),
+        .enable      (turn_load),
+        .scan_enable (scan_enable),
+        .gated_clk   (turn_clock)
+      );
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(group_add_next[SUM_GROUP[2*FIRST +: 2]] || group_add_next[SUM_GROUP[2*SECOND +: 2]]) || turn_load);
 
       for (genvar t = 0; t < TURNS; t++) begin : g_turn
         (* keep *)
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge turn_clock or negedge rst_n) begin
           if (!rst_n) begin
             second_turn[t] <= 1'b0;
           end else begin
@@ -166,7 +221,7 @@ module tical_fit_sums #(
         end
 
         assert property (@(posedge clk) disable iff (!rst_n)
-          second_turn[t] == group_add[SUM_GROUP[2*SECOND +: 2]]);
+          !operand_load || second_turn[t] == group_add[SUM_GROUP[2*SECOND +: 2]]);
       end
 
       for (genvar s = 0; s < SLICES; s++) begin : g_operand
@@ -284,10 +339,43 @@ module tical_fit_sums #(
   // returns the bank as it stood one cycle before the held sum is loaded. A
   // sum read waits until the cycle after SWEEP_DONE (tical_regs), when this
   // register holds the sweep's last add.
+  //
+  // The copies load only in the cycle after the command does, and the held
+  // sum only in the cycle after the copies or a bank have changed, each
+  // behind a gate with its enable registered beside it. The held sum then
+  // equals the one that a register loading in every cycle would hold.
   logic [SLICES-1:0][1:0] read_lane_copy;
   logic [SLICES-1:0][3:0] read_index_copy;
   logic [40:0]            read_value;
   logic [39:0]            read_held;
+  logic                   copy_load;
+  logic                   held_load;
+  logic                   copy_clock;
+  logic                   held_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_load <= 1'b0;
+      held_load <= 1'b0;
+    end else begin
+      copy_load <= read_load;
+      held_load <= copy_load | clear | (|bank_write);
+    end
+  end
+
+  tical_clock_gate u_gate_copy (
+    .clk         (clk),
+    .enable      (copy_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (copy_clock)
+  );
+
+  tical_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (held_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (held_clock)
+  );
 
   (* keep *) logic [10:0] read_lower;
   (* keep *) logic [9:0]  read_upper;
@@ -297,7 +385,7 @@ module tical_fit_sums #(
     localparam int HIGH = (LOW + SLICE > 41) ? 40 : LOW + SLICE - 1;
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge copy_clock or negedge rst_n) begin
       if (!rst_n) begin
         read_lane_copy[s]  <= '0;
         read_index_copy[s] <= '0;
@@ -323,7 +411,7 @@ module tical_fit_sums #(
   assign read_lower = {1'b0, read_value[29:20]} + {10'd0, read_value[40]};
   assign read_upper = read_value[39:30] + 10'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge held_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_held <= '0;
     end else begin

@@ -66,6 +66,7 @@ module tical_regs (
   input  logic        table_ready,
   output logic [1:0]  sum_lane,
   output logic [3:0]  sum_index,
+  output logic        command_load,
   input  logic [39:0] sum_data
 );
 
@@ -320,13 +321,15 @@ module tical_regs (
     .q     (request_seen)
   );
 
+  assign command_load = (port_state == PORT_IDLE) & request_seen;
+
   tical_regs_word #(
     .WIDTH (49)
   ) u_cmd (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .scan_enable (scan_enable),
-    .load        ((port_state == PORT_IDLE) & request_seen),
+    .load        (command_load),
     .d           ({held_write, held_addr, held_wdata}),
     .q           ({cmd_write, cmd_addr, cmd_wdata})
   );
