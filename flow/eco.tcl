@@ -23,6 +23,8 @@ set eco_max_utilization     $max_utilization
 set eco_hold_cell           sg13g2_dlygate4sd3_1
 set eco_hold_setup_room     1.00
 set eco_mend_buffer         sg13g2_buf_4
+set eco_weak_fanout          4
+set eco_weak_paths           200
 set eco_design_attempts     4
 set eco_route_attempts      3
 set eco_slack_tolerance     0.002
@@ -194,6 +196,25 @@ proc cell_states {} {
   return $states
 }
 
+# Next stronger size of a cell's family that may be used
+proc stronger_master {inst} {
+  global dont_use_cells
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(.*)_(\d+)$} [$master getName] match family drive]} {
+    return ""
+  }
+  foreach size {1 2 4 8 16} {
+    set name ${family}_$size
+    if {$size <= $drive || [[ord::get_db] findMaster $name] eq "NULL"} continue
+    set usable 1
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} { set usable 0 }
+    }
+    if {$usable} { return $name }
+  }
+  return ""
+}
+
 # Fill is placed again by the finish stage
 remove_fillers
 set before_cells [cell_states]
@@ -218,6 +239,71 @@ repair_timing -setup -setup_margin $eco_setup_margin \
   -repair_tns $eco_repair_tns -max_utilization $eco_max_utilization \
   -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 step_done repair_setup
+
+# Sizing moves one cell at a time, so a drive-1 cell whose stronger size
+# loads a drive-1 register stays on the path (run grade_seventh: a buf_1 with
+# eight loads after u_fit.lane_4[0], 0.69 ns, +0.014 ns at the grade). Every
+# drive-1 driver with eco_weak_fanout loads or more on a path under the
+# margin is sized up, together with the drive-1 cell ahead of it, and the
+# change is kept only where the path's endpoint gains.
+set weak_paths {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $eco_weak_paths \
+    -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  set drivers {}
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin instance] eq "NULL"} continue
+    lappend drivers [get_full_name [$pin instance]]
+    if {[regexp {/Q$} [get_full_name $pin]]} break
+  }
+  lappend weak_paths [list [get_full_name [$path_end pin]] [get_property $path_end slack] $drivers]
+}
+
+# The database keeps the brackets of a bus register's name escaped
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+
+set weak_sized 0
+set weak_tried [dict create]
+foreach path $weak_paths {
+  lassign $path endpoint slack drivers
+  for {set index 0} {$index < [llength $drivers]} {incr index} {
+    set name [lindex $drivers $index]
+    if {[dict exists $weak_tried $name]} continue
+    set inst [find_cell $name]
+    if {$inst eq "NULL" || ![regexp {_1$} [[$inst getMaster] getName]]} continue
+    set net [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}] 0]
+    if {$net eq ""} continue
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads < $eco_weak_fanout} continue
+    dict set weak_tried $name 1
+
+    set changes {}
+    set ahead [find_cell [lindex $drivers [expr {$index + 1}]]]
+    foreach cell [list $inst $ahead] {
+      if {$cell eq "NULL" || ![regexp {_1$} [[$cell getMaster] getName]]} continue
+      set stronger [stronger_master $cell]
+      if {$stronger eq ""} continue
+      lappend changes [$cell getName] [[$cell getMaster] getName]
+      replace_cell [$cell getName] $stronger
+    }
+    if {![llength $changes]} continue
+    set gained [get_property [get_pins $endpoint] slack_max]
+    if {$gained > $slack + $eco_slack_tolerance} {
+      incr weak_sized [expr {[llength $changes] / 2}]
+      puts [format "eco: %s sized up for %s, %+.3f to %+.3f ns" $name $endpoint $slack $gained]
+      set slack $gained
+    } else {
+      foreach {cell master} $changes { replace_cell $cell $master }
+    }
+  }
+}
+puts "eco: $weak_sized weak drivers sized up"
+step_done repair_weak
 
 repair_timing -hold -hold_margin $eco_hold_margin \
   -max_utilization $eco_max_utilization \
@@ -275,24 +361,6 @@ step_done repair_design
 # next stronger driver, or a buffer in front of it when the driver is a
 # macro or already the strongest of its family. An overloaded driver gets a
 # buffer right after it.
-proc stronger_master {inst} {
-  global dont_use_cells
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^(.*)_(\d+)$} [$master getName] match family drive]} {
-    return ""
-  }
-  foreach size {1 2 4 8 16} {
-    set name ${family}_$size
-    if {$size <= $drive || [[ord::get_db] findMaster $name] eq "NULL"} continue
-    set usable 1
-    foreach pattern $dont_use_cells {
-      if {[string match $pattern $name]} { set usable 0 }
-    }
-    if {$usable} { return $name }
-  }
-  return ""
-}
-
 proc net_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} { return $other }
