@@ -296,7 +296,37 @@ at most 2^33, and a sum can first wrap after 1,024 sweeps of its lane
 (2^39 / (2^18 x 2,048)). The specification's case of 16 captures of four records can
 therefore never overflow a 40-bit sum.
 
-4.5 Sweep time
+4.5 Clock gating
+----------------
+
+The fit engine's registers load only in the cycles that need them. Each stage register
+group sits behind a clock gate, and the multipliers, the sum adders' selects and the
+sum read registers, which loaded in every cycle up to release 1.5, are gated as listed
+below. Each gate takes its enable from a register of its own beside it, loaded a cycle
+ahead, because the gate's enable is checked against the gate's own clock, which
+arrives earlier than the registers' clock, and a decoded enable failed that check
+twice in this block. An enable may be high in more cycles than its group needs (the
+lane and turn copies also load for an overrange sample, which adds nothing), and an
+assertion holds each enable high in every cycle that its group's value is used.
+
+======================================  =========  ======  ======================================
+Register group                          Registers  Gates   Enable, registered a cycle ahead
+======================================  =========  ======  ======================================
+multiplier factors                      144        4       operand choice, stage_valid 4, 8, 12
+multiplier sum and carry rows           288        4       stage_valid 5, 9, 13
+multiplier products                     144        4       stage_valid 6, 10, 14
+sum lane copies                         168        4       the group adds in the next cycle
+sum turn copies                         63         7       either group of the adder adds next
+sum read lane and index copies          36         1       the command loaded in the last cycle
+held sum for register reads             40         1       a copy or a bank changed last cycle
+======================================  =========  ======  ======================================
+
+The register counts are the RTL's, and synthesis removes the bits that nothing reads.
+The held sum loads only in the cycle after its copies or a bank have changed, so it
+equals the value that a register loading in every cycle would hold. The correction
+path's pipeline registers load in every cycle while correcting and are not gated.
+
+4.6 Sweep time
 --------------
 
 Sweeping four records takes 4 x 2,048 x 3 = 24,576 cycles plus one pipeline fill of

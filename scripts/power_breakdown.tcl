@@ -14,6 +14,9 @@
 #   gates.tsv       each clock gate: clock, enable and gated clock activity,
 #                   registers and SRAMs behind it
 #   srams.tsv       each SRAM: clock, enable and write enable activity
+#   registers.tsv   each register with the clock gate that its clock pin is
+#                   reached through ("-" for none) and the first cell or
+#                   port above the tree's buffers
 # and prints report_power for the whole design. Every pin must carry the
 # workload's activity; a pin without it fails the run.
 
@@ -171,6 +174,53 @@ foreach cell [get_cells -hierarchical *] {
   puts $srams [join [list [string map {\\ {}} $name] $clk_density $men_duty $men_density $wen_duty] \t]
 }
 close $srams
+
+# -----------------------------------------------------------------------------
+# Gate of each register
+# -----------------------------------------------------------------------------
+
+# Walk back from each register's clock pin through the tree's buffers and
+# inverters. The first other cell is its clock gate, or the clock switch or
+# port at the root for a register that no gate reaches.
+proc clock_source {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength $net] != 1} { return [list - "no net"] }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port] == 1} { return [list - [get_full_name $port]] }
+      return [list - "no driver"]
+    }
+    if {[llength $driver] != 1} { return [list - "several drivers"] }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {[string match sg13g2_*lgcp* $master]} { return [list $name $name] }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return [list - $name]
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return [list - "deeper than 64 cells"]
+}
+
+set behind 0
+set table [open $out_dir/registers.tsv w]
+puts $table "register\tcell\tgate\tsource"
+foreach inst [sta::network_leaf_instances] {
+  set cell [get_property $inst ref_name]
+  if {![string match sg13g2_*df* $cell]} continue
+  set name [string map {\\ {}} [get_full_name $inst]]
+  lassign [clock_source [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]] gate source
+  if {$source in {"no net" "no driver" "several drivers" "deeper than 64 cells"}} {
+    error "power: clock of $name not traced ($source)"
+  }
+  if {$gate ne "-"} { incr behind }
+  puts $table [join [list $name $cell $gate $source] \t]
+}
+close $table
+puts "power: registers written, $behind behind a clock gate"
 
 # -----------------------------------------------------------------------------
 # Clock pin share

@@ -15,6 +15,11 @@ physical cells. A combinational cell, buffer or inverter belongs to the
 units of the registers, SRAM inputs and output ports that it reaches
 forward through logic in the routed netlist (several units: 'shared').
 
+With a map of load conditions (scripts/power_groups.tsv), the registers
+that no clock gate reaches are listed by group, with their clock pin power
+and the share of cycles in which their load condition is low on each
+workload, taken from the duty of the pins that carry the condition.
+
 Any instance that no rule places, any table row that does not parse, or a
 missing input ends the run with an error."""
 
@@ -69,6 +74,144 @@ def read_tsv(path, columns):
         if len(row) != len(columns):
             fail(f"{path}:{number}: {len(row)} fields, not {len(columns)}")
     return body
+
+
+def fold(name):
+    """Group of a register: its name without the synthesis suffix, with bit
+    and generate indices folded (and the spare cells' numbers)."""
+    base = re.sub(r"\$.*$", "", name)
+    if base.startswith("spare_"):
+        return re.sub(r"\d+", "*", base)
+    return re.sub(r"\[\d+\]", "[*]", base)
+
+
+def compile_pattern(pattern, inner=False):
+    """A map pattern as a regular expression and the index sets of its
+    bracketed lists, in order."""
+    regex = ""
+    sets = []
+    position = 0
+    for match in re.finditer(r"\[([^\]]*)\]|\{([^}]*)\}|\*", pattern):
+        regex += re.escape(pattern[position:match.start()])
+        position = match.end()
+        if match.group(0) == "*":
+            regex += ".*"
+        elif match.group(2) is not None:
+            choices = [compile_pattern(choice, True)[0] for choice in match.group(2).split(",")]
+            regex += "(?:" + "|".join(choices) + ")"
+        elif inner:
+            if match.group(1) != "*":
+                fail(f"pattern {pattern}: an index list other than [*] inside braces")
+            regex += r"\[\d+\]"
+        else:
+            regex += r"\[(\d+)\]"
+            if match.group(1) == "*":
+                sets.append(None)
+                continue
+            indices = set()
+            for part in match.group(1).split(","):
+                low, _, high = part.partition("-")
+                if not low.isdigit() or (high and not high.isdigit()):
+                    fail(f"pattern {pattern}: index list [{match.group(1)}] does not parse")
+                indices.update(range(int(low), int(high or low) + 1))
+            sets.append(indices)
+    regex += re.escape(pattern[position:])
+    return regex, sets
+
+
+def read_groups(path):
+    """Entries of the load condition map, in order."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    entries = []
+    header = None
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != ["key", "pattern", "mode", "pins", "condition"]:
+                fail(f"{path}:{number}: header {header} is not key, pattern, mode, pins, condition")
+            continue
+        if len(fields) != 5:
+            fail(f"{path}:{number}: {len(fields)} fields, not 5")
+        key, pattern, mode, pins, condition = fields
+        pins = pins.split()
+        if mode not in ("every", "sum", "bound", "none"):
+            fail(f"{path}:{number}: mode {mode} is not every, sum, bound or none")
+        if (mode in ("every", "none")) != (not pins):
+            fail(f"{path}:{number}: mode {mode} with pins {pins}")
+        if any(entry["key"] == key for entry in entries):
+            fail(f"{path}:{number}: key {key} given twice")
+        regex, sets = compile_pattern(pattern)
+        entries.append({"key": key, "pattern": pattern, "regex": re.compile(regex), "sets": sets,
+                        "mode": mode, "pins": pins, "condition": condition, "line": number})
+    if not entries:
+        fail(f"{path}: no entries")
+    return entries
+
+
+def entry_of(entries, name):
+    base = re.sub(r"\$.*$", "", name)
+    for entry in entries:
+        match = entry["regex"].fullmatch(base)
+        if match and all(allowed is None or int(index) in allowed
+                         for index, allowed in zip(match.groups(), entry["sets"])):
+            return entry
+    return None
+
+
+def read_activity(path):
+    """Duty of each pin in a workload's activity table, by the pin's
+    instance (without the synthesis suffix) and port."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    duty = {}
+    for number, line in enumerate(lines, 1):
+        if not line.startswith('set "::so::activity('):
+            continue
+        match = pattern.match(line)
+        if not match:
+            fail(f"{path}:{number}: line does not parse: {line!r}")
+        key = re.sub(r"\\(.)", r"\1", match.group(1))
+        instance, _, port = key.rpartition(".")
+        try:
+            value = float(match.group(3))
+        except ValueError:
+            fail(f"{path}:{number}: duty {match.group(3)} does not parse")
+        duty.setdefault((re.sub(r"\$.*$", "", instance), port), []).append(value)
+    if not duty:
+        fail(f"{path}: no activity lines")
+    return duty
+
+
+def load_share(entry, duty, workload):
+    """Share of cycles in which an entry's load condition is high, or None
+    when no pin carries it."""
+    if entry["mode"] == "every":
+        return 1.0
+    if entry["mode"] == "none":
+        return None
+    total = 0.0
+    for pin in entry["pins"]:
+        instance, _, port = pin.rpartition("/")
+        values = duty.get((instance, port))
+        if not values:
+            fail(f"{workload}: condition pin {pin} of {entry['key']} has no activity")
+        if len(values) != 1:
+            fail(f"{workload}: condition pin {pin} of {entry['key']} names {len(values)} pins")
+        total += values[0]
+    # Pulses that never coincide cannot be high for more than every cycle
+    if entry["mode"] == "sum" and total > 1.0 + 1e-3:
+        fail(f"{workload}: the pins of {entry['key']} add to a duty of {total:.4f}, "
+             "so they do coincide")
+    return min(total, 1.0)
 
 
 def unit_of(name):
@@ -156,6 +299,12 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--signoff-mw", type=float, help="the sign-off power figure of the same layout")
     parser.add_argument("--before", help="class totals of an earlier run, to compare against")
+    parser.add_argument("--before-run", help="name of that earlier run")
+    parser.add_argument("--workload", default="func_a", help="workload of the activity")
+    parser.add_argument("--groups", help="load conditions of the ungated registers")
+    parser.add_argument("--activity", help="activity table of the workload, for the load conditions")
+    parser.add_argument("--other-activity", action="append", default=[], metavar="NAME=FILE",
+                        help="activity table of another workload, for its shares")
     parser.add_argument("--out", required=True, help="reStructuredText tables")
     parser.add_argument("--tsv", required=True, help="class totals")
     args = parser.parse_args()
@@ -245,23 +394,30 @@ def main():
     whole = sum(total) * 1e3
     lines = []
     title = f"Workload power of run {args.run} by class"
-    lines += [".. Generated by scripts/power_table.py from scripts/power_breakdown.tcl; do not edit.", "",
+    source = "scripts/power_breakdown.tcl" + (f" and {args.groups}" if args.groups else "")
+    lines += [f".. Generated by scripts/power_table.py from {source}; do not edit.", "",
               title, "=" * len(title), ""]
-    lines.append(f"OpenSTA, typical corner, func_a workload activity: **{whole:.2f} mW** "
+    lines.append(f"OpenSTA, typical corner, {args.workload} workload activity: **{whole:.2f} mW** "
                  f"(internal {total[0] * 1e3:.2f}, switching {total[1] * 1e3:.2f}, "
                  f"leakage {total[2] * 1e3:.3f}).")
     if args.signoff_mw:
         lines.append(f"Sign-off power figure of the same layout: {args.signoff_mw:.2f} mW "
                      f"(difference {whole - args.signoff_mw:+.3f} mW, "
                      f"{100 * (whole - args.signoff_mw) / args.signoff_mw:+.2f} %).")
+    if args.before_run:
+        lines.append(f"Before: run {args.before_run} on the same workload.")
     lines.append("")
 
     before = {}
     if args.before:
-        for line in open(args.before):
+        try:
+            before_lines = open(args.before).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {args.before}: {error}")
+        for line in before_lines:
             if line.startswith("#") or line.startswith("group\t"):
                 continue
-            fields = line.rstrip("\n").split("\t")
+            fields = line.split("\t")
             if len(fields) != 7:
                 fail(f"{args.before}: line does not parse: {line!r}")
             before[(fields[0], fields[1])] = float(fields[6])
@@ -334,6 +490,9 @@ def main():
               "for an access, so a selected cycle reads or writes.", ""]
     lines += table(["SRAM", "Selected", "Write enable high", "Reads (at least)"], sram_rows)
 
+    if args.groups:
+        lines += group_listing(args, instances, clock_pins, gates)
+
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(args.tsv, "w") as handle:
@@ -343,6 +502,126 @@ def main():
             handle.write(f"{group}\t{label}\t{count}\t{internal * 1e3:.4f}\t{switching * 1e3:.4f}\t"
                          f"{leakage * 1e3:.5f}\t{(internal + switching + leakage) * 1e3:.4f}\n")
     print(f"power_table: {whole:.3f} mW in {len(classes)} classes, written to {args.out}")
+
+
+def percent(value):
+    return "-" if value is None else f"{100 * value:.1f} %"
+
+
+def group_listing(args, instances, clock_pins, gates):
+    """Ungated register groups ranked by clock pin power, with the closed
+    share of their load condition on each workload."""
+    if not args.activity:
+        fail("--groups needs --activity")
+    entries = read_groups(args.groups)
+    workloads = [(args.workload, args.activity)]
+    for item in args.other_activity:
+        name, _, path = item.partition("=")
+        if not name or not path:
+            fail(f"--other-activity {item} is not NAME=FILE")
+        workloads.append((name, path))
+    duties = {name: read_activity(path) for name, path in workloads}
+    shares = {name: {entry["key"]: load_share(entry, duties[name], name) for entry in entries}
+              for name, _ in workloads}
+
+    registers = read_tsv(f"{args.power_dir}/registers.tsv", ["register", "cell", "gate", "source"])
+    names = {name for name, cell, *_ in instances if "df" in cell}
+    if {row[0] for row in registers} != names:
+        fail("registers.tsv and instances.tsv name different registers")
+    behind = sum(1 for row in registers if row[2] != "-")
+    listed = sum(int(row[4]) for row in gates)
+    if behind != listed:
+        fail(f"registers.tsv puts {behind} registers behind a gate, gates.tsv {listed}")
+
+    groups = collections.OrderedDict()
+    used = collections.Counter()
+    for name, cell, gate, source in registers:
+        if gate != "-":
+            continue
+        entry = entry_of(entries, name)
+        if entry is None:
+            fail(f"ungated register {name} matches no entry of {args.groups}")
+        if name not in clock_pins:
+            fail(f"{name}: no clock pin power")
+        used[entry["key"]] += 1
+        group = groups.setdefault(fold(name), {"count": 0, "power": 0.0, "keys": collections.OrderedDict(),
+                                               "sources": set()})
+        group["count"] += 1
+        group["power"] += float(clock_pins[name][2])
+        group["keys"][entry["key"]] = group["keys"].get(entry["key"], 0.0) + float(clock_pins[name][2])
+        group["sources"].add(source)
+    for entry in entries:
+        if not used[entry["key"]]:
+            fail(f"{args.groups}:{entry['line']}: entry {entry['key']} ({entry['pattern']}) "
+                 "matches no ungated register")
+
+    names = [name for name, _ in workloads]
+    rows = []
+    total_power = 0.0
+    saving = {name: 0.0 for name in names}
+    unmeasured = 0.0
+    for fold_name, group in sorted(groups.items(), key=lambda item: -item[1]["power"]):
+        words = []
+        for key in group["keys"]:
+            entry = next(entry for entry in entries if entry["key"] == key)
+            words.append(("every cycle by design: " if entry["mode"] == "every" else "") + entry["condition"])
+        row = [fold_name, str(group["count"]), milli(group["power"], 1e3, 4), "; ".join(words),
+               ", ".join(group["keys"])]
+        total_power += group["power"]
+        for name in names:
+            closed = 0.0
+            bound = False
+            for key, power in group["keys"].items():
+                share = shares[name][key]
+                if share is None:
+                    closed = None
+                    break
+                closed += power * (1.0 - share)
+                bound = bound or next(entry for entry in entries if entry["key"] == key)["mode"] == "bound"
+            if closed is None:
+                row += ["-", "-"] if name == args.workload else ["-"]
+                if name == args.workload:
+                    unmeasured += group["power"]
+                continue
+            row.append(("at least " if bound else "") + percent(closed / group["power"]))
+            if name == args.workload:
+                saving[name] += closed
+                row.append(milli(closed, 1e3, 4))
+        rows.append(row)
+
+    count = sum(group["count"] for group in groups.values())
+    title = "Ungated register groups"
+    lines = ["", title, "-" * len(title), "",
+             f"{count} registers in {len(groups)} groups are reached through no clock gate. Their clock "
+             f"pins draw {total_power * 1e3:.3f} mW on the {args.workload} workload. The load conditions "
+             f"are read against the RTL and kept in {args.groups}. Closed: share of cycles in which "
+             "the group's load condition is low, from the duty of the pins that carry it, weighted by "
+             "the registers' clock pin power where a group holds several conditions. Saving: clock pin "
+             f"power times the closed share on {args.workload}, the clock pin power that a gate "
+             "opened only on the condition would remove (the gate's own power and the data side are "
+             "left out). A group without a closed share has a condition that no netlist pin carries.",
+             ""]
+    header = ["Group", "Registers", "Clock pin mW", "Load condition", "Keys"]
+    for name in names:
+        header += [f"Closed {name}"] + ([f"Saving {name} mW"] if name == args.workload else [])
+    lines += table(header, rows)
+    lines += ["", f"Saving on {args.workload}: {saving[args.workload] * 1e3:.3f} mW of "
+              f"{total_power * 1e3:.3f} mW; the groups without a closed share hold "
+              f"{unmeasured * 1e3:.3f} mW.", ""]
+
+    title = "Load conditions"
+    lines += [title, "-" * len(title), "",
+              "Each condition with the pins that carry it. Mode sum: pulses that never coincide, so "
+              "their duties add. Mode bound: the duties add to at least the load share, so the closed "
+              "share is a lower bound. Mode every: the registers load every cycle by design.", ""]
+    rows = []
+    for entry in entries:
+        row = [entry["key"], entry["condition"], entry["mode"], " ".join(entry["pins"]) or "-"]
+        for name in names:
+            row.append(percent(None if shares[name][entry["key"]] is None else 1.0 - shares[name][entry["key"]]))
+        rows.append(row)
+    lines += table(["Key", "Condition", "Mode", "Pins"] + [f"Closed {name}" for name in names], rows)
+    return lines
 
 
 def table(header, rows):
