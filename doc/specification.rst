@@ -779,3 +779,30 @@ eco/README.md gives the targets.
 On release 1.3's layout the release 1.4 change used 44 spares in 12 groups and
 rerouted 74 nets, with no cell added, removed, resized or moved (run ovr_third,
 runs/ovr_change.rst).
+
+11 Power
+========
+
+Power is the sign-off figure of the routed layout at the typical corner, with the
+activity of a netlist simulation. func_a runs the bench's workload at the period of
+each level. func_b runs the rate B sweep at 100 MHz and counts 220 to 420 us of it,
+inside the four-lane sweep with the correction active (make power-func-b).
+
+The limits below apply to the layout of release 1.6. Release 1.5 drew 54.01 mW in
+func_a at 125 MHz, 60.47 mW at 140 MHz and 53.29 mW in func_b, about half of it in the
+clock network.
+
+==============================  =========  =========================================
+Workload                        Limit      Source
+==============================  =========  =========================================
+func_a at 125 MHz               50.82 mW   release 1.4
+func_a at 140 MHz               56.9 mW    50.82 mW x 140 / 125
+func_b, rate B sweep            48.74 mW   53.29 mW less the clock network's step
+==============================  =========  =========================================
+
+The func_b limit takes back only what the clock network added against release 1.4.
+The breakdown of release 1.5's layout against release 1.4's on the func_b window
+(runs/power_grade_seventh_func_b.rst) finds +4.554 mW in the clock network, of which
++2.956 mW is in tree buffers and +1.193 mW in register clock pins, against a total
+step of +4.453 mW. The registers' data side grew 1.04 mW with the fit engine's added
+stages, which load on every sample in that window, and logic and buffers fell 1.15 mW.
