@@ -86,6 +86,7 @@ freeze only for the reasons below.
 | 3da6a03 | the sum adds take operand and addend from registers beside each adder, and the banks write a cycle later (fit engine stage) | the same report: sum lane selects to the sums -0.733 ns, sum to sum -0.661 ns, second_turn to sums -0.658 ns, products to sums -0.596 ns |
 | 7403056 | the sum read resolves its pending carry in a kept 10/10 carry select, with the read latency unchanged | the same report: read_index_copy to read_data -0.594 ns |
 | 24f1f0f, ca4b1e1 | the fold's negation merged into the double-angle adds, and the NCO step split into kept halves | global placement of cc21093: quadrant to square_cos_5 +0.116 ns, phase to phase +0.261 ns |
+| ae4d17f | clock gates on the fit multipliers' stages and factor registers, the sum adders' lane and turn copies and the sum read registers, each enable registered a cycle ahead beside its gate | make power-breakdown of release 1.5's layout (run grade_seventh), class register clock pins: these groups loaded in every cycle and drew 3.56 mW of clock pin power on func_a, closed 50 to 98% of the cycles (runs/power_grade_seventh.rst, section on ungated groups) |
 
 ## Use
 
