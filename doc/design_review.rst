@@ -295,3 +295,38 @@ and findings G1 and G2 moved it to 200/28 ns, which the bench can run.
      - Only the fit engine gains stages. Every other path is retimed within its cycles, and each RTL change names the report and path class that called for it in the README's freeze table.
      - the bench (overrange, collisions, workload and the other runs) on the changed RTL and on the netlists
      - closed, runs grade_sixth and grade_seventh: the retimed RTL passes the bench (18 of 18 items, sweep 24,590 cycles, latency 11 in both modes) and the model, and gatesim passes on the synthesis and the final netlist in both levels (24 of 24 items)
+
+1.6 Clock-network power at both grades
+--------------------------------------
+
+The plan's section on the clock network's power at both grades was reviewed by reading
+before that work began. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - P1
+     - The breakdown's estimate mode takes every pin's activity from the release layout's workload table. A register that moves behind a new gate keeps its name and its ungated clock activity, and a held register its old data activity, so a gate or hold shows no saving. Tree buffer counts at the tree stage are not final, since the balance runs again after global route.
+     - high
+     - A gate or hold is judged from the breakdown's listing of ungated register groups, as the group's clock pin power times the share of cycles that it would stay closed. The estimate mode judges tree changes only, after the global-route balance.
+     - the func_a and func_b breakdowns of grade_seventh with the group listing; the sign-off power of the new layout for each claimed saving
+     - open
+   * - P2
+     - make power-func-b counts 220 to 420 us of the rate B sweep, where the fit engine's stages load on every sample. func_b rose 4.45 mW at 100 MHz against func_a's 3.19 mW at 125 MHz, so part of it lies outside the clock network, and a target of 48.84 mW had no derivation.
+     - medium
+     - The func_b target is release 1.5's 53.29 mW less the clock-network step that the func_b breakdown finds. Gate candidates are ranked on both workloads, and the func_b figure is make power-func-b's.
+     - the func_b breakdown of grade_seventh against route_tenth; make power-func-b on the new layout
+     - open
+   * - P3
+     - A select copy's natural enable is the stage's valid and not overrange, one gate after a register. The same decode on the bank gates failed by 1.417 ns (route_third), and at the grade a nand2b_1 reaching three gate copies with 2.28 ns slew left the gating checks at -0.708 ns (grade_third).
+     - medium
+     - Each new gate takes its enable from a register of its own beside it, loaded a cycle ahead. The stage's valid serves without the overrange term where an extra load is harmless. The gating checks are read at the tree repair of each trial.
+     - the gating checks at the tree repair and in sign-off at 7.1429 ns; the locked bench on the RTL and the netlists, with an assertion on each enable
+     - open
