@@ -34,6 +34,7 @@ include scripts/switch_sim.mk
 include scripts/netlist_sim.mk
 include scripts/handoff.mk
 include scripts/assertion_fault.mk
+include scripts/extra_bench.mk
 include scripts/power_breakdown.mk
 include scripts/spare_report.mk
 include eco/patch.mk

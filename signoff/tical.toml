@@ -30,3 +30,13 @@ vars = { TICAL_PERIOD_A = "8.0", TICAL_MAX_DELAY = "8.0" }
 name = "shift"
 sdc  = ["sdc/tical_shift.sdc"]
 vars = { TICAL_PERIOD_A = "8.0", TICAL_MAX_DELAY = "8.0" }
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+# Counts for the mutant and coverage checks outside a release
+[[extra_bench]]
+top      = "tical_extra_tb"
+files    = ["tests/bench/tical_extra_tb.sv"]
+plusargs = ["+test=shift_edge"]
