@@ -586,7 +586,10 @@ buffer already drives and balances the trees behind the clock gates only coarsel
 5. The configuration tree is delayed at its tap until its mean register arrival is
    within 0.1 ns of the core tree's.
 6. A tree buffer with more than eight sinks is copied beside each further group of
-   eight sinks, on the same input net, so that its branch gains no level.
+   eight sinks, on the same input net, so that its branch gains no level. A tree
+   buf_16 that then drives only register clock pins, at most eight within 200 um of
+   half perimeter, becomes a buf_8. The tree builder clusters the sinks of large nets
+   only, so the trees behind most clock gates end in such buffers.
 7. Subtree balance: from the top of each tree down, a clock net whose sinks all lie
    at least 0.05 ns before the window (0.30 ns before the latest sink, 0.40 ns for an
    SRAM) and at least 0.25 ns before the latest sink gets a buf_8 at its root, which

@@ -409,6 +409,52 @@ foreach inst [$block getInsts] {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Leaf drivers
+# -----------------------------------------------------------------------------
+
+# The tree builder clusters the sinks of large nets only. Behind most clock
+# gates and on the output subtree its last level is a buf_16 that drives
+# three to seven register clock pins (about 700 of the 1,208 tree buf_16 in
+# run grade_seventh). A buf_8 drives up to eight such pins within 200 um of
+# half perimeter, which none of the tree builder's own buf_8 clusters
+# exceeded there, so it takes those before any balance.
+set leaf_driver_cell sg13g2_buf_8
+set leaf_reach_um    200.0
+set leaf_drivers [dict create]
+foreach cell [get_cells -quiet {clkbuf_* clk_clone_*}] {
+  if {[get_property $cell ref_name] ne "sg13g2_buf_16"} continue
+  set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq ""} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads] || [llength $loads] > $clock_fanout} continue
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x_min y_min
+  set x_max $x_min
+  set y_max $y_min
+  set registers 1
+  foreach load $loads {
+    set load_cell [get_cells -of_objects $load]
+    set master [get_property $load_cell ref_name]
+    if {[get_property $load lib_pin_name] ne "CLK" || ![string match sg13g2_*df* $master]} {
+      set registers 0
+      break
+    }
+    lassign [[sta::sta_to_db_inst $load_cell] getLocation] x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  if {!$registers} continue
+  if {($x_max - $x_min + $y_max - $y_min) / double($dbu) >= $leaf_reach_um} continue
+  dict set leaf_drivers [get_full_name $cell] $cell
+}
+foreach name [lsort [dict keys $leaf_drivers]] {
+  replace_cell [dict get $leaf_drivers $name] $leaf_driver_cell
+}
+puts "cts: [dict size $leaf_drivers] tree buf_16 that drive only register clock pins to $leaf_driver_cell"
+
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

@@ -35,7 +35,9 @@ grade runs are timed at 7.1429 ns: grade_trial's figures are those of its global
 route, the figures of grade_second to grade_fifth those of their tree repair (placement
 parasitics), where each was judged or stopped, and grade_sixth's and grade_seventh's
 those of their tical_g560 sign-off runs at 7.1429 ns (grade_runs.rst). grade_seventh is
-release 1.5, built from a fresh clone.
+release 1.5, built from a fresh clone. The tree_trials start from grade_seventh's
+placement with 4 threads, and their row gives trial A, the one kept, at global route
+(flow constraints).
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -75,6 +77,7 @@ grade_fourth           global route      -0.355    -13.4      -0.030   stop     
 grade_fifth            tree repair       -0.177    n/a        -2.561   n/a       n/a    n/a          grade_runs.rst
 grade_sixth            sign-off          +0.141    0.000      +0.040   0         0      954,908      grade_runs.rst
 grade_seventh          sign-off          +0.014    0.000      +0.065   0         0      955,273      grade_runs.rst
+tree_trials            global route      +0.04     0.00       +0.10    0         n/a    n/a          tree_trials.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout
