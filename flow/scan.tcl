@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 
 # The switch enables, the falling-edge synchronizers that release them and
 # the falling-edge copy of the rate that selects them control the clock and
-# stay out of the chains. They are held dont_touch
+# stay out of the chains, as do the two flops that find the end of a shift. They are held dont_touch
 # through the replacement only, because repair must still buffer the reset
 # nets that reach them.
 set control {}
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [$inst getName]
   if {[string match u_clocks.u_co*_switch.* $name] || [string match u_clocks.u_run_*_sync.* $name]
-      || [string match u_clocks.rate_switch* $name]} {
+      || [string match u_clocks.rate_switch* $name] || [string match u_clocks.scan_seen_* $name]} {
     $inst setDoNotTouch 1
     lappend control $inst
   }

@@ -50,6 +50,8 @@ module tical (
   logic rate_pending;
   logic correct_enable;
   logic clock_ready;
+  logic scan_exit_core;
+  logic scan_exit_conf;
 
   logic correct_busy;
   logic capture_busy;
@@ -62,6 +64,7 @@ module tical (
     .clk_cfg            (clk_cfg),
     .clk_test           (clk_test),
     .test_mode          (test_mode),
+    .scan_enable        (scan_en),
     .rst_core_n         (rst_core_n),
     .rst_cfg_n          (rst_cfg_n),
     .rate_select_cfg    (rate_select_cfg),
@@ -75,7 +78,9 @@ module tical (
     .rate_active        (rate_active),
     .rate_pending       (rate_pending),
     .correct_enable     (correct_enable),
-    .clock_ready        (clock_ready)
+    .clock_ready        (clock_ready),
+    .scan_exit_core     (scan_exit_core),
+    .scan_exit_conf     (scan_exit_conf)
   );
 
   // ---------------------------------------------------------------------------
@@ -194,6 +199,7 @@ module tical (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
     .scan_enable      (scan_en),
+    .scan_exit        (scan_exit_core),
     .sweep_start      (sweep_start),
     .sweep_lanes      (sweep_lanes),
     .sweep_busy       (sweep_busy),
@@ -241,6 +247,8 @@ module tical (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .scan_enable        (scan_en),
+    .scan_exit_core     (scan_exit_core),
+    .scan_exit_conf     (scan_exit_conf),
     .rate_active        (rate_active),
     .rate_pending       (rate_pending),
     .correct_enable     (correct_enable),

@@ -9,6 +9,7 @@ module tical_clocks (
   input  logic clk_cfg,
   input  logic clk_test,
   input  logic test_mode,
+  input  logic scan_enable,
   input  logic rst_core_n,
   input  logic rst_cfg_n,
   input  logic rate_select_cfg,
@@ -22,7 +23,9 @@ module tical_clocks (
   output logic rate_active,
   output logic rate_pending,
   output logic correct_enable,
-  output logic clock_ready
+  output logic clock_ready,
+  output logic scan_exit_core,
+  output logic scan_exit_conf
 );
 
   // ---------------------------------------------------------------------------
@@ -36,6 +39,7 @@ module tical_clocks (
   tical_sync #(.FALLING_EDGE(1'b1)) u_run_a_sync (
     .clk   (clk_smp_a),
     .rst_n (rst_core_n),
+    .clear (1'b0),
     .d     (1'b1),
     .q     (run_a)
   );
@@ -43,6 +47,7 @@ module tical_clocks (
   tical_sync #(.FALLING_EDGE(1'b1)) u_run_b_sync (
     .clk   (clk_smp_b),
     .rst_n (rst_core_n),
+    .clear (1'b0),
     .d     (1'b1),
     .q     (run_b)
   );
@@ -50,6 +55,7 @@ module tical_clocks (
   tical_sync #(.FALLING_EDGE(1'b1)) u_run_cfg_sync (
     .clk   (clk_cfg),
     .rst_n (rst_cfg_n),
+    .clear (1'b0),
     .d     (1'b1),
     .q     (run_cfg)
   );
@@ -141,6 +147,7 @@ module tical_clocks (
   tical_sync #(.RESET_VALUE(1'b1)) u_core_reset_sync (
     .clk   (clk_core),
     .rst_n (core_reset_n),
+    .clear (1'b0),
     .d     (1'b0),
     .q     (core_in_reset)
   );
@@ -150,6 +157,7 @@ module tical_clocks (
   tical_sync #(.RESET_VALUE(1'b1)) u_conf_reset_sync (
     .clk   (clk_conf),
     .rst_n (rst_cfg_n),
+    .clear (1'b0),
     .d     (1'b0),
     .q     (conf_in_reset)
   );
@@ -162,6 +170,7 @@ module tical_clocks (
   tical_sync #(.RESET_VALUE(1'b1)) u_port_reset_sync (
     .clk   (clk_conf),
     .rst_n (port_reset_n),
+    .clear (1'b0),
     .d     (1'b0),
     .q     (port_in_reset)
   );
@@ -183,6 +192,7 @@ module tical_clocks (
   tical_sync u_rate_sync (
     .clk   (clk_core),
     .rst_n (rst_core_sync_n),
+    .clear (1'b0),
     .d     (rate_select_cfg),
     .q     (rate_request)
   );
@@ -190,6 +200,7 @@ module tical_clocks (
   tical_sync u_enable_sync (
     .clk   (clk_core),
     .rst_n (rst_core_sync_n),
+    .clear (1'b0),
     .d     (correct_enable_cfg),
     .q     (enable_request)
   );
@@ -204,6 +215,7 @@ module tical_clocks (
     tical_sync u_enable_seen_sync (
       .clk   (clk_core),
       .rst_n (rst_core_sync_n),
+      .clear (1'b0),
       .d     (core_enable[i]),
       .q     (enable_seen[i])
     );
@@ -249,5 +261,36 @@ module tical_clocks (
       correct_enable <= enable_request & ~rate_pending & clock_ready;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Scan exit
+  // ---------------------------------------------------------------------------
+
+  // A shift leaves random words in the register port's handshake and in the
+  // core's command strobes, from which the port can lock up. They are
+  // cleared at the first capture edge after a shift, which these two flops
+  // find. Both stay out of the chains, as the switch flops do, so that they
+  // see scan_en at every edge.
+  logic scan_seen_core;
+  logic scan_seen_conf;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      scan_seen_core <= 1'b0;
+    end else begin
+      scan_seen_core <= scan_enable;
+    end
+  end
+
+  always_ff @(posedge clk_conf or negedge rst_port_sync_n) begin
+    if (!rst_port_sync_n) begin
+      scan_seen_conf <= 1'b0;
+    end else begin
+      scan_seen_conf <= scan_enable;
+    end
+  end
+
+  assign scan_exit_core = scan_seen_core & ~scan_enable;
+  assign scan_exit_conf = scan_seen_conf & ~scan_enable;
 
 endmodule

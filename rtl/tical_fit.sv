@@ -9,6 +9,7 @@ module tical_fit #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_enable,
+  input  logic        scan_exit,
 
   input  logic        sweep_start,
   input  logic [3:0]  sweep_lanes,
@@ -69,7 +70,7 @@ module tical_fit #(
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[LAST_ADD-1:0], nco_load};
+      stage_valid <= scan_exit ? '0 : {stage_valid[LAST_ADD-1:0], nco_load};
     end
   end
 
@@ -117,7 +118,7 @@ module tical_fit #(
     if (!rst_n) begin
       sweep_launch <= 1'b0;
     end else begin
-      sweep_launch <= sweep_start;
+      sweep_launch <= sweep_start & ~scan_exit;
     end
   end
 

@@ -22,6 +22,8 @@ module tical_regs (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        scan_enable,
+  input  logic        scan_exit_core,
+  input  logic        scan_exit_conf,
   input  logic        rate_active,
   input  logic        rate_pending,
   input  logic        correct_enable,
@@ -123,6 +125,7 @@ module tical_regs (
     tical_sync u_sync (
       .clk   (clk_conf),
       .rst_n (rst_conf_n),
+      .clear (1'b0),
       .d     (status_core[b]),
       .q     (status[b])
     );
@@ -131,6 +134,7 @@ module tical_regs (
   tical_sync u_irq_sync (
     .clk   (clk_conf),
     .rst_n (rst_conf_n),
+    .clear (1'b0),
     .d     (irq_core),
     .q     (irq)
   );
@@ -174,6 +178,9 @@ module tical_regs (
     if (!rst_port_n) begin
       request     <= 1'b0;
       reply_cycle <= 1'b0;
+    end else if (scan_exit_conf) begin
+      request     <= 1'b0;
+      reply_cycle <= 1'b0;
     end else begin
       reply_cycle <= request & ack_seen;
       if (request & ack_seen) begin
@@ -187,6 +194,7 @@ module tical_regs (
   tical_sync u_ack_sync (
     .clk   (clk_conf),
     .rst_n (rst_port_n),
+    .clear (scan_exit_conf),
     .d     (core_ack),
     .q     (ack_seen)
   );
@@ -195,6 +203,8 @@ module tical_regs (
   // without reg_ack, and no new one starts until the handshake is idle.
   always_ff @(posedge clk_conf or negedge rst_conf_n) begin
     if (!rst_conf_n) begin
+      abandon <= 1'b1;
+    end else if (scan_exit_conf) begin
       abandon <= 1'b1;
     end else if (handshake_idle) begin
       abandon <= 1'b0;
@@ -231,6 +241,9 @@ module tical_regs (
 
   always_ff @(posedge clk_conf or negedge rst_conf_n) begin
     if (!rst_conf_n) begin
+      ack   <= 1'b0;
+      rdata <= '0;
+    end else if (scan_exit_conf) begin
       ack   <= 1'b0;
       rdata <= '0;
     end else if (core_reply) begin
@@ -317,6 +330,7 @@ module tical_regs (
   tical_sync u_request_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
+    .clear (scan_exit_core),
     .d     (request),
     .q     (request_seen)
   );
@@ -373,7 +387,7 @@ module tical_regs (
     if (!rst_core_n) begin
       first_access <= 1'b0;
     end else begin
-      first_access <= port_state == PORT_DECODE;
+      first_access <= (port_state == PORT_DECODE) & ~scan_exit_core;
     end
   end
 
@@ -392,6 +406,9 @@ module tical_regs (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      port_state <= PORT_IDLE;
+      core_ack   <= 1'b0;
+    end else if (scan_exit_core) begin
       port_state <= PORT_IDLE;
       core_ack   <= 1'b0;
     end else begin
@@ -463,6 +480,13 @@ module tical_regs (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      capture_start <= 1'b0;
+      sweep_start   <= 1'b0;
+      coef_apply    <= 1'b0;
+      sums_clear    <= 1'b0;
+      table_access  <= 1'b0;
+      record_read   <= 1'b0;
+    end else if (scan_exit_core) begin
       capture_start <= 1'b0;
       sweep_start   <= 1'b0;
       coef_apply    <= 1'b0;

@@ -9,6 +9,7 @@ module tical_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic d,
   output logic q
 );
@@ -22,8 +23,8 @@ module tical_sync #(
         sync_stage1 <= RESET_VALUE;
         sync_stage2 <= RESET_VALUE;
       end else begin
-        sync_stage1 <= d;
-        sync_stage2 <= sync_stage1;
+        sync_stage1 <= d & ~clear;
+        sync_stage2 <= sync_stage1 & ~clear;
       end
     end
   end else begin : rising
@@ -32,8 +33,8 @@ module tical_sync #(
         sync_stage1 <= RESET_VALUE;
         sync_stage2 <= RESET_VALUE;
       end else begin
-        sync_stage1 <= d;
-        sync_stage2 <= sync_stage1;
+        sync_stage1 <= d & ~clear;
+        sync_stage2 <= sync_stage1 & ~clear;
       end
     end
   end

@@ -288,7 +288,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
     continue
   } elseif {![string match u_clocks.u_co*_switch.* $name] && ![string match u_clocks.u_run_*_sync.* $name]
-            && ![string match u_clocks.rate_switch* $name]} {
+            && ![string match u_clocks.rate_switch* $name] && ![string match u_clocks.scan_seen_* $name]} {
     lappend plain_flops $name
   }
 }
