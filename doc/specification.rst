@@ -399,6 +399,14 @@ test_mode clears the sample and configuration enables directly, and clears the t
 enables directly when it falls. Entering shift therefore needs only clk_test, and
 leaving it needs only the clock that the rate register selects.
 
+A shift leaves random words in every flop of the chains. The register port's
+handshake (request, acknowledge and their synchronizers, the port state, the read
+acknowledge and the abandon flag), the core's command strobes and the fit engine's
+sample valids are therefore cleared at the first capture edge after scan_en falls,
+so that the port serves the host from the shifted state and no sweep runs on from
+it. Two flops in u_clocks, one in each tree, hold scan_en from the edge before and
+stay out of the chains, as the clock switch flops do.
+
 5.3 Rate register
 -----------------
 
