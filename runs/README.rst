@@ -37,7 +37,11 @@ parasitics), where each was judged or stopped, and grade_sixth's and grade_seven
 those of their tical_g560 sign-off runs at 7.1429 ns (grade_runs.rst). grade_seventh is
 release 1.5, built from a fresh clone. The tree_trials start from grade_seventh's
 placement with 4 threads, and their row gives trial A, the one kept, at global route
-(flow constraints).
+(flow constraints). The power runs are timed at 7.1429 ns as well: power_first and
+power_third by their tical_g560 sign-off runs, power_second and leaf_copies at global
+route (flow constraints, 4 threads for leaf_copies). power_first failed sign-off in
+gatesim only, and power_third, built from a fresh clone, is release 1.6's candidate
+layout, not released (power_runs.rst).
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -78,6 +82,10 @@ grade_fifth            tree repair       -0.177    n/a        -2.561   n/a      
 grade_sixth            sign-off          +0.141    0.000      +0.040   0         0      954,908      grade_runs.rst
 grade_seventh          sign-off          +0.014    0.000      +0.065   0         0      955,273      grade_runs.rst
 tree_trials            global route      +0.04     0.00       +0.10    0         n/a    n/a          tree_trials.rst
+power_first            sign-off          +0.127    0.000      +0.048   0         0      959,164      power_runs.rst
+power_second           global route      +0.10     0.00       +0.10    0         n/a    n/a          power_runs.rst
+leaf_copies            global route      +0.17     0.00       +0.10    0         n/a    n/a          power_runs.rst
+power_third            sign-off          +0.054    0.000      +0.034   0         0      945,408      power_runs.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

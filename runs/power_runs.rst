@@ -62,7 +62,8 @@ after the second routed repair round were +0.127 ns of setup and +0.077 ns of ho
 the grade. The routed repair sized no weak driver, since no path was left under its
 0.08 ns margin.
 
-The sign-off run of level tical gave 53.42 mW, 0.59 mW under release 1.5. The
+The sign-off run of level tical gave 53.42 mW, 0.59 mW under release 1.5, and that of
+tical_g560 59.58 mW at 140 MHz (60.47 mW), with +0.127 ns of setup at 7.1429 ns. The
 breakdown of the layout against grade_seventh shows where the saving went. Each new
 gate carries its own subtree, which the tree builder ends in buf_16 and which runs
 whenever the gate is open, about half of the cycles for the multipliers.
@@ -89,7 +90,64 @@ valids at the first capture edge after a shift, found by two flops that stay out
 the chains. A copy of the failing netlist with these flops cleared by hand passed the
 shift run from seed1 and from all ones.
 
-3 Release layout (power_third)
-==============================
+3 Candidate layout (power_third)
+================================
 
-Figures follow from the run.
+A fresh clone of 604ee92 with an empty build folder ran `make finish sdf THREADS=8`
+from 21:10 to 22:41. The scan stage left 17 flops out of the chains (the 15 clock
+control flops and the two that find a scan exit) and stitched 6,706 registers into
+seven core chains of 940 or 941 and one configuration chain of 121. At the tree repair
+the 25 new gates read at least +4.805 ns of setup and +0.344 ns of hold on their
+enables (the worst gate, a register-port gate, +0.199 ns), and the stage ended at
+-0.08 ns of setup. Global route left no overflow, with the latest sink at 2.755 ns
+and the output registers at 2.298 to 2.307 ns. Detailed routing left 0 violations.
+The first routed repair round took slow setup from -0.340 to +0.031 ns on extracted
+parasitics and fast hold from +0.042 to +0.062 ns, and the second round ended at
++0.054 ns and +0.076 ns. No weak driver was left under the margin for the new sizing
+step.
+
+A second pull of the same clone to f2087ad (documents only, so no stage ran again) ran
+`make signoff THREADS=8` with --record on both sign-off runs, and make power-func-b.
+The figures are given below against release 1.5 (run grade_seventh).
+
+=====================================  ================  ================
+Figure                                 power_third       grade_seventh
+=====================================  ================  ================
+tical sign-off                         PASS, 29 passed   PASS, 29 passed
+tical_g560 sign-off                    PASS, 29 passed   PASS, 29 passed
+func_a slow setup at 8.0 ns            +0.911 ns         +0.871 ns
+func_a slow setup at 7.1429 ns         +0.054 ns         +0.014 ns
+hold, worst mode and corner            +0.034 ns         +0.065 ns
+func_a workload power, 125 MHz         52.11 mW          54.01 mW
+func_a workload power, 140 MHz         58.18 mW          60.47 mW
+func_b power, make power-func-b        53.83 mW          53.29 mW
+static IR drop, 125 MHz                0.087%            0.103%
+clock pin slew (typical)               98.4 ps           145.0 ps
+cell area                              945,408 um2       955,273 um2
+wire length                            2.997 m           2.954 m
+core skew over every sink (slow)       0.623 ns          0.498 ns
+=====================================  ================  ================
+
+Of the own checks in make signoff, check-floorplan, port-registers at both periods,
+reset-sim and scan-sim passed. clock-report failed at both periods on the core skew,
+0.623 ns over 0.6 ns from u_correct.cor_data[24] (1.970 ns) to u_fit.phase[31] (2.807
+ns), and clock-phase failed as listed for the clock-switch phase (3.889 ns at the
+registers at 8.0 ns, 3.461 ns against 3.571 ns at the grade). The global-route balance
+had left the output registers 0.457 ns ahead of the latest other sink (2.307 against
+2.755 ns, within its 0.56 ns gap). On the extracted wires they arrive 0.11 ns earlier,
+at 2.197 ns at the latest, and the latest other sink 0.05 ns later. Their budget holds
+(2.092 ns underated against 2.24 ns), so a smaller gap at global route or a delay at
+the output subtree's root would bring the skew within 0.6 ns; neither was run. make
+switch-sim passed at zero delay, with every register clock pin clocked (5,740 of 6,587
+within a switch window), and failed as listed with SDF: 3.970 ns at the switch output,
+3.911 ns at the registers and 3.952 ns at the SRAMs (slow), 3.988, 3.969 and 3.972 ns
+(fast).
+
+The func_a power fell 1.90 mW, 2.12 mW of it in the clock network: register clock
+pins -1.94 mW, leaf buffers -1.41 mW, subtree delay buffers -0.42 mW, tree buffers
++1.39 mW, leaf balance buffers +0.10 mW and gates +0.12 mW (power_power_third.rst).
+In func_b the layout draws 0.54 mW more than grade_seventh: the clock network +0.38 mW
+(tree buffers +1.83 mW, leaf buffers -1.13 mW, register clock pins -0.49 mW), because
+the fit engine samples without pause in that window and the new gates stay open
+(power_power_third_func_b.rst). The layout is therefore not released. It misses the
+skew limit of the project's clock report, and it draws more than release 1.5 in func_b.

@@ -20,11 +20,23 @@ and +0.014 ns at 7.1429 ns, hold +0.065 ns, 54.01 mW on the workload at 125 MHz
 section Release. Release 1.4 (commit 5bb3a33) stays the release of the 500 MS/s
 converter built in metal on release 1.3's base layers.
 
+Release 1.6, the revision for the clock network's power, is not out yet. Its layout,
+run power_third (runs/power_runs.rst), was built from a fresh clone of commit 604ee92
+with an empty build folder at 8 threads. It puts the fit engine's multiplier stages,
+factor registers, sum selects and sum read registers behind 25 new clock gates, ends
+the tree in buf_8 where a buf_16 drove a few registers, and clears the register port's
+handshake after a scan shift. make signoff gave SIGNOFF PASS at level tical (func_a
+52.11 mW at 125 MHz, 1.90 mW under release 1.5) and SIGNOFF PASS at tical_g560 (58.18
+mW at 140 MHz, setup +0.054 ns). The project's clock report fails on it, with 0.623 ns
+of core skew against 0.6 ns, and func_b draws 53.83 mW, 0.54 mW over release 1.5, so
+the layout was not released (open items below).
+
 The project's own items that stay open are listed in signoff/pending and below: the
-clock-switch phase. The targets of the specification and the measured figures are
-listed below, each with the run that gave it (runs/README.rst has the run table and
-runs/closure_burndown.rst the classes closed since run route_third). Figures are
-those of level tical at 125 MHz unless the grade is named.
+clock-switch phase, and release 1.6's power and skew. The targets of the specification
+and the measured figures are listed below, each with the run that gave it
+(runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
+since run route_third). Figures are those of level tical at 125 MHz unless the grade
+is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,7 +111,8 @@ It runs the reference model's checks, the testbench with coverage and mutants th
 `signoff` (and the bench of level tical_g560), the flow through global placement held
 to every mode's constraints, the placement and the floorplan and scan target check,
 the change tools' fault checks, and `signoff run --early` of both levels on the placed
-database. CI does not route. The other targets are listed below.
+database. The mutant and coverage checks of level tical count the extra bench of
+tests/bench as well, which a release run leaves out. CI does not route. The other targets are listed below.
 
 | Target | What it does |
 |---|---|
@@ -121,6 +134,8 @@ database. CI does not route. The other targets are listed below.
 | `make timing-report` | placed timing in every mode and corner |
 | `make power-sources` | the supply feed points for the drop analysis (signoff/tical.sources.toml) |
 | `make power-breakdown` | workload power of the routed block by class, with the clock gates' and SRAM enables' activity (OpenSTA with the func_a activity of the sign-off run; `POWER_BEFORE=runs/power_route_seventh.tsv` compares with an earlier run) |
+| `make power-table` | the breakdown's tables again from its last outputs, with the ungated register groups and the share of cycles their load condition is low on func_a and func_b (map scripts/power_groups.tsv; `make power-groups-fault` plants an entry that matches nothing) |
+| `make extra-bench-fault` | the extra bench's test=shift_edge (tests/bench/tical_extra_tb.sv, an extra bench of level tical) on a copy of the RTL whose sum add decode has no reset, which must fail |
 | `make area-report` | standard-cell area by the step that added each cell |
 | `make spares-fault` | the spare stage's clock check on a spare register moved behind a clock gate, which must stop it |
 | `make spare-map` | map and list of the spare groups of the final layout |
@@ -146,6 +161,31 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 The release runs of release 1.5 (levels tical and tical_g560), 1.4 and 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
+- Release 1.6 is not released. On its candidate layout, run power_third, make
+  clock-report and make clock-report-125 fail: the core tree's skew over every sink is
+  0.623 ns against 0.6 ns (slow), from u_correct.cor_data[24] at 1.970 ns to
+  u_fit.phase[31] at 2.807 ns. The global-route balance left the output registers
+  0.457 ns ahead of the latest other sink (2.307 against 2.755 ns, within its 0.56 ns
+  gap); on the extracted wires the outputs arrive 0.11 ns earlier (2.197 ns at the
+  latest) and the latest other sink 0.05 ns later. The outputs' budget leaves room
+  (2.092 ns underated against 2.24 ns), so a smaller gap at global route, or a delay at
+  the output subtree's root on the routed database, would bring the skew within the
+  limit; neither was run.
+- Power on power_third misses release 1.6's limits (specification, section 11) after
+  the attempts of runs/power_runs.rst: 52.11 mW on the func_a workload at 125 MHz
+  against 50.82 mW, 58.18 mW at 140 MHz against 56.9 mW, and 53.83 mW in func_b against
+  48.74 mW. func_b is 0.54 mW over release 1.5's 53.29 mW: in the func_b window the fit
+  engine samples without pause, so the new gates stay open, and their subtrees cost
+  more than the closed cycles save (tree buffers +1.83 mW, leaf buffers -1.13 mW,
+  register clock pins -0.49 mW against grade_seventh, runs/power_power_third_func_b.rst).
+  On func_a the clock network drew 2.12 mW less than on grade_seventh
+  (runs/power_power_third.rst). The gates of the multiplier stages and factor
+  registers, open about half of the func_a cycles and nearly every func_b cycle, are
+  the first to weigh again.
+- Other figures of power_third worse than release 1.5, each within its limit: hold
+  +0.034 ns (shift, fast; +0.065 ns), wire length 2.997 m (2.954 m). Cell area is
+  945,408 um2 (955,273 um2) and the clock pin slew 98.4 ps (145.0 ps).
+
 - The shortest clk_core phase is under 4.0 ns: with SDF 3.970 ns at the switch output,
   3.920 ns at the registers and 3.938 ns at the SRAMs (slow), 3.988, 3.965 and
   3.971 ns (fast), 100 switches each way; static 3.985 and 3.903 ns at 8.0 ns (func_a
@@ -153,7 +193,8 @@ The items below are open in the project's own checks or unmet in the records.
   period, 3.571 ns (make clock-phase; run grade_seventh). The cause is the duty
   distortion of the switch and the tree, and the specification's 4.0 ns cannot hold
   for a 50% input with any duty distortion. The registers' figure is 30 ps under
-  release 1.4's 3.950 ns; that step was not traced. No switch into or out of 140 MHz
+  release 1.4's 3.950 ns, from slower and unequal edges ahead of and at the fit
+  engine's stage gates (runs/clock_steps.rst). No switch into or out of 140 MHz
   is simulated, because the switch bench fixes the half period of clk_smp_a at 4.0 ns.
 - Setup at the grade is +0.014 ns in func_a at the slow corner on release 1.5's
   layout, on a fit engine path through a buf_1 with eight loads
@@ -178,14 +219,17 @@ The items below are open in the project's own checks or unmet in the records.
   is 2.147 ns (2.254 ns derated). clock-report fails on a budget miss, and make
   clock-report-fault plants two buf_1 ahead of the latest output register, which the
   report fails at 2.875 ns (grade_sixth).
-- The sign-off mutant draw of the current RTL does not land on the overrange flags'
-  lines; their cover is the bench's overrange run (coverage reaches every line of
-  them). The seven hand mutants of release 1.4's change were not carried over.
+- The sign-off mutant draw with its own seed does not land on the overrange flags'
+  lines. With seeds 1 to 11 two draws landed there (seeds 4 and 7, each on the flags'
+  clear term), and the bench caught both (runs/mutants_seeds.rst). No draw reached the
+  flags' reset or their join into the read data. The seven hand mutants of release
+  1.4's change were not carried over.
 - The configuration tree's trunk takes 1.664 ns against its 0.75 ns stage budget
   (the tree's total, 2.745 ns, is within 3.0 ns).
 - Figures worse than release 1.4 at 125 MHz, each within its limit: func_a workload
   power 54.01 mW (50.84 mW, above), clock pin slew 145.0 ps against 150 ps (102.4 ps;
-  grade_sixth had 125.4 ps; the cause was not traced), wire length 2.954 m
+  grade_sixth had 125.4 ps; a subtree delay buffer at a leaf buffer's site drives a
+  whole leaf net through 0.149 pF of wire, runs/clock_steps.rst), wire length 2.954 m
   (2.823 m), cell area 955,273 um2 (908,617 um2), func_b power 53.29 mW (48.84 mW),
   core skew 0.498 ns (0.410 ns; the early output subtree sets its low end).
 - Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
@@ -195,17 +239,20 @@ The items below are open in the project's own checks or unmet in the records.
   OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host
   gate) see phases only between switches (run grade_seventh; 779 on route_tenth); for
   the switch itself only the static figure covers them.
-- The clock pins of the 2,277 core registers outside the clock gates draw about 10 mW
-  of the workload power (release 1.2); gating the fit multipliers' and the sum adders' select-copy registers (647
-  registers, about 2.5 mW) is an RTL change on the worst func_a path and was not made
-  (runs/power_recovery.rst, section 3).
+- The clock pins of the core registers outside the clock gates drew 11.07 mW of the
+  func_a workload power on release 1.5's layout (runs/power_grade_seventh.rst). The
+  RTL on main gates the fit engine's multiplier stages, factor registers, sum selects
+  and sum read registers (commit ae4d17f); release 1.5 does not.
 - Two mutants of all and three of the control set survive: a reset left out of
   u_regs.g_status_sync[0].u_sync.sync_stage2, u_regs.table_access and
   u_fit.host_pending, and both stuck values of one term of u_regs.access_wait. The
   reasons why no port-level test sees them are given in runs/route_sixth.rst. At
-  level tical a third of all survives as well in the release's sign-off run: a reset
-  left out of u_fit.u_sums.bank_add (mutant 27), which CI sets aside by rule and
-  which no test has been written for.
+  level tical a third of all, a reset left out of u_fit.u_sums.bank_add (mutant 27),
+  is caught only by the extra bench's test=shift_edge (tests/bench/tical_extra_tb.sv),
+  which needs a clk_core edge with scan_en high after a core reset released in test
+  mode and which counts outside a release only. With scan_en held low the mutant
+  changed no output within a 13-step bounded proof; an unbounded proof did not decide
+  in 30 minutes (runs/mutants_seeds.rst). At a release it stays a survivor.
 - The RTL bench keeps assertions off for the first 351 ns of every run, until the
   power-up reset has acted, and releases its resets for 201 ns first so that every
   reset synchronizer leaves its start state. The 201 ns come from 200 random starts,
