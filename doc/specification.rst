@@ -300,31 +300,32 @@ therefore never overflow a 40-bit sum.
 ----------------
 
 The fit engine's registers load only in the cycles that need them. Each stage register
-group sits behind a clock gate, and the multipliers, the sum adders' selects and the
-sum read registers, which loaded in every cycle up to release 1.5, are gated as listed
-below. Each gate takes its enable from a register of its own beside it, loaded a cycle
-ahead, because the gate's enable is checked against the gate's own clock, which
-arrives earlier than the registers' clock, and a decoded enable failed that check
-twice in this block. An enable may be high in more cycles than its group needs (the
-lane and turn copies also load for an overrange sample, which adds nothing), and an
-assertion holds each enable high in every cycle that its group's value is used.
+group sits behind a clock gate, and the sum adders' lane copies and the sum read
+copies, which loaded in every cycle up to release 1.5, are gated as listed below. Each
+gate takes its enable from a register of its own beside it, loaded a cycle ahead,
+because the gate's enable is checked against the gate's own clock, which arrives
+earlier than the registers' clock, and a decoded enable failed that check twice in
+this block. An enable may be high in more cycles than its group needs (the lane copies
+also load for an overrange sample, which adds nothing), and an assertion holds each
+enable high in every cycle that its group's value is used.
 
 ======================================  =========  ======  ======================================
 Register group                          Registers  Gates   Enable, registered a cycle ahead
 ======================================  =========  ======  ======================================
-multiplier factors                      144        4       operand choice, stage_valid 4, 8, 12
-multiplier sum and carry rows           288        4       stage_valid 5, 9, 13
-multiplier products                     144        4       stage_valid 6, 10, 14
 sum lane copies                         168        4       the group adds in the next cycle
-sum turn copies                         63         7       either group of the adder adds next
 sum read lane and index copies          36         1       the command loaded in the last cycle
-held sum for register reads             40         1       a copy or a bank changed last cycle
 ======================================  =========  ======  ======================================
 
 The register counts are the RTL's, and synthesis removes the bits that nothing reads.
-The held sum loads only in the cycle after its copies or a bank have changed, so it
-equals the value that a register loading in every cycle would hold. The correction
-path's pipeline registers load in every cycle while correcting and are not gated.
+The multiplier factors, rows and products, the sum turn copies and the held sum load in
+every cycle. Release 1.6's first candidate layout (run power_third) had 20 more gates
+on them, and they were taken out again: the func_b window samples without pause, so
+these gates stood open in nearly every func_b cycle, and the subtrees that the tree
+builder hangs below a gate (319 buffers, their own leaf clusters each with a balance
+buffer) drew 2.49 mW on func_b and 1.69 mW on func_a, against 1.22 and 1.83 mW that
+the gating took off the registers' clock pins (per-instance power of make
+power-breakdown on power_third). The correction path's pipeline registers load in
+every cycle while correcting and are not gated.
 
 4.6 Sweep time
 --------------

@@ -500,7 +500,7 @@ proc tical_output_window {} {
 # that still lies early as a whole is delayed at its root. A subtree that
 # lies late is only reported.
 proc tical_balance_outputs {parasitics} {
-  global output_gap output_window output_delay_cell output_step_cell clock_balance_cell
+  global output_gap output_window output_delay_cell output_delay_step output_step_cell clock_balance_cell
   set root_input [sta::find_pin clk_out_root/A]
   if {$root_input eq "NULL" || $root_input eq ""} { error "outputs: no output subtree root clk_out_root" }
   set before 1e9
@@ -535,7 +535,7 @@ proc tical_balance_outputs {parasitics} {
 
     set gap [expr {$target - $earliest}]
     if {$gap <= 0.03} break
-    set cell [expr {$gap > 0.6 ? $output_delay_cell : $output_step_cell}]
+    set cell [expr {$gap > $output_delay_step ? $output_delay_cell : $output_step_cell}]
     set root_input [sta::find_pin clk_out_root/A]
     insert_buffer -buffer_cell $cell -load_pins $root_input -location [pins_centre [list $root_input]] \
       -buffer_name clk_out_delay -net_name clk_out_delay_net

@@ -109,9 +109,17 @@ set gate_enable_buffer      sg13g2_buf_4
 set output_register_inset  4.0
 set output_root_cell        sg13g2_buf_16
 set output_branch_step      400.0
-set output_gap              0.56
+# The output registers' gap below the latest other sink at the balance of
+# the tree and of global route. On extracted wires the output subtree came
+# 0.11 ns earlier and the latest sink 0.05 ns later than at global route
+# (run power_third: 0.456 ns there, 0.623 ns of skew at sign-off against
+# 0.6 ns), so the gap leaves that room. The delay cell adds about 0.70 ns at
+# the slow corner and is taken only for a gap wider than that; smaller gaps
+# are closed in buf_2 steps of about 0.1 ns.
+set output_gap              0.45
 set output_window           0.12
 set output_delay_cell       sg13g2_dlygate4sd3_1
+set output_delay_step       0.75
 set output_step_cell        sg13g2_buf_2
 set clock_subtree_cell      sg13g2_buf_8
 set clock_subtree_step      0.25

@@ -474,23 +474,18 @@ module tical_fit #(
   logic signed [17:0] factor_b [FIT_MULTIPLIERS];
   logic        [14:0] rounding [FIT_MULTIPLIERS];
   logic signed [35:0] product  [FIT_MULTIPLIERS];
-  logic               row_load_next;
-  logic               product_load_next;
 
   assign estimate_a_lane = estimate_a[16*lane_4 +: 16];
   assign estimate_b_lane = estimate_b[16*lane_4 +: 16];
 
   for (genvar m = 0; m < FIT_MULTIPLIERS; m++) begin : g_multiplier
     tical_fit_multiplier u_multiplier (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .scan_enable       (scan_enable),
-      .row_load_next     (row_load_next),
-      .product_load_next (product_load_next),
-      .multiplicand      (factor_a[m]),
-      .multiplier        (factor_b[m]),
-      .rounding          (rounding[m]),
-      .product           (product[m])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .multiplicand (factor_a[m]),
+      .multiplier   (factor_b[m]),
+      .rounding     (rounding[m]),
+      .product      (product[m])
     );
   end
 
@@ -753,10 +748,6 @@ module tical_fit #(
     assign group_add_next[2]  = stage_valid[10] & ~overrange_10;
     assign group_add_next[3]  = stage_valid[11] & ~overrange_10;
     assign group_add_ahead    = {stage_valid[10], stage_valid[9], stage_valid[7], stage_valid[4]};
-
-    // Stage 1 of the multipliers takes the operands of every cycle here
-    assign row_load_next      = 1'b1;
-    assign product_load_next  = 1'b1;
     assign group_lane_next[0] = lane_4;
     assign group_lane_next[1] = lane_8;
     assign group_lane_next[2] = lane_10;
@@ -987,44 +978,19 @@ module tical_fit #(
     end
 
     // Factor registers, so that the slot selects and the estimate lane mux
-    // end at a register instead of running on into the partial products.
-    // They and the multiplier stages load only in the slot cycles, each
-    // behind a gate whose enable is registered a cycle ahead beside it.
-    assign row_load_next     = stage_valid[4] | stage_valid[8] | stage_valid[12];
-    assign product_load_next = stage_valid[5] | stage_valid[9] | stage_valid[13];
-
-    for (genvar m = 0; m < 4; m++) begin : g_factor
-      logic load;
-      logic load_clock;
-
-      (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          load <= 1'b0;
-        end else begin
-          load <= stage_valid[3] | stage_valid[7] | stage_valid[11];
-        end
-      end
-
-      tical_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load),
-        .scan_enable (scan_enable),
-        .gated_clk   (load_clock)
-      );
-
-      always_ff @(posedge load_clock or negedge rst_n) begin
-        if (!rst_n) begin
+    // end at a register instead of running on into the partial products
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int m = 0; m < 4; m++) begin
           factor_a[m] <= '0;
           factor_b[m] <= '0;
-        end else begin
+        end
+      end else begin
+        for (int m = 0; m < 4; m++) begin
           factor_a[m] <= factor_a_next[m];
           factor_b[m] <= factor_b_next[m];
         end
       end
-
-      assert property (@(posedge clk) disable iff (!rst_n)
-        load == (stage_valid[4] | stage_valid[8] | stage_valid[12]));
     end
 
     // The rounding goes with the factors in the register, a cycle after the slot

@@ -6,9 +6,6 @@
 module tical_fit_multiplier (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_enable,
-  input  logic               row_load_next,
-  input  logic               product_load_next,
   input  logic signed [17:0] multiplicand,
   input  logic signed [17:0] multiplier,
   input  logic        [14:0] rounding,
@@ -33,10 +30,6 @@ module tical_fit_multiplier (
   logic [35:0] sum_row;
   logic [35:0] carry_row;
   logic        middle_carry;
-  logic        row_load;
-  logic        product_load;
-  logic        row_clock;
-  logic        product_clock;
 
   // Parts of the final add, kept apart in synthesis (stage 2)
   (* keep *) logic [12:0] low_part;
@@ -57,38 +50,6 @@ module tical_fit_multiplier (
 
   assign extended = {multiplicand[17], multiplicand};
   assign window   = {multiplier[17], multiplier, 1'b0};
-
-  // ---------------------------------------------------------------------------
-  // Stage clock gates
-  // ---------------------------------------------------------------------------
-
-  // Each enable is registered beside its gate a cycle ahead, because the
-  // gate's check is against its own early clock. The stages load only in the
-  // slot cycles and hold the product for the cycles that read it.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_load     <= 1'b0;
-      product_load <= 1'b0;
-    end else begin
-      row_load     <= row_load_next;
-      product_load <= product_load_next;
-    end
-  end
-
-  tical_clock_gate u_gate_row (
-    .clk         (clk),
-    .enable      (row_load),
-    .scan_enable (scan_enable),
-    .gated_clk   (row_clock)
-  );
-
-  tical_clock_gate u_gate_product (
-    .clk         (clk),
-    .enable      (product_load),
-    .scan_enable (scan_enable),
-    .gated_clk   (product_clock)
-  );
 
   // ---------------------------------------------------------------------------
   // Stage 1: radix-4 partial products and carry-save tree
@@ -135,7 +96,7 @@ module tical_fit_multiplier (
     {sum_next, carry_next} = carry_save(level_4[0], level_4[1], level_4[2]);
   end
 
-  always_ff @(posedge row_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_row   <= '0;
       carry_row <= '0;
@@ -160,7 +121,7 @@ module tical_fit_multiplier (
   assign high_part_1   = sum_row[35:24] + carry_row[35:24] + 12'd1;
   assign middle_carry  = low_part[12] ? middle_part_1[12] : middle_part_0[12];
 
-  always_ff @(posedge product_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin

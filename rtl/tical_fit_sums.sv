@@ -183,36 +183,13 @@ module tical_fit_sums #(
     if (SECOND != 15) begin : g_pair
       // The turn select has registered copies as the lane has: one for each
       // slice of the operand and of the addend
-      // They load only in the cycle before either group adds, as the lane
-      // copies do.
       localparam int TURNS = SLICES + (21 + SLICE - 1) / SLICE;
 
       logic [TURNS-1:0] second_turn;
-      logic             turn_load;
-      logic             turn_clock;
-
-      (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          turn_load <= 1'b0;
-        end else begin
-          turn_load <= group_add_ahead[SUM_GROUP[2*FIRST +: 2]] | group_add_ahead[SUM_GROUP[2*SECOND +: 2]];
-        end
-      end
-
-      tical_clock_gate u_gate_turn (
-        .clk         (clk),
-        .enable      (turn_load),
-        .scan_enable (scan_enable),
-        .gated_clk   (turn_clock)
-      );
-
-      assert property (@(posedge clk) disable iff (!rst_n)
-        !(group_add_next[SUM_GROUP[2*FIRST +: 2]] || group_add_next[SUM_GROUP[2*SECOND +: 2]]) || turn_load);
 
       for (genvar t = 0; t < TURNS; t++) begin : g_turn
         (* keep *)
-        always_ff @(posedge turn_clock or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
             second_turn[t] <= 1'b0;
           end else begin
@@ -221,7 +198,7 @@ module tical_fit_sums #(
         end
 
         assert property (@(posedge clk) disable iff (!rst_n)
-          !operand_load || second_turn[t] == group_add[SUM_GROUP[2*SECOND +: 2]]);
+          second_turn[t] == group_add[SUM_GROUP[2*SECOND +: 2]]);
       end
 
       for (genvar s = 0; s < SLICES; s++) begin : g_operand
@@ -340,26 +317,20 @@ module tical_fit_sums #(
   // sum read waits until the cycle after SWEEP_DONE (tical_regs), when this
   // register holds the sweep's last add.
   //
-  // The copies load only in the cycle after the command does, and the held
-  // sum only in the cycle after the copies or a bank have changed, each
-  // behind a gate with its enable registered beside it. The held sum then
-  // equals the one that a register loading in every cycle would hold.
+  // The copies load only in the cycle after the command does, behind a gate
+  // with its enable registered beside it.
   logic [SLICES-1:0][1:0] read_lane_copy;
   logic [SLICES-1:0][3:0] read_index_copy;
   logic [40:0]            read_value;
   logic [39:0]            read_held;
   logic                   copy_load;
-  logic                   held_load;
   logic                   copy_clock;
-  logic                   held_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_load <= 1'b0;
-      held_load <= 1'b0;
     end else begin
       copy_load <= read_load;
-      held_load <= copy_load | clear | (|bank_write);
     end
   end
 
@@ -368,13 +339,6 @@ module tical_fit_sums #(
     .enable      (copy_load),
     .scan_enable (scan_enable),
     .gated_clk   (copy_clock)
-  );
-
-  tical_clock_gate u_gate_held (
-    .clk         (clk),
-    .enable      (held_load),
-    .scan_enable (scan_enable),
-    .gated_clk   (held_clock)
   );
 
   (* keep *) logic [10:0] read_lower;
@@ -411,7 +375,7 @@ module tical_fit_sums #(
   assign read_lower = {1'b0, read_value[29:20]} + {10'd0, read_value[40]};
   assign read_upper = read_value[39:30] + 10'd1;
 
-  always_ff @(posedge held_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_held <= '0;
     end else begin
