@@ -97,6 +97,12 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/co
   puts "grt: incremental route failed ($message), global route in full"
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion_full.rpt -verbose
 }
+# The balances above read new nets before the router had them; on the final
+# routes the latest sink and the output registers are reported again
+estimate_parasitics -global_routing
+lassign [tical_output_window] earliest latest_output latest
+puts [format "grt: on the final routes, output registers %.3f to %.3f ns, latest other sink %.3f ns, %.3f ns after the earliest" \
+  $earliest $latest_output $latest [expr {$latest - $earliest}]]
 check_placement -verbose
 global_connect
 

@@ -283,19 +283,34 @@ proc tical_balance_subtrees {window parasitics} {
       $round $latest [dict size $need] [dict size $blocked] [llength $chosen]]
     if {![llength $chosen]} break
 
+    # A net that a buffer drives is delayed ahead of that buffer, which
+    # keeps driving its own wire: a delay buffer that took over the wire
+    # drove it more weakly, and inside the global route's incremental mode
+    # the wire's new delay was seen only once it was routed again (run
+    # power_fourth: a buf_8 on 0.37 pF behind a buf_16 put 35 registers
+    # 0.35 ns after the balance's latest sink, 0.719 ns of skew at sign-off).
+    # A net that a clock gate drives takes the buffer behind the gate, so that
+    # the gate's own clock stays where the gating checks were read.
     foreach name $chosen {
       set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst eq "NULL"} { set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]] }
+      set driver_cell [get_cells -of_objects $driver]
+      set inst [$block findInst [get_full_name $driver_cell]]
+      if {$inst eq "NULL"} { set inst [sta::sta_to_db_inst $driver_cell] }
       set box [$inst getBBox]
       lassign [tical_clear_of_macros [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}]] x y
-      insert_buffer -buffer_cell $clock_subtree_cell -net $name \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clk_delay -net_name clk_delay_net
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set driver_input [get_pins -quiet -of_objects $driver_cell -filter "direction == input"]
+      if {[string match sg13g2_buf_* [get_property $driver_cell ref_name]] && [llength $driver_input] == 1} {
+        insert_buffer -buffer_cell $clock_subtree_cell -load_pins $driver_input -location $location \
+          -buffer_name clk_delay -net_name clk_delay_net
+      } else {
+        insert_buffer -buffer_cell $clock_subtree_cell -net $name -location $location \
+          -buffer_name clk_delay -net_name clk_delay_net
+      }
       incr total
     }
-    # The driver of each delayed net is now the new buffer
+    # A delayed net has a new driver or a new parent
     set parents [dict create]
     estimate_parasitics $parasitics
   }
