@@ -320,12 +320,12 @@ The register counts are the RTL's, and synthesis removes the bits that nothing r
 The multiplier factors, rows and products, the sum turn copies and the held sum load in
 every cycle. Release 1.6's first candidate layout (run power_third) had 20 more gates
 on them, and they were taken out again: the func_b window samples without pause, so
-these gates stood open in nearly every func_b cycle, and the subtrees that the tree
-builder hangs below a gate (319 buffers, their own leaf clusters each with a balance
-buffer) drew 2.49 mW on func_b and 1.69 mW on func_a, against 1.22 and 1.83 mW that
-the gating took off the registers' clock pins (per-instance power of make
-power-breakdown on power_third). The correction path's pipeline registers load in
-every cycle while correcting and are not gated.
+these gates stood open in every func_b cycle (the turn copies' gates in two of three),
+and the subtrees that the tree builder hangs below a gate (319 buffers, their own leaf
+clusters each with a balance buffer) drew 2.49 mW on func_b and 1.69 mW on func_a,
+against 1.22 and 1.83 mW that the gating took off the registers' clock pins
+(per-instance power of make power-breakdown on power_third). The correction path's
+pipeline registers load in every cycle while correcting and are not gated.
 
 4.6 Sweep time
 --------------

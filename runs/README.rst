@@ -40,8 +40,11 @@ placement with 4 threads, and their row gives trial A, the one kept, at global r
 (flow constraints). The power runs are timed at 7.1429 ns as well: power_first and
 power_third by their tical_g560 sign-off runs, power_second and leaf_copies at global
 route (flow constraints, 4 threads for leaf_copies). power_first failed sign-off in
-gatesim only, and power_third, built from a fresh clone, is release 1.6's candidate
-layout, not released (power_runs.rst).
+gatesim only, and power_third, built from a fresh clone, was release 1.6's first
+candidate layout, not released (power_runs.rst). The gap_trials row gives trial A at
+global route (flow constraints, 7 threads), gate_removal its global route at 6 threads,
+and power_fourth, built from a fresh clone of 6ab31f3, its tical_g560 sign-off run; it
+was not released for its core skew (power_runs.rst, section 4).
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -86,6 +89,9 @@ power_first            sign-off          +0.127    0.000      +0.048   0        
 power_second           global route      +0.10     0.00       +0.10    0         n/a    n/a          power_runs.rst
 leaf_copies            global route      +0.17     0.00       +0.10    0         n/a    n/a          power_runs.rst
 power_third            sign-off          +0.054    0.000      +0.034   0         0      945,408      power_runs.rst
+gap_trials             global route      -0.04     -0.04      +0.10    0         n/a    n/a          power_runs.rst
+gate_removal           global route      +0.10     0.00       +0.10    0         n/a    n/a          power_runs.rst
+power_fourth           sign-off          +0.238    0.000      +0.071   0         0      934,004      power_runs.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

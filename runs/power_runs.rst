@@ -1,11 +1,11 @@
 .. =============================================================================
 .. power_runs.rst
-.. Runs power_first to power_third, the clock network's power
+.. Runs power_first to power_fourth, the clock network's power
 .. =============================================================================
 
-=========================================================
-Runs power_first to power_third: clock-network power
-=========================================================
+==========================================================
+Runs power_first to power_fourth: clock-network power
+==========================================================
 
 1 Runs
 ======
@@ -22,8 +22,10 @@ clock pin power on func_a, and found the tree buffers 2.14 mW over route_tenth
 Each trial below names the class that it targets and the figure that judged it. A
 gate is judged by the sign-off power of the routed layout, a tree change by the
 breakdown's estimate mode after the global-route balance, with the activity of the
-power_first layout's workload run, which names every new register and gate. Every
-run used 8 threads but leaf_copies, which used 4.
+power_first layout's workload run, which names every new register and gate (the
+gap_trials and gate_removal with that of power_third, on func_a and on func_b). Every
+run used 8 threads but leaf_copies, which used 4, the gap_trials, which used 7 each
+side by side, and gate_removal, which used 6.
 
 ============  ===============================  =======================  ==========================================
 Run           Change                           Class targeted           Figure
@@ -46,6 +48,17 @@ leaf_copies   power_second, and the gates      tree buffers behind      estimate
 power_third   power_second and the scan exit   (function)               see section 3
               clear (604ee92), fresh clone,
               empty build folder
+gap_trials    power_third's placement, output  core skew; tree          estimate -0.36 mW on func_a and -0.15 mW
+A and B       gap 0.40 ns, clustering          buffers                  on func_b (A), +0.13 and +0.13 mW (B)
+              diameter 100 um (A) or 80 um                              against power_third's global route;
+              (B) against 60 um                                         outputs 0.333 and 0.401 ns ahead of the
+                                                                        latest sink; diameter not kept
+gate_removal  6ab31f3: 20 of the 25 gates      tree buffers behind      clock cells' estimate -2.08 mW on func_b
+              taken out, output gap 0.45 ns    gates; core skew         at global route; latest sink 2.620 ns
+              in buf_2 steps; synthesis to                              (2.755), outputs 0.339 ns ahead
+              global route at 6 threads
+power_fourth  6ab31f3, fresh clone, empty      (all above)              see section 4
+              build folder
 ============  ===============================  =======================  ==========================================
 
 2 Gates on the fit engine (power_first)
@@ -151,3 +164,70 @@ In func_b the layout draws 0.54 mW more than grade_seventh: the clock network +0
 the fit engine samples without pause in that window and the new gates stay open
 (power_power_third_func_b.rst). The layout is therefore not released. It misses the
 skew limit of the project's clock report, and it draws more than release 1.5 in func_b.
+
+4 Gates taken out again (power_fourth)
+======================================
+
+On power_third the per-instance power of make power-breakdown was summed over each
+new gate's subtree (its tree, leaf and balance buffers). The 20 gates of the multiplier
+rows and products, the factor registers, the sum turn copies and the held sum carry
+319 subtree buffers that drew 2.49 mW on func_b and 1.69 mW on func_a, and their gate
+cells 0.11 and 0.09 mW, against 1.22 and 1.83 mW that the gating took off the clock
+pins of their 594 registers. In the func_b window the multiplier, factor and held sum
+gates stood open in every cycle and the turn gates in two of three. The sum lane gates and the read copy gate save more than their subtrees cost
+on both workloads and stay. Commit 6ab31f3 takes the 20 gates and their enable
+registers out (specification, section 4.5) and closes the output gap at the balances
+to 0.45 ns in buf_2 steps, after the gap_trials (section 1) had shown a delay cell
+step of 0.70 ns overshooting a 0.40 ns gap by 0.13 ns. The locked bench passes on the
+RTL (18 of 18 items).
+
+The same flow from synthesis to global route at 6 threads (gate_removal) ended with
+the latest sink at 2.620 ns (power_third 2.755 ns), 142 subtree delay buffers against
+227, and the clock cells' estimate 2.08 mW lower on func_b; on func_a the estimate
+cannot show the registers that leave their gates, whose pins keep the gated activity.
+
+A fresh clone of 6ab31f3 with an empty build folder ran `make signoff THREADS=8` with
+--record on both sign-off runs, from 00:59 to 03:46, and make power-func-b after it.
+Global route left no overflow and detailed routing 0 violations. The first routed
+repair round took slow setup from -0.535 to +0.117 ns at the grade, and the second
+round made timing worse and was discarded.
+
+=====================================  ================  ================
+Figure                                 power_fourth      power_third
+=====================================  ================  ================
+tical sign-off                         PASS, 29 passed   PASS, 29 passed
+tical_g560 sign-off                    PASS, 29 passed   PASS, 29 passed
+func_a slow setup at 8.0 ns            +1.095 ns         +0.911 ns
+func_a slow setup at 7.1429 ns         +0.238 ns         +0.054 ns
+hold, worst mode and corner            +0.071 ns         +0.034 ns
+func_a workload power, 125 MHz         52.54 mW          52.11 mW
+func_a workload power, 140 MHz         58.83 mW          58.18 mW
+func_b power, make power-func-b        51.84 mW          53.83 mW
+static IR drop, 125 MHz                0.125%            0.087%
+clock pin slew (typical)               107.8 ps          98.4 ps
+cell area                              934,004 um2       945,408 um2
+wire length                            2.877 m           2.997 m
+core skew over every sink (slow)       0.719 ns          0.623 ns
+=====================================  ================  ================
+
+Of the own checks, check-floorplan, port-registers at both periods, reset-sim and
+scan-sim passed; clock-phase and switch-sim failed as listed (SDF: 3.970 ns at the
+switch output, 3.926 ns at the registers and 3.945 ns at the SRAMs slow, 3.987, 3.964
+and 3.963 ns fast; zero delay passed). clock-report failed at both periods on 0.719 ns
+of core skew, from u_correct.cor_data[24] (1.969 ns) to u_correct.slope[38] (2.902 ns).
+The outputs came where the gap put them (2.089 ns underated, 0.1 ns earlier than at
+global route), but 35 registers below one subtree root arrived 0.28 ns after the
+global-route balance's latest sink (2.620 ns). Probes in the global-route stage on the
+same database read u_correct.slope[38] at 2.526 ns after the balance and at 2.879 ns
+once the router's incremental mode had ended and the parasitics were estimated again.
+The subtree balance had delayed that subtree with a buf_8 put in place of its root
+buf_16's drive: the new buffer took over the root's net, 0.37 pF of wire to six leaf
+buffers, and the balance read that net before the router had it again. The layout was
+not released.
+
+Commit 48cef34 delays a net that a buffer drives ahead of that buffer, which keeps
+driving its wire (a gate's net still takes the buffer behind the gate, so that the
+gating checks keep their clock), and global route reports the outputs and the latest
+sink again on the final routes. On power_fourth's database after the tree repair, the
+global-route stage then ended with the latest sink at 2.621 ns on the final routes
+(32 delay buffers against 22).

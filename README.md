@@ -100,7 +100,7 @@ freeze only for the reasons below.
 | 24f1f0f, ca4b1e1 | the fold's negation merged into the double-angle adds, and the NCO step split into kept halves | global placement of cc21093: quadrant to square_cos_5 +0.116 ns, phase to phase +0.261 ns |
 | ae4d17f | clock gates on the fit multipliers' stages and factor registers, the sum adders' lane and turn copies and the sum read registers, each enable registered a cycle ahead beside its gate | make power-breakdown of release 1.5's layout (run grade_seventh), class register clock pins: these groups loaded in every cycle and drew 3.56 mW of clock pin power on func_a, closed 50 to 98% of the cycles (runs/power_grade_seventh.rst, section on ungated groups) |
 | 604ee92 | the register port's handshake, the command strobes and the fit engine's sample valids cleared at the first capture edge after a shift, found by two flops in u_clocks that stay out of the chains | gatesim of the tical sign-off run on run power_first, final netlist, test=shift from every start: the shift left u_regs.port_state with DONE and TABLE both set and a request pending, and the THETA0 write got no acknowledge in 16,000 cycles (runs/power_runs.rst, section 2) |
-| 6ab31f3 | the gates of ae4d17f on the fit multipliers' rows and products, the factor registers, the sum turn copies and the held sum taken out again, with their enable registers; the sum lane and read copy gates stay | make power-breakdown of run power_third, class clock tree buffers, func_b +1.83 mW against grade_seventh: the 20 gates stood open in nearly every func_b cycle, and the 319 buffers of their subtrees drew 2.49 mW on func_b and 1.69 mW on func_a against 1.22 and 1.83 mW taken off the clock pins (runs/power_runs.rst, section 4) |
+| 6ab31f3 | the gates of ae4d17f on the fit multipliers' rows and products, the factor registers, the sum turn copies and the held sum taken out again, with their enable registers; the sum lane and read copy gates stay | make power-breakdown of run power_third, class clock tree buffers, func_b +1.83 mW against grade_seventh: the 20 gates stood open in every func_b cycle (the turn copies' gates in two of three), and the 319 buffers of their subtrees drew 2.49 mW on func_b and 1.69 mW on func_a against 1.22 and 1.83 mW taken off the clock pins (runs/power_runs.rst, section 4) |
 
 ## Use
 
