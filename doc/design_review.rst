@@ -317,13 +317,13 @@ before that work began. Its findings are listed below.
      - high
      - A gate or hold is judged from the breakdown's listing of ungated register groups, as the group's clock pin power times the share of cycles that it would stay closed. The estimate mode judges tree changes only, after the global-route balance.
      - the func_a and func_b breakdowns of grade_seventh with the group listing; the sign-off power of the new layout for each claimed saving
-     - closed, runs power_first and power_third: the gated groups were chosen from the listing in runs/power_grade_seventh.rst (clock pin power times closed share) and judged by the sign-off power of each routed layout; on power_third the register clock pins drew 1.94 mW and the leaf buffers 1.41 mW less than on grade_seventh, and the tree buffers 1.39 mW more (runs/power_power_third.rst). Tree changes were judged by the estimate mode after the global-route balance (runs/tree_trials.rst, runs/power_runs.rst)
+     - closed, runs power_first and power_third: the gated groups were chosen from the listing in runs/power_grade_seventh.rst (clock pin power times closed share) and judged by the sign-off power of each routed layout; on power_third the register clock pins drew 1.94 mW and the leaf buffers 1.41 mW less than on grade_seventh, and the tree buffers 1.39 mW more (runs/power_power_third.rst). Tree changes were judged by the estimate mode after the global-route balance (runs/tree_trials.rst, runs/power_runs.rst). Run power_fourth took 20 of the gates out again after their subtrees' per-instance power on power_third (2.49 mW on func_b against 1.22 mW off the clock pins) and the estimate of the clock cells at global route (-2.08 mW on func_b); its sign-off power is 52.54 mW on func_a (runs/power_runs.rst, section 4)
    * - P2
      - make power-func-b counts 220 to 420 us of the rate B sweep, where the fit engine's stages load on every sample. func_b rose 4.45 mW at 100 MHz against func_a's 3.19 mW at 125 MHz, so part of it lies outside the clock network, and a target of 48.84 mW had no derivation.
      - medium
      - The func_b target is release 1.5's 53.29 mW less the clock-network step that the func_b breakdown finds. Gate candidates are ranked on both workloads, and the func_b figure is make power-func-b's.
      - the func_b breakdown of grade_seventh against route_tenth; make power-func-b on the new layout
-     - closed as a fix, the miss listed: the func_b limit is 48.74 mW (specification, section 11), from the func_b breakdown of grade_seventh against route_tenth (runs/power_grade_seventh_func_b.rst). make power-func-b on power_third gives 53.83 mW, over the limit and 0.54 mW over release 1.5, because the fit engine's new gates open in nearly every cycle of that window (runs/power_power_third_func_b.rst)
+     - closed as a fix, the miss listed: the func_b limit is 48.74 mW (specification, section 11), from the func_b breakdown of grade_seventh against route_tenth (runs/power_grade_seventh_func_b.rst). make power-func-b on power_third gives 53.83 mW, over the limit and 0.54 mW over release 1.5, because the fit engine's new gates open in nearly every cycle of that window (runs/power_power_third_func_b.rst); with those gates taken out, run power_fourth gives 51.84 mW, still over the limit and 1.45 mW under release 1.5 (runs/power_runs.rst, section 4)
    * - P3
      - A select copy's natural enable is the stage's valid and not overrange, one gate after a register. The same decode on the bank gates failed by 1.417 ns (route_third), and at the grade a nand2b_1 reaching three gate copies with 2.28 ns slew left the gating checks at -0.708 ns (grade_third).
      - medium

@@ -20,16 +20,18 @@ and +0.014 ns at 7.1429 ns, hold +0.065 ns, 54.01 mW on the workload at 125 MHz
 section Release. Release 1.4 (commit 5bb3a33) stays the release of the 500 MS/s
 converter built in metal on release 1.3's base layers.
 
-Release 1.6, the revision for the clock network's power, is not out yet. Its layout,
-run power_third (runs/power_runs.rst), was built from a fresh clone of commit 604ee92
-with an empty build folder at 8 threads. It puts the fit engine's multiplier stages,
-factor registers, sum selects and sum read registers behind 25 new clock gates, ends
-the tree in buf_8 where a buf_16 drove a few registers, and clears the register port's
-handshake after a scan shift. make signoff gave SIGNOFF PASS at level tical (func_a
-52.11 mW at 125 MHz, 1.90 mW under release 1.5) and SIGNOFF PASS at tical_g560 (58.18
-mW at 140 MHz, setup +0.054 ns). The project's clock report fails on it, with 0.623 ns
-of core skew against 0.6 ns, and func_b draws 53.83 mW, 0.54 mW over release 1.5, so
-the layout was not released (open items below).
+Release 1.6, the revision for the clock network's power, is not out yet. Its second
+candidate layout, run power_fourth (runs/power_runs.rst, section 4), was built from a
+fresh clone of commit 6ab31f3 with an empty build folder at 8 threads. It keeps the
+sum lane and read copy gates of the first candidate (run power_third), takes its 20
+gates on the fit multipliers, factor registers, turn copies and held sum out again,
+ends the tree in buf_8 where a buf_16 drove a few registers, and clears the register
+port's handshake after a scan shift. make signoff gave SIGNOFF PASS at level tical
+(func_a 52.54 mW at 125 MHz, 1.47 mW under release 1.5) and at tical_g560 (58.83 mW at
+140 MHz, setup +0.238 ns), and func_b draws 51.84 mW (53.29 mW in release 1.5). The
+project's clock report fails on it, with 0.719 ns of core skew against 0.6 ns, from one
+subtree that the global-route balance delayed with a weak buffer; commit 48cef34 fixes
+that delay (open items below).
 
 The project's own items that stay open are listed in signoff/pending and below: the
 clock-switch phase, and release 1.6's power and skew. The targets of the specification
@@ -162,30 +164,30 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 The release runs of release 1.5 (levels tical and tical_g560), 1.4 and 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
-- Release 1.6 is not released. On its candidate layout, run power_third, make
+- Release 1.6 is not released. On its second candidate layout, run power_fourth, make
   clock-report and make clock-report-125 fail: the core tree's skew over every sink is
-  0.623 ns against 0.6 ns (slow), from u_correct.cor_data[24] at 1.970 ns to
-  u_fit.phase[31] at 2.807 ns. The global-route balance left the output registers
-  0.457 ns ahead of the latest other sink (2.307 against 2.755 ns, within its 0.56 ns
-  gap); on the extracted wires the outputs arrive 0.11 ns earlier (2.197 ns at the
-  latest) and the latest other sink 0.05 ns later. The outputs' budget leaves room
-  (2.092 ns underated against 2.24 ns), so a smaller gap at global route, or a delay at
-  the output subtree's root on the routed database, would bring the skew within the
-  limit; neither was run.
-- Power on power_third misses release 1.6's limits (specification, section 11) after
-  the attempts of runs/power_runs.rst: 52.11 mW on the func_a workload at 125 MHz
-  against 50.82 mW, 58.18 mW at 140 MHz against 56.9 mW, and 53.83 mW in func_b against
-  48.74 mW. func_b is 0.54 mW over release 1.5's 53.29 mW: in the func_b window the fit
-  engine samples without pause, so the new gates stay open, and their subtrees cost
-  more than the closed cycles save (tree buffers +1.83 mW, leaf buffers -1.13 mW,
-  register clock pins -0.49 mW against grade_seventh, runs/power_power_third_func_b.rst).
-  On func_a the clock network drew 2.12 mW less than on grade_seventh
-  (runs/power_power_third.rst). The gates of the multiplier stages and factor
-  registers, open about half of the func_a cycles and nearly every func_b cycle, are
-  the first to weigh again.
-- Other figures of power_third worse than release 1.5, each within its limit: hold
-  +0.034 ns (shift, fast; +0.065 ns), wire length 2.997 m (2.954 m). Cell area is
-  945,408 um2 (955,273 um2) and the clock pin slew 98.4 ps (145.0 ps).
+  0.719 ns against 0.6 ns (slow), from u_correct.cor_data[24] at 1.969 ns to
+  u_correct.slope[38] at 2.902 ns. The output registers came where the global-route
+  balance put them (2.089 ns underated against 2.24 ns), but 35 registers below one
+  subtree root arrived 0.28 ns after the balance's latest sink: the balance delayed
+  that subtree with a buf_8 that took over its root buf_16's 0.37 pF of wire, and read
+  the wire before the router had it again (runs/power_runs.rst, section 4). Commit
+  48cef34 delays such a subtree ahead of its root buffer; its layout was not built to
+  sign-off when these records were written. The first candidate, run power_third,
+  failed the same report at 0.623 ns from its outputs, which sat 0.56 ns below the
+  latest sink at global route; the gap is 0.45 ns since 6ab31f3.
+- Power misses release 1.6's limits (specification, section 11) after the attempts of
+  runs/power_runs.rst: the best func_a figures are power_third's 52.11 mW at 125 MHz
+  against 50.82 mW and 58.18 mW at 140 MHz against 56.9 mW, and the best func_b figure
+  power_fourth's 51.84 mW against 48.74 mW. Gates on the fit engine's multiplier and
+  factor registers save clock pin power on func_a but stand open through the func_b
+  window, and the subtrees that the tree builder hangs below each gate cost more than
+  they save there (runs/power_runs.rst, sections 3 and 4); power_fourth, without them,
+  draws 52.54 mW on func_a and 58.83 mW at 140 MHz, each under release 1.5.
+- Figures of power_fourth worse than release 1.5, each within its limit: static IR
+  drop 0.125% at 125 MHz (0.103%). Its hold is +0.071 ns (+0.065 ns), cell area
+  934,004 um2 (955,273 um2), wire length 2.877 m (2.954 m) and the clock pin slew
+  107.8 ps (145.0 ps).
 
 - The shortest clk_core phase is under 4.0 ns: with SDF 3.970 ns at the switch output,
   3.920 ns at the registers and 3.938 ns at the SRAMs (slow), 3.988, 3.965 and
