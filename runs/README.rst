@@ -44,7 +44,10 @@ gatesim only, and power_third, built from a fresh clone, was release 1.6's first
 candidate layout, not released (power_runs.rst). The gap_trials row gives trial A at
 global route (flow constraints, 7 threads), gate_removal its global route at 6 threads,
 and power_fourth, built from a fresh clone of 6ab31f3, its tical_g560 sign-off run; it
-was not released for its core skew (power_runs.rst, section 4).
+was not released for its core skew (power_runs.rst, section 4). power_fifth, built from
+a fresh clone of 48cef34, gives the flow's figures after its second routed repair round
+(flow constraints at 7.1429 ns) and the area of its tical sign-off run; its tical_g560
+sign-off had not ended when these records were written.
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -92,6 +95,7 @@ power_third            sign-off          +0.054    0.000      +0.034   0        
 gap_trials             global route      -0.04     -0.04      +0.10    0         n/a    n/a          power_runs.rst
 gate_removal           global route      +0.10     0.00       +0.10    0         n/a    n/a          power_runs.rst
 power_fourth           sign-off          +0.238    0.000      +0.071   0         0      934,004      power_runs.rst
+power_fifth            routed repair     +0.136    0.000      +0.054   0         0      932,092      power_runs.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

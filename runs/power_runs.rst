@@ -1,11 +1,11 @@
 .. =============================================================================
 .. power_runs.rst
-.. Runs power_first to power_fourth, the clock network's power
+.. Runs power_first to power_fifth, the clock network's power
 .. =============================================================================
 
-==========================================================
-Runs power_first to power_fourth: clock-network power
-==========================================================
+=========================================================
+Runs power_first to power_fifth: clock-network power
+=========================================================
 
 1 Runs
 ======
@@ -59,6 +59,9 @@ gate_removal  6ab31f3: 20 of the 25 gates      tree buffers behind      clock ce
               global route at 6 threads
 power_fourth  6ab31f3, fresh clone, empty      (all above)              see section 4
               build folder
+power_fifth   48cef34: subtree delay ahead     core skew                see section 5
+              of its root buffer; fresh
+              clone, empty build folder
 ============  ===============================  =======================  ==========================================
 
 2 Gates on the fit engine (power_first)
@@ -231,3 +234,37 @@ gating checks keep their clock), and global route reports the outputs and the la
 sink again on the final routes. On power_fourth's database after the tree repair, the
 global-route stage then ended with the latest sink at 2.621 ns on the final routes
 (32 delay buffers against 22).
+
+5 Subtree delay ahead of the root (power_fifth)
+===============================================
+
+A fresh clone of 48cef34 beside the locked files, with an empty build folder, ran
+`make signoff THREADS=8` with --record on both sign-off runs from 03:07; the flow ended
+at 05:13 (1 h 6 min of it beside power_fourth's sign-off and a CI run). The scan stage
+stitched 6,685 registers into seven core chains of 937 or 938 and one configuration
+chain of 121, with 17 flops out of the chains. The tree stage delayed 141 subtrees
+(power_fourth 120), and the tree repair ended at -0.02 ns of setup and +0.10 ns of
+hold. Global route left no overflow; its balance put 35 subtree delay buffers, the
+latest sink at 2.635 ns and the outputs at 2.281 to 2.290 ns, and on the final routes
+the stage read the same (2.635 ns, 0.354 ns after the earliest output). Detailed
+routing left 0 violations. The first routed repair round took slow setup from -0.597
+to +0.122 ns at the grade and fast hold from +0.035 to +0.056 ns, and the second round
+was kept at +0.136 and +0.054 ns.
+
+make clock-report and make clock-report-125 passed: core skew 0.476 ns over every sink
+(slow, 0.476 ns across both trees in shift), insertion 2.652 ns, the output registers
+at 2.092 ns underated against 2.24 ns, the configuration tree 0.226 ns of skew. A
+preview of the same report on the first repair round's database and parasitics had
+read 0.477 ns. check-floorplan and port-registers at both periods passed, and
+clock-phase failed at both periods as listed.
+
+The tical sign-off run gave SIGNOFF PASS, 29 passed (lock among them), at 05:50:
+func_a slow setup +1.093 ns at 8.0 ns, hold +0.040 ns, 52.35 mW on the func_a workload
+at 125 MHz, static IR drop 0.099%, clock pin slew 102.2 ps, cell area 932,092 um2 and
+wire length 2.886 m. make power-func-b (2 threads, beside the sign-off) gave 51.59 mW.
+reset-sim passed. The first scan-sim was killed by its own 900 s time-out while the
+machine ran the sign-off, the clock checks, the switch simulation and make
+power-func-b side by side (load about 15 on 15 cores), so it counts as failed; it was
+started again alone at 05:37. The tical_g560 sign-off run, switch-sim, the scan-sim
+run again, make handoff and the release runs had not ended when these records were
+written, so the layout is not released yet.

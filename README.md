@@ -30,8 +30,14 @@ port's handshake after a scan shift. make signoff gave SIGNOFF PASS at level tic
 (func_a 52.54 mW at 125 MHz, 1.47 mW under release 1.5) and at tical_g560 (58.83 mW at
 140 MHz, setup +0.238 ns), and func_b draws 51.84 mW (53.29 mW in release 1.5). The
 project's clock report fails on it, with 0.719 ns of core skew against 0.6 ns, from one
-subtree that the global-route balance delayed with a weak buffer; commit 48cef34 fixes
-that delay (open items below).
+subtree that the global-route balance delayed with a weak buffer. Commit 48cef34
+delays such a subtree ahead of its root buffer. Its layout, run power_fifth
+(runs/power_runs.rst, section 5, picture runs/power_fifth_routed.png), built from a
+fresh clone of 48cef34 with an empty build folder at 8 threads, passes both clock
+reports (core skew 0.476 ns, insertion 2.652 ns) and the tical sign-off (SIGNOFF PASS,
+52.35 mW at 125 MHz), and draws 51.59 mW in func_b; its tical_g560 sign-off, the
+switch and scan simulations and the release runs had not ended when these records were
+written (open items below).
 
 The project's own items that stay open are listed in signoff/pending and below: the
 clock-switch phase, and release 1.6's power and skew. The targets of the specification
@@ -164,18 +170,21 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 The release runs of release 1.5 (levels tical and tical_g560), 1.4 and 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
-- Release 1.6 is not released. On its second candidate layout, run power_fourth, make
-  clock-report and make clock-report-125 fail: the core tree's skew over every sink is
-  0.719 ns against 0.6 ns (slow), from u_correct.cor_data[24] at 1.969 ns to
-  u_correct.slope[38] at 2.902 ns. The output registers came where the global-route
-  balance put them (2.089 ns underated against 2.24 ns), but 35 registers below one
-  subtree root arrived 0.28 ns after the balance's latest sink: the balance delayed
-  that subtree with a buf_8 that took over its root buf_16's 0.37 pF of wire, and read
-  the wire before the router had it again (runs/power_runs.rst, section 4). Commit
-  48cef34 delays such a subtree ahead of its root buffer; its layout was not built to
-  sign-off when these records were written. The first candidate, run power_third,
-  failed the same report at 0.623 ns from its outputs, which sat 0.56 ns below the
-  latest sink at global route; the gap is 0.45 ns since 6ab31f3.
+- Release 1.6 is not released. Its third candidate layout, run power_fifth (commit
+  48cef34), passes make clock-report at both periods (core skew 0.476 ns over every
+  sink, 0.476 ns across both trees in shift, insertion 2.652 ns, the output registers
+  at 2.092 ns underated), check-floorplan, port-registers, reset-sim and the tical
+  sign-off. Its tical_g560 sign-off, switch-sim, make handoff, the layout's exit tables,
+  the power tables by class and the release runs of both levels were not run to their
+  end in the session that built it; its first scan-sim was killed by its 900 s
+  time-out on a loaded machine and counts as failed until a run alone passes. The
+  second candidate, run power_fourth (6ab31f3), failed the clock report at 0.719 ns:
+  35 registers below one subtree root arrived 0.28 ns after the global-route
+  balance's latest sink, because the balance delayed that subtree with a buf_8 that
+  took over its root buf_16's 0.37 pF of wire and read the wire before the router had
+  it again (runs/power_runs.rst, section 4). The first, run power_third, failed it at
+  0.623 ns from its outputs, which sat 0.56 ns below the latest sink at global route;
+  the gap is 0.45 ns since 6ab31f3.
 - Power misses release 1.6's limits (specification, section 11) after the attempts of
   runs/power_runs.rst: the best func_a figures are power_third's 52.11 mW at 125 MHz
   against 50.82 mW and 58.18 mW at 140 MHz against 56.9 mW, and the best func_b figure
@@ -183,11 +192,13 @@ The items below are open in the project's own checks or unmet in the records.
   factor registers save clock pin power on func_a but stand open through the func_b
   window, and the subtrees that the tree builder hangs below each gate cost more than
   they save there (runs/power_runs.rst, sections 3 and 4); power_fourth, without them,
-  draws 52.54 mW on func_a and 58.83 mW at 140 MHz, each under release 1.5.
-- Figures of power_fourth worse than release 1.5, each within its limit: static IR
-  drop 0.125% at 125 MHz (0.103%). Its hold is +0.071 ns (+0.065 ns), cell area
-  934,004 um2 (955,273 um2), wire length 2.877 m (2.954 m) and the clock pin slew
-  107.8 ps (145.0 ps).
+  draws 52.54 mW on func_a and 58.83 mW at 140 MHz, each under release 1.5, and
+  power_fifth 52.35 mW on func_a and 51.59 mW in func_b.
+- Figures of power_fifth worse than release 1.5, each within its limit: hold
+  +0.040 ns at 125 MHz (+0.065 ns; the sign-off run's worst mode and corner). Its
+  static IR drop is 0.099% (0.103%), cell area 932,092 um2 (955,273 um2), wire length
+  2.886 m (2.954 m) and the clock pin slew 102.2 ps (145.0 ps). power_fourth had a
+  static IR drop of 0.125%.
 
 - The shortest clk_core phase is under 4.0 ns: with SDF 3.970 ns at the switch output,
   3.920 ns at the registers and 3.938 ns at the SRAMs (slow), 3.988, 3.965 and
