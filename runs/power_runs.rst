@@ -264,7 +264,9 @@ at 125 MHz, static IR drop 0.099%, clock pin slew 102.2 ps, cell area 932,092 um
 wire length 2.886 m. make power-func-b (2 threads, beside the sign-off) gave 51.59 mW.
 reset-sim passed. The first scan-sim was killed by its own 900 s time-out while the
 machine ran the sign-off, the clock checks, the switch simulation and make
-power-func-b side by side (load about 15 on 15 cores), so it counts as failed; it was
-started again alone at 05:37. The tical_g560 sign-off run, switch-sim, the scan-sim
-run again, make handoff and the release runs had not ended when these records were
-written, so the layout is not released yet.
+power-func-b side by side (load about 15 on 15 cores), so it counts as failed. Started
+again at 05:37 beside the sign-off only, make scan-sim passed at 05:52: all eight
+chains shifted with the lengths of the order file (seven core chains of 937 or 938,
+the configuration chain of 121), and all 6,685 registers held the bits of their
+places. The tical_g560 sign-off run, switch-sim, make handoff and the release runs
+had not ended when these records were written, so the layout is not released yet.

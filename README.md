@@ -34,10 +34,10 @@ subtree that the global-route balance delayed with a weak buffer. Commit 48cef34
 delays such a subtree ahead of its root buffer. Its layout, run power_fifth
 (runs/power_runs.rst, section 5, picture runs/power_fifth_routed.png), built from a
 fresh clone of 48cef34 with an empty build folder at 8 threads, passes both clock
-reports (core skew 0.476 ns, insertion 2.652 ns) and the tical sign-off (SIGNOFF PASS,
-52.35 mW at 125 MHz), and draws 51.59 mW in func_b; its tical_g560 sign-off, the
-switch and scan simulations and the release runs had not ended when these records were
-written (open items below).
+reports (core skew 0.476 ns, insertion 2.652 ns), the scan simulation and the tical
+sign-off (SIGNOFF PASS, 52.35 mW at 125 MHz), and draws 51.59 mW in func_b; its
+tical_g560 sign-off, the switch simulation and the release runs had not ended when
+these records were written (open items below).
 
 The project's own items that stay open are listed in signoff/pending and below: the
 clock-switch phase, and release 1.6's power and skew. The targets of the specification
@@ -174,10 +174,11 @@ The items below are open in the project's own checks or unmet in the records.
   48cef34), passes make clock-report at both periods (core skew 0.476 ns over every
   sink, 0.476 ns across both trees in shift, insertion 2.652 ns, the output registers
   at 2.092 ns underated), check-floorplan, port-registers, reset-sim and the tical
-  sign-off. Its tical_g560 sign-off, switch-sim, make handoff, the layout's exit tables,
-  the power tables by class and the release runs of both levels were not run to their
-  end in the session that built it; its first scan-sim was killed by its 900 s
-  time-out on a loaded machine and counts as failed until a run alone passes. The
+  sign-off, and make scan-sim passed when run again (the first run, beside the
+  sign-off, the clock checks, the switch simulation and make power-func-b, was killed
+  by its 900 s time-out). Its tical_g560 sign-off, switch-sim, make handoff, the
+  layout's exit tables, the power tables by class and the release runs of both levels
+  were not run to their end in the session that built it. The
   second candidate, run power_fourth (6ab31f3), failed the clock report at 0.719 ns:
   35 registers below one subtree root arrived 0.28 ns after the global-route
   balance's latest sink, because the balance delayed that subtree with a buf_8 that
