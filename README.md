@@ -178,7 +178,7 @@ The items below are open in the project's own checks or unmet in the records.
   sign-off, the clock checks, the switch simulation and make power-func-b, was killed
   by its 900 s time-out). Its tical_g560 sign-off, switch-sim, make handoff, the
   layout's exit tables, the power tables by class and the release runs of both levels
-  were not run to their end in the session that built it. The
+  had not ended when these records were written. The
   second candidate, run power_fourth (6ab31f3), failed the clock report at 0.719 ns:
   35 registers below one subtree root arrived 0.28 ns after the global-route
   balance's latest sink, because the balance delayed that subtree with a buf_8 that
