@@ -56,7 +56,8 @@ module tical (
   logic correct_busy;
   logic capture_busy;
 
-  assign rate_hold = correct_busy | capture_busy;
+  // The rate register holds from the cycle in which a CAPTURE is accepted
+  assign rate_hold = correct_busy | capture_start | capture_busy;
 
   tical_clocks u_clocks (
     .clk_smp_a          (clk_smp_a),

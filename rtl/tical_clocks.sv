@@ -188,6 +188,8 @@ module tical_clocks (
 
   logic rate_request;
   logic enable_request;
+  logic enable_request_late;
+  logic enable_taken;
 
   tical_sync u_rate_sync (
     .clk   (clk_core),
@@ -204,6 +206,20 @@ module tical_clocks (
     .d     (correct_enable_cfg),
     .q     (enable_request)
   );
+
+  // Both CONTROL bits load at one clk_cfg edge, and either synchronizer may
+  // resolve a cycle after the other. A rising enable is taken one cycle after
+  // its synchronizer, so it is seen no earlier than a rate change written with
+  // it; a falling enable is taken at once.
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      enable_request_late <= 1'b0;
+    end else begin
+      enable_request_late <= enable_request;
+    end
+  end
+
+  assign enable_taken = enable_request & enable_request_late;
 
   // ---------------------------------------------------------------------------
   // Switch state in clk_core
@@ -226,9 +242,20 @@ module tical_clocks (
   // ---------------------------------------------------------------------------
 
   logic       rate_next;
+  logic [2:0] selected_active;
   logic [2:0] selected_next;
+  logic       switch_busy;
 
-  assign rate_next = (rate_hold | correct_enable) ? rate_active : rate_request;
+  // A switch runs from the edge that loads the rate register until the
+  // enables seen in clk_core are those of the loaded rate. The register holds
+  // through it, so one switch ends before the next starts.
+  assign selected_active[0] = ~test_mode & ~rate_active;
+  assign selected_active[1] = ~test_mode & rate_active;
+  assign selected_active[2] = test_mode;
+
+  assign switch_busy = enable_seen != selected_active;
+
+  assign rate_next = (rate_hold | correct_enable | switch_busy) ? rate_active : rate_request;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -258,7 +285,7 @@ module tical_clocks (
     if (!rst_core_sync_n) begin
       correct_enable <= 1'b0;
     end else begin
-      correct_enable <= enable_request & ~rate_pending & clock_ready;
+      correct_enable <= enable_taken & ~rate_pending & clock_ready;
     end
   end
 

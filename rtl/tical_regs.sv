@@ -391,11 +391,15 @@ module tical_regs (
     end
   end
 
+  // Every access waits while clock_ready is low: through a core reset's end
+  // and from the edge that loads the rate register until the switch is seen
+  // finished, so no access executes on the old clock's last edges.
   assign access_wait = (cmd_write & (hit_coef | apply_command) & apply_busy)
                      | (cmd_write & (hit_theta0 | hit_omega | hit_estimate) & sweep_busy)
                      | (~cmd_write & hit_sum & (sweep_busy | sweep_done | first_access))
                      | (hit_table & sweep_busy)
-                     | (hit_record & (capture_busy | sweep_busy));
+                     | (hit_record & (capture_busy | sweep_busy))
+                     | ~clock_ready;
 
   assign access_go = (port_state == PORT_ACCESS) & ~access_wait;
   assign write_go  = access_go & cmd_write;

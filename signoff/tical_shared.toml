@@ -33,12 +33,17 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_clocks.clock_ready", "u_clocks.correct_enable", "u_clocks.rate_active",
-          "u_regs.control", "u_regs.core_ack", "u_regs.irq_core",
+          "u_regs.core_ack", "u_regs.irq_core",
           "u_regs.rate_pending_core", "u_regs.request"]
 to     = ["u_regs.g_status_sync[*].u_sync.sync_stage1", "u_regs.u_ack_sync.sync_stage1",
-          "u_regs.u_irq_sync.sync_stage1", "u_regs.u_request_sync.sync_stage1",
-          "u_clocks.u_enable_sync.sync_stage1", "u_clocks.u_rate_sync.sync_stage1"]
-reason = "status, control and handshake bits, each through a two-flop synchronizer"
+          "u_regs.u_irq_sync.sync_stage1", "u_regs.u_request_sync.sync_stage1"]
+reason = "status and handshake bits, each an independent bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.control"]
+to     = ["u_clocks.u_enable_sync.sync_stage1", "u_clocks.u_rate_sync.sync_stage1"]
+reason = "the two CONTROL bits, which load at one clk_cfg edge, each through a two-flop synchronizer; either may resolve a clk_core cycle after the other, so a rising enable is taken a cycle after its synchronizer (enable_request_late) and is seen no earlier than a rate change written with it, and the rate register holds until the switch to the loaded rate is seen finished"
 
 [[crossing]]
 scheme = "reset"
