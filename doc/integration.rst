@@ -258,7 +258,7 @@ Both resets assert asynchronously and must be held for at least the lengths belo
 ============  =========  ==========================================================
 Reset         Minimum    Clocks that must run while it is asserted
 ============  =========  ==========================================================
-rst_core_n    100 ns     clk_smp_a and clk_smp_b
+rst_core_n    100 ns     clk_smp_a and clk_smp_b in the functional modes
 rst_cfg_n     100 ns     clk_cfg
 ============  =========  ==========================================================
 

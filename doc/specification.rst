@@ -143,15 +143,17 @@ carries the live input stream.
 ----------------------
 
 Coefficient writes go to shadow registers and have no effect until the APPLY command.
-APPLY moves all twelve shadow values into the active registers as one set. The first
-word that the input register takes on or after the clock edge that executes APPLY is
-processed with the new set in every stage, and every earlier word with the old set.
-An apply marker travels down the pipeline with that word and loads each stage's
-active register as the word reaches it. The last coefficient that the marker loads is
-the delay, six cycles after the offset, so APPLY_BUSY is set for the seven cycles after
-APPLY, and writes to the coefficient registers wait while it is set. A word next to the
-switch-over word keeps its own set in the derivative, so the derivative of the words
-around the switch-over mixes old and new gain outputs.
+A read returns the shadow value. APPLY moves all twelve shadow values into the active
+registers as one set. A COMMAND write executes at a clk_core edge like every other
+core write, and the first word that the input register takes after the clock edge
+that executes APPLY is processed with the new set in every stage, every earlier word
+with the old set. The apply marker is registered at that edge and enters the input
+register with the next word. It travels down the pipeline with that word and loads
+each stage's active register as the word reaches it. The last coefficient that the
+marker loads is the delay, six cycles after the offset, so APPLY_BUSY is set for the
+seven cycles after APPLY, and writes to the coefficient registers wait while it is
+set. A word next to the switch-over word keeps its own set in the derivative, so the
+derivative of the words around the switch-over mixes old and new gain outputs.
 
 3 Capture unit
 ==============
@@ -163,7 +165,8 @@ the overrange bit in bit 12 and zero in bits 15:13. Record word w of lane k
 (w = 0 to 1,023) holds sample 2w in bits 15:0 and sample 2w + 1 in bits 31:16. Each
 lane owns two RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. Words 0 to 511 lie in half 0
 (instance u_record_k_0) and words 512 to 1,023 in half 1 (u_record_k_1), so each lane
-writes one word every two cycles.
+writes one word every two cycles. Bits 15:13 of every field read as zero. The other
+bits are undefined until the first capture, because no reset clears the SRAMs.
 
 A free-running 32-bit clk_core counter, cleared by the core reset, is latched into
 TIMESTAMP in the cycle that sample 0 is taken. CAPTURE_BUSY is set for 2,049 cycles
@@ -413,14 +416,29 @@ stay out of the chains, as the clock switch flops do.
 
 The rate register lives in u_clocks on clk_core and resets to rate A. It loads the
 synchronized RATE_SELECT only while the correction is inactive, no valid word is in
-the pipeline and no capture runs. The correction is active only while the
-synchronized CORRECT_ENABLE is set, the rate register equals the synchronized
-RATE_SELECT and the switch has finished. The switch has finished when the enable of
-the selected input is seen set, and every other enable is seen clear, through
-synchronizers in clk_core. After a core reset alone the rate register returns to A,
-the correction stays inactive because the rate differs from RATE_SELECT, the pipeline
-is empty, and the register loads the requested rate. The block then resumes at that
-rate.
+the pipeline and no switch is in progress (switch_busy). It also holds from the cycle
+in which a CAPTURE is accepted until the capture ends (rate_hold). A switch is in
+progress from the edge that loads the rate register until the enables seen in
+clk_core are those of the loaded rate, so one switch ends before the next starts. The
+switch has finished when the enable of the selected input is seen set, and every
+other enable is seen clear, through synchronizers in clk_core.
+
+clock_ready is registered from the same comparison against the rate about to be
+loaded. It falls at the edge that loads the rate register, rises once the switch is
+seen finished, and is low after a core reset until the enables have been seen. Every
+core-domain register access waits while it is low, so no access executes on the old
+clock's last edges.
+
+The correction is active only while the synchronized CORRECT_ENABLE is set, the rate
+register equals the synchronized RATE_SELECT and clock_ready is set. Both CONTROL bits
+load at one clk_cfg edge, and either synchronizer may resolve a cycle after the other.
+A rising CORRECT_ENABLE is therefore taken one clk_core cycle after its synchronizer
+(enable_request_late), so that it is never seen ahead of a rate change written in the
+same CONTROL write. A falling one is taken at once.
+
+After a core reset alone the rate register returns to A, the correction stays
+inactive because the rate differs from RATE_SELECT, the pipeline is empty, and the
+register loads the requested rate. The block then resumes at that rate.
 
 5.4 Resets
 ----------
