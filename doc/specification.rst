@@ -424,10 +424,10 @@ switch has finished when the enable of the selected input is seen set, and every
 other enable is seen clear, through synchronizers in clk_core.
 
 clock_ready is registered from the comparison of the enables seen with those of the
-rate about to be loaded. It falls at the edge that loads the rate register, rises once the switch is
-seen finished, and is low after a core reset until the enables have been seen. Every
-core-domain register access waits while it is low, so no access executes on the old
-clock's last edges.
+rate about to be loaded. It falls at the edge that loads the rate register, rises
+once the switch is seen finished, and is low after a core reset until the enables
+have been seen. Every core-domain register access waits while it is low, so no access
+executes on the old clock's last edges.
 
 The correction is active only while the synchronized CORRECT_ENABLE is set, the rate
 register equals the synchronized RATE_SELECT and clock_ready is set. Both CONTROL bits
