@@ -350,17 +350,17 @@ once and signed off at two grades on that layout: at the specification's 125 MHz
 (level tical) and at 140 MHz for the converter's 560 MS/s grade (level tical_g560).
 Only clk_smp_a differs between them.
 
-=========  =========  ================  ========================================
-Clock      Period     Uncertainty       Reaches
-                      (hold / setup)
-=========  =========  ================  ========================================
-clk_smp_a  8.0 ns,    0.05 / 0.25 ns    core tree in func_a
+=========  ============  ================  ========================================
+Clock      Period        Uncertainty       Reaches
+                         (hold / setup)
+=========  ============  ================  ========================================
+clk_smp_a  8.0 ns,       0.05 / 0.25 ns    core tree in func_a
            7.1429 ns
            at 140 MHz
-clk_smp_b  10.0 ns    0.05 / 0.30 ns    core tree in func_b
-clk_cfg    25.0 ns    0.05 / 0.25 ns    configuration tree in func_a and func_b
-clk_test   40.0 ns    0.05 / 0.25 ns    both trees in shift
-=========  =========  ================  ========================================
+clk_smp_b  10.0 ns       0.05 / 0.30 ns    core tree in func_b
+clk_cfg    25.0 ns       0.05 / 0.25 ns    configuration tree in func_a and func_b
+clk_test   40.0 ns       0.05 / 0.25 ns    both trees in shift
+=========  ============  ================  ========================================
 
 The grade's period is 200/28 ns, so that eight clk_cfg cycles hold a whole number of
 clk_smp_a cycles. Every constraint file reads the period of clk_smp_a from
