@@ -35,6 +35,8 @@ include scripts/netlist_sim.mk
 include scripts/handoff.mk
 include scripts/assertion_fault.mk
 include scripts/extra_bench.mk
+include scripts/clocks_bench.mk
+include scripts/rate_switch_fault.mk
 include scripts/power_breakdown.mk
 include scripts/spare_report.mk
 include eco/patch.mk
@@ -64,7 +66,7 @@ early: place
 # ------------------------------------------------------------------------------
 
 # The order runs the quick checks first, so a broken bench fails early.
-ci: model mutants bench-g560 ci-flow check-floorplan change-ci ci-early
+ci: model clocks-bench rate-switch-fault mutants bench-g560 ci-flow check-floorplan change-ci ci-early
 
 # Both levels judge the one placement, which the flow made at the grade
 ci-early:

@@ -35,8 +35,15 @@ vars = { TICAL_PERIOD_A = "8.0", TICAL_MAX_DELAY = "8.0" }
 # Extra bench
 # ------------------------------------------------------------------------------
 
-# Counts for the mutant and coverage checks outside a release
+# Counts for the mutant and coverage checks outside a release. The sign-off
+# appends +period_ns=8 to every run, so the grade's runs set clk_smp_a with
+# +smp_a_ns. It is 200/28 ns to six places, so that the sample clocks keep
+# their 200 ns pattern through a run.
 [[extra_bench]]
 top      = "tical_extra_tb"
 files    = ["tests/bench/tical_extra_tb.sv"]
-plusargs = ["+test=shift_edge"]
+plusargs = ["+test=shift_edge",
+            "+test=rate_return", "+test=rate_return +smp_a_ns=7.142857",
+            "+test=rate_burst", "+test=rate_burst +smp_a_ns=7.142857",
+            "+test=capture_rate", "+test=capture_rate +smp_a_ns=7.142857",
+            "+test=capture_reset", "+test=capture_reset +smp_a_ns=7.142857"]

@@ -116,7 +116,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's checks, the testbench with coverage and mutants through
+It runs the reference model's checks, the tical_clocks testbench and the rate switch
+fault check, the testbench with coverage and mutants through
 `signoff` (and the bench of level tical_g560), the flow through global placement held
 to every mode's constraints, the placement and the floorplan and scan target check,
 the change tools' fault checks, and `signoff run --early` of both levels on the placed
@@ -144,6 +145,8 @@ tests/bench as well, which a release run leaves out. CI does not route. The othe
 | `make power-sources` | the supply feed points for the drop analysis (signoff/tical.sources.toml) |
 | `make power-breakdown` | workload power of the routed block by class, with the clock gates' and SRAM enables' activity (OpenSTA with the func_a activity of the sign-off run; `POWER_BEFORE=runs/power_route_seventh.tsv` compares with an earlier run) |
 | `make power-table` | the breakdown's tables again from its last outputs, with the ungated register groups and the share of cycles their load condition is low on func_a and func_b (map scripts/power_groups.tsv; `make power-groups-fault` plants an entry that matches nothing) |
+| `make clocks-bench` | tests/bench/tical_clocks_tb.sv on tical_clocks alone at 8.0 and 7.142857 ns, with the two CONTROL bits reaching their synchronizers 1 to 5 ns apart on either side of a clk_core edge (CI runs it) |
+| `make rate-switch-fault` | the extra bench's rate switch runs and the tical_clocks bench on a copy of the RTL without the rate switch guards (tests/cases/rate_switch_unguarded.patch), each of which must fail with its own message (CI runs it) |
 | `make extra-bench-fault` | the extra bench's test=shift_edge (tests/bench/tical_extra_tb.sv, an extra bench of level tical) on a copy of the RTL whose sum add decode has no reset, which must fail |
 | `make area-report` | standard-cell area by the step that added each cell |
 | `make spares-fault` | the spare stage's clock check on a spare register moved behind a clock gate, which must stop it |
