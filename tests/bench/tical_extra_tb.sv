@@ -610,11 +610,12 @@ module tical_extra_tb;
 
   // A CAPTURE is either refused with COMMAND_ERROR and starts nothing, or
   // accepted and records 2,048 words of one clock. Only the first accepted
-  // CAPTURE at each rate runs to CAPTURE_DONE. Every later one is abandoned
-  // by a core reset once it has written its first words, which the reset
-  // leaves in the record, because a whole record costs 2,049 cycles. The
-  // correction is taken off before that reset, since the reset clears the
-  // delays that the output check expects.
+  // CAPTURE at each rate runs to CAPTURE_DONE, because a whole record costs
+  // 2,049 cycles. Every later one is abandoned by a core reset, which leaves
+  // the record's first words in place. The CORE_STATUS read that found it
+  // busy outlasts the eight samples that are then checked. The correction is
+  // taken off before that reset, since the reset clears the delays that the
+  // output check expects.
   bit whole_taken [2] = '{1'b0, 1'b0};
 
   task automatic judge_capture(bit rate_b, bit enable, string what);
