@@ -149,9 +149,9 @@ The cases of the second review are listed below. Each held for the plan as it st
    * - S6
      - A rate change during a capture yields a record of two rates reported as good.
      - medium
-     - The rate register loads only with no capture running, and CAPTURE is refused while a rate change is pending.
-     - test=rate_switch (capture during a rate request, CAPTURE while RATE_PENDING)
-     - closed, bench run passes
+     - The rate register loads only with no capture accepted or running and no switch in progress, and CAPTURE is refused while a rate change is pending. Every core access, a CAPTURE among them, waits from the rate register's load until the switch is seen finished, so an accepted CAPTURE records 2,048 words of one clock.
+     - test=rate_switch (capture during a rate request, CAPTURE while RATE_PENDING); extra bench test=capture_rate (a CAPTURE 0 to 3 clk_cfg cycles behind a rate write, with the correction cleared or left on) and test=capture_reset (a configuration reset at rate B in 3 ns steps across a CAPTURE transfer), each at 8.0 and 7.142857 ns; make rate-switch-fault
+     - closed, bench runs pass; both extra runs fail on the RTL without the access wait on clock_ready
 
 1.3 Closure of the routed block
 -------------------------------
