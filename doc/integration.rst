@@ -307,25 +307,27 @@ slow) is 3.988 ns at the switch output and 3.903 ns at the registers.
 The block has eight scan chains. Shift runs with test_mode and scan_en high, and every
 scan register takes scan_in data on the rising edge of clk_test (25 MHz). scan_out is
 the last register of its chain gated by scan_en, so it is low whenever scan_en is
-low. The chains of run route_ninth, the same as those of run route_sixth, are given
-below.
+low. The chains of the delivered layout (release 1.6, run rate_switch) are given below.
 
 =====  ==========  ===========  ==========  =========
 Chain  Input       Output       Tree        Registers
 =====  ==========  ===========  ==========  =========
-0      scan_in[0]  scan_out[0]  core        843
-1      scan_in[1]  scan_out[1]  core        843
-2      scan_in[2]  scan_out[2]  core        843
-3      scan_in[3]  scan_out[3]  core        843
-4      scan_in[4]  scan_out[4]  core        843
-5      scan_in[5]  scan_out[5]  core        843
-6      scan_in[6]  scan_out[6]  core        844
-7      scan_in[7]  scan_out[7]  conf        103
+0      scan_in[0]  scan_out[0]  core        937
+1      scan_in[1]  scan_out[1]  core        938
+2      scan_in[2]  scan_out[2]  core        938
+3      scan_in[3]  scan_out[3]  core        938
+4      scan_in[4]  scan_out[4]  core        938
+5      scan_in[5]  scan_out[5]  core        938
+6      scan_in[6]  scan_out[6]  core        938
+7      scan_in[7]  scan_out[7]  conf        121
 =====  ==========  ===========  ==========  =========
 
-A full load takes 844 shift cycles, which is 33.8 us at 25 MHz. The 14 clock control
-registers of the clock switches are left out of the chains. The order of every chain
-is in the hand-off file tical_scan.txt.
+A full load takes 938 shift cycles, which is 37.5 us at 25 MHz. The spare registers
+are part of the core chains. 17 flops of the clock control are left out of the
+chains: the eight enables of the two clock switches, the six flops of the run
+synchronizers of clk_smp_a, clk_smp_b and clk_cfg, the falling-edge rate copy and the
+two flops that find the first capture edge after a shift. The order of every chain is
+in the hand-off file tical_scan.txt.
 
 8 Power and supply drop
 =======================
