@@ -12,15 +12,13 @@ Snowfall-TICAL integration notes
 
 Snowfall-TICAL is delivered as one hard macro, ``tical``, in IHP SG13G2. It holds ten
 SRAM macros of the kit and runs from one supply pair, VDD at 1.2 V nominal and VSS.
-Sections 4.1 and 4.2 and the grade's port timing in section 5 give the layout of
-run grade_seventh, release 1.5. The other figures in these notes come from the layout
-of run route_ninth, release 1.2, unless a row names another run. They are kept in
-tables so that a later run can replace them row by row. The outline, pins and
+The delivered layout is that of run rate_switch, release 1.6, and every figure in
+these notes comes from it unless a row names another run. The outline, pins and
 TopMetal1 stripes have not changed since run route_third; the stripes of section 3
-were counted in the DEF of run route_fifth. Every figure of run grade_seventh for each
-mode and corner is in runs/exit_criteria_grade_seventh.rst (125 MHz) and
-runs/exit_criteria_grade_seventh_g560.rst (140 MHz), that of run route_ninth in
-runs/exit_criteria_route_ninth.rst, and the open items are in signoff/pending.
+were counted in the DEF of run route_fifth. Every sign-off figure of run rate_switch
+for each mode and corner is in runs/exit_criteria_rate_switch.rst (125 MHz) and
+runs/exit_criteria_rate_switch_g560.rst (140 MHz), and the open items are in
+signoff/pending.
 
 The outline of the block is given below.
 
@@ -140,32 +138,32 @@ and SRAMs it drives. The converter's launch of adc_data is matched against the d
 to the input registers, and the capture of cor_data against the delay to the output
 registers. Each sample clock drives the core tree (clk_core) through the clock switch,
 clk_cfg drives the configuration tree, and clk_test drives both trees in shift. The
-insertion delays of run grade_seventh (release 1.5), from its routed database and
+insertion delays of run rate_switch, from its routed database and
 extracted parasitics (make clock-report), are given below in ns, with early and late
 derate applied.
 
 ======  =======  =========  ====  ==========  =====
 Mode    Corner   Pin        Tree  Min to max  Skew
 ======  =======  =========  ====  ==========  =====
-func_a  slow     clk_smp_a  core  2.02, 2.73  0.498
-func_a  slow     clk_cfg    conf  2.25, 2.75  0.259
-func_a  typical  clk_smp_a  core  1.28, 1.74  0.324
-func_a  typical  clk_cfg    conf  1.42, 1.73  0.164
-func_a  fast     clk_smp_a  core  0.87, 1.19  0.224
-func_a  fast     clk_cfg    conf  0.97, 1.17  0.102
-func_b  slow     clk_smp_b  core  2.02, 2.73  0.498
-func_b  slow     clk_cfg    conf  2.25, 2.75  0.259
-func_b  typical  clk_smp_b  core  1.28, 1.74  0.324
-func_b  typical  clk_cfg    conf  1.42, 1.73  0.164
-func_b  fast     clk_smp_b  core  0.88, 1.19  0.224
-func_b  fast     clk_cfg    conf  0.97, 1.17  0.102
-shift   slow     clk_test   both  2.00, 2.74  0.535
-shift   typical  clk_test   both  1.27, 1.73  0.329
-shift   fast     clk_test   both  0.87, 1.19  0.224
+func_a  slow     clk_smp_a  core  1.98, 2.64  0.437
+func_a  slow     clk_cfg    conf  2.21, 2.56  0.115
+func_a  typical  clk_smp_a  core  1.25, 1.68  0.289
+func_a  typical  clk_cfg    conf  1.39, 1.61  0.074
+func_a  fast     clk_smp_a  core  0.85, 1.14  0.195
+func_a  fast     clk_cfg    conf  0.95, 1.09  0.042
+func_b  slow     clk_smp_b  core  1.99, 2.64  0.437
+func_b  slow     clk_cfg    conf  2.21, 2.56  0.115
+func_b  typical  clk_smp_b  core  1.25, 1.68  0.289
+func_b  typical  clk_cfg    conf  1.39, 1.61  0.074
+func_b  fast     clk_smp_b  core  0.85, 1.14  0.195
+func_b  fast     clk_cfg    conf  0.95, 1.09  0.042
+shift   slow     clk_test   both  1.96, 2.61  0.437
+shift   typical  clk_test   both  1.24, 1.66  0.289
+shift   fast     clk_test   both  0.85, 1.13  0.195
 ======  =======  =========  ====  ==========  =====
 
-The SRAM clock pins sit in the core tree's window, at 2.28 to 2.63 ns (slow) and
-0.94 to 1.09 ns (fast) in func_a, and the registers that drive cor_* at its early
+The SRAM clock pins sit in the core tree's window, at 2.05 to 2.47 ns (slow) and
+0.86 to 1.05 ns (fast) in func_a, and the registers that drive cor_* at its early
 end (section 5). The skew is the spread of the delay over every sink of a tree,
 registers and SRAM clock pins alike, taken once over the late arrivals and once over
 the early ones. The typical figures
@@ -176,30 +174,30 @@ come from the same report, on parasitics from flow/extract.tcl.
 
 The delay to the registers that take or drive a port matters most at the chip level.
 make port-registers gives its mean and the largest departure from the mean over those
-registers for run grade_seventh, in ns, from the routed database and extracted
+registers for run rate_switch, in ns, from the routed database and extracted
 parasitics. The registers are those in the fanout of the data inputs and the fanin of
 the data outputs; clock gates are left out.
 
 ======  =======  =========  =========  =====  =========
 Mode    Corner   Pin        Registers  Mean   Departure
 ======  =======  =========  =========  =====  =========
-func_a  slow     clk_smp_a  113        2.370  0.228
-func_a  typical  clk_smp_a  113        1.508  0.148
-func_a  fast     clk_smp_a  113        1.032  0.097
-func_b  slow     clk_smp_b  113        2.370  0.228
-func_b  typical  clk_smp_b  113        1.509  0.148
-func_b  fast     clk_smp_b  113        1.033  0.097
-func_a  slow     clk_cfg    86         2.667  0.181
-func_a  typical  clk_cfg    86         1.684  0.116
-func_a  fast     clk_cfg    86         1.143  0.074
-shift   slow     clk_test   119        2.599  0.149
-shift   typical  clk_test   119        1.650  0.086
-shift   fast     clk_test   119        1.124  0.054
+func_a  slow     clk_smp_a  113        2.278  0.216
+func_a  typical  clk_smp_a  113        1.446  0.137
+func_a  fast     clk_smp_a  113        0.988  0.088
+func_b  slow     clk_smp_b  113        2.278  0.216
+func_b  typical  clk_smp_b  113        1.447  0.137
+func_b  fast     clk_smp_b  113        0.988  0.088
+func_a  slow     clk_cfg    86         2.523  0.071
+func_a  typical  clk_cfg    86         1.586  0.046
+func_a  fast     clk_cfg    86         1.075  0.027
+shift   slow     clk_test   119        2.441  0.168
+shift   typical  clk_test   119        1.547  0.095
+shift   fast     clk_test   119        1.055  0.057
 ======  =======  =========  =========  =====  =========
 
 Since release 1.5 the registers that drive cor_* are clocked early on purpose, so the
-departure over all clk_smp_a port registers is 0.228 ns; taken by side, the input
-registers' departure is 0.085 ns and the output registers' 0.011 ns (func_a, slow).
+departure over all clk_smp_a port registers is 0.216 ns; taken by side, the input
+registers' departure is 0.130 ns and the output registers' 0.007 ns (func_a, slow).
 
 Every clock pin must see the edge of an sg13g2_buf_4 or a stronger driver, because
 the figures above and the timing views assume that slew (about 0.09 ns at the slow
@@ -238,16 +236,14 @@ each grade (sdc/125 and sdc/140), with the period written in.
 At the grade, the registers that drive cor_data, cor_ovr and cor_valid stand beside
 their pins at the east edge and are clocked from a subtree of their own at the early
 end of the core tree's window, because the 3.6 ns outside leave little of the shorter
-period for insertion. On release 1.5's layout (run grade_seventh) they are clocked
-2.147 ns after clk_smp_a at the latest, before derate, at the slow corner in func_a
-(2.254 ns with the 5% late derate), while the other core sinks lie at 2.183 ns
-(early derate) to 2.735 ns (late derate), and cor_valid, the worst east output, has +0.174 ns of setup slack at
-7.1429 ns and +1.031 ns at 8.0 ns (runs/exit_criteria_grade_seventh_g560.rst and
-runs/exit_criteria_grade_seventh.rst).
+period for insertion. They are clocked 2.106 ns after clk_smp_a at the latest, before
+derate, at the slow corner in func_a (2.211 ns with the 5% late derate), while the
+other core sinks lie at 2.045 ns (early derate) to 2.636 ns (late derate).
 
-The sign-off timing of run route_ninth meets every port budget at every corner, with
-at least 0.685 ns of port setup slack in func_a at the slow corner
-(runs/exit_criteria_route_ninth.rst). While scan_en is high, cor_data, cor_ovr,
+The sign-off timing meets every port budget at every corner. The worst output,
+cor_ovr[0], has +0.253 ns of setup slack at 7.1429 ns and +1.110 ns at 8.0 ns in
+func_a at the slow corner (runs/exit_criteria_rate_switch_g560.rst and
+runs/exit_criteria_rate_switch.rst). While scan_en is high, cor_data, cor_ovr,
 cor_valid, reg_ack, reg_rdata and reg_irq are held low.
 
 6 Resets and rate switch
@@ -269,37 +265,33 @@ SRAM contents survive it.
 
 A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it only
 while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
-run during the switch. The switch simulation (make switch-sim) on the routed netlist,
-with an ideal 50 % duty cycle at the sample clock pins, gives the figures below: the
-zero-delay and slow SDF runs of run route_ninth, 100 switches each way. The runs open
-every clock gate by register writes, a capture and a sweep after every core reset, so
-that every register clock pin is clocked. At the fast corner, over 100 switches each
-way, the shortest phases were 3.989 ns at the switch output, 3.976 ns at the registers
-and 3.970 ns at the SRAMs.
+run during the switch. The switch simulation (make switch-sim) on the routed netlist
+of run rate_switch, with an ideal 50 % duty cycle at the sample clock pins, gives the
+figures below at zero delay, two seeds of 50 + 50 switches and 20 core resets each.
+The runs open every clock gate by register writes, a capture and a sweep after every
+core reset, so that every register clock pin is clocked. The runs with slow and fast
+SDF had not ended on this layout when these notes were written (section 10).
 
-=========================================  ===========  ===========  ===========
-Quantity                                   Requirement  Zero delay   SDF slow
-=========================================  ===========  ===========  ===========
-clk_core cycles, RATE_SELECT write to      64 at most   31           31
+=========================================  ===========  ===========
+Quantity                                   Requirement  Zero delay
+=========================================  ===========  ===========
+clk_core cycles, RATE_SELECT write to      64 at most   32
 correct output
-clk_core cycles, switch end to correct     64 at most   15           15
+clk_core cycles, switch end to correct     64 at most   15
 output
-clk_core cycles, core reset release to     none         21           21
+clk_core cycles, core reset release to     none         22
 correct output
-Shortest clk_core phase at the switch      4.0 ns       4.000 ns     3.973 ns
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns
 output
-Shortest clk_core phase at the registers   4.0 ns       4.000 ns     3.927 ns
-Shortest clk_core phase at the SRAMs       4.0 ns       4.000 ns     3.950 ns
-=========================================  ===========  ===========  ===========
+=========================================  ===========  ===========
 
-The short phases come in steady rate A as well as across a switch. The clock tree
-shortens the high phase at some registers and the low phase at others, by up to 97 ps
-at the slow corner in the static figure, so a sample clock whose duty cycle differs from 50 % at the
-pin shortens one of the phases further. The 779 register clock pins behind the
-host-access and command gates saw phases only between switches, so for the switch
-itself only the static figure covers them. The full report is the hand-off file
-switch_report.txt. The static figure of run route_ninth (make clock-phase, func_a
-slow) is 3.988 ns at the switch output and 3.903 ns at the registers.
+The clock tree shortens the high phase at some registers and the low phase at others,
+by up to 82 ps at the slow corner in the static figure (make clock-phase-125, func_a
+slow: 3.984 ns at the switch output, 3.918 ns at the registers and 3.963 ns at the
+SRAMs), so a sample clock whose duty cycle differs from 50 % at the pin shortens one
+of the phases further. The 847 register clock pins behind the host-access and command
+gates saw phases only between switches, so for the switch itself only the static
+figure covers them. The full report is the hand-off file switch_report.txt.
 
 7 Scan
 ======
@@ -332,26 +324,26 @@ in the hand-off file tical_scan.txt.
 8 Power and supply drop
 =======================
 
-The power and static drop of run route_ninth are given below. Power is taken at
-the typical corner with the switching activity of a simulation: the workload in func_a,
-and in func_b the rate B sweep of test=stream_sweep_b, which corrects the stream and
-sweeps all four records, counted from 220 to 420 us.
+The power and static drop of run rate_switch are given below. Power is taken at the
+typical corner with the switching activity of a simulation: the workload in func_a, at
+both grades, and in func_b the rate B sweep of test=stream_sweep_b, which corrects the
+stream and sweeps all four records, counted from 220 to 420 us.
 
-============  ==========  ===============  ===================================
-Mode          Power       Static drop      Note
-============  ==========  ===============  ===================================
-func_a        49.9 mW     VDD 0.94 mV      clock network 12.1 mW, SRAMs 2.9 mW
-                          VSS 0.95 mV
-func_b        48.1 mW                      clock network 10.6 mW, SRAMs 2.8 mW,
-                                           make power-func-b, no drop analysed
-shift         not run                      not asked for
-============  ==========  ===============  ===================================
+==================  ==========  ===============  ===================================
+Mode                Power       Static drop      Note
+==================  ==========  ===============  ===================================
+func_a, 125 MHz     52.63 mW    VDD 1.01 mV      SRAMs 2.93 mW
+                                VSS 1.54 mV
+func_a, 140 MHz     58.94 mW    VDD 1.13 mV      SRAMs 3.16 mW
+                                VSS 1.72 mV
+func_b              51.91 mW                     SRAMs 2.79 mW, make power-func-b,
+                                                 no drop analysed
+shift               not run                      not asked for
+==================  ==========  ===============  ===================================
 
-The drop is taken with the feed points of section 3 and is 0.079 % of the supply at
-most. The clock network figure is the timer's clock group (tree cells and clock gates);
-make power-breakdown counts the register and SRAM clock pins to the clock network too
-and gives 23.5 mW of the 49.9 mW there (runs/power_route_ninth.rst). Release 1.1 drew
-62.1 mW in func_a and 58.2 mW in func_b; the difference is in the clock trees alone
+The drop is taken with the feed points of section 3 and is 0.144 % of the supply at
+most. The SRAM figures are the sums over the ten macros in the sign-off run's power
+report. Release 1.1 drew 62.1 mW in func_a and 58.2 mW in func_b
 (runs/power_recovery.rst).
 
 9 Hand-off views
@@ -425,14 +417,15 @@ path at (scan_in[4] in func_a and func_b, 0.563 ns worse than its register path)
 10 Open items
 =============
 
-The items below are open for run route_ninth. Each names the figure that misses.
+The items below are open for run rate_switch. Each names the figure that misses.
 
 =============================  ======================================================
 Item                           State
 =============================  ======================================================
-Switch phase                   3.973 ns at the switch output, 3.927 ns at the
-                               registers and 3.950 ns at the SRAMs (slow, SDF),
-                               against 4.0 ns
+Switch phase                   static 3.984 ns at the switch output, 3.918 ns at the
+                               registers and 3.963 ns at the SRAMs (func_a slow,
+                               8.0 ns), against 4.0 ns; the SDF switch runs had not
+                               ended
 DRC and LVS                    clean, with the SRAMs checked as black boxes and
                                density not checked
 =============================  ======================================================

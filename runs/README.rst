@@ -47,7 +47,9 @@ and power_fourth, built from a fresh clone of 6ab31f3, its tical_g560 sign-off r
 was not released for its core skew (power_runs.rst, section 4). power_fifth, built from
 a fresh clone of 48cef34, gives the flow's figures after its second routed repair round
 (flow constraints at 7.1429 ns) and the area of its tical sign-off run; its tical_g560
-sign-off had not ended when these records were written.
+sign-off had not ended when these records were written, and the layout was not
+released. rate_switch, built from a fresh clone of e535bc6, is release 1.6; its row
+gives the tical_g560 sign-off run at 7.1429 ns (rate_switch.rst).
 
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 Run                    Stage reached     WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)   Record
@@ -96,6 +98,7 @@ gap_trials             global route      -0.04     -0.04      +0.10    0        
 gate_removal           global route      +0.10     0.00       +0.10    0         n/a    n/a          power_runs.rst
 power_fourth           sign-off          +0.238    0.000      +0.071   0         0      934,004      power_runs.rst
 power_fifth            routed repair     +0.136    0.000      +0.054   0         0      932,092      power_runs.rst
+rate_switch            sign-off          +0.226    0.000      +0.046   0         0      930,359      rate_switch.rst
 =====================  ================  ========  =========  =======  ========  =====  ===========  ==========================
 
 2 Latest routed layout

@@ -51,20 +51,20 @@ tests/cases/rate_switch_unguarded.patch, which takes out the four repairs, to a 
 the RTL. The table below gives each run on the repaired RTL and its first failure on
 the unguarded copy (make rate-switch-fault and make clocks-bench on main).
 
-=================  ==========  ==================================================================
-Run                Repaired    Unguarded copy, first failure
-=================  ==========  ==================================================================
-rate_return        PASS        cor_valid for clk_smp_a edge 312 with the word of clk_smp_b edge 240
-rate_return g560   PASS        cor_data for clk_smp_b edge 11572 not that of edges 11560 to 11562
-rate_burst         PASS        cor_valid for clk_smp_a edge 412 with the word of clk_smp_b edge 320
-rate_burst g560    PASS        cor_valid for clk_smp_b edge 675 with the word of clk_smp_a edge 927
-capture_rate       PASS        record sample 1 is clk_smp_a edge 7428, sample 0 clk_smp_b edge 5941
-capture_rate g560  PASS        record sample 1 is clk_smp_a edge 8068, sample 0 clk_smp_b edge 5761
-capture_reset      PASS        record sample 1 is clk_smp_a edge 3965, sample 0 clk_smp_b edge 3170
-capture_reset g560 PASS        record sample 1 is clk_smp_a edge 4216, sample 0 clk_smp_b edge 3010
-control_skew       PASS        correct_enable high at a clk_smp_a edge after the change to rate B
-control_skew g560  PASS        correct_enable high at a clk_smp_a edge after the change to rate B
-=================  ==========  ==================================================================
+===================  ==========  ==================================================================
+Run                  Repaired    Unguarded copy, first failure
+===================  ==========  ==================================================================
+rate_return          PASS        cor_valid for clk_smp_a edge 312 with the word of clk_smp_b edge 240
+rate_return g560     PASS        cor_data for clk_smp_b edge 11572 not that of edges 11560 to 11562
+rate_burst           PASS        cor_valid for clk_smp_a edge 412 with the word of clk_smp_b edge 320
+rate_burst g560      PASS        cor_valid for clk_smp_b edge 675 with the word of clk_smp_a edge 927
+capture_rate         PASS        record sample 1 is clk_smp_a edge 7428, sample 0 clk_smp_b edge 5941
+capture_rate g560    PASS        record sample 1 is clk_smp_a edge 8068, sample 0 clk_smp_b edge 5761
+capture_reset        PASS        record sample 1 is clk_smp_a edge 3965, sample 0 clk_smp_b edge 3170
+capture_reset g560   PASS        record sample 1 is clk_smp_a edge 4216, sample 0 clk_smp_b edge 3010
+control_skew         PASS        correct_enable high at a clk_smp_a edge after the change to rate B
+control_skew g560    PASS        correct_enable high at a clk_smp_a edge after the change to rate B
+===================  ==========  ==================================================================
 
 With one repair taken out at a time, rate_return and rate_burst failed without the
 switch hold, capture_rate and capture_reset without the access wait, capture_reset
@@ -80,3 +80,54 @@ first eight samples are checked, to keep each run short. Every fault above shows
 the start of a record; a switch in the middle of a record is seen only in the whole
 records. The phase between clk_smp_a and clk_smp_b is fixed in each run and is not
 swept.
+
+3 Layout
+========
+
+A fresh clone of e535bc6 beside the locked files, with an empty build folder, ran
+`make finish sdf THREADS=8`. The scan stage stitched 6,686 registers, one more than
+run power_fifth (enable_request_late), into seven core chains of 937 or 938 and one
+configuration chain of 121, with 17 clock control flops out of the chains. The tree
+repair ended at -0.06 ns of setup and +0.08 ns of hold at the grade. Global route left
+no overflow and read the latest sink at 2.693 ns and the output registers at 2.323 to
+2.335 ns on the final routes. Detailed routing left 0 violations. The first routed
+repair round took slow setup at the grade from -0.458 to +0.059 ns and fast hold from
++0.045 to +0.077 ns (flow constraints, extracted parasitics), and the second round
+ended at +0.226 and +0.081 ns.
+
+The sign-off runs, pulled to cee5dd0 with no flow input changed, gave SIGNOFF PASS at
+both levels, 29 passed with lock and crossings among them. The figures against run
+power_fifth, the last layout before the guards, are given below (level tical at
+125 MHz unless named).
+
+=============================  ===========  ============
+Figure                         power_fifth  rate_switch
+=============================  ===========  ============
+func_a slow setup, 8.0 ns      +1.093 ns    +1.083 ns
+func_a slow setup, 7.1429 ns   not run      +0.226 ns
+hold, worst mode and corner    +0.040 ns    +0.046 ns
+func_a workload power          52.35 mW     52.63 mW
+power at 140 MHz               not run      58.94 mW
+func_b power                   51.59 mW     51.91 mW
+core skew (slow)               0.476 ns     0.437 ns
+insertion (slow)               2.652 ns     2.636 ns
+output registers, underated    2.092 ns     2.106 ns
+clock pin slew                 102.2 ps     103.5 ps
+static IR drop                 0.099%       0.128%
+cell area                      932,092 um2  930,359 um2
+wire length                    2.886 m      2.908 m
+=============================  ===========  ============
+
+The crossing check took the CONTROL pair under its own synchroniser entry
+(2 crossings). make check-floorplan, clock-report, clock-report-125, port-registers
+and port-registers-125 passed, and clock-phase failed at both periods as listed
+(signoff/pending). make reset-sim and make scan-sim, started beside both sign-off runs and
+the switch simulation at a load of 16 on 15 cores, and again beside the release runs,
+were killed by their 900 s time-out and count as failed. With NETLIST_SIM_TIMEOUT=3000
+both passed: the eight chains shifted with the lengths of the order file and all
+6,686 registers held the bits of their places, and no output was unknown after the
+resets. make switch-sim passed at zero delay, both seeds, 50 + 50 switches and
+20 core resets each, with correct output 15 cycles after the switch end, 32 after the
+write and 22 after a core reset, and a shortest phase of 4.000 ns; 5,720 of 6,567
+register clock pins saw phases across switches. Its slow and fast SDF runs had not
+ended when these records were written. make power-func-b gave 51.91 mW.

@@ -8,39 +8,20 @@ fit for each lane, which the host solves. It is one flat block, `tical`, in IHP
 SG13G2 with ten SRAMs from the PDK, built from SystemVerilog through ORFS synthesis and
 the project's own OpenROAD stages.
 
-![routed layout](runs/grade_seventh_routed.png)
+![routed layout](runs/rate_switch_routed.png)
 
-Release 1.5 is the latest release, a new base-layer revision: one layout (run
-grade_seventh, runs/grade_runs.rst, section 4) that signs off at 125 MHz as level
-tical and at 140 MHz, the converter's 560 MS/s grade, as level tical_g560, with the
-overrange flags of release 1.4 in the RTL. A fresh clone built it at 8 threads, and
-make signoff gave SIGNOFF PASS at both levels: func_a slow setup +0.871 ns at 8.0 ns
-and +0.014 ns at 7.1429 ns, hold +0.065 ns, 54.01 mW on the workload at 125 MHz
-(within 55.85 mW) and 60.47 mW at 140 MHz. The release runs of both levels are in
-section Release. Release 1.4 (commit 5bb3a33) stays the release of the 500 MS/s
-converter built in metal on release 1.3's base layers.
-
-Release 1.6, the revision for the clock network's power, is not out yet. Its second
-candidate layout, run power_fourth (runs/power_runs.rst, section 4), was built from a
-fresh clone of commit 6ab31f3 with an empty build folder at 8 threads. It keeps the
-sum lane and read copy gates of the first candidate (run power_third), takes its 20
-gates on the fit multipliers, factor registers, turn copies and held sum out again,
-ends the tree in buf_8 where a buf_16 drove a few registers, and clears the register
-port's handshake after a scan shift. make signoff gave SIGNOFF PASS at level tical
-(func_a 52.54 mW at 125 MHz, 1.47 mW under release 1.5) and at tical_g560 (58.83 mW at
-140 MHz, setup +0.238 ns), and func_b draws 51.84 mW (53.29 mW in release 1.5). The
-project's clock report fails on it, with 0.719 ns of core skew against 0.6 ns, from one
-subtree that the global-route balance delayed with a weak buffer. Commit 48cef34
-delays such a subtree ahead of its root buffer. Its layout, run power_fifth
-(runs/power_runs.rst, section 5, picture runs/power_fifth_routed.png), built from a
-fresh clone of 48cef34 with an empty build folder at 8 threads, passes both clock
-reports (core skew 0.476 ns, insertion 2.652 ns), the scan simulation and the tical
-sign-off (SIGNOFF PASS, 52.35 mW at 125 MHz), and draws 51.59 mW in func_b; its
-tical_g560 sign-off, the switch simulation and the release runs had not ended when
-these records were written (open items below).
+Release 1.6 is the latest release, a new base-layer revision: one layout (run
+rate_switch, runs/rate_switch.rst) that signs off at 125 MHz as level tical and at
+140 MHz, the converter's 560 MS/s grade, as level tical_g560. It carries the guards of
+the rate switch (commit e535bc6) and the clock network's power work since release 1.5
+(runs/power_runs.rst). A fresh clone of e535bc6 built it at 8 threads, and both
+sign-off runs gave SIGNOFF PASS: func_a slow setup +1.083 ns at 8.0 ns and +0.226 ns
+at 7.1429 ns, hold +0.046 ns, 52.63 mW on the workload at 125 MHz and 58.94 mW at
+140 MHz. The release runs of both levels are in section Release. Release 1.5 (commit
+c314acd) and release 1.4 (commit 5bb3a33) build from their own commits.
 
 The project's own items that stay open are listed in signoff/pending and below: the
-clock-switch phase, and release 1.6's power and skew. The targets of the specification
+clock-switch phase and release 1.6's power limits. The targets of the specification
 and the measured figures are listed below, each with the run that gave it
 (runs/README.rst has the run table and runs/closure_burndown.rst the classes closed
 since run route_third). Figures are those of level tical at 125 MHz unless the grade
@@ -48,31 +29,31 @@ is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | grade_seventh (bench and goals) |
-| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,590 x 4 / 6 = 16,393, at rate A and at rate B | grade_seventh (bench, goals) |
-| cells | about 32,000 | 39,664 logic cells at the freeze; 43,888 logic cells and 91,036 with ABC buffers in the synthesis of release 1.5 | place_split_sums, grade_seventh |
-| utilization at start | 52% at the freeze | 54.52% in the held outline (53.61% in release 1.3); 65.64% with the SRAMs after routing (63.78% in release 1.3) | grade_seventh (check-floorplan, size) |
-| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | grade_seventh |
-| setup, func_a slow corner | 0 ns, and not under release 1.1's +0.027 ns | +0.871 ns at 125 MHz; +0.014 ns at 140 MHz (tical_g560) | grade_seventh |
-| setup, func_b and shift, every corner | 0 ns | +1.583 ns at worst at 125 MHz, +0.726 ns at 140 MHz (shift slow) | grade_seventh |
-| hold, every mode and corner | 0 ns | +0.065 ns (shift, fast); +0.077 ns in func_a and func_b | grade_seventh |
-| insertion delay | at most 3.0 ns | 2.745 ns (slow, configuration tree), 2.735 ns core tree | grade_seventh (clock-report) |
-| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.498 ns core tree, 0.535 ns across in shift, SRAM clock pins and spare registers included (slow), 0.259 ns configuration tree | grade_seventh (clock-report) |
-| east output registers at the grade | at most 2.24 ns insertion before derate (slow) | 2.147 ns (2.254 ns late, derated), the other core sinks 2.183 to 2.735 ns | grade_seventh (clock-report) |
-| clock pin slew | at most 150 ps (typical) | met, 145.0 ps | grade_seventh (clocks) |
-| slew and load, SRAM pins included | the cells' and macros' limits | met | grade_seventh (electrical) |
-| static IR drop | at most 3% per rail | 0.103% VDD (1.23 mV) at 125 MHz, 0.120% at 140 MHz, fed only where the chip's straps cross every 150 um | grade_seventh (ir) |
-| power | func_a workload at most 55.85 mW, 10% under release 1.1's 62.06 mW; func_b not above release 1.1's | 54.01 mW in func_a on the workload at 125 MHz (50.82 mW in release 1.4; the step by class in runs/power_grade_sixth.rst), 60.47 mW at 140 MHz, 53.29 mW in func_b on the rate B sweep at 100 MHz (58.18 mW in release 1.1) | grade_seventh (power, make power-func-b), grade_sixth (make power-breakdown) |
-| global-route overflow | 0 before detailed routing | 0 | grade_seventh |
-| DRC, LVS | clean | clean | grade_seventh |
-| routing, antennas | clean | clean | grade_seventh |
+| correction latency, func_a and func_b | at most 14 cycles, equal | 11 and 11 | rate_switch (bench and goals) |
+| sweep of four records, scaled to six multipliers | 16,500 cycles | 24,590 x 4 / 6 = 16,393, at rate A and at rate B | rate_switch (bench, goals) |
+| cells | about 32,000 | 39,664 logic cells at the freeze; 43,979 logic cells and 91,233 with ABC buffers in the synthesis of release 1.6 | place_split_sums, rate_switch (size) |
+| utilization at start | 52% at the freeze | 54.58% in the held outline (53.61% in release 1.3) | rate_switch (check-floorplan) |
+| outline | 1.5:1, long side west to east, die at most 2,583,300 um2 | die 1,968.48 x 1,312.32 um (2,583,276 um2), core 1,949.28 x 1,288.98 um | rate_switch |
+| setup, func_a slow corner | 0 ns, and not under release 1.1's +0.027 ns | +1.083 ns at 125 MHz; +0.226 ns at 140 MHz (tical_g560) | rate_switch |
+| setup, func_b and shift, every corner | 0 ns | +1.776 ns at worst at 125 MHz, +0.919 ns at 140 MHz (shift slow, recovery of rst_core_n); +2.160 ns in func_b | rate_switch (exit tables) |
+| hold, every mode and corner | 0 ns | +0.046 ns (shift, fast); +0.081 ns in func_a | rate_switch |
+| insertion delay | at most 3.0 ns | 2.636 ns core tree, 2.561 ns configuration tree (slow) | rate_switch (clock-report) |
+| skew per tree, and across both in shift, over every sink | at most 0.6 ns | 0.437 ns core tree, 0.437 ns across in shift, SRAM clock pins and spare registers included (slow), 0.115 ns configuration tree | rate_switch (clock-report) |
+| east output registers at the grade | at most 2.24 ns insertion before derate (slow) | 2.106 ns (2.211 ns late, derated), the other core sinks 2.045 to 2.636 ns | rate_switch (clock-report) |
+| clock pin slew | at most 150 ps (typical) | met, 103.5 ps | rate_switch (clocks) |
+| slew and load, SRAM pins included | the cells' and macros' limits | met | rate_switch (electrical) |
+| static IR drop | at most 3% per rail | 0.128% VSS (1.54 mV) at 125 MHz, 0.144% at 140 MHz, fed only where the chip's straps cross every 150 um | rate_switch (ir) |
+| power | func_a workload at most 55.85 mW, 10% under release 1.1's 62.06 mW; func_b not above release 1.1's | 52.63 mW in func_a on the workload at 125 MHz (54.01 mW in release 1.5), 58.94 mW at 140 MHz, 51.91 mW in func_b on the rate B sweep at 100 MHz (58.18 mW in release 1.1); release 1.6's own limits are missed (open items) | rate_switch (power, make power-func-b) |
+| global-route overflow | 0 before detailed routing | 0 | rate_switch |
+| DRC, LVS | clean | clean | rate_switch |
+| routing, antennas | clean | clean | rate_switch |
 | shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.970 ns slow, 3.988 ns fast at the switch output, 3.920 and 3.965 ns at the registers, 3.938 and 3.971 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.985 and 3.903 ns (slow) | grade_seventh (switch-sim, clock-phase-125) |
 | output correct after a switch | within 64 cycles | 15 cycles after the switch end, 32 after the write | grade_seventh (switch-sim, zero delay and SDF) |
 | scan shift, every chain | all chains shift | 7 core chains of 937 registers and one configuration chain of 121, the spare registers among them, order checked | grade_seventh (scan-sim) |
 | four-state reset, clk_test idle | no unknown output | none | grade_seventh (reset-sim) |
-| equivalence, RTL match, structure, crossings | pass | pass | grade_seventh |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 at level tical, 28 of 30 and 17 of 20 at tical_g560; survivors listed below | grade_seventh (mutants) |
-| coverage | 90% of lines and branches | 99.6% of lines and branches | grade_seventh (coverage) |
+| equivalence, RTL match, structure, crossings | pass | pass, the CONTROL pair in an entry of its own | rate_switch |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 at level tical, 27 of 30 and 17 of 20 at tical_g560 (without the extra bench); survivors listed below | rate_switch (mutants) |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | rate_switch (coverage) |
 
 ## RTL freeze
 
@@ -109,6 +90,7 @@ freeze only for the reasons below.
 | ae4d17f | clock gates on the fit multipliers' stages and factor registers, the sum adders' lane and turn copies and the sum read registers, each enable registered a cycle ahead beside its gate | make power-breakdown of release 1.5's layout (run grade_seventh), class register clock pins: these groups loaded in every cycle and drew 3.56 mW of clock pin power on func_a, closed 50 to 98% of the cycles (runs/power_grade_seventh.rst, section on ungated groups) |
 | 604ee92 | the register port's handshake, the command strobes and the fit engine's sample valids cleared at the first capture edge after a shift, found by two flops in u_clocks that stay out of the chains | gatesim of the tical sign-off run on run power_first, final netlist, test=shift from every start: the shift left u_regs.port_state with DONE and TABLE both set and a request pending, and the THETA0 write got no acknowledge in 16,000 cycles (runs/power_runs.rst, section 2) |
 | 6ab31f3 | the gates of ae4d17f on the fit multipliers' rows and products, the factor registers, the sum turn copies and the held sum taken out again, with their enable registers; the sum lane and read copy gates stay | make power-breakdown of run power_third, class clock tree buffers, func_b +1.83 mW against grade_seventh: the 20 gates stood open in every func_b cycle (the turn copies' gates in two of three), and the 319 buffers of their subtrees drew 2.49 mW on func_b and 1.69 mW on func_a against 1.22 and 1.83 mW taken off the clock pins (runs/power_runs.rst, section 4) |
+| e535bc6 | the rate register held until the switch to the loaded rate is seen finished, every core access waits while clock_ready is low, capture_start holds the rate register, a rising CORRECT_ENABLE is taken a cycle after its synchronizer | a rate change reversed within the switch's latency started the correction on the other clock, a CAPTURE at the rate register's load recorded across two clocks, and the two CONTROL bits crossing apart could give one valid word at the old rate (runs/rate_switch.rst) |
 
 ## Use
 
@@ -170,107 +152,70 @@ Python 3 with numpy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Open items
 
-The release runs of release 1.5 (levels tical and tical_g560), 1.4 and 1.3 pass.
+The release runs of release 1.6 (levels tical and tical_g560), 1.5, 1.4 and 1.3 pass.
 The items below are open in the project's own checks or unmet in the records.
 
-- Release 1.6 is not released. Its third candidate layout, run power_fifth (commit
-  48cef34), passes make clock-report at both periods (core skew 0.476 ns over every
-  sink, 0.476 ns across both trees in shift, insertion 2.652 ns, the output registers
-  at 2.092 ns underated), check-floorplan, port-registers, reset-sim and the tical
-  sign-off, and make scan-sim passed when run again (the first run, beside the
-  sign-off, the clock checks, the switch simulation and make power-func-b, was killed
-  by its 900 s time-out). Its tical_g560 sign-off, switch-sim, make handoff, the
-  layout's exit tables, the power tables by class and the release runs of both levels
-  had not ended when these records were written. The
-  second candidate, run power_fourth (6ab31f3), failed the clock report at 0.719 ns:
-  35 registers below one subtree root arrived 0.28 ns after the global-route
-  balance's latest sink, because the balance delayed that subtree with a buf_8 that
-  took over its root buf_16's 0.37 pF of wire and read the wire before the router had
-  it again (runs/power_runs.rst, section 4). The first, run power_third, failed it at
-  0.623 ns from its outputs, which sat 0.56 ns below the latest sink at global route;
-  the gap is 0.45 ns since 6ab31f3.
-- Power misses release 1.6's limits (specification, section 11) after the attempts of
-  runs/power_runs.rst: the best func_a figures are power_third's 52.11 mW at 125 MHz
-  against 50.82 mW and 58.18 mW at 140 MHz against 56.9 mW, and the best func_b figure
-  power_fourth's 51.84 mW against 48.74 mW. Gates on the fit engine's multiplier and
-  factor registers save clock pin power on func_a but stand open through the func_b
-  window, and the subtrees that the tree builder hangs below each gate cost more than
-  they save there (runs/power_runs.rst, sections 3 and 4); power_fourth, without them,
-  draws 52.54 mW on func_a and 58.83 mW at 140 MHz, each under release 1.5, and
-  power_fifth 52.35 mW on func_a and 51.59 mW in func_b.
-- Figures of power_fifth worse than release 1.5, each within its limit: hold
-  +0.040 ns at 125 MHz (+0.065 ns; the sign-off run's worst mode and corner). Its
-  static IR drop is 0.099% (0.103%), cell area 932,092 um2 (955,273 um2), wire length
-  2.886 m (2.954 m) and the clock pin slew 102.2 ps (145.0 ps). power_fourth had a
-  static IR drop of 0.125%.
-
-- The shortest clk_core phase is under 4.0 ns: with SDF 3.970 ns at the switch output,
-  3.920 ns at the registers and 3.938 ns at the SRAMs (slow), 3.988, 3.965 and
-  3.971 ns (fast), 100 switches each way; static 3.985 and 3.903 ns at 8.0 ns (func_a
-  slow, make clock-phase-125), and at the grade 3.557 and 3.474 ns against half its
-  period, 3.571 ns (make clock-phase; run grade_seventh). The cause is the duty
-  distortion of the switch and the tree, and the specification's 4.0 ns cannot hold
-  for a 50% input with any duty distortion. The registers' figure is 30 ps under
-  release 1.4's 3.950 ns, from slower and unequal edges ahead of and at the fit
-  engine's stage gates (runs/clock_steps.rst). No switch into or out of 140 MHz
-  is simulated, because the switch bench fixes the half period of clk_smp_a at 4.0 ns.
-- Setup at the grade is +0.014 ns in func_a at the slow corner on release 1.5's
-  layout, on a fit engine path through a buf_1 with eight loads
-  (u_fit.lane_4[0] to u_fit.g_four.centered_7[15]); the development layout of run
-  grade_sixth had +0.141 ns. The two differ in the order of 79 cells beside the cor_*
-  ports (runs/grade_runs.rst, section 4) and in all that followed from it.
-- func_a workload power at 125 MHz is 54.01 mW, within 55.85 mW but 3.19 mW over
-  release 1.4. make power-breakdown on run grade_sixth, whose power was 54.17 mW,
-  against route_tenth (runs/power_grade_sixth.rst) puts +3.46 mW in the clock network:
-  clock tree buffers +2.05 mW (1,277 cells against 863, with the gate copies and the
-  output branch), register clock pins +0.96 mW (6,695 registers against 6,131, the
-  fit engine's new stages among them), subtree delay buffers +0.49 mW and leaf
-  balance buffers +0.21 mW; the registers' data side adds 0.75 mW (u_fit +0.42,
-  u_fit.u_sums +0.28), while the combinational logic gives back 0.55 mW and the repair
-  buffers 0.58 mW. The breakdown was not run on grade_seventh. func_b draws 53.29 mW
-  (48.84 mW in release 1.4), within release 1.1's 58.18 mW; that step was not broken
-  down. The runs toward the grade are in runs/grade_trial.rst and runs/grade_runs.rst.
+- Power misses release 1.6's limits (specification, section 11): release 1.6 draws
+  52.63 mW on the func_a workload at 125 MHz against 50.82 mW, 58.94 mW at 140 MHz
+  against 56.9 mW, and 51.91 mW in func_b against 48.74 mW (run rate_switch).
+  The best figures of the attempts in runs/power_runs.rst are power_third's 52.11 mW
+  and 58.18 mW and power_fifth's 51.59 mW in func_b. Gates on the fit engine's
+  multiplier and factor registers save clock pin power on func_a but stand open
+  through the func_b window, and the subtrees that the tree builder hangs below each
+  gate cost more than they save there (runs/power_runs.rst, sections 3 and 4).
+- Figures of release 1.6 worse than release 1.5, each within its limit: hold
+  +0.046 ns (+0.065 ns; shift, fast, u_regs.rate_pending_core to its status
+  synchronizer) and the static IR drop 0.128% on VSS (0.103% on VDD). Its cell area is
+  930,359 um2 (955,273 um2), wire length 2.908 m (2.954 m) and the clock pin slew
+  103.5 ps (145.0 ps).
+- The shortest clk_core phase is under 4.0 ns: static 3.984 ns
+  at the switch output and 3.918 ns at the registers at 8.0 ns (func_a slow, make
+  clock-phase-125), and at the grade 3.556 and 3.490 ns against half its period,
+  3.571 ns (make clock-phase; run rate_switch). The cause is the duty distortion of
+  the switch and the tree, and the specification's 4.0 ns cannot hold for a 50% input
+  with any duty distortion. No switch into or out of 140 MHz is simulated, because
+  the switch bench fixes the half period of clk_smp_a at 4.0 ns.
+- The switch simulation with SDF did not end on release 1.6's layout before these
+  records were written: at zero delay it passed (4.000 ns, correct output within 15
+  cycles of the switch end), and release 1.5's SDF figures were 3.970 ns at the
+  switch output, 3.920 ns at the registers and 3.938 ns at the SRAMs (slow). The
+  hand-off's switch report, and with it make handoff, wait for it. The view check of
+  the hand-off timing views ran on its own (section Release).
+- The switch simulation clocks every register clock pin, but the 847 register clock pins behind
+  the host-access and command gates see phases only between switches (run
+  rate_switch); for the switch itself only the static figure covers them.
+- The rate switch runs of the extra bench (runs/rate_switch.rst, section 2) check the
+  whole record only for the first accepted CAPTURE at each rate, and the first eight
+  samples of every later one, which a core reset ends. Every fault that they were
+  written for shows at the start of a record, but a switch in the middle of a record
+  is seen only in the whole records. The phase between clk_smp_a and clk_smp_b is
+  fixed in each run and not swept. The grade runs use 7.142857 ns (200/28 ns), not
+  7.1429 ns, since the latter drifts 2.4 ns against clk_smp_b over a run.
+- A rising CORRECT_ENABLE is taken one clk_core cycle later than before e535bc6, so
+  the first corrected word after the write comes a cycle later (interface, section 2).
 - The output registers' budget of 2.24 ns (specification, section 7.2) holds the
-  insertion before the 5% late derate, which its derivation applies. Until this
-  release clock-report compared the derated arrival and listed cor_valid at 2.252 ns
-  on grade_sixth as 12 ps over; underated it was 2.144 ns. On release 1.5's layout it
-  is 2.147 ns (2.254 ns derated). clock-report fails on a budget miss, and make
-  clock-report-fault plants two buf_1 ahead of the latest output register, which the
-  report fails at 2.875 ns (grade_sixth).
+  insertion before the 5% late derate: 2.106 ns on release 1.6's layout (2.211 ns
+  derated). make clock-report-fault plants two buf_1 ahead of the latest output
+  register, which the report fails at 2.875 ns (grade_sixth).
+- The configuration tree's trunk takes 1.528 ns against its 0.75 ns stage budget
+  (the tree's total, 2.561 ns, is within 3.0 ns; run rate_switch).
+- Two mutants of all and three of the control set survive at both levels: a reset
+  left out of u_regs.g_status_sync[0].u_sync.sync_stage2, u_regs.table_access and
+  u_fit.host_pending, and both stuck values of one term of u_regs.access_wait. The
+  reasons why no port-level test sees them are given in runs/route_sixth.rst. A third
+  of all, a reset left out of u_fit.u_sums.bank_add, survives at level tical_g560 and
+  at a release. At level tical it is caught only by the extra bench's test=shift_edge
+  (tests/bench/tical_extra_tb.sv), which needs a clk_core edge with scan_en high after
+  a core reset released in test mode and which counts outside a release only. With scan_en held low the mutant changed no
+  output within a 13-step bounded proof; an unbounded proof did not decide in
+  30 minutes (runs/mutants_seeds.rst). At a release it stays a survivor.
 - The sign-off mutant draw with its own seed does not land on the overrange flags'
   lines. With seeds 1 to 11 two draws landed there (seeds 4 and 7, each on the flags'
   clear term), and the bench caught both (runs/mutants_seeds.rst). No draw reached the
   flags' reset or their join into the read data. The seven hand mutants of release
   1.4's change were not carried over.
-- The configuration tree's trunk takes 1.664 ns against its 0.75 ns stage budget
-  (the tree's total, 2.745 ns, is within 3.0 ns).
-- Figures worse than release 1.4 at 125 MHz, each within its limit: func_a workload
-  power 54.01 mW (50.84 mW, above), clock pin slew 145.0 ps against 150 ps (102.4 ps;
-  grade_sixth had 125.4 ps; a subtree delay buffer at a leaf buffer's site drives a
-  whole leaf net through 0.149 pF of wire, runs/clock_steps.rst), wire length 2.954 m
-  (2.823 m), cell area 955,273 um2 (908,617 um2), func_b power 53.29 mW (48.84 mW),
-  core skew 0.498 ns (0.410 ns; the early output subtree sets its low end).
 - Seven sample sites in the strip between the table SRAMs lie up to 190 um from a
   spare group, over the plan's 150 um, because no group fits in the 20 um strip.
-- The switch simulation clocks every register clock pin, but the 811 behind the
-  host-access and command gates (u_regs coefficient, estimate, command, read data,
-  OMEGA and THETA0 words, the APPLY gates, the capture timestamp and the fit host
-  gate) see phases only between switches (run grade_seventh; 779 on route_tenth); for
-  the switch itself only the static figure covers them.
-- The clock pins of the core registers outside the clock gates drew 11.07 mW of the
-  func_a workload power on release 1.5's layout (runs/power_grade_seventh.rst). The
-  RTL on main gates the fit engine's multiplier stages, factor registers, sum selects
-  and sum read registers (commit ae4d17f); release 1.5 does not.
-- Two mutants of all and three of the control set survive: a reset left out of
-  u_regs.g_status_sync[0].u_sync.sync_stage2, u_regs.table_access and
-  u_fit.host_pending, and both stuck values of one term of u_regs.access_wait. The
-  reasons why no port-level test sees them are given in runs/route_sixth.rst. At
-  level tical a third of all, a reset left out of u_fit.u_sums.bank_add (mutant 27),
-  is caught only by the extra bench's test=shift_edge (tests/bench/tical_extra_tb.sv),
-  which needs a clk_core edge with scan_en high after a core reset released in test
-  mode and which counts outside a release only. With scan_en held low the mutant
-  changed no output within a 13-step bounded proof; an unbounded proof did not decide
-  in 30 minutes (runs/mutants_seeds.rst). At a release it stays a survivor.
 - The RTL bench keeps assertions off for the first 351 ns of every run, until the
   power-up reset has acted, and releases its resets for 201 ns first so that every
   reset synchronizer leaves its start state. The 201 ns come from 200 random starts,
@@ -284,13 +229,79 @@ The items below are open in the project's own checks or unmet in the records.
 - The cell count is well over the requirement's estimate, mainly in the correction
   path's eight multipliers and FIR.
 - Results depend on the thread count: the flow's figures are those of 8 threads in
-  release 1.3 (6 in release 1.2) and release 1.5. At a fixed count they repeat: two
+  release 1.3 (6 in release 1.2), release 1.5 and release 1.6. At a fixed count they repeat: two
   builds of commit 89aec37 side by side gave equal databases through global route.
   Before that commit the flow placed the output registers and the cells to their ports
   in the order of their database handles, whose text holds a memory address, so a
   fresh build placed 79 of those cells apart from run grade_sixth's.
 
+
 ## Release
+
+### Release 1.6
+
+Release 1.6 is commit e535bc6 and the records after it, with the layout of run
+rate_switch (runs/rate_switch.rst): one layout signed off at 125 MHz as level tical
+and at 140 MHz as level tical_g560. It was built at 8 threads:
+
+- A fresh clone of e535bc6 beside the locked files, with an empty build folder, ran
+  `make finish sdf THREADS=8`: global-route overflow 0, the latest sink at 2.693 ns
+  and the output registers at 2.323 to 2.335 ns on the final routes, detailed route
+  0 violations, and two rounds of routed repair (slow setup at the grade from -0.458
+  to +0.059 ns, then +0.226 ns; fast hold +0.081 ns, flow constraints).
+- Pulled to cee5dd0 (the tests, the documents and the CONTROL crossing entry; no flow
+  input changed, so no stage ran again), the same folder ran
+  `signoff run signoff/tical.toml -j 6 --record` and, beside it, the same for
+  signoff/tical_g560.toml. Both gave SIGNOFF PASS, 29 passed (lock among them), not
+  applicable: frozen, rebuilt, levels, faults, record, and wrote their rows into
+  runs/signoff.csv (commit 18452c0). The crossing check took the two CONTROL bits
+  under their own entry (2 crossings).
+- Own checks in the same folder: check-floorplan, clock-report, clock-report-125,
+  port-registers and port-registers-125 passed, clock-phase failed at both periods as
+  listed. The first scan-sim and reset-sim, beside both
+  sign-off runs and the switch simulation at a load of 16 on 15 cores, were killed by
+  their own 900 s time-out, and again when started beside the release runs, so they
+  count as failed. Run a third time with NETLIST_SIM_TIMEOUT=3000, both passed:
+  all eight chains shifted with the lengths of the order file (seven core chains of
+  937 or 938, the configuration chain of 121) and all 6,686 registers held the bits
+  of their places; no output was unknown after the resets with clk_test idle. The
+  switch simulation passed at zero delay (both seeds, 50 + 50 switches and 20 core
+  resets each, correct output 15 cycles after the switch end and 32 after the write,
+  22 after a core reset, shortest phase 4.000 ns); its slow and fast SDF runs had not
+  ended when these records were written, so make handoff, which writes their report,
+  did not run whole (open items).
+- At 18452c0, the records commit, with no flow input changed and no stage run again,
+  `signoff run signoff/tical.toml --release -j 5` and, beside it,
+  `signoff run signoff/tical_g560.toml --release -j 5` each gave SIGNOFF PASS, 30
+  passed (lock and record among them), not applicable: frozen, rebuilt, levels,
+  faults, in 33 min (17:30 to 18:04), beside the switch simulation and the scan and
+  reset simulations.
+
+### Release notes, 1.6
+
+- The rate switch is guarded. The rate register holds from its load until the
+  switch to the loaded rate is seen finished, so one switch ends before the next
+  starts and the correction resumes only on the selected clock. Every core-domain
+  access waits while clock_ready is low, and the rate register holds from the cycle
+  in which a CAPTURE is accepted, so an accepted CAPTURE records 2,048 words of one
+  clock. A rising CORRECT_ENABLE is taken a clk_core cycle after its synchronizer, so
+  it is never seen ahead of a rate change written with it (interface, sections 2, 5
+  and 6).
+- The clock network's power: clock gates on the sum adders' lane copies and the sum
+  read copies, the east output subtree 0.45 ns below the latest sink, and subtree
+  delays placed ahead of their root buffer (runs/power_runs.rst). func_a draws
+  52.63 mW at 125 MHz (54.01 mW in release 1.5) and 58.94 mW at 140 MHz (60.47 mW),
+  func_b 51.91 mW (53.29 mW), each above release 1.6's own power limits
+  (open items).
+- Figures against release 1.5 at 125 MHz: func_a slow setup +1.083 ns (+0.871 ns),
+  at 140 MHz +0.226 ns (+0.014 ns), hold +0.046 ns (+0.065 ns), insertion 2.636 ns
+  (2.745 ns), core skew 0.437 ns (0.498 ns), clock pin slew 103.5 ps (145.0 ps), cell
+  area 930,359 um2 (955,273 um2), wire length 2.908 m (2.954 m), static IR drop 0.128%
+  (0.103%). The scan chains are seven of 937 or 938 registers and one of 121
+  (integration notes, section 7).
+- Function, cycle counts, ports and the outline are those of release 1.5, except the
+  cycle that a rising CORRECT_ENABLE adds. The metal-only change tools in eco/ stay
+  for a later change; no change is laid on this layout.
 
 ### Release 1.5
 
