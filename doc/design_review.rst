@@ -323,7 +323,7 @@ before that work began. Its findings are listed below.
      - medium
      - The func_b target is release 1.5's 53.29 mW less the clock-network step that the func_b breakdown finds. Gate candidates are ranked on both workloads, and the func_b figure is make power-func-b's.
      - the func_b breakdown of grade_seventh against route_tenth; make power-func-b on the new layout
-     - closed as a fix, the miss listed: the func_b limit is 48.74 mW (specification, section 11), from the func_b breakdown of grade_seventh against route_tenth (runs/power_grade_seventh_func_b.rst). make power-func-b on power_third gives 53.83 mW, over the limit and 0.54 mW over release 1.5, because the fit engine's new gates open in nearly every cycle of that window (runs/power_power_third_func_b.rst); with those gates taken out, run power_fourth gives 51.84 mW and run power_fifth 51.59 mW, still over the limit and 1.70 mW under release 1.5 (runs/power_runs.rst, sections 4 and 5)
+     - closed as a fix, the miss listed: the func_b limit is 48.74 mW (specification, section 11), from the func_b breakdown of grade_seventh against route_tenth (runs/power_grade_seventh_func_b.rst). make power-func-b on power_third gives 53.83 mW, over the limit and 0.54 mW over release 1.5, because the fit engine's new gates open in nearly every cycle of that window (runs/power_power_third_func_b.rst); with those gates taken out, run power_fourth gives 51.84 mW and run power_fifth 51.59 mW, and release 1.6 (run rate_switch) 51.91 mW, still over the limit and 1.38 mW under release 1.5 (runs/power_runs.rst, sections 4 and 5, runs/rate_switch.rst)
    * - P3
      - A select copy's natural enable is the stage's valid and not overrange, one gate after a register. The same decode on the bank gates failed by 1.417 ns (route_third), and at the grade a nand2b_1 reaching three gate copies with 2.28 ns slew left the gating checks at -0.708 ns (grade_third).
      - medium
