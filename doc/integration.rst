@@ -408,9 +408,8 @@ derates, which separates faults of the model from the derates. Its report is
 build/handoff/view_check.txt, and ``make view-check-fault`` shows that it fails on a
 copy of the func_a slow model with the cor_valid arc moved by 0.3 ns, on one with the
 rst_cfg_n arcs moved, and on a copy of its early view with the reg_rdata[28] arcs moved.
-With the early views every model passed on run route_sixth, the worst port within
-10.2 ps (runs/route_sixth.rst, section 7). On run route_seventh every model passed
-within 9.3 ps, and on run route_ninth within 9.7 ps (reg_wdata[8] hold, slow). The flat side cuts every path through an antenna diode
+On run rate_switch every model passed with its early view, the worst port within
+8.0 ps (reg_wdata[30] hold, shift slow). The flat side cuts every path through an antenna diode
 input, a pin with no check that a bound set with -from alone would otherwise end a
 path at (scan_in[4] in func_a and func_b, 0.563 ns worse than its register path).
 

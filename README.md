@@ -180,7 +180,7 @@ The items below are open in the project's own checks or unmet in the records.
   cycles of the switch end), and release 1.5's SDF figures were 3.970 ns at the
   switch output, 3.920 ns at the registers and 3.938 ns at the SRAMs (slow). The
   hand-off's switch report, and with it make handoff, wait for it. The view check of
-  the hand-off timing views ran on its own (section Release).
+  the hand-off timing views passed on its own (section Release).
 - The switch simulation clocks every register clock pin, but the 847 register clock pins behind
   the host-access and command gates see phases only between switches (run
   rate_switch); for the switch itself only the static figure covers them.
@@ -269,7 +269,9 @@ and at 140 MHz as level tical_g560. It was built at 8 threads:
   resets each, correct output 15 cycles after the switch end and 32 after the write,
   22 after a core reset, shortest phase 4.000 ns); its slow and fast SDF runs had not
   ended when these records were written, so make handoff, which writes their report,
-  did not run whole (open items).
+  did not run whole (open items). At 18452c0, in a clone of its own on the same
+  build folder, make view-check (-j 4) wrote the 18 Liberty views (nine with their early views) and passed at every
+  mode and corner, the worst port within 8.0 ps (reg_wdata[30] hold, shift slow).
 - At 18452c0, the records commit, with no flow input changed and no stage run again,
   `signoff run signoff/tical.toml --release -j 5` and, beside it,
   `signoff run signoff/tical_g560.toml --release -j 5` each gave SIGNOFF PASS, 30
