@@ -47,10 +47,10 @@ is named.
 | global-route overflow | 0 before detailed routing | 0 | rate_switch |
 | DRC, LVS | clean | clean | rate_switch |
 | routing, antennas | clean | clean | rate_switch |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns; SDF 3.970 ns slow, 3.988 ns fast at the switch output, 3.920 and 3.965 ns at the registers, 3.938 and 3.971 ns at the SRAMs, 100 switches each way with every register clock pin clocked; static 3.985 and 3.903 ns (slow) | grade_seventh (switch-sim, clock-phase-125) |
-| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 32 after the write | grade_seventh (switch-sim, zero delay and SDF) |
-| scan shift, every chain | all chains shift | 7 core chains of 937 registers and one configuration chain of 121, the spare registers among them, order checked | grade_seventh (scan-sim) |
-| four-state reset, clk_test idle | no unknown output | none | grade_seventh (reset-sim) |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns, 100 switches each way; the SDF runs had not ended; static 3.984 ns at the switch output and 3.918 ns at the registers (slow) | rate_switch (switch-sim, clock-phase-125) |
+| output correct after a switch | within 64 cycles | 15 cycles after the switch end, 32 after the write | rate_switch (switch-sim, zero delay) |
+| scan shift, every chain | all chains shift | 7 core chains of 937 or 938 registers and one configuration chain of 121, the spare registers among them, order checked | rate_switch (scan-sim) |
+| four-state reset, clk_test idle | no unknown output | none | rate_switch (reset-sim) |
 | equivalence, RTL match, structure, crossings | pass | pass, the CONTROL pair in an entry of its own | rate_switch |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 at level tical, 27 of 30 and 17 of 20 at tical_g560 (without the extra bench); survivors listed below | rate_switch (mutants) |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | rate_switch (coverage) |
