@@ -16,8 +16,9 @@ global route. Slack is in ns at 7.1429 ns. The output registers' arrival and the
 latest other core sink are those that the tree stage's output balance printed.
 
 =============  ========  =============================================  ==============  ===========  ===================================
-Run            Commit    Change                                         Outputs, latest  Tree repair  Global route
-                                                                        other (ns)
+Run            Commit    Change                                         Outputs and     Tree repair  Global route
+                                                                        latest other
+                                                                        sink (ns)
 =============  ========  =============================================  ==============  ===========  ===================================
 grade_second   8843a6a   output registers at their ports on their own    2.610-2.733,     -1.457       stopped: EST-0104 in repair_design
                          subtree, rate copy for the switch               3.105

@@ -150,17 +150,17 @@ scripts/power_breakdown.tcl with TICAL_POWER_ESTIMATE=1: placement parasitics, a
 workload activity of route_seventh propagated to the cells that it does not name).
 The estimate of route_seventh's own global-route database is 62.48 mW.
 
-=====  ===========================================  ========  ========  ===========  ===========
-Trial  Change over the one before                   Balance   Estimate  Setup at     Hold at
-                                                    cells     (mW)      global route global route
-=====  ===========================================  ========  ========  ===========  ===========
-1.1    (route_seventh)                              5,131     62.48     +0.04 ns     +0.10 ns
-t1     subtree balance (need 0.10 ns), buf_8        1,061     not run   +0.04 ns     +0.10 ns
+=====  ===========================================  ========  ========  ============  ============
+Trial  Change over the one before                   Balance   Estimate  Setup at      Hold at
+                                                    cells     (mW)      global route  global route
+=====  ===========================================  ========  ========  ============  ============
+1.1    (route_seventh)                              5,131     62.48     +0.04 ns      +0.10 ns
+t1     subtree balance (need 0.10 ns), buf_8        1,061     not run   +0.04 ns      +0.10 ns
        leaves
-t2     no dummy loads                               1,059     53.06     +0.03 ns     +0.10 ns
-t3     subtree need 0.05 ns                         584       52.27     -0.04 ns     +0.10 ns
-t4     single-load buffers to buf_2                 521       50.25     -0.01 ns     +0.08 ns
-=====  ===========================================  ========  ========  ===========  ===========
+t2     no dummy loads                               1,059     53.06     +0.03 ns      +0.10 ns
+t3     subtree need 0.05 ns                         584       52.27     -0.04 ns      +0.10 ns
+t4     single-load buffers to buf_2                 521       50.25     -0.01 ns      +0.08 ns
+=====  ===========================================  ========  ========  ============  ============
 
 The first form of the single-load step ran inside the global-route stage's repair and
 stopped it with EST-0104 (inconsistent parasitics state) in repair_design, both with
@@ -181,26 +181,26 @@ Power by class group, func_a workload, typical corner, on each layout's own sign
 activity (make power-breakdown; the sign-off figure equals the table's total in each
 run). The tables by class are runs/power_route_eighth.rst and runs/power_route_ninth.rst.
 
-=======================================  ==============  ==============  ==============
-Class                                    route_seventh   route_eighth    route_ninth
-=======================================  ==============  ==============  ==============
-leaf balance buffers                     8.583           0.817           1.431
-leaf (cluster) buffers                   8.365           4.929           4.808
-tree buffers                             5.553           3.205           3.516
-dummy loads                              1.212           0               0
-subtree delay buffers                    0               1.779           1.854
-SRAM clock delay buffers                 0.303           0.211           0.209
-clock gates, trunks, switches            0.324           0.316           0.318
-register clock pins                      10.900          11.031          10.994
-SRAM clock pins, idle                    0.359           0.359           0.359
-**clock network**                        **35.599**      **22.648**      **23.488**
-registers, data side                     9.994           9.998           9.993
-combinational logic                      9.651           9.623           9.623
-buffers and inverters (hold included)    4.244           4.243           4.252
-SRAM accesses                            2.568           2.568           2.568
-**total (mW)**                           **62.056**      **49.080**      **49.925**
-func_b, rate B sweep (make power-func-b) 58.18           47.42           48.13
-=======================================  ==============  ==============  ==============
+=========================================  ==============  ==============  ==============
+Class                                      route_seventh   route_eighth    route_ninth
+=========================================  ==============  ==============  ==============
+leaf balance buffers                       8.583           0.817           1.431
+leaf (cluster) buffers                     8.365           4.929           4.808
+tree buffers                               5.553           3.205           3.516
+dummy loads                                1.212           0               0
+subtree delay buffers                      0               1.779           1.854
+SRAM clock delay buffers                   0.303           0.211           0.209
+clock gates, trunks, switches              0.324           0.316           0.318
+register clock pins                        10.900          11.031          10.994
+SRAM clock pins, idle                      0.359           0.359           0.359
+**clock network**                          **35.599**      **22.648**      **23.488**
+registers, data side                       9.994           9.998           9.993
+combinational logic                        9.651           9.623           9.623
+buffers and inverters (hold included)      4.244           4.243           4.252
+SRAM accesses                              2.568           2.568           2.568
+**total (mW)**                             **62.056**      **49.080**      **49.925**
+func_b, rate B sweep (make power-func-b)   58.18           47.42           48.13
+=========================================  ==============  ==============  ==============
 
 The saving is in the clock network alone (-12.1 mW in route_ninth, -19.6 % of the
 total); registers, logic, buffers and SRAMs are within 0.03 mW of release 1.1, since the
