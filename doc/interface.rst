@@ -94,8 +94,8 @@ the cycle after the clk_cfg edge that first samples reg_req high. Every other ad
 lies in the core domain. Such a transfer crosses to clk_core with a request and
 acknowledge handshake and held data, and the core domain spends one clk_core cycle
 decoding the address before the access (two for a SUM read, whose lane and index are
-registered before the sum is selected). A table or record access takes four more
-clk_core cycles for the SRAM.
+registered before the sum is selected). A table access or a record read takes four
+more clk_core cycles for the SRAM.
 
 When the core domain is free, reg_ack of a core-domain transfer is registered a fixed
 number of clk_cfg edges after the edge that first samples its request, as listed
@@ -108,7 +108,7 @@ Access                               Rate A  Rate B
 ===================================  ======  ======
 other core register, read or write   4       4
 SUM read                             4       5
-SINE, COSINE or RECORD access        5       6
+SINE or COSINE access, RECORD read   5       6
 ===================================  ======  ======
 
 Each synchronizer that resolves one edge late can add one edge. A request sampled

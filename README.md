@@ -191,8 +191,6 @@ The items below are open in the project's own checks or unmet in the records.
   is seen only in the whole records. The phase between clk_smp_a and clk_smp_b is
   fixed in each run and not swept. The grade runs use 7.142857 ns (200/28 ns), not
   7.1429 ns, since the latter drifts 2.4 ns against clk_smp_b over a run.
-- A rising CORRECT_ENABLE is taken one clk_core cycle later than before e535bc6, so
-  the first corrected word after the write comes a cycle later (interface, section 2).
 - The output registers' budget of 2.24 ns (specification, section 7.2) holds the
   insertion before the 5% late derate: 2.106 ns on release 1.6's layout (2.211 ns
   derated). make clock-report-fault plants two buf_1 ahead of the latest output
