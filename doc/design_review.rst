@@ -49,7 +49,7 @@ The findings of the first review are listed below.
      - medium
      - One three-way switch of two matched inverting stages. The shortest phase is reported from zero-delay and SDF netlist simulations.
      - clock-switch netlist simulation, 100 switches each way, zero delay and SDF at the slow and fast corners
-     - open, run route_ninth: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end). The switch runs open every clock gate, and every one of the 5,902 register clock pins saw phases; 779 pins behind host-access and command gates saw them only between switches, where only the static figure covers the switch. With SDF the shortest phase is 3.973 ns at the switch output, 3.927 ns at the registers and 3.950 ns at the SRAMs at the slow corner, and 3.989, 3.976 and 3.970 ns at the fast corner, in steady rate A as well as across switches (release 1.1, run route_seventh: 3.972, 3.941 and 3.946 ns slow). The static figure (make clock-phase) gives 3.988 ns at the switch output and 3.903 ns at the registers at the slow corner. The registers' figure fell 14 ps with the power recovery of release 1.2: tree buffers made buf_2 on the gated trees stretch the high phase less than the buf_16 they replace. A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
+     - open, run rate_switch: zero delay passes (100 switches each way, 40 core resets, shortest phase 4.000 ns, correct output 15 cycles after each switch end and 32 after the write). The switch runs open every clock gate, and every one of the 6,567 register clock pins saw phases; 847 pins behind host-access and command gates saw them only between switches, where only the static figure covers the switch. With SDF the shortest phase is 3.968 ns at the switch output, 3.922 ns at the registers and 3.946 ns at the SRAMs at the slow corner, and 3.987, 3.965 and 3.971 ns at the fast corner, in steady rate A as well as across switches. The static figure (make clock-phase-125, func_a slow) gives 3.984 ns at the switch output and 3.918 ns at the registers. A 50% input leaves no room for any duty distortion under the 4.0 ns limit.
    * - R4
      - The asynchronous core reset clears the switch enable mid-phase and leaves a high phase under 1 ns.
      - medium

@@ -267,31 +267,36 @@ A rate switch is requested by writing CONTROL.RATE_SELECT. The host changes it o
 while CONTROL.CORRECT_ENABLE is clear and no capture runs, and both sample clocks must
 run during the switch. The switch simulation (make switch-sim) on the routed netlist
 of run rate_switch, with an ideal 50 % duty cycle at the sample clock pins, gives the
-figures below at zero delay, two seeds of 50 + 50 switches and 20 core resets each.
-The runs open every clock gate by register writes, a capture and a sweep after every
-core reset, so that every register clock pin is clocked. The runs with slow and fast
-SDF had not ended on this layout when these notes were written (section 10).
+figures below at zero delay and with slow and fast SDF, each run two seeds of 50 + 50
+switches and 20 core resets. The runs open every clock gate by register writes, a
+capture and a sweep after every core reset, so that every register clock pin is
+clocked.
 
-=========================================  ===========  ===========
-Quantity                                   Requirement  Zero delay
-=========================================  ===========  ===========
-clk_core cycles, RATE_SELECT write to      64 at most   32
+=========================================  ===========  ==========  ========  ========
+Quantity                                   Requirement  Zero delay  Slow SDF  Fast SDF
+=========================================  ===========  ==========  ========  ========
+clk_core cycles, RATE_SELECT write to      64 at most   32          32        32
 correct output
-clk_core cycles, switch end to correct     64 at most   15
+clk_core cycles, switch end to correct     64 at most   15          15        15
 output
-clk_core cycles, core reset release to     none         22
+clk_core cycles, core reset release to     none         22          22        22
 correct output
-Shortest clk_core phase at the switch      4.0 ns       4.000 ns
+Shortest clk_core phase at the switch      4.0 ns       4.000 ns    3.968 ns  3.987 ns
 output
-=========================================  ===========  ===========
+Shortest clk_core phase at the registers   4.0 ns       4.000 ns    3.922 ns  3.965 ns
+Shortest clk_core phase at the SRAMs       4.0 ns       4.000 ns    3.946 ns  3.971 ns
+=========================================  ===========  ==========  ========  ========
 
-The clock tree shortens the high phase at some registers and the low phase at others,
-by up to 82 ps at the slow corner in the static figure (make clock-phase-125, func_a
-slow: 3.984 ns at the switch output, 3.918 ns at the registers and 3.963 ns at the
-SRAMs), so a sample clock whose duty cycle differs from 50 % at the pin shortens one
-of the phases further. The 847 register clock pins behind the host-access and command
-gates saw phases only between switches, so for the switch itself only the static
-figure covers them. The full report is the hand-off file switch_report.txt.
+With SDF the shortest phases are the same in steady rate A as across switches: the
+switch adds no phase shorter than the steady ones, and the misses are the duty
+distortion of the switch and the tree. The clock tree shortens the high phase at some
+registers and the low phase at others, by up to 82 ps at the slow corner in the static
+figure (make clock-phase-125, func_a slow: 3.984 ns at the switch output, 3.918 ns at
+the registers and 3.963 ns at the SRAMs), so a sample clock whose duty cycle differs
+from 50 % at the pin shortens one of the phases further. The 847 register clock pins
+behind the host-access and command gates saw phases only between switches, so for the
+switch itself only the static figure covers them. The full report is the hand-off file
+switch_report.txt.
 
 7 Scan
 ======
@@ -423,8 +428,8 @@ Item                           State
 =============================  ======================================================
 Switch phase                   static 3.984 ns at the switch output, 3.918 ns at the
                                registers and 3.963 ns at the SRAMs (func_a slow,
-                               8.0 ns), against 4.0 ns; the SDF switch runs had not
-                               ended
+                               8.0 ns), against 4.0 ns; with slow SDF the switch
+                               simulation gives 3.968, 3.922 and 3.946 ns
 DRC and LVS                    clean, with the SRAMs checked as black boxes and
                                density not checked
 =============================  ======================================================

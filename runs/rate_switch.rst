@@ -129,5 +129,24 @@ both passed: the eight chains shifted with the lengths of the order file and all
 resets. make switch-sim passed at zero delay, both seeds, 50 + 50 switches and
 20 core resets each, with correct output 15 cycles after the switch end, 32 after the
 write and 22 after a core reset, and a shortest phase of 4.000 ns; 5,720 of 6,567
-register clock pins saw phases across switches. Its slow and fast SDF runs had not
-ended when these records were written. make power-func-b gave 51.91 mW.
+register clock pins saw phases across switches. make power-func-b gave 51.91 mW.
+
+At 67fd0de, on the same build folder with no stage run again, make switch-sim
+SWITCH_JOBS=6 ran the zero-delay, slow SDF and fast SDF runs to the end in 67 minutes
+on an otherwise quiet machine. Zero delay passed with the figures above. Both SDF runs
+completed every switch and core reset with the same worst cycle counts (15, 32 and 22)
+and failed on the shortest phase alone:
+
+=========  ==============  =========  =====
+SDF        switch output   registers  SRAMs
+=========  ==============  =========  =====
+slow       3.968 ns        3.922 ns   3.946 ns
+fast       3.987 ns        3.965 ns   3.971 ns
+=========  ==============  =========  =====
+
+Each figure is the same in steady rate A as across switches, so the switch adds no
+phase shorter than the steady ones; the misses come from the duty distortion of the
+switch and the tree. make -k handoff-views (-j 2, beside the switch runs) wrote every view but
+the switch report, and make handoff (-j 4) then wrote the 36 files with their manifest;
+the view check passed at every mode and corner, the worst port within 8.0 ps
+(reg_wdata[30] hold, shift slow).

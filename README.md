@@ -47,7 +47,7 @@ is named.
 | global-route overflow | 0 before detailed routing | 0 | rate_switch |
 | DRC, LVS | clean | clean | rate_switch |
 | routing, antennas | clean | clean | rate_switch |
-| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns, 100 switches each way; the SDF runs had not ended; static 3.984 ns at the switch output and 3.918 ns at the registers (slow) | rate_switch (switch-sim, clock-phase-125) |
+| shortest clk_core phase across 100 switches | at least 4.0 ns | zero delay 4.000 ns, 100 switches each way; slow SDF 3.968 ns at the switch output, 3.922 ns at the registers, 3.946 ns at the SRAMs (fast 3.987, 3.965, 3.971 ns); static 3.984 and 3.918 ns (slow) | rate_switch (switch-sim, clock-phase-125) |
 | output correct after a switch | within 64 cycles | 15 cycles after the switch end, 32 after the write | rate_switch (switch-sim, zero delay) |
 | scan shift, every chain | all chains shift | 7 core chains of 937 or 938 registers and one configuration chain of 121, the spare registers among them, order checked | rate_switch (scan-sim) |
 | four-state reset, clk_test idle | no unknown output | none | rate_switch (reset-sim) |
@@ -175,12 +175,12 @@ The items below are open in the project's own checks or unmet in the records.
   the switch and the tree, and the specification's 4.0 ns cannot hold for a 50% input
   with any duty distortion. No switch into or out of 140 MHz is simulated, because
   the switch bench fixes the half period of clk_smp_a at 4.0 ns.
-- The switch simulation with SDF did not end on release 1.6's layout before these
-  records were written: at zero delay it passed (4.000 ns, correct output within 15
-  cycles of the switch end), and release 1.5's SDF figures were 3.970 ns at the
-  switch output, 3.920 ns at the registers and 3.938 ns at the SRAMs (slow). The
-  hand-off's switch report, and with it make handoff, wait for it. The view check of
-  the hand-off timing views passed on its own (section Release).
+- The switch simulation with SDF misses the 4.0 ns phase: 3.968 ns at the switch
+  output, 3.922 ns at the registers and 3.946 ns at the SRAMs with slow SDF, and 3.987,
+  3.965 and 3.971 ns with fast SDF (run rate_switch). The shortest phases are the same
+  in steady rate A as across switches, so the switch adds none shorter. The worst
+  cycle counts to correct output equal the zero-delay run's (15 after the switch end,
+  32 after the write, 22 after a core reset).
 - The switch simulation clocks every register clock pin, but the 847 register clock pins behind
   the host-access and command gates see phases only between switches (run
   rate_switch); for the switch itself only the static figure covers them.
@@ -265,11 +265,15 @@ and at 140 MHz as level tical_g560. It was built at 8 threads:
   of their places; no output was unknown after the resets with clk_test idle. The
   switch simulation passed at zero delay (both seeds, 50 + 50 switches and 20 core
   resets each, correct output 15 cycles after the switch end and 32 after the write,
-  22 after a core reset, shortest phase 4.000 ns); its slow and fast SDF runs had not
-  ended when these records were written, so make handoff, which writes their report,
-  did not run whole (open items). At 18452c0, in a clone of its own on the same
-  build folder, make view-check (-j 4) wrote the 18 Liberty views (nine with their early views) and passed at every
-  mode and corner, the worst port within 8.0 ps (reg_wdata[30] hold, shift slow).
+  22 after a core reset, shortest phase 4.000 ns). At 67fd0de, on the same build
+  folder with no stage run again, make switch-sim (SWITCH_JOBS=6, 67 min) ran all
+  three runs to the end: zero delay passed again with the same figures, and slow and
+  fast SDF failed on the phase alone (3.968, 3.922 and 3.946 ns slow; 3.987, 3.965
+  and 3.971 ns fast, at the switch output, registers and SRAMs), with the same cycle
+  counts. make -k handoff-views (-j 2, beside it) wrote every view but the switch
+  report, which waited for it; make handoff (-j 4) then wrote the 36 files with
+  their manifest, and the view check passed at every mode and corner, the worst port
+  within 8.0 ps (reg_wdata[30] hold, shift slow).
 - At 18452c0, the records commit, with no flow input changed and no stage run again,
   `signoff run signoff/tical.toml --release -j 5` and, beside it,
   `signoff run signoff/tical_g560.toml --release -j 5` each gave SIGNOFF PASS, 30
@@ -297,8 +301,9 @@ and at 140 MHz as level tical_g560. It was built at 8 threads:
   at 140 MHz +0.226 ns (+0.014 ns), hold +0.046 ns (+0.065 ns), insertion 2.636 ns
   (2.745 ns), core skew 0.437 ns (0.498 ns), clock pin slew 103.5 ps (145.0 ps), cell
   area 930,359 um2 (955,273 um2), wire length 2.908 m (2.954 m), static IR drop 0.128%
-  (0.103%). The scan chains are seven of 937 or 938 registers and one of 121
-  (integration notes, section 7).
+  (0.103%), shortest clk_core phase with slow SDF 3.968 ns at the switch output and
+  3.922 ns at the registers (3.970 and 3.920 ns). The scan chains are seven of 937
+  or 938 registers and one of 121 (integration notes, section 7).
 - Function, cycle counts, ports and the outline are those of release 1.5, except the
   cycle that a rising CORRECT_ENABLE adds. The metal-only change tools in eco/ stay
   for a later change; no change is laid on this layout.
