@@ -150,3 +150,6 @@ switch and the tree. make -k handoff-views (-j 2, beside the switch runs) wrote 
 the switch report, and make handoff (-j 4) then wrote the 36 files with their manifest;
 the view check passed at every mode and corner, the worst port within 8.0 ps
 (reg_wdata[30] hold, shift slow).
+
+At bb564f1, which commits these records, signoff run --release -j 5 at both levels,
+side by side in the same folder, each gave SIGNOFF PASS, 30 passed, in 29 minutes.

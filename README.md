@@ -280,6 +280,9 @@ and at 140 MHz as level tical_g560. It was built at 8 threads:
   passed (lock and record among them), not applicable: frozen, rebuilt, levels,
   faults, in 33 min (17:30 to 18:04), beside the switch simulation and the scan and
   reset simulations.
+- At bb564f1, the switch simulation's records commit, the same two release runs in
+  the same folder each gave SIGNOFF PASS, 30 passed, in 29 min (-j 5 each, side by
+  side, beside a CI run).
 
 ### Release notes, 1.6
 
